@@ -1,0 +1,86 @@
+// Egress port register
+
+module mre_spine_egress_port
+  import mre_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic [3:0]            load_slice,
+  input  logic [COPY_WIDTH-1:0] load_desc,
+  output logic                  space,
+  output logic [3:0]            holds,
+
+  output logic                  eg_valid,
+  output logic [COPY_WIDTH-1:0] eg_desc,
+  input  logic                  eg_ready,
+  output logic                  transferred
+);
+
+  logic                  load;
+  logic                  main_valid;
+  logic [3:0]            main_slice;
+  logic [COPY_WIDTH-1:0] main_desc;
+  logic                  skid_valid;
+  logic [3:0]            skid_slice;
+  logic [COPY_WIDTH-1:0] skid_desc;
+  logic                  move;
+  logic                  transferred_q;
+
+  // Slices are one-hot, and zero while a register is empty
+  assign load = load_slice != 4'd0;
+
+  // The raw ready only steers these two registers, so the arbiter sees a registered space flag
+  assign move = !main_valid || eg_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      transferred_q <= 1'b0;
+    end else begin
+      if (move) begin
+        main_valid <= skid_valid || load;
+        skid_valid <= 1'b0;
+      end else if (load) begin
+        skid_valid <= 1'b1;
+      end
+      transferred_q <= main_valid && eg_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_slice <= 4'd0;
+      skid_slice <= 4'd0;
+    end else if (move) begin
+      main_slice <= skid_valid ? skid_slice : load_slice;
+      skid_slice <= 4'd0;
+    end else if (load) begin
+      skid_slice <= load_slice;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move && skid_valid) begin
+      main_desc <= skid_desc;
+    end else if (move && load) begin
+      main_desc <= load_desc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!move && load) begin
+      skid_desc <= load_desc;
+    end
+  end
+
+  // Report slices with a copy still waiting here
+  assign holds = main_slice | skid_slice;
+
+  assign space = !skid_valid;
+  assign eg_valid = main_valid;
+  assign eg_desc = main_desc;
+  assign transferred = transferred_q;
+
+endmodule

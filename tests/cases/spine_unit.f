@@ -1,0 +1,31 @@
+rtl/mre_pkg.sv
+rtl/slice/mre_slice_pkg.sv
+rtl/lib/mre_sync.sv
+rtl/lib/mre_reset_sync.sv
+rtl/lib/mre_clock_mux.sv
+rtl/lib/mre_clock_gate.sv
+rtl/lib/mre_sram_256x32.sv
+rtl/lib/mre_sram_256x64.sv
+rtl/lib/mre_sram_256x128.sv
+views/fakeram7_256x32.sv
+views/fakeram_256x64.sv
+views/fakeram_256x128.sv
+rtl/slice/mre_slice_ingress.sv
+rtl/slice/mre_slice_window_check.sv
+rtl/slice/mre_slice_lookup.sv
+rtl/slice/mre_slice_walker.sv
+rtl/slice/mre_slice_rewriter.sv
+rtl/slice/mre_slice_registers.sv
+rtl/slice/mre_slice.sv
+rtl/spine/mre_spine_reset.sv
+rtl/spine/mre_spine_ingress.sv
+rtl/spine/mre_spine_return.sv
+rtl/spine/mre_spine_egress_port.sv
+rtl/spine/mre_spine_egress.sv
+rtl/spine/mre_spine_reg_front.sv
+rtl/spine/mre_spine_reg_core.sv
+rtl/spine/mre_spine_sensor.sv
+rtl/mre_top.sv
+views/tsensor_stim_pkg.sv
+views/tsensor.sv
+tb/unit/spine_tb.sv
