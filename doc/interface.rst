@@ -1,7 +1,7 @@
 Moundbuilder-MRE interface
 ==========================
 
-Moundbuilder-MRE takes one 256-bit packet descriptor a cycle from the forwarding pipeline and returns one 256-bit copy descriptor for each receiver of the descriptor's multicast group, on two egress ports. This document gives everything that is seen at the ports of ``mre_top`` and ``mre_slice`` and at the register port, completely enough to verify the engine from. The rules for timing budgets and the floorplan are in the plan (``doc/plan.rst``).
+Moundbuilder-MRE takes one 256-bit packet descriptor a cycle from the forwarding pipeline and returns one 256-bit copy descriptor for each receiver of the descriptor's multicast group, on two egress ports. This document gives everything that is seen at the ports of ``mre_top`` and ``mre_slice`` and at the register port, completely enough to verify the engine from. The timing budgets and the floorplan are in the Moundbuilder-MRE plan.
 
 All vectors are little-endian: bit 0 is the least significant bit. Where a field holds an IPv6 header field, the header's first bit on the wire is the field's most significant bit.
 
@@ -188,7 +188,7 @@ Copy order
 ~~~~~~~~~~
 
 * The copies of one descriptor leave in list order, on either port.
-* Two copies for one receiver (one template index and tag in one slice) from two descriptors of one group leave in the order in which the descriptors were accepted, also when the group entry was changed between them.
+* Copies that descriptors of one group send to one place of the group's list (one node and receiver) leave in the order in which the descriptors were accepted. Across a change of the group entry, every copy of a descriptor that saw the old entry leaves before any copy of a descriptor that saw the new one. A receiver that appears once in each list therefore gets its copies in acceptance order. A list that visits a receiver more than once (a count larger than the list) keeps only the order at each place.
 * Copies of one slice leave in the order in which that slice built them. A copy of a slice is not loaded into one egress port while an older copy of the same slice still waits at the other.
 * Copies of different slices, and of different groups in one slice, may leave in any order.
 
@@ -196,7 +196,7 @@ Performance
 ~~~~~~~~~~~
 
 * A slice starts at most one descriptor every two cycles and builds at most one copy a cycle. The engine sustains two copies a cycle at egress while at least two slices have copies to send and both ports are ready.
-* The first copy of a descriptor accepted into an idle engine is transferred at most 14 cycles after the edge at which it was accepted (E0 in ``doc/plan.rst``), when the egress port is ready.
+* The first copy of a descriptor accepted into an idle engine is transferred at most 14 cycles after the edge at which it was accepted (E0 in the Moundbuilder-MRE plan, section Slice pipeline), when the egress port is ready.
 * Each slice holds ``ACTIVE_LISTS`` (4) list contexts. A descriptor that has passed its window check waits while all contexts are busy. The walker works on two lists at a time, in the order in which they were admitted, and a list that has read ``QUOTA`` nodes while another list waits goes to the back of that order. With every context holding a list and the egress ready, a waiting descriptor takes a context within ``ACTIVE_LISTS`` times the remaining receivers of the shortest active list, plus 32 cycles.
 
 Register port

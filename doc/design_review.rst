@@ -1,0 +1,114 @@
+Moundbuilder-MRE design review
+==============================
+
+Before design work started, the plan was reviewed against the requirements and the specification's limits, independently of its writing. Each finding was worked through as a concrete case and kept only if the case fails. Rows R1 to R13 are those findings. Rows C1 to C7 were found later by working further cases through the plan, and were reviewed in the same way. Every row gives the outcome in this design and the test or run that covers it. The testbench runs are described in :doc:`verification` and the models in :doc:`models`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 32 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - serious
+     - An idle slice's clock gate stays closed through reset, so its synchronous reset never acts and its credit counter and contexts keep their power-up values. Credits that the spine returns after ``busy`` has fallen are not counted either. A few one-receiver descriptors with egress backpressure use up the slice's credits, and the engine hangs.
+     - The gate's enable is the OR of ``wake``, the slice's reset, its own work and any output credit still owed. ``in_ready`` stays low until every slice has left reset.
+     - Testbench: reset from a random state with all slices idle, and more one-receiver descriptors than the return entries hold under egress backpressure. Four-state reset simulation.
+   * - R2
+     - serious
+     - Two descriptors of one slot arrive back to back. The second reads the window before the first one's write commits and is checked after it, so it sees neither the new SRAM word nor a pending write, and a duplicate is accepted.
+     - The check stage compares its slot with every window write issued after its own read, pending or committed, and takes the newest.
+     - Murphi lookup pipeline model. Testbench: duplicates and near-duplicates of one slot at spacings of 1 to 4 cycles.
+   * - R3
+     - serious
+     - Software rewrites the window of slot s while a descriptor of s is between its read and its write. The descriptor's update, computed from the old word, lands after ``reg_ack`` and overwrites the new entry, so the re-keyed sender's packets are dropped as stale.
+     - A register write to a window is committed through the window write slot as the newest write to its slot and takes part in the same comparison.
+     - Murphi lookup pipeline model with register writes. Testbench: window write while traffic of that slot is in flight.
+   * - R4
+     - serious
+     - One egress port stalls holding a copy of slice s. A later copy of s for the same receiver leaves on the other port first.
+     - A copy of a slice goes to a port only when no older copy of that slice waits at the other port.
+     - Testbench: each egress port stalled alone under traffic, with a per-receiver order check.
+   * - R5
+     - moderate
+     - The divider is held in core reset, so ``sns_clk`` has no edge during reset and the sensor interface keeps its power-up state.
+     - A third reset synchroniser on ``sns_clk``, asserted with the core reset and released two ``sns_clk`` edges after the divider starts.
+     - Four-state reset simulation. Testbench: core reset during a conversion, and a conversion requested in the first cycle after reset.
+   * - R6
+     - moderate
+     - A group that uses all 1,024 nodes of a slice has 2,048 receivers, which does not fit an 11-bit count.
+     - The receiver count is 12 bits.
+     - Testbench: one group that uses every node of a slice.
+   * - R7
+     - moderate
+     - When every list context holds a long list, a short list waits until one of them ends, and with 2 contexts the quota preempts nothing.
+     - None. A list parked outside its context could be overtaken by a later list of its group and break copy order. The quota shares the walker among the active lists, and the interface specification states the worst wait.
+     - Testbench: ``ACTIVE_LISTS`` long lists and a short one, checking the stated bound.
+   * - R8
+     - serious
+     - The locked ``cells`` limits are twice the estimates, so synthesis may reach three times an estimate before the size check fails.
+     - None. ``cells`` is a ceiling against a runaway synthesis, because settings alone move the count by about half. The estimates are the sizing targets for ``ACTIVE_LISTS`` and are measured on the placed design.
+     - Cell counts at synthesis and placement in runs/ for each ``ACTIVE_LISTS`` tried.
+   * - R9
+     - serious
+     - M6 and M8 both run horizontally, so a top grid of M8 and M9 with vias through M7 does not reliably reach the slices' M6 pins, and the drop along M6 is counted at neither level. Bumps modelled as single points on a 50 um grid give about 2% at the top and miss 1% at the sensor.
+     - Vertical M7 straps over the slices cross every slice M6 pin, and the slice's own run is fed at those crossings. Bumps are modelled as feed points across the pad, with a VDD and VSS pair over the sensor.
+     - Sign-off grid and IR checks at both levels. The project's sensor-pin drop script.
+   * - R10
+     - moderate
+     - The estimates are placed counts, but sizing on the synthesized count lets hold and tree buffers (about 750 SRAM inputs a slice need hold repair) push the engine to about 140,000 cells.
+     - ``ACTIVE_LISTS`` is set against placed counts, using the growth seen on the first placed slice.
+     - Cell counts at synthesis, placement and routing in runs/.
+   * - R11
+     - moderate
+     - Slices flipped about the x axis cannot keep their pins on both M4 and M6 on the top's tracks. One layer is 8 nm off, and the router marks spacing errors on about 500 pins.
+     - Upper slices are translated copies (R0 and MY). Slice pins are on M4 only, and every slice origin lies on the row and M4 track grids.
+     - Sign-off routing checks at the top. The CI floorplan script checks the pin layer and the origins.
+   * - R12
+     - moderate
+     - The crossing at the sensor was counted as 900 vertical tracks, but only M7 runs vertically over the sensor (375 tracks) and 650 to 800 wires must pass.
+     - The buses use M7 over the sensor and M5 and M7 in the strips beside it, about 1,870 tracks in all. The sensor's power vias stay out of the bus columns.
+     - Top global route with no overflow in the sensor band, with the congestion map in the run record.
+   * - R13
+     - moderate
+     - The latency table left out the wait of one cycle for the window read slot.
+     - The table gives the wait. With it, and with the spine stage that gives ``wake`` its two cycles ahead of ``in_valid``, the first copy transfers at E12, within the limit of 14.
+     - Latency run with descriptors arriving in each slot phase.
+   * - C1
+     - serious
+     - A group's list is changed under traffic. D1 walks the old 500-node list, on which receiver R is last. Software commits a new list with R first, and D2, accepted after ``reg_ack``, reaches R hundreds of cycles before D1 and overtakes it.
+     - Each started list keeps its group. A descriptor that sees a changed group entry waits until the older lists of its group have finished, and a second group-entry write waits while such a hold is pending.
+     - Testbench order run.
+   * - C2
+     - serious
+     - A 256-bit copy that carries 192 header bits and 64 bits of next hop has no room for the buffer handle and the receiver tag.
+     - The copy carries 192 header bits, the 32-bit handle, the 16-bit tag, a 15-bit next hop and a last flag. The template's other bits are reserved.
+     - All testbench runs check copies bit for bit.
+   * - C3
+     - serious
+     - One sender sends to two group SAs that hash to one slice. Both SAs share the sender's window, their sequence numbers interleave, and valid packets are dropped as replayed or stale.
+     - The descriptor's sender field is a window slot that software allocates to each (group SA, sender) pair in a slice.
+     - Testbench replay run.
+   * - C4
+     - moderate
+     - A conversion request made just after reset is acknowledged while the sensor interface is still in reset, and is lost.
+     - Register requests wait until the sensor interface has left reset.
+     - Testbench sensor run.
+   * - C5
+     - serious
+     - A reset of the register port alone during a write clears the address that the core is still using, and the data is written to an unrelated table entry.
+     - Address, direction and data are held in registers without reset that load only when the front end is idle and sees the core idle.
+     - Testbench reset runs.
+   * - C6
+     - moderate
+     - Hold at the sensor's pins depends on values that are not specified, the sensor's earliest output time and its ``REQ`` hold.
+     - ``REQ`` is launched and ``DATA`` and ``DONE`` are captured on the falling edge of ``sns_clk``, 7.5 ns from the sensor's edge.
+     - Hold timing at FF in sign-off, and the project's flat timing run.
+   * - C7
+     - minor
+     - The shared source address was to be held in an engine register, but no output can carry it, because the copy holds the header less the source address.
+     - The engine holds no source address, and the forwarding pipeline adds it to the copies.
+     - All testbench runs check copies bit for bit.

@@ -1,0 +1,519 @@
+Moundbuilder-MRE plan
+=====================
+
+Moundbuilder-MRE is the multicast replication engine of the carrier router chip. It takes one 256-bit packet descriptor a cycle from the forwarding pipeline, checks the sender's anti-replay window, walks the group's receiver list and sends one 256-bit copy descriptor for each receiver, with the receiver's outer IPv6 header built from a template. Packet data never enters the engine. The engine is built in ASAP7 at 1.0625 GHz (941 ps) and signed off at SS, 0.63 V and 100 C with on-chip variation, with hold also checked at FF.
+
+The engine is a spine and four identical slices. The spine hashes each descriptor's group to one slice, carries the descriptor to it and merges the copies of the four slices onto two egress ports. A slice holds the tables of the groups that hash to it and does all the work of a group. The slice is hardened once as ``mre_slice`` and placed four times in ``mre_top``. The engine holds about 120,000 placed cells, 32 SRAM macros and the on-die temperature sensor ``tsensor``.
+
+This document is the specification of the engine's structure, floorplan and clocking. Everything that can be seen at the ports and registers is in :doc:`the interface specification <interface>`, which this document does not repeat.
+
+Data flow
+---------
+
+1. The spine accepts a descriptor when ``in_valid`` and ``in_ready`` are both high, selects the slice from the group and sends the descriptor up the spine to that slice over a credited link.
+2. The slice reads the group entry (list head and receiver count) and the window entry of the descriptor's slot in the same cycle.
+3. While the window check decides whether the descriptor is fresh, the head node is read speculatively from the group entry. The copies of a dropped descriptor are squashed before they leave the slice.
+4. A fresh descriptor takes one of ``ACTIVE_LISTS`` list contexts. The walker reads the nodes of two lists in flight, alternating between them, and forms each next node address in the cycle in which the node returns.
+5. Each node gives two receivers. For each receiver the rewriter reads the tunnel template, fills in the fields of the copy and writes the copy to the slice's output register.
+6. The spine takes the copies of the four slices and drives them on ``eg0_*`` and ``eg1_*``, keeping the order of each slice.
+
+Slice and table index
+~~~~~~~~~~~~~~~~~~~~~
+
+The slice and the table index of a group are defined in the interface specification, section Slice and table index. The slice is the XOR of the five 2-bit fields of the group, so groups that software numbers in sequence are spread over all four slices. You can compute the place of every group in software and fill its tables there.
+
+Slice pipeline
+--------------
+
+Edges are counted from E0, the rising edge of ``clk`` at which ``in_valid`` and ``in_ready`` are both high. The window SRAM alternates between a read slot and a write slot, so a descriptor that reaches the slice when the window port is in its write slot waits one cycle. The table gives both cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or event
+     - Place
+     - Read slot free
+     - Write slot first
+   * - ingress skid buffer, and ``wake`` to the selected slice (the hash is formed before E0)
+     - spine, south edge
+     - E0
+     - E0
+   * - descriptor on its way up the spine
+     - spine, middle
+     - E1
+     - E1
+   * - descriptor at the slice's pins
+     - spine, beside the slice
+     - E2
+     - E2
+   * - slice ingress register
+     - slice pin edge
+     - E3
+     - E3
+   * - wait for the window read slot
+     - slice
+     -
+     - E4
+   * - group table and window SRAMs take the address
+     - slice
+     - E4
+     - E5
+   * - node bank takes the head pointer, window word registered
+     - slice
+     - E5
+     - E6
+   * - template SRAMs take receiver 0's template index, verdict registered
+     - slice
+     - E6
+     - E7
+   * - template word registered
+     - slice
+     - E7
+     - E8
+   * - copy built in the slice output register
+     - slice pin edge
+     - E8
+     - E9
+   * - spine return register
+     - spine
+     - E9
+     - E10
+   * - egress register, ``eg*_valid`` high
+     - spine, south edge
+     - E10
+     - E11
+   * - copy transferred
+     -
+     - E11
+     - E12
+
+The slice's ``wake`` must be high from two cycles before its ``in_valid`` (see the interface specification, section Slice protocol). ``wake`` leaves the spine with the skid buffer at E0, so the descriptor is presented at the slice's pins from E2 and the slice takes it at E3. The stage at E2 also splits the wire up the spine.
+
+The specification's limit is a first copy within 14 cycles of E0 when nothing else is in flight. The worst case transfers at E12, so 14 - 12 = 2 cycles are left for register stages that the wires of the floorplan may need. A slice sends one copy a cycle on four return credits only while the loop from sending a copy to getting its credit back takes at most four cycles. A wire stage added on a slice link lengthens that loop, so it needs a return credit added with it.
+
+Walker loop
+~~~~~~~~~~~
+
+The walker forms the next node's address in the cycle in which its node returns, from E5 to E6 and again for each following node. This is the hardest path of the slice. It contains the node SRAM's access, the bank-select mux, the pointer mux and the fan-out to the address pins of four banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - clock period
+     - 941
+   * - node SRAM access, 218 ps with the 10% derate for typical-only views
+     - 240
+   * - SRAM address setup
+     - 50
+   * - setup uncertainty
+     - 28
+   * - left for the muxes, the fan-out and their wires
+     - 941 - 240 - 50 - 28 = 623
+
+The logic and wires in those 623 ps carry the 5% OCV derate, so they may take about 623 / 1.05 = 593 ps before the derate. These figures rest on the typical-only SRAM views and are estimates. The banks stand round the walker with their pin edges facing it, so the fan-out wire stays short (see Floorplan).
+
+Memories
+--------
+
+Each slice holds eight single-port SRAM macros, 32 in the engine. Each SRAM sits behind a wrapper. The entry layouts are in the interface specification, section Address map. Sizes are taken from the macros' LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um\ :sup:`2`)
+     - Traffic use
+   * - group table
+     - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42
+     - 351.12
+     - one read a descriptor
+   * - anti-replay windows
+     - ``fakeram_256x128``
+     - 1
+     - 16.72 x 84
+     - 1,404.48
+     - one read and one write a descriptor
+   * - node banks
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42
+     - 4 x 702.24 = 2,808.96
+     - one read a node, bank ``node[9:8]``
+   * - tunnel templates
+     - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84
+     - 2 x 1,404.48 = 2,808.96
+     - one read a copy, both macros together
+
+The macros of one slice cover 351.12 + 1,404.48 + 2,808.96 + 2,808.96 = 7,373.52 um\ :sup:`2`, and those of the engine 4 x 7,373.52 = 29,494.08 um\ :sup:`2`. The SRAMs have no reset, so you must write every entry that traffic will use before traffic starts (see :doc:`integration`). Their timing views are typical only, so every timing run derates them by 10% instead of the 5% OCV of the standard cells.
+
+Anti-replay windows
+-------------------
+
+The window SRAM has one port, which serves a read slot and a write slot in alternate cycles. A descriptor reads its window entry in a read slot and its update is written in a later write slot, so a slice starts at most one descriptor every two cycles. The reads and writes of successive descriptors still overlap, so a second descriptor of one slot can read the window before the first one's update is written, and it must see that update.
+
+The check stage uses this rule. It compares its slot with every window write issued after its own read, whether the write is still pending or already committed to the SRAM, and takes the newest of them in place of the word that it read. If there is none, it uses the word it read. Comparing only pending writes is not enough, because a write that commits between the read and the check is then missed and a duplicate is accepted.
+
+A register write to a window entry is committed through the same write slot. It is written after every traffic update whose check came before it, so it is the newest write to its slot. It takes part in the same comparison, so a descriptor that is already past its read but is checked after the commit checks against the new word, and its update is computed from it. The outcome for software is in the interface specification, section Collisions.
+
+The descriptor's slot field names a window, not a sender. Sequence numbers are counted for each security association, so two group SAs of one sender in one slice need two windows. The specification's rule is that software allocates one slot to each (group SA, sender) pair in a slice and the engine uses only the slot that the descriptor names.
+
+These rules are checked in the Murphi models described in :doc:`models`.
+
+List contexts and the walker
+----------------------------
+
+A slice holds ``ACTIVE_LISTS`` list contexts, set in the package ``mre_pkg``. The planned value is 4, and 2 to 6 are accepted (see Sizing). A fresh descriptor takes a free context. When every context is busy it waits, and the interface specification gives the worst wait in section Performance.
+
+The contexts are kept in admission order. The first two are in flight, and the walker alternates its node reads between them, the older one first. A list that has read ``QUOTA`` nodes in its turn while another list waits goes to the back of the order, and the next list in the order comes into flight. A new list joins at the back. Preemption moves a list only within the contexts and does not park it outside them, because a later list of the same group could then overtake it.
+
+A later list of a group never overtakes an earlier list of the same group. Both lists walk the same nodes from the same head (the group-entry hold below makes sure of that). The earlier list started first, and in the rotation it always has its turn before the later list has the same turn, since both joined at the back and move back only after a full turn. Within a turn each list reads at most ``QUOTA`` nodes while another waits, and two lists in flight read at the same rate with the older first. The later list therefore reads each node only after the earlier list has read it. The rewriter takes receivers in the order of the node reads, and the egress merge keeps each slice's order, so the copies for a receiver leave in the order of the descriptors.
+
+Group-entry hold and DRAIN
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The argument above needs two lists of one group to use the same list. When software commits a new group entry while the group has traffic, a later descriptor would otherwise start on the new list while an earlier one is still on the old list. With a 500-node list that has receiver R last, and a new list that has R first, the later descriptor's copy for R would leave hundreds of cycles before the earlier one's.
+
+The specification's rule is the group-entry hold. Each started list keeps the index of its group. A descriptor that reads a group entry committed after older lists of its group started waits, before it takes a context, until those older lists have sent their last copy. While such a hold is pending, a second group-entry write waits, so a slice has at most one hold at a time. STATUS bit 2 shows the hold.
+
+Nodes and templates of a list in use are not protected in this way. DRAIN marks every list started so far and reads 1 until each marked list has sent its last copy to the spine. The safe way to change a list is in :doc:`integration`.
+
+Rewriter
+--------
+
+For each receiver the rewriter reads both template macros in one cycle and builds the copy as the interface specification, section Copy descriptor, defines it. It adds the descriptor's length to the template's payload length field, copies the handle and the receiver's tag, takes the next hop from template bits 206:192 and sets ``last`` on the last copy of the descriptor. A dropped descriptor's copies are squashed here, because the verdict (E6) arrives after the speculative head read (E5).
+
+The 256-bit copy has room for 192 header bits, the 32-bit handle, the 16-bit tag, a 15-bit next hop and the last flag, and for nothing more. The specification's rule is therefore that the next hop is 15 bits and the template's bits 255:207 are reserved. The IPv6 source address is the same for all copies and has no room in the copy. The specification's rule is that the engine holds no source address and the forwarding pipeline adds it.
+
+Egress merge
+------------
+
+Each slice has a spine return register and four return entries behind it, which it uses by credit. Both egress ports can take a copy from any slice, and the two ports do not take the same slice in one cycle. A copy of a slice goes to a port only when no older copy of that slice waits at the other port. Without this rule a copy stalled at one port would be passed by a later copy of the same slice on the other port, and a receiver could see two copies out of order. Copies of different slices may leave in any order. To sustain two copies a cycle, the arbiter must load both ports in a cycle in which two slices have copies and both ports are free.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period ``func``
+     - Period ``shift``
+     - Uncertainty hold / setup
+     - Domain
+   * - ``clk``
+     - port ``clk``
+     - 941 ps
+     - 10 ns
+     - 8 / 28 ps
+     - spine and slices
+   * - ``reg_clk``
+     - port ``reg_clk``
+     - 5 ns
+     - 10 ns
+     - 8 / 150 ps
+     - register port front end, asynchronous to ``clk``
+   * - ``sns_clk``
+     - generated, ``clk`` divided by 16
+     - 16 x 941 = 15,056 ps
+     - not defined (``clk`` is selected)
+     - 8 / 28 ps
+     - sensor interface
+
+The divider is a counter in the spine, clocked by ``clk`` and held while the core is in reset. Its output passes through a clock mux that selects ``clk`` when ``test_mode`` is high. ``sns_clk`` is created on the mux output as a clock generated from ``clk``, not on the counter's register, and the two are timed as related clocks, so paths between the sensor interface and the core are checked like any other path. The sensor's ``CLK`` pin is driven by ``sns_clk`` itself.
+
+Sensor interface
+~~~~~~~~~~~~~~~~
+
+The sensor's timing is known only as its latest output time (2.5 ns after its rising edge) and its ``REQ`` setup (1 ns). Its earliest output time and its ``REQ`` hold are not known. The specification's rule is that the engine launches ``REQ`` and captures ``DATA`` and ``DONE`` on the falling edge of ``sns_clk``. The divider toggles its output every 8 ``clk`` cycles, so ``sns_clk`` has a duty cycle of exactly 50% and its falling edge lies 8 x 941 = 7,528 ps from the sensor's rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Margin before the engine's delays
+   * - ``REQ`` setup at the sensor
+     - 7,528 - 1,000 - 28 = 6,500 ps, less the launch flop and wire
+   * - ``REQ`` hold at the sensor
+     - 7,528 - 8 = 7,520 ps, whatever hold the sensor needs below that
+   * - ``DATA`` and ``DONE`` setup at the engine
+     - 7,528 - 2,500 - 28 = 5,000 ps, less wire and flop setup
+   * - ``DATA`` and ``DONE`` hold at the engine
+     - 7,528 - 8 = 7,520 ps, even if the outputs change at once after the edge
+
+Any earliest output time and any ``REQ`` hold up to about 7.5 ns is therefore met, so neither unstated value matters. The sensor's Liberty views use 0 ns for both.
+
+Slice clock gate
+~~~~~~~~~~~~~~~~
+
+Each slice has one clock gate at its clock pin, with its test enable on ``scan_en``. Its enable is the OR of ``wake``, the slice's reset, the slice's own work and any output credit that the spine still owes it. The reset term makes sure that a synchronous reset acts in an idle slice, and the credit term makes sure that every credit the spine returns after ``busy`` falls is counted. Without them an idle slice keeps its power-up state through reset, or loses credits until the engine hangs.
+
+The gate sits inside the slice and not in the spine. All four instances then carry the same gate and the same tree behind their clock pins, and the top's clock tree has to balance only the four pins. A gate in the spine would give the mirrored instances different insertion delays.
+
+Resets
+------
+
+The interface specification, section Resets, states what each reset does. This section gives the structure behind it and derives the minimum lengths.
+
+``rst_n`` and ``reg_rst_n`` are each asserted asynchronously and released through a two-stage synchroniser in the spine. All other registers use synchronous reset, because ASAP7 scan flops have no asynchronous reset. The spine carries the core reset to each slice through two pipeline stages, one for each half of the wire. The sensor interface has a third synchroniser, on ``sns_clk``. It is asserted with the core reset and released two ``sns_clk`` edges after the divider starts, because the divider does not run while the core is in reset and the sensor interface would otherwise see no edge with its reset applied.
+
+While the core is in reset, and until every slice has left reset, ``in_ready`` is low and both egress ports are idle. A register request waits without ``reg_ack`` until the core is out of reset and the sensor interface is out of reset too. The specification's rule is that the second condition holds for every register request, not only for the sensor's, because a conversion request acknowledged while the sensor interface was still in reset would be lost.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - What ``rst_n`` must cover, with ``clk`` running
+     - ``clk`` cycles
+   * - core synchroniser, which asserts at once
+     - 0
+   * - reset pipeline to the slices
+     - 2
+   * - slice clock gate opening on the reset, and one edge at the slice's registers
+     - 2
+   * - two ``sns_clk`` periods
+     - 2 x 16 = 32
+
+The reset pipeline and the slices need 4 cycles. The length is set by the sensor side at two ``sns_clk`` periods, 32 cycles, so that one minimum applies to all registers that ``rst_n`` clears, the sensor interface's included, however the pulse falls against the divider's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What ``reg_rst_n`` must cover, with ``reg_clk`` running
+     - ``reg_clk`` cycles
+   * - front-end synchroniser, which asserts at once, and the request level falling
+     - 1
+   * - core seeing the request level fall and lowering its done level (two ``clk`` stages and one more edge, 3 x 941 ps, within one ``reg_clk`` cycle)
+     - 1
+   * - done and core-busy levels through their two-stage synchronisers
+     - 2
+
+These add to 4 cycles. The specification doubles them to 8 ``reg_clk`` cycles, so that the front end leaves reset with the core's true levels in both synchronisers whatever the phase of ``clk`` against ``reg_clk``.
+
+Register port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register port front end runs on ``reg_clk`` and the access is made on ``clk``. Three levels cross: the request level into ``clk``, and the done level and the core-busy level back into ``reg_clk``, each through a two-stage synchroniser. The direction, address and write data cross as qualified data, held in registers that have no reset. These registers load only when the front end is idle and sees the core idle, and they stay unchanged until the core has finished.
+
+The specification's rule is that these registers have no reset, because a reset of the register port alone can come in the middle of a write. If it cleared the address while the core was still using it, the core would write the data to an unrelated entry. The core instead completes the access it took with the address and data it took, and the front end waits for the core-busy level to fall before it loads the next access. Read data crosses the same way, held stable by the done level.
+
+Floorplan
+---------
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice outline is about 150 x 135 um, fixed at RTL freeze so that cells, taps and macros fill 53% of the core on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um\ :sup:`2`)
+   * - cells, 26,000 at an assumed average of 0.12 um\ :sup:`2` (about eight 54 nm sites of a 0.27 um row, with scan flops, clock tree and repair buffers)
+     - 3,120
+   * - taps and end caps, about 7,400 ``TAPCELL_ASAP7_75t_R`` of 0.029 um\ :sup:`2` (six a row every 25 um over 500 rows, and both ends of each row and of each row cut at a macro)
+     - 216
+   * - macros
+     - 7,373.52
+   * - total
+     - 10,709.52
+
+At 53% this needs 10,709.52 / 0.53 = 20,207 um\ :sup:`2`, or 149.7 um at a height of 135 um. The height holds a template macro (84 um) and a node bank (42 um) on top of each other with 9 um to spare. The width is rounded to a whole number of 0.108 um (two sites, three M1 and M3 tracks), 150.012 um, so that the mirrored instances keep their rows on the site grid. The height, 135 um, is 500 rows. The utilization of the 150.012 x 135 um outline is 10,709.52 / 20,251.6 = 52.9%. The average cell area is an assumption, and the outline is set again from the placed count at RTL freeze.
+
+Inside the slice, logic takes a band along the pin edge. The four node banks stand close round the walker with their pin edges towards it, the templates next to the rewriter, and the group and window tables near the ingress logic. Macros are placed R0 or MY only, because their pins are on a vertical edge on M4.
+
+Top die
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - die
+     - about 370 x 285 um, 370 / 285 = 1.30 times as wide as tall
+   * - ``u_slice0``
+     - south-west, R0
+   * - ``u_slice1``
+     - north-west, R0
+   * - ``u_slice2``
+     - south-east, MY
+   * - ``u_slice3``
+     - north-east, MY
+   * - spine
+     - 65 um wide between the slice columns, full die height
+   * - channel between stacked slices
+     - about 6 um, at most 10 um
+   * - ``u_sensor``
+     - 24 x 24 um at the spine's center, 4 um placement keep-out all round
+
+The width is 150 + 65 + 150 = 365 um of slices and spine with 2.5 um at each side. The height is 135 + 5.4 + 135 = 275.4 um (see the channel below) with about 5 um at the bottom and top. The right slices are mirror images of the left ones about the spine, so every slice's pins face the spine. The upper slices are copies of the lower ones moved up and not flipped, so their pins stay on the top's M4 tracks.
+
+Each slice's origin lies on the row grid (0.27 um) and on the M4 track grid (0.048 um). Both grids meet every 2.16 um, so the offset between a lower and an upper slice is a multiple of 2.16 um. The offset nearest to 135 + 6 um is 65 x 2.16 = 140.40 um, which gives a channel of 5.40 um.
+
+Slice pins are on M4 only, spread over the middle 80% of the spine-facing edge (108 um of 135 um), with the clock pin at the middle. The sensor is centered on the spine and on the channel between the slices. Its keep-out reaches 12 + 4 = 16 um above and below the channel's center, and the nearest slice pins are 2.7 + 13.5 = 16.2 um from it, so the spine's logic for the slice pins need not sit in the sensor's band.
+
+The spine's width is set by its buses, not by its cells. 16,000 cells at 0.12 um\ :sup:`2` need 1,920 um\ :sup:`2`, about 11% of the 65 x 285 um spine less the sensor. Near the south edge about 1,300 wires run vertically on M5 (0.048 um pitch) and M7 (0.064 um pitch), which offer 1 / 0.048 + 1 / 0.064 = 36.5 tracks per um. The 65 um spine has 2,370 such tracks, so the buses use about 55% of them.
+
+Bus crossing at the sensor
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sensor blocks M1 to M5, so only M7 runs vertically over it. The wires that pass the sensor's height are those of the two upper slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires past the sensor
+     - Count
+   * - copy returns of ``u_slice1`` and ``u_slice3`` (256 bits and valid)
+     - 2 x 257 = 514
+   * - descriptor to the upper slices, shared, with a valid for each
+     - 128 + 2 = 130
+   * - ``wake``, ``in_credit``, ``out_credit``, ``busy`` and reset, each slice
+     - 2 x 5 = 10
+   * - register access out (shared write, address and data, a request each) and back (``cfg_ack`` and ``cfg_rdata``, each slice)
+     - 47 + 2 + 2 x 33 = 115
+   * - scan, 8 in and 8 out for each slice, and ``scan_en``
+     - 2 x 16 + 1 = 33
+   * - total
+     - 802
+
+The data and control wires alone are 654, and the register and scan wires bring the total to 802. The tracks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Tracks
+   * - over the sensor, M7 on 24 um
+     - 24 / 0.064 = 375, less the power vias that feed the sensor
+   * - two strips of (65 - 24) / 2 = 20.5 um beside it, M5 and M7
+     - 2 x (427 + 320) = 1,494
+   * - total
+     - about 1,870
+
+The strips alone hold the 802 wires at 54% of their tracks, so the crossing uses M7 over the sensor and M5 and M7 beside it, and the sensor's power vias are kept out of the bus columns. Repeaters and registers for the crossing are placed above and below the sensor, outside its keep-out.
+
+Top-level pins
+~~~~~~~~~~~~~~
+
+Besides ``clk`` and ``rst_n``, the south edge carries ``in_*``, ``in_ready`` and both egress ports, 1 + 256 + 1 + 2 x 258 = 774 pins. Placed on every second track of M5 and M7 over the spine's 65 um, it has room for 65 / 0.096 + 65 / 0.128 = 677 + 507 = 1,184 pins. The west edge carries the register port, the resets, ``reg_clk``, ``scan_en``, ``test_mode`` and the 74 scan pins.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Share of the 2.5% IR limit
+   * - ``mre_slice``
+     - M1 and M2 rails, M5 and M6 straps, straps over each SRAM, pins on M6
+     - 0.7% (4.4 mV at 0.63 V)
+   * - ``mre_top``
+     - spine rails and M5 and M6 straps, M8 and M9 mesh, vertical M7 straps over the slices that cross every slice M6 pin, M6 straps over the sensor
+     - 1.8% (11.3 mV)
+
+A cell in a slice sees the drop of the top grid down to the slice's pins and the drop of the slice's grid below them, so the two add, and 0.7% + 1.8% = 2.5% (15.75 mV). M6 and M8 both run horizontally, so the top reaches the slices through vertical M7 straps that cross the slices' M6 pins. The slice's own run is fed at those crossing points and not along its whole M6 pins, so the drop along M6 is counted at the slice level.
+
+The top is fed at VDD and VSS bumps on a 50 um grid for each rail. Each bump is modelled as feed points spread across its pad, not as one point, and a VDD and VSS pair sits over the sensor. M8 and M9 are densest over the spine's center. The sensor's reading tracks VDD, so its VDD pins must see at most 1% (6.3 mV) at the top. M6 straps over the sensor reach its M5 pins.
+
+Power and drop are taken at SS with an assumed 2 mW for each SRAM (16 mW a slice, 64 mW in all, 101.6 mA at 0.63 V) and 0.6 mA for the sensor (0.378 mW).
+
+Idle standard-cell power must be at most 15% of the full-load figure, because multicast is rare most hours. Three things make that ratio:
+
+* the slice root gates, which stop a whole slice that has no work
+* enable gates on the wide registers, so that the descriptor, template and copy registers are clocked only when they load
+* a spine that runs no clock for idle work, with its wide ingress, return and egress registers gated as well
+
+Full load is the sustained workload run of the testbench. Idle is the same engine with ``clk`` running and no traffic or register access.
+
+Timing constraints
+------------------
+
+The SDC is in ps and fF, one file for each mode and level, arranged by clock and interface. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, both are 1 and each chain shifts at 100 MHz on its functional clock. ``sns_clk`` exists only in ``func``.
+
+Port delays count from the mean clock arrival at the block's registers, so the clock's insertion delay does not eat into a budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay
+     - Output delay
+   * - ``in_*``, ``eg*_ready``, ``in_ready``, ``eg*_valid``, ``eg*_desc``
+     - ``func``
+     - 425 ps
+     - 470 ps
+   * - ``reg_*``
+     - ``func``
+     - 2.0 ns
+     - 2.0 ns
+   * - all ports
+     - ``shift``
+     - 40% of the period
+     - 40% of the period
+   * - slice ports (``mre_slice``)
+     - ``func``
+     - 400 ps
+     - 400 ps
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF. Each input register on ``in_*`` and ``eg*_ready`` is a skid buffer, so ``in_ready`` and both ``eg*_valid`` come straight from registers. A top input then has 941 - 425 - 28 = 488 ps to its first register, less setup, and an output has 941 - 470 - 28 = 443 ps from the clock.
+
+The slice budgets come from the top floorplan. Slice inputs go to registers near the pin edge and slice outputs come from them, so the slice needs far less than its 941 - 400 - 28 = 513 ps. The spine registers at the other end of each slice link (E2 and the return register) stand beside the slice's pins, so the top's 400 ps hold a clock-to-output and a short wire. The long wires run between spine registers, from E1 at the spine's middle up to about 160 um to the farthest upper-slice pins, with a full cycle for them. The flat timing run checks every path across the boundary with extracted parasitics.
+
+Each crossing between ``clk`` and ``reg_clk`` and each asynchronous input (``rst_n``, ``reg_rst_n`` and the sensor's ``ALARM``) is bounded by ``set_max_delay`` of at most 941 ps, with its hold check cut. The sensor's Liberty views give 2.5 ns as the latest clock-to-output and 1 ns of setup on ``REQ``.
+
+Timing runs from the first placement on include scan flops, clock gates, the uncertainties and 5% OCV. SRAM arcs are derated by 10% instead, because their views are typical only. The OCV derate covers random process variation of path delay, which is discussed in AVATAR: NN-Assisted Variation Aware Timing Analysis and Reporting for Hardware Trojan Detection, section III.B.
+
+Test
+----
+
+Scan uses ASAP7's ``SDFH`` flops. They are swapped in after the floorplan and stitched by location after the first global placement. A slice has 8 chains of balanced length, each on a top-level scan port of its own. The spine has separate chains for each functional clock, four on ``clk`` and one on ``reg_clk``, 4 x 8 + 4 + 1 = 37 in all. The sensor interface runs on ``clk`` in ``shift`` through the clock mux, so its flops are in ``clk`` chains.
+
+No chain ends on a synchroniser's first stage. That flop must drive only its second stage, to keep the most time for a metastable state to resolve. The chain order and the port numbering are in the interface specification, section Test.
+
+A scan shift simulation runs a pattern through every chain of the routed netlists.
+
+Sizing
+------
+
+The estimates are 26,000 cells a slice and 16,000 in the spine, 4 x 26,000 + 16,000 = 120,000 in the engine. They are placed counts: scan flops, clock tree and repair buffers are in, and fill, decap and taps are out. Placed counts are used because hold and tree buffers add a share that a synthesized count does not show. A slice has 42 + 138 + 4 x 74 + 2 x 138 = 752 SRAM input pins (address, write data, chip enable and write enable), and each may need hold repair at FF.
+
+The specification's ``cells`` limits are 52,000 for the slice and 32,000 for the top, twice the estimates. They are ceilings against a runaway synthesis, not sizing targets, because synthesis settings alone move the count by about half. The estimates are the sizing targets.
+
+``ACTIVE_LISTS`` moves the slice's size more than any other setting. It is set from the first synthesis, using the growth from synthesis to placement seen on the first placed slice, and checked again on the routed slice. When you change it, record the counts at synthesis, placement and routing in runs/, as for every value tried before.
+
+Verification and sign-off
+-------------------------
+
+The specification and the Python reference model in model/ come before the RTL. The reference model gives the copies and register values that a stream of descriptors and register accesses must produce.
+
+The anti-replay rules are model-checked in Murphi before the slice RTL is written. One model covers the descriptor and window messages, the other the slice's lookup pipeline cycle by cycle with its read and write slots and bypasses. ``make model`` runs them. What they check, what they leave out and what their writing settled are in :doc:`models`. Each counterexample becomes a testbench run.
+
+Equivalence of each netlist to the RTL is proven formally, after synthesis and on the last netlist of the layout flow. Why a netlist comparison catches what the tools change is discussed in Approaches for FPGA Design Assurance, section 4.1.3.
+
+The top-level testbench is self-checking and written from the specification. It checks each copy bit for bit, and :doc:`verification` describes its runs. The workload run prints ``FIGURE egress_copies_per_cycle`` over a saturated window and gives the activity for power. The latency run prints ``FIGURE first_copy_cycles`` for single descriptors sent into an idle engine in each slot phase. The sign-off command holds both figures to the specification's goals.
+
+The sign-off command judges both levels, the slice first and then the top with the slices as hardened blocks:
+
+.. code-block:: sh
+
+   signoff run signoff/mre_slice.toml
+   signoff run signoff/mre_top.toml
+
+``make signoff`` rebuilds both levels from a clean checkout to GDS and runs the command and the project's own checks. These cover flat timing across both levels, the scan shift simulation, a four-state reset simulation in which no control output is unknown after reset, the IR drop at the sensor's pins, the idle power ratio, utilization, channel widths, the die's aspect ratio and the SLVT share (at most 32% of cells). Results are recorded in the README and runs/.
