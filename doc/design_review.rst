@@ -112,3 +112,13 @@ Before design work started, the plan was reviewed against the requirements and t
      - The shared source address was to be held in an engine register, but no output can carry it, because the copy holds the header less the source address.
      - The engine holds no source address, and the forwarding pipeline adds it to the copies.
      - All testbench runs check copies bit for bit.
+   * - C8
+     - moderate
+     - The core reset asserts while ``REQ`` is high and ``sns_clk`` is low. The divider stops with ``REQ`` frozen high, and the sensor starts a conversion that nobody requested at the first ``sns_clk`` edge after the restart.
+     - ``REQ`` is gated by the sensor interface's reset, which asserts at once with the core reset.
+     - Testbench sensor run (core reset during a conversion) and the four-state reset simulation.
+   * - C9
+     - moderate
+     - The walker's pointer chase (node SRAM to bank select to pointer mux to four banks' address pins in one cycle) was the planned critical path, but the template port takes one receiver a cycle, so a list can use a node only every two cycles and the combinational loop buys nothing.
+     - The next pointer is registered in the list context and the next node is read one cycle later. The remaining single-cycle SRAM-to-SRAM paths are the speculative head read and the template address, given in the plan, section SRAM-to-SRAM paths.
+     - Slice unit test at 1.000 copies a cycle on one list, and the workload run's egress figure.

@@ -197,7 +197,7 @@ Performance
 
 * A slice starts at most one descriptor every two cycles and builds at most one copy a cycle. The engine sustains two copies a cycle at egress while at least two slices have copies to send and both ports are ready.
 * The first copy of a descriptor accepted into an idle engine is transferred at most 14 cycles after the edge at which it was accepted (E0 in the Moundbuilder-MRE plan, section Slice pipeline), when the egress port is ready.
-* Each slice holds ``ACTIVE_LISTS`` (4) list contexts. A descriptor that has passed its window check waits while all contexts are busy. The walker works on two lists at a time, in the order in which they were admitted, and a list that has read ``QUOTA`` nodes while another list waits goes to the back of that order. With every context holding a list and the egress ready, a waiting descriptor takes a context within ``ACTIVE_LISTS`` times the remaining receivers of the shortest active list, plus 32 cycles.
+* Each slice holds ``ACTIVE_LISTS`` (4) list contexts. A descriptor that has passed its window check waits while all contexts are busy. The walker works on two lists at a time, in the order in which they were admitted, and a list that has read ``QUOTA`` nodes while another list waits goes to the back of that order. A node takes two cycles of the template port. With every context holding a list and the egress ready, a waiting descriptor takes a context within 2 x ``ACTIVE_LISTS`` x ``QUOTA`` x ceil(r / (2 x ``QUOTA``)) + 32 cycles, where r is the number of receivers that the shortest active list has left.
 
 Register port
 -------------
@@ -276,11 +276,11 @@ The tables are SRAMs with no reset: software writes every entry that traffic wil
    * - ``0x2000``
      - STATUS
      - R
-     - bit 0 busy, bit 1 drain pending, bit 2 group hold pending, bits 6:4 lists active
+     - bit 0 busy (the access that reads STATUS is not counted), bit 1 drain pending, bit 2 group hold pending, bits 6:4 lists active
    * - ``0x2001``
      - DRAIN
      - R/W
-     - a write marks every list started so far. Bit 0 reads 1 until each marked list has sent its last copy to the spine
+     - a write marks every list that has passed its window check. Bit 0 reads 1 until each marked list has sent its last copy to the spine
    * - ``0x2002``
      - QUOTA
      - R/W
@@ -355,7 +355,7 @@ Collisions
    * - Requests that meet
      - Outcome
    * - register write of a group entry and descriptors of that group
-     - The new entry applies to every descriptor accepted after ``reg_ack``. A descriptor accepted earlier sees the old or the new entry. A descriptor that sees the new entry waits until every list of its group started with the old entry has sent its last copy, so copy order holds across the change.
+     - The new entry applies to every descriptor accepted after ``reg_ack``. A descriptor accepted earlier sees the old or the new entry. The commit waits until no descriptor is between its group read and its window check. A descriptor of that group that sees the new entry then waits until every list started before the commit has sent its last copy, so copy order holds across the change. Lists admitted after it wait behind it.
    * - two group-entry writes
      - The second is taken only after the first one's wait has ended, so its ``reg_ack`` may be late by the time that the old lists take.
    * - register write of a window entry and descriptors of that slot

@@ -91,10 +91,12 @@ The slice's ``wake`` must be high from two cycles before its ``in_valid`` (see t
 
 The specification's limit is a first copy within 14 cycles of E0 when nothing else is in flight. The worst case transfers at E12, so 14 - 12 = 2 cycles are left for register stages that the wires of the floorplan may need. A slice sends one copy a cycle on four return credits only while the loop from sending a copy to getting its credit back takes at most four cycles. A wire stage added on a slice link lengthens that loop, so it needs a return credit added with it.
 
-Walker loop
-~~~~~~~~~~~
+SRAM-to-SRAM paths
+~~~~~~~~~~~~~~~~~~
 
-The walker forms the next node's address in the cycle in which its node returns, from E5 to E6 and again for each following node. This is the hardest path of the slice. It contains the node SRAM's access, the bank-select mux, the pointer mux and the fan-out to the address pins of four banks.
+Two paths run from one SRAM's output to another SRAM's address in a single cycle, and they are the hardest paths of the slice. The group table's head pointer goes to the node banks for the speculative head read (E5), and receiver 0's template index goes from the node bank to the template SRAMs (E6). Each holds the SRAM's access, a bank-select or pointer mux and the fan-out to the address pins of several macros.
+
+The walker registers each following node's next pointer in its list context in the cycle in which the node returns, and reads the next node one cycle later. A node gives two receivers, and each receiver takes one cycle of the template port, so a list needs a node only every two cycles and the registered pointer costs no throughput (one list was measured at 1.000 copies a cycle in the slice's unit test). This takes the pointer chase, which the plan had as the walker's loop, off the critical paths.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,168 @@
+Verification
+============
+
+The top-level testbench ``mre_tb`` drives ``mre_top`` through its ports only, the way the forwarding pipeline and the control processor do. It programs every table entry that traffic uses through the register port, keeps a shadow of each table, and predicts from that shadow every copy that the engine must send. Each run is self-checking and ends with ``BENCH PASS`` or ``BENCH FAIL``. The bench is written from *Moundbuilder-MRE interface* and does not look inside the design.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/mre_tb.sv``
+     - bench top: clocks, resets, ingress driver, egress ready patterns, port monitors, register master, table helpers
+   * - ``tb/mre_tb_tests.svh``
+     - the runs, included by ``mre_tb.sv``
+   * - ``tb/mre_ref_pkg.sv``
+     - record type, slice hash, anti-replay check, copy builder
+   * - ``tb/mre_ref_model.sv``
+     - reference model: shadow tables, staging registers, counters, descriptor records and the copy checker
+   * - ``tb/mre_tb.f``
+     - file list, relative to the repository root
+
+Running
+-------
+
+You build the bench once and choose the run with ``+test``:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 3 --top-module mre_tb -f tb/mre_tb.f -Mdir build/tb/obj
+   build/tb/obj/Vmre_tb +test=workload +period_ns=0.941
+
+The file list names the kit's sequential, inverter and AND-OR cell models through ``$FLOW_HOME``, because the clock gate and the sensor clock mux are kit cells. The same list runs in the simulator of ``tools/``.
+
+.. list-table:: Plusargs
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Meaning
+   * - ``+test=NAME``
+     - ``workload``
+     - run to perform
+   * - ``+seed=N``
+     - 1
+     - seed of every random choice (tables, traffic, ready patterns)
+   * - ``+period_ns=P``
+     - 0.941
+     - ``clk`` period. ``reg_clk`` is always 5 ns with a phase offset of 1.37 ns
+   * - ``+watchdog_cycles=N``
+     - 600000
+     - ``clk`` cycles after which the run fails
+
+Inputs are driven 20% of a period after the rising edge, and outputs are sampled at the edge. Nothing is judged before both resets have been low for 40 ``clk`` cycles, so a run may start from any state.
+
+Reference model
+---------------
+
+The model sees each register write when its ``reg_ack`` arrives and each descriptor at the edge at which ``in_valid`` and ``in_ready`` are both high. It keeps the staging register of each slice word by word, so partial writes and mixed entries are predicted as the engine builds them. A table word that has never been written is unknown, and a descriptor that would use it stops the run with a bench error.
+
+At acceptance the model reads the group entry, applies the window rules in acceptance order for each slice, and records the verdict. The handle of every descriptor is unique, so each copy on either port is matched to its descriptor. The copy is then compared bit for bit with the one built from the shadow node and template tables.
+
+Where the interface allows two outcomes, the record holds both:
+
+* A descriptor of a group whose entry is being written may use the old or the new entry. The first copy picks one, and the rest must follow it.
+* A descriptor in flight while its window is written may be checked against the old or the new window. It must then send all of its copies or none.
+
+A core reset discards every open record, marks the windows of descriptors in flight as unknown, clears the staging register shadow and zeroes the counters. The runs write those windows again before they use them.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Content
+     - each copy equals the predicted one in every bit, ``last`` only on the last copy
+   * - Count
+     - no copy with an unknown handle, no extra copy, no copy of a dropped or reset descriptor, none missing once the engine is idle
+   * - List order
+     - the copies of one descriptor leave in list order. Two copies of one descriptor that leave at one edge may be in either port
+   * - Receiver order
+     - copies for one receiver (template index and tag) of one group leave in acceptance order
+   * - Slice order
+     - no copy of a slice is loaded into a port while an older copy of that slice waits at the other port
+   * - Egress hold
+     - ``eg*_valid`` never falls and ``eg*_desc`` never changes before the transfer
+   * - Reset outputs
+     - ``in_ready``, ``eg0_valid`` and ``eg1_valid`` are 0 at every edge at which ``rst_n`` is low, and ``in_ready`` rises within 12 cycles of the release
+   * - Register handshake
+     - ``reg_ack`` within 40 ``reg_clk`` cycles (except a group write behind a hold, and accesses held by a core reset), ``reg_rdata`` 0 with a write ack, no ack without a request, ack low during ``reg_rst_n``, no ack rising during a core reset (after the first 4 ``reg_clk`` cycles, in which an access done just before the reset may still be acknowledged)
+   * - Counters
+     - every slice counter, ``INGRESS_COUNT`` and ``EGRESS_COUNT`` match the model whenever the engine is idle, and ``STATUS`` reads idle
+   * - Unknowns
+     - ``in_ready``, ``eg*_valid``, ``reg_ack`` and read data are never unknown after reset
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Run
+     - What it does and checks
+     - Review finding
+   * - ``workload``
+     - Eight groups in each slice with lists of 4 to 14 receivers and four senders each. Saturated ingress with a few replayed and stale descriptors and withdrawn offers, both ports ready. Measures copies a cycle over 3,000 cycles, then random egress readiness, drains and idles for 2,000 cycles with clocks running
+     -
+   * - ``latency``
+     - A single descriptor into the idle engine, 32 times, with idle gaps of 20 to 27 cycles so that arrivals fall in both phases of the window read and write slots, in each slice. Cycles from acceptance to the first transfer must be at most 14
+     - R13
+   * - ``replay``
+     - Window edges (distance 63 and 64, jumps of 64 and more, the all-zero window, numbers near 2\ :sup:`64`). Duplicates and near-duplicates of one slot at spacings of 1 to 4 cycles, in both slot phases, interleaved with another slot. One sender on groups 0 and 5 of slice 0 with two slots. A disabled group, a count of 0, and a count larger than a looping list. Eight window rewrites while descriptors of the slot are in flight, followed by readback and descriptors at and around the new ``H``
+     - R2, R3
+   * - ``order``
+     - ``ACTIVE_LISTS`` from ``CONFIG``. With ``QUOTA`` 4 and 0, a third long list starts before the first two are half done. With every context holding a long list, a two-receiver list must send its first copy within ``ACTIVE_LISTS`` times the remaining receivers of the shortest active list, plus 32, plus the 14 cycles of latency. A 60-node list is replaced under slow egress, with a receiver in its last node placed first in the new list, and a second group write is made behind the hold
+     - R7
+   * - ``backpressure``
+     - Each port stalled alone for 150 to 400 cycles at a time under traffic, then both ports random. After a core reset with all slices idle, rounds of one-receiver descriptors with both ports stalled (up to 13 for a slice, more than its return buffer holds), each slice left idle for 300 cycles before the ports open
+     - R1, R4
+   * - ``registers``
+     - Reset values, every table of slices 2 and 3 written and read back while slices 0 and 1 carry traffic, staging before and after a commit, staging shared between tables, the last entry of each table, reserved bits, unmapped addresses read and written (including aliases of mapped registers), every slice and spine register, counters written near their wrap, ``DRAIN`` and ``STATUS`` with a marked list and a later unmarked one, and accesses in the first cycle after a core reset and a register-port reset
+     -
+   * - ``sensor``
+     - Four conversions over the reading's bits with the time to reading valid, a second request during a conversion, the alarm (now, seen, clear, clear while high), a core reset during a conversion followed by a request in the first cycle after it, the reading invalid after a reset, and a conversion request raised during a core reset, which must be acknowledged after the release and complete
+     - R5
+   * - ``resets``
+     - Four core resets of 32 cycles in mid-traffic, each with a descriptor and a register read in the first cycle after it and checks of counters and ``QUOTA``. A register-port reset of 8 ``reg_clk`` cycles at each of the first 20 cycles of a node commit and of a group write, with address and data dropped during the reset. A core reset at each of 16 cycles of a group write, which must then complete. Both resets together with traffic and a write in flight
+     -
+   * - ``full_group``
+     - One group using all 1,024 nodes of slice 3 with a count of 2,048, two fresh descriptors and a replayed one
+     - R6
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``egress_copies_per_cycle``
+     - ``workload``
+     - copies transferred on both ports a cycle over the saturated window. The specification asks for 2.0
+   * - ``load_from_ns``, ``load_to_ns``
+     - ``workload``
+     - the saturated window, for the power run
+   * - ``idle_from_ns``, ``idle_to_ns``
+     - ``workload``
+     - the idle window with clocks running
+   * - ``first_copy_cycles``
+     - ``latency``
+     - the largest number of cycles from acceptance to the first transfer. The specification asks for at most 14
+
+Limits of the bench
+-------------------
+
+* The model cannot see when a slice takes a list context, so the ``ACTIVE_LISTS`` bound is checked on the first transfer with 14 cycles added, and the remaining receivers are counted from transfers, which overstates them by the copies in flight.
+* ``DRAIN`` bit 0 is checked only while more than eight copies of a marked list are still to be transferred, and after the marked list has ended while an unmarked one still has more than eight. Between these points the engine may still hold copies in the spine.
+* A window rewrite under traffic is predicted only where the descriptors in flight would be stale against the new window, so their own window updates cannot be told apart. The runs keep to that case.
+* Reserved bits of the status registers are not checked, and neither is ``STATUS`` during traffic beyond the busy and list fields in ``registers``.
+* The sensor's conversion time is measured from register acknowledgements, so it carries up to about 60 ns of register-port latency.
