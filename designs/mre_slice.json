@@ -1,0 +1,91 @@
+{
+  "top": "mre_slice",
+  "files": [
+    "rtl/mre_pkg.sv",
+    "rtl/slice/mre_slice_pkg.sv",
+    "rtl/lib/mre_clock_gate.sv",
+    "rtl/lib/mre_sram_256x32.sv",
+    "rtl/lib/mre_sram_256x64.sv",
+    "rtl/lib/mre_sram_256x128.sv",
+    "rtl/slice/mre_slice_ingress.sv",
+    "rtl/slice/mre_slice_window_check.sv",
+    "rtl/slice/mre_slice_lookup.sv",
+    "rtl/slice/mre_slice_walker.sv",
+    "rtl/slice/mre_slice_rewriter.sv",
+    "rtl/slice/mre_slice_registers.sv",
+    "rtl/slice/mre_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mre_tb",
+    "files": [
+      "rtl/lib/mre_clock_mux.sv",
+      "rtl/lib/mre_reset_sync.sv",
+      "rtl/lib/mre_sync.sv",
+      "rtl/spine/mre_spine_reset.sv",
+      "rtl/spine/mre_spine_ingress.sv",
+      "rtl/spine/mre_spine_return.sv",
+      "rtl/spine/mre_spine_egress_port.sv",
+      "rtl/spine/mre_spine_egress.sv",
+      "rtl/spine/mre_spine_reg_front.sv",
+      "rtl/spine/mre_spine_reg_core.sv",
+      "rtl/spine/mre_spine_sensor.sv",
+      "rtl/mre_top.sv",
+      "tb/mre_ref_pkg.sv",
+      "tb/mre_ref_model.sv",
+      "tb/mre_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=replay",
+      "+test=order",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=full_group",
+      "+test=resets",
+      "+test=sensor"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/mre_model.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mre_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Landing checks
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+out=build/ci
+mkdir -p "$out"
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAILED in $((SECONDS - start)) s, last lines of $out/$name.log:"
+        tail -n 25 "$out/$name.log" | sed 's/^/   | /'
+    fi
+}
+
+# Judge a sign-off run by its verdict line
+signoff_step() {
+    local name=$1
+    shift
+    step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
+}
+
+step tools bash scripts/check_tools.sh
+step model-tests python3 -m pytest -q tests
+step lock signoff lock
+signoff_step slice-function signoff/mre_slice.toml -j 8 --out build/signoff/mre_slice.function --only lock,design,bench,mutants
+signoff_step top-function signoff/mre_top.toml -j 8 --out build/signoff/mre_top.function --only lock,design,bench,mutants
+step slice-global-place make place-slice-global THREADS=4
+step slice-equivalence make equiv-slice-global THREADS=4
+signoff_step slice-early signoff/mre_slice.toml --out build/signoff/mre_slice.early --early build/mre_slice/global_place.def
+step slice-floorplan make check-floorplan-slice
+step top-synthesis make synth-top THREADS=4
+signoff_step top-early signoff/mre_top.toml --out build/signoff/mre_top.early --early build/mre_top/synth.v
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+    echo "failed steps: ${failures[*]}"
+    exit 1
+fi

@@ -1,0 +1,50 @@
+# mre_slice sign-off configuration
+include = "signoff/mre_slice.limits.toml"
+design = "designs/mre_slice.json"
+
+[files]
+synth = "build/mre_slice/synth.v"
+def = "build/mre_slice/final.def"
+gds = "build/mre_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mre_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mre_slice.shift.sdc"]
+
+# SRAM models with writes that replace the word
+[[macro]]
+name = "fakeram7_256x32"
+model = ["views/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["views/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["views/fakeram_256x128.sv"]
+
+# Slice port budgets, derived in the plan, section Floorplan
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.02, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"

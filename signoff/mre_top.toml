@@ -1,0 +1,49 @@
+# mre_top sign-off configuration
+include = "signoff/mre_top.limits.toml"
+design = "designs/mre_top.json"
+
+[files]
+synth = "build/mre_top/synth.v"
+def = "build/mre_top/final.def"
+gds = "build/mre_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mre_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mre_top.shift.sdc"]
+
+# SRAM models with writes that replace the word
+[[macro]]
+name = "fakeram7_256x32"
+model = ["views/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["views/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["views/fakeram_256x128.sv"]
+
+# Temperature sensor, a black box with the team's own views
+[[macro]]
+name = "tsensor"
+lef = "views/tsensor.lef"
+lib = { slow = "views/tsensor_ss.lib", typical = "views/tsensor_tt.lib", fast = "views/tsensor_ff.lib" }
+model = ["views/tsensor_stim_pkg.sv", "views/tsensor.sv"]
+
+# Hardened slice, placed four times
+[[macro]]
+name = "mre_slice"
+lef = "build/mre_slice/handoff/mre_slice.lef"
+gds = "build/mre_slice/final.gds"
+lib = { slow = "build/mre_slice/handoff/mre_slice_ss.lib", typical = "build/mre_slice/handoff/mre_slice_tt.lib", fast = "build/mre_slice/handoff/mre_slice_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
