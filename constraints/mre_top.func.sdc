@@ -1,0 +1,96 @@
+# mre_top functional mode
+
+set_units -time ps -capacitance fF
+
+# Core clock
+create_clock -name clk -period 941 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Register port clock
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+set_clock_uncertainty -setup 150 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# Sensor clock
+# Create the divided clock on the clock mux output, because the tree builder fails on one that sits on the divider's own register.
+create_generated_clock -name sns_clk -source [get_ports clk] -divide_by 16 [get_pins u_sensor_clock_mux.u_mux/Y]
+set_clock_uncertainty -setup 28 [get_clocks sns_clk]
+set_clock_uncertainty -hold 8 [get_clocks sns_clk]
+
+# Mode
+# Hold the scan enable and the test mode low, so that the scan flops capture and the mux passes the divided clock.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Sensor clock mux
+# Disable the test clock's arc through the mux, because test_mode holds it off here and the divided clock beside it would read as gated data.
+set_disable_timing -from A2 -to Y [get_cells u_sensor_clock_mux.u_mux]
+
+# Variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+# Derate SRAMs and the sensor by 10% either way, because their views hold one set of figures for every corner.
+set typical_only [concat [get_cells u_sensor] [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"]]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set register_edge [at_mean_arrival reg_clk]
+
+# Descriptor ingress and egress
+set core_inputs [get_ports {in_valid in_desc[*] eg0_ready eg1_ready}]
+set core_outputs [get_ports {in_ready eg0_valid eg0_desc[*] eg1_valid eg1_desc[*]}]
+set_input_delay {*}$core_edge -max 425 $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_output_delay {*}$core_edge -max 470 $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+
+# Register port
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$register_edge -max 2000 $register_inputs
+set_input_delay {*}$register_edge -min 0 $register_inputs
+set_output_delay {*}$register_edge -max 2000 $register_outputs
+set_output_delay {*}$register_edge -min 0 $register_outputs
+
+# Scan ports, idle in this mode
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_edge -max 425 [get_ports $core_scan_in]
+set_input_delay {*}$core_edge -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_edge -max 470 [get_ports $core_scan_out]
+set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$register_edge -max 425 [get_ports {scan_in[36]}]
+set_input_delay {*}$register_edge -min 0 [get_ports {scan_in[36]}]
+set_output_delay {*}$register_edge -max 470 [get_ports {scan_out[36]}]
+set_output_delay {*}$register_edge -min 0 [get_ports {scan_out[36]}]
+
+# Crossings between reg_clk and clk
+# Bound the request, done and held address and data to one core period and cut their hold checks, because the two clocks are asynchronous and each crossing is synchronised or held stable by the handshake.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# Bound the read data and the done level on their way back for the same reason.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# Asynchronous inputs
+# Launch both resets at the clock that samples them, so that the bound below times them and the hold cut has paths to act on.
+set_input_delay {*}$core_edge 0 [get_ports rst_n]
+set_input_delay {*}$register_edge 0 [get_ports reg_rst_n]
+# Bound both resets to one core period and cut their hold checks, because each is asserted asynchronously and released through its own synchroniser.
+set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# Bound the sensor alarm to one core period and cut its hold check, because it changes at any time and enters through a synchroniser.
+set_max_delay 941 -ignore_clock_latency -through [get_pins u_sensor/ALARM]
+set_false_path -hold -through [get_pins u_sensor/ALARM]

@@ -1,0 +1,113 @@
+# mre_top synthesis and layout
+
+TOP := build/mre_top
+TOP_STAMPS := $(TOP)/stamps
+TOP_LOGS := $(TOP)/logs
+TOP_RTL := rtl/mre_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/spine/*.sv)) \
+           rtl/slice/mre_slice_pkg.sv rtl/slice/mre_slice.sv rtl/mre_top.sv
+TOP_SDC := constraints/mre_top.func.sdc constraints/mre_top.shift.sdc
+TOP_SENSOR := views/tsensor.lef views/tsensor_ss.lib views/tsensor_tt.lib views/tsensor_ff.lib
+TOP_SETTINGS := flow/top/settings.tcl mk/top.mk tools/tools.mk
+
+# Slice views from the slice's own abstract, or a trial outline made from its floorplan
+SLICE_ABSTRACT ?= build/mre_slice/abstract
+TOP_SLICE_LEF ?= $(firstword $(wildcard $(SLICE_ABSTRACT)/mre_slice.lef) $(TOP)/trial/mre_slice.lef)
+TOP_SLICE_LIBS ?= $(wildcard $(SLICE_ABSTRACT)/mre_slice_slow.lib $(SLICE_ABSTRACT)/mre_slice_fast.lib)
+
+.PHONY: top place-top top-synth top-floorplan top-pdn top-place top-congestion top-picture top-bumps top-early top-clean
+
+top place-top: top-place
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/4_pins.odb
+top-pdn: $(TOP)/5_pdn.odb
+top-place: $(TOP)/9_detail_place.odb
+
+# Inputs of each stage, by content
+TOP_INPUTS_synth := $(TOP_RTL) constraints/mre_top.func.sdc views/tsensor_ss.lib $(SYNTH_SCRIPT) tools/tools.mk mk/top.mk
+TOP_INPUTS_floorplan := $(TOP)/synth.v flow/top/floorplan.tcl $(TOP_SDC) $(TOP_SENSOR) $(TOP_SETTINGS)
+
+# Slice views are checksummed but never made from here, so that the top's stages don't start the slice's flow
+TOP_VIEWS_synth := $(filter %_slow.lib,$(TOP_SLICE_LIBS))
+TOP_VIEWS_floorplan := $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS)
+TOP_INPUTS_macros := $(TOP)/2_floorplan.odb flow/top/macros.tcl $(TOP_SETTINGS)
+TOP_INPUTS_pins := $(TOP)/3_macros.odb flow/top/pins.tcl $(TOP_SETTINGS)
+TOP_INPUTS_pdn := $(TOP)/4_pins.odb flow/top/pdn.tcl $(TOP_SETTINGS)
+TOP_INPUTS_scan_swap := $(TOP)/5_pdn.odb flow/top/scan_swap.tcl flow/scan_swap.tcl $(TOP_RTL) $(TOP_SETTINGS)
+TOP_INPUTS_global_place := $(TOP)/6_scan_swap.odb flow/top/global_place.tcl $(TOP_SDC) $(TOP_SETTINGS)
+TOP_INPUTS_scan_stitch := $(TOP)/7_global_place.odb flow/top/scan_stitch.tcl flow/scan_stitch.tcl $(TOP_SETTINGS)
+TOP_INPUTS_detail_place := $(TOP)/8_scan_stitch.odb flow/top/detail_place.tcl $(TOP_SDC) $(TOP_SETTINGS)
+
+# A stamp changes only when the checksum of its stage's inputs and tools changes, whatever their dates
+.SECONDEXPANSION:
+$(TOP_STAMPS)/%.sum: $$(TOP_INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(SYNTH_VERSION) $(PNR_VERSION)"; sha256sum $(TOP_INPUTS_$*) $(TOP_VIEWS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: inputs of $* changed"; fi
+
+# Synthesis of the spine at the slow corner, slices and sensor as macros
+$(TOP)/synth.v: $(TOP_STAMPS)/synth.sum
+	@mkdir -p $(TOP_LOGS)
+	SYNTH_TOP=mre_top SYNTH_OUT=$(TOP) SYNTH_SDC=constraints/mre_top.func.sdc \
+	  SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOX="mre_slice tsensor" \
+	  SYNTH_BLOCK_LIBS="views/tsensor_ss.lib $(filter %_slow.lib,$(TOP_SLICE_LIBS))" \
+	  THREADS=$(THREADS) $(SYNTH_RUN) > $(TOP_LOGS)/1_synth.log 2>&1 \
+	  || { tail -n 30 $(TOP_LOGS)/1_synth.log; exit 1; }
+	@tail -n 4 $(TOP_LOGS)/1_synth.log
+
+# Trial slice outline from the slice floorplan, for the top's first floorplan only
+# It reads the slice database as it stands and never rebuilds it.
+$(TOP)/trial/mre_slice.lef: flow/top/trial_abstract.tcl
+	@mkdir -p $(@D) $(TOP_LOGS)
+	@test -f build/mre_slice/3_pdn.odb || { echo "top: no slice floorplan to outline"; exit 1; }
+	BUILD_DIR=$(TOP) $(PNR_RUN) flow/top/trial_abstract.tcl > $(TOP_LOGS)/trial_abstract.log 2>&1 \
+	  || { tail -n 30 $(TOP_LOGS)/trial_abstract.log; exit 1; }
+
+# Take a copy of the slice views for all layout stages, so that a slice run in progress can't change them halfway
+$(TOP)/2_floorplan.odb: $(TOP)/views.copied
+$(TOP)/views.copied: $(TOP_STAMPS)/floorplan.sum
+	@mkdir -p $(TOP)/views
+	cp $(TOP_SLICE_LEF) $(TOP)/views/mre_slice.lef
+	$(if $(TOP_SLICE_LIBS),cp $(TOP_SLICE_LIBS) $(TOP)/views/)
+	@touch $@
+
+# Layout stages, each from the database of the one before
+define top_stage
+$(TOP)/$(1)_$(2).odb: $(TOP_STAMPS)/$(2).sum
+	@mkdir -p $(TOP_LOGS)
+	BUILD_DIR=$(TOP) $(PNR_RUN) flow/top/$(2).tcl > $(TOP_LOGS)/$(1)_$(2).log 2>&1 \
+	  || { tail -n 30 $(TOP_LOGS)/$(1)_$(2).log; exit 1; }
+	@grep -E '^(floorplan|macros|pins|pdn|scan swap|scan stitch|global place|detail place|worst slack|tns):' $(TOP_LOGS)/$(1)_$(2).log | tail -n 16
+endef
+$(eval $(call top_stage,2,floorplan))
+$(eval $(call top_stage,3,macros))
+$(eval $(call top_stage,4,pins))
+$(eval $(call top_stage,5,pdn))
+$(eval $(call top_stage,6,scan_swap))
+$(eval $(call top_stage,7,global_place))
+$(eval $(call top_stage,8,scan_stitch))
+$(eval $(call top_stage,9,detail_place))
+
+# Bump feed points for the sign-off power sources
+top-bumps: $(TOP)/5_pdn.odb
+	BUILD_DIR=$(TOP) $(PNR_RUN) flow/top/bumps.tcl > $(TOP_LOGS)/bumps.log 2>&1 \
+	  || { tail -n 30 $(TOP_LOGS)/bumps.log; exit 1; }
+	@tail -n 3 $(TOP_LOGS)/bumps.log
+
+# Global route of the placed top, for congestion in the sensor band
+top-congestion: $(TOP)/9_detail_place.odb
+	BUILD_DIR=$(TOP) $(PNR_RUN) flow/top/congestion.tcl > $(TOP_LOGS)/congestion.log 2>&1 \
+	  || { tail -n 30 $(TOP_LOGS)/congestion.log; exit 1; }
+	@grep -E '^congestion:|GRT-9011|GRT-9038' $(TOP_LOGS)/congestion.log | tail -n 8
+
+# Picture of the placed top
+top-picture: $(TOP)/9_detail_place.odb
+	BUILD_DIR=$(TOP) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/top/picture.tcl \
+	  > $(TOP_LOGS)/picture.log 2>&1 || { tail -n 30 $(TOP_LOGS)/picture.log; exit 1; }
+	@tail -n 2 $(TOP_LOGS)/picture.log
+
+# Early sign-off on the placed DEF
+top-early: $(TOP)/9_detail_place.odb
+	signoff run signoff/mre_top.toml --early $(TOP)/9_detail_place.def --out $(TOP)/early
+
+top-clean:
+	rm -rf $(TOP)
