@@ -1,5 +1,5 @@
 # mre_top sign-off configuration
-include = "signoff/mre_top.limits.toml"
+include = ["signoff/mre_top.limits.toml", "flow/top/bumps.toml"]
 design = "designs/mre_top.json"
 
 [files]

@@ -55,10 +55,12 @@ foreach net {VDD VSS} shift [list -$pad_offset $pad_offset] {
 
 # Write them as the sign-off configuration's power sources
 set out [open $root/flow/top/bumps.toml w]
-puts $out "# mre_top bump feed points"
+puts $out "# mre_top bump feed points, written by flow/top/bumps.tcl (make top-bumps)"
 puts $out ""
 puts $out "# Each rail has a pad on a [format %.0f $bump_pitch] um grid, [format %.0f $bump_pad] um wide, fed at four points on each M9 strap of its net under it."
 puts $out "# The grid is centred on the sensor, with one VDD and one VSS pad over it."
+puts $out ""
+puts $out "\[power\]"
 foreach net {VDD VSS} {
   puts $out "sources.$net = \["
   puts $out "  [join [dict get $points $net] ",\n  "],"
