@@ -30,3 +30,9 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Floorplan and scan targets on the placed top
+.PHONY: check-floorplan-top
+check-floorplan-top: build/mre_top/9_detail_place.odb
+	python3 scripts/check_floorplan.py --def build/mre_top/9_detail_place.def --level top --stage placed \
+	  --lef build/mre_top/views/mre_slice.lef --lef views/tsensor.lef --settings flow/top/settings.tcl

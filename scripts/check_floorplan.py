@@ -51,8 +51,13 @@ def parse_def(path):
     die = [int(value) / units for value in re.search(
         r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
     rows = [(int(x) / units, int(y) / units) for x, y in re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)", text, re.M)]
-    row_sites = [(site, int(count_x) * int(count_y)) for site, count_x, count_y in re.findall(
-        r"^ROW\s+\S+\s+(\S+)\s+-?\d+\s+-?\d+\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)", text, re.M)]
+    row_boxes = []
+    for x, y, count_x, count_y, step_x, step_y in re.findall(
+            r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        left = int(x) / units
+        bottom = int(y) / units
+        width = max(int(count_x) * int(step_x), SITE_WIDTH_UM * units) / units if int(count_x) > 1 else SITE_WIDTH_UM
+        row_boxes.append((left, bottom, left + width, bottom + ROW_HEIGHT_UM))
     sections = def_sections(text)
 
     # Read components
@@ -95,7 +100,32 @@ def parse_def(path):
         head = statement.split("+")[0]
         nets[match.group(1).replace("\\", "")] = [
             (comp.replace("\\", ""), pin) for comp, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
-    return {"die": die, "rows": rows, "row_sites": row_sites, "components": components, "pins": pins, "nets": nets}
+    return {"die": die, "rows": rows, "row_boxes": row_boxes, "components": components, "pins": pins, "nets": nets}
+
+
+def next_in_chain(design, pin_net, masters, net, port):
+    """Find the scan input or scan port that a net reaches through repeaters."""
+    frontier = [net]
+    visited = set()
+    while frontier:
+        current = frontier.pop(0)
+        if current in visited:
+            continue
+        visited.add(current)
+        connections = design["nets"][current]
+        if ("PIN", port) in connections:
+            return ("port", port)
+        for comp, pin in connections:
+            if pin == "SI":
+                return ("flop", comp)
+            if pin.startswith("scan_in[") and comp != "PIN":
+                return ("block", (comp, pin))
+        for comp, pin in connections:
+            if pin == "A" and re.match(r"(BUF|INV|HB)", masters.get(comp, "")):
+                output = pin_net.get((comp, "Y"))
+                if output is not None:
+                    frontier.append(output)
+    return None
 
 
 def trace_chains(design, chain_count):
@@ -103,27 +133,32 @@ def trace_chains(design, chain_count):
     for net, connections in design["nets"].items():
         for comp, pin in connections:
             pin_net[(comp, pin)] = net
+    masters = {name: comp["master"] for name, comp in design["components"].items()}
     chains = []
     for index in range(chain_count):
-        start = "scan_in[%d]" % index
-        net = pin_net.get(("PIN", start))
+        port = "scan_out[%d]" % index
+        net = pin_net.get(("PIN", "scan_in[%d]" % index))
         members = []
-        seen = set()
+        blocks = []
         reached = False
-        while net is not None:
-            loads = [(comp, pin) for comp, pin in design["nets"][net] if pin == "SI"]
-            ports = [pin for comp, pin in design["nets"][net] if comp == "PIN" and pin.startswith("scan_out")]
-            if "scan_out[%d]" % index in ports:
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            found = next_in_chain(design, pin_net, masters, net, port)
+            if found is None:
+                break
+            kind, item = found
+            if kind == "port":
                 reached = True
-            if not loads:
                 break
-            comp = loads[0][0]
-            if comp in seen:
-                break
-            seen.add(comp)
-            members.append(comp)
-            net = pin_net.get((comp, "QN")) or pin_net.get((comp, "Q"))
-        chains.append({"index": index, "members": members, "reached": reached})
+            if kind == "flop":
+                members.append(item)
+                net = pin_net.get((item, "QN")) or pin_net.get((item, "Q"))
+            else:
+                comp, pin = item
+                blocks.append(comp)
+                net = pin_net.get((comp, pin.replace("scan_in", "scan_out")))
+        chains.append({"index": index, "members": members, "blocks": blocks, "reached": reached})
     return chains
 
 
@@ -172,11 +207,13 @@ def main():
             continue
         used += sizes[master][0] * sizes[master][1]
     core_area = 0.0
-    for site_name, count in design["row_sites"]:
-        site = sizes.get(site_name, (SITE_WIDTH_UM, ROW_HEIGHT_UM))
-        core_area += count * site[0] * site[1]
+    if design["row_boxes"]:
+        core = [min(box[0] for box in design["row_boxes"]), min(box[1] for box in design["row_boxes"]),
+                max(box[2] for box in design["row_boxes"]), max(box[3] for box in design["row_boxes"])]
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * used / core_area if core_area else 0.0
-    print("core rows %.1f um2, cells taps and macros %.1f um2, utilization %.1f%%" % (core_area, used, utilization))
+    if args.level == "slice":
+        print("core box %.1f um2, cells taps and macros %.1f um2, utilization %.1f%%" % (core_area, used, utilization))
     if args.level == "slice":
         if args.stage == "placed":
             check(0 < utilization <= 53.0, "placed utilization %.1f%% is at most the final 53%%" % utilization)
@@ -273,13 +310,16 @@ def main():
     if args.settings:
         settings = read_text(args.settings)
         top = "M6" if args.level == "slice" else "M7"
-        check(re.search(r"set_routing_layers\b.*-signal\s+\S+-%s\b" % top, settings) is not None,
+        check(re.search(r"^[^#\n]*signal\S*\s+\S*M\d-%s\b" % top, settings, re.M) is not None,
               "flow settings route signals up to %s" % top)
 
     # Check scan chains
     chains = trace_chains(design, chain_count)
     lengths = [len(chain["members"]) for chain in chains]
     print("scan chain lengths: %s" % " ".join(str(length) for length in lengths))
+    through = sum(1 for chain in chains if chain["blocks"])
+    if through:
+        print("%d chains pass through a hardened block" % through)
     check(all(chain["reached"] for chain in chains), "every chain runs from scan_in to its scan_out")
     synchronisers = [member for chain in chains for member in chain["members"] if "sync" in member]
     check(not synchronisers, "no synchroniser stage is in a chain (%d are)" % len(synchronisers))

@@ -42,6 +42,8 @@ name = ["*"]
 modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
 
 [[inserted]]
 hold = { scan_en = 0 }
