@@ -15,7 +15,7 @@ slice place-slice slice-place: $(SLICE)/7_detail_place.odb
 slice-synth synth-slice: $(SLICE)/synth.v
 slice-floorplan floorplan-slice: $(SLICE)/4_scan_swap.odb
 slice-global place-slice-global: $(SLICE)/global_place.def
-slice-abstract: $(SLICE)/abstract/mre_slice.lef $(SLICE)/abstract/mre_slice_slow.lib $(SLICE)/abstract/mre_slice_fast.lib
+slice-abstract: $(SLICE)/abstract/mre_slice.lef $(SLICE)/abstract/mre_slice_slow.lib $(SLICE)/abstract/mre_slice_typical.lib $(SLICE)/abstract/mre_slice_fast.lib
 
 # Inputs of each stage, by content
 SLICE_INPUTS_synth := $(SLICE_RTL) constraints/mre_slice.func.sdc $(SYNTH_SCRIPT) tools/tools.mk

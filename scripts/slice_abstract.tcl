@@ -6,10 +6,10 @@ set abstract $build/abstract
 file mkdir $abstract
 
 # Read one corner alone, because a second loaded corner leaks its clock-to-output into this view
-array set corner_names {slow SS fast FF}
+array set corner_names {slow SS typical TT fast FF}
 foreach file [corner_libraries $corner_names($corner)] { read_liberty $file }
 foreach sram $srams {
-  read_liberty [expr {$corner eq "slow" ? "$platform/lib/NLDM/$sram.lib" : [sram_copy $sram]}]
+  read_liberty [expr {$corner eq "fast" ? [sram_copy $sram] : "$platform/lib/NLDM/$sram.lib"}]
 }
 read_db $build/7_detail_place.odb
 
