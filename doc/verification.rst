@@ -49,6 +49,9 @@ The file list names the kit's sequential, inverter and AND-OR cell models throug
    * - ``+period_ns=P``
      - 0.941
      - ``clk`` period. ``reg_clk`` is always 5 ns with a phase offset of 1.37 ns
+   * - ``+queue_ahead=N``
+     - 6
+     - short lists queued ahead of the descriptor in MC4
    * - ``+watchdog_cycles=N``
      - 600000
      - ``clk`` cycles after which the run fails
@@ -83,8 +86,10 @@ Checks in every run
      - no copy with an unknown handle, no extra copy, no copy of a dropped or reset descriptor, none missing once the engine is idle
    * - List order
      - the copies of one descriptor leave in list order. Two copies of one descriptor that leave at one edge may be in either port
-   * - Receiver order
-     - copies for one receiver (template index and tag) of one group leave in acceptance order
+   * - Place order
+     - copies that descriptors of one group send to one place of the list (node and receiver) leave in acceptance order. A walk that loops counts each visit of a place separately
+   * - Group entry order
+     - after a group-entry write, no copy of a descriptor that saw the older entry leaves after a copy of one that saw the newer entry
    * - Slice order
      - no copy of a slice is loaded into a port while an older copy of that slice waits at the other port
    * - Egress hold
@@ -109,17 +114,17 @@ Runs
      - What it does and checks
      - Review finding
    * - ``workload``
-     - Eight groups in each slice with lists of 4 to 14 receivers and four senders each. Saturated ingress with a few replayed and stale descriptors and withdrawn offers, both ports ready. Measures copies a cycle over 3,000 cycles, then random egress readiness, drains and idles for 2,000 cycles with clocks running
+     - Eight groups in each slice with lists of 4 to 14 receivers and four senders each. Saturated ingress with a few replayed and stale descriptors and withdrawn offers, both ports ready. Each new descriptor goes to the slice that owes the fewest copies, so that the ingress never waits behind one slice's backlog while another runs dry. Measures copies a cycle over 3,000 cycles and lists any cycle without two transfers, then random egress readiness, drains and idles for 2,000 cycles with clocks running
      -
    * - ``latency``
-     - A single descriptor into the idle engine, 32 times, with idle gaps of 20 to 27 cycles so that arrivals fall in both phases of the window read and write slots, in each slice. Cycles from acceptance to the first transfer must be at most 14
+     - A single descriptor into the idle engine, 32 times, accepted on even and odd cycles after idle gaps of 20 to 27 cycles, and 32 more accepted 0 to 7 cycles after the previous descriptor's last copy, while the slice clock may still run, in each slice. Cycles from acceptance to the first transfer must be at most 14
      - R13
    * - ``replay``
-     - Window edges (distance 63 and 64, jumps of 64 and more, the all-zero window, numbers near 2\ :sup:`64`). Duplicates and near-duplicates of one slot at spacings of 1 to 4 cycles, in both slot phases, interleaved with another slot. One sender on groups 0 and 5 of slice 0 with two slots. A disabled group, a count of 0, and a count larger than a looping list. Eight window rewrites while descriptors of the slot are in flight, followed by readback and descriptors at and around the new ``H``
-     - R2, R3
+     - Window edges (distance 63 and 64, jumps of 64 and more, the all-zero window, numbers near 2\ :sup:`64`). Duplicates and near-duplicates of one slot at spacings of 1 to 4 cycles, on even and odd cycles, interleaved with another slot. One sender on groups 0 and 5 of slice 0 with two slots. A disabled group, a count of 0, and a count larger than a looping list. Eight window rewrites while descriptors of the slot are in flight, followed by readback and descriptors at and around the new ``H``
+     - R2, R3, C3
    * - ``order``
-     - ``ACTIVE_LISTS`` from ``CONFIG``. With ``QUOTA`` 4 and 0, a third long list starts before the first two are half done. With every context holding a long list, a two-receiver list must send its first copy within ``ACTIVE_LISTS`` times the remaining receivers of the shortest active list, plus 32, plus the 14 cycles of latency. A 60-node list is replaced under slow egress, with a receiver in its last node placed first in the new list, and a second group write is made behind the hold
-     - R7
+     - ``ACTIVE_LISTS`` from ``CONFIG``. With ``QUOTA`` 4 and 0, a third long list starts before the first two are half done. With every context holding a long list and ``QUOTA`` 8 and 2, a two-receiver list must send its first copy within the bound of *Moundbuilder-MRE interface*, section Performance, for the receivers that the shortest active list has left, plus the 14 cycles of latency. Forty rounds of 19-, 10- and 12-receiver lists, most of them of one group, with ``QUOTA`` from 1 to 4 and random egress readiness, check that a list sent to the back of the order is never passed by a later list of its group. A 60-node list is replaced under slow egress, with the receiver of its last node placed first in the new list, ``STATUS`` must show the group hold, and a second group write is made behind the hold
+     - R7, C1
    * - ``backpressure``
      - Each port stalled alone for 150 to 400 cycles at a time under traffic, then both ports random. After a core reset with all slices idle, rounds of one-receiver descriptors with both ports stalled (up to 13 for a slice, more than its return buffer holds), each slice left idle for 300 cycles before the ports open
      - R1, R4
@@ -127,14 +132,22 @@ Runs
      - Reset values, every table of slices 2 and 3 written and read back while slices 0 and 1 carry traffic, staging before and after a commit, staging shared between tables, the last entry of each table, reserved bits, unmapped addresses read and written (including aliases of mapped registers), every slice and spine register, counters written near their wrap, ``DRAIN`` and ``STATUS`` with a marked list and a later unmarked one, and accesses in the first cycle after a core reset and a register-port reset
      -
    * - ``sensor``
-     - Four conversions over the reading's bits with the time to reading valid, a second request during a conversion, the alarm (now, seen, clear, clear while high), a core reset during a conversion followed by a request in the first cycle after it, the reading invalid after a reset, and a conversion request raised during a core reset, which must be acknowledged after the release and complete
-     - R5
+     - Four conversions over the reading's bits with the time to reading valid, a second request during a conversion, the alarm (now, seen, clear, clear while high), a core reset during a conversion followed by a request in the first cycle after it, the reading invalid after a reset, and a conversion request raised during a core reset, which must be acknowledged after the release and complete. A core reset swept in steps of 2.5 ns over a conversion request, so that it meets ``REQ`` high: one request never starts two conversions, none starts after the release for a request acknowledged before the reset, and no conversion stays in progress
+     - R5, C4, C8
    * - ``resets``
-     - Four core resets of 32 cycles in mid-traffic, each with a descriptor and a register read in the first cycle after it and checks of counters and ``QUOTA``. A register-port reset of 8 ``reg_clk`` cycles at each of the first 20 cycles of a node commit and of a group write, with address and data dropped during the reset. A core reset at each of 16 cycles of a group write, which must then complete. Both resets together with traffic and a write in flight
-     -
+     - Four core resets of 32 cycles in mid-traffic, each with a descriptor and a register read in the first cycle after it and checks of counters and ``QUOTA``. A register-port reset of 8 ``reg_clk`` cycles at each of the first 20 cycles of a node commit and of a group write (before ``reg_ack``, with it high, and after the handshake), with address and data dropped during the reset. The written entry must hold the old or the new value, the entry at the dropped address must not change, and an access follows in the first cycle after the release. A core reset at each of 16 cycles of a group write, which must then complete. Both resets together with traffic and a write in flight
+     - C5
    * - ``full_group``
      - One group using all 1,024 nodes of slice 3 with a count of 2,048, two fresh descriptors and a replayed one
      - R6
+   * - ``model_cases``
+     - The anti-replay counterexamples of *Anti-replay counterexample cases* on slice 1: the list walk with its copies compared with the listed values, MC1 and MC5 A at spacings of 1 to 4 cycles with and without busy contexts, MC2, the MC3 re-key swept over 0 to 40 cycles after the descriptor (which also covers MC5 B), and MC4. Each case runs on even and odd cycles and ends with a readback of the window against the listed values. Busy contexts hold lists of 2,048 receivers on nodes 10 to 1023
+     - R2, R3
+   * - ``soak``
+     - Six groups in each slice with lists of 1 to 20 receivers, 10% replayed or stale descriptors, withdrawn offers, gaps, and egress readiness that changes every few hundred cycles. Register traffic on ``QUOTA``, ``DRAIN``, ``STATUS``, group entries and unused templates, and one core reset of 32 to 47 cycles in the middle. Run with seeds 2 and 3
+     - R4
+
+The sign-off configuration runs twelve: each run above with its default seed, and ``soak`` with ``+seed=2`` and ``+seed=3``.
 
 Figures
 ~~~~~~~
@@ -162,7 +175,9 @@ Limits of the bench
 -------------------
 
 * The model cannot see when a slice takes a list context, so the ``ACTIVE_LISTS`` bound is checked on the first transfer with 14 cycles added, and the remaining receivers are counted from transfers, which overstates them by the copies in flight.
+* In MC4 six short lists are queued behind the waiting filler descriptor. With fewer, the slice checks the descriptor before the re-key commits, which the interface allows, and the window ends at ``H = 0``, ``B = 1`` instead of the listed ``H = 1``, ``B = 3``. ``+queue_ahead=N`` sets the number.
 * ``DRAIN`` bit 0 is checked only while more than eight copies of a marked list are still to be transferred, and after the marked list has ended while an unmarked one still has more than eight. Between these points the engine may still hold copies in the spine.
 * A window rewrite under traffic is predicted only where the descriptors in flight would be stale against the new window, so their own window updates cannot be told apart. The runs keep to that case.
 * Reserved bits of the status registers are not checked, and neither is ``STATUS`` during traffic beyond the busy and list fields in ``registers``.
 * The sensor's conversion time is measured from register acknowledgements, so it carries up to about 60 ns of register-port latency.
+* The phase of a slice's window slots cannot be seen at the ports. The latency run varies the arrival cycle, but cannot show that both phases were met.
