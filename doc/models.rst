@@ -99,7 +99,7 @@ Fields of empty stages are undefined, so that states differ only in live data.
 Size and results
 ----------------
 
-Both models have two slots, sequence numbers 0 to 3, a window of 2 bits (so ``H - s >= 2`` is stale and a jump of 2 or more leaves ``B = 1``), three descriptors and one register write of a window entry with any value. The pipeline model also has one register write that toggles the group entry's enable, and a pending queue of 4 lists. This is the smallest size at which two descriptors of one slot meet a register write and a third descriptor uses the other slot. Slots are a scalarset, so rumur's symmetry reduction treats the two slots alike. Two larger runs of the pipeline model were tried. With a 3-bit window and sequence numbers 0 to 4 it explored 10,135,272 states without an error in 218 s, too close to the limit of five minutes on a shared machine to be part of ``make model``. With four descriptors its search of 21.1 million states found no error in one minute, and its liveness check then ran over five minutes.
+Both models have two slots, sequence numbers 0 to 3, a window of 2 bits (so ``H - s >= 2`` is stale and a jump of 2 or more leaves ``B = 1``), three descriptors and one register write of a window entry with any value. The pipeline model also has one register write that toggles the group entry's enable, and a pending queue of 4 lists. This is the smallest size at which two descriptors of one slot meet a register write and a third descriptor uses the other slot. Slots are a scalarset, so rumur's symmetry reduction treats the two slots alike. Two larger runs of the pipeline model were tried and cut back, because their liveness checks ran over five minutes. With a 3-bit window and sequence numbers 0 to 4, its search of about 15 million states found no error in about one minute. With four descriptors and without the register access bound, its search of 21.1 million states found no error in one minute.
 
 The runs below used three threads (``rumur --threads 3 --deadlock-detection stuck``, ``cc -O2 -mcx16 -pthread``).
 
