@@ -359,13 +359,13 @@ Collisions
    * - two group-entry writes
      - The second is taken only after the first one's wait has ended, so its ``reg_ack`` may be late by the time that the old lists take.
    * - register write of a window entry and descriptors of that slot
-     - The commit is the newest write to the slot. Descriptors checked after the commit see it, including those already past their window read, and no earlier traffic update overwrites it. Which descriptors accepted before ``reg_ack`` are checked against the old entry is free.
+     - The commit is the newest write to the slot. It takes its place behind every traffic update already checked. A descriptor checked after the commit sees it, whatever stage it was in at the commit, and no earlier traffic update overwrites it. Which descriptors accepted before ``reg_ack`` are checked against the old entry is free. Replayed, stale and disabled descriptors write nothing to the window.
    * - register write of a node or template and a list that uses it
      - The copy gets the old or the new entry. Software writes only nodes and templates of lists that are not in use, using DRAIN to find when the lists started before a change have finished.
    * - register read of a window entry and traffic of that slot
      - The read returns the SRAM word before or after a traffic update. An update that is still in the write slot is not seen.
    * - register access and traffic on one SRAM
-     - The access takes the SRAM within 8 cycles and stops traffic on that SRAM for one cycle.
+     - The access takes the SRAM within 8 cycles and stops traffic on that SRAM for one cycle. On the window table it can delay one descriptor's window read by two cycles.
    * - staging register and a second master
      - There is one staging register a slice. Interleaving the words of two entries of one slice gives mixed entries.
    * - conversion request while a conversion is in progress

@@ -29,10 +29,10 @@ You build the bench once and choose the run with ``+test``:
 
 .. code-block:: sh
 
-   verilator --binary --timing -j 3 --top-module mre_tb -f tb/mre_tb.f -Mdir build/tb/obj
+   verilator --binary --timing -Wno-fatal -j 3 --top-module mre_tb -f tb/mre_tb.f -Mdir build/tb/obj
    build/tb/obj/Vmre_tb +test=workload +period_ns=0.941
 
-The file list names the kit's sequential, inverter and AND-OR cell models through ``$FLOW_HOME``, because the clock gate and the sensor clock mux are kit cells. The same list runs in the simulator of ``tools/``.
+The file list names the kit's sequential, inverter and AND-OR cell models through ``$FLOW_HOME``, because the clock gate and the sensor clock mux are kit cells. The same list runs in the project's simulator (see ``tools/``). The twelve runs take about 2.5 s together in Verilator.
 
 .. list-table:: Plusargs
    :header-rows: 1
