@@ -3,7 +3,7 @@
 package mre_pkg;
 
   // List contexts in each slice
-  localparam int ACTIVE_LISTS = 4;
+  localparam int ACTIVE_LISTS = 6;
 
   // Descriptor fields at the top (in_desc)
   localparam int DESC_WIDTH = 256;

@@ -23,6 +23,7 @@ puts "scan stitch: [llength $slice_enables] slice scan enables held apart"
 set scan_enable scan_en
 set scan_clock_ports {clk reg_clk}
 set scan_groups {{4 scan_in scan_out clk 32} {1 scan_in scan_out reg_clk 36}}
+set scan_port_side west
 source $root/flow/scan_stitch.tcl
 
 # Reconnect the slices to the scan enable port
