@@ -16,3 +16,23 @@ Each row is one run of the flow that decided something. The record of each run i
      - Overflow
      - DRC
      - Area
+   * - r01-first-placement
+     - mre_slice
+     - bee78fb
+     - detailed placement
+     - +82.3
+     - 0
+     - -6.2
+     - 0
+     -
+     - 2,771
+   * - r01-first-placement
+     - mre_top
+     - bee78fb
+     - detailed placement
+     - +66.3
+     - 0
+     - -5.2
+     - 0
+     -
+     - 3,411
