@@ -175,7 +175,7 @@ Limits of the bench
 -------------------
 
 * The model cannot see when a slice takes a list context, so the ``ACTIVE_LISTS`` bound is checked on the first transfer with 14 cycles added, and the remaining receivers are counted from transfers, which overstates them by the copies in flight.
-* In MC4 six short lists are queued behind the waiting filler descriptor. With fewer, the slice checks the descriptor before the re-key commits, which the interface allows, and the window ends at ``H = 0``, ``B = 1`` instead of the listed ``H = 1``, ``B = 3``. ``+queue_ahead=N`` sets the number.
+* In MC4 six short lists are queued behind the waiting filler descriptor. With two or fewer, the slice checks the descriptor before the re-key commits, which the interface allows, and the window ends at ``H = 0``, ``B = 1`` instead of the listed ``H = 1``, ``B = 3``. ``+queue_ahead=N`` sets the number.
 * ``DRAIN`` bit 0 is checked only while more than eight copies of a marked list are still to be transferred, and after the marked list has ended while an unmarked one still has more than eight. Between these points the engine may still hold copies in the spine.
 * A window rewrite under traffic is predicted only where the descriptors in flight would be stale against the new window, so their own window updates cannot be told apart. The runs keep to that case.
 * Reserved bits of the status registers are not checked, and neither is ``STATUS`` during traffic beyond the busy and list fields in ``registers``.
