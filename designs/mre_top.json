@@ -73,7 +73,10 @@
       "+test=registers",
       "+test=full_group",
       "+test=resets",
-      "+test=sensor"
+      "+test=sensor",
+      "+test=model_cases",
+      "+test=soak +seed=2",
+      "+test=soak +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

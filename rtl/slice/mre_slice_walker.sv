@@ -101,6 +101,9 @@ module mre_slice_walker
   logic [LENGTH_WIDTH-1:0]    context_length [LISTS];
   logic [LISTS-1:0]           context_drain;
   logic [LISTS-1:0]           context_hold;
+  logic [INDEX_WIDTH-1:0]     context_group [LISTS];
+  logic [LISTS-1:0]           context_older [LISTS];
+  logic [LISTS-1:0]           context_blocked;
 
   // Admission order, the first two entries are in flight
   logic [CONTEXT_BITS-1:0]    order [LISTS];
@@ -165,13 +168,17 @@ module mre_slice_walker
   logic                       port_taken;
   logic                       throttle_ok;
   logic                       traffic_blocked;
+  logic                       step;
   logic                       walk;
+  logic                       yield_turn;
+  logic                       move;
   logic                       position;
   logic [CONTEXT_BITS-1:0]    current;
   logic [NODE_ADDR_WIDTH-1:0] current_pointer;
   logic [COUNT_WIDTH-1:0]     current_remaining;
   logic                       current_two;
   logic                       current_last;
+  logic                       current_blocked;
   logic [7:0]                 quota_effective;
   logic                       quota_done;
   logic                       rotate;
@@ -299,9 +306,28 @@ module mre_slice_walker
   assign quota_effective = (quota == 8'd0) ? 8'd1 : quota;
   assign quota_done = {1'b0, context_quota_used[current]} + 9'd1 >= {1'b0, quota_effective};
 
-  assign walk = order_count != 3'd0 && !port_taken && throttle_ok && !traffic_blocked;
+  // Hold back a list while an older list of its group has not read the node it would read next
+  // Lists of one group walk the same nodes, so the one with more receivers left is behind.
+  always_comb begin
+    for (int i = 0; i < LISTS; i++) begin
+      context_blocked[i] = 1'b0;
+      for (int j = 0; j < LISTS; j++) begin
+        if (j != i && context_valid[j] && context_older[i][j] && context_group[j] == context_group[i]
+            && context_remaining[j] >= context_remaining[i]) begin
+          context_blocked[i] = 1'b1;
+        end
+      end
+    end
+  end
+  assign current_blocked = context_blocked[current];
+
+  // Read for the current list, or let a held-back list yield its turn
+  assign step = order_count != 3'd0 && !port_taken && throttle_ok && !traffic_blocked;
+  assign walk = step && !current_blocked;
+  assign yield_turn = step && current_blocked;
   assign retire = walk && current_last;
   assign rotate = walk && !current_last && quota_done && order_count > 3'd2;
+  assign move = rotate || (yield_turn && order_count > 3'd2);
 
   // Read the head node early when nothing else is in the walker
   assign speculate = probe_valid && order_count == 3'd0 && pending_count == 3'd0 && !list_valid
@@ -340,7 +366,7 @@ module mre_slice_walker
       order_next[i] = order[i];
     end
     tail = order_count;
-    if (retire || rotate) begin
+    if (retire || move) begin
       for (int i = 0; i < LISTS - 1; i++) begin
         if (i >= int'(position)) begin
           order_next[i] = order[i + 1];
@@ -348,7 +374,7 @@ module mre_slice_walker
       end
       tail = order_count - 3'd1;
     end
-    if (rotate) begin
+    if (move) begin
       order_next[ORDER_INDEX_BITS'(tail)] = current;
       tail = tail + 3'd1;
     end
@@ -371,9 +397,9 @@ module mre_slice_walker
       turn <= 1'b0;
     end else begin
       order_count <= order_count_next;
-      if (retire || rotate) begin
+      if (retire || move) begin
         turn <= 1'b0;
-      end else if (walk) begin
+      end else if (walk || yield_turn) begin
         turn <= !position;
       end
     end
@@ -408,6 +434,7 @@ module mre_slice_walker
         context_pointer[i] <= source_pointer;
         context_remaining[i] <= source_receivers;
         context_quota_used[i] <= source_started ? 8'd1 : 8'd0;
+        context_group[i] <= source_index;
         context_handle[i] <= source_handle;
         context_length[i] <= source_length;
       end else begin
@@ -418,10 +445,23 @@ module mre_slice_walker
           end else if (context_quota_used[i] != 8'hff) begin
             context_quota_used[i] <= context_quota_used[i] + 8'd1;
           end
+        end else if (move && current == CONTEXT_BITS'(i)) begin
+          context_quota_used[i] <= 8'd0;
         end
         if (node_valid && !node_speculative && !node_last && node_context == CONTEXT_BITS'(i)) begin
           context_pointer[i] <= node_word[NODE_NEXT_LSB +: NODE_ADDR_WIDTH];
         end
+      end
+    end
+  end
+
+  // Record which lists are older than a new one
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LISTS; i++) begin
+      if (allocate && free_context == CONTEXT_BITS'(i)) begin
+        context_older[i] <= context_valid;
+      end else if (allocate) begin
+        context_older[i][free_context] <= 1'b0;
       end
     end
   end
