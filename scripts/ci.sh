@@ -36,6 +36,7 @@ signoff_step() {
 step tools bash scripts/check_tools.sh
 step model-tests python3 -m pytest -q tests
 step lock signoff lock
+step reset-xcheck make reset-xcheck
 signoff_step slice-function signoff/mre_slice.toml -j 8 --out build/signoff/mre_slice.function --only lock,design,bench,mutants
 signoff_step top-function signoff/mre_top.toml -j 8 --out build/signoff/mre_top.function --only lock,design,bench,mutants
 step slice-global-place make place-slice-global THREADS=4
