@@ -173,11 +173,15 @@ These rules are checked in the Murphi models described in :doc:`models`.
 List contexts and the walker
 ----------------------------
 
-A slice holds ``ACTIVE_LISTS`` list contexts, set in the package ``mre_pkg``. The planned value is 4, and 2 to 6 are accepted (see Sizing). A fresh descriptor takes a free context. When every context is busy it waits, and the interface specification gives the worst wait in section Performance.
+A slice holds ``ACTIVE_LISTS`` list contexts, set in the package ``mre_pkg``. The planned value was 4, and 2 to 6 are accepted. It is set to 6 (see Sizing). A fresh descriptor takes a free context. When every context is busy it waits, and the interface specification gives the worst wait in section Performance.
 
 The contexts are kept in admission order. The first two are in flight, and the walker alternates its node reads between them, the older one first. A list that has read ``QUOTA`` nodes in its turn while another list waits goes to the back of the order, and the next list in the order comes into flight. A new list joins at the back. Preemption moves a list only within the contexts and does not park it outside them, because a later list of the same group could then overtake it.
 
-A later list of a group never overtakes an earlier list of the same group. Both lists walk the same nodes from the same head (the group-entry hold below makes sure of that). The earlier list started first, and in the rotation it always has its turn before the later list has the same turn, since both joined at the back and move back only after a full turn. Within a turn each list reads at most ``QUOTA`` nodes while another waits, and two lists in flight read at the same rate with the older first. The later list therefore reads each node only after the earlier list has read it. The rewriter takes receivers in the order of the node reads, and the egress merge keeps each slice's order, so the copies for a receiver leave in the order of the descriptors.
+A later list of a group never overtakes an earlier list of the same group. Both lists walk the same nodes from the same head (the group-entry hold below makes sure of that), so the one with more receivers left is behind. Each context keeps its group index and a record of which contexts were busy when it was admitted, which are the older ones. A list whose older list of the same group has as many receivers left or more, and so has not yet read the node that the later list would read next, gives up its turn: it goes to the back of the order when other lists wait, and otherwise lets the other list in flight read. The oldest list of each group is never held back, so the rotation always moves.
+
+The quota alone does not keep this order. Two lists of one group in flight with no other list waiting read without preemption and both pass their quota. When a third list arrives, whichever of the two reads first goes to the back first, and the later list can then stand ahead of the earlier one in the order. The testbench's order run found that case (a later list read node 667 of group 32 before the earlier one), and the rule above was added for it.
+
+The rewriter takes receivers in the order of the node reads, and the egress merge keeps each slice's order, so the copies for a receiver leave in the order of the descriptors.
 
 Group-entry hold and DRAIN
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
