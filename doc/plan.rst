@@ -504,6 +504,8 @@ The specification's ``cells`` limits are 52,000 for the slice and 32,000 for the
 
 ``ACTIVE_LISTS`` moves the slice's size more than any other setting. It is set from the first synthesis, using the growth from synthesis to placement seen on the first placed slice, and checked again on the routed slice. When you change it, record the counts at synthesis, placement and routing in runs/, as for every value tried before.
 
+The first placed slice grew by a factor of 1.11 from synthesis to placement. At 4 contexts it placed at 13,241 cells, and at 6 at 13,710 (run r01 in runs/). No accepted value comes near 26,000, so ``ACTIVE_LISTS`` is 6, the value nearest the estimate. The estimate assumed more logic than the design needs; the difference is not padded.
+
 Verification and sign-off
 -------------------------
 
