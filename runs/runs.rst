@@ -36,3 +36,33 @@ Each row is one run of the flow that decided something. The record of each run i
      - 0
      -
      - 3,411
+   * - r02-slice-clock-tree
+     - mre_slice
+     - after 85ecb9d
+     - clock tree
+     - +33.4
+     - 0
+     - +10.0
+     -
+     -
+     -
+   * - r02-slice-route
+     - mre_slice
+     - after 85ecb9d
+     - routed and filled
+     - +20.2
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 3,157
+   * - r02-slice-signoff
+     - mre_slice
+     - after 85ecb9d
+     - whole sign-off
+     - +23.7
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 3,157

@@ -9,6 +9,43 @@ set_wire_rc -clock -layer M5
 set reports $build/reports
 file mkdir $reports
 
+# Put a kept buffer at every port that meets logic directly, because repair leaves some ports wired straight to gates
+set block [ord::get_db_block]
+set core_right [ord::dbu_to_microns [[$block getCoreArea] xMax]]
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  set net [$port getNet]
+  if {$name in {clk scan_en} || [$net getSigType] in {POWER GROUND}} continue
+  set logic 0
+  foreach term [$net getITerms] {
+    if {![regexp {^BUF} [[[$term getInst] getMaster] getName]]} { set logic 1 }
+  }
+  if {!$logic} continue
+  set label [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$label]
+  set inner [odb::dbNet_create $block ${label}_port]
+  foreach term [$net getITerms] {
+    $term disconnect
+    $term connect $inner
+  }
+  if {[$port getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set port_y [ord::dbu_to_microns [[$port getBBox] yMin]]
+  $buffer setLocation [ord::microns_to_dbu [expr {$core_right - 2}]] [ord::microns_to_dbu $port_y]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+foreach inst [$block getInsts] {
+  if {[string match port_buffer_* [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
+}
+puts "detail place: buffered $port_buffers ports that met logic"
+
 # Repair slew, capacitance and fanout, then legalise
 estimate_parasitics -placement
 repair_design
@@ -34,7 +71,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_design_area
 
 # Count placed cells by class, without taps, and the core's utilization with taps and macros
-set block [ord::get_db_block]
 set counts [dict create cells 0 flops 0 gates 0 buffers 0 taps 0 macros 0 slvt 0]
 set used 0
 foreach inst [$block getInsts] {

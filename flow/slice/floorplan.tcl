@@ -53,13 +53,16 @@ set x_step 0.432
 set y_step 2.160
 
 # Place the node banks in two columns facing the walker between them
-set bank_low [snap [expr {$core_lly + $core_height / 2 - $short}] $y_step]
+# A gap parts the stacked banks, because the lowest pin of the upper bank sits 48 nm above its edge and can't
+# be reached with the lower bank's obstruction abutting it.
+set bank_low [snap [expr {$core_lly + $core_height / 2 - $short - $bank_gap / 2}] $y_step]
+set bank_high [expr {$bank_low + $short + $bank_gap}]
 set bank_west $core_llx
 set bank_east [snap [expr {$bank_west + $sram_width + $walker_channel}] $x_step]
 place_macro -macro_name [lindex $node_rams 0] -location [list $bank_west $bank_low] -orientation MY
-place_macro -macro_name [lindex $node_rams 1] -location [list $bank_west [expr {$bank_low + $short}]] -orientation MY
+place_macro -macro_name [lindex $node_rams 1] -location [list $bank_west $bank_high] -orientation MY
 place_macro -macro_name [lindex $node_rams 2] -location [list $bank_east $bank_low] -orientation R0
-place_macro -macro_name [lindex $node_rams 3] -location [list $bank_east [expr {$bank_low + $short}]] -orientation R0
+place_macro -macro_name [lindex $node_rams 3] -location [list $bank_east $bank_high] -orientation R0
 
 # Place the templates facing the rewriter, the first back to back with the east banks
 set template_low [snap [expr {$core_lly + ($core_height - $tall) / 2}] $y_step]

@@ -5,6 +5,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD_DIR)
 set root [pwd]
 set sdc_func $root/constraints/mre_slice.func.sdc
+set sdc_shift $root/constraints/mre_slice.shift.sdc
 set vts {R L SL}
 set srams {fakeram7_256x32 fakeram_256x64 fakeram_256x128}
 
@@ -51,6 +52,49 @@ proc load_libraries {} {
   foreach sram $srams { read_liberty -corner fast [sram_copy $sram] }
 }
 
+# Read a database behind the tree, with the port budgets against the tree's mean arrival
+proc load_built {odb} {
+  global sdc_func
+  load_libraries
+  read_db $odb
+  set ::clock_tree_built 1
+  load_timing $sdc_func
+  set_propagated_clock [all_clocks]
+  free_scan_enable
+  routing_layers
+}
+
+# Leave the scan enable free, so that repair also sees the shift paths into the scan inputs
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Extract the routed wires and time with them, through a SPEF file as the sign-off does
+proc time_extracted {name} {
+  global platform build
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$name.spef
+  read_spef $build/$name.spef
+}
+
+# Report the insertion delay from the clock pin to the flops and SRAMs at each corner
+proc report_insertion {stage} {
+  dict for {corner pins} [::clock_arrival::sinks clk] {
+    set flops {}
+    set srams {}
+    dict for {pin time} $pins {
+      if {[string match *u_macro/* [get_full_name $pin]]} { lappend srams $time } else { lappend flops $time }
+    }
+    foreach {kind values} [list flops $flops SRAMs $srams] {
+      if {![llength $values]} continue
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      puts [format "%s: insertion %-4s %-5s mean %.1f ps, %.1f to %.1f ps, spread %.1f ps over %d pins" $stage $corner $kind \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $low $high [expr {$high - $low}] [llength $values]]
+    }
+  }
+}
+
 # Read the constraints and wire values
 proc load_timing {sdc} {
   global platform dont_use
@@ -68,6 +112,7 @@ set die_width 150.336
 set die_height 136.080
 set core_margin 1.080
 set macro_halo 1.080
+set bank_gap 2.160
 set walker_channel 16.200
 set rewriter_channel 16.200
 set pin_layer M4
@@ -84,6 +129,7 @@ proc routing_layers {} {
   set_routing_layers -signal M2-M6 -clock M2-M6
 }
 set place_density 0.60
+set port_buffer BUFx4_ASAP7_75t_R
 set scan_chains 8
 
 # Macro names and pin order (south to north along the east edge)
@@ -94,3 +140,38 @@ set north_pins {out_credit out_valid out_desc}
 
 # Each chain's scan input and output stand together, at the height of the strip of flops that it stitches
 set scan_ports {scan_in scan_out}
+
+# Clock tree in LVT buffers below the root gate
+set sram_clock_pin clk
+set clock_vt L
+set clock_buffer_sizes {4 8 12}
+set clock_cluster_size 16
+set clock_cluster_diameter 30
+set sram_clock_driver BUFx4_ASAP7_75t_L
+set sram_clock_cell BUFx2_ASAP7_75t_R
+set sram_clock_step 20
+set sram_clock_lead 80
+set sram_clock_stages 12
+
+# Timing repair after the tree, with a hold margin for the flat run across both levels
+set setup_margin 10
+set hold_margin 10
+
+# Routing, started in detail only from a global route without overflow and within this slack at SS
+set route_adjustment 0.25
+set route_iterations 50
+set route_gate_slack -15
+set detail_route_iterations 64
+
+# Repair on the routed slice, with hold margin for the flat run across both levels
+set eco_setup_margin 5
+set eco_hold_margin 8
+
+# Fill with plain fillers, because decap cells placed after routing can break spacing to the wires
+set fill_cells {}
+foreach vt $vts { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+
+# Options that only the present place-and-route tool takes
+set cts_tool_options {}
+set tool_settings $root/tools/hooks/slice_settings.tcl
+if {[file exists $tool_settings]} { source $tool_settings }
