@@ -43,6 +43,8 @@
       "rtl/spine/mre_spine_reg_core.sv",
       "rtl/spine/mre_spine_sensor.sv",
       "rtl/mre_top.sv",
+      "views/tsensor_stim_pkg.sv",
+      "views/tsensor.sv",
       "tb/mre_ref_pkg.sv",
       "tb/mre_ref_model.sv",
       "tb/mre_tb.sv"
