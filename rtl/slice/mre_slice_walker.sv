@@ -173,6 +173,7 @@ module mre_slice_walker
   logic                       yield_turn;
   logic                       move;
   logic                       position;
+  logic [CONTEXT_BITS-1:0]    order_head;
   logic [CONTEXT_BITS-1:0]    current;
   logic [NODE_ADDR_WIDTH-1:0] current_pointer;
   logic [COUNT_WIDTH-1:0]     current_remaining;
@@ -298,7 +299,10 @@ module mre_slice_walker
   // A node's next pointer is written into its context when the node returns. A read in the following
   // cycle would meet receiver 1 on the template port, so no read needs the returning pointer itself.
   assign position = (order_count >= 3'd2) ? turn : 1'b0;
-  assign current = order[ORDER_INDEX_BITS'(position)];
+  // Keep the context index within the contexts that exist, since an order entry has no reset and
+  // ACTIVE_LISTS need not be a power of two.
+  assign order_head = order[ORDER_INDEX_BITS'(position)];
+  assign current = (int'(order_head) < LISTS) ? order_head : '0;
   assign current_pointer = context_pointer[current];
   assign current_remaining = context_remaining[current];
   assign current_two = current_remaining > 12'd1;
