@@ -44,9 +44,11 @@ set blackboxes [expr {[info exists ::env(SYNTH_BLACKBOX)] ? $::env(SYNTH_BLACKBO
 read_rtl -top $top -include rtl {*}[concat {*}[lmap box $blackboxes {list -blackbox $box}]] {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Build, and write the netlist with the hints that equivalence checking needs for the clock gates
+# Build, and write the netlist with the hints that equivalence checking needs
+# The inner stages go into the hints too, because without them eqcheck finds no register relation for the
+# slice within its budget. They leave the netlist as it is.
 puts "synth: mapping"
-synthesize -effort medium
+synthesize -effort medium -stages $out/stages
 write_hints $out/hints
 write_netlist $out/synth.v
 report_results > $out/synth.results.rpt

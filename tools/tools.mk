@@ -15,3 +15,6 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 
 # Pictures and other open tools
 OPENROAD := openroad
+
+# Equivalence checks
+include tools/equiv.mk

@@ -1,0 +1,62 @@
+# Slice netlists against the RTL
+
+EQCHECK := eqcheck
+EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null | head -n 1)
+EQUIV_WALL ?= 300
+EQUIV_SLICE := build/mre_slice
+EQUIV_DIR := $(EQUIV_SLICE)/equiv
+EQUIV_NETLIST_global := $(EQUIV_SLICE)/6_scan_stitch.v
+EQUIV_NETLIST_place := $(EQUIV_SLICE)/7_detail_place.v
+
+# Slow libraries of the three thresholds and the SRAMs, as synthesis reads them
+EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS = $(realpath $(foreach vt,R L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+               $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*))) \
+             $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram_256x128,$(EQUIV_LIB_DIR)/$(macro).lib))
+
+.PHONY: equiv-slice-global equiv-slice-place
+equiv-slice-global: $(EQUIV_DIR)/global.pass
+equiv-slice-place: $(EQUIV_DIR)/place.pass
+
+# One check of a netlist, redone when the checksum of the RTL, the netlist, the hints or this file changes
+# eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the resolved
+# folder of the check, with the reference, the netlist and the hints one folder below.
+define equiv_check
+$(EQUIV_DIR)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$$(EQCHECK_VERSION) $$(SYNTH_VERSION) $$(EQUIV_LIBS)"; \
+	   sha256sum $$(SLICE_RTL) $$(EQUIV_NETLIST_$(1)) $$(EQUIV_SLICE)/hints/* tools/equiv.mk tools/equiv_job.py; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "equiv: inputs of $(1) changed"; fi
+
+$(EQUIV_DIR)/$(1).pass: $(EQUIV_DIR)/$(1).sum
+	@rm -f $$@
+	@rm -rf $(EQUIV_DIR)/$(1)
+	@mkdir -p $(EQUIV_DIR)/$(1)
+
+# Write the RTL as the reference, without the scan outputs that it ties to 0
+	@echo "equiv: $(1): reference of mre_slice"
+	@$$(SYNTH) ref --top mre_slice $$(addprefix --lib ,$$(EQUIV_LIBS)) --remove-port scan_out \
+	  -o $(EQUIV_DIR)/$(1)/ref.v --findings $(EQUIV_DIR)/$(1)/findings.txt $$(SLICE_RTL) \
+	  > $(EQUIV_DIR)/$(1).ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/$(1).ref.log; exit 1; }
+
+# Copy the netlist without the scan outputs, which carry the chains
+	@echo "equiv: $(1): $$(EQUIV_NETLIST_$(1)) without scan_out"
+	@python3 tools/equiv_job.py remove-output --port scan_out $$(EQUIV_NETLIST_$(1)) $(EQUIV_DIR)/$(1)/netlist.v
+	@cp -r $(EQUIV_SLICE)/hints $(EQUIV_DIR)/$(1)/hints
+
+	@python3 tools/equiv_job.py job --top mre_slice --reference $(1)/ref.v --netlist $(1)/netlist.v \
+	  --hints $(1)/hints $$(addprefix --lib ,$$(EQUIV_LIBS)) --clock clk --scan-enable scan_en \
+	  --threads $$(THREADS) --wall $$(EQUIV_WALL) --report $(1).json --log $(1).log $(EQUIV_DIR)/$(1).yaml
+
+# Pass on exit 0 alone, since a real difference can also end without an answer
+	@echo "equiv: $(1): eqcheck on $$(THREADS) threads, at most $$(EQUIV_WALL) s"
+	@cd $$$$(realpath $(EQUIV_DIR)) && status=0 && \
+	  { $$(EQCHECK) --config $(1).yaml > $(1).out 2>&1 || status=$$$$?; } && \
+	  { grep -h 'Verdict' $(1).out | sed 's/^.*Verdict/equiv: $(1): verdict/' || tail -n 20 $(1).out; } && \
+	  if [ $$$$status -ne 0 ]; then echo "equiv: $(1): FAILED, eqcheck exit $$$$status, see $(EQUIV_DIR)/$(1).out"; exit 1; fi
+	@touch $$@
+	@echo "equiv: $(1): passed"
+endef
+
+$(eval $(call equiv_check,global,$(EQUIV_SLICE)/global_place.def))
+$(eval $(call equiv_check,place,$(EQUIV_SLICE)/7_detail_place.odb))
