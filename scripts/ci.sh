@@ -5,19 +5,33 @@ cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
+open=0
 failures=()
 out=build/ci
 mkdir -p "$out"
 
 # Run one step and count it
+# A step whose name is a key of signoff/pending is a listed miss: its failure is counted as open.
 step() {
     local name=$1
     shift
+    local listed
+    listed=$(awk -v key="$name" '$1 == key { $1 = ""; print; exit }' signoff/pending)
     echo "== $name: $*"
     local start=$SECONDS
     if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   passed in $((SECONDS - start)) s"
+        if [ -n "$listed" ]; then
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "   passed in $((SECONDS - start)) s, but signoff/pending still lists it: remove the row"
+        else
+            passed=$((passed + 1))
+            echo "   passed in $((SECONDS - start)) s"
+        fi
+    elif [ -n "$listed" ]; then
+        open=$((open + 1))
+        echo "   open in $((SECONDS - start)) s, listed in signoff/pending:$listed"
+        tail -n 5 "$out/$name.log" | sed 's/^/   | /'
     else
         failed=$((failed + 1))
         failures+=("$name")
@@ -47,6 +61,7 @@ step alarm-start-point python3 scripts/check_alarm_arc.py --lib views/tsensor_ss
 step top-synthesis make top-synth THREADS=4
 signoff_step top-early signoff/mre_top.toml --out build/signoff/mre_top.early --early build/mre_top/synth.v
 
+echo "ci: $open steps open, listed in signoff/pending"
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"
