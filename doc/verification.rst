@@ -32,7 +32,7 @@ You build the bench once and choose the run with ``+test``:
    verilator --binary --timing -Wno-fatal -j 3 --top-module mre_tb -f tb/mre_tb.f -Mdir build/tb/obj
    build/tb/obj/Vmre_tb +test=workload +period_ns=0.941
 
-The file list names the kit's sequential, inverter and AND-OR cell models through ``$FLOW_HOME``, because the clock gate and the sensor clock mux are kit cells. The same list runs in the project's simulator (see ``tools/``). The twelve runs take about 2.5 s together in Verilator.
+The file list names the kit's sequential, inverter and AND-OR cell models through ``$FLOW_HOME``, because the clock gate and the sensor clock mux are kit cells. The same list runs in the project's simulator (see ``tools/``). The twelve runs take about 3 s together in Verilator.
 
 .. list-table:: Plusargs
    :header-rows: 1
@@ -123,13 +123,13 @@ Runs
      - Window edges (distance 63 and 64, jumps of 64 and more, the all-zero window, numbers near 2\ :sup:`64`). Duplicates and near-duplicates of one slot at spacings of 1 to 4 cycles, on even and odd cycles, interleaved with another slot. One sender on groups 0 and 5 of slice 0 with two slots. A disabled group, a count of 0, and a count larger than a looping list. Eight window rewrites while descriptors of the slot are in flight, followed by readback and descriptors at and around the new ``H``
      - R2, R3, C3
    * - ``order``
-     - ``ACTIVE_LISTS`` from ``CONFIG``. With ``QUOTA`` 4 and 0, a third long list starts before the first two are half done. With every context holding a long list and ``QUOTA`` 8 and 2, a two-receiver list must send its first copy within the bound of *Moundbuilder-MRE interface*, section Performance, for the receivers that the shortest active list has left, plus the 14 cycles of latency. Forty rounds of 19-, 10- and 12-receiver lists, most of them of one group, with ``QUOTA`` from 1 to 4 and random egress readiness, check that a list sent to the back of the order is never passed by a later list of its group. A 60-node list is replaced under slow egress, with the receiver of its last node placed first in the new list, ``STATUS`` must show the group hold, and a second group write is made behind the hold
+     - ``ACTIVE_LISTS`` from ``CONFIG``. With ``QUOTA`` 4 and 0, a third long list starts before the first two are half done. With every context holding a long list and ``QUOTA`` 8 and 2, a two-receiver list must send its first copy within the bound of *Moundbuilder-MRE interface*, section Performance, for the receivers that the shortest active list has left, plus the 14 cycles of latency. Forty rounds of 19-, 10- and 12-receiver lists, most of them of one group, with ``QUOTA`` from 1 to 4 and random egress readiness, check that a list sent to the back of the order is never passed by a later list of its group. A 60-node list is replaced under slow egress, with the receiver of its last node placed first in the new list, ``STATUS`` must show the group hold, and a second group write is made behind the hold. Then, in every slice with both ports ready, the turn rounds, the shared-group rounds, the pair rounds and the behind rounds of section Walker turns
      - R7, C1
    * - ``backpressure``
      - Each port stalled alone for 150 to 400 cycles at a time under traffic, then both ports random. After a core reset with all slices idle, rounds of one-receiver descriptors with both ports stalled (up to 13 for a slice, more than its return buffer holds), each slice left idle for 300 cycles before the ports open
      - R1, R4
    * - ``registers``
-     - Reset values, every table of slices 2 and 3 written and read back while slices 0 and 1 carry traffic, staging before and after a commit, staging shared between tables, the last entry of each table, reserved bits, unmapped addresses read and written (including aliases of mapped registers), every slice and spine register, counters written near their wrap, ``DRAIN`` and ``STATUS`` with a marked list and a later unmarked one, and accesses in the first cycle after a core reset and a register-port reset
+     - Reset values, every table of slices 2 and 3 written and read back while slices 0 and 1 carry traffic, staging before and after a commit, staging shared between tables, the last entry of each table, reserved bits, unmapped addresses read and written (including aliases of mapped registers), every slice and spine register, counters written near their wrap, ``DRAIN`` and ``STATUS`` with a marked list and a later unmarked one, ``DRAIN`` read across the start of a held list (section DRAIN at a held list), and accesses in the first cycle after a core reset and a register-port reset
      -
    * - ``sensor``
      - Four conversions over the reading's bits with the time to reading valid, a second request during a conversion, the alarm (now, seen, clear, clear while high), a core reset during a conversion followed by a request in the first cycle after it, the reading invalid after a reset, and a conversion request raised during a core reset, which must be acknowledged after the release and complete. A core reset swept in steps of 2.5 ns over a conversion request, so that it meets ``REQ`` high: one request never starts two conversions, none starts after the release for a request acknowledged before the reset, and no conversion stays in progress
@@ -148,6 +148,35 @@ Runs
      - R4
 
 The sign-off configuration runs twelve: each run above with its default seed, and ``soak`` with ``+seed=2`` and ``+seed=3``.
+
+Walker turns
+~~~~~~~~~~~~
+
+A slice's copies leave in the order in which it built them, so the first copy of each node gives the order of the slice's node reads. While you run these rounds, the model logs that order for the slice under test, and each list is then split into turns. Two reads of one list that are more than two reads apart belong to different turns, because a list in flight reads every other node and a list sent to the back waits for at least two reads of other lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Rounds
+     - Stimulus and check
+   * - turn
+     - Twenty bursts of nine lists of distinct groups, more than the contexts, with 6 to 54 receivers and ``QUOTA`` 0 to 4, five in each slice. A turn that ends with the list sent to the back must have read exactly ``QUOTA`` nodes (one for 0), and a turn may not go on past ``QUOTA`` nodes once three lists are active. The last lists of each burst wait for a context, so the first turn of a list that waited is checked too
+   * - shared group
+     - Forty rounds of ten descriptors, about half of them of one group and the rest of nine other groups, with ``QUOTA`` 1 to 4 and gaps of up to 11 cycles. One round in three has random egress readiness. The place order check catches a later list that passes an older one
+   * - pair
+     - Two lists of one group alone in an idle slice. Once the later list has read a node, the walker must alternate between the two until the older one ends
+   * - behind
+     - Four lists of other groups (two long, two short) and then two 40-receiver lists of one group, 0 to 39 idle cycles apart, with ``QUOTA`` 1 or 2. The older list of the group still has several turns to go when the later one is admitted, and is ahead of it after its first read, so the later list must read its first node before the older list reads its last
+
+The turn check needs lists of distinct groups. A list that gives up its turn to an older list of its group makes a turn look shorter, so the shared-group rounds rely on the place order check alone.
+
+DRAIN at a held list
+~~~~~~~~~~~~~~~~~~~~
+
+``registers`` checks that ``DRAIN`` bit 0 stays high for the single cycle in which a marked list's last copy is between the walker and the slice's output queue. With both ports stalled, slice 3 runs an 8-receiver list, its group entry is rewritten to a one-receiver list, and a second descriptor of the group is held behind the write. ``DRAIN`` is written and then read while the ports are opened for one edge at a time. When the first list has sent its last copy, the held list starts, and its only copy is built while the spine is full. Each of 96 trials moves the opening edge by one ``clk`` cycle (0 to 23) or the read by a quarter ``reg_clk`` period.
+
+The spine can hold at most six copies of one slice while both ports are stalled (its return register, four return entries and one egress port, because the other port takes no later copy of the slice). ``DRAIN`` must therefore read 1 whenever more than six marked copies have not been transferred.
 
 Figures
 ~~~~~~~
@@ -176,7 +205,11 @@ Limits of the bench
 
 * The model cannot see when a slice takes a list context, so the ``ACTIVE_LISTS`` bound is checked on the first transfer with 14 cycles added, and the remaining receivers are counted from transfers, which overstates them by the copies in flight.
 * In MC4 six short lists are queued behind the waiting filler descriptor. With two or fewer, the slice checks the descriptor before the re-key commits, which the interface allows, and the window ends at ``H = 0``, ``B = 1`` instead of the listed ``H = 1``, ``B = 3``. ``+queue_ahead=N`` sets the number.
-* ``DRAIN`` bit 0 is checked only while more than eight copies of a marked list are still to be transferred, and after the marked list has ended while an unmarked one still has more than eight. Between these points the engine may still hold copies in the spine.
+* ``DRAIN`` bit 0 is checked only while more than eight copies of a marked list are still to be transferred (six with both ports stalled), and after the marked list has ended while an unmarked one still has more than eight. Between these points the engine may still hold copies in the spine.
+* The spine reads each slice's ``busy`` into its ``STATUS``, but the register port makes one access at a time, so ``STATUS`` is never read while a slice still holds a register access. The access term of ``busy`` is seen only at the ports of ``mre_slice``, which this bench does not drive.
+* The slice clock gate only saves power, and a clock that runs when it need not changes nothing at the ports.
+* ``sns_clk`` is ``clk`` only in shift mode, where the interface defines nothing but shifting, and the bench keeps ``scan_en`` and ``test_mode`` at 0. Only the scan shift simulation of the netlist sees the sensor clock in test mode.
+* The interface gives no bound on how long a slice may wait at an egress port while other slices have copies, so the fairness of the egress arbiters is not checked.
 * A window rewrite under traffic is predicted only where the descriptors in flight would be stale against the new window, so their own window updates cannot be told apart. The runs keep to that case.
 * Reserved bits of the status registers are not checked, and neither is ``STATUS`` during traffic beyond the busy and list fields in ``registers``.
 * The sensor's conversion time is measured from register acknowledgements, so it carries up to about 60 ns of register-port latency.

@@ -35,6 +35,8 @@ class mre_ref_model;
   int epoch_seen [logic [9:0]];
   bit keep_history;
   logic [255:0] history [$];
+  int read_log_slice;
+  int read_log [$];
   int first_serial_after_reset;
   int errors;
   int copies_checked;
@@ -57,6 +59,7 @@ class mre_ref_model;
     errors = 0;
     copies_checked = 0;
     keep_history = 0;
+    read_log_slice = -1;
     first_serial_after_reset = 0;
     clear_counters();
   endfunction
@@ -471,6 +474,9 @@ class mre_ref_model;
     if (!epoch_seen.exists(records[serial].group) || epoch_seen[records[serial].group] < epoch)
       epoch_seen[records[serial].group] = epoch;
     if (keep_history) history.push_back(copy);
+
+    // Log the node reads of one slice, from the first copy of each node
+    if (records[serial].slice == read_log_slice && position % 2 == 0) read_log.push_back(serial);
 
     // Advance the walk
     records[serial].sent++;

@@ -108,6 +108,10 @@ module mre_tb;
 
   localparam int ACK_LIMIT = 40;
 
+  // Copies of one slice that the spine can hold with both ports stalled: its return register, four return
+  // entries and one egress port, since the other port takes no later copy of that slice
+  localparam int SPINE_COPIES = 6;
+
   function automatic void fail(input string text);
     errors++;
     if (errors <= 40) $display("ERROR: %s", text);
@@ -247,6 +251,16 @@ module mre_tb;
       eg1_ready = ($urandom % 100) < ready_percent[1];
     end
   end
+
+  // One ready edge on both ports, then both stalled again
+  task automatic egress_pulse();
+    @(posedge clk);
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    @(posedge clk);
+    ready_percent[0] = 0;
+    ready_percent[1] = 0;
+  endtask
 
   // Core-side monitor
 

@@ -456,6 +456,218 @@
 
   // order
 
+  // Check the turns of one slice's lists, from the node reads that model.read_log holds
+  // Every group must be distinct, so that no list gives up its turn. Two reads of a list more than
+  // two reads apart belong to different turns. Returns the number of turns that ended in rotation.
+  function automatic int check_turns(input string step, input int quota);
+    int first_index [int];
+    int last_index [int];
+    int live [$];
+    int reads [$];
+    int effective;
+    int live_lists;
+    int start;
+    int length;
+    int rotations;
+    effective = quota == 0 ? 1 : quota;
+    rotations = 0;
+
+    // Count the lists that have read a node and not yet their last one, at each read
+    foreach (model.read_log[i]) begin
+      if (!first_index.exists(model.read_log[i])) first_index[model.read_log[i]] = i;
+      last_index[model.read_log[i]] = i;
+    end
+    foreach (model.read_log[i]) begin
+      live_lists = 0;
+      foreach (first_index[serial])
+        if (first_index[serial] <= i && last_index[serial] >= i) live_lists++;
+      live.push_back(live_lists);
+    end
+
+    // Split the reads of each list into turns
+    foreach (first_index[serial]) begin
+      reads.delete();
+      foreach (model.read_log[i])
+        if (model.read_log[i] == serial) reads.push_back(i);
+      start = 0;
+      for (int k = 1; k <= reads.size(); k++) begin
+        if (k < reads.size() && reads[k] - reads[k - 1] <= 2) continue;
+        length = k - start;
+        if (k < reads.size()) begin
+          rotations++;
+          if (length < effective)
+            fail($sformatf("%s: descriptor %0d went to the back after %0d nodes (reads %0d to %0d), QUOTA %0d", step,
+                           serial, length, reads[start], reads[k - 1], quota));
+        end
+        if (length > effective && live[reads[start + effective - 1]] >= 3)
+          fail($sformatf("%s: descriptor %0d read %0d nodes in one turn (reads %0d to %0d) while %0d lists were active, QUOTA %0d",
+                         step, serial, length, reads[start], reads[k - 1], live[reads[start + effective - 1]], quota));
+        start = k;
+      end
+    end
+    return rotations;
+  endfunction
+
+  // Nine lists of distinct groups and one shared list in every slice, for the turn rounds
+  logic [9:0] turn_group [4][9];
+  logic [9:0] turn_head [4][9];
+  int turn_slot [4];
+  logic [9:0] shared_group [4];
+  logic [9:0] shared_head [4];
+
+  task automatic program_turn_lists();
+    for (int s = 0; s < 4; s++) begin
+      program_templates(s, 8, 2);
+      program_slot(s, turn_slot[s], 64'd100, 64'd0);
+      for (int i = 0; i < 9; i++) begin
+        program_list(s, 48, 8, 40000 + 100 * i, turn_head[s][i]);
+        turn_group[s][i] = group_of(s, 20 + i);
+      end
+    end
+  endtask
+
+  // More lists than contexts, of distinct groups, with every turn length checked
+  task automatic turn_rounds();
+    int slice;
+    int quota;
+    int rotations;
+    int total;
+    $display("cycle %0d: turn lengths under quota rotation", cycle);
+    total = 0;
+    for (int round = 0; round < 20; round++) begin
+      slice = round % 4;
+      quota = round / 4;
+      write_register(slice_address(slice, 14'h2002), quota);
+      for (int i = 0; i < 9; i++)
+        write_group(slice, 20 + i, group_entry(turn_head[slice][i], 2 * (3 + $urandom % 22), 1));
+
+      // Log the reads of one burst, sent back to back or with short gaps
+      model.read_log.delete();
+      model.read_log_slice = slice;
+      for (int i = 0; i < 9; i++) begin
+        send(fresh(turn_group[slice][i], turn_slot[slice]));
+        if (round % 2 == 1) send_idle($urandom % 4);
+      end
+      drain("turns", 5000);
+      model.read_log_slice = -1;
+      rotations = check_turns($sformatf("turns round %0d", round), quota);
+      $display("turns round %0d: slice %0d, QUOTA %0d, %0d node reads, %0d turns ended in rotation", round, slice,
+               quota, model.read_log.size(), rotations);
+      total += rotations;
+      write_register(slice_address(slice, 14'h2002), 8);
+    end
+    if (total == 0) fail("turns: no list was ever sent to the back, so no turn was checked");
+  endtask
+
+  // Several lists of one group in different contexts, among lists of other groups, under quota rotation
+  task automatic shared_group_rounds();
+    logic [9:0] pick;
+    int slice;
+    int quota;
+    $display("cycle %0d: lists of one group spread over the contexts", cycle);
+    for (int s = 0; s < 4; s++) begin
+      program_list(s, 40, 8, 50000, shared_head[s]);
+      shared_group[s] = group_of(s, 30);
+    end
+    for (int round = 0; round < 40; round++) begin
+      slice = round % 4;
+      quota = 1 + $urandom % 4;
+      write_register(slice_address(slice, 14'h2002), quota);
+      write_group(slice, 30, group_entry(shared_head[slice], 2 * (8 + $urandom % 13), 1));
+      for (int i = 0; i < 9; i++)
+        write_group(slice, 20 + i, group_entry(turn_head[slice][i], 2 * (1 + $urandom % 24), 1));
+      ready_percent[0] = (round % 3 == 2) ? 40 + $urandom % 60 : 100;
+      ready_percent[1] = (round % 3 == 2) ? 40 + $urandom % 60 : 100;
+      for (int i = 0; i < 10; i++) begin
+        pick = ($urandom % 100 < 45) ? shared_group[slice] : turn_group[slice][$urandom % 9];
+        send(fresh(pick, turn_slot[slice]));
+        send_idle($urandom % 12);
+      end
+      drain("one group among others", 8000);
+      write_register(slice_address(slice, 14'h2002), 8);
+    end
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+  endtask
+
+  // Two lists of one group alone in an idle slice
+  // Once the later list has read its first node, the older one is always ahead of it, so the walker
+  // must alternate between them until the older one ends.
+  task automatic pair_rounds();
+    int slice;
+    int serial [2];
+    int first_later;
+    int doubled;
+    $display("cycle %0d: two lists of one group alone", cycle);
+    for (int round = 0; round < 8; round++) begin
+      slice = round % 4;
+      write_group(slice, 30, group_entry(shared_head[slice], 2 * (6 + $urandom % 12), 1));
+      model.read_log.delete();
+      model.read_log_slice = slice;
+      send(fresh(shared_group[slice], turn_slot[slice]));
+      send(fresh(shared_group[slice], turn_slot[slice]));
+      drain("pair", 3000);
+      model.read_log_slice = -1;
+      serial[0] = model.read_log[0];
+      serial[1] = -1;
+      first_later = -1;
+      foreach (model.read_log[i])
+        if (first_later < 0 && model.read_log[i] != serial[0]) begin
+          first_later = i;
+          serial[1] = model.read_log[i];
+        end
+      doubled = 0;
+      for (int i = first_later + 1; first_later >= 0 && i < model.read_log.size(); i++)
+        if (model.read_log[i] == serial[0] && model.read_log[i - 1] == serial[0]) doubled++;
+      $display("pair round %0d: slice %0d, descriptors %0d and %0d, later list first read at %0d of %0d", round,
+               slice, serial[0], serial[1], first_later, model.read_log.size());
+      if (first_later < 0 || doubled > 0)
+        fail($sformatf("pair round %0d: the older list read %0d nodes in a row after the later list had started",
+                       round, doubled + 1));
+    end
+  endtask
+
+  // Two lists of one group behind four lists of other groups, some of them short
+  // The older list of the group has many turns left when the later one is admitted, and it is ahead of
+  // the later one from its first read on, so the later one must read before the older one ends.
+  task automatic behind_rounds();
+    int slice;
+    int serial [2];
+    int first_later;
+    int last_older;
+    $display("cycle %0d: two lists of one group behind other lists", cycle);
+    for (int round = 0; round < 32; round++) begin
+      slice = round % 4;
+      write_register(slice_address(slice, 14'h2002), 1 + (round / 4) % 2);
+      write_group(slice, 20, group_entry(turn_head[slice][0], 48, 1));
+      write_group(slice, 21, group_entry(turn_head[slice][1], 2 * (3 + $urandom % 6), 1));
+      write_group(slice, 22, group_entry(turn_head[slice][2], 48, 1));
+      write_group(slice, 23, group_entry(turn_head[slice][3], 2 * (1 + $urandom % 4), 1));
+      write_group(slice, 30, group_entry(shared_head[slice], 40, 1));
+      model.read_log.delete();
+      model.read_log_slice = slice;
+      for (int i = 0; i < 4; i++) send(fresh(turn_group[slice][i], turn_slot[slice]));
+      send(fresh(shared_group[slice], turn_slot[slice]));
+      send_idle($urandom % 40);
+      send(fresh(shared_group[slice], turn_slot[slice]));
+      drain("behind", 3000);
+      model.read_log_slice = -1;
+      serial[1] = model.records.size() - 1;
+      serial[0] = serial[1] - 1;
+      first_later = -1;
+      last_older = -1;
+      foreach (model.read_log[i]) begin
+        if (first_later < 0 && model.read_log[i] == serial[1]) first_later = i;
+        if (model.read_log[i] == serial[0]) last_older = i;
+      end
+      $display("behind round %0d: slice %0d, later list first read at %0d, older list last read at %0d", round, slice,
+               first_later, last_older);
+      if (first_later < 0 || first_later > last_older)
+        fail($sformatf("behind round %0d: the later list of the group waited for the older one to end", round));
+      write_register(slice_address(slice, 14'h2002), 8);
+    end
+  endtask
+
   task automatic test_order();
     logic [31:0] data;
     logic [9:0] head;
@@ -607,6 +819,13 @@
     end
     ready_percent[0] = 100;
     ready_percent[1] = 100;
+
+    // Exact turn lengths, then one group spread over the contexts
+    program_turn_lists();
+    turn_rounds();
+    shared_group_rounds();
+    pair_rounds();
+    behind_rounds();
     check_counters("order");
   endtask
 
@@ -677,6 +896,80 @@
   endtask
 
   // registers
+
+  // DRAIN read swept over the start of a held list
+  // With both ports stalled, a one-receiver list held behind a group write starts as soon as the older
+  // list has sent its last copy, and its copy is built while the spine is full. It is then the only
+  // marked copy in the slice, between the walker and the output queue, for a single cycle. Each trial
+  // moves the egress pulse that releases it by one clk cycle, or the read by a quarter reg_clk period.
+  task automatic drain_at_release();
+    logic [31:0] data;
+    logic [9:0] head;
+    logic [9:0] held_group;
+    logic [31:0] old_entry;
+    logic [31:0] new_entry;
+    int slot;
+    int serial [2];
+    int delay;
+    int pulses;
+    int outstanding;
+    int checked;
+    $display("cycle %0d: DRAIN as a held list starts", cycle);
+    program_templates(3, 4, 4);
+    program_slot(3, slot, 64'd1, 64'd0);
+    program_list(3, 8, 4, 6000, head);
+    held_group = group_of(3, 170);
+    old_entry = group_entry(head, 8, 1);
+    write_group(3, 170, old_entry);
+    program_list(3, 1, 4, 6100, head);
+    new_entry = group_entry(head, 1, 1);
+    checked = 0;
+    for (int trial = 0; trial < 96; trial++) begin
+      delay = trial % 24;
+      ready_percent[0] = 0;
+      ready_percent[1] = 0;
+      send_and_wait(fresh(held_group, slot), serial[0]);
+      wait_cycles(100);
+      model.group_write_begin(3, 170, new_entry);
+      write_group(3, 170, new_entry);
+      send_and_wait(fresh(held_group, slot), serial[1]);
+      write_register(slice_address(3, 14'h2001), 32'd1);
+
+      // One copy leaves per pulse, and DRAIN is read across each pulse while the slice must hold marked copies
+      pulses = 0;
+      while (model.records[serial[1]].sent == 0 && pulses < 20) begin
+        outstanding = 8 - model.records[serial[0]].sent + 1 - model.records[serial[1]].sent;
+        if (outstanding > SPINE_COPIES) begin
+          @(posedge reg_clk);
+          #(reg_period_ns * (trial / 24) / 4.0);
+          fork
+            begin
+              wait_cycles(delay);
+              egress_pulse();
+            end
+            read_register(slice_address(3, 14'h2001), data);
+          join
+          outstanding = 8 - model.records[serial[0]].sent + 1 - model.records[serial[1]].sent;
+          if (outstanding > SPINE_COPIES) checked++;
+          if (data[0] !== 1'b1 && outstanding > SPINE_COPIES)
+            fail($sformatf("DRAIN reads %h with %0d marked copies not yet transferred (trial %0d)", data,
+                           outstanding, trial));
+        end else begin
+          egress_pulse();
+        end
+        pulses++;
+      end
+      ready_percent[0] = 100;
+      ready_percent[1] = 100;
+      drain("held list", 2000);
+      read_register(slice_address(3, 14'h2001), data);
+      if (data[0] !== 1'b0)
+        fail($sformatf("DRAIN reads %h after the held list ended", data));
+      write_group(3, 170, old_entry);
+    end
+    $display("DRAIN as a held list starts: %0d reads with marked copies in the slice", checked);
+    if (checked == 0) fail("DRAIN as a held list starts: no read was made with marked copies in the slice");
+  endtask
 
   task automatic test_registers();
     logic [31:0] data;
@@ -835,6 +1128,7 @@
     ready_percent[1] = 100;
     drain("drain", 5000);
     check_counters("drain");
+    drain_at_release();
 
     // Accesses in the first cycle after each reset
     $display("cycle %0d: accesses right after resets", cycle);
