@@ -66,3 +66,33 @@ Each row is one run of the flow that decided something. The record of each run i
      - 0
      - 0
      - 3,157
+   * - r03-top-clock-tree
+     - mre_top
+     - after d31e2ac
+     - clock tree
+     - -5.8
+     - -5.8
+     - +10.0
+     -
+     -
+     -
+   * - r03-top-route
+     - mre_top
+     - after d31e2ac
+     - routed and filled
+     - +44.7
+     - 0
+     - +14.3
+     - 0
+     - 46
+     - 3,863
+   * - r03-top-signoff
+     - mre_top
+     - after d31e2ac
+     - whole sign-off
+     - +38.0
+     - 0
+     - +14.0
+     - 0
+     - 46
+     - 3,863

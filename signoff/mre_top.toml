@@ -38,9 +38,9 @@ model = ["views/tsensor_stim_pkg.sv", "views/tsensor.sv"]
 # Hardened slice, placed four times
 [[macro]]
 name = "mre_slice"
-lef = "build/mre_slice/abstract/mre_slice.lef"
-gds = "build/mre_slice/final.gds"
-lib = { slow = "build/mre_slice/abstract/mre_slice_slow.lib", typical = "build/mre_slice/abstract/mre_slice_typical.lib", fast = "build/mre_slice/abstract/mre_slice_fast.lib" }
+lef = "build/mre_slice/handoff/mre_slice.lef"
+gds = "build/mre_slice/handoff/mre_slice.gds"
+lib = { slow = "build/mre_slice/handoff/mre_slice_slow.lib", typical = "build/mre_slice/handoff/mre_slice_typical.lib", fast = "build/mre_slice/handoff/mre_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -47,6 +47,120 @@ proc load_timing {sdc} {
   set_dont_use $dont_use
 }
 
+# Read a database behind the tree, with the port budgets against the tree's mean arrival
+proc load_built {odb} {
+  global sdc_func signal_layers
+  load_libraries
+  read_db $odb
+  set ::clock_tree_built 1
+  load_timing $sdc_func
+  set_propagated_clock [all_clocks]
+  free_scan_enable
+  set_routing_layers -signal $signal_layers -clock $signal_layers
+}
+
+# Leave the scan enable free, so that repair also sees the shift paths into the scan inputs
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Set the sensor clock's source latency by hand, from its arrival at the mux output at one corner
+# The layout tool's timer finds the latency through the divider at the mux but leaves it out of the paths behind it,
+# so the crossings between clk and sns_clk were timed 500 ps off. Repair setup with the slow figure and hold with the fast.
+proc sensor_clock_latency {corner} {
+  set clock [get_clocks -quiet sns_clk]
+  if {$clock eq ""} return
+  unset_clock_latency -source $clock
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins u_sensor_clock_mux.u_mux/Y] }
+  if {![regexp {\(sns_clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} { error "no sns_clk arrival at the mux" }
+  set_clock_latency -source -early $early $clock
+  set_clock_latency -source -late $late $clock
+  puts [format "sensor clock: source latency %.1f to %.1f ps at %s" $early $late $corner]
+}
+
+# Switch between the modes in one session, taking back what the other mode's constraints set
+proc load_shift_timing {} {
+  global sdc_shift
+  delete_clock [get_clocks sns_clk]
+  unset_disable_timing -from A2 -to Y [get_cells u_sensor_clock_mux.u_mux]
+  read_sdc $sdc_shift
+  set_propagated_clock [all_clocks]
+}
+proc load_func_timing {} {
+  global sdc_func
+  unset_disable_timing -from B2 -to Y [get_cells u_sensor_clock_mux.u_mux]
+  read_sdc $sdc_func
+  set_propagated_clock [all_clocks]
+  free_scan_enable
+}
+
+# Extract the routed wires and time with them, through a SPEF file as the sign-off does
+proc time_extracted {name} {
+  global platform build
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$name.spef
+  read_spef $build/$name.spef
+}
+
+# Report insertion delay and skew of every clock at each corner, over the register clock pins
+proc report_clocks {stage} {
+  foreach corner {slow fast} {
+    sensor_clock_latency $corner
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      set half [expr {[get_property $clock period] / 2}]
+      set times {}
+      foreach pin [all_registers -clock $name -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} continue
+        with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+        if {[regexp [format {\(%s ([\^v])\) [rf] (-?[\d.]+):(-?[\d.]+)} $name] $text -> edge early late]} {
+          lappend times [expr {($early + $late) / 2 - ($edge eq "v" ? $half : 0)}]
+        }
+      }
+      if {![llength $times]} continue
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      puts [format "%s: clock %-7s %-4s mean %.1f ps, %.1f to %.1f ps, skew %.1f ps over %d registers" $stage $name $corner \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $low $high [expr {$high - $low}] [llength $times]]
+    }
+  }
+}
+
+# Report the clock arrival at each slice's clock pin and the spread between them
+proc report_slice_clocks {stage} {
+  global slice_clock_pin
+  foreach corner {slow fast} {
+    set times {}
+    foreach pin [get_pins -quiet u_slice*/$slice_clock_pin] {
+      with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+      if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        lappend times [expr {($early + $late) / 2}]
+        puts [format "%s: %-16s %-4s %.1f ps" $stage [get_full_name $pin] $corner [lindex $times end]]
+      }
+    }
+    if {[llength $times]} {
+      puts [format "%s: slice clock pins %-4s spread %.1f ps" $stage $corner \
+        [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    }
+  }
+}
+
+# Report setup at SS and hold at FF, each with the sensor clock's latency of its corner
+proc report_timing_at {stage number} {
+  global build
+  set reports $build/reports
+  sensor_clock_latency slow
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  report_tns -digits 1
+  report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew input_pins} -digits 1 > $reports/${number}_setup_slow.rpt
+  sensor_clock_latency fast
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/${number}_hold_fast.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${number}_electrical.rpt
+  puts [format "%s: setup %.1f ps at SS, hold %.1f ps at FF" $stage $setup $hold]
+  return [list $setup $hold]
+}
+
 # Save a stage as database and DEF
 proc save_stage {name} {
   global build
@@ -89,5 +203,41 @@ set bump_pad 16.000
 # Placement
 set signal_layers M2-M7
 set place_density 0.45
+set port_buffer BUFx4_ASAP7_75t_R
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24
+
+# Clock tree in LVT buffers, with the slices hung on a branch of their own
+set clock_vt L
+set clock_buffer_sizes {4 8 12}
+set clock_cluster_size 16
+set clock_cluster_diameter 30
+set slice_clock_pin clk
+set slice_clock_cell BUFx12_ASAP7_75t_L
+set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_delay_step 20
+set clock_delay_stages 16
+set small_clock_registers 10
+
+# Timing repair after the tree, with a hold margin for the flat run across both levels
+set setup_margin 10
+set hold_margin 10
+
+# Routing on M2 to M7, started in detail only from a global route without overflow and within this slack at SS
+set route_adjustment 0.25
+set route_iterations 50
+set route_gate_slack -15
+set detail_route_iterations 64
+
+# Repair on the routed top
+set eco_setup_margin 5
+set eco_hold_margin 8
+
+# Fill with plain fillers, because decap cells placed after routing can break spacing to the wires
+set fill_cells {}
+foreach vt $vts { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+
+# Options that only the present place-and-route tool takes
+set cts_tool_options {}
+set tool_settings $root/tools/hooks/top_settings.tcl
+if {[file exists $tool_settings]} { source $tool_settings }

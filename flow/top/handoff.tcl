@@ -1,0 +1,45 @@
+# mre_top views for integration
+
+source [file dirname [info script]]/settings.tcl
+set corner $::env(CORNER)
+set views $build/handoff
+file mkdir $views
+
+# Read one corner alone, because a second loaded corner leaks its clock-to-output into this view
+array set kit_corners {slow SS typical TT fast FF}
+array set sensor_corners {slow ss typical tt fast ff}
+foreach file [corner_libraries $kit_corners($corner)] { read_liberty $file }
+read_liberty $root/views/tsensor_$sensor_corners($corner).lib
+read_liberty $build/views/mre_slice_$corner.lib
+read_db $build/final.odb
+
+# Time without the driving cell at the ports, which would be counted into every arc
+set source_sdc [open $sdc_func]
+set text [read $source_sdc]
+close $source_sdc
+set views_sdc $views/mre_top.views.sdc
+set out [open $views_sdc w]
+foreach line [split $text "\n"] {
+  if {![string match set_driving_cell* $line]} { puts $out $line }
+}
+close $out
+
+# Time the routed top behind its tree on extracted wires
+set ::clock_tree_built 1
+read_sdc $views_sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/mre_top_$corner.spef
+read_spef $views/mre_top_$corner.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Write the timing view and, once, the LEF, the netlist and the constraints
+write_timing_model -library_name mre_top_$corner $views/mre_top_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/mre_top.lef
+  write_verilog -remove_cells {FILLER* TAPCELL*} $views/mre_top.v
+  write_sdc $views/mre_top.sdc
+}
+puts "handoff: wrote the $corner view in $views"
