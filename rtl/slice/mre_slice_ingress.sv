@@ -46,9 +46,18 @@ module mre_slice_ingress
     end
   end
 
+  // Arm the checks at the first reset, since a register's power-up value says nothing before it
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the spine's credits
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(in_valid && !pop && count == 3'(INGRESS_DEPTH)));
     end
   end

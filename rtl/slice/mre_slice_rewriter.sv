@@ -170,9 +170,18 @@ module mre_slice_rewriter
     end
   end
 
+  // Arm the checks at the first reset, since a register's power-up value says nothing before it
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the output queue and the spine's credit returns
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(push && !pop && queue_count == 4'(OUTPUT_DEPTH)));
       assert (!(out_credit && !send && credits == 3'(RETURN_DEPTH)));
     end

@@ -278,9 +278,18 @@ module mre_slice_walker
     end
   end
 
+  // Arm the checks at the first reset, since a register's power-up value says nothing before it
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the pending queue and the receiver slots
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(pending_push && !pending_pop && pending_count == 3'(PENDING_DEPTH)));
       assert (!(node_valid && second_valid));
     end
