@@ -165,23 +165,23 @@ MACRO tsensor
       RECT 0.000 0.000 24.000 24.000 ;
     LAYER M4 ;
       RECT 0.000 0.000 23.664 24.000 ;
-      RECT 23.664 0.000 24.000 4.416 ;
-      RECT 23.664 4.536 24.000 5.424 ;
-      RECT 23.664 5.544 24.000 6.432 ;
-      RECT 23.664 6.552 24.000 7.440 ;
-      RECT 23.664 7.560 24.000 8.448 ;
-      RECT 23.664 8.568 24.000 9.456 ;
-      RECT 23.664 9.576 24.000 10.464 ;
-      RECT 23.664 10.584 24.000 11.472 ;
-      RECT 23.664 11.592 24.000 12.480 ;
-      RECT 23.664 12.600 24.000 13.488 ;
-      RECT 23.664 13.608 24.000 14.496 ;
-      RECT 23.664 14.616 24.000 15.504 ;
-      RECT 23.664 15.624 24.000 16.512 ;
-      RECT 23.664 16.632 24.000 17.520 ;
-      RECT 23.664 17.640 24.000 18.528 ;
-      RECT 23.664 18.648 24.000 19.536 ;
-      RECT 23.664 19.656 24.000 24.000 ;
+      RECT 23.664 0.000 24.000 4.392 ;
+      RECT 23.664 4.560 24.000 5.400 ;
+      RECT 23.664 5.568 24.000 6.408 ;
+      RECT 23.664 6.576 24.000 7.416 ;
+      RECT 23.664 7.584 24.000 8.424 ;
+      RECT 23.664 8.592 24.000 9.432 ;
+      RECT 23.664 9.600 24.000 10.440 ;
+      RECT 23.664 10.608 24.000 11.448 ;
+      RECT 23.664 11.616 24.000 12.456 ;
+      RECT 23.664 12.624 24.000 13.464 ;
+      RECT 23.664 13.632 24.000 14.472 ;
+      RECT 23.664 14.640 24.000 15.480 ;
+      RECT 23.664 15.648 24.000 16.488 ;
+      RECT 23.664 16.656 24.000 17.496 ;
+      RECT 23.664 17.664 24.000 18.504 ;
+      RECT 23.664 18.672 24.000 19.512 ;
+      RECT 23.664 19.680 24.000 24.000 ;
     LAYER M5 ;
       RECT 0.000 0.000 0.888 24.000 ;
       RECT 1.632 0.000 1.944 24.000 ;
