@@ -47,3 +47,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Descriptor bits 255:130 are reserved, and the engine ignores them
+[[allow]]
+what = "unread_input"
+names = ["in_desc"]
+reason = "in_desc bits 255:130 are reserved by the interface specification, section Packet descriptor, and are not read"
+
+# Register port handshake and the sensor alarm
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front.request_q", "u_reg_core.busy_q", "u_reg_core.done_q", "u_sensor.ALARM"]
+reason = "the register port's request, busy and done levels of the four-phase handshake, and the sensor's asynchronous alarm, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.hold_write", "u_reg_front.hold_addr", "u_reg_front.hold_wdata"]
+reason = "held by the handshake: loaded only while the front end is idle and sees the core idle, and taken by the core after its synchronised request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.cmd_rdata"]
+reason = "read data held by the core from before its done level rises until the request falls, and taken by the front end after its synchronised done level"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through its synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "register port reset, asserted asynchronously and released through its synchroniser"
