@@ -13,7 +13,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 all: place-slice place-top
 
-include tools/tools.mk tools/sim.mk
+include tools/tools.mk tools/sim.mk tools/checks.mk
 include $(sort $(wildcard mk/*.mk))
 
 # Run the checks that every landing must pass

@@ -1,0 +1,52 @@
+# Own checks beside the sign-off
+
+CHECKS := build/checks
+CHECK_THREADS ?= 3
+CHECK_SLICE_NETLIST := build/mre_slice/final.v
+CHECK_TOP_NETLIST := build/mre_top/final.v
+CHECK_MODELS := views/fakeram7_256x32.sv views/fakeram_256x64.sv views/fakeram_256x128.sv \
+                views/tsensor_stim_pkg.sv views/tsensor.sv
+
+.PHONY: flat-timing scan-shift sensor-ir idle-power slvt-share
+
+# Time both levels flat, each mode at SS and FF
+flat-timing:
+	@test -n "$(FLAT_TIMING_RUN)" || { echo "flat timing: no timing command, tools/checks.mk is not included"; echo "FLAT TIMING FAIL"; exit 1; }
+	@mkdir -p $(CHECKS)/flat_timing
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    log=$(CHECKS)/flat_timing/$${mode}_$$corner.log; \
+	    echo "flat timing: $$mode at $$corner, log in $$log"; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(CHECKS)/flat_timing/$${mode}_$$corner \
+	      $(FLAT_TIMING_RUN) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -v -E '^(read |wrote |generated-by|\[WARNING|\[INFO)' $$log | sed 's/^/  /'; \
+	    grep -q '^FLAT TIMING PASS' $$log || status=1; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FLAT TIMING FAIL"; exit 1; fi; \
+	echo "FLAT TIMING PASS: func and shift at SS and FF"
+
+# Shift a pattern through every chain of the routed slice, then of the routed top
+scan-shift:
+	@test -n "$(SCAN_SIM_RUN)" || { echo "scan shift: no simulator command, tools/checks.mk is not included"; echo "SCAN SHIFT FAIL"; exit 1; }
+	@status=0; \
+	python3 scripts/scan_shift.py --slice $(CHECK_SLICE_NETLIST) --out $(CHECKS)/scan_shift/mre_slice \
+	  --simulator "$(SCAN_SIM_RUN)" --extra $(CHECK_MODELS) || status=1; \
+	python3 scripts/scan_shift.py --slice $(CHECK_SLICE_NETLIST) --top $(CHECK_TOP_NETLIST) --out $(CHECKS)/scan_shift/mre_top \
+	  --simulator "$(SCAN_SIM_RUN)" --extra $(CHECK_MODELS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "SCAN SHIFT FAIL"; exit 1; fi; \
+	echo "SCAN SHIFT PASS: mre_slice and mre_top"
+
+# Measure the IR drop at the sensor's supply pins in the top's whole sign-off run
+sensor-ir:
+	python3 scripts/sensor_ir.py --run build/signoff/mre_top --slice-run build/signoff/mre_slice \
+	  --def build/mre_top/final.def --lef views/tsensor.lef --instance u_sensor
+
+# Compare idle and full-load power of the standard cells, with the sign-off's power check in two windows
+idle-power:
+	python3 scripts/idle_power.py --out $(CHECKS)/idle_power --threads $(CHECK_THREADS)
+
+# Count the SLVT share of the final netlists
+slvt-share:
+	python3 scripts/slvt_share.py --slice $(CHECK_SLICE_NETLIST) --top $(CHECK_TOP_NETLIST)

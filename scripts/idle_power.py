@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+# Idle to full-load power ratio of the standard cells
+import argparse
+import csv
+import json
+import os
+import re
+import subprocess
+import sys
+
+
+WINDOWS = {"load": ("load_from_ns", "load_to_ns"), "idle": ("idle_from_ns", "idle_to_ns")}
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+SLICE_COPIES = 4
+
+
+class PowerError(Exception):
+    pass
+
+
+def write_config(path, level, window):
+    start, end = WINDOWS[window]
+    with open(path, "w") as handle:
+        handle.write('include = "signoff/%s.toml"\n' % level)
+        handle.write('name = "%s"\n\n' % level)
+        handle.write("[power]\n")
+        handle.write('from_ns = "%s"\n' % start)
+        handle.write('to_ns = "%s"\n' % end)
+
+
+def run_power(out_dir, level, window, threads):
+    config = os.path.join(out_dir, "%s_%s.toml" % (level, window))
+    run_dir = os.path.join(out_dir, "%s_%s" % (level, window))
+    write_config(config, level, window)
+    print("idle power: %s, %s window, power check into %s" % (level, window, run_dir))
+    with open(run_dir + ".log", "w") as log:
+        status = subprocess.call(["signoff", "run", config, "--only", "power", "-j", str(threads), "--out", run_dir],
+                                 stdout=log, stderr=subprocess.STDOUT)
+    if status != 0:
+        print("idle power: the power check of %s in the %s window exited with %d, see %s.log" % (level, window, status, run_dir))
+
+
+def read_power(run_dir, level, window):
+    report_path = os.path.join(run_dir, "report.json")
+    table_path = os.path.join(run_dir, "power", "instances.tsv")
+    if not os.path.exists(report_path) or not os.path.exists(table_path):
+        raise PowerError("%s %s window: no report.json or power/instances.tsv in %s" % (level, window, run_dir))
+    with open(report_path) as handle:
+        report = json.load(handle)
+    check = report.get("checks", {}).get("power", {})
+    if check.get("status") != "pass":
+        texts = "; ".join(item.get("text", "") for item in check.get("items", []) if item.get("status") != "pass")
+        raise PowerError("%s %s window: the power check says %s (%s)" % (level, window, check.get("status"), texts[:300]))
+    span = [note for note in check.get("notes", []) if note.startswith("activity is counted")]
+    if not span:
+        raise PowerError("%s %s window: the power check names no window of the run" % (level, window))
+    standard = 0.0
+    leakage = 0.0
+    other = 0.0
+    rows = 0
+    with open(table_path) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            try:
+                total = float(row["total_w"])
+                leak = float(row["leakage_w"])
+            except (KeyError, TypeError, ValueError):
+                raise PowerError("%s: unreadable row %s" % (table_path, row))
+            rows += 1
+            if STANDARD_CELL.search(row["cell"]):
+                standard += total
+                leakage += leak
+            else:
+                other += total
+    if rows == 0:
+        raise PowerError("%s has no rows" % table_path)
+    print("idle power: %s %s window: %s, standard cells %.3f mW (leakage %.3f mW), macros and blocks %.3f mW"
+          % (level, window, span[0], standard * 1e3, leakage * 1e3, other * 1e3))
+    return standard * 1e3
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--levels", nargs="+", default=["mre_slice", "mre_top"])
+    parser.add_argument("--reuse", action="store_true", help="read earlier runs in --out instead of running the checks")
+    parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--limit", type=float, default=15.0)
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+
+    # Measure each level in each window
+    power = {}
+    failures = []
+    for level in arguments.levels:
+        for window in WINDOWS:
+            run_dir = os.path.join(arguments.out, "%s_%s" % (level, window))
+            try:
+                if not arguments.reuse:
+                    run_power(arguments.out, level, window, arguments.threads)
+                power[level, window] = read_power(run_dir, level, window)
+            except (OSError, ValueError, PowerError) as error:
+                failures.append(str(error))
+                print("idle power: %s" % error)
+
+    # Compare the windows for each level, and for the engine of four slices and the spine
+    rows = []
+    for level in arguments.levels:
+        if (level, "load") in power and (level, "idle") in power:
+            rows.append((level, power[level, "load"], power[level, "idle"]))
+    # The slice's run takes u_slice0 of the top's workload, so the four copies are counted at its power
+    if all((level, window) in power for level in ("mre_slice", "mre_top") for window in WINDOWS):
+        rows.append(("engine", SLICE_COPIES * power["mre_slice", "load"] + power["mre_top", "load"],
+                     SLICE_COPIES * power["mre_slice", "idle"] + power["mre_top", "idle"]))
+    print("%-10s %12s %12s %8s" % ("level", "load (mW)", "idle (mW)", "ratio"))
+    for name, load, idle in rows:
+        ratio = 100.0 * idle / load if load > 0 else float("inf")
+        print("%-10s %12.3f %12.3f %7.1f%%" % (name, load, idle, ratio))
+        if name == "engine" and not ratio <= arguments.limit:
+            failures.append("%s: idle power is %.1f%% of full load, over %.0f%%" % (name, ratio, arguments.limit))
+    if not any(name == "engine" for name, _, _ in rows):
+        failures.append("the engine's ratio needs both levels in both windows")
+
+    for failure in failures:
+        print("idle power: %s" % failure)
+    if failures:
+        print("IDLE POWER FAIL")
+        return 1
+    print("IDLE POWER PASS: engine idle power %.1f%% of full load, limit %.0f%%"
+          % (100.0 * rows[-1][2] / rows[-1][1], arguments.limit))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,131 @@
+#!/usr/bin/env bash
+# Sign-off of every level
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+case "${1:-}" in
+    "") ;;
+    clean) make clean ;;
+    *) echo "usage: scripts/signoff.sh [clean]"; exit 2 ;;
+esac
+
+cores=${THREADS:-4}
+out=build/checks/signoff
+mkdir -p "$out"
+names=()
+results=()
+seconds=()
+lines=()
+
+# Keep a step's result
+record() {
+    names+=("$1")
+    results+=("$2")
+    seconds+=("$3")
+    lines+=("$(grep -v '^\s*$' "$out/$1.log" | tail -n 1 | cut -c1-90)")
+    tail -n 3 "$out/$1.log" | sed 's/^/   | /'
+}
+
+# Tell whether signoff/pending lists a step as a known miss
+listed() {
+    awk -v key="$1" '$1 == key { found = 1 } END { exit !found }' signoff/pending
+}
+
+# Run one step
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    local result=FAIL
+    echo "== $name: $*"
+    if "$@" > "$out/$name.log" 2>&1; then
+        result=pass
+    elif listed "$name"; then
+        result=open
+    fi
+    record "$name" "$result" $((SECONDS - start))
+}
+
+# Run a whole sign-off and judge it by its verdict line
+signoff_step() {
+    local name=$1
+    local config=$2
+    local start=$SECONDS
+    local result=FAIL
+    echo "== $name: signoff run $config"
+    signoff run "$config" -j "$cores" > "$out/$name.log" 2>&1
+    case "$(tail -n 1 "$out/$name.log")" in
+        "SIGNOFF PASS"*) result=pass ;;
+        "SIGNOFF OPEN"*) result=open ;;
+    esac
+    record "$name" "$result" $((SECONDS - start))
+}
+
+# List the files that a sign-off configuration names under build/
+named_files() {
+    python3 - "$1" <<'EOF'
+import sys
+import tomllib
+
+with open(sys.argv[1], "rb") as handle:
+    config = tomllib.load(handle)
+paths = list(config.get("files", {}).values())
+for macro in config.get("macro", []):
+    for key in ("lef", "gds"):
+        if key in macro:
+            paths.append(macro[key])
+    if isinstance(macro.get("lib"), dict):
+        paths.extend(macro["lib"].values())
+print(" ".join(sorted({path for path in paths if path.startswith("build/")})))
+EOF
+}
+
+# Sign-off configurations, slice first, then the top, then any ECO level
+configs=(signoff/mre_slice.toml signoff/mre_top.toml)
+for config in signoff/*.toml; do
+    case "$config" in
+        *.limits.toml | signoff/mre_slice.toml | signoff/mre_top.toml) ;;
+        *) configs+=("$config") ;;
+    esac
+done
+
+# Build each level up to the files that its sign-off reads
+for config in "${configs[@]}"; do
+    level=$(basename "$config" .toml)
+    step "build-$level" make THREADS="$cores" $(named_files "$config")
+done
+
+# Run the sign-off, one level at a time
+for config in "${configs[@]}"; do
+    level=$(basename "$config" .toml)
+    signoff_step "signoff-$level" "$config"
+done
+
+# Run the checks that the sign-off doesn't make
+step flat-timing make flat-timing
+step scan-shift make scan-shift
+step reset-xcheck make reset-xcheck
+step sensor-ir make sensor-ir
+step idle-power make idle-power
+step slvt-share make slvt-share
+step check-floorplan-slice python3 scripts/check_floorplan.py --def build/mre_slice/final.def --level slice \
+    --stage final --settings flow/slice/settings.tcl
+step check-floorplan-top python3 scripts/check_floorplan.py --def build/mre_top/final.def --level top \
+    --stage final --lef build/mre_top/views/mre_slice.lef --lef views/tsensor.lef --settings flow/top/settings.tcl
+
+# Print the summary
+failed=0
+echo
+printf '%-22s %-6s %8s  %s\n' step result seconds "last line"
+for index in "${!names[@]}"; do
+    printf '%-22s %-6s %8s  %s\n' "${names[$index]}" "${results[$index]}" "${seconds[$index]}" "${lines[$index]}"
+    if [ "${results[$index]}" = FAIL ]; then
+        failed=$((failed + 1))
+    fi
+done
+echo "logs in $out"
+if [ "$failed" -ne 0 ]; then
+    echo "SIGN-OFF FAIL: $failed of ${#names[@]} steps failed"
+    exit 1
+fi
+echo "SIGN-OFF DONE: every step passed or is listed in signoff/pending"
