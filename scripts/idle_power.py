@@ -18,20 +18,20 @@ class PowerError(Exception):
     pass
 
 
-def write_config(path, level, window):
+def write_config(path, level, window, base):
     start, end = WINDOWS[window]
     with open(path, "w") as handle:
-        handle.write('include = "signoff/%s.toml"\n' % level)
+        handle.write('include = "%s"\n' % base)
         handle.write('name = "%s"\n\n' % level)
         handle.write("[power]\n")
         handle.write('from_ns = "%s"\n' % start)
         handle.write('to_ns = "%s"\n' % end)
 
 
-def run_power(out_dir, level, window, threads):
+def run_power(out_dir, level, window, threads, base):
     config = os.path.join(out_dir, "%s_%s.toml" % (level, window))
     run_dir = os.path.join(out_dir, "%s_%s" % (level, window))
-    write_config(config, level, window)
+    write_config(config, level, window, base)
     print("idle power: %s, %s window, power check into %s" % (level, window, run_dir))
     with open(run_dir + ".log", "w") as log:
         status = subprocess.call(["signoff", "run", config, "--only", "power", "-j", str(threads), "--out", run_dir],
@@ -85,7 +85,16 @@ def main():
     parser.add_argument("--reuse", action="store_true", help="read earlier runs in --out instead of running the checks")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--limit", type=float, default=15.0)
+    parser.add_argument("--config", action="append", default=[], metavar="LEVEL=PATH",
+                        help="configuration to include for a level, default signoff/LEVEL.toml")
     arguments = parser.parse_args()
+    bases = {level: "signoff/%s.toml" % level for level in arguments.levels}
+    for entry in arguments.config:
+        level, _, path = entry.partition("=")
+        if level not in bases or not path:
+            print("idle power: cannot read --config %s" % entry)
+            return 1
+        bases[level] = path
     os.makedirs(arguments.out, exist_ok=True)
 
     # Measure each level in each window
@@ -96,7 +105,7 @@ def main():
             run_dir = os.path.join(arguments.out, "%s_%s" % (level, window))
             try:
                 if not arguments.reuse:
-                    run_power(arguments.out, level, window, arguments.threads)
+                    run_power(arguments.out, level, window, arguments.threads, bases[level])
                 power[level, window] = read_power(run_dir, level, window)
             except (OSError, ValueError, PowerError) as error:
                 failures.append(str(error))

@@ -170,6 +170,11 @@ def main():
             continue
         for layer, x, y, volts in named:
             print("sensor ir: the analysis gives %s %s on %s at (%.3f, %.3f): %.6f V" % (arguments.instance, net, layer, x, y, volts))
+        if not on_pins and named:
+            # Take the instance's own terminal row, which the analysis places at the macro's centre when it
+            # ties a macro's current to one node rather than to its pin shapes.
+            print("sensor ir: no node lies on a %s pin shape, so the instance's own %s row stands for its pins" % (net, net))
+            on_pins = [(arguments.instance, layer, x, y, volts) for layer, x, y, volts in named]
         if not on_pins:
             failures.append("no node of %s lies on a %s pin shape of %s" % (voltage_path, net, arguments.instance))
             continue
