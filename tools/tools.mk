@@ -18,3 +18,11 @@ OPENROAD := openroad
 
 # Equivalence checks
 include tools/equiv.mk
+
+# Look for every tool that the flow and the checks call
+.PHONY: tools-check
+tools-check:
+	@for command in $(SYNTH) $(PNR) poppy eqcheck; do \
+	  if command -v $$command > /dev/null; then echo "found $$command: $$($$command --version 2>&1 | head -n 1)"; \
+	  else echo "missing $$command"; exit 1; fi; \
+	done
