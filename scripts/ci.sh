@@ -48,6 +48,7 @@ signoff_step() {
 }
 
 step tools bash scripts/check_tools.sh
+step tool-versions make tools-check
 step model-tests python3 -m pytest -q tests
 step lock signoff lock
 step reset-xcheck make reset-xcheck
