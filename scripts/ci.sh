@@ -52,8 +52,8 @@ step tool-versions make tools-check
 step model-tests python3 -m pytest -q tests
 step lock signoff lock
 step reset-xcheck make reset-xcheck
-signoff_step slice-function signoff/mre_slice.toml -j 8 --out build/signoff/mre_slice.function --only lock,design,bench,mutants
-signoff_step top-function signoff/mre_top.toml -j 8 --out build/signoff/mre_top.function --only lock,design,bench,mutants
+signoff_step slice-function signoff/mre_slice.toml -j 8 --out build/signoff/mre_slice.function --only lock,design,bench,coverage,mutants
+signoff_step top-function signoff/mre_top.toml -j 8 --out build/signoff/mre_top.function --only lock,design,bench,coverage,mutants
 step slice-global-place make place-slice-global THREADS=4
 step slice-equivalence make equiv-slice-global THREADS=4
 signoff_step slice-early signoff/mre_slice.toml --out build/signoff/mre_slice.early --early build/mre_slice/global_place.def
