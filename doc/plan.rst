@@ -506,6 +506,29 @@ The specification's ``cells`` limits are 52,000 for the slice and 32,000 for the
 
 The first placed slice grew by a factor of 1.11 from synthesis to placement. At 4 contexts it placed at 13,241 cells, and at 6 at 13,710 (run r01 in runs/). No accepted value comes near 26,000, so ``ACTIVE_LISTS`` is 6, the value nearest the estimate. The estimate assumed more logic than the design needs; the difference is not padded.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``decbcd9``. From then on an RTL change needs a reason from a sign-off report, a review finding or a failing test, named in its commit message, and the testbench, constraints and layout scripts change around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Die area (um2)
+     - Utilization on the final layout
+   * - ``mre_slice``
+     - 150.336 x 136.080
+     - 20,457.7
+     - 53.5% (cells, taps and macros over the core, the slice's whole sign-off run)
+   * - ``mre_top``
+     - 369.792 x 282.960
+     - 104,636.4
+     - aspect 1.307, channel 6.48 um between stacked slices
+
+The slice outline sits on the row and M4 track grids (504 rows, 2,835 M4 pitches high), so every slice origin at the top stays on the top's tracks. The top outline follows from two slice columns, the 64.8 um spine between them and the 6.48 um channel, each rounded to the same grids.
+
 Verification and sign-off
 -------------------------
 
