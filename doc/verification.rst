@@ -123,13 +123,13 @@ Runs
      - Window edges (distance 63 and 64, jumps of 64 and more, the all-zero window, numbers near 2\ :sup:`64`). Duplicates and near-duplicates of one slot at spacings of 1 to 4 cycles, on even and odd cycles, interleaved with another slot. One sender on groups 0 and 5 of slice 0 with two slots. A disabled group, a count of 0, and a count larger than a looping list. Eight window rewrites while descriptors of the slot are in flight, followed by readback and descriptors at and around the new ``H``
      - R2, R3, C3
    * - ``order``
-     - ``ACTIVE_LISTS`` from ``CONFIG``. With ``QUOTA`` 4 and 0, a third long list starts before the first two are half done. With every context holding a long list and ``QUOTA`` 8 and 2, a two-receiver list must send its first copy within the bound of *Moundbuilder-MRE interface*, section Performance, for the receivers that the shortest active list has left, plus the 14 cycles of latency. Forty rounds of 19-, 10- and 12-receiver lists, most of them of one group, with ``QUOTA`` from 1 to 4 and random egress readiness, check that a list sent to the back of the order is never passed by a later list of its group. A 60-node list is replaced under slow egress, with the receiver of its last node placed first in the new list, ``STATUS`` must show the group hold, and a second group write is made behind the hold. Then, in every slice with both ports ready, the turn rounds, the shared-group rounds, the pair rounds and the behind rounds of section Walker turns
+     - ``ACTIVE_LISTS`` from ``CONFIG``. With ``QUOTA`` 4 and 0, a third long list starts before the first two are half done. With every context holding a long list and ``QUOTA`` 8 and 2, a two-receiver list must send its first copy within the bound of *Moundbuilder-MRE interface*, section Performance, for the receivers that the shortest active list has left, plus the 14 cycles of latency. Forty rounds of 19-, 10- and 12-receiver lists, most of them of one group, with ``QUOTA`` from 1 to 4 and random egress readiness, check that a list sent to the back of the order is never passed by a later list of its group. A 60-node list is replaced under slow egress, with the receiver of its last node placed first in the new list, ``STATUS`` must show the group hold, and a second group write is made behind the hold. Then, in every slice with both ports ready, the turn rounds, the shared-group rounds, the pair rounds, the behind rounds and the placement rounds of section Walker turns
      - R7, C1
    * - ``backpressure``
      - Each port stalled alone for 150 to 400 cycles at a time under traffic, then both ports random. After a core reset with all slices idle, rounds of one-receiver descriptors with both ports stalled (up to 13 for a slice, more than its return buffer holds), each slice left idle for 300 cycles before the ports open
      - R1, R4
    * - ``registers``
-     - Reset values, every table of slices 2 and 3 written and read back while slices 0 and 1 carry traffic, staging before and after a commit, staging shared between tables, the last entry of each table, reserved bits, unmapped addresses read and written (including aliases of mapped registers), every slice and spine register, counters written near their wrap, ``DRAIN`` and ``STATUS`` with a marked list and a later unmarked one, ``DRAIN`` read across the start of a held list (section DRAIN at a held list), and accesses in the first cycle after a core reset and a register-port reset
+     - Reset values, every table of slices 2 and 3 written and read back while slices 0 and 1 carry traffic, staging before and after a commit, staging shared between tables, the last entry of each table, reserved bits, unmapped addresses read and written (including aliases of mapped registers), every slice and spine register, counters written near their wrap, ``DRAIN`` and ``STATUS`` with a marked list and a later unmarked one, ``DRAIN`` read across the start of a held list (section DRAIN at a held list), ``DRAIN`` and busy with copies queued in a slice and with lists that wait for a context (section Queued copies and waiting lists), and accesses in the first cycle after a core reset and a register-port reset
      -
    * - ``sensor``
      - Four conversions over the reading's bits with the time to reading valid, a second request during a conversion, the alarm (now, seen, clear, clear while high), a core reset during a conversion followed by a request in the first cycle after it, the reading invalid after a reset, and a conversion request raised during a core reset, which must be acknowledged after the release and complete. A core reset swept in steps of 2.5 ns over a conversion request, so that it meets ``REQ`` high: one request never starts two conversions, none starts after the release for a request acknowledged before the reset, and no conversion stays in progress
@@ -168,6 +168,8 @@ A slice's copies leave in the order in which it built them, so the first copy of
      - Two lists of one group alone in an idle slice. Once the later list has read a node, the walker must alternate between the two until the older one ends
    * - behind
      - Four lists of other groups (two long, two short) and then two 40-receiver lists of one group, 0 to 39 idle cycles apart, with ``QUOTA`` 1 or 2. The older list of the group still has several turns to go when the later one is admitted, and is ahead of it after its first read, so the later list must read its first node before the older list reads its last
+   * - placement
+     - Ninety rounds, three for each ordered pair of contexts, with ``QUOTA`` 1 or 2. Six lists are sent back to back: lists of other groups (48 receivers) for every context but the pair's two, and 12- or 24-receiver lists of two more groups for those. The two lists of one group are sent as these end, so that with the lowest free context taken first the older list lands in one context of the pair and the later list in the other. The later list (6 to 10 receivers, or 32 to 38 when it takes the lower context) must read its first node before the older list reads its last, and the place order check applies as in every round
 
 The turn check needs lists of distinct groups. A list that gives up its turn to an older list of its group makes a turn look shorter, so the shared-group rounds rely on the place order check alone.
 
@@ -177,6 +179,13 @@ DRAIN at a held list
 ``registers`` checks that ``DRAIN`` bit 0 stays high for the single cycle in which a marked list's last copy is between the walker and the slice's output queue. With both ports stalled, slice 3 runs an 8-receiver list, its group entry is rewritten to a one-receiver list, and a second descriptor of the group is held behind the write. ``DRAIN`` is written and then read while the ports are opened for one edge at a time. When the first list has sent its last copy, the held list starts, and its only copy is built while the spine is full. Each of 96 trials moves the opening edge by one ``clk`` cycle (0 to 23) or the read by a quarter ``reg_clk`` period.
 
 The spine can hold at most six copies of one slice while both ports are stalled (its return register, four return entries and one egress port, because the other port takes no later copy of the slice). ``DRAIN`` must therefore read 1 whenever more than six marked copies have not been transferred.
+
+Queued copies and waiting lists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice that has read the last node of a list may still hold its copies while the spine is full. ``registers`` stalls both ports and gives one slice 7 to 9 copies, either as one list or as one-receiver lists, so that the walk ends and at least one copy stays in the slice. After 200 cycles, the slice's bit in the spine's ``STATUS`` must be 1 and every other bit 0, and the slice's own ``STATUS`` must show busy. ``DRAIN`` is then written, and the ports are opened for one edge at a time. Before each opening, while more than six copies are left, ``DRAIN`` and the slice's bit in the spine's ``STATUS`` must both read 1. Once the ports are ready and the copies have left, both must read 0. There are eight rounds, two in each slice.
+
+A list that passes its window check after a ``DRAIN`` write is not marked, even if it then waits for a context. ``ACTIVE_LISTS`` lists of 100 to 120 receivers fill every context, ``DRAIN`` is written, and two lists of 240 and 220 receivers are sent. Each marked list must still have more than eight copies to go when the second later list is accepted, so both later lists wait for a context. ``DRAIN`` must read 1 at that point. Forty cycles after the last copy of the marked lists has been transferred, ``DRAIN`` must read 0 and ``STATUS`` must show busy without a pending drain, while each later list still has more than eight copies to go. There are two rounds in each slice, and ``QUOTA`` is 1 to 4.
 
 Figures
 ~~~~~~~
@@ -209,6 +218,7 @@ Limits of the bench
 * The spine reads each slice's ``busy`` into its ``STATUS``, but the register port makes one access at a time, so ``STATUS`` is never read while a slice still holds a register access. The access term of ``busy`` is seen only at the ports of ``mre_slice``, which this bench does not drive.
 * The slice clock gate only saves power, and a clock that runs when it need not changes nothing at the ports.
 * ``sns_clk`` is ``clk`` only in shift mode, where the interface defines nothing but shifting, and the bench keeps ``scan_en`` and ``test_mode`` at 0. Only the scan shift simulation of the netlist sees the sensor clock in test mode.
+* The interface does not say which free context a list takes. The placement rounds reach every pair of contexts only in a slice that takes the lowest free one, and they vary the placement whatever the rule.
 * The interface gives no bound on how long a slice may wait at an egress port while other slices have copies, so the fairness of the egress arbiters is not checked.
 * A window rewrite under traffic is predicted only where the descriptors in flight would be stale against the new window, so their own window updates cannot be told apart. The runs keep to that case.
 * Reserved bits of the status registers are not checked, and neither is ``STATUS`` during traffic beyond the busy and list fields in ``registers``.

@@ -668,6 +668,92 @@
     end
   endtask
 
+  function automatic bit ended(input int serial);
+    return model.records[serial].sent == model.records[serial].count[0];
+  endfunction
+
+  // Two lists of one group over every pair of contexts
+  // Every other context holds a long list of another group, admitted before the pair. The pair's own
+  // contexts are first given to short lists, and the two lists of the group are sent as these end, so
+  // that a slice that takes the lowest free context places the older one in context older and the
+  // later one in context later. The later list must then read its first node before the older list
+  // reads its last, as in the behind rounds.
+  task automatic placement_rounds();
+    int slice;
+    int round;
+    int holder;
+    int short_serial [2];
+    int pair [2];
+    int first_later;
+    int last_older;
+    int misplaced;
+    $display("cycle %0d: two lists of one group over every pair of contexts", cycle);
+    round = 0;
+    misplaced = 0;
+    for (int pass = 0; pass < 3; pass++)
+      for (int older = 0; older < active_lists; older++)
+        for (int later = 0; later < active_lists; later++) begin
+          if (later == older) continue;
+          slice = round % 4;
+          round++;
+          write_register(slice_address(slice, 14'h2002), 1 + pass % 2);
+          write_group(slice, 30, group_entry(shared_head[slice], 2 * (later > older ? 3 + $urandom % 3 : 16 + $urandom % 4), 1));
+          for (int i = 0; i < 4; i++) write_group(slice, 20 + i, group_entry(turn_head[slice][i], 48, 1));
+          write_group(slice, 27, group_entry(turn_head[slice][7], later < older ? 24 : 12, 1));
+          write_group(slice, 28, group_entry(turn_head[slice][8], 12, 1));
+          model.read_log.delete();
+          model.read_log_slice = slice;
+
+          // Fill every context back to back, with shorter lists where the pair goes
+          // The later list's context, when it is the lower one, gets the longer of the two, so that it is
+          // still busy when the older list is admitted.
+          holder = 0;
+          for (int c = 0; c < active_lists; c++) begin
+            if (c == older) begin
+              send(fresh(turn_group[slice][8], turn_slot[slice]));
+            end else if (c == later) begin
+              send(fresh(turn_group[slice][7], turn_slot[slice]));
+            end else begin
+              send(fresh(turn_group[slice][holder], turn_slot[slice]));
+              holder++;
+            end
+          end
+          wait_ingress_empty();
+          short_serial[0] = model.records.size() - active_lists + older;
+          short_serial[1] = model.records.size() - active_lists + later;
+
+          // Send each list of the group once the context it must take is the lowest free one
+          if (later > older) begin
+            while (!ended(short_serial[0]) || !ended(short_serial[1])) @(posedge clk);
+            send_and_wait(fresh(shared_group[slice], turn_slot[slice]), pair[0]);
+            send_and_wait(fresh(shared_group[slice], turn_slot[slice]), pair[1]);
+          end else begin
+            while (!ended(short_serial[0])) @(posedge clk);
+            if (ended(short_serial[1])) misplaced++;
+            send_and_wait(fresh(shared_group[slice], turn_slot[slice]), pair[0]);
+            while (!ended(short_serial[1])) @(posedge clk);
+            send_and_wait(fresh(shared_group[slice], turn_slot[slice]), pair[1]);
+          end
+          drain("placement", 8000);
+          model.read_log_slice = -1;
+
+          // The later list must not wait for the older one to end
+          first_later = -1;
+          last_older = -1;
+          foreach (model.read_log[i]) begin
+            if (first_later < 0 && model.read_log[i] == pair[1]) first_later = i;
+            if (model.read_log[i] == pair[0]) last_older = i;
+          end
+          $display("placement round %0d: slice %0d, contexts %0d and %0d, later list first read at %0d, older list last read at %0d",
+                   round, slice, older, later, first_later, last_older);
+          if (first_later < 0 || first_later > last_older)
+            fail($sformatf("placement round %0d (contexts %0d and %0d): the later list of the group waited for the older one to end",
+                           round, older, later));
+          write_register(slice_address(slice, 14'h2002), 8);
+        end
+    $display("placement rounds: %0d done, %0d with the lower context freed too early", round, misplaced);
+  endtask
+
   task automatic test_order();
     logic [31:0] data;
     logic [9:0] head;
@@ -826,6 +912,7 @@
     shared_group_rounds();
     pair_rounds();
     behind_rounds();
+    placement_rounds();
     check_counters("order");
   endtask
 
@@ -969,6 +1056,162 @@
     end
     $display("DRAIN as a held list starts: %0d reads with marked copies in the slice", checked);
     if (checked == 0) fail("DRAIN as a held list starts: no read was made with marked copies in the slice");
+  endtask
+
+  // Copies waiting in a slice behind stalled ports
+  // With both ports stalled, a list of more receivers than the spine holds ends its walk with its last
+  // copies queued in the slice. The slice must then read busy in the spine's STATUS and keep DRAIN at 1
+  // until those copies have left for the spine.
+  task automatic queue_at_stall();
+    logic [31:0] data;
+    logic [9:0] head;
+    logic [9:0] list_head [4];
+    logic [9:0] list_group [4];
+    logic [9:0] single_group [4];
+    int slot [4];
+    int serial [$];
+    int slice;
+    int receivers;
+    int outstanding;
+    int checked;
+    $display("cycle %0d: copies queued in a slice behind stalled ports", cycle);
+    for (int s = 0; s < 4; s++) begin
+      program_templates(s, 4, 4);
+      program_slot(s, slot[s], 64'd1, 64'd0);
+      program_list(s, 10, 4, 8000 + 100 * s, list_head[s]);
+      list_group[s] = group_of(s, 182);
+      program_list(s, 1, 4, 8050 + 100 * s, head);
+      single_group[s] = group_of(s, 183);
+      write_group(s, 183, group_entry(head, 1, 1));
+    end
+
+    checked = 0;
+    for (int round = 0; round < 8; round++) begin
+      slice = round % 4;
+      receivers = 7 + $urandom % 3;
+      ready_percent[0] = 0;
+      ready_percent[1] = 0;
+
+      // Send one list of several receivers, or as many one-receiver lists
+      serial.delete();
+      if (round < 4) begin
+        write_group(slice, 182, group_entry(list_head[slice], receivers, 1));
+        send(fresh(list_group[slice], slot[slice]));
+      end else begin
+        for (int i = 0; i < receivers; i++) send(fresh(single_group[slice], slot[slice]));
+      end
+      wait_ingress_empty();
+      for (int i = model.records.size() - (round < 4 ? 1 : receivers); i < model.records.size(); i++)
+        serial.push_back(i);
+      wait_cycles(200);
+
+      // Busy and DRAIN while the slice holds copies
+      read_register(16'h3000, data);
+      if (data[3:0] !== 4'(1 << slice))
+        fail($sformatf("queued copies: spine STATUS %h with copies of slice %0d waiting in the slice", data, slice));
+      read_register(slice_address(slice, 14'h2000), data);
+      if (data[0] !== 1'b1)
+        fail($sformatf("queued copies: slice %0d STATUS %h while it holds copies", slice, data));
+      write_register(slice_address(slice, 14'h2001), 32'd1);
+
+      // Release one copy at a time while more than the spine can hold are left
+      do begin
+        outstanding = 0;
+        foreach (serial[i]) outstanding += model.records[serial[i]].count[0] - model.records[serial[i]].sent;
+        if (outstanding <= SPINE_COPIES) break;
+        read_register(slice_address(slice, 14'h2001), data);
+        if (data[0] !== 1'b1)
+          fail($sformatf("queued copies: slice %0d DRAIN %h with %0d marked copies not transferred", slice, data,
+                         outstanding));
+        read_register(16'h3000, data);
+        if (data[slice] !== 1'b1)
+          fail($sformatf("queued copies: spine STATUS %h with %0d copies of slice %0d not transferred", data,
+                         outstanding, slice));
+        checked++;
+        egress_pulse();
+        wait_cycles(20);
+      end while (1);
+      $display("queued copies round %0d: slice %0d, %0d copies, %0d checks so far", round, slice, receivers, checked);
+
+      // Drain, then both must read idle
+      ready_percent[0] = 100;
+      ready_percent[1] = 100;
+      drain("queued copies", 2000);
+      read_register(slice_address(slice, 14'h2001), data);
+      if (data[0] !== 1'b0)
+        fail($sformatf("queued copies: slice %0d DRAIN %h after its copies left", slice, data));
+      read_register(16'h3000, data);
+      if (data[3:0] !== 4'd0)
+        fail($sformatf("queued copies: spine STATUS %h after every copy left", data));
+    end
+    if (checked < 8) fail($sformatf("queued copies: only %0d checks with copies held in a slice", checked));
+  endtask
+
+  // Lists that wait for a context after a DRAIN write
+  // Every context runs a marked list when two more descriptors arrive, so they wait for a context. They
+  // passed their window check after the write, so DRAIN must fall once the marked lists have ended.
+  task automatic drain_behind_contexts();
+    logic [31:0] data;
+    logic [9:0] head;
+    logic [9:0] head_of [4];
+    int slot;
+    int marked [$];
+    int later [2];
+    int left;
+    int waited;
+    int s;
+    read_register(slice_address(0, 14'h2008), data);
+    active_lists = data[2:0];
+    for (int round = 0; round < 8; round++) begin
+      s = round % 4;
+      $display("cycle %0d: DRAIN with lists waiting for a context in slice %0d", cycle, s);
+      program_slot(s, slot, 64'd1, 64'd0);
+      if (round < 4) program_list(s, 240, 4, 9000 + 500 * s, head_of[s]);
+      head = head_of[s];
+      for (int i = 0; i < active_lists; i++) write_group(s, 184 + i, group_entry(head, 100 + 4 * i, 1));
+      for (int i = 0; i < 2; i++) write_group(s, 192 + i, group_entry(head, 240 - 20 * i, 1));
+      write_register(slice_address(s, 14'h2002), 1 + (round + round / 4) % 4);
+
+      // Fill every context, then mark those lists
+      marked.delete();
+      for (int i = 0; i < active_lists; i++) begin
+        send_and_wait(fresh(group_of(s, 184 + i), slot), later[0]);
+        marked.push_back(later[0]);
+      end
+      wait_cycles(20);
+      write_register(slice_address(s, 14'h2001), 32'd1);
+      for (int i = 0; i < 2; i++) send_and_wait(fresh(group_of(s, 192 + i), slot), later[i]);
+      foreach (marked[i])
+        if (model.records[marked[i]].count[0] - model.records[marked[i]].sent <= 8)
+          fail($sformatf("DRAIN behind contexts: marked list %0d nearly ended before the later lists arrived",
+                         marked[i]));
+      read_register(slice_address(s, 14'h2001), data);
+      if (data[0] !== 1'b1) fail($sformatf("DRAIN behind contexts: slice %0d DRAIN %h while marked lists run", s, data));
+
+      // Wait for the marked lists to end
+      waited = 0;
+      do begin
+        left = 0;
+        foreach (marked[i]) left += model.records[marked[i]].count[0] - model.records[marked[i]].sent;
+        @(posedge clk);
+        waited++;
+      end while (left > 0 && waited < 5000);
+      wait_cycles(40);
+      left = 1 << 30;
+      for (int i = 0; i < 2; i++)
+        if (model.records[later[i]].count[0] - model.records[later[i]].sent < left)
+          left = model.records[later[i]].count[0] - model.records[later[i]].sent;
+      $display("DRAIN behind contexts: marked lists ended with at least %0d copies of each later list to go", left);
+      if (left <= 8) fail("DRAIN behind contexts: a later list ended too early to test");
+      read_register(slice_address(s, 14'h2001), data);
+      if (data[0] !== 1'b0)
+        fail($sformatf("DRAIN behind contexts: slice %0d DRAIN %h after the marked lists ended", s, data));
+      read_register(slice_address(s, 14'h2000), data);
+      if (data[1] !== 1'b0 || data[0] !== 1'b1)
+        fail($sformatf("DRAIN behind contexts: slice %0d STATUS %h while unmarked lists run", s, data));
+      drain("DRAIN behind contexts", 5000);
+      write_register(slice_address(s, 14'h2002), 8);
+    end
   endtask
 
   task automatic test_registers();
@@ -1129,6 +1372,8 @@
     drain("drain", 5000);
     check_counters("drain");
     drain_at_release();
+    queue_at_stall();
+    drain_behind_contexts();
 
     // Accesses in the first cycle after each reset
     $display("cycle %0d: accesses right after resets", cycle);
