@@ -96,3 +96,13 @@ Each row is one run of the flow that decided something. The record of each run i
      - 0
      - 46
      - 3,863
+   * - r05-top-grid
+     - mre_top
+     - after 0724d72
+     - routed and filled
+     - +4.9
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 3,878

@@ -43,26 +43,28 @@ foreach net {VDD VSS} center [list $m7_vdd $m7_vss] {
     -offset [expr {$center - $m7_width / 2 - $core_llx}] -number_of_straps 2
 }
 
-# Lay the M8 and M9 mesh, with extra straps over the spine's centre
+# Lay the M8 mesh over the whole core
+# The sign-off's solver draws each slice's current at the middle of its M6 pins, up to 16 um from the nearest pad
+# of a rail. M8 is the only layer above M6 that carries it sideways, so the mesh is as dense as its vias allow.
 set mesh_width 1.600
-set m8_offset [expr {fmod($sensor_y - $mesh_pitch / 4 - $mesh_width / 2 - $core_lly, $mesh_pitch)}]
+set m8_offset [expr {fmod($sensor_y - $mesh_pitch / 4 - $core_lly, $mesh_pitch)}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
   -pitch $mesh_pitch -offset $m8_offset
-set m8_center_offset [expr {$sensor_y - 2 * $mesh_pitch - $mesh_width / 2 - $core_lly}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-  -pitch $mesh_pitch -offset $m8_center_offset -number_of_straps 4
 
-# Put two M9 straps of each rail under every bump pad, VDD pads west and VSS pads east of a column
+# Fill every bump pad with M9 straps of its net, VDD pads west and VSS pads east of a column
 # The bump grid is centred on the sensor, so that one VDD and one VSS pad sit over it.
 set pad_offset [expr {$bump_pitch / 4}]
-set strap_offset [expr {$bump_pad / 2 - 3.0}]
-foreach shift [list -$strap_offset $strap_offset] {
+set strap_span [expr {$bump_pad - $mesh_width}]
+for {set index 0} {$index < $pad_straps} {incr index} {
+  set shift [expr {$index * $strap_span / ($pad_straps - 1) - $strap_span / 2}]
   set vdd [expr {$sensor_x - $pad_offset + $shift}]
-  set offset [expr {fmod($vdd - $mesh_width / 2 - $core_llx + 10 * $bump_pitch, $bump_pitch)}]
+  set offset [expr {fmod($vdd - $core_llx + 10 * $bump_pitch, $bump_pitch)}]
   add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$bump_pitch / 2 - $mesh_width}] \
     -pitch $bump_pitch -offset $offset
 }
-set m9_center_offset [expr {$sensor_x - 2.5 - $mesh_width / 2 - $core_llx}]
+
+# Add a VDD and VSS M9 strap over the sensor, between its two pads
+set m9_center_offset [expr {$sensor_x - 2.5 - $core_llx}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {5.0 - $mesh_width}] \
   -pitch $bump_pitch -offset $m9_center_offset -number_of_straps 1
 
@@ -75,9 +77,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via67_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $via89_cut_pitch
 
-# Cross every slice M6 supply pin with vertical M7 straps
+# Cross every slice M6 supply pin with VDD and VSS M7 strap pairs, one pair astride the pins' middle
+# The sign-off solver draws a block's current at the middle of each pin, so a pair there keeps that current off M6.
+set slice [$block findInst u_slice0]
+set pin_box [[$slice findITerm VDD] getBBox]
+set pin_middle [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$slice getBBox] xMin]}]]
+set slice_offset [expr {fmod($pin_middle - ($m7_width + $slice_strap_spacing) / 2, $slice_strap_pitch)}]
 define_pdn_grid -name slice -macro -cells mre_slice -voltage_domains CORE -starts_with POWER
-add_pdn_stripe -grid slice -layer M7 -width $m7_width -spacing 2.000 -pitch $slice_strap_pitch -offset 1.000
+add_pdn_stripe -grid slice -layer M7 -width $m7_width -spacing $slice_strap_spacing -pitch $slice_strap_pitch \
+  -offset $slice_offset
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch $via67_cut_pitch
 add_pdn_connect -grid slice -layers {M7 M8}
 

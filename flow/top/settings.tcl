@@ -193,12 +193,13 @@ set pin_width {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
 # Power grid
 set strap_pitch 5.400
 set slice_strap_pitch 10.800
-set mesh_pitch 25.000
-set mesh_center_pitch 12.500
+set slice_strap_spacing 0.096
+set mesh_pitch 6.250
 set via67_cut_pitch {0.078 0.078}
 set via89_cut_pitch {0.114 0.114}
 set bump_pitch 50.000
 set bump_pad 16.000
+set pad_straps 4
 
 # Placement
 set signal_layers M2-M7
