@@ -36,3 +36,9 @@ clean:
 check-floorplan-top: build/mre_top/9_detail_place.odb
 	python3 scripts/check_floorplan.py --def build/mre_top/9_detail_place.def --level top --stage placed \
 	  --lef build/mre_top/views/mre_slice.lef --lef views/tsensor.lef --settings flow/top/settings.tcl
+
+# Slice feed points where the top's M7 straps cross the slice's M6 pins
+.PHONY: slice-feeds
+slice-feeds: build/mre_top/final.odb
+	python3 scripts/slice_feeds.py --def build/mre_top/final.def --lef build/mre_slice/handoff/mre_slice.lef \
+	  --out flow/slice/feeds.toml

@@ -1,5 +1,5 @@
 # mre_slice sign-off configuration
-include = "signoff/mre_slice.limits.toml"
+include = ["signoff/mre_slice.limits.toml", "flow/slice/feeds.toml"]
 design = "designs/mre_slice.json"
 
 [files]
