@@ -106,3 +106,23 @@ Each row is one run of the flow that decided something. The record of each run i
      - 0
      - 0
      - 3,878
+   * - r06-signoff-both-levels
+     - mre_slice
+     - after decbcd9
+     - whole sign-off, PASS
+     - +46.8
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 3,158
+   * - r06-signoff-both-levels
+     - mre_top
+     - after decbcd9
+     - whole sign-off, OPEN
+     - +4.9
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 3,878
