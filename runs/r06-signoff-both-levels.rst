@@ -39,3 +39,5 @@ The slice is signed off. The top passes every check that can judge it, levels in
      - 99.8% and 99.5%
 
 The top's setup margin fell from +38.0 ps in r03 to +4.9 ps; its worst path runs from ``u_slice2``'s ``cfg_ack`` into the register core's read data. The paths through the SRAMs rest on their typical-only views and are estimates. Not run here: the project's own checks after these runs (they were run on the same layouts in r04 and r05).
+
+From a clean clone of this commit with an empty HOME, ``.ci/run`` passed all 15 steps in about 8 minutes, and ``make gds-top handoff-top`` then took both levels to GDS and their hand-off views in about a minute on 8 threads, with 0 router markers and a top DEF equal byte for byte to the one signed off here. The whole ``make signoff`` was not run end to end in one go.
