@@ -38,28 +38,16 @@ scan-shift:
 	if [ $$status -ne 0 ]; then echo "SCAN SHIFT FAIL"; exit 1; fi; \
 	echo "SCAN SHIFT PASS: mre_slice and mre_top"
 
-# Run the top's power and drop checks without the fakeram entries of its limits
-# The limits give each fakeram 2 mW at the top, where the SRAMs lie only inside the hardened slices and the
-# power check stops on them. The slices' own runs carry their SRAMs' power into the top.
-TOP_POWER := $(CHECKS)/top_power
-.PHONY: top-power
-top-power:
-	python3 scripts/top_power_config.py --out $(TOP_POWER)
-	signoff run $(TOP_POWER)/mre_top.toml --only power,ir -j $(CHECK_THREADS) --out $(TOP_POWER)/run \
-	  > $(TOP_POWER)/run.log 2>&1 || echo "top power: the run fails some items, see $(TOP_POWER)/run.log"
-	grep -E '^(PASS|FAIL|ERROR) |fail ' $(TOP_POWER)/run.log
-	test -s $(TOP_POWER)/run/ir/VDD.voltage.csv && test -s $(TOP_POWER)/run/ir/VSS.voltage.csv
-
-# Measure the IR drop at the sensor's supply pins
-sensor-ir: top-power
-	python3 scripts/sensor_ir.py --run $(TOP_POWER)/run --slice-run build/signoff/mre_slice \
+# Measure the IR drop at the sensor's supply pins from the whole sign-off run of each level
+SIGNOFF_RUNS := build/signoff
+sensor-ir:
+	python3 scripts/sensor_ir.py --run $(SIGNOFF_RUNS)/mre_top --slice-run $(SIGNOFF_RUNS)/mre_slice \
 	  --def build/mre_top/final.def --lef views/tsensor.lef --instance u_sensor
 
 # Compare idle and full-load power of the standard cells, with the sign-off's power check in two windows
 idle-power:
-	python3 scripts/top_power_config.py --out $(TOP_POWER)
 	python3 scripts/idle_power.py --out $(CHECKS)/idle_power --threads $(CHECK_THREADS) \
-	  --config mre_top=$(TOP_POWER)/mre_top.toml
+	  --whole mre_slice=$(SIGNOFF_RUNS)/mre_slice --whole mre_top=$(SIGNOFF_RUNS)/mre_top
 
 # Count the SLVT share of the final netlists
 slvt-share:

@@ -78,6 +78,18 @@ def read_power(run_dir, level, window):
     return standard * 1e3
 
 
+def whole_power(run_dir, level):
+    report_path = os.path.join(run_dir, "report.json")
+    if not os.path.exists(report_path):
+        raise PowerError("%s: no whole sign-off run at %s" % (level, run_dir))
+    with open(report_path) as handle:
+        check = json.load(handle).get("checks", {}).get("power", {})
+    if check.get("status") != "pass":
+        raise PowerError("%s: the whole run's power check says %s" % (level, check.get("status")))
+    texts = [item.get("text", "") for item in check.get("items", [])]
+    print("idle power: %s whole run at %s: power %s" % (level, run_dir, "; ".join(texts)[:200]))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
@@ -85,21 +97,27 @@ def main():
     parser.add_argument("--reuse", action="store_true", help="read earlier runs in --out instead of running the checks")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--limit", type=float, default=15.0)
-    parser.add_argument("--config", action="append", default=[], metavar="LEVEL=PATH",
-                        help="configuration to include for a level, default signoff/LEVEL.toml")
+    parser.add_argument("--whole", action="append", default=[], metavar="LEVEL=RUN",
+                        help="a level's whole sign-off run, whose power check must have passed")
     arguments = parser.parse_args()
     bases = {level: "signoff/%s.toml" % level for level in arguments.levels}
-    for entry in arguments.config:
-        level, _, path = entry.partition("=")
-        if level not in bases or not path:
-            print("idle power: cannot read --config %s" % entry)
-            return 1
-        bases[level] = path
     os.makedirs(arguments.out, exist_ok=True)
+    failures = []
+
+    # Read each level's whole run, whose power covers the whole workload run
+    for entry in arguments.whole:
+        level, _, run_dir = entry.partition("=")
+        if level not in bases or not run_dir:
+            print("idle power: cannot read --whole %s" % entry)
+            return 1
+        try:
+            whole_power(run_dir, level)
+        except (OSError, ValueError, PowerError) as error:
+            failures.append(str(error))
+            print("idle power: %s" % error)
 
     # Measure each level in each window
     power = {}
-    failures = []
     for level in arguments.levels:
         for window in WINDOWS:
             run_dir = os.path.join(arguments.out, "%s_%s" % (level, window))

@@ -112,6 +112,20 @@ def pin_nodes(voltage_path, shapes, instance, net):
     return on_pins, named
 
 
+# Read one check of a whole run, which must be newer than the layout it judged
+def run_check(run_dir, name, layout):
+    report_path = os.path.join(run_dir, "report.json")
+    if not os.path.exists(report_path):
+        raise DropError("no sign-off run at %s" % run_dir)
+    if os.path.getmtime(report_path) < os.path.getmtime(layout):
+        raise DropError("the run at %s is older than %s" % (run_dir, layout))
+    with open(report_path) as handle:
+        check = json.load(handle).get("checks", {}).get(name)
+    if not check or check.get("status") not in ("pass", "fail"):
+        raise DropError("the run at %s has no finished %s check (%s)" % (run_dir, name, check and check.get("status")))
+    return check
+
+
 # Read the slice's own drop per net from its whole run
 def slice_drop(run_dir):
     report_path = os.path.join(run_dir, "report.json")
@@ -154,6 +168,15 @@ def main():
             for layer, left, bottom, right, top in placed[net]:
                 print("sensor ir: %s pin %s on %s, %.3f %.3f %.3f %.3f um" % (macro, net, layer, left, bottom, right, top))
     except (OSError, DropError, AttributeError) as error:
+        print("sensor ir: %s" % error)
+        print("SENSOR IR FAIL")
+        return 1
+
+    # Take the top's whole run only if its drop check ran on this layout
+    try:
+        top_check = run_check(arguments.run, "ir", arguments.def_path)
+        print("sensor ir: the top's run at %s says ir %s" % (arguments.run, top_check.get("status")))
+    except (OSError, ValueError, DropError) as error:
         print("sensor ir: %s" % error)
         print("SENSOR IR FAIL")
         return 1

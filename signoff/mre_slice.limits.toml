@@ -30,3 +30,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"
+max = 20458                        # frozen outline 150.336 x 136.080 um at 53% utilisation

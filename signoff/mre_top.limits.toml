@@ -12,10 +12,7 @@ top_supply_layer = "M9"
 
 [power]
 corner = "SS"
-macro_mw.fakeram7_256x32 = 2.0
-macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeram_256x128 = 2.0
-macro_mw.tsensor = 0.378           # 0.6 mA at 0.63 V
+macro_mw.tsensor = 0.378           # 0.6 mA at 0.63 V; the SRAMs' 2 mW each counts in each slice copy's own run
 
 [timing]
 max_delay_ns = 0.941
@@ -80,3 +77,7 @@ min = 2.0
 [[goal]]
 figure = "bench_max_first_copy_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+max = 104637                       # frozen outline 369.792 x 282.960 um
