@@ -2,3 +2,7 @@
 
 # Bound the skew, because laypnr's tree builder spends skew on timing unless -max_skew limits it
 set cts_tool_options {-max_skew 30}
+
+# Repair only the ends that miss the hold margin, because laypnr otherwise pads ends that meet it too, and its
+# buffers on shared register inputs took the setup slack of the slices' configuration returns
+set hold_repair_options {-hold_missed_only}
