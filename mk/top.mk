@@ -7,7 +7,7 @@ TOP_RTL := rtl/mre_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl
            rtl/slice/mre_slice_pkg.sv rtl/slice/mre_slice.sv rtl/mre_top.sv
 TOP_SDC := constraints/mre_top.func.sdc constraints/mre_top.shift.sdc
 TOP_SENSOR := views/tsensor.lef views/tsensor_ss.lib views/tsensor_tt.lib views/tsensor_ff.lib
-TOP_SETTINGS := flow/top/settings.tcl mk/top.mk tools/tools.mk
+TOP_SETTINGS := flow/top/settings.tcl tools/hooks/top_settings.tcl mk/top.mk tools/tools.mk
 
 # Slice views from the routed slice's hand-off (make handoff-slice)
 SLICE_HANDOFF ?= build/mre_slice/handoff

@@ -240,5 +240,6 @@ foreach vt $vts { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$v
 
 # Options that only the present place-and-route tool takes
 set cts_tool_options {}
+set hold_repair_options {}
 set tool_settings $root/tools/hooks/top_settings.tcl
 if {[file exists $tool_settings]} { source $tool_settings }
