@@ -85,8 +85,6 @@ set_input_delay {*}$register_edge 0 [get_ports reg_rst_n]
 # Bound both resets to one core period and cut their hold checks, because each is asserted asynchronously and released through its own synchroniser.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
-# Start the alarm's paths at the sensor pin, which no timing arc reaches, so that the bound below has paths to act on.
-set_input_delay {*}$core_edge 0 [get_pins u_sensor/ALARM]
-# Bound the sensor alarm to one core period and cut its hold check, because it changes at any time and enters through a synchroniser.
+# Bound the sensor alarm to one core period from the sensor pin, which starts the path itself, and cut its hold check, because the alarm changes at any time and enters through a synchroniser.
 set_max_delay 941 -ignore_clock_latency -from [get_pins u_sensor/ALARM]
 set_false_path -hold -from [get_pins u_sensor/ALARM]

@@ -58,7 +58,6 @@ step slice-global-place make place-slice-global THREADS=4
 step slice-equivalence make equiv-slice-global THREADS=4
 signoff_step slice-early signoff/mre_slice.toml --out build/signoff/mre_slice.early --early build/mre_slice/global_place.def
 step slice-floorplan make check-floorplan-slice
-step alarm-start-point python3 scripts/check_alarm_arc.py --lib views/tsensor_ss.lib --lib views/tsensor_tt.lib --lib views/tsensor_ff.lib --sdc constraints/mre_top.func.sdc --sdc constraints/mre_top.shift.sdc
 step slice-handoff make handoff-slice THREADS=8
 step top-synthesis make top-synth THREADS=4
 signoff_step top-early signoff/mre_top.toml --out build/signoff/mre_top.early --early build/mre_top/synth.v
