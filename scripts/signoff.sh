@@ -52,8 +52,8 @@ signoff_step() {
     local config=$2
     local start=$SECONDS
     local result=FAIL
-    echo "== $name: signoff run $config"
-    signoff run "$config" -j "$cores" > "$out/$name.log" 2>&1
+    echo "== $name: signoff run $config -j $cores --record"
+    signoff run "$config" -j "$cores" --record > "$out/$name.log" 2>&1
     case "$(tail -n 1 "$out/$name.log")" in
         "SIGNOFF PASS"*) result=pass ;;
         "SIGNOFF OPEN"*) result=open ;;
@@ -123,7 +123,7 @@ for index in "${!names[@]}"; do
         failed=$((failed + 1))
     fi
 done
-echo "logs in $out"
+echo "logs in $out; $SECONDS s in all with $cores threads, at commit $(git rev-parse --short HEAD)"
 if [ "$failed" -ne 0 ]; then
     echo "SIGN-OFF FAIL: $failed of ${#names[@]} steps failed"
     exit 1
