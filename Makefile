@@ -28,6 +28,9 @@ test:
 signoff:
 	bash scripts/signoff.sh
 
+# Build the hand-off views of both levels from their routed databases
+handoff: handoff-slice handoff-top
+
 clean:
 	rm -rf $(BUILD)/*
 

@@ -21,7 +21,7 @@ cts-slice: $(SLICE)/8_cts.odb
 route-slice: $(SLICE)/final.odb
 gds-slice: $(SLICE)/final.gds
 handoff-slice: $(addprefix $(SLICE)/handoff/,mre_slice.lef mre_slice_slow.lib mre_slice_typical.lib mre_slice_fast.lib \
-  mre_slice.v mre_slice.gds mre_slice.sdc mre_slice_slow.spef mre_slice_typical.spef mre_slice_fast.spef)
+  mre_slice.v mre_slice.gds mre_slice.func.sdc mre_slice.shift.sdc mre_slice_slow.spef mre_slice_typical.spef mre_slice_fast.spef)
 slice-abstract: $(SLICE)/abstract/mre_slice.lef $(SLICE)/abstract/mre_slice_slow.lib $(SLICE)/abstract/mre_slice_typical.lib $(SLICE)/abstract/mre_slice_fast.lib
 
 # Inputs of each stage, by content
@@ -92,8 +92,15 @@ $(SLICE)/handoff/mre_slice_%.lib $(SLICE)/handoff/mre_slice_%.spef: $(SLICE_STAM
 	  > $(SLICE_LOGS)/14_handoff_$*.log 2>&1 || { tail -n 30 $(SLICE_LOGS)/14_handoff_$*.log; exit 1; }
 	@grep '^abstract:' $(SLICE_LOGS)/14_handoff_$*.log || true
 
-$(SLICE)/handoff/mre_slice.lef $(SLICE)/handoff/mre_slice.v $(SLICE)/handoff/mre_slice.sdc: $(SLICE)/handoff/mre_slice_slow.lib
+$(SLICE)/handoff/mre_slice.lef $(SLICE)/handoff/mre_slice.v: $(SLICE)/handoff/mre_slice_slow.lib
 	@test -f $@
+
+# Constraints of each mode, one session each
+$(SLICE)/handoff/mre_slice.%.sdc: $(SLICE_STAMPS)/handoff.sum
+	@mkdir -p $(SLICE_LOGS)
+	VIEW_MODE=$* CORNER=slow VIEW_SOURCE=final VIEW_DIR=handoff BUILD_DIR=$(SLICE) $(PNR_RUN) scripts/slice_abstract.tcl \
+	  > $(SLICE_LOGS)/14_handoff_$*.log 2>&1 || { tail -n 30 $(SLICE_LOGS)/14_handoff_$*.log; exit 1; }
+	@grep '^abstract:' $(SLICE_LOGS)/14_handoff_$*.log || true
 
 $(SLICE)/handoff/mre_slice.gds: $(SLICE)/final.gds
 	@mkdir -p $(@D)

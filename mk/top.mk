@@ -26,7 +26,7 @@ cts-top: $(TOP)/10_cts.odb
 route-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 handoff-top: $(addprefix $(TOP)/handoff/,mre_top.lef mre_top_slow.lib mre_top_typical.lib mre_top_fast.lib \
-  mre_top.v mre_top.gds mre_top.sdc mre_top_slow.spef mre_top_typical.spef mre_top_fast.spef)
+  mre_top.v mre_top.gds mre_top.func.sdc mre_top.shift.sdc mre_top_slow.spef mre_top_typical.spef mre_top_fast.spef)
 
 # Inputs of each stage, by content
 TOP_INPUTS_synth := $(TOP_RTL) constraints/mre_top.func.sdc views/tsensor_ss.lib $(SYNTH_SCRIPT) tools/tools.mk mk/top.mk
@@ -119,8 +119,15 @@ $(TOP)/handoff/mre_top_%.lib $(TOP)/handoff/mre_top_%.spef: $(TOP_STAMPS)/handof
 	  || { tail -n 30 $(TOP_LOGS)/16_handoff_$*.log; exit 1; }
 	@grep '^handoff:' $(TOP_LOGS)/16_handoff_$*.log || true
 
-$(TOP)/handoff/mre_top.lef $(TOP)/handoff/mre_top.v $(TOP)/handoff/mre_top.sdc: $(TOP)/handoff/mre_top_slow.lib
+$(TOP)/handoff/mre_top.lef $(TOP)/handoff/mre_top.v: $(TOP)/handoff/mre_top_slow.lib
 	@test -f $@
+
+# Constraints of each mode, one session each
+$(TOP)/handoff/mre_top.%.sdc: $(TOP_STAMPS)/handoff.sum
+	@mkdir -p $(TOP_LOGS)
+	VIEW_MODE=$* CORNER=slow BUILD_DIR=$(TOP) $(PNR_RUN) flow/top/handoff.tcl > $(TOP_LOGS)/16_handoff_$*.log 2>&1 \
+	  || { tail -n 30 $(TOP_LOGS)/16_handoff_$*.log; exit 1; }
+	@grep '^handoff:' $(TOP_LOGS)/16_handoff_$*.log || true
 
 $(TOP)/handoff/mre_top.gds: $(TOP)/final.gds
 	@mkdir -p $(@D)

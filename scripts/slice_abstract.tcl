@@ -15,6 +15,17 @@ foreach sram $srams {
 }
 read_db $build/$source.odb
 
+# Write one mode's constraints in a session of their own, with the port budgets resolved against the routed tree
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+  set ::clock_tree_built 1
+  read_sdc [dict get [list func $sdc_func shift $sdc_shift] $mode]
+  set_propagated_clock [all_clocks]
+  write_sdc $views/mre_slice.$mode.sdc
+  puts "abstract: wrote the $mode constraints in $views"
+  exit
+}
+
 # Time without the spine's driving cell, which would be counted into every arc
 set source_sdc [open $sdc_func]
 set text [read $source_sdc]
@@ -43,13 +54,12 @@ if {$routed} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Write the timing view and, once, the LEF and the routed slice's netlist and constraints
+# Write the timing view and, once, the LEF and the routed slice's netlist
 write_timing_model -library_name mre_slice_$corner $views/mre_slice_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/mre_slice.lef
   if {$routed} {
     write_verilog -remove_cells {FILLER* TAPCELL*} $views/mre_slice.v
-    write_sdc $views/mre_slice.sdc
   }
 }
 puts "abstract: wrote the $corner view in $views"

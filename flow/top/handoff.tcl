@@ -13,6 +13,17 @@ read_liberty $root/views/tsensor_$sensor_corners($corner).lib
 read_liberty $build/views/mre_slice_$corner.lib
 read_db $build/final.odb
 
+# Write one mode's constraints in a session of their own, with the port budgets resolved against the routed tree
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+  set ::clock_tree_built 1
+  read_sdc [dict get [list func $sdc_func shift $sdc_shift] $mode]
+  set_propagated_clock [all_clocks]
+  write_sdc $views/mre_top.$mode.sdc
+  puts "handoff: wrote the $mode constraints in $views"
+  exit
+}
+
 # Time without the driving cell at the ports, which would be counted into every arc
 set source_sdc [open $sdc_func]
 set text [read $source_sdc]
@@ -35,11 +46,10 @@ read_spef $views/mre_top_$corner.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Write the timing view and, once, the LEF, the netlist and the constraints
+# Write the timing view and, once, the LEF and the netlist
 write_timing_model -library_name mre_top_$corner $views/mre_top_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/mre_top.lef
   write_verilog -remove_cells {FILLER* TAPCELL*} $views/mre_top.v
-  write_sdc $views/mre_top.sdc
 }
 puts "handoff: wrote the $corner view in $views"
