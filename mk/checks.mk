@@ -12,7 +12,9 @@ CHECK_MODELS := views/fakeram7_256x32.sv views/fakeram_256x64.sv views/fakeram_2
 # Time both levels flat, each mode at SS and FF
 flat-timing:
 	@test -n "$(FLAT_TIMING_RUN)" || { echo "flat timing: no timing command, tools/checks.mk is not included"; echo "FLAT TIMING FAIL"; exit 1; }
-	@mkdir -p $(CHECKS)/flat_timing
+	@rm -rf $(CHECKS)/flat_timing && mkdir -p $(CHECKS)/flat_timing
+	@python3 scripts/signoff_runs.py build/signoff/mre_slice build/mre_slice/final.def build/signoff/mre_top build/mre_top/final.def \
+	  || { echo "FLAT TIMING FAIL: a level's whole sign-off run did not judge its layout as built"; exit 1; }
 	@status=0; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
@@ -24,6 +26,7 @@ flat-timing:
 	    grep -q '^FLAT TIMING PASS' $$log || status=1; \
 	  done; \
 	done; \
+	python3 scripts/flat_summary.py --dir $(CHECKS)/flat_timing || status=1; \
 	if [ $$status -ne 0 ]; then echo "FLAT TIMING FAIL"; exit 1; fi; \
 	echo "FLAT TIMING PASS: func and shift at SS and FF"
 

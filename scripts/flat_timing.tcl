@@ -8,28 +8,19 @@ set slice_instances {u_slice0 u_slice1 u_slice2 u_slice3}
 set failures {}
 file mkdir $out_dir
 
-# Choose each level's netlist and parasitics, the sign-off's extraction first
+# Take each level's netlist and parasitics from its whole sign-off run, which the make target has matched to the layout
 proc level_files {level corner} {
-  set signoff_netlist build/signoff/$level/layout/final.v
-  set signoff_spef build/signoff/$level/parasitics/$corner.spef
-  set layout build/$level/final.def
-  if {[file exists $signoff_netlist] && [file exists $signoff_spef]} {
-    if {![file exists $layout] || [file mtime $layout] <= [file mtime $signoff_spef]} {
-      return [list $signoff_netlist $signoff_spef "sign-off extraction"]
-    }
-    puts "flat timing: the sign-off extraction of $level is older than $layout, so the flow's files are used"
+  set run [expr {[info exists ::env(FLAT_RUN_$level)] ? $::env(FLAT_RUN_$level) : "build/signoff/$level"}]
+  set netlist $run/layout/final.v
+  set spef $run/parasitics/$corner.spef
+  if {![file exists $netlist] || ![file exists $spef]} {
+    return [list $netlist $spef "missing: no sign-off extraction of $level at $corner"]
   }
-  set flow_spef [lindex [lsort [glob -nocomplain build/$level/*_finish.spef]] end]
-  return [list build/$level/final.v $flow_spef "flow extraction"]
+  return [list $netlist $spef "sign-off extraction"]
 }
 
 set slice_files [level_files mre_slice $corner]
 set top_files [level_files mre_top $corner]
-# Take another top layout when asked, for an interim run before the final one exists
-if {[info exists ::env(FLAT_TOP_NETLIST)]} {
-  set top_spef [expr {[info exists ::env(FLAT_TOP_SPEF)] ? $::env(FLAT_TOP_SPEF) : ""}]
-  set top_files [list $::env(FLAT_TOP_NETLIST) $top_spef "interim layout, not the final one"]
-}
 foreach level {mre_slice mre_top} files [list $slice_files $top_files] {
   lassign $files netlist spef source
   puts "flat timing: $level netlist $netlist, parasitics [expr {$spef eq "" ? "none" : $spef}] ($source)"
@@ -144,8 +135,8 @@ proc path_line {path} {
 }
 
 # Report the paths that cross each slice boundary, both ways
-set slice_inputs {in_valid in_desc[*] out_credit wake rst_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}
-set slice_outputs {in_credit out_valid out_desc[*] cfg_ack cfg_rdata[*] busy}
+set slice_inputs {in_valid in_desc[*] out_credit wake rst_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] scan_en scan_in[*]}
+set slice_outputs {in_credit out_valid out_desc[*] cfg_ack cfg_rdata[*] busy scan_out[*]}
 set crossing_rows {}
 file delete $out_dir/crossing.rpt
 foreach instance $slice_instances {
@@ -164,6 +155,90 @@ foreach instance $slice_instances {
   }
 }
 
+# Report each slice port group over the four copies, against the budget that the slice was signed off with
+set port_groups {
+  ingress       into   {in_valid in_desc[*]}
+  credits       into   {out_credit}
+  credits       out_of {in_credit}
+  egress        out_of {out_valid out_desc[*]}
+  configuration into   {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}
+  configuration out_of {cfg_ack cfg_rdata[*]}
+  wake_busy     into   {wake}
+  wake_busy     out_of {busy}
+  reset         into   {rst_n}
+  scan          into   {scan_en scan_in[*]}
+  scan          out_of {scan_out[*]}
+}
+set group_rows {}
+set handle [open $out_dir/port_groups.tsv w]
+puts $handle "mode\tcorner\tgroup\tdirection\tcheck\tslack_ps\tpath"
+foreach {group direction names} $port_groups {
+  set pins {}
+  foreach instance $slice_instances {
+    foreach name $names { lappend pins {*}[get_pins -quiet $instance/$name] }
+  }
+  if {$pins eq ""} {
+    lappend failures "port group $group matches no slice pin"
+    continue
+  }
+  foreach check {max min} {
+    set paths [find_timing_paths -path_delay $check -through $pins -group_path_count 1 -sort_by_slack]
+    set check_name [dict get {max setup min hold} $check]
+    if {[llength $paths] == 0} {
+      lappend group_rows [list $group $direction $check_name "none" ""]
+      puts $handle "$mode\t$corner\t$group\t$direction\t$check_name\tnone\t"
+      continue
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    lappend group_rows [list $group $direction $check_name $slack [path_line $path]]
+    puts $handle [format "%s\t%s\t%s\t%s\t%s\t%.1f\t%s -> %s" $mode $corner $group $direction $check_name $slack \
+                    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $handle
+
+# Report the sensor interface, its request and reading on the sensor clock and its alarm against the bound
+proc clocked_by {text side} {
+  set label [dict get {startpoint Startpoint endpoint Endpoint} $side]
+  if {[regexp "$label: \\S+\\s*\\(\[^)\]*clocked by (\\S+)\\)" $text -> clock]} { return $clock }
+  if {[regexp "$label: \\S+\\s*\\((\[^)\]*)\\)" $text -> kind]} { return $kind }
+  return "no clock"
+}
+set sensor_rows {}
+set sensor_ends [list \
+  REQ   -to   [get_pins u_sensor/REQ] \
+  DATA  -from [get_pins u_sensor/DATA[*]] \
+  DONE  -from [get_pins u_sensor/DONE] \
+  ALARM -from [get_pins u_sensor/ALARM]]
+file delete $out_dir/sensor.rpt
+foreach {name side pins} $sensor_ends {
+  foreach check {max min} {
+    set paths [find_timing_paths -path_delay $check $side $pins -group_path_count 1 -sort_by_slack]
+    set check_name [dict get {max setup min hold} $check]
+    if {[llength $paths] == 0} {
+      lappend sensor_rows [format "  %-5s %-5s no path" $name $check_name]
+      # Judge the sensor in the functional mode, where the alarm alone has its hold check cut
+      if {$mode eq "func" && !($name eq "ALARM" && $check eq "min")} {
+        lappend failures "sensor $name has no $check_name path"
+      }
+      continue
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    with_output_to_variable text { report_checks -path_delay $check $side $pins -fields {slew cap fanout} -digits 1 }
+    set handle [open $out_dir/sensor.rpt a]
+    puts $handle $text
+    close $handle
+    lappend sensor_rows [format "  %-5s %-5s %8.1f ps  launch %s, capture %s  %s -> %s" $name $check_name $slack \
+                           [clocked_by $text startpoint] [clocked_by $text endpoint] \
+                           [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    if {$slack < 0} {
+      lappend failures [format "sensor %s %s slack %.1f ps" $name $check_name $slack]
+    }
+  }
+}
+
 # Read the sign-off's per-level figures, where a run left them
 proc signoff_figure {level name} {
   set report build/signoff/$level/report.json
@@ -173,10 +248,6 @@ proc signoff_figure {level name} {
   close $handle
   if {[regexp "\"$name\":\\s*(-?\[0-9.eE+-\]+)" $text -> value]} {
     set figure [format "%.1f" [expr {$value * 1000.0}]]
-    # Mark a figure whose run is older than the level's layout
-    if {[file exists build/$level/final.def] && [file mtime build/$level/final.def] > [file mtime $report]} {
-      append figure " (old)"
-    }
     return $figure
   }
   return "none"
@@ -191,10 +262,22 @@ foreach check {setup hold} slack [list $setup_slack $hold_slack] {
           [signoff_figure mre_slice $name] [signoff_figure mre_top $name]]
 }
 puts [format "%-34s %10.1f" "setup TNS" $setup_tns]
-puts "(old) marks a sign-off run that is older than the level's final DEF"
 puts ""
 puts "worst setup path: [path_line [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]]"
 puts "worst hold path:  [path_line [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]]"
+puts ""
+puts "slice port groups over the four copies:"
+foreach row $group_rows {
+  lassign $row group direction check slack line
+  if {$slack eq "none"} {
+    puts [format "  %-13s %-6s %-5s no path in this mode" $group $direction $check]
+  } else {
+    puts [format "  %-13s %-6s %-5s %s" $group $direction $check $line]
+  }
+}
+puts ""
+puts "sensor interface:"
+foreach row $sensor_rows { puts $row }
 puts ""
 puts "paths across the slice boundary:"
 foreach row $crossing_rows {

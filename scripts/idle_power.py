@@ -8,6 +8,8 @@ import re
 import subprocess
 import sys
 
+from signoff_runs import RunError, current_report
+
 
 WINDOWS = {"load": ("load_from_ns", "load_to_ns"), "idle": ("idle_from_ns", "idle_to_ns")}
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
@@ -79,11 +81,11 @@ def read_power(run_dir, level, window):
 
 
 def whole_power(run_dir, level):
-    report_path = os.path.join(run_dir, "report.json")
-    if not os.path.exists(report_path):
-        raise PowerError("%s: no whole sign-off run at %s" % (level, run_dir))
-    with open(report_path) as handle:
-        check = json.load(handle).get("checks", {}).get("power", {})
+    try:
+        report = current_report(run_dir, "build/%s/final.def" % level)
+    except RunError as error:
+        raise PowerError("%s: %s" % (level, error))
+    check = report.get("checks", {}).get("power", {})
     if check.get("status") != "pass":
         raise PowerError("%s: the whole run's power check says %s" % (level, check.get("status")))
     texts = [item.get("text", "") for item in check.get("items", [])]

@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+from signoff_runs import RunError, current_report
+
 
 TOLERANCE_UM = 0.001
 
@@ -112,15 +114,13 @@ def pin_nodes(voltage_path, shapes, instance, net):
     return on_pins, named
 
 
-# Read one check of a whole run, which must be newer than the layout it judged
+# Read one check of a whole run, which must have judged the layout as built
 def run_check(run_dir, name, layout):
-    report_path = os.path.join(run_dir, "report.json")
-    if not os.path.exists(report_path):
-        raise DropError("no sign-off run at %s" % run_dir)
-    if os.path.getmtime(report_path) < os.path.getmtime(layout):
-        raise DropError("the run at %s is older than %s" % (run_dir, layout))
-    with open(report_path) as handle:
-        check = json.load(handle).get("checks", {}).get(name)
+    try:
+        report = current_report(run_dir, layout)
+    except RunError as error:
+        raise DropError(str(error))
+    check = report.get("checks", {}).get(name)
     if not check or check.get("status") not in ("pass", "fail"):
         raise DropError("the run at %s has no finished %s check (%s)" % (run_dir, name, check and check.get("status")))
     return check
