@@ -113,6 +113,9 @@ step check-floorplan-slice python3 scripts/check_floorplan.py --def build/mre_sl
 step check-floorplan-top python3 scripts/check_floorplan.py --def build/mre_top/final.def --level top \
     --stage final --lef build/mre_top/views/mre_slice.lef --lef views/tsensor.lef --settings flow/top/settings.tcl
 
+# Build the hand-off views of both levels
+step handoff make THREADS="$cores" handoff
+
 # Print the summary
 failed=0
 echo
