@@ -7,7 +7,7 @@ CHECK_TOP_NETLIST := build/mre_top/final.v
 CHECK_MODELS := views/fakeram7_256x32.sv views/fakeram_256x64.sv views/fakeram_256x128.sv \
                 views/tsensor_stim_pkg.sv views/tsensor.sv
 
-.PHONY: flat-timing scan-shift sensor-ir idle-power slvt-share
+.PHONY: flat-timing scan-shift sensor-ir idle-power slvt-share handoff-readback
 
 # Time both levels flat, each mode at SS and FF
 flat-timing:
@@ -55,3 +55,17 @@ idle-power:
 # Count the SLVT share of the final netlists
 slvt-share:
 	python3 scripts/slvt_share.py --slice $(CHECK_SLICE_NETLIST) --top $(CHECK_TOP_NETLIST)
+
+# Read the hand-off views back as an integrator would, the GDS in the layout viewer's library and the rest in the timer
+handoff-readback:
+	@test -n "$(VIEW_TIMER_RUN)" || { echo "read views: no timer command, tools/checks.mk is not included"; echo "READ VIEWS FAIL"; exit 1; }
+	@mkdir -p $(CHECKS)/handoff_readback
+	@status=0; \
+	$(KLAYOUT_PYTHON) scripts/read_gds.py || status=1; \
+	for corner in slow fast; do \
+	  log=$(CHECKS)/handoff_readback/$$corner.log; \
+	  VIEW_CORNER=$$corner $(VIEW_TIMER_RUN) scripts/read_views.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(read views|READ VIEWS)' $$log || { echo "read views: $$corner session printed no result, see $$log"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "HANDOFF READBACK FAIL"; exit 1; fi; \
+	echo "HANDOFF READBACK PASS: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
