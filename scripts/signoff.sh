@@ -46,14 +46,14 @@ step() {
     record "$name" "$result" $((SECONDS - start))
 }
 
-# Run a whole sign-off and judge it by its verdict line
+# Run a whole sign-off under the release bars and judge it by its verdict line, so that an open item fails
 signoff_step() {
     local name=$1
     local config=$2
     local start=$SECONDS
     local result=FAIL
-    echo "== $name: signoff run $config -j $cores --record"
-    signoff run "$config" -j "$cores" --record > "$out/$name.log" 2>&1
+    echo "== $name: signoff run $config -j $cores --release --record"
+    signoff run "$config" -j "$cores" --release --record > "$out/$name.log" 2>&1
     case "$(tail -n 1 "$out/$name.log")" in
         "SIGNOFF PASS"*) result=pass ;;
         "SIGNOFF OPEN"*) result=open ;;
@@ -113,8 +113,9 @@ step check-floorplan-slice python3 scripts/check_floorplan.py --def build/mre_sl
 step check-floorplan-top python3 scripts/check_floorplan.py --def build/mre_top/final.def --level top \
     --stage final --lef build/mre_top/views/mre_slice.lef --lef views/tsensor.lef --settings flow/top/settings.tcl
 
-# Build the hand-off views of both levels
+# Build the hand-off views of both levels and read them back
 step handoff make THREADS="$cores" handoff
+step handoff-readback make handoff-readback
 
 # Print the summary
 failed=0
