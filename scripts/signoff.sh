@@ -46,14 +46,15 @@ step() {
     record "$name" "$result" $((SECONDS - start))
 }
 
-# Run a whole sign-off under the release bars and judge it by its verdict line, so that an open item fails
+# Run a whole sign-off with its figures recorded and judge it by its verdict line
+# The release bars need a run of their own, because a release run compares its figures with the record.
 signoff_step() {
     local name=$1
     local config=$2
     local start=$SECONDS
     local result=FAIL
-    echo "== $name: signoff run $config -j $cores --release --record"
-    signoff run "$config" -j "$cores" --release --record > "$out/$name.log" 2>&1
+    echo "== $name: signoff run $config -j $cores --record"
+    signoff run "$config" -j "$cores" --record > "$out/$name.log" 2>&1
     case "$(tail -n 1 "$out/$name.log")" in
         "SIGNOFF PASS"*) result=pass ;;
         "SIGNOFF OPEN"*) result=open ;;
