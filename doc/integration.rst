@@ -6,27 +6,29 @@ Moundbuilder-MRE is delivered as one hardened block, ``mre_top``, which contains
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from their routed databases. It writes those of the top into ``build/mre_top/handoff/`` and those of the slice into ``build/mre_slice/handoff/``.
+``make handoff`` builds the views of both levels from their routed databases. It writes those of the top into ``build/mre_top/handoff/`` and those of the slice into ``build/mre_slice/handoff/``. Each Liberty view and each constraint file is written in a session of its own, so that one corner's delays cannot leak into another's view.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Variants
+     - Files of each level (``mre_top`` shown)
    * - GDS
-     - one
+     - ``mre_top.gds``
    * - LEF abstract
-     - one
+     - ``mre_top.lef``
    * - Liberty
-     - one for each sign-off corner (SS and FF)
+     - ``mre_top_slow.lib``, ``mre_top_typical.lib``, ``mre_top_fast.lib`` (SS, TT and FF)
    * - netlist (Verilog)
-     - one
+     - ``mre_top.v``
    * - SPEF
-     - one for each sign-off corner
+     - ``mre_top_slow.spef``, ``mre_top_typical.spef``, ``mre_top_fast.spef``
    * - SDC
-     - one for each mode (``func`` and ``shift``)
+     - ``mre_top.func.sdc``, ``mre_top.shift.sdc``, with the port budgets resolved against the routed tree
 
-The top's netlist instantiates ``mre_slice`` four times. For a flat timing run of the chip you read the top's netlist and SPEF together with those of the slice. In a hierarchical run the slice's Liberty view stands in for the slice.
+Sign-off judges SS and FF. The typical views are written for the chip's own runs and were not judged. The Liberty views are timed without a driving cell at the ports, so that the clock port's driver is not counted into every arc.
+
+The top's netlist instantiates ``mre_slice`` four times. For a flat timing run of the chip you read the top's netlist and SPEF together with those of the slice, the slice's once for each instance (``read_spef -path``). In a hierarchical run the slice's Liberty view stands in for the slice. ``make handoff-readback`` reads every view back in a fresh session, as you would: both GDS files in the layout viewer's library, and the LEFs, the Liberty views, the top's netlist with its SPEF and both modes' constraints in the timer at SS and FF.
 
 The sensor is a black box whose views are written by the project from the sensor's specification:
 
@@ -42,21 +44,144 @@ The sensor is a black box whose views are written by the project from the sensor
    * - behaviour for simulation
      - ``views/tsensor.sv``
 
-The SRAM macros and the sensor stand in the GDS as cells under their library names, so the chip's GDS merge can insert their layouts. The analog team's layout and views of the sensor replace the project's views in the chip. The pin timing that the engine relies on is given in the interface specification, section Sensor.
+The views model the pin timing of the interface specification, section Sensor. ``REQ`` is sampled at the rising edge of ``CLK`` with 1 ns of setup, and ``DATA`` and ``DONE`` change up to 2.5 ns after a rising edge. ``ALARM`` is asynchronous and has no timing arc. The sensor draws 0.6 mA from ``VDD`` through its M5 pins. The engine launches ``REQ`` and captures ``DATA`` and ``DONE`` on the falling edge of ``sns_clk``, half a sensor period (7.5 ns) away from the sensor's own edge. The analog team's layout and views replace the project's views in the chip, and the engine's sensor timing has to be checked again with them.
+
+The SRAM macros and the sensor stand in the GDS as cells under their library names, so the chip's GDS merge can insert their layouts.
 
 Timing at the ports
 -------------------
 
-The port budgets are in :doc:`plan`, section Timing constraints. They count from the mean arrival of ``clk`` (or ``reg_clk``) at the engine's registers, not from the clock pin. When you balance the chip's clock tree, take the engine's insertion delay behind its ``clk`` pin into account, so that the forwarding pipeline's registers and the engine's registers see the same edge. Otherwise the difference comes out of the budgets.
+The port budgets are in :doc:`plan`, section Timing constraints. They count from the mean arrival of ``clk`` (or ``reg_clk``) at the engine's registers, not from the clock pin. When you balance the chip's clock tree, take the engine's insertion delay behind its ``clk`` pin into account, so that the forwarding pipeline's registers and the engine's registers see the same edge. Otherwise the difference comes out of the budgets. The mean arrival at the spine's registers is 435 ps at SS and 243 ps at FF, and the slices' registers are balanced to it (``clock_arrival_clk_func_*`` in the top's sign-off run of r09). ``reg_clk`` arrives after 185 ps at SS and 110 ps at FF.
 
 The engine's models of its neighbours are a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. A stronger load or a weaker driver on the chip side must be checked in the chip's timing run. ``reg_clk`` is asynchronous to ``clk``, and the engine synchronises every level that crosses, so the chip needs no timing relation between the two.
+
+Slice budgets
+-------------
+
+The slice was signed off with every input arriving 400 ps after the mean clock arrival at its registers (20 ps at the earliest) and every output due 400 ps after it, in ``func``, and 4 ns both ways in ``shift``. The table gives, for each port group over the four slice copies, the worst slack of the flat run across both levels (r09, extracted parasitics of both levels' sign-off runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Direction
+     - Setup, func SS (ps)
+     - Hold, func FF (ps)
+     - Setup, shift SS (ps)
+     - Hold, shift FF (ps)
+   * - ingress (``in_valid``, ``in_desc``)
+     - into the slice
+     - +180.9
+     - +55.2
+     - +9239.9
+     - +55.2
+   * - credits (``out_credit``)
+     - into the slice
+     - +373.0
+     - +69.1
+     - +9432.0
+     - +69.1
+   * - credits (``in_credit``)
+     - out of the slice
+     - +339.0
+     - +78.8
+     - +9398.0
+     - +78.8
+   * - egress (``out_valid``, ``out_desc``)
+     - out of the slice
+     - +201.8
+     - +22.0
+     - +9260.8
+     - +22.0
+   * - configuration (``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``)
+     - into the slice
+     - +245.0
+     - +71.8
+     - +9304.0
+     - +71.8
+   * - configuration (``cfg_ack``, ``cfg_rdata``)
+     - out of the slice
+     - +179.8
+     - +81.6
+     - +9238.8
+     - +81.6
+   * - wake
+     - into the slice
+     - +165.8
+     - +209.0
+     - +9224.8
+     - +209.0
+   * - busy
+     - out of the slice
+     - +335.1
+     - +104.5
+     - +9394.1
+     - +104.5
+   * - reset (``rst_n``)
+     - into the slice
+     - +128.9
+     - +73.9
+     - +9187.9
+     - +73.9
+   * - scan (``scan_en``, ``scan_in``)
+     - into the slice
+     - +6.8
+     - +79.0
+     - +5490.8
+     - +78.5
+   * - scan (``scan_out``)
+     - out of the slice
+     - +42.7
+     - +93.8
+     - +5576.7
+     - +93.5
+
+The scan inputs are timed in ``func`` too, at the core's 425 ps input budget of the top's ports, and that path from ``scan_in[31]`` across the die into ``u_slice3`` is the tightest of the engine. The egress hold (+22.0 ps at FF) is the tightest functional boundary.
 
 Supply and bumps
 ----------------
 
-The top's power grid ends in an M8 and M9 mesh that is densest over the spine's center. The engine's IR results assume VDD and VSS bumps on a 50 um grid for each rail over the whole die, each bump feeding the mesh across its pad, and a VDD and VSS pair directly over the sensor. If the chip's bump map differs, the engine's drop has to be measured again with the chip's bumps.
+Each slice has M1 and M2 rails, M5 and M6 straps and straps over each SRAM, with its supply pins on M6. The top reaches them with VDD and VSS M7 straps 0.096 um apart, a pair every 10.8 um across each slice, one pair astride the middle of the slice's pins. Above them an M8 mesh of 1.6 um straps, one of each rail every 6.25 um, runs across the whole die, and four 1.6 um M9 straps fill each bump pad. The spine has its own M5, M6 and M7 straps, and M6 straps over the sensor reach its M5 pins.
 
-The specification's drop limits count from the bumps. The engine's share of a rail is 2.5%, split between the top and the slices as :doc:`plan`, section Power, derives. The drop in the package and the bumps is the chip's. The sensor's VDD pins must see at most 1% from the bumps, because its reading tracks VDD. The power assumptions are 2 mW for each SRAM and 0.6 mA for the sensor at SS.
+The engine's IR results assume VDD and VSS bumps of 16 um on a 50 um grid for each rail over the whole die, each bump feeding the mesh at 16 points across its pad (560 a rail), and a VDD and VSS pair directly over the sensor. If the chip's bump map differs, the engine's drop has to be measured again with the chip's bumps.
+
+The specification's drop limits count from the bumps, and the drop in the package and the bumps is the chip's. The engine's 2.5% a rail is shared as :doc:`plan`, section Power, derives, because a slice cell sees the top's drop down to the slice's pins and the slice's own drop below them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - ``mre_slice``, fed at the top's M7 crossings
+     - 0.7%
+     - 0.22% (1.39 mV)
+     - 0.22% (1.40 mV)
+     - r09
+   * - ``mre_top``
+     - 1.8%
+     - 0.84% (5.28 mV)
+     - 0.80% (5.03 mV)
+     - r09
+   * - engine, the two added
+     - 2.5%
+     - 1.06%
+     - 1.02%
+     - r09
+   * - sensor supply pins, at the top
+     - 1%
+     - 0.44% (2.77 mV)
+     - 0.45% (2.85 mV)
+     - r09
+
+The power assumptions are 2 mW for each SRAM and 0.6 mA for the sensor at SS. Each slice draws 24.9 mW in the workload run, and the engine 103.8 mW.
+
+Idle power
+----------
+
+With ``clk`` running and no traffic or register access, the engine's standard cells draw 9.8% of their power in the sustained workload (2.93 mW against 29.78 mW, limit 15%), measured with the sign-off's power check in the testbench's idle and load windows (``make idle-power``, r09). Each slice stops its clock and falls to 3.3% of its load power, mostly leakage, while the spine keeps 30.4% of its own.
 
 Reset sequence
 --------------
@@ -106,4 +231,6 @@ The engine has 37 scan chains, 8 in each slice, 4 on ``clk`` in the spine and 1 
 State of sign-off
 -----------------
 
-The results of sign-off for both levels, including the slice's port budgets as met, the drop at the sensor's supply pins and the idle power ratio, are recorded in the README and in runs/. Items that are not yet met stand in ``signoff/pending`` with their figures. Check the README for the state of the views that you take.
+Both levels are signed off. One ``make signoff`` from a clean checkout (run r09) gave SIGNOFF PASS for ``mre_slice`` and for ``mre_top``, and every own check passed in it: flat timing, scan shift, the four-state reset check, the drop at the sensor's pins, the idle ratio, the SLVT share and the floorplan. ``signoff/pending`` is empty. The release is named in the README, with the release bars' verdicts.
+
+Timing, power and drop that involve the SRAMs rest on their typical-only views, which are derated by 10% either way, and are estimates. The sensor's timing and current are those of the project's views, so the figures above hold only as long as the analog team's views agree with them.

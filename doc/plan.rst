@@ -435,7 +435,7 @@ Power
 
 A cell in a slice sees the drop of the top grid down to the slice's pins and the drop of the slice's grid below them, so the two add, and 0.7% + 1.8% = 2.5% (15.75 mV). M6 and M8 both run horizontally, so the top reaches the slices through vertical M7 straps that cross the slices' M6 pins. The slice's own run is fed at those crossing points and not along its whole M6 pins, so the drop along M6 is counted at the slice level.
 
-The top is fed at VDD and VSS bumps on a 50 um grid for each rail. Each bump is modelled as feed points spread across its pad, not as one point, and a VDD and VSS pair sits over the sensor. M8 and M9 are densest over the spine's center. The sensor's reading tracks VDD, so its VDD pins must see at most 1% (6.3 mV) at the top. M6 straps over the sensor reach its M5 pins.
+The top is fed at VDD and VSS bumps on a 50 um grid for each rail. Each bump is modelled as feed points spread across its pad, not as one point, and a VDD and VSS pair sits over the sensor. M8 is the only layer above M6 that runs across the slices, so it carries each slice's current sideways to the bumps and is a uniform mesh, one strap of each rail every 6.25 um over the whole die. Four M9 straps fill each bump pad. The sensor's reading tracks VDD, so its VDD pins must see at most 1% (6.3 mV) at the top. M6 straps over the sensor reach its M5 pins.
 
 Power and drop are taken at SS with an assumed 2 mW for each SRAM (16 mW a slice, 64 mW in all, 101.6 mA at 0.63 V) and 0.6 mA for the sensor (0.378 mW).
 

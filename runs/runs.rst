@@ -126,3 +126,43 @@ Each row is one run of the flow that decided something. The record of each run i
      - 0
      - 0
      - 3,878
+   * - r07-alarm-bound
+     - mre_top
+     - 00d398a
+     - sdc, constrained and exceptions checks of four forms
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r08-top-hold-repair
+     - mre_top
+     - 61d4786, then 00d398a
+     - routed and filled
+     - +5.6, then +42.6 (flow)
+     - 0
+     - +13.4, then +8.5 (flow)
+     - 0
+     - 0
+     - 3,721
+   * - r09-clean-signoff
+     - mre_slice
+     - 676b81a
+     - whole sign-off from a clean checkout, PASS
+     - +46.8
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 3,158
+   * - r09-clean-signoff
+     - mre_top
+     - 676b81a
+     - whole sign-off from a clean checkout, PASS
+     - +10.1
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 3,721
