@@ -75,7 +75,7 @@ Top ports
      - in
      - 1, 1
      - static
-     - both 0 in functional mode, both 1 while shifting
+     - both 0 in functional mode, both 1 while shifting, ``test_mode`` 1 and ``scan_en`` 0 to capture (see Test)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 37, 37
@@ -190,13 +190,15 @@ Copy order
 * The copies of one descriptor leave in list order, on either port.
 * Copies that descriptors of one group send to one place of the group's list (one node and receiver) leave in the order in which the descriptors were accepted. Across a change of the group entry, every copy of a descriptor that saw the old entry leaves before any copy of a descriptor that saw the new one. A receiver that appears once in each list therefore gets its copies in acceptance order. A list that visits a receiver more than once (a count larger than the list) keeps only the order at each place.
 * Copies of one slice leave in the order in which that slice built them. A copy of a slice is not loaded into one egress port while an older copy of the same slice still waits at the other.
-* Copies of different slices, and of different groups in one slice, may leave in any order.
+* While one egress port is stalled and takes no more copies, the other port takes the slices that have copies waiting for it in turn. It takes a second copy of one slice only after a copy of each other slice that has one waiting. A slice whose older copy waits at the stalled port has none waiting for the other port.
+* Otherwise, copies of different slices, and of different groups in one slice, may leave in any order.
 
 Performance
 ~~~~~~~~~~~
 
 * A slice starts at most one descriptor every two cycles and builds at most one copy a cycle. The engine sustains two copies a cycle at egress while at least two slices have copies to send and both ports are ready.
 * The first copy of a descriptor accepted into an idle engine is transferred at most 14 cycles after the edge at which it was accepted (E0 in the Moundbuilder-MRE plan, section Slice pipeline), when the egress port is ready.
+* A slice with no work stops its clock and keeps its state, so the length of an idle time changes nothing that follows it. Two runs that differ only in how many cycles the engine stays idle, with no descriptor, copy or register access in progress, send every later copy the same number of cycles after its descriptor is accepted.
 * Each slice holds ``ACTIVE_LISTS`` (6) list contexts. A descriptor that has passed its window check waits while all contexts are busy. The walker works on two lists at a time, in the order in which they were admitted, and a list that has read ``QUOTA`` nodes while another list waits goes to the back of that order. A list whose next node has not yet been read by an older list of its group gives up its turn. A node takes two cycles of the template port. With every context holding a list and the egress ready, a waiting descriptor takes a context within 2 x ``ACTIVE_LISTS`` x ``QUOTA`` x ceil(r / (2 x ``QUOTA``)) + 32 cycles, where r is the number of receivers that the shortest active list has left.
 
 Register port
@@ -426,6 +428,8 @@ Test
 
 ``scan_in[8s+c]`` and ``scan_out[8s+c]`` are chain ``c`` of slice ``s``, for ``s`` from 0 to 3 and ``c`` from 0 to 7. ``scan_in[35:32]`` and ``scan_out[35:32]`` are the spine's chains on ``clk``, and ``scan_in[36]`` and ``scan_out[36]`` its chain on ``reg_clk``. In shift mode (``scan_en`` and ``test_mode`` at 1) each chain shifts at each rising edge of its clock, at up to 100 MHz, and ``sns_clk`` is ``clk``. In functional mode ``scan_out`` carries no meaning.
 
+With ``test_mode`` at 1 and ``scan_en`` at 0 (capture), the engine works as in functional mode except that ``sns_clk`` is ``clk``. The sensor interface then runs at the rate of ``clk``, a conversion takes five to seven ``clk`` periods, and the sensor's outputs are captured half a ``clk`` period after its edge. Change ``test_mode`` only while ``rst_n`` is low.
+
 Slice ports (``mre_slice``)
 ---------------------------
 
@@ -495,5 +499,5 @@ Slice protocol
 * ``out_valid`` is a one-cycle transfer. The slice sends only with a credit. It holds 4 credits after reset, and ``out_credit`` returns one each cycle in which it is high.
 * ``cfg_req`` is high for one cycle, with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` valid in that cycle. The spine has at most one access outstanding for each slice. ``cfg_ack`` is high for one cycle when the access is done, with ``cfg_rdata`` valid for a read and 0 for a write.
 * ``wake`` is high from at least two cycles before ``in_valid`` or ``cfg_req`` until that cycle. The slice's clock runs while ``wake``, ``rst_n`` low, its own work or any output credit still owed to it calls for it, so a reset and every credit return are clocked.
-* ``busy`` is high while the slice holds a descriptor, a list, a copy or an access.
-* The slice drives its outputs to 0 and returns no credit while ``rst_n`` is low, and starts again with full credits on both links.
+* ``busy`` is high while the slice holds a descriptor, a list, a copy or an access. It holds an access from the cycle after ``cfg_req`` to the cycle in which ``cfg_ack`` is high.
+* ``rst_n`` may be low for any number of cycles from one. The slice drives its outputs to 0 and returns no credit while ``rst_n`` is low, and starts again with full credits on both links. A window update that is not written before the first cycle in which ``rst_n`` is low is lost.

@@ -21,6 +21,8 @@ Files
      - reference model: shadow tables, staging registers, counters, descriptor records and the copy checker
    * - ``tb/mre_tb.f``
      - file list, relative to the repository root
+   * - ``tb/unit/slice_tb.sv``
+     - slice unit testbench, which drives the ports of ``mre_slice`` alone (see Slice unit testbench)
 
 Running
 -------
@@ -32,7 +34,7 @@ You build the bench once and choose the run with ``+test``:
    verilator --binary --timing -Wno-fatal -j 3 --top-module mre_tb -f tb/mre_tb.f -Mdir build/tb/obj
    build/tb/obj/Vmre_tb +test=workload +period_ns=0.941
 
-The file list names the kit's sequential, inverter and AND-OR cell models through ``$FLOW_HOME``, because the clock gate and the sensor clock mux are kit cells. The same list runs in the project's simulator (see ``tools/``). The twelve runs take about 3 s together in Verilator.
+The file list names the kit's sequential, inverter and AND-OR cell models through ``$FLOW_HOME``, because the clock gate and the sensor clock mux are kit cells. The same list runs in the project's simulator (see ``tools/``). The twelve runs take about 10 s together in Verilator (10.4 s of run time in the bench check of ``signoff run signoff/mre_top.toml --only design,bench``, which passed 16 of 16 items).
 
 .. list-table:: Plusargs
    :header-rows: 1
@@ -117,7 +119,7 @@ Runs
      - Eight groups in each slice with lists of 4 to 14 receivers and four senders each. Saturated ingress with a few replayed and stale descriptors and withdrawn offers, both ports ready. Each new descriptor goes to the slice that owes the fewest copies, so that the ingress never waits behind one slice's backlog while another runs dry. Measures copies a cycle over 3,000 cycles and lists any cycle without two transfers, then random egress readiness, drains and idles for 2,000 cycles with clocks running
      -
    * - ``latency``
-     - A single descriptor into the idle engine, 32 times, accepted on even and odd cycles after idle gaps of 20 to 27 cycles, and 32 more accepted 0 to 7 cycles after the previous descriptor's last copy, while the slice clock may still run, in each slice. Cycles from acceptance to the first transfer must be at most 14
+     - A single descriptor into the idle engine, 32 times, accepted on even and odd cycles after idle gaps of 20 to 27 cycles, and 32 more accepted 0 to 7 cycles after the previous descriptor's last copy, while the slice clock may still run, in each slice. Cycles from acceptance to the first transfer must be at most 14. Then, in each slice, eight core resets, each followed by 0 to 7 idle cycles after ``in_ready`` rises and one descriptor. Its first copy must take the same number of cycles after every reset (*Moundbuilder-MRE interface*, section Performance), which a slice clock that runs while the slice is idle would change by moving the phase of its window slots
      - R13
    * - ``replay``
      - Window edges (distance 63 and 64, jumps of 64 and more, the all-zero window, numbers near 2\ :sup:`64`). Duplicates and near-duplicates of one slot at spacings of 1 to 4 cycles, on even and odd cycles, interleaved with another slot. One sender on groups 0 and 5 of slice 0 with two slots. A disabled group, a count of 0, and a count larger than a looping list. Eight window rewrites while descriptors of the slot are in flight, followed by readback and descriptors at and around the new ``H``
@@ -126,13 +128,13 @@ Runs
      - ``ACTIVE_LISTS`` from ``CONFIG``. With ``QUOTA`` 4 and 0, a third long list starts before the first two are half done. With every context holding a long list and ``QUOTA`` 8 and 2, a two-receiver list must send its first copy within the bound of *Moundbuilder-MRE interface*, section Performance, for the receivers that the shortest active list has left, plus the 14 cycles of latency. Forty rounds of 19-, 10- and 12-receiver lists, most of them of one group, with ``QUOTA`` from 1 to 4 and random egress readiness, check that a list sent to the back of the order is never passed by a later list of its group. A 60-node list is replaced under slow egress, with the receiver of its last node placed first in the new list, ``STATUS`` must show the group hold, and a second group write is made behind the hold. Then, in every slice with both ports ready, the turn rounds, the shared-group rounds, the pair rounds, the behind rounds and the placement rounds of section Walker turns
      - R7, C1
    * - ``backpressure``
-     - Each port stalled alone for 150 to 400 cycles at a time under traffic, then both ports random. After a core reset with all slices idle, rounds of one-receiver descriptors with both ports stalled (up to 13 for a slice, more than its return buffer holds), each slice left idle for 300 cycles before the ports open
+     - Each port stalled alone for 150 to 400 cycles at a time under traffic, then both ports random. After a core reset with all slices idle, rounds of one-receiver descriptors with both ports stalled (up to 13 for a slice, more than its return buffer holds), each slice left idle for 300 cycles before the ports open. Last, the egress turn rounds (section Egress turns)
      - R1, R4
    * - ``registers``
      - Reset values, every table of slices 2 and 3 written and read back while slices 0 and 1 carry traffic, staging before and after a commit, staging shared between tables, the last entry of each table, reserved bits, unmapped addresses read and written (including aliases of mapped registers), every slice and spine register, counters written near their wrap, ``DRAIN`` and ``STATUS`` with a marked list and a later unmarked one, ``DRAIN`` read across the start of a held list (section DRAIN at a held list), ``DRAIN`` and busy with copies queued in a slice and with lists that wait for a context (section Queued copies and waiting lists), and accesses in the first cycle after a core reset and a register-port reset
      -
    * - ``sensor``
-     - Four conversions over the reading's bits with the time to reading valid, a second request during a conversion, the alarm (now, seen, clear, clear while high), a core reset during a conversion followed by a request in the first cycle after it, the reading invalid after a reset, and a conversion request raised during a core reset, which must be acknowledged after the release and complete. A core reset swept in steps of 2.5 ns over a conversion request, so that it meets ``REQ`` high: one request never starts two conversions, none starts after the release for a request acknowledged before the reset, and no conversion stays in progress
+     - Four conversions over the reading's bits with the time to reading valid, a second request during a conversion, the alarm (now, seen, clear, clear while high), a core reset during a conversion followed by a request in the first cycle after it, the reading invalid after a reset, and a conversion request raised during a core reset, which must be acknowledged after the release and complete. A core reset swept in steps of 2.5 ns over a conversion request, so that it meets ``REQ`` high: one request never starts two conversions, none starts after the release for a request acknowledged before the reset, and no conversion stays in progress. Four conversions in capture mode (``test_mode`` 1, ``scan_en`` 0, entered and left during a core reset), in which ``sns_clk`` is ``clk``, so the first ``SENSOR_STATUS`` read after the request must show the new reading valid. The sensor model answers in 0.2 ns there, because the engine captures its outputs half a ``clk`` period after its edge
      - R5, C4, C8
    * - ``resets``
      - Four core resets of 32 cycles in mid-traffic, each with a descriptor and a register read in the first cycle after it and checks of counters and ``QUOTA``. A register-port reset of 8 ``reg_clk`` cycles at each of the first 20 cycles of a node commit and of a group write (before ``reg_ack``, with it high, and after the handshake), with address and data dropped during the reset. The written entry must hold the old or the new value, the entry at the dropped address must not change, and an access follows in the first cycle after the release. A core reset at each of 16 cycles of a group write, which must then complete. Both resets together with traffic and a write in flight
@@ -187,6 +189,21 @@ A slice that has read the last node of a list may still hold its copies while th
 
 A list that passes its window check after a ``DRAIN`` write is not marked, even if it then waits for a context. ``ACTIVE_LISTS`` lists of 100 to 120 receivers fill every context, ``DRAIN`` is written, and two lists of 240 and 220 receivers are sent. Each marked list must still have more than eight copies to go when the second later list is accepted, so both later lists wait for a context. ``DRAIN`` must read 1 at that point. Forty cycles after the last copy of the marked lists has been transferred, ``DRAIN`` must read 0 and ``STATUS`` must show busy without a pending drain, while each later list still has more than eight copies to go. There are two rounds in each slice, and ``QUOTA`` is 1 to 4.
 
+Egress turns
+~~~~~~~~~~~~
+
+``backpressure`` ends with six rounds that check that ``eg0`` takes the slices in turn while ``eg1`` is stalled (*Moundbuilder-MRE interface*, section Copy order). With both ports stalled, a two-receiver list of slice 2 fills ``eg0`` (its second copy cannot go to ``eg1`` while the first waits at ``eg0``), and a two-receiver list of slice 3 then goes to ``eg1``. ``eg0`` is then opened and a 40-receiver list is sent to each of slices 0, 1 and 2, in each of the six orders. From 20 cycles after the last of them is accepted, and while each still has more than 12 copies to go, ``eg0`` must never take two copies of one slice in a row. The set-up is checked at the ports (slice 2 shown at ``eg0`` and slice 3 at ``eg1``), and all 120 copies must leave on ``eg0`` before ``eg1`` opens.
+
+Slice unit testbench
+~~~~~~~~~~~~~~~~~~~~
+
+``tb/unit/slice_tb.sv`` drives one ``mre_slice`` the way the spine does, keeps its own copy of the tables and checks every copy, the counters and the register reads. It covers what the top cannot reach at the slice's ports:
+
+* ``busy`` must be high from the edge that takes ``cfg_req`` to the edge that sees ``cfg_ack``, and ``wake`` falls as soon as a request is taken, so that the slice's own ``busy`` must keep its clock running.
+* A one-cycle reset is swept over a descriptor of a zero-receiver group, 0 to 15 cycles after its ``in_valid``, and the window word is read back after each. Once a reset keeps the update, every later one must keep it too, and the sweep must hold both outcomes.
+
+You run it with ``tests/cases/slice_unit.sh`` (seeds 7, 1 and 2), and the sign-off of ``mre_slice`` runs it with seeds 7 and 2 beside ``mre_tb`` (the ``[[extra_bench]]`` entry in ``signoff/mre_slice.toml``). Each seed takes about 0.2 s.
+
 Figures
 ~~~~~~~
 
@@ -209,17 +226,61 @@ Figures
      - ``latency``
      - the largest number of cycles from acceptance to the first transfer. The specification asks for at most 14
 
+Surviving mutants
+-----------------
+
+The mutants check of the sign-off (``signoff run signoff/mre_slice.toml --only mutants`` and the same for ``signoff/mre_top.toml``) left six survivors on the bench before the checks above were added. Each now has a test, or a reason why none can see it. The verdicts after are from the same check run again on the extended benches (r10), which caught 30 of 30 drawn mutants and 20 of 20 in control logic in the slice, and 29 of 30 and 20 of 20 in the top. The clean sign-off of r09, on the bench before these checks, caught 30 of 30 and 19 of 20 in the slice and 27 of 30 and 19 of 20 in the top. In r09 the slice's clock gate mutant (9) was counted as caught only because one of its runs hung past the check's time limit on a loaded machine, where an earlier run of the same check had it survive (29 of 30). That verdict was not a failing check, and the test in ``latency`` is what now catches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 40 20
+
+   * - Draw
+     - Mutant
+     - Test or reason
+     - After
+   * - slice 9
+     - ``mre_clock_gate.sv``: ``enable`` stuck at 1 at the gate cell's ``ENA``
+     - ``latency``, after each core reset. A clock that runs while the slice is idle toggles its window slot phase, so the first copy took 11 and 12 cycles in turn with the idle gap, against 12 every time
+     - caught by ``test=latency``
+   * - top 21
+     - ``mre_clock_gate.sv``: ``test_enable`` of ``u_slice2`` stuck at 1
+     - ``latency``, as above, in slice 2
+     - caught by ``test=latency``
+   * - top 17
+     - ``mre_clock_mux.sv``: ``select_test`` stuck at 0 at ``u_mux/A1``, so ``sns_clk`` stays low in test mode
+     - ``sensor``, capture mode. The sensor side's reset synchroniser never releases after the core reset, so the first register access after it gets no ``reg_ack``
+     - caught by ``test=sensor``
+   * - top 104
+     - ``mre_spine_egress.sv``: ``grant0 != 4'd0`` stuck at 0, so ``eg0``'s round-robin pointer stays at slice 0
+     - ``backpressure``, egress turns. ``eg0`` took slice 0 for every copy while slices 1 and 2 waited
+     - caught by ``test=backpressure``
+   * - slice 102
+     - ``mre_slice_lookup.sv``: reset of ``verdict_update`` lost
+     - Slice unit testbench, one-cycle reset sweep (see below)
+     - caught by ``slice_tb`` with ``+seed=7``
+   * - top 24
+     - ``mre_slice_registers.sv``: ``state != IDLE`` stuck at 0 in ``busy`` of ``u_slice2``
+     - None at the top's ports (see below). The slice unit testbench's ``busy`` check fails on it at the slice's ports
+     - survives
+
+The lost reset of ``verdict_update`` leaves the register at its value from before the reset for the first cycle of a slice reset only. In that cycle the window SRAM's enable is gated with ``rst_n``, and from the second reset cycle on the register takes 0 from the cleared check stage. The output that would differ is the window word, and with it the verdict of a later descriptor of the slot, when a reset of exactly one cycle comes in the cycle before a descriptor's window write. A core reset reaches a slice through the spine's reset synchroniser and two pipeline stages, so the slice's ``rst_n`` is low for at least two cycles, however short the pulse on ``rst_n``, and no input at the top's ports can reach the mutant. The slice unit testbench drives ``mre_slice`` alone with one-cycle resets, which the slice interface allows. On a copy of the RTL with the reset removed by hand, the sweep kept the update for a reset 3 cycles after ``in_valid`` and lost it for one 4 cycles after.
+
+The access term of a slice's ``busy`` goes to two places in the top: the slice's clock gate and the spine's ``STATUS`` register. The register core holds the slice's ``wake`` from two cycles before ``cfg_req`` until it sees ``cfg_ack``, so the gate stays open through every access with or without the term. A core reset clears the register core one or two cycles before the slice's own reset arrives, and the mutant can then stop the slice's clock in the middle of an access, but the reset clears the slice and the access is performed again in full after it (*Moundbuilder-MRE interface*, section Resets), so every table and register ends the same. ``STATUS`` is read by an access of its own, which the register core takes only after the slice's ``cfg_ack``, so it never samples a slice that holds an access. The mutant therefore changes no output at the top's ports. At the slice's ports it lowers ``busy`` during an access, and the slice unit testbench drops ``wake`` once a request is taken and checks ``busy``. On a copy of the RTL with the term removed by hand, the unit testbench failed at its first register access. The slice's own draw does not hold this mutant, so the sign-off has not run it against the unit testbench.
+
+The sign-off's gate-level runs of the extended benches, on the synthesized and routed netlists of r09, passed at both levels (r10). The scan shift simulation was not run again, since neither it nor the netlists changed.
+
 Limits of the bench
 -------------------
 
 * The model cannot see when a slice takes a list context, so the ``ACTIVE_LISTS`` bound is checked on the first transfer with 14 cycles added, and the remaining receivers are counted from transfers, which overstates them by the copies in flight.
 * In MC4 six short lists are queued behind the waiting filler descriptor. With two or fewer, the slice checks the descriptor before the re-key commits, which the interface allows, and the window ends at ``H = 0``, ``B = 1`` instead of the listed ``H = 1``, ``B = 3``. ``+queue_ahead=N`` sets the number.
 * ``DRAIN`` bit 0 is checked only while more than eight copies of a marked list are still to be transferred (six with both ports stalled), and after the marked list has ended while an unmarked one still has more than eight. Between these points the engine may still hold copies in the spine.
-* The spine reads each slice's ``busy`` into its ``STATUS``, but the register port makes one access at a time, so ``STATUS`` is never read while a slice still holds a register access. The access term of ``busy`` is seen only at the ports of ``mre_slice``, which this bench does not drive.
-* The slice clock gate only saves power, and a clock that runs when it need not changes nothing at the ports.
-* ``sns_clk`` is ``clk`` only in shift mode, where the interface defines nothing but shifting, and the bench keeps ``scan_en`` and ``test_mode`` at 0. Only the scan shift simulation of the netlist sees the sensor clock in test mode.
+* The spine reads each slice's ``busy`` into its ``STATUS``, but the register port makes one access at a time, so ``STATUS`` is never read while a slice still holds a register access. The access term of ``busy`` is seen only at the ports of ``mre_slice``, which the slice unit testbench drives.
+* Shift mode is not run by this bench, since the interface defines nothing but shifting there. Capture mode is run only in ``sensor``.
 * The interface does not say which free context a list takes. The placement rounds reach every pair of contexts only in a slice that takes the lowest free one, and they vary the placement whatever the rule.
-* The interface gives no bound on how long a slice may wait at an egress port while other slices have copies, so the fairness of the egress arbiters is not checked.
+* Egress turns are checked only while ``eg1`` is stalled. The interface gives no bound on how long a slice may wait while both ports are ready, so the arbiters are not judged then, and ``eg1`` is never checked alone.
+* The egress turn rounds assume that the copies of slices 0 to 2 are waiting in the spine while each has more than 12 to go, because a slice builds one copy a cycle and ``eg0`` takes at most one a cycle from three slices. They cannot see the second copy that ``eg1`` holds behind the one it shows.
 * A window rewrite under traffic is predicted only where the descriptors in flight would be stale against the new window, so their own window updates cannot be told apart. The runs keep to that case.
 * Reserved bits of the status registers are not checked, and neither is ``STATUS`` during traffic beyond the busy and list fields in ``registers``.
 * The sensor's conversion time is measured from register acknowledgements, so it carries up to about 60 ns of register-port latency.

@@ -166,3 +166,13 @@ Each row is one run of the flow that decided something. The record of each run i
      - 0
      - 0
      - 3,721
+   * - r10-surviving-mutants
+     - both
+     - after 669c7cf
+     - bench, coverage, mutants and gatesim on the r09 layouts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

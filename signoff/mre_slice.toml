@@ -28,6 +28,14 @@ model = ["views/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["views/fakeram_256x128.sv"]
 
+# Slice unit testbench on the slice's own ports, for what the top cannot drive: one-cycle resets and wake
+# dropped once a register request is taken
+[[extra_bench]]
+top = "slice_tb"
+files = ["tb/unit/slice_tb.sv"]
+plusargs = ["+seed=7", "+seed=2"]
+timescale = "1ns/1ps"
+
 # Slice port budgets, derived in the plan, section Floorplan
 [[timing.port]]
 name = ["*"]

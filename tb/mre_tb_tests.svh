@@ -289,6 +289,35 @@
       end
     end
     drain("latency", 500);
+
+    // Repeat one descriptor after a core reset, with 0 to 7 idle cycles after in_ready, in each slice
+    for (int s = 0; s < 4; s++) begin
+      int after_reset [8];
+      for (int gap = 0; gap < 8; gap++) begin
+        drain("latency", 200);
+
+        // Let the model keep the slot's window, which it drops for descriptors of the last 64 cycles
+        wait_cycles(64);
+        core_reset(32);
+        wait_in_ready();
+        wait_cycles(gap);
+        send_and_wait(fresh(group[s], slot[s]), serial);
+        wait_first_copy(serial, 200);
+        latency = model.records[serial].first_cycle - model.records[serial].accept_cycle;
+        if (model.records[serial].first_cycle < 0) latency = 200;
+        if (latency > worst) worst = latency;
+        after_reset[gap] = latency;
+        if (latency > 14)
+          fail($sformatf("latency: slice %0d first copy after %0d cycles, limit 14", s, latency));
+        if (latency != after_reset[0])
+          fail($sformatf("latency: slice %0d, first copy after %0d cycles with %0d idle cycles after reset, %0d with none",
+                         s, latency, gap, after_reset[0]));
+      end
+      $display("latency: slice %0d after a core reset and 0 to 7 idle cycles, first copy after %0d %0d %0d %0d %0d %0d %0d %0d cycles",
+               s, after_reset[0], after_reset[1], after_reset[2], after_reset[3], after_reset[4], after_reset[5],
+               after_reset[6], after_reset[7]);
+    end
+    drain("latency", 500);
     $display("FIGURE first_copy_cycles %0d", worst);
     check_counters("latency");
   endtask
@@ -979,8 +1008,102 @@
       ready_percent[0] = 100;
       drain("credits", 2000);
     end
+    egress_turns();
     check_counters("backpressure");
   endtask
+
+  // eg0 alone takes slices 0 to 2 in turn while eg1 is stalled with the copies of slice 3
+  task automatic egress_turns();
+    logic [9:0] head;
+    logic [9:0] long_group [3];
+    int long_slot [3];
+    logic [9:0] pair_group [2];
+    int pair_slot [2];
+    int order [3];
+    int taken [$];
+    int left [3];
+    int accepted;
+    int serial;
+    bit counting;
+    longint window_start;
+    int repeats;
+    for (int s = 0; s < 3; s++) begin
+      program_list(s, 40, 8, 8000, head);
+      long_group[s] = group_of(s, 97);
+      write_group(s, 97, group_entry(head, 40, 1));
+      program_slot(s, long_slot[s], 64'd10, 64'd0);
+    end
+    for (int k = 0; k < 2; k++) begin
+      program_list(2 + k, 2, 8, 8100, head);
+      pair_group[k] = group_of(2 + k, 96);
+      write_group(2 + k, 96, group_entry(head, 2, 1));
+      program_slot(2 + k, pair_slot[k], 64'd10, 64'd0);
+    end
+
+    for (int round = 0; round < 6; round++) begin
+      // Fill eg0 with two copies of slice 2, then eg1 with two of slice 3
+      ready_percent[0] = 0;
+      ready_percent[1] = 0;
+      wait_cycles(4);
+      send(fresh(pair_group[0], pair_slot[0]));
+      wait_ingress_empty();
+      wait_cycles(40);
+      send(fresh(pair_group[1], pair_slot[1]));
+      wait_ingress_empty();
+      wait_cycles(40);
+      if (!(eg0_valid && slice_of_copy(eg0_desc) == 2 && eg1_valid && slice_of_copy(eg1_desc) == 3))
+        fail($sformatf("egress turns: bench set-up left eg0 valid %b and eg1 valid %b, expected slice 2 at eg0 and 3 at eg1",
+                       eg0_valid, eg1_valid));
+
+      // Open eg0 and send a 40-receiver list to each of slices 0 to 2, in a changing order
+      order[0] = round % 3;
+      order[1] = (round + 1 + round / 3) % 3;
+      order[2] = 3 - order[0] - order[1];
+      ready_percent[0] = 100;
+      wait_cycles(8);
+      accepted = model.records.size();
+      for (int k = 0; k < 3; k++) send(fresh(long_group[order[k]], long_slot[order[k]]));
+      wait_ingress_empty();
+      for (int k = 0; k < 3; k++) left[k] = 40;
+      taken.delete();
+      window_start = model.records[model.records.size() - 1].accept_cycle + 20;
+
+      // Once every list has had 20 cycles to reach the spine, and while each has more than 12 copies left, eg0 must
+      // never take two copies of one slice in a row
+      counting = 1;
+      repeats = 0;
+      for (int waited = 0; waited < 400 && left[0] + left[1] + left[2] > 0; waited++) begin
+        @(posedge clk);
+        if (eg0_valid === 1'b1 && eg0_ready === 1'b1) begin
+          serial = model.serial_of(eg0_desc[223:192]);
+          if (serial < accepted) continue;
+          taken.push_back(model.records[serial].slice);
+          if (counting && (left[0] <= 12 || left[1] <= 12 || left[2] <= 12)) counting = 0;
+          if (counting && cycle >= window_start && taken.size() > 1 && taken[$] == taken[$ - 1]) begin
+            repeats++;
+            if (repeats <= 3)
+              fail($sformatf("egress turns: cycle %0d, eg0 took slice %0d twice in a row while slices 0 to 2 had %0d %0d %0d copies left",
+                             cycle, taken[$], left[0], left[1], left[2]));
+          end
+          left[model.records[serial].slice]--;
+        end
+      end
+      if (left[0] + left[1] + left[2] > 0)
+        fail($sformatf("egress turns: eg0 left %0d %0d %0d copies of slices 0 to 2 with eg1 stalled", left[0], left[1],
+                       left[2]));
+      $display("egress turns round %0d: lists in slices %0d %0d %0d, eg0 took %0s", round, order[0], order[1], order[2],
+               turn_text(taken, 24));
+      ready_percent[1] = 100;
+      drain("egress turns", 2000);
+    end
+  endtask
+
+  function automatic string turn_text(input int taken [$], input int count);
+    string text;
+    text = "";
+    for (int i = 0; i < taken.size() && i < count; i++) text = {text, $sformatf("%0d", taken[i])};
+    return {text, taken.size() > count ? "..." : ""};
+  endfunction
 
   // registers
 
@@ -1874,6 +1997,41 @@
     #(53 * period_ns);
     write_register(16'h3003, 32'd1);
     alarm_expect("alarm cleared after the reset", 0, 0);
+
+    // Capture mode, in which sns_clk is clk, entered and left during a core reset
+    // The sensor model answers in 0.2 ns here, because the engine captures its outputs half a clk period after its edge.
+    $display("cycle %0d: conversions with test_mode high and scan_en low", cycle);
+    fork
+      core_reset(32);
+      begin
+        @(negedge rst_n);
+        test_mode = 1;
+        tsensor_stim_pkg::output_delay = 0.2ns;
+      end
+    join
+    for (int trial = 0; trial < 4; trial++) begin
+      tsensor_stim_pkg::reading = 12'(12'h6C3 ^ (12'h111 * trial));
+      started = tsensor_stim_pkg::conversions;
+      write_register(16'h3001, 32'd1);
+      ack_ns = last_ack_ns;
+      read_sensor(status, first_ns);
+      if (status[13:12] !== 2'b01 || status[11:0] !== tsensor_stim_pkg::reading)
+        fail($sformatf("capture mode: SENSOR_STATUS %h %0.1f ns after the request, expected reading %h valid", status,
+                       first_ns - ack_ns, tsensor_stim_pkg::reading));
+      if (tsensor_stim_pkg::conversions - started != 1)
+        fail($sformatf("capture mode: %0d conversions for one request", tsensor_stim_pkg::conversions - started));
+      $display("capture mode: reading %h valid at the first read, %0.1f ns after the request", status[11:0],
+               first_ns - ack_ns);
+    end
+    fork
+      core_reset(32);
+      begin
+        @(negedge rst_n);
+        test_mode = 0;
+        tsensor_stim_pkg::output_delay = 2.0ns;
+      end
+    join
+    conversion("conversion after capture mode", 12'h2B4, 1);
   endtask
 
   // soak

@@ -198,6 +198,9 @@ module slice_tb;
     cfg_write = 1'bx;
     cfg_addr = 'x;
     cfg_wdata = 'x;
+
+    // Drop wake once the request is taken, since the slice's busy must keep its own clock
+    wake_request = 1'b0;
     waited = 1;
     while (cfg_ack !== 1'b1) begin
       step();
@@ -217,7 +220,6 @@ module slice_tb;
     if (write && cfg_rdata !== 32'd0) begin
       fail("cfg_rdata not 0 on a write");
     end
-    wake_request = 1'b0;
   endtask
 
   task automatic write_register(input logic [13:0] address, input logic [31:0] data, input int limit = 12);
@@ -343,7 +345,7 @@ module slice_tb;
   end
 
   // Check each copy as it leaves
-  logic reset_seen;
+  logic reset_seen = 1'b0;
 
   always @(posedge clk) begin
     reset_seen <= !rst_n;
@@ -416,6 +418,24 @@ module slice_tb;
       end
     end
   endfunction
+
+  // Check busy from the edge that takes cfg_req to the edge that sees cfg_ack
+  bit access_open;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      access_open <= 1'b0;
+    end else begin
+      if (access_open && busy !== 1'b1) begin
+        fail("busy low while the slice holds a register access");
+      end
+      if (cfg_ack === 1'b1) begin
+        access_open <= 1'b0;
+      end else if (cfg_req === 1'b1) begin
+        access_open <= 1'b1;
+      end
+    end
+  end
 
   // Return output credits as the spine drains
   always @(posedge clk) begin
@@ -545,6 +565,137 @@ module slice_tb;
       2: check_register(14'h1400 + 14'(entry % GROUPS), group_table[entry % GROUPS]);
       default: check_register(14'h1000 + 14'((200 + entry % 40) * 4 + w % 4), 32'd0);
     endcase
+  endtask
+
+  // Sections that run two threads
+  // Each waits for flags after a join_none instead of using join, because Verilator loses a join's state when
+  // --output-split-cfuncs cuts the long initial block into functions.
+  bit branch_done [2];
+
+  task automatic traffic_with_reads();
+    traffic_done = 1'b0;
+    branch_done = '{1'b0, 1'b0};
+    fork
+      begin
+        random_traffic();
+        traffic_done = 1'b1;
+        branch_done[0] = 1'b1;
+      end
+      begin
+        while (!traffic_done) begin
+          read_tables();
+        end
+        branch_done[1] = 1'b1;
+      end
+    join_none
+    wait (branch_done[0] && branch_done[1]);
+  endtask
+
+  task automatic window_write_meeting(input int id, input int slot, input int offset, input logic [127:0] rewritten);
+    branch_done = '{1'b0, 1'b0};
+    fork
+      begin
+        step(offset > 0 ? offset : 0);
+        in_valid = 1'b1;
+        in_desc = {16'd1, 32'(id), 64'd101, 8'(slot), 8'd0};
+        ingress_credits--;
+        step();
+        in_valid = 1'b0;
+        branch_done[0] = 1'b1;
+      end
+      begin
+        step(offset < 0 ? -offset : 0);
+        write_register(14'h1000 + 14'(slot * 4 + 3), rewritten[127:96]);
+        window_table[slot] = rewritten;
+        branch_done[1] = 1'b1;
+      end
+    join_none
+    wait (branch_done[0] && branch_done[1]);
+  endtask
+
+  task automatic group_write_meeting(input int offset, input logic [31:0] new_entry);
+    branch_done = '{1'b0, 1'b0};
+    fork
+      begin
+        for (int n = 0; n < 4; n++) begin
+          int id;
+          id = new_record(11, 161 + n, 64'd1, 16'd4, 1'b0, 1'b1, new_entry);
+          while (ingress_credits == 0) begin
+            step();
+          end
+          in_valid = 1'b1;
+          in_desc = {16'd4, 32'(id), 64'd1, 8'(161 + n), 8'd11};
+          ingress_credits--;
+          step();
+          in_valid = 1'b0;
+        end
+        branch_done[0] = 1'b1;
+      end
+      begin
+        step(offset + 5);
+        write_register(14'h1400 + 14'd11, new_entry, 4000);
+        group_table[11] = new_entry;
+        branch_done[1] = 1'b1;
+      end
+    join_none
+    wait (branch_done[0] && branch_done[1]);
+  endtask
+
+  task automatic reset_during_traffic();
+    branch_done = '{1'b0, 1'b0};
+    fork
+      begin
+        for (int n = 0; n < 12; n++) begin
+          send(5, 100 + n, 64'd1, 16'd9);
+        end
+        branch_done[0] = 1'b1;
+      end
+      begin
+        step(20);
+        reset_slice(32);
+        branch_done[1] = 1'b1;
+      end
+    join_none
+    wait (branch_done[0] && branch_done[1]);
+  endtask
+
+  // Sweep a one-cycle reset over the window update of a zero-receiver descriptor on slot 93
+  task automatic one_cycle_resets();
+    bit written [16];
+    int first_written;
+    logic [31:0] value;
+    first_written = -1;
+    for (int delay = 0; delay < 16; delay++) begin
+      write_window(93, {64'd0, 64'd500});
+      reset_slice(32);
+      step(4);
+      in_valid = 1'b1;
+      in_desc = {16'd1, 32'(records), 64'd501, 8'd93, 8'd0};
+      ingress_credits--;
+      step();
+      in_valid = 1'b0;
+      in_desc = 'x;
+      step(delay);
+      reset_slice(1);
+      step(2);
+      read_register(14'h1000 + 14'(93 * 4), value);
+      if (value !== 32'd500 && value !== 32'd501) begin
+        fail($sformatf("window H reads %0d after a one-cycle reset %0d cycles after in_valid", value, delay));
+      end
+      written[delay] = value === 32'd501;
+      if (written[delay] && first_written < 0) begin
+        first_written = delay;
+      end
+      if (!written[delay] && first_written >= 0) begin
+        fail($sformatf("window update kept by a reset %0d cycles after in_valid but lost by one %0d cycles after",
+                       first_written, delay));
+      end
+    end
+    if (written[0] || !written[15]) begin
+      fail("the one-cycle resets did not span the window update");
+    end
+    $display("  window update lost for resets 0 to %0d cycles after in_valid, kept after", first_written - 1);
+    window_table[93] = {64'd0, 64'd501};
   endtask
 
   // Watchdog
@@ -709,18 +860,7 @@ module slice_tb;
       high[s] = 200;
     end
     spine_drain_percent = 60;
-    traffic_done = 1'b0;
-    fork
-      begin
-        random_traffic();
-        traffic_done = 1'b1;
-      end
-      begin
-        while (!traffic_done) begin
-          read_tables();
-        end
-      end
-    join
+    traffic_with_reads();
     settle();
     $display("  %0d table reads during the traffic", table_reads);
     spine_drain_percent = 100;
@@ -738,21 +878,7 @@ module slice_tb;
         write_register(14'h1000 + 14'(slot * 4 + w), rewritten[w * 32 +: 32]);
       end
       id = new_record(0, slot, 64'd101, 16'd1, 1'b1);
-      fork
-        begin
-          step(offset > 0 ? offset : 0);
-          in_valid = 1'b1;
-          in_desc = {16'd1, 32'(id), 64'd101, 8'(slot), 8'd0};
-          ingress_credits--;
-          step();
-          in_valid = 1'b0;
-        end
-        begin
-          step(offset < 0 ? -offset : 0);
-          write_register(14'h1000 + 14'(slot * 4 + 3), rewritten[127:96]);
-          window_table[slot] = rewritten;
-        end
-      join
+      window_write_meeting(id, slot, offset, rewritten);
       step(2);
       send(1, slot, 64'd120, 16'd1);
       send(3, slot, 64'd1001, 16'd1);
@@ -811,26 +937,7 @@ module slice_tb;
         write_window(161 + n, '0);
       end
       send(11, 160, 64'(offset + 10), 16'd3);
-      fork
-        begin
-          for (int n = 0; n < 4; n++) begin
-            id = new_record(11, 161 + n, 64'd1, 16'd4, 1'b0, 1'b1, new_entry);
-            while (ingress_credits == 0) begin
-              step();
-            end
-            in_valid = 1'b1;
-            in_desc = {16'd4, 32'(id), 64'd1, 8'(161 + n), 8'd11};
-            ingress_credits--;
-            step();
-            in_valid = 1'b0;
-          end
-        end
-        begin
-          step(offset + 5);
-          write_register(14'h1400 + 14'd11, new_entry, 4000);
-          group_table[11] = new_entry;
-        end
-      join
+      group_write_meeting(offset, new_entry);
       for (int n = 0; n < 3; n++) begin
         send(11, 165 + n, 64'(offset + 10), 16'd5);
       end
@@ -908,20 +1015,15 @@ module slice_tb;
     step(20);
     check_counters();
 
+    // One-cycle reset swept over a descriptor's window update
+    $display("one-cycle reset over a window update");
+    wake_always = 1'b1;
+    one_cycle_resets();
+
     // Reset in the middle of traffic, then an access in the first cycle after it
     $display("reset during traffic");
     wake_always = 1'b1;
-    fork
-      begin
-        for (int n = 0; n < 12; n++) begin
-          send(5, 100 + n, 64'd1, 16'd9);
-        end
-      end
-      begin
-        step(20);
-        reset_slice(32);
-      end
-    join
+    reset_during_traffic();
     cfg_req = 1'b1;
     cfg_write = 1'b0;
     cfg_addr = SLICE_QUOTA;

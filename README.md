@@ -37,7 +37,7 @@ SIGNOFF PASS mre_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
 | Spine cells, placed | about 16,000 | 19,200 (with 984 hold buffers) | r09 |
 | Engine cells, placed | about 120,000 | 89,760 (four slices and the spine) | r09 |
 | Coverage, lines and branches | 90% | 100% and 99.6% slice, 99.8% and 99.5% top | r09 |
-| Mutants caught, all and control | 85% and 70% | 100% and 95% slice (one counted by a hung run), 90% and 95% top | r09 |
+| Mutants caught, all and control | 85% and 70% | 100% and 95% slice (one counted by a hung run), 90% and 95% top; with the tests of r10, 100% and 100% slice, 96.7% and 100% top | r09, r10 |
 | Scan shift through every chain | all bits | 8 slice chains of 591 flops, 37 top chains | r09 |
 
 The slice moves most with the number of lists it walks at once (`ACTIVE_LISTS` in `rtl/mre_pkg.sv`). That number stands at 6, the top of its accepted range of 2 to 6 and the value that comes nearest the slice's 26,000-cell estimate (r01 counted both 4 and 6), so the engine stays below 120,000 cells. No logic was added to reach a size. The spine is above its estimate by its hold, port and repair buffers (13,367 cells after synthesis).
@@ -69,19 +69,19 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 
 ## Status
 
-Closed: the specification and interface, the protocol models (`make model` passes, and each weakened bypass fails), the reference model, the RTL of both levels at full size (frozen at `decbcd9`), the testbench (twelve runs), both levels routed to GDS and signed off (SIGNOFF PASS at both, r09), flat timing across both levels, the slice budgets as met, scan shift, the four-state reset check, the sensor-pin drop, the idle power ratio, the SLVT share and the hand-off views, read back in a fresh session. `signoff/pending` is empty.
+Closed: the specification and interface, the protocol models (`make model` passes, and each weakened bypass fails), the reference model, the RTL of both levels at full size (frozen at `decbcd9`), the testbench (twelve runs) and the slice unit testbench, both levels routed to GDS and signed off (SIGNOFF PASS at both, r09), flat timing across both levels, the slice budgets as met, scan shift, the four-state reset check, the sensor-pin drop, the idle power ratio, the SLVT share and the hand-off views, read back in a fresh session. `signoff/pending` is empty.
 
 Open:
 
 - The top's setup margin in `func` rests on a scan input: `scan_in[31]` into `u_slice3` has +10.1 ps at the top and +6.8 ps flat, because `func` times the scan inputs at the core's 425 ps input budget. The functional paths have at least +44.8 ps.
-- Mutants left alive by the bench: the slice clock gate's enable stuck at 1 (counted as caught in r09 only by a hung run), a slice's gate test enable, the test-mode select of the sensor clock mux, the egress round-robin pointer, and the access term of a slice's `busy`.
-- Egress fairness is not specified, and the arbiters' turns are not checked.
+- One mutant of the top's draw survives, the access term of a slice's `busy`, which no input at the top's ports can show (`doc/verification.rst`, section Surviving mutants). The slice unit testbench catches it at the slice's ports. The tests that catch the other survivors of r09 came after release 1.0 and were judged by the function checks alone (r10), not by a whole run.
+- Egress turns are specified and checked only while one port is stalled. The interface gives no bound for both ports ready.
 - The walker channel between the slice's node banks stays empty (the banks are wired across it, and timing is met).
 - SRAM timing, power and drop rest on typical-only views and are estimates.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its figures come from run r09, the clean `make signoff` of commit `676b81a`, and the commits between the two change only documents and run records. What is signed off: both levels, `mre_slice` and `mre_top`, with SIGNOFF PASS in one run, and every own check. What stays open is listed under Status above, and none of it is a sign-off item.
+Release 1.0 is commit `669c7cf`, tagged `v1.0`. Its figures come from run r09, the clean `make signoff` of commit `676b81a`, and the commits between the two change only documents and run records. The testbench checks of r10 came after it. What is signed off: both levels, `mre_slice` and `mre_top`, with SIGNOFF PASS in one run, and every own check. What stays open is listed under Status above, and none of it is a sign-off item.
 
 The release bars were applied to the same build afterwards, one level at a time (`signoff run signoff/LEVEL.toml --release`), since they refuse a run that records its figures:
 
