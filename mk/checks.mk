@@ -7,7 +7,7 @@ CHECK_TOP_NETLIST := build/mre_top/final.v
 CHECK_MODELS := views/fakeram7_256x32.sv views/fakeram_256x64.sv views/fakeram_256x128.sv \
                 views/tsensor_stim_pkg.sv views/tsensor.sv
 
-.PHONY: flat-timing scan-shift sensor-ir idle-power slvt-share handoff-readback
+.PHONY: flat-timing scan-shift sensor-ir idle-power spine-power hold-buffers slvt-share handoff-readback
 
 # Time both levels flat, each mode at SS and FF
 flat-timing:
@@ -48,9 +48,26 @@ sensor-ir:
 	  --def build/mre_top/final.def --lef views/tsensor.lef --instance u_sensor
 
 # Compare idle and full-load power of the standard cells, with the sign-off's power check in two windows
+# The spine and engine bounds are release 1.1's, against run r09: the spine at most 15% of its own load, the engine's
+# idle power at most half of 2.93 mW, and its full-load power not above 29.78 mW
 idle-power:
 	python3 scripts/idle_power.py --out $(CHECKS)/idle_power --threads $(CHECK_THREADS) \
-	  --whole mre_slice=$(SIGNOFF_RUNS)/mre_slice --whole mre_top=$(SIGNOFF_RUNS)/mre_top
+	  --whole mre_slice=$(SIGNOFF_RUNS)/mre_slice --whole mre_top=$(SIGNOFF_RUNS)/mre_top \
+	  --spine-limit 15 --engine-idle-mw 1.465 --engine-load-mw 29.78
+
+# Break the spine's standard-cell power down by unit and kind, from the top's two windows of idle-power
+spine-power:
+	python3 scripts/spine_power.py --idle $(CHECKS)/idle_power/mre_top_idle/power/instances.tsv \
+	  --load $(CHECKS)/idle_power/mre_top_load/power/instances.tsv --out $(CHECKS)/spine_power.tsv
+
+# Classify the top's hold buffers by the path through each, at most half of run r09's 984
+hold-buffers:
+	@test -n "$(HOLD_TIMER_RUN)" || { echo "hold buffers: no timer command, tools/checks.mk is not included"; exit 1; }
+	@mkdir -p $(CHECKS)
+	HOLD_OUT=$(CHECKS)/hold_buffers.tsv BUILD_DIR=build/mre_top $(HOLD_TIMER_RUN) scripts/hold_buffers.tcl \
+	  > $(CHECKS)/hold_buffers.log 2>&1 || { tail -n 20 $(CHECKS)/hold_buffers.log; exit 1; }
+	@grep '^hold buffers:' $(CHECKS)/hold_buffers.log
+	python3 scripts/hold_summary.py $(CHECKS)/hold_buffers.tsv --limit 492
 
 # Count the SLVT share of the final netlists
 slvt-share:

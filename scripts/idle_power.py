@@ -99,6 +99,9 @@ def main():
     parser.add_argument("--reuse", action="store_true", help="read earlier runs in --out instead of running the checks")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--limit", type=float, default=15.0)
+    parser.add_argument("--spine-limit", type=float, help="most idle power of the top's own cells, in percent of their load")
+    parser.add_argument("--engine-idle-mw", type=float, help="most idle standard-cell power of the engine")
+    parser.add_argument("--engine-load-mw", type=float, help="most full-load standard-cell power of the engine")
     parser.add_argument("--whole", action="append", default=[], metavar="LEVEL=RUN",
                         help="a level's whole sign-off run, whose power check must have passed")
     arguments = parser.parse_args()
@@ -146,6 +149,12 @@ def main():
         print("%-10s %12.3f %12.3f %7.1f%%" % (name, load, idle, ratio))
         if name == "engine" and not ratio <= arguments.limit:
             failures.append("%s: idle power is %.1f%% of full load, over %.0f%%" % (name, ratio, arguments.limit))
+        if name == "mre_top" and arguments.spine_limit is not None and not ratio <= arguments.spine_limit:
+            failures.append("spine: idle power is %.1f%% of its full load, over %.0f%%" % (ratio, arguments.spine_limit))
+        if name == "engine" and arguments.engine_idle_mw is not None and not idle <= arguments.engine_idle_mw:
+            failures.append("engine: idle power %.3f mW, over %.3f mW" % (idle, arguments.engine_idle_mw))
+        if name == "engine" and arguments.engine_load_mw is not None and not load <= arguments.engine_load_mw:
+            failures.append("engine: full-load power %.3f mW, over %.3f mW" % (load, arguments.engine_load_mw))
     if not any(name == "engine" for name, _, _ in rows):
         failures.append("the engine's ratio needs both levels in both windows")
 

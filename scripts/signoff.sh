@@ -108,6 +108,8 @@ step scan-shift make scan-shift
 step reset-xcheck make reset-xcheck
 step sensor-ir make sensor-ir
 step idle-power make idle-power
+step spine-power make spine-power
+step hold-buffers make hold-buffers
 step slvt-share make slvt-share
 step check-floorplan-slice python3 scripts/check_floorplan.py --def build/mre_slice/final.def --level slice \
     --stage final --settings flow/slice/settings.tcl
