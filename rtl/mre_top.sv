@@ -114,6 +114,7 @@ module mre_top
   mre_spine_ingress u_ingress (
     .clk         (clk),
     .rst_n       (ingress_rst_n),
+    .scan_en     (scan_en),
     .slices_ready(slices_ready),
     .in_valid    (in_valid),
     .in_desc     (in_desc[129:0]),
@@ -132,6 +133,7 @@ module mre_top
   mre_spine_return u_return (
     .clk         (clk),
     .rst_n       (return_rst_n),
+    .scan_en     (scan_en),
     .slice_valid (out_valid),
     .slice_desc  (out_desc),
     .slice_credit(out_credit),
@@ -143,6 +145,7 @@ module mre_top
   mre_spine_egress u_egress (
     .clk        (clk),
     .rst_n      (egress_rst_n),
+    .scan_en    (scan_en),
     .available  (return_available),
     .head       (return_head),
     .pop        (return_pop),
@@ -182,6 +185,7 @@ module mre_top
   mre_spine_reg_core u_reg_core (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .access_enable (slices_ready && sensor_ready),
     .request_level (request_level),
     .hold_write    (hold_write),

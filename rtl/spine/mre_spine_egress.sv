@@ -5,6 +5,7 @@ module mre_spine_egress
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic [3:0]            available,
   input  logic [COPY_WIDTH-1:0] head [4],
@@ -87,6 +88,7 @@ module mre_spine_egress
   mre_spine_egress_port u_port0 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .load_slice (grant0),
     .load_desc  (desc0),
     .space      (space0),
@@ -100,6 +102,7 @@ module mre_spine_egress
   mre_spine_egress_port u_port1 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .load_slice (grant1),
     .load_desc  (desc1),
     .space      (space1),

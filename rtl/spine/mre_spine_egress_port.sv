@@ -5,6 +5,7 @@ module mre_spine_egress_port
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic [3:0]            load_slice,
   input  logic [COPY_WIDTH-1:0] load_desc,
@@ -26,6 +27,10 @@ module mre_spine_egress_port
   logic [COPY_WIDTH-1:0] skid_desc;
   logic                  move;
   logic                  transferred_q;
+  logic                  main_load;
+  logic                  skid_load;
+  logic                  main_clk;
+  logic                  skid_clk;
 
   // Slices are one-hot, and zero while a register is empty
   assign load = load_slice != 4'd0;
@@ -61,18 +66,30 @@ module mre_spine_egress_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (move && skid_valid) begin
-      main_desc <= skid_desc;
-    end else if (move && load) begin
-      main_desc <= load_desc;
-    end
+  // Clock the copy registers only when they load
+  assign main_load = move && (skid_valid || load);
+  assign skid_load = !move && load;
+
+  mre_clock_gate u_clock_gate_main (
+    .clk         (clk),
+    .enable      (main_load),
+    .test_enable (scan_en),
+    .gated_clk   (main_clk)
+  );
+
+  mre_clock_gate u_clock_gate_skid (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_desc <= skid_valid ? skid_desc : load_desc;
   end
 
-  always_ff @(posedge clk) begin
-    if (!move && load) begin
-      skid_desc <= load_desc;
-    end
+  always_ff @(posedge skid_clk) begin
+    skid_desc <= load_desc;
   end
 
   // Report slices with a copy still waiting here

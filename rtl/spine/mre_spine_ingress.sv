@@ -5,6 +5,7 @@ module mre_spine_ingress
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   slices_ready,
 
   input  logic                   in_valid,
@@ -49,6 +50,13 @@ module mre_spine_ingress
   logic [3:0]             wake_q;
   logic                   accepted_q;
 
+  logic                   head_load;
+  logic                   send_load;
+  logic                   head_clk;
+  logic                   skid_clk;
+  logic                   up_clk;
+  logic                   send_clk;
+
   // Hash and reformat ahead of E0
   assign input_slice = slice_of(in_desc[GROUP_LSB +: GROUP_WIDTH]);
   assign input_desc = {in_desc[LENGTH_LSB +: LENGTH_WIDTH],
@@ -87,22 +95,31 @@ module mre_spine_ingress
     end
   end
 
-  // E0 skid buffer data
-  always_ff @(posedge clk) begin
-    if (load_head_from_skid) begin
-      head_slice <= skid_slice;
-      head_desc <= skid_desc;
-    end else if (load_head_from_input) begin
-      head_slice <= input_slice;
-      head_desc <= input_desc;
-    end
+  // E0 skid buffer data, clocked only when it loads
+  assign head_load = load_head_from_skid || load_head_from_input;
+
+  mre_clock_gate u_clock_gate_head (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  mre_clock_gate u_clock_gate_skid (
+    .clk         (clk),
+    .enable      (load_skid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_slice <= load_head_from_skid ? skid_slice : input_slice;
+    head_desc <= load_head_from_skid ? skid_desc : input_desc;
   end
 
-  always_ff @(posedge clk) begin
-    if (load_skid) begin
-      skid_slice <= input_slice;
-      skid_desc <= input_desc;
-    end
+  always_ff @(posedge skid_clk) begin
+    skid_slice <= input_slice;
+    skid_desc <= input_desc;
   end
 
   // Count credits of each slice link
@@ -139,16 +156,28 @@ module mre_spine_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_go) begin
-      up_desc <= head_desc;
-    end
+  assign send_load = up_valid != 4'd0;
+
+  mre_clock_gate u_clock_gate_up (
+    .clk         (clk),
+    .enable      (head_go),
+    .test_enable (scan_en),
+    .gated_clk   (up_clk)
+  );
+
+  mre_clock_gate u_clock_gate_send (
+    .clk         (clk),
+    .enable      (send_load),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge up_clk) begin
+    up_desc <= head_desc;
   end
 
-  always_ff @(posedge clk) begin
-    if (up_valid != 4'd0) begin
-      send_desc <= up_desc;
-    end
+  always_ff @(posedge send_clk) begin
+    send_desc <= up_desc;
   end
 
   // Keep a slice awake from E0 until its descriptor is presented

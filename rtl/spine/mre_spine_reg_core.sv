@@ -5,6 +5,7 @@ module mre_spine_reg_core
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      access_enable,
 
   input  logic                      request_level,
@@ -61,6 +62,14 @@ module mre_spine_reg_core
   logic                      write_ingress_count;
   logic                      write_egress_count;
   logic [1:0]                egress_increment;
+  logic                      command_load;
+  logic                      rdata_load;
+  logic                      ingress_count_load;
+  logic                      egress_count_load;
+  logic                      command_clk;
+  logic                      rdata_clk;
+  logic                      ingress_count_clk;
+  logic                      egress_count_clk;
 
   // Take the request level into clk
   mre_sync #(
@@ -152,42 +161,77 @@ module mre_spine_reg_core
   end
 
   // Capture the request (qualified by the synchronised level)
-  always_ff @(posedge clk) begin
-    if (state == IDLE && request_seen && access_enable) begin
-      cmd_write <= hold_write;
-      cmd_addr <= hold_addr;
-      cmd_wdata <= hold_wdata;
-    end
+  assign command_load = state == IDLE && request_seen && access_enable;
+
+  mre_clock_gate u_clock_gate_command (
+    .clk         (clk),
+    .enable      (command_load),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    cmd_write <= hold_write;
+    cmd_addr <= hold_addr;
+    cmd_wdata <= hold_wdata;
   end
 
   // Read data, held until the next access
-  always_ff @(posedge clk) begin
-    if (state == TAKEN && !slice_access) begin
-      cmd_rdata <= cmd_write ? '0 : spine_rdata;
-    end else if (state == WAIT_ACK && cfg_ack[cmd_slice]) begin
-      cmd_rdata <= cmd_write ? '0 : cfg_rdata[cmd_slice];
+  assign rdata_load = (state == TAKEN && !slice_access) || (state == WAIT_ACK && cfg_ack[cmd_slice]);
+
+  mre_clock_gate u_clock_gate_rdata (
+    .clk         (clk),
+    .enable      (rdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (cmd_write) begin
+      cmd_rdata <= '0;
+    end else if (state == TAKEN) begin
+      cmd_rdata <= spine_rdata;
+    end else begin
+      cmd_rdata <= cfg_rdata[cmd_slice];
     end
   end
 
   // Spine counters
+  // Each counter's gate is open in reset, because its synchronous reset acts through the gated clock.
   assign egress_increment = {1'b0, transferred[0]} + {1'b0, transferred[1]};
+  assign ingress_count_load = !rst_n || write_ingress_count || accepted;
+  assign egress_count_load = !rst_n || write_egress_count || egress_increment != 2'd0;
 
-  always_ff @(posedge clk) begin
+  mre_clock_gate u_clock_gate_ingress_count (
+    .clk         (clk),
+    .enable      (ingress_count_load),
+    .test_enable (scan_en),
+    .gated_clk   (ingress_count_clk)
+  );
+
+  mre_clock_gate u_clock_gate_egress_count (
+    .clk         (clk),
+    .enable      (egress_count_load),
+    .test_enable (scan_en),
+    .gated_clk   (egress_count_clk)
+  );
+
+  always_ff @(posedge ingress_count_clk) begin
     if (!rst_n) begin
       ingress_count <= '0;
     end else if (write_ingress_count) begin
       ingress_count <= cmd_wdata;
-    end else if (accepted) begin
+    end else begin
       ingress_count <= ingress_count + 32'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge egress_count_clk) begin
     if (!rst_n) begin
       egress_count <= '0;
     end else if (write_egress_count) begin
       egress_count <= cmd_wdata;
-    end else if (egress_increment != 2'd0) begin
+    end else begin
       egress_count <= egress_count + 32'(egress_increment);
     end
   end

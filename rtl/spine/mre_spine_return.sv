@@ -5,6 +5,7 @@ module mre_spine_return
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic [3:0]            slice_valid,
   input  logic [COPY_WIDTH-1:0] slice_desc [4],
@@ -25,9 +26,21 @@ module mre_spine_return
     logic                  credit_q;
 
     // E8 return register, one entry for each credit
-    always_ff @(posedge clk) begin
-      if (slice_valid[s]) begin
-        entry[write_pointer] <= slice_desc[s];
+    for (genvar k = 0; k < RETURN_DEPTH; k++) begin : g_entry
+      logic entry_load;
+      logic entry_clk;
+
+      assign entry_load = slice_valid[s] && write_pointer == 2'(k);
+
+      mre_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (entry_load),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry[k] <= slice_desc[s];
       end
     end
 
