@@ -17,7 +17,9 @@ module mre_spine_return
 );
 
   for (genvar s = 0; s < 4; s++) begin : g_buffer
-    logic [COPY_WIDTH-1:0] entry [RETURN_DEPTH];
+    // Keep the entries in one packed vector. As an unpacked array written on four gated clocks they
+    // read as a memory with four write clocks, which the sign-off's mutant proof cannot map to flops.
+    logic [RETURN_DEPTH-1:0][COPY_WIDTH-1:0] entry;
     logic [1:0]            write_pointer;
     logic [1:0]            read_pointer;
     logic [2:0]            count;
