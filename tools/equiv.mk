@@ -60,3 +60,80 @@ endef
 
 $(eval $(call equiv_check,global,$(EQUIV_SLICE)/global_place.def))
 $(eval $(call equiv_check,place,$(EQUIV_SLICE)/7_detail_place.odb))
+
+# Spine modules of the RTL against release 1.0
+# Each changed module is synthesized by tools/synth.tcl alone and proved register by register against the
+# reference of its release 1.0 source, with each clock gate read as the enable of its registers.
+# EQUIV_SPINE_RTL may name a scratch copy of rtl/, to see the check fail on a faulty one.
+EQUIV_SPINE_BASE := f3da3c2
+EQUIV_SPINE_RTL ?= rtl
+EQUIV_SPINE_DIR ?= build/equiv_spine
+EQUIV_SPINE_SDC := constraints/mre_top.func.sdc
+EQUIV_SPINE_MODULES := mre_spine_return mre_spine_egress_port mre_spine_egress mre_spine_ingress mre_spine_reg_core
+EQUIV_SPINE_SOURCES_mre_spine_return := spine/mre_spine_return.sv
+EQUIV_SPINE_SOURCES_mre_spine_egress_port := spine/mre_spine_egress_port.sv
+EQUIV_SPINE_SOURCES_mre_spine_egress := spine/mre_spine_egress_port.sv spine/mre_spine_egress.sv
+EQUIV_SPINE_SOURCES_mre_spine_ingress := spine/mre_spine_ingress.sv
+EQUIV_SPINE_SOURCES_mre_spine_reg_core := lib/mre_sync.sv spine/mre_spine_reg_core.sv
+
+.PHONY: equiv-spine
+equiv-spine: $(foreach module,$(EQUIV_SPINE_MODULES),$(EQUIV_SPINE_DIR)/$(module).pass)
+	@echo "equiv: spine: $(words $(EQUIV_SPINE_MODULES)) modules of $(EQUIV_SPINE_RTL) equal to release 1.0"
+
+# One module, redone when the checksum of its sources, the synthesis script or this file changes
+define equiv_spine_check
+$(EQUIV_SPINE_DIR)/$(1).sum: FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$$(EQCHECK_VERSION) $$(SYNTH_VERSION) $(EQUIV_SPINE_BASE) $$(EQUIV_LIBS)"; \
+	   sha256sum $(addprefix $(EQUIV_SPINE_RTL)/,mre_pkg.sv lib/mre_clock_gate.sv $(EQUIV_SPINE_SOURCES_$(1))) \
+	     $(EQUIV_SPINE_SDC) $$(SYNTH_SCRIPT) tools/equiv.mk tools/equiv_job.py; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "equiv: inputs of $(1) changed"; fi
+
+$(EQUIV_SPINE_DIR)/$(1).pass: $(EQUIV_SPINE_DIR)/$(1).sum
+	@rm -f $$@
+	@rm -rf $(EQUIV_SPINE_DIR)/$(1)
+	@mkdir -p $(EQUIV_SPINE_DIR)/$(1)/golden
+
+# Take the release 1.0 sources, and give the module an unread scan_en as its new RTL has
+	@echo "equiv: $(1): release 1.0 sources from $(EQUIV_SPINE_BASE)"
+	@for file in mre_pkg.sv $(EQUIV_SPINE_SOURCES_$(1)); do \
+	  git show $(EQUIV_SPINE_BASE):rtl/$$$$file > $(EQUIV_SPINE_DIR)/$(1)/golden/$$$$(basename $$$$file) || exit 1; \
+	done
+	@python3 tools/equiv_job.py add-input --module $(1) --port scan_en --after rst_n \
+	  $(EQUIV_SPINE_DIR)/$(1)/golden/$(notdir $(lastword $(EQUIV_SPINE_SOURCES_$(1)))) \
+	  $(EQUIV_SPINE_DIR)/$(1)/golden/scan_$(notdir $(lastword $(EQUIV_SPINE_SOURCES_$(1))))
+	@rm $(EQUIV_SPINE_DIR)/$(1)/golden/$(notdir $(lastword $(EQUIV_SPINE_SOURCES_$(1))))
+
+# Write the golden reference
+	@echo "equiv: $(1): reference of release 1.0"
+	@$$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(EQUIV_LIBS)) -o $(EQUIV_SPINE_DIR)/$(1)/golden.v \
+	  --findings $(EQUIV_SPINE_DIR)/$(1)/findings.txt \
+	  $(addprefix $(EQUIV_SPINE_DIR)/$(1)/golden/,mre_pkg.sv $(notdir $(filter-out $(lastword $(EQUIV_SPINE_SOURCES_$(1))),$(EQUIV_SPINE_SOURCES_$(1)))) \
+	    scan_$(notdir $(lastword $(EQUIV_SPINE_SOURCES_$(1))))) \
+	  > $(EQUIV_SPINE_DIR)/$(1).ref.log 2>&1 || { tail -n 20 $(EQUIV_SPINE_DIR)/$(1).ref.log; exit 1; }
+	@grep -v -E '^(wire|memory|module|file|box) ' $(EQUIV_SPINE_DIR)/$(1)/findings.txt | sed 's/^/equiv: $(1): reference finding: /' || true
+
+# Synthesize the candidate with the flow's own script
+	@echo "equiv: $(1): synthesis of $(EQUIV_SPINE_RTL)"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(EQUIV_SPINE_DIR)/$(1)/synth SYNTH_SDC=$(EQUIV_SPINE_SDC) \
+	  SYNTH_FILES="$(addprefix $(EQUIV_SPINE_RTL)/,mre_pkg.sv lib/mre_clock_gate.sv $(EQUIV_SPINE_SOURCES_$(1)))" \
+	  THREADS=$$(THREADS) $$(SYNTH_RUN) > $(EQUIV_SPINE_DIR)/$(1).synth.log 2>&1 \
+	  || { tail -n 20 $(EQUIV_SPINE_DIR)/$(1).synth.log; exit 1; }
+	@grep -h 'SEQ-011' $(EQUIV_SPINE_DIR)/$(1).synth.log | sed 's/^/equiv: $(1): /' || true
+	@echo "equiv: $(1): $$$$(grep -c '^ *ICGx1_ASAP7_75t_R ' $(EQUIV_SPINE_DIR)/$(1)/synth/synth.v) clock gates in the netlist"
+
+	@python3 tools/equiv_job.py spine-job --top $(1) --reference $(1)/golden.v --netlist $(1)/synth/synth.v \
+	  --hints $(1)/synth/hints $$(addprefix --lib ,$$(EQUIV_LIBS)) --clock clk --scan-enable scan_en \
+	  --threads $$(THREADS) --wall $$(EQUIV_WALL) --report $(1).json --log $(1).log $(EQUIV_SPINE_DIR)/$(1).yaml
+
+# Pass on exit 0 alone
+	@echo "equiv: $(1): eqcheck on $$(THREADS) threads, at most $$(EQUIV_WALL) s"
+	@cd $$$$(realpath $(EQUIV_SPINE_DIR)) && status=0 && \
+	  { $$(EQCHECK) --config $(1).yaml > $(1).out 2>&1 || status=$$$$?; } && \
+	  { grep -h 'Verdict' $(1).out | sed 's/^.*Verdict/equiv: $(1): verdict/' || tail -n 20 $(1).out; } && \
+	  if [ $$$$status -ne 0 ]; then echo "equiv: $(1): FAILED, eqcheck exit $$$$status, see $(EQUIV_SPINE_DIR)/$(1).out"; exit 1; fi
+	@touch $$@
+	@echo "equiv: $(1): passed"
+endef
+
+$(foreach module,$(EQUIV_SPINE_MODULES),$(eval $(call equiv_spine_check,$(module))))

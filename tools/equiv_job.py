@@ -26,6 +26,20 @@ def remove_output(text, port):
     return text
 
 
+def add_input(text, module, port, after):
+    header = re.search(r'\bmodule\s+%s\s+(?:import\s+[\w:*]+\s*;\s*)*\(\s*\n(.*?)\n\s*\);' % module, text, re.S)
+    if not header:
+        sys.exit(f"equiv: no header of module {module}")
+    if re.search(r'\b%s\b' % port, header.group(1)):
+        sys.exit(f"equiv: {module} already has a port {port}")
+    line = re.search(r'^(\s*)input(\s+)logic(\s+)%s,\n' % after, header.group(1), re.M)
+    if not line:
+        sys.exit(f"equiv: no one-bit input {after} in the header of {module}")
+    added = f"{line.group(1)}input{line.group(2)}logic{line.group(3)}{port.ljust(len(after))},\n"
+    start = header.start(1) + line.end()
+    return text[:start] + added + text[start:]
+
+
 def quoted(items):
     return '[' + ', '.join(f"'{item}'" for item in items) + ']'
 
@@ -72,6 +86,47 @@ def write_job(args):
         out.write('\n'.join(lines) + '\n')
 
 
+def write_spine_job(args):
+    lines = [
+        f'# {args.top} against release 1.0',
+        'input_paths:',
+        f"  - {quoted([args.reference, args.reference + '.boxes'])}",
+        f"  - {quoted([args.netlist, args.reference + '.boxes'])}",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        f'liberty_files: {quoted(args.lib)}',
+        '',
+        '# Claim',
+        '# Every register of the netlist pairs with the release 1.0 register of its name, from the first frame.',
+        'registers: paired',
+        f"clock: {quoted(args.clock)}",
+        '# A gate of the clock gate wrapper stands for the enable of the registers behind it.',
+        'clock_gates: as_enables',
+        '# A flip-flop of the netlist may hold its partner\'s complement, because the kit\'s flip-flops store',
+        '# behind an inverted output. The controls of the netlist must then be plain.',
+        'polarity: either',
+        'controls: plain',
+        '',
+        '# Functional mode only',
+        '# The scan enable is held at 0. The golden was given the same input, unread, because the checker',
+        '# refuses a port that only one design has. With scan_en at 1 the gates are open and nothing is claimed.',
+        f"constants: {{{args.scan_enable}: 0}}",
+        '',
+        '# Reading of the RTL',
+        'golden_x: free',
+        'coarse_cells: true',
+        '',
+        '# Search',
+        f"hints: {quoted([args.hints])}",
+        f'threads: {args.threads}',
+        f'budget_wall_s: {args.wall}',
+        f"report_json: '{args.report}'",
+        f"log_file: '{args.log}'",
+    ]
+    with open(args.job, 'w') as out:
+        out.write('\n'.join(lines) + '\n')
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest='command', required=True)
@@ -80,6 +135,13 @@ def main():
     strip.add_argument('--port', required=True)
     strip.add_argument('source')
     strip.add_argument('copy')
+
+    port = commands.add_parser('add-input')
+    port.add_argument('--module', required=True)
+    port.add_argument('--port', required=True)
+    port.add_argument('--after', required=True)
+    port.add_argument('source')
+    port.add_argument('copy')
 
     job = commands.add_parser('job')
     job.add_argument('--top', required=True)
@@ -95,12 +157,33 @@ def main():
     job.add_argument('--log', required=True)
     job.add_argument('job')
 
+    spine = commands.add_parser('spine-job')
+    spine.add_argument('--top', required=True)
+    spine.add_argument('--reference', required=True)
+    spine.add_argument('--netlist', required=True)
+    spine.add_argument('--hints', required=True)
+    spine.add_argument('--lib', action='append', required=True)
+    spine.add_argument('--clock', action='append', required=True)
+    spine.add_argument('--scan-enable', required=True)
+    spine.add_argument('--threads', type=int, required=True)
+    spine.add_argument('--wall', type=int, required=True)
+    spine.add_argument('--report', required=True)
+    spine.add_argument('--log', required=True)
+    spine.add_argument('job')
+
     args = parser.parse_args()
     if args.command == 'remove-output':
         with open(args.source) as source:
             text = remove_output(source.read(), args.port)
         with open(args.copy, 'w') as copy:
             copy.write(text)
+    elif args.command == 'add-input':
+        with open(args.source) as source:
+            text = add_input(source.read(), args.module, args.port, args.after)
+        with open(args.copy, 'w') as copy:
+            copy.write(text)
+    elif args.command == 'spine-job':
+        write_spine_job(args)
     else:
         write_job(args)
 
