@@ -265,6 +265,106 @@ Each slice has one clock gate at its clock pin, with its test enable on ``scan_e
 
 The gate sits inside the slice and not in the spine. All four instances then carry the same gate and the same tree behind their clock pins, and the top's clock tree has to balance only the four pins. A gate in the spine would give the mirrored instances different insertion delays.
 
+Spine clock gates
+~~~~~~~~~~~~~~~~~
+
+The spine's wide data registers take ``clk`` through 28 instances of the clock gate wrapper
+(``mre_clock_gate``), each opened exactly in the cycles in which its bank loads. The registers behind a
+gate load on every edge of the gated clock, so they need no multiplexer to hold their value. Every gate
+has ``scan_en`` on its test enable, as the slice's gate has. In ``shift`` all gates are open and every
+chain shifts. In capture ``scan_en`` is 0 and the gates act as in ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 30 22 6 8
+
+   * - Bank
+     - Module
+     - Enable
+     - Gate instance
+     - Flops
+     - Insertion behind ``clk``
+   * - ``entry[k]`` of return buffer ``s`` (16 gates, 4,096 flops)
+     - ``mre_spine_return``
+     - ``slice_valid[s] && write_pointer == k``
+     - ``u_return.g_buffer[s].g_entry[k].u_clock_gate``
+     - 256 each
+     - from the layout run
+   * - ``main_desc`` of each egress port (2 gates)
+     - ``mre_spine_egress_port``
+     - ``move && (skid_valid || load)``, where ``move = !main_valid || eg_ready``
+     - ``u_egress.u_port0.u_clock_gate_main``, ``u_egress.u_port1.u_clock_gate_main``
+     - 256 each
+     - from the layout run
+   * - ``skid_desc`` of each egress port (2 gates)
+     - ``mre_spine_egress_port``
+     - ``!move && load``
+     - ``u_egress.u_port0.u_clock_gate_skid``, ``u_egress.u_port1.u_clock_gate_skid``
+     - 256 each
+     - from the layout run
+   * - ``head_desc``, ``head_slice``
+     - ``mre_spine_ingress``
+     - ``load_head_from_skid || load_head_from_input``
+     - ``u_ingress.u_clock_gate_head``
+     - 130
+     - from the layout run
+   * - ``skid_desc``, ``skid_slice``
+     - ``mre_spine_ingress``
+     - ``load_skid``
+     - ``u_ingress.u_clock_gate_skid``
+     - 130
+     - from the layout run
+   * - ``up_desc``
+     - ``mre_spine_ingress``
+     - ``head_go``
+     - ``u_ingress.u_clock_gate_up``
+     - 128
+     - from the layout run
+   * - ``send_desc``
+     - ``mre_spine_ingress``
+     - ``up_valid != 0``
+     - ``u_ingress.u_clock_gate_send``
+     - 128
+     - from the layout run
+   * - ``cmd_write``, ``cmd_addr``, ``cmd_wdata``
+     - ``mre_spine_reg_core``
+     - ``state == IDLE && request_seen && access_enable``
+     - ``u_reg_core.u_clock_gate_command``
+     - 49
+     - from the layout run
+   * - ``cmd_rdata``
+     - ``mre_spine_reg_core``
+     - ``(state == TAKEN && !slice_access) || (state == WAIT_ACK && cfg_ack[cmd_slice])``
+     - ``u_reg_core.u_clock_gate_rdata``
+     - 32
+     - from the layout run
+   * - ``ingress_count``
+     - ``mre_spine_reg_core``
+     - ``!rst_n || write_ingress_count || accepted``
+     - ``u_reg_core.u_clock_gate_ingress_count``
+     - 32
+     - from the layout run
+   * - ``egress_count``
+     - ``mre_spine_reg_core``
+     - ``!rst_n || write_egress_count || egress_increment != 0``
+     - ``u_reg_core.u_clock_gate_egress_count``
+     - 32
+     - from the layout run
+
+The gates hold 5,781 flops in all. The two counters are the only gated registers with a reset, and
+their enables hold ``!rst_n`` because a synchronous reset acts only on an edge that reaches the flops.
+The data registers have no reset, as in release 1.0, and their contents count only while a valid flag
+that the reset clears is set.
+
+The synchronisers, the reset logic (``mre_spine_reset`` and the reset synchronisers), every valid
+flag and credit counter, the egress pointers, the register core's state machine, the divider and the
+sensor interface stay on the free-running ``clk``. The register front end stays on ``reg_clk``.
+
+Note that the enables of the egress gates depend on ``eg_ready`` and those of the ingress head and
+skid gates on ``in_valid``, both ports with an input delay of 425 ps. A gate needs its enable before
+its own clock pin rises, which is earlier than the flops behind it, so these are the tightest paths
+into the gates.
+
 Resets
 ------
 
