@@ -176,3 +176,13 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
      - -
      - -
+   * - r12-spine-clock-gates
+     - mre_top
+     - 5c97614
+     - bench, coverage, mutants and equivalence of the spine modules on RTL, no layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
