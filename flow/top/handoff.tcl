@@ -13,17 +13,6 @@ read_liberty $root/views/tsensor_$sensor_corners($corner).lib
 read_liberty $build/views/mre_slice_$corner.lib
 read_db $build/final.odb
 
-# Write one mode's constraints in a session of their own, with the port budgets resolved against the routed tree
-if {[info exists ::env(VIEW_MODE)]} {
-  set mode $::env(VIEW_MODE)
-  set ::clock_tree_built 1
-  read_sdc [dict get [list func $sdc_func shift $sdc_shift] $mode]
-  set_propagated_clock [all_clocks]
-  write_sdc $views/mre_top.$mode.sdc
-  puts "handoff: wrote the $mode constraints in $views"
-  exit
-}
-
 # Time without the driving cell at the ports, which would be counted into every arc
 set source_sdc [open $sdc_func]
 set text [read $source_sdc]
@@ -35,14 +24,11 @@ foreach line [split $text "\n"] {
 }
 close $out
 
-# Time the routed top behind its tree on extracted wires
+# Time the routed top behind its tree on the handed-off parasitics
+read_spef $views/mre_top_$corner.spef
 set ::clock_tree_built 1
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/mre_top_$corner.spef
-read_spef $views/mre_top_$corner.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
