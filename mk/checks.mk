@@ -74,15 +74,25 @@ slvt-share:
 	python3 scripts/slvt_share.py --slice $(CHECK_SLICE_NETLIST) --top $(CHECK_TOP_NETLIST)
 
 # Read the hand-off views back as an integrator would, the GDS in the layout viewer's library and the rest in the timer
+# Time them in OpenROAD, the sign-off's own timer, so that a difference from the sign-off's figures lies in the views.
+VIEW_TIMER_RUN = $(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS)
 handoff-readback:
-	@test -n "$(VIEW_TIMER_RUN)" || { echo "read views: no timer command, tools/checks.mk is not included"; echo "READ VIEWS FAIL"; exit 1; }
 	@mkdir -p $(CHECKS)/handoff_readback
 	@status=0; \
+	python3 scripts/signoff_runs.py build/signoff/mre_slice build/mre_slice/final.def build/signoff/mre_top build/mre_top/final.def \
+	  build/signoff/mre_top build/mre_slice/handoff/mre_slice_slow.lib build/signoff/mre_top build/mre_slice/handoff/mre_slice_fast.lib \
+	  || { echo "read views: a sign-off run did not judge the layout or the slice views as built"; status=1; }; \
 	$(KLAYOUT_PYTHON) scripts/read_gds.py || status=1; \
-	for corner in slow fast; do \
-	  log=$(CHECKS)/handoff_readback/$$corner.log; \
-	  VIEW_CORNER=$$corner $(VIEW_TIMER_RUN) scripts/read_views.tcl > $$log 2>&1 || status=1; \
-	  grep -E '^(read views|READ VIEWS)' $$log || { echo "read views: $$corner session printed no result, see $$log"; status=1; }; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    log=$(CHECKS)/handoff_readback/$${mode}_$$corner.log; \
+	    echo "read views: $$mode at $$corner, log in $$log"; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_OUT=$(CHECKS)/handoff_readback \
+	      $(VIEW_TIMER_RUN) scripts/read_views.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(read views|READ VIEWS)' $$log | sed 's/^/  /'; \
+	    grep -q "^READ VIEWS PASS" $$log || { echo "  read views: $$mode at $$corner did not pass, see $$log"; status=1; }; \
+	    if grep -E 'STA-[0-9]+\] .* not found' $$log; then echo "  read views: the constraints name objects that the netlist lacks"; status=1; fi; \
+	  done; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "HANDOFF READBACK FAIL"; exit 1; fi; \
-	echo "HANDOFF READBACK PASS: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	echo "HANDOFF READBACK PASS: GDS, LEF, Liberty, netlist, SPEF and both modes' SDC at SS and FF"
