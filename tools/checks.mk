@@ -6,8 +6,5 @@ SCAN_SIM_RUN = $(SIM) sim -nospecify --threads $(CHECK_THREADS) --build-threads 
 # Flat timing sessions, one mode and corner each
 FLAT_TIMING_RUN = $(PNR) -exit -no_splash -threads $(CHECK_THREADS)
 
-# Timer sessions that read the hand-off views back
-VIEW_TIMER_RUN = $(PNR) -exit -no_splash -threads $(CHECK_THREADS)
-
 # Timer session that classifies the top's hold buffers
 HOLD_TIMER_RUN = $(PNR) -exit -no_splash -threads $(CHECK_THREADS)
