@@ -24,11 +24,35 @@ Hand-off views
    * - SPEF
      - ``mre_top_slow.spef``, ``mre_top_typical.spef``, ``mre_top_fast.spef``
    * - SDC
-     - ``mre_top.func.sdc``, ``mre_top.shift.sdc``, with the port budgets resolved against the routed tree
+     - ``mre_top.func.sdc``, ``mre_top.shift.sdc``, with each port budget counted from a named register clock pin
 
 Sign-off judges SS and FF. The typical views are written for the chip's own runs and were not judged. The Liberty views are timed without a driving cell at the ports, so that the clock port's driver is not counted into every arc.
 
-The top's netlist instantiates ``mre_slice`` four times. For a flat timing run of the chip you read the top's netlist and SPEF together with those of the slice, the slice's once for each instance (``read_spef -path``). In a hierarchical run the slice's Liberty view stands in for the slice. ``make handoff-readback`` reads every view back in a fresh session, as you would: both GDS files in the layout viewer's library, and the LEFs, the Liberty views, the top's netlist with its SPEF and both modes' constraints in the timer at SS and FF.
+The top's netlist instantiates ``mre_slice`` four times. For a flat timing run of the chip you read the top's netlist and SPEF together with those of the slice, the slice's once for each instance (``read_spef -path``). In a hierarchical run the slice's Liberty view stands in for the slice.
+
+The top's SPEF is extracted by OpenROAD with the kit's RC rules and via resistances, as the sign-off extracts it, and is the same file at every corner because ASAP7 has one set of rules. The constraints count each port budget from the clock pin of the register nearest the mean clock arrival (``-reference_pin``). That register is chosen on the extracted wires at SS, and it is the one that the top's sign-off chose in its SS sessions. If you read the constraints with no parasitics, or with an extraction of your own, the budgets keep that register but its arrival moves with your wires. The release 1.0 views had the SPEF of the layout tool's own extraction and a register chosen without parasitics, and their worst setup at SS read 30.8 ps better than the sign-off's (run r13).
+
+``make handoff-readback`` reads every view back in a fresh session, as you would: both GDS files in the layout viewer's library, and the LEFs, the Liberty views and the top's netlist with its SPEF and each mode's constraints in OpenROAD's timer at SS and FF. Its worst slacks match the top's sign-off to 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``func``
+     - +10.1
+     - +8.4
+   * - ``shift``
+     - +217.3
+     - +8.4
+
+The check fails when a figure is more than 2% of the clock period (18.8 ps) away from the sign-off's, when an endpoint has no setup check, or when a loaded net has no parasitics. Note these differences when you time the views yourself:
+
+* OpenSTA passes no rising edge through an ASAP7 clock gate (``ICG``) whose ``SE`` is held at 1, so in ``shift`` it leaves every register behind a clock gate untimed (7,499 endpoints of the top). The read-back reads copies of the kit's SEQ views, in ``build/mre_top/sta_libs/``, in which each clock gate's first CLK to GCLK arc has no condition. Use them, or check that your timer clocks those registers.
+* At FF the sign-off chooses another reference register, so ``func`` setup at FF reads +212.4 ps with these constraints against the sign-off's +214.6 ps. Hold is not affected.
+* Timers differ in which arrival of the reference register they take for an output budget. OpenROAD takes the late arrival at the capture edge, and the layout tool's timer the early one, so the worst output port at SS reads +92.4 ps in the first and +29.6 ps in the second (``scan_out[16]``).
+* The slice's SPEF and constraints are still written by the layout tool, the SPEF from its own extraction and the constraints without parasitics, so they carry the faults that r13 found in the top's release views. They are not read back. The flat run of r09 read the sign-off's own extraction of both levels instead.
 
 The sensor is a black box whose views are written by the project from the sensor's specification:
 

@@ -178,11 +178,21 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
    * - r12-spine-clock-gates
      - mre_top
-     - 5c97614
+     - 4cc0e04
      - bench, coverage, mutants and equivalence of the spine modules on RTL, no layout
      - -
      - -
      - -
+     - -
+     - -
+     - -
+   * - r13-handoff-readback
+     - mre_top
+     - f3da3c2, then d4dd93e
+     - hand-off views read back against the timing sign-off
+     - +10.1
+     - -
+     - +8.4
      - -
      - -
      - -
