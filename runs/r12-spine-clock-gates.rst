@@ -37,14 +37,14 @@ unchanged, and the testbench under ``tb/`` is byte for byte that of ``f3da3c2``.
      - 5,781
      -
 
-The RTL is in commit ``fca607a``, with the return entries made a packed vector in ``5c97614``
+The RTL is in commit ``2db1e32``, with the return entries made a packed vector in ``4cc0e04``
 (see Mutants below).
 
 Testbench
 ---------
 
 ``signoff run signoff/mre_top.toml --only design,bench,coverage -j 4 --out build/signoff_bench`` on
-``5c97614``::
+``4cc0e04``::
 
    PASS  design       14 of 14 items passed, 7 s
    PASS  bench        16 of 16 items passed, 156 s
@@ -129,7 +129,7 @@ Mutants
 -------
 
 The first run of ``signoff run signoff/mre_top.toml --only mutants -j 4 --out
-build/signoff_mutants`` on ``fca607a`` passed its bars but proved nothing::
+build/signoff_mutants`` on ``2db1e32`` passed its bars but proved nothing::
 
    all 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
    control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
@@ -140,9 +140,9 @@ The return buffer's ``entry`` was an unpacked array written from four processes 
 clocks. Synthesis for the proof read it as one memory with four write clocks and could not map it to
 flops, so the proof stopped for the whole design. The survivors were the gate enable
 ``send_load`` stuck at 1, two slice mutants (numbers 29 and 93) and the access term of
-``u_slice2``'s ``busy``. In ``5c97614`` the entries of each buffer are one packed vector, which reads
+``u_slice2``'s ``busy``. In ``4cc0e04`` the entries of each buffer are one packed vector, which reads
 as plain flops. The logic, the register name ``entry`` and the gates are unchanged, and the
-equivalence check pairs every bit with release 1.0. The same run on ``5c97614`` gave::
+equivalence check pairs every bit with release 1.0. The same run on ``4cc0e04`` gave::
 
    PASS  mutants      2 of 2 items passed, 414 s
            all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
@@ -161,7 +161,7 @@ Before and after
 
 The synthesized counts come from ``tools/synth.tcl`` run on ``mre_top`` with the slices and the
 sensor as black boxes, without the slices' Liberty views, once on the RTL of ``f3da3c2`` and once on
-``5c97614``. They are not the flow's own synthesis and cannot be set against placed counts.
+``4cc0e04``. They are not the flow's own synthesis and cannot be set against placed counts.
 
 .. list-table::
    :header-rows: 1
