@@ -20,6 +20,7 @@ module mre_spine_ingress
 );
 
   logic [1:0]             input_slice;
+  logic [SDESC_WIDTH-INDEX_WIDTH-1:0] input_fields;
   logic [SDESC_WIDTH-1:0] input_desc;
   logic                   in_fire;
 
@@ -57,13 +58,16 @@ module mre_spine_ingress
   logic                   up_clk;
   logic                   send_clk;
 
+  // Hold the fields behind the group at 0 while in_valid is low
+  // An idle link may still move in_desc, and without this every move would reach the skid and head registers' inputs.
+  assign input_fields = in_valid ? {in_desc[LENGTH_LSB +: LENGTH_WIDTH],
+                                    in_desc[HANDLE_LSB +: HANDLE_WIDTH],
+                                    in_desc[SEQ_LSB +: SEQ_WIDTH],
+                                    in_desc[SLOT_LSB +: SLOT_WIDTH]} : '0;
+
   // Hash and reformat ahead of E0
   assign input_slice = slice_of(in_desc[GROUP_LSB +: GROUP_WIDTH]);
-  assign input_desc = {in_desc[LENGTH_LSB +: LENGTH_WIDTH],
-                       in_desc[HANDLE_LSB +: HANDLE_WIDTH],
-                       in_desc[SEQ_LSB +: SEQ_WIDTH],
-                       in_desc[SLOT_LSB +: SLOT_WIDTH],
-                       in_desc[GROUP_LSB + 2 +: INDEX_WIDTH]};
+  assign input_desc = {input_fields, in_desc[GROUP_LSB + 2 +: INDEX_WIDTH]};
   assign in_fire = in_valid && ready_q;
 
   // Head moves on when its slice has a credit
