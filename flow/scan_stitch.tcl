@@ -101,6 +101,64 @@ proc scan_new_net {name} {
   odb::dbNet_create $scan_block $name
 }
 
+# Return the clock gate whose output clocks this pin through buffers, or "" for a free-running pin
+proc scan_clock_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return [$inst getName] }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Sort items {inst x y} so that the registers of one clock gate follow each other, gates in order of their
+# mean y, with the free-running registers in between by their own y
+proc scan_gate_order {items} {
+  set sums [dict create]
+  set keyed {}
+  foreach item $items {
+    set gate [scan_clock_gate [[lindex $item 0] findITerm CLK]]
+    lappend keyed [list $gate {*}$item]
+    if {$gate ne ""} { dict lappend sums $gate [lindex $item 2] }
+  }
+  set sorted {}
+  foreach entry $keyed {
+    lassign $entry gate inst x y
+    set at [expr {$gate eq "" ? $y : [tcl::mathop::+ {*}[dict get $sums $gate]] / double([llength [dict get $sums $gate]])}]
+    lappend sorted [list $at $gate $y $inst $x]
+  }
+  lmap entry [lsort -real -index 0 [lsort -index 1 [lsort -integer -index 2 $sorted]]] {
+    lassign $entry at gate y inst x
+    list $inst $x $y $gate
+  }
+}
+
+# Order a chain's members gate by gate, each run looping out from the ports and back
+proc scan_gate_loop {members column side} {
+  set ordered {}
+  set run {}
+  set current "-"
+  foreach item $members {
+    set gate [lindex $item 3]
+    if {$gate ne $current && [llength $run]} {
+      lappend ordered {*}[scan_loop $run $column $side]
+      set run {}
+    }
+    set current $gate
+    lappend run [lrange $item 0 2]
+  }
+  if {[llength $run]} { lappend ordered {*}[scan_loop $run $column $side] }
+  return $ordered
+}
+
 # Collect the scan flops of each clock port
 set flops [dict create]
 foreach inst [$scan_block getInsts] {
@@ -117,7 +175,12 @@ set buffers 0
 foreach group $scan_groups {
   lassign $group chains in_prefix out_prefix clock first
   if {![dict exists $flops $clock]} { error "scan stitch: no scan flops on clock $clock" }
-  set items [lsort -integer -index 2 [dict get $flops $clock]]
+  set by_gate [expr {[info exists scan_order_by_gate] && $scan_order_by_gate}]
+  if {$by_gate} {
+    set items [scan_gate_order [dict get $flops $clock]]
+  } else {
+    set items [lsort -integer -index 2 [dict get $flops $clock]]
+  }
   set base [expr {[llength $items] / $chains}]
   set extra [expr {[llength $items] % $chains}]
   set lengths {}
@@ -127,7 +190,11 @@ foreach group $scan_groups {
     set length [expr {$base + ($c < $extra ? 1 : 0)}]
     set members [lrange $items $start [expr {$start + $length - 1}]]
     incr start $length
-    set order [scan_loop $members [expr {5 * $dbu}] $scan_port_side]
+    if {$by_gate} {
+      set order [scan_gate_loop $members [expr {5 * $dbu}] $scan_port_side]
+    } else {
+      set order [scan_loop $members [expr {5 * $dbu}] $scan_port_side]
+    }
     set previous [scan_port_net "${in_prefix}\[$index\]"]
     foreach item $order {
       set inst [lindex $item 0]

@@ -199,13 +199,13 @@ report_worst_slack -min -digits 1
 sensor_clock_latency slow
 repair_timing -setup -setup_margin $setup_margin
 sensor_clock_latency fast
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_hold $hold_margin
 
 # Repair hold in shift mode too, whose inputs have no minimum delay
 load_shift_timing
 estimate_parasitics -placement
 puts [format "cts: shift mode, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 
@@ -213,6 +213,7 @@ check_placement -verbose
 load_func_timing
 estimate_parasitics -placement
 report_clocks cts
+report_gate_clocks cts
 report_slice_clocks cts
 report_timing_at cts 10
 # Connect the supplies of the new cells and save

@@ -14,12 +14,12 @@ if {$setup_slack < 0} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 sensor_clock_latency fast
-repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+repair_hold $eco_hold_margin
 
 # Repair hold in shift mode too, whose inputs have no minimum delay
 load_shift_timing
 puts [format "eco: shift mode, hold %.1f ps at FF" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+repair_hold $eco_hold_margin
 
 # Repair slew and capacitance on the nets that the hold buffers lengthened
 load_func_timing

@@ -38,4 +38,5 @@ detailed_route -check_only -output_drc $reports/14_final_drc.rpt
 time_extracted 14_finish
 report_timing_at finish 14
 report_clocks finish
+report_gate_clocks finish
 report_slice_clocks finish

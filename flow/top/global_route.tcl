@@ -19,7 +19,7 @@ repair_design
 sensor_clock_latency slow
 repair_timing -setup -setup_margin $setup_margin
 sensor_clock_latency fast
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/11_congestion_repaired.rpt
 check_placement -verbose

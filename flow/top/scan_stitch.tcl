@@ -24,6 +24,8 @@ set scan_enable scan_en
 set scan_clock_ports {clk reg_clk}
 set scan_groups {{4 scan_in scan_out clk 32} {1 scan_in scan_out reg_clk 36}}
 set scan_port_side west
+# Keep each clock gate's registers together in a chain, so that shift paths stay inside one branch of the tree
+set scan_order_by_gate 1
 source $root/flow/scan_stitch.tcl
 
 # Reconnect the slices to the scan enable port

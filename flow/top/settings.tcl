@@ -126,6 +126,58 @@ proc report_clocks {stage} {
   }
 }
 
+# Collect the register clock pins behind a net, through the tree's buffers and inverters
+proc clock_sinks {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pins {*}[clock_sinks [$output getNet]] }
+      }
+    } elseif {![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
+      lappend pins [string map {\\ ""} [$inst getName]]/[[$term getMTerm] getName]
+    }
+  }
+  return $pins
+}
+
+# Report the mean clock arrival of the registers behind each clock gate against the free-running ones, at each corner
+proc report_gate_clocks {stage} {
+  set block [ord::get_db_block]
+  set group_of [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach pin [clock_sinks [[$inst findITerm GCLK] getNet]] { dict set group_of $pin [$inst getName] }
+  }
+  foreach corner {slow fast} {
+    sensor_clock_latency $corner
+    set times [dict create]
+    foreach pin [all_registers -clock clk -clock_pins] {
+      if {[get_property [$pin instance] is_macro]} continue
+      set name [string map {\\ ""} [get_full_name $pin]]
+      set group [expr {[dict exists $group_of $name] ? [dict get $group_of $name] : "free-running"}]
+      with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+      if {[regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} { dict lappend times $group [expr {($early + $late) / 2}] }
+    }
+    foreach group [lsort [dict keys $times]] {
+      set list [dict get $times $group]
+      set mean [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+      set behind ""
+      if {$group ne "free-running"} {
+        with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins -of_objects [get_cells $group] -filter "name == CLK"] }
+        if {[regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+          set behind [format ", %.1f ps behind the gate's clock pin" [expr {$mean - ($early + $late) / 2}]]
+        }
+      }
+      puts [format "%s: gate %-40s %-4s mean %.1f ps, %.1f to %.1f ps over %d registers%s" $stage $group $corner \
+        $mean [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list] [llength $list] $behind]
+    }
+  }
+}
+
 # Report the clock arrival at each slice's clock pin and the spread between them
 proc report_slice_clocks {stage} {
   global slice_clock_pin
@@ -159,6 +211,15 @@ proc report_timing_at {stage number} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${number}_electrical.rpt
   puts [format "%s: setup %.1f ps at SS, hold %.1f ps at FF" $stage $setup $hold]
   return [list $setup $hold]
+}
+
+# Repair hold with the delay cells allowed, and bar them again for every other repair
+proc repair_hold {margin} {
+  global hold_delay_cells hold_repair_options
+  set cells [get_lib_cells $hold_delay_cells]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin {*}$hold_repair_options
+  set_dont_use $cells
 }
 
 # Save a stage as database and DEF
@@ -205,6 +266,13 @@ set pad_straps 4
 set signal_layers M2-M7
 set place_density 0.45
 set port_buffer BUFx4_ASAP7_75t_R
+set channel_port_buffer BUFx6f_ASAP7_75t_R
+# Give the descriptor's data inputs a delay cell as their port buffer, because with no minimum input delay they need
+# about 45 ps of path at FF to meet hold at the skid registers, and one cell at the port serves both registers behind it.
+# The group bits (in_desc[9:0]) feed the slice hash and the wake flags, and keep the plain buffer.
+set port_delay_buffer HB4xp67_ASAP7_75t_R
+set port_delay_ports {}
+for {set bit 10} {$bit < 130} {incr bit} { lappend port_delay_ports "in_desc\[$bit\]" }
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24
 
@@ -230,9 +298,13 @@ set route_iterations 50
 set route_gate_slack -15
 set detail_route_iterations 64
 
+# Delay cells for hold repair alone, where one cell covers what takes several buffers
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Repair on the routed top
+# The sign-off reads hold on the descriptor inputs about 3 ps below the layout's own extraction, so the routed top keeps 12 ps.
 set eco_setup_margin 5
-set eco_hold_margin 8
+set eco_hold_margin 12
 
 # Fill with plain fillers, because decap cells placed after routing can break spacing to the wires
 set fill_cells {}
