@@ -176,6 +176,16 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
      - -
      - -
+   * - r11-spine-power-and-hold
+     - mre_top
+     - a7caec8
+     - spine power and hold buffers measured on the r09 layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - r12-spine-clock-gates
      - mre_top
      - 4cc0e04
@@ -193,6 +203,16 @@ Each row is one run of the flow that decided something. The record of each run i
      - +10.1
      - -
      - +8.4
+     - -
+     - -
+     - -
+   * - r14-spine-layout
+     - mre_top
+     - f644ea7 and 6809502 (run H)
+     - routed top with the gated spine, timing sign-off and spine power only
+     - +16.8
+     - 0
+     - +11.7
      - -
      - -
      - -
