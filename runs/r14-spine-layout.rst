@@ -1,7 +1,7 @@
 r14: the gated spine in layout
 ==============================
 
-The spine's RTL with its 28 clock gates (r12) was taken through the top's flow, with the slice of r09 unchanged, and each change below was judged on the routed top: the flow's own timing, the cell counts, the hold buffers by class (``make hold-buffers``), the sign-off's timing (``signoff run --only timing``) and the spine's power in the two windows of ``make idle-power`` (``make spine-power``). The runs were made with 6 or 8 threads in scratch clones, and each is named below by its letter.
+The spine's RTL with its 28 clock gates (r12) was taken through the top's flow, with the slice of r09 unchanged, and each change below was judged on the routed top: the flow's own timing, the cell counts, the hold buffers by class (``make hold-buffers``), the sign-off's timing (``signoff run --only timing``) and the spine's power in the two windows of ``make idle-power`` (``make spine-power``). The runs were made with 6 or 8 threads in scratch clones, and each is named below by its letter. Run H is the flow of commit ``6809502`` on the RTL of ``f644ea7``.
 
 Clock structure
 ---------------
