@@ -283,73 +283,84 @@ chain shifts. In capture ``scan_en`` is 0 and the gates act as in ``func``.
      - Enable
      - Gate instance
      - Flops
-     - Insertion behind ``clk``
+     - Insertion behind ``clk`` (ps)
    * - ``entry[k]`` of return buffer ``s`` (16 gates, 4,096 flops)
      - ``mre_spine_return``
      - ``slice_valid[s] && write_pointer == k``
      - ``u_return.g_buffer[s].g_entry[k].u_clock_gate``
      - 256 each
-     - from the layout run
+     - SS 426.7 to 442.0 (112.2 to 115.9 behind the gate), FF 236.4 to 251.9 (61.3 to 63.8)
    * - ``main_desc`` of each egress port (2 gates)
      - ``mre_spine_egress_port``
      - ``move && (skid_valid || load)``, where ``move = !main_valid || eg_ready``
      - ``u_egress.u_port0.u_clock_gate_main``, ``u_egress.u_port1.u_clock_gate_main``
      - 256 each
-     - from the layout run
+     - SS 427.0 to 433.1 (112.9 to 113.7 behind the gate), FF 236.8 to 242.2 (61.7 to 62.1)
    * - ``skid_desc`` of each egress port (2 gates)
      - ``mre_spine_egress_port``
      - ``!move && load``
      - ``u_egress.u_port0.u_clock_gate_skid``, ``u_egress.u_port1.u_clock_gate_skid``
      - 256 each
-     - from the layout run
+     - SS 426.6 to 433.4 (112.5 to 114.3 behind the gate), FF 236.7 to 242.2 (61.5 to 62.3)
    * - ``head_desc``, ``head_slice``
      - ``mre_spine_ingress``
      - ``load_head_from_skid || load_head_from_input``
      - ``u_ingress.u_clock_gate_head``
      - 130
-     - from the layout run
+     - SS 428.5 (101.7 behind the gate), FF 239.0 (54.8)
    * - ``skid_desc``, ``skid_slice``
      - ``mre_spine_ingress``
      - ``load_skid``
      - ``u_ingress.u_clock_gate_skid``
      - 130
-     - from the layout run
+     - SS 427.1 (100.1 behind the gate), FF 238.4 (54.1)
    * - ``up_desc``
      - ``mre_spine_ingress``
      - ``head_go``
      - ``u_ingress.u_clock_gate_up``
      - 128
-     - from the layout run
+     - SS 427.1 (100.1 behind the gate), FF 238.6 (54.2)
    * - ``send_desc``
      - ``mre_spine_ingress``
      - ``up_valid != 0``
      - ``u_ingress.u_clock_gate_send``
      - 128
-     - from the layout run
+     - SS 428.3 (100.9 behind the gate), FF 239.4 (54.6)
    * - ``cmd_write``, ``cmd_addr``, ``cmd_wdata``
      - ``mre_spine_reg_core``
      - ``state == IDLE && request_seen && access_enable``
      - ``u_reg_core.u_clock_gate_command``
      - 49
-     - from the layout run
+     - SS 442.6 (83.7 behind the gate), FF 253.7 (46.3)
    * - ``cmd_rdata``
      - ``mre_spine_reg_core``
      - ``(state == TAKEN && !slice_access) || (state == WAIT_ACK && cfg_ack[cmd_slice])``
      - ``u_reg_core.u_clock_gate_rdata``
      - 32
-     - from the layout run
+     - SS 444.5 (85.5 behind the gate), FF 254.7 (47.2)
    * - ``ingress_count``
      - ``mre_spine_reg_core``
      - ``!rst_n || write_ingress_count || accepted``
      - ``u_reg_core.u_clock_gate_ingress_count``
      - 32
-     - from the layout run
+     - SS 446.3 (83.6 behind the gate), FF 256.7 (46.4)
    * - ``egress_count``
      - ``mre_spine_reg_core``
      - ``!rst_n || write_egress_count || egress_increment != 0``
      - ``u_reg_core.u_clock_gate_egress_count``
      - 32
-     - from the layout run
+     - SS 440.6 (77.9 behind the gate), FF 250.4 (40.2)
+
+The last column gives the mean clock arrival at the bank's registers, counted from the ``clk`` port
+of ``mre_top`` at SS and at FF, and in brackets the part of it behind the gate's own clock pin. The
+figures are the layout tool's timer on the extracted wires at the end of the top's flow in the release
+1.1 run (r15). The 143 free-running spine registers on ``clk`` arrive at 430.7 ps at SS and 244.1 ps
+at FF, so the gated banks lie between 4.1 ps before and 15.6 ps after them at SS, and between 7.7 ps
+before and 12.6 ps after them at FF. The latest are the banks in the spine's north half, the register
+core's four gates and return buffers 1 and 3 (gates between 150 and 178 um from the south edge),
+which the tree reaches 10 to 16 ps after the south half's banks. The gates sit at the middle of their registers
+(the flow moves each gate there before detailed placement), and the tree builder buffers each gated
+branch.
 
 The gates hold 5,781 flops in all. The two counters are the only gated registers with a reset, and
 their enables hold ``!rst_n`` because a synchronous reset acts only on an edge that reaches the flops.

@@ -6,7 +6,7 @@ The spine's RTL with its 28 clock gates (r12) was taken through the top's flow, 
 Clock structure
 ---------------
 
-The gates are moved to the middle of their registers before detailed placement, and the tree builder balances the branches behind them against the free-running registers. On run H, the mean arrival of every gate's registers lies within 7 ps of the free-running ones at SS and FF, and the tree behind each gate takes about 113 ps at SS (the rest of the insertion lies above the gate). The whole clock network above the gates is now 32 buffers, against 825 tree buffers and 724 inferred gates in r09.
+The gates are moved to the middle of their registers before detailed placement, and the tree builder balances the branches behind them against the free-running registers. On run H, whose layout the release run r15 reproduced (same flow slack and hold buffers), the mean arrival of each gate's registers lies between 4.1 ps before and 15.6 ps after that of the free-running registers at SS (7.7 ps before and 12.6 ps after at FF; r15's figures, in *Moundbuilder-MRE plan*, section Spine clock gates). The tree behind a gate takes 78 to 116 ps at SS, and the rest of the insertion lies above the gate. The whole clock network above the gates is now 32 buffers, against 825 tree buffers and 724 inferred gates in r09.
 
 The scan stitch keeps each gate's registers together in a chain, in the gates' order along the spine, each run looping out from the ports and back. A chain then shifts from one register into the next inside one branch of the tree: the scan shift hold buffers fell from 350 to 5 on run A and stayed under 10 after.
 
