@@ -32,7 +32,7 @@ The top's netlist instantiates ``mre_slice`` four times. For a flat timing run o
 
 The top's SPEF is extracted by OpenROAD with the kit's RC rules and via resistances, as the sign-off extracts it, and is the same file at every corner because ASAP7 has one set of rules. The constraints count each port budget from the clock pin of the register nearest the mean clock arrival (``-reference_pin``). That register is chosen on the extracted wires at SS, and it is the one that the top's sign-off chose in its SS sessions. If you read the constraints with no parasitics, or with an extraction of your own, the budgets keep that register but its arrival moves with your wires. The release 1.0 views had the SPEF of the layout tool's own extraction and a register chosen without parasitics, and their worst setup at SS read 30.8 ps better than the sign-off's (run r13).
 
-``make handoff-readback`` reads every view back in a fresh session, as you would: both GDS files in the layout viewer's library, and the LEFs, the Liberty views and the top's netlist with its SPEF and each mode's constraints in OpenROAD's timer at SS and FF. Its worst slacks match the top's sign-off to 0.1 ps:
+``make handoff-readback`` reads every view back in a fresh session, as you would: both GDS files in the layout viewer's library, and the LEFs, the Liberty views and the top's netlist with its SPEF and each mode's constraints in OpenROAD's timer at SS and FF. In the release 1.1 run (r15) its worst slacks equal the top's sign-off to 0.1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -41,18 +41,18 @@ The top's SPEF is extracted by OpenROAD with the kit's RC rules and via resistan
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - ``func``
-     - +10.1
-     - +8.4
+     - +16.8
+     - +11.7
    * - ``shift``
-     - +217.3
-     - +8.4
+     - +234.3
+     - +11.7
 
 The check fails when a figure is more than 2% of the clock period (18.8 ps) away from the sign-off's, when an endpoint has no setup check, or when a loaded net has no parasitics. Note these differences when you time the views yourself:
 
-* OpenSTA passes no rising edge through an ASAP7 clock gate (``ICG``) whose ``SE`` is held at 1, so in ``shift`` it leaves every register behind a clock gate untimed (7,499 endpoints of the top). The read-back reads copies of the kit's SEQ views, in ``build/mre_top/sta_libs/``, in which each clock gate's first CLK to GCLK arc has no condition. Use them, or check that your timer clocks those registers.
-* At FF the sign-off chooses another reference register, so ``func`` setup at FF reads +212.4 ps with these constraints against the sign-off's +214.6 ps. Hold is not affected.
-* Timers differ in which arrival of the reference register they take for an output budget. OpenROAD takes the late arrival at the capture edge, and the layout tool's timer the early one, so the worst output port at SS reads +92.4 ps in the first and +29.6 ps in the second (``scan_out[16]``).
-* The slice's SPEF and constraints are still written by the layout tool, the SPEF from its own extraction and the constraints without parasitics, so they carry the faults that r13 found in the top's release views. They are not read back. The flat run of r09 read the sign-off's own extraction of both levels instead.
+* OpenSTA passes no rising edge through an ASAP7 clock gate (``ICG``) whose ``SE`` is held at 1, so in ``shift`` it leaves every register behind a clock gate untimed (7,499 endpoints of the top in release 1.0, before the spine had gates of its own; not counted again). The read-back reads copies of the kit's SEQ views, in ``build/mre_top/sta_libs/``, in which each clock gate's first CLK to GCLK arc has no condition. Use them, or check that your timer clocks those registers.
+* At FF the sign-off chooses another reference register, so on release 1.0's views ``func`` setup at FF read +212.4 ps with these constraints against the sign-off's +214.6 ps (r13; not measured again on release 1.1's). Hold is not affected.
+* Timers differ in which arrival of the reference register they take for an output budget. OpenROAD takes the late arrival at the capture edge, and the layout tool's timer the early one, so on release 1.0's views the worst output port at SS read +92.4 ps in the first and +29.6 ps in the second (``scan_out[16]``, r13).
+* The slice's SPEF and constraints are still written by the layout tool, the SPEF from its own extraction and the constraints without parasitics, so they carry the faults that r13 found in the top's release views. They are not read back. The flat runs of r09 and r15 read the sign-off's own extraction of both levels instead.
 
 The sensor is a black box whose views are written by the project from the sensor's specification:
 
@@ -75,14 +75,16 @@ The SRAM macros and the sensor stand in the GDS as cells under their library nam
 Timing at the ports
 -------------------
 
-The port budgets are in :doc:`plan`, section Timing constraints. They count from the mean arrival of ``clk`` (or ``reg_clk``) at the engine's registers, not from the clock pin. When you balance the chip's clock tree, take the engine's insertion delay behind its ``clk`` pin into account, so that the forwarding pipeline's registers and the engine's registers see the same edge. Otherwise the difference comes out of the budgets. The mean arrival at the spine's registers is 435 ps at SS and 243 ps at FF, and the slices' registers are balanced to it (``clock_arrival_clk_func_*`` in the top's sign-off run of r09). ``reg_clk`` arrives after 185 ps at SS and 110 ps at FF.
+The port budgets are in :doc:`plan`, section Timing constraints. They count from the mean arrival of ``clk`` (or ``reg_clk``) at the engine's registers, not from the clock pin. When you balance the chip's clock tree, take the engine's insertion delay behind its ``clk`` pin into account, so that the forwarding pipeline's registers and the engine's registers see the same edge. Otherwise the difference comes out of the budgets. The mean arrival of ``clk`` at the spine's port registers is 438.8 ps at SS and 247.8 ps at FF (``clock_arrival_clk_func_*`` in the top's sign-off run of r15, against 435 and 243 ps in release 1.0). ``reg_clk`` arrives after 183.8 ps at SS and 110.1 ps at FF.
+
+Since release 1.1 most of the spine's registers sit behind 28 clock gates (:doc:`plan`, section Spine clock gates). The tree balances the gated banks against the free-running registers: in the layout tool's timer at the end of the top's flow (r15), the banks' mean arrivals lie from 4.1 ps before to 15.6 ps after the free-running registers' 430.7 ps at SS, and from 7.7 ps before to 12.6 ps after their 244.1 ps at FF. The same timer puts ``clk`` at the four slices' clock pins at 174.5 to 175.4 ps at SS and 100.9 to 101.6 ps at FF, 0.9 and 0.7 ps apart, so the mirrored slices are clocked together. Behind its pin a slice's registers take a mean of 261.8 ps at SS and 148.5 ps at FF (the slice's sign-off, r15), which puts them at about 436 to 437 ps at SS and 249 to 250 ps at FF, within 3 ps of the spine's port registers at both corners. These sums add figures of two timers and are estimates; the flat run of r15, which times both levels together on the sign-off's extraction, meets every boundary path (section Slice budgets).
 
 The engine's models of its neighbours are a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. A stronger load or a weaker driver on the chip side must be checked in the chip's timing run. ``reg_clk`` is asynchronous to ``clk``, and the engine synchronises every level that crosses, so the chip needs no timing relation between the two.
 
 Slice budgets
 -------------
 
-The slice was signed off with every input arriving 400 ps after the mean clock arrival at its registers (20 ps at the earliest) and every output due 400 ps after it, in ``func``, and 4 ns both ways in ``shift``. The table gives, for each port group over the four slice copies, the worst slack of the flat run across both levels (r09, extracted parasitics of both levels' sign-off runs).
+The slice was signed off with every input arriving 400 ps after the mean clock arrival at its registers (20 ps at the earliest) and every output due 400 ps after it, in ``func``, and 4 ns both ways in ``shift``. The table gives, for each port group over the four slice copies, the worst slack of the flat run across both levels (r15, extracted parasitics of both levels' sign-off runs).
 
 .. list-table::
    :header-rows: 1
@@ -95,72 +97,72 @@ The slice was signed off with every input arriving 400 ps after the mean clock a
      - Hold, shift FF (ps)
    * - ingress (``in_valid``, ``in_desc``)
      - into the slice
-     - +180.9
-     - +55.2
-     - +9239.9
-     - +55.2
+     - +177.1
+     - +52.6
+     - +9236.1
+     - +52.6
    * - credits (``out_credit``)
      - into the slice
-     - +373.0
-     - +69.1
-     - +9432.0
-     - +69.1
+     - +326.1
+     - +86.4
+     - +9385.1
+     - +86.4
    * - credits (``in_credit``)
      - out of the slice
-     - +339.0
-     - +78.8
-     - +9398.0
-     - +78.8
+     - +276.4
+     - +77.1
+     - +9335.4
+     - +77.1
    * - egress (``out_valid``, ``out_desc``)
      - out of the slice
-     - +201.8
-     - +22.0
-     - +9260.8
-     - +22.0
+     - +174.8
+     - +24.9
+     - +9233.8
+     - +24.9
    * - configuration (``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``)
      - into the slice
-     - +245.0
-     - +71.8
-     - +9304.0
-     - +71.8
+     - +241.5
+     - +89.9
+     - +9300.5
+     - +89.9
    * - configuration (``cfg_ack``, ``cfg_rdata``)
      - out of the slice
-     - +179.8
-     - +81.6
-     - +9238.8
-     - +81.6
+     - +194.0
+     - +75.2
+     - +9253.0
+     - +75.2
    * - wake
      - into the slice
-     - +165.8
-     - +209.0
-     - +9224.8
-     - +209.0
+     - +163.7
+     - +214.3
+     - +9222.7
+     - +214.3
    * - busy
      - out of the slice
-     - +335.1
-     - +104.5
-     - +9394.1
-     - +104.5
+     - +333.4
+     - +96.7
+     - +9392.4
+     - +96.7
    * - reset (``rst_n``)
      - into the slice
-     - +128.9
-     - +73.9
-     - +9187.9
-     - +73.9
+     - +163.8
+     - +80.0
+     - +9222.8
+     - +80.0
    * - scan (``scan_en``, ``scan_in``)
      - into the slice
-     - +6.8
-     - +79.0
-     - +5490.8
-     - +78.5
+     - +13.3
+     - +93.5
+     - +5499.5
+     - +93.6
    * - scan (``scan_out``)
      - out of the slice
-     - +42.7
-     - +93.8
-     - +5576.7
-     - +93.5
+     - +25.9
+     - +89.8
+     - +5545.9
+     - +85.5
 
-The scan inputs are timed in ``func`` too, at the core's 425 ps input budget of the top's ports, and that path from ``scan_in[31]`` across the die into ``u_slice3`` is the tightest of the engine. The egress hold (+22.0 ps at FF) is the tightest functional boundary.
+The scan inputs are timed in ``func`` too, at the core's 425 ps input budget of the top's ports, and that path from ``scan_in[15]`` across the die into ``u_slice1`` is the tightest of the engine (+13.3 ps). The egress hold (+24.9 ps at FF) is the tightest functional boundary.
 
 Supply and bumps
 ----------------
@@ -183,29 +185,29 @@ The specification's drop limits count from the bumps, and the drop in the packag
      - 0.7%
      - 0.22% (1.39 mV)
      - 0.22% (1.40 mV)
-     - r09
+     - r15
    * - ``mre_top``
      - 1.8%
      - 0.84% (5.28 mV)
      - 0.80% (5.03 mV)
-     - r09
+     - r15
    * - engine, the two added
      - 2.5%
      - 1.06%
      - 1.02%
-     - r09
+     - r15
    * - sensor supply pins, at the top
      - 1%
-     - 0.44% (2.77 mV)
-     - 0.45% (2.85 mV)
-     - r09
+     - 0.43% (2.70 mV)
+     - 0.45% (2.81 mV)
+     - r15
 
-The power assumptions are 2 mW for each SRAM and 0.6 mA for the sensor at SS. Each slice draws 24.9 mW in the workload run, and the engine 103.8 mW.
+The power assumptions are 2 mW for each SRAM and 0.6 mA for the sensor at SS. Each slice draws 24.9 mW in the workload run, and the engine 102.2 mW (r15, 103.8 mW in release 1.0).
 
 Idle power
 ----------
 
-With ``clk`` running and no traffic or register access, the engine's standard cells draw 9.8% of their power in the sustained workload (2.93 mW against 29.78 mW, limit 15%), measured with the sign-off's power check in the testbench's idle and load windows (``make idle-power``, r09). Each slice stops its clock and falls to 3.3% of its load power, mostly leakage, while the spine keeps 30.4% of its own.
+With ``clk`` running and no traffic or register access, the engine's standard cells draw 5.1% of their power in the sustained workload (1.409 mW against 27.73 mW, limit 15%), measured with the sign-off's power check in the testbench's idle and load windows (``make idle-power``, r15; 9.8%, 2.93 against 29.78 mW, in release 1.0). Each slice stops its clock and falls to 3.3% of its load power, mostly leakage. The spine's 28 clock gates stop its wide data registers, and it falls to 13.1% of its own load (0.674 against 5.143 mW; 30.4% in release 1.0). Half of what it still draws idle is the clock tree above the gates and the slices' clock branch (0.338 mW), which runs for the free-running registers, the gates and the slices' own gates (``make spine-power``, r15).
 
 Reset sequence
 --------------
@@ -250,11 +252,11 @@ To re-key a sender, write its window entry. The commit is the newest write to th
 Scan
 ----
 
-The engine has 37 scan chains, 8 in each slice, 4 on ``clk`` in the spine and 1 on ``reg_clk``. The interface specification, section Test, gives their port numbers and the shift mode. The chains are stitched by location, so their order is read from the routed netlist in the hand-off views.
+The engine has 37 scan chains, 8 in each slice, 4 on ``clk`` in the spine and 1 on ``reg_clk``. The interface specification, section Test, gives their port numbers and the shift mode. The chains are stitched by location, the spine's gate by gate so that each clock gate's registers follow each other, so their order is read from the routed netlist in the hand-off views.
 
 State of sign-off
 -----------------
 
-Both levels are signed off. One ``make signoff`` from a clean checkout (run r09) gave SIGNOFF PASS for ``mre_slice`` and for ``mre_top``, and every own check passed in it: flat timing, scan shift, the four-state reset check, the drop at the sensor's pins, the idle ratio, the SLVT share and the floorplan. ``signoff/pending`` is empty. The release is named in the README, with the release bars' verdicts.
+Both levels are signed off. One ``make signoff`` from a clean checkout beside the project's folder (run r15, release 1.1) gave SIGNOFF PASS for ``mre_slice`` and for ``mre_top``, the lock check included, and every own check passed in it: flat timing, scan shift, the four-state reset check, the drop at the sensor's pins, the idle ratio, the spine's power and hold buffers, the SLVT share, the floorplan and the hand-off read-back. ``signoff/pending`` is empty. The release is named in the README, with the release bars' verdicts.
 
 Timing, power and drop that involve the SRAMs rest on their typical-only views, which are derated by 10% either way, and are estimates. The sensor's timing and current are those of the project's views, so the figures above hold only as long as the analog team's views agree with them.

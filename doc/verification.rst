@@ -270,6 +270,8 @@ The access term of a slice's ``busy`` goes to two places in the top: the slice's
 
 The sign-off's gate-level runs of the extended benches, on the synthesized and routed netlists of r09, passed at both levels (r10). The scan shift simulation was not run again, since neither it nor the netlists changed.
 
+The release 1.1 run (r15) is the first whole sign-off of these tests, on the gated spine. The slice's draw caught 30 of 30 and 20 of 20 in control logic, of which the top-level bench alone caught 30 and 19 (mutant 102 is left to the slice unit testbench). The top's draw caught 29 of 30 and 20 of 20, and its one survivor is again number 24, the access term of ``u_slice2``'s ``busy``. Three mutants of the top's draw sat on the spine's new gate enables in r12 and were caught or proved equivalent by the sign-off (``runs/r12-spine-clock-gates.rst``, section Mutants). The gate-level runs passed at both levels in the same run.
+
 Limits of the bench
 -------------------
 
