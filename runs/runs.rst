@@ -216,3 +216,23 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
      - -
      - -
+   * - r15-release-1-1
+     - mre_slice
+     - c56004d
+     - clean make signoff, SIGNOFF PASS, release 1.1
+     - +46.8
+     - 0
+     - +12.2
+     - 8 (adjusted capacity, free tracks left)
+     - 0
+     - 3,158
+   * - r15-release-1-1
+     - mre_top
+     - c56004d
+     - clean make signoff, SIGNOFF PASS, release 1.1
+     - +16.8
+     - 0
+     - +11.7
+     - 24 (adjusted capacity, free tracks left)
+     - 0
+     - 3,340

@@ -4,43 +4,57 @@ Moundbuilder-MRE is the multicast IPsec replication engine of a carrier router c
 
 ![Routed top level: four slices left and right of the spine, the sensor at its center](doc/layout.png)
 
-The figures below come from run r09 (`runs/r09-clean-signoff.rst`), one `make signoff` from a clean checkout of commit `676b81a` with an empty build folder: both levels from their sources to GDS, the whole sign-off of each level with its figures recorded, every own check, and the hand-off views. SRAM timing, power and drop rest on the macros' typical-only views and are estimates.
+The figures below come from run r15 (`runs/r15-release-1-1.rst`), one `make signoff` from a clean clone of commit `c56004d` beside the project's folder, with an empty build folder: both levels from their sources to GDS, the whole sign-off of each level with its figures recorded, every own check, and the hand-off views with their read-back. Release 1.0's figures come from r09 (commit `676b81a`). SRAM timing, power and drop rest on the macros' typical-only views and are estimates.
 
 ```
-SIGNOFF PASS mre_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS mre_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS mre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 ```
 
-**Both levels are signed off**, and every own check passed in the same run. The lock check had nothing to compare in the clean clone outside the project's folder, and `signoff lock` in the project passes.
+**Both levels are signed off**, the lock check included, and every own check passed in the same run.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.0 (r09) | Release 1.1 (r15) |
 |---|---|---|---|
-| Core clock 1.0625 GHz at SS, slice | setup slack at least 0 | +46.8 ps (hold at FF +12.2 ps) | r09 |
-| Core clock 1.0625 GHz at SS, top | setup slack at least 0 | +10.1 ps (hold at FF +8.4 ps) | r09 |
-| Flat timing across both levels, func and shift at SS and FF | no negative slack | +6.8 ps setup (func SS, a scan input into `u_slice3`), +8.5 ps hold (FF) | r09 |
-| Slice port budgets in the flat run | no negative slack at any port group | every group met, tightest functional one +22.0 ps (egress hold at FF), table in `doc/integration.rst` | r09 |
-| Sensor interface in the flat run | REQ 1 ns setup, reading 2.5 ns after the edge, alarm within one period | REQ +6.27 ns setup and +55.2 ps hold, DATA and DONE at least +4.60 ns, ALARM +925.9 ps against 941 ps | r09 |
-| Router and DRC markers | none | 0 and 0 at both levels | r09 |
-| Static IR, slice | 0.7% | 0.22% on each rail, fed at the top's M7 crossings | r09 |
-| Static IR, top | 1.8% | 0.84% VDD, 0.80% VSS | r09 |
-| Static IR, engine (slice and top added) | 2.5% | 1.06% VDD, 1.02% VSS | r09 |
-| IR at the sensor's supply pins | 1% | 0.44% VDD, 0.45% VSS | r09 |
-| Idle standard-cell power | at most 15% of full load | 9.8% over the engine (each slice 3.3%, the spine 30.4%) | r09 |
-| Egress throughput | 2.0 copies a cycle | 2.000 | r09 |
-| First copy | within 14 cycles | 11 cycles | r09 |
-| SLVT share | at most 32% of cells | 3.5% of the engine, at most 4.1% at one level | r09 |
-| Slice outline | 20,458 um2 | 20,457.7 um2 (150.336 x 136.080 um) | r09 |
-| Top outline | 104,637 um2 | 104,636.3 um2 (369.792 x 282.960 um), aspect 1.307 | r09 |
-| Slice utilization | 53% on the final layout | 53.5% | r09 |
-| Channel between slices | at most 10 um | 6.48 um | r01 |
-| Slice cells, placed | about 26,000 | 17,640 | r09 |
-| Spine cells, placed | about 16,000 | 19,200 (with 984 hold buffers) | r09 |
-| Engine cells, placed | about 120,000 | 89,760 (four slices and the spine) | r09 |
-| Coverage, lines and branches | 90% | 100% and 99.6% slice, 99.8% and 99.5% top | r09 |
-| Mutants caught, all and control | 85% and 70% | 100% and 95% slice (one counted by a hung run), 90% and 95% top; with the tests of r10, 100% and 100% slice, 96.7% and 100% top | r09, r10 |
-| Scan shift through every chain | all bits | 8 slice chains of 591 flops, 37 top chains | r09 |
+| Core clock 1.0625 GHz at SS, slice | setup slack at least 0 | +46.8 ps (hold at FF +12.2 ps) | +46.8 ps (hold at FF +12.2 ps), same slice layout |
+| Core clock 1.0625 GHz at SS, top | setup slack at least 0 | +10.1 ps (hold at FF +8.4 ps) | +16.8 ps (hold at FF +11.7 ps) |
+| Flat timing across both levels, func and shift at SS and FF | no negative slack | +6.8 ps setup (func SS, `scan_in[31]` into `u_slice3`), +8.5 ps hold (FF) | +13.3 ps setup (func SS, `scan_in[15]` into `u_slice1`), +11.7 ps hold (FF, a scan path inside the spine's return buffer 3) |
+| Slice port budgets in the flat run | no negative slack at any port group | every group met, tightest functional one +22.0 ps (egress hold at FF) | every group met, tightest functional one +24.9 ps (egress hold at FF), table in `doc/integration.rst` |
+| Sensor interface in the flat run | REQ 1 ns setup, reading 2.5 ns after the edge, alarm within one period | REQ +6.27 ns, DATA and DONE at least +4.60 ns, ALARM +925.9 ps against 941 ps | REQ +6.38 ns setup and +48.0 ps hold, DATA and DONE at least +4.26 ns, ALARM +929.8 ps against 941 ps |
+| Router and DRC markers | none | 0 and 0 at both levels | 0 and 0 at both levels |
+| Static IR, slice | 0.7% | 0.22% on each rail | 0.22% on each rail, fed at the top's M7 crossings |
+| Static IR, top | 1.8% | 0.84% VDD, 0.80% VSS | 0.84% VDD, 0.80% VSS |
+| Static IR, engine (slice and top added) | 2.5% | 1.06% VDD, 1.02% VSS | 1.06% VDD, 1.02% VSS |
+| IR at the sensor's supply pins | 1% | 0.44% VDD, 0.45% VSS | 0.43% VDD, 0.45% VSS |
+| Idle standard-cell power | at most 15% of full load | 9.8% over the engine (each slice 3.3%, the spine 30.4%) | 5.1% over the engine (each slice 3.3%, the spine 13.1%) |
+| Egress throughput | 2.0 copies a cycle | 2.000 | 2.000 |
+| First copy | within 14 cycles | 11 cycles | 12 cycles, in the latency run with the idle gap after each core reset that r10 added (11 before it) |
+| SLVT share | at most 32% of cells | 3.5% of the engine, at most 4.1% at one level | 3.3% of the engine, at most 3.34% at one level |
+| Slice outline | 20,458 um2 | 20,457.7 um2 (150.336 x 136.080 um) | the same |
+| Top outline | 104,637 um2 | 104,636.3 um2 (369.792 x 282.960 um), aspect 1.307 | the same |
+| Slice utilization | 53% on the final layout | 53.5% | 53.5% |
+| Channel between slices | at most 10 um | 6.48 um (r01) | the same floorplan |
+| Slice cells, placed | about 26,000 | 17,640 | 17,640 |
+| Spine cells, placed | about 16,000 | 19,200 (with 984 hold buffers) | 17,095 (with 178 hold buffers) |
+| Engine cells, placed | about 120,000 | 89,760 (four slices and the spine) | 87,655 |
+| Coverage, lines and branches | 90% | 100% and 99.6% slice, 99.8% and 99.5% top | the same |
+| Mutants caught, all and control | 85% and 70% | 100% and 95% slice (one counted by a hung run), 90% and 95% top | 100% and 100% slice (100% and 95% by the top-level bench alone, without the slice unit testbench), 96.7% and 100% top |
+| Scan shift through every chain | all bits | 8 slice chains of 591 flops, 37 top chains | 8 slice chains of 591 flops, 37 top chains |
 
-The slice moves most with the number of lists it walks at once (`ACTIVE_LISTS` in `rtl/mre_pkg.sv`). That number stands at 6, the top of its accepted range of 2 to 6 and the value that comes nearest the slice's 26,000-cell estimate (r01 counted both 4 and 6), so the engine stays below 120,000 cells. No logic was added to reach a size. The spine is above its estimate by its hold, port and repair buffers (13,367 cells after synthesis).
+Release 1.1's own targets, from the spine's power and area recovery:
+
+| Target | Limit | Release 1.0 (r09) | Release 1.1 (r15) |
+|---|---|---|---|
+| Spine idle standard-cell power | at most 15% of its own full load | 30.4% (2.191 of 7.197 mW) | 13.1% (0.674 of 5.143 mW) |
+| Engine idle standard-cell power | at most half of r09's, 1.465 mW | 2.926 mW | 1.409 mW |
+| Engine full-load standard-cell power, same window | not above 29.78 mW | 29.78 mW | 27.73 mW |
+| Spine cells, placed | at most 18,000 | 19,200 | 17,095 |
+| Spine hold buffers | at most 492 | 984 | 178 |
+| Slice margins | at least +46.8 / +12.2 ps | +46.8 / +12.2 ps | +46.8 / +12.2 ps |
+| Top margins | at least +10.1 / +8.4 ps | +10.1 / +8.4 ps | +16.8 / +11.7 ps |
+| Flat margins, both modes | at least +6.8 / +8.5 ps | +6.8 / +8.5 ps | +13.3 / +11.7 ps |
+| Hand-off read-back against the sign-off | within 18.8 ps | +40.9 ps against +10.1 ps (untraced) | +16.8 / +11.7 ps against the same +16.8 / +11.7 ps (func), +234.3 / +11.7 ps (shift); cause of the old gap traced in r13 |
+
+The slice moves most with the number of lists it walks at once (`ACTIVE_LISTS` in `rtl/mre_pkg.sv`). That number stands at 6, the top of its accepted range of 2 to 6 and the value that comes nearest the slice's 26,000-cell estimate (r01 counted both 4 and 6), so the engine stays below 120,000 cells. No logic was added to reach a size. The spine is above its 16,000 estimate by its port and repair buffers (12,705 cells after synthesis).
 
 ## Using it
 
@@ -53,7 +67,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, 
 | `make model` | The Murphi models of the anti-replay protocol (outside CI). |
 | `make handoff` | Both levels to GDS and their hand-off views: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, and the SDC of each mode. |
 | `make handoff-readback` | Reads every hand-off view back in a fresh session. |
-| `make signoff` | Every level from its sources, the whole sign-off of each level in turn with `--record`, every own check (flat timing, scan shift, four-state reset, sensor-pin drop, idle power, SLVT share, floorplan), and the hand-off views with their read-back. |
+| `make signoff` | Every level from its sources, the whole sign-off of each level in turn with `--record`, every own check (flat timing, scan shift, four-state reset, sensor-pin drop, idle power with the spine's and the engine's limits, the spine's power by kind, the hold buffers by class, SLVT share, floorplan), and the hand-off views with their read-back. |
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a clean clone. A stage is redone only when the content of its inputs changes.
 
@@ -69,23 +83,34 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 
 ## Status
 
-Closed: the specification and interface, the protocol models (`make model` passes, and each weakened bypass fails), the reference model, the RTL of both levels at full size (frozen at `decbcd9`), the testbench (twelve runs) and the slice unit testbench, both levels routed to GDS and signed off (SIGNOFF PASS at both, r09), flat timing across both levels, the slice budgets as met, scan shift, the four-state reset check, the sensor-pin drop, the idle power ratio, the SLVT share and the hand-off views, read back in a fresh session. `signoff/pending` is empty.
+Closed: the specification and interface, the protocol models (`make model` passes, and each weakened bypass fails), the reference model, the RTL of both levels at full size (the slice frozen at `decbcd9`; the spine's clock gates and input hold of release 1.1 in `2db1e32`, `4cc0e04` and `f644ea7`, each spine module proved equal to release 1.0 register by register by `make equiv-spine`, r12), the testbench (twelve runs, locked for release 1.1) and the slice unit testbench, both levels routed to GDS and signed off (SIGNOFF PASS at both, r15), flat timing across both levels, the slice budgets as met, scan shift, the four-state reset check, the sensor-pin drop, the idle power ratio, the spine's power and hold-buffer targets of release 1.1, the SLVT share and the hand-off views, read back in a fresh session and equal to the sign-off's timing. `signoff/pending` is empty.
 
 Open:
 
-- The top's setup margin in `func` rests on a scan input: `scan_in[31]` into `u_slice3` has +10.1 ps at the top and +6.8 ps flat, because `func` times the scan inputs at the core's 425 ps input budget. The functional paths have at least +44.8 ps.
-- One mutant of the top's draw survives, the access term of a slice's `busy`, which no input at the top's ports can show (`doc/verification.rst`, section Surviving mutants). The slice unit testbench catches it at the slice's ports. The tests that catch the other survivors of r09 came after release 1.0 and were judged by the function checks alone (r10), not by a whole run.
+- The top's setup margin in `func` rests on scan inputs: `scan_in[15]` into `u_slice1` has +13.3 ps flat (at the top alone the same path is the worst, at +16.8 ps), because `func` times the scan inputs at the core's 425 ps input budget. The worst functional path at the top is `in_desc[5]` into `u_ingress.skid_slice[1]`, at +51.2 ps (+44.8 ps in r09).
+- The flat run's worst scan output into the slices' boundary table fell from +42.7 ps (r09) to +25.9 ps (`u_slice2` to `scan_out[17]`, func SS). The flat run times output budgets in the layout tool's timer, which takes the early arrival of the reference register (r13), so its output figures read lower than OpenROAD's would.
+- One mutant of the top's draw survives, the access term of a slice's `busy`, which no input at the top's ports can show (`doc/verification.rst`, section Surviving mutants). The slice unit testbench catches it at the slice's ports. The slice's own draw counts 100% and 100% with the unit testbench and 100% and 95% by the top-level bench alone.
+- The equivalence proof of release 1.1 covers the five spine modules one by one with `scan_en` at 0, not the whole top; the wiring of `scan_en` to the gates rests on the testbench and the scan shift check.
+- The hand-off read-back covers the top's views at SS and FF. The slice's hand-off SPEF and constraints are still written by the layout tool and are not read back, and neither are the typical views.
 - Egress turns are specified and checked only while one port is stalled. The interface gives no bound for both ports ready.
 - The walker channel between the slice's node banks stays empty (the banks are wired across it, and timing is met).
 - SRAM timing, power and drop rest on typical-only views and are estimates.
 
+## Release 1.1
+
+Release 1.1 is tagged `v1.1`. Its figures come from run r15, the clean `make signoff` of commit `c56004d` from a clone beside the project's folder, so the lock was compared inside the recorded run. The commits after `c56004d` up to the tag change only the CI entry, documents, run records and `runs/signoff.csv`, which the run wrote.
+
+What changed from 1.0: the spine gates the clocks of its wide data registers through 28 clock gates (`doc/plan.rst`, section Spine clock gates), holds the descriptor's fields at 0 while `in_valid` is low, and keeps its return entries in packed vectors; the top's flow places each gate at its registers, stitches the spine's scan chains gate by gate, repairs hold with the kit's delay cells and buffers the west channel's ports at the spine's edge (r14); the top's hand-off SPEF comes from the sign-off's extractor and its port budgets are resolved on it (r13). The behaviour at every port is unchanged: the locked testbench passes as it stands. The slice is unchanged.
+
+What is signed off: both levels, `mre_slice` and `mre_top`, with SIGNOFF PASS in one run, the lock check included, and every own check. What stays open is listed under Status above, and none of it is a sign-off item. Every target of release 1.1 is met (second table above), and no margin of r09 was given away.
+
+The release bars were applied to the same build afterwards, one level at a time (`signoff run signoff/LEVEL.toml --release`), since they refuse a run that records its figures, and the record check passed in both, so every recorded figure lies within its tolerance of this run:
+
+```
+SIGNOFF PASS mre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS mre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+```
+
 ## Release 1.0
 
-Release 1.0 is commit `669c7cf`, tagged `v1.0`. Its figures come from run r09, the clean `make signoff` of commit `676b81a`, and the commits between the two change only documents and run records. The testbench checks of r10 came after it. What is signed off: both levels, `mre_slice` and `mre_top`, with SIGNOFF PASS in one run, and every own check. What stays open is listed under Status above, and none of it is a sign-off item.
-
-The release bars were applied to the same build afterwards, one level at a time (`signoff run signoff/LEVEL.toml --release`), since they refuse a run that records its figures:
-
-```
-SIGNOFF PASS mre_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS mre_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
-```
+Release 1.0 is commit `669c7cf`, tagged `v1.0`, and stays buildable from that tag. Its figures come from run r09, the clean `make signoff` of commit `676b81a`, and are in the first table above. The release bars on its build gave SIGNOFF PASS `mre_slice` (28 passed) and `mre_top` (29 passed), with the lock not applicable in a clone outside the project's folder.
