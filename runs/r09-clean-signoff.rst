@@ -8,7 +8,7 @@ r09: clean make signoff of both levels
    SIGNOFF PASS mre_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS mre_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-Both levels are signed off. ``signoff/pending`` is empty. The lock check had nothing to compare in the clean clone, which lies outside the project's folder (``there is no ../shared/lock``), so the locked limits were compared by ``signoff lock`` in the project itself (``LOCK PASS``) and by CI. Both levels meet their outline goals (``die_area_um2`` 20,457.7 of 20,458 and 104,636.3 of 104,637 um2). The recorded figures are in ``runs/signoff.csv``.
+Both levels are signed off. ``signoff/pending`` is empty. The lock check had nothing to compare in the clean clone, which lies outside the project's folder (the sign-off found no lock folder beside it), so the locked limits were compared by ``signoff lock`` in the project itself (``LOCK PASS``) and by CI. Both levels meet their outline goals (``die_area_um2`` 20,457.7 of 20,458 and 104,636.3 of 104,637 um2). The recorded figures are in ``runs/signoff.csv``.
 
 .. image:: r09_top_final.png
    :width: 700
