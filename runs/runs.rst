@@ -236,3 +236,24 @@ Each row is one run of the flow that decided something. The record of each run i
      - 24 (adjusted capacity, free tracks left)
      - 0
      - 3,340
+
+Releases
+--------
+
+Each release is named by its own commit, so a clone without tags finds it. The run gives the figures, and its commit is the one that the clean ``make signoff`` built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run
+     - Run's commit
+   * - 1.0
+     - 669c7cf
+     - r09-clean-signoff
+     - 676b81a
+   * - 1.1
+     - 0112cdb
+     - r15-release-1-1
+     - c56004d

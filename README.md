@@ -98,7 +98,7 @@ Open:
 
 ## Release 1.1
 
-Release 1.1 is tagged `v1.1`. Its figures come from run r15, the clean `make signoff` of commit `c56004d` from a clone beside the project's folder, so the lock was compared inside the recorded run. The commits after `c56004d` up to the tag change only the CI entry, documents, run records and `runs/signoff.csv`, which the run wrote.
+Release 1.1 is commit `0112cdb`. Its figures come from run r15, the clean `make signoff` of commit `c56004d` from a clone beside the project's folder, so the lock was compared inside the recorded run. The commits after `c56004d` up to `0112cdb` change only the CI entry, documents, run records and `runs/signoff.csv`, which the run wrote. A clone may carry the tag `v1.1` on that commit, but nothing in the build depends on a tag.
 
 What changed from 1.0: the spine gates the clocks of its wide data registers through 28 clock gates (`doc/plan.rst`, section Spine clock gates), holds the descriptor's fields at 0 while `in_valid` is low, and keeps its return entries in packed vectors; the top's flow places each gate at its registers, stitches the spine's scan chains gate by gate, repairs hold with the kit's delay cells and buffers the west channel's ports at the spine's edge (r14); the top's hand-off SPEF comes from the sign-off's extractor and its port budgets are resolved on it (r13). The behaviour at every port is unchanged: the locked testbench passes as it stands. The slice is unchanged.
 
@@ -113,4 +113,4 @@ SIGNOFF PASS mre_top: 30 passed; not applicable: frozen, antenna, rebuilt, fault
 
 ## Release 1.0
 
-Release 1.0 is commit `669c7cf`, tagged `v1.0`, and stays buildable from that tag. Its figures come from run r09, the clean `make signoff` of commit `676b81a`, and are in the first table above. The release bars on its build gave SIGNOFF PASS `mre_slice` (28 passed) and `mre_top` (29 passed), with the lock not applicable in a clone outside the project's folder.
+Release 1.0 is commit `669c7cf` and stays buildable from that commit. Its figures come from run r09, the clean `make signoff` of commit `676b81a`, and are in the first table above. The release bars on its build gave SIGNOFF PASS `mre_slice` (28 passed) and `mre_top` (29 passed), with the lock not applicable in a clone outside the project's folder.
