@@ -201,6 +201,48 @@ Performance
 * A slice with no work stops its clock and keeps its state, so the length of an idle time changes nothing that follows it. Two runs that differ only in how many cycles the engine stays idle, with no descriptor, copy or register access in progress, send every later copy the same number of cycles after its descriptor is accepted.
 * Each slice holds ``ACTIVE_LISTS`` (6) list contexts. A descriptor that has passed its window check waits while all contexts are busy. The walker works on two lists at a time, in the order in which they were admitted, and a list that has read ``QUOTA`` nodes while another list waits goes to the back of that order. A list whose next node has not yet been read by an older list of its group gives up its turn. A node takes two cycles of the template port. With every context holding a list and the egress ready, a waiting descriptor takes a context within 2 x ``ACTIVE_LISTS`` x ``QUOTA`` x ceil(r / (2 x ``QUOTA``)) + 32 cycles, where r is the number of receivers that the shortest active list has left.
 
+Egress share
+~~~~~~~~~~~~
+
+This section holds while both egress ports are ready at every edge. A slice is loaded while it has a copy at the head of its return entries in the spine, and the spine takes that copy by loading it into one egress port. The wait of a slice is the number of cycles from the edge at which a copy becomes the head of its return entries to the edge at which the spine takes it. With both ports ready, a copy taken at one edge is transferred at the next, so the wait is also the distance in edges between two transfers of the slice.
+
+Port 0 keeps the slice whose copy it took at the previous edge for as long as that slice stays loaded. This slice is the owner of port 0. Port 1 takes the other loaded slices in the order 0, 1, 2, 3, 0, starting after the slice that it took last and skipping the owner. A slice builds at most one copy a cycle, so the owner keeps port 0 while it builds one copy every cycle or has copies queued in the spine.
+
+.. list-table:: Share and wait with both ports ready, over any 6 consecutive edges
+   :header-rows: 1
+
+   * - Loaded slices
+     - Owner
+     - Each other loaded slice
+     - Owner's share of the copies
+     - Share of each other slice
+     - Wait of the owner
+     - Wait of each other slice
+   * - 4
+     - one copy at every edge on ``eg0``
+     - one copy at every third edge on ``eg1``
+     - 50%
+     - 16.7%
+     - 1 cycle
+     - 3 cycles
+   * - 3
+     - one copy at every edge on ``eg0``
+     - one copy at every second edge on ``eg1``
+     - 50%
+     - 25%
+     - 1 cycle
+     - 2 cycles
+
+Both ports transfer at every edge in both cases, which is the engine's two copies a cycle. Whatever the loads, a loaded slice waits at most 3 cycles while both ports are ready. These figures count from the second edge at which both ports are ready, because a port that was stalled may still hold a second copy, which it transfers at that edge.
+
+Which slice owns port 0 depends on the history of the traffic and not on the loads:
+
+* After the engine has been idle, the first slice to be loaded takes port 0, and it keeps the port while it stays loaded. Of two slices loaded at one edge, port 0 takes the first after the slice that it took last, in the order 0, 1, 2, 3, 0.
+* When both ports become ready at one edge after a stall, port 0 keeps the slice of the copy that it transfers at the second edge.
+* When the owner is no longer loaded, port 0 takes the first loaded slice after it in the order 0, 1, 2, 3, 0, skipping the slice whose copy port 1 transfers at the same edge as the owner's last copy. That slice is then the owner.
+
+A slice that stays loaded therefore has all of port 0 for as long as it has copies, while the others share port 1. For example, a 2,048-receiver list can hold port 0 for 2,048 cycles.
+
 Register port
 -------------
 
