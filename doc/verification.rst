@@ -23,6 +23,8 @@ Files
      - file list, relative to the repository root
    * - ``tb/unit/slice_tb.sv``
      - slice unit testbench, which drives the ports of ``mre_slice`` alone (see Slice unit testbench)
+   * - ``tb/egress_share_tb.sv``
+     - egress share testbench, which drives ``mre_top`` through its ports with both egress ports ready (see Egress share testbench)
 
 Running
 -------
@@ -204,6 +206,30 @@ Slice unit testbench
 
 You run it with ``tests/cases/slice_unit.sh`` (seeds 7, 1 and 2), and the sign-off of ``mre_slice`` runs it with seeds 7 and 2 beside ``mre_tb`` (the ``[[extra_bench]]`` entry in ``signoff/mre_slice.toml``). Each seed takes about 0.2 s.
 
+Egress share testbench
+~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/egress_share_tb.sv`` checks *Moundbuilder-MRE interface*, section Egress share, at the ports of ``mre_top``. It gives each slice one group whose list is one node that points to itself, so that a descriptor with a count of n sends n copies, and tells the slices apart by the receiver tag and the handle of each copy. The four descriptors are sent back to back, starting at slice ``seed`` mod 4, and each list is long enough to keep its slice loaded through the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Stimulus and check
+   * - ``idle_start``
+     - Both ports ready from before the first descriptor. The first slice must own ``eg0``.
+   * - ``stalled_start``
+     - Both ports stalled for 60 cycles after the last descriptor, then opened at one edge. The owner is the slice that ``eg0`` transfers at the second open edge, and the window starts at the third.
+   * - ``handover``
+     - The first slice gets a 150-copy list and the others 600. It must own ``eg0`` over a window of 96 edges with four slices loaded. After its last copy, ``eg0`` must pass to the first slice after it that ``eg1`` did not transfer at that edge, and a window of 300 edges is judged with three slices loaded.
+
+In each window, both ports must transfer at every edge, ``eg0`` must carry only the owner, and ``eg1`` must take the next loaded slice after the one it took at the previous edge, skipping the owner. Each slice's count over the window and its longest distance between two transfers must equal the table's figures, and no wait may exceed 3 cycles. Every run then drains the engine, and each slice must have sent exactly its list. The run prints each slice's count on each port, its share and its longest wait, and ends with ``BENCH FAIL`` and a fatal error if any of these is not met.
+
+You run it with ``tests/cases/egress_share.sh``, which ``make ci`` also runs, on four starts (``idle_start`` with seeds 1 and 4, ``stalled_start`` with seed 2 and ``handover`` with seed 3). The sign-off of ``mre_top`` runs the same four in its coverage and mutants checks (the ``[[extra_bench]]`` entry in ``signoff/mre_top.toml``). Its bench and gate-level checks run only ``mre_tb``, so this bench is not run on the netlists. Each run takes about 0.04 s in Verilator.
+
+The bench was seen to fail on two changed inputs, built in a scratch folder outside the repository. A copy of the bench with the wait bound set to 2 cycles failed in ``idle_start`` with ``slice 0 waited up to 3 cycles, stated 3, bound 2``, and the same for slices 2 and 3. A copy of the arbiter in which port 0 no longer prefers the slice that only it can take failed in every run: ``eg0`` then took all four slices in turn, each slice sent 25% of the copies (75 on each port in 300 edges) and waited at most 2 cycles, and the bench reported the owner and rotation errors and the share of every slice.
+
 Figures
 ~~~~~~~
 
@@ -281,7 +307,7 @@ Limits of the bench
 * The spine reads each slice's ``busy`` into its ``STATUS``, but the register port makes one access at a time, so ``STATUS`` is never read while a slice still holds a register access. The access term of ``busy`` is seen only at the ports of ``mre_slice``, which the slice unit testbench drives.
 * Shift mode is not run by this bench, since the interface defines nothing but shifting there. Capture mode is run only in ``sensor``.
 * The interface does not say which free context a list takes. The placement rounds reach every pair of contexts only in a slice that takes the lowest free one, and they vary the placement whatever the rule.
-* Egress turns are checked only while ``eg1`` is stalled. The interface gives no bound on how long a slice may wait while both ports are ready, so the arbiters are not judged then, and ``eg1`` is never checked alone.
+* Egress turns are checked only while ``eg1`` is stalled, and ``eg1`` is never checked alone. With both ports ready, the egress share testbench checks the share and the wait with four and with three slices loaded. The bound of 3 cycles for any loads is not run with one or two slices loaded, or with loads that change from cycle to cycle.
 * The egress turn rounds assume that the copies of slices 0 to 2 are waiting in the spine while each has more than 12 to go, because a slice builds one copy a cycle and ``eg0`` takes at most one a cycle from three slices. They cannot see the second copy that ``eg1`` holds behind the one it shows.
 * A window rewrite under traffic is predicted only where the descriptors in flight would be stale against the new window, so their own window updates cannot be told apart. The runs keep to that case.
 * Reserved bits of the status registers are not checked, and neither is ``STATUS`` during traffic beyond the busy and list fields in ``registers``.

@@ -53,6 +53,7 @@ step model-tests python3 -m pytest -q tests
 step lock signoff lock
 step reset-xcheck make reset-xcheck
 signoff_step slice-function signoff/mre_slice.toml -j 8 --out build/signoff/mre_slice.function --only lock,design,bench,coverage,mutants
+step egress-share bash tests/cases/egress_share.sh
 signoff_step top-function signoff/mre_top.toml -j 8 --out build/signoff/mre_top.function --only lock,design,bench,coverage,mutants
 step slice-global-place make place-slice-global THREADS=4
 step slice-equivalence make equiv-slice-global THREADS=4

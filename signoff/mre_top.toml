@@ -42,6 +42,14 @@ lef = "build/mre_slice/handoff/mre_slice.lef"
 gds = "build/mre_slice/handoff/mre_slice.gds"
 lib = { slow = "build/mre_slice/handoff/mre_slice_slow.lib", typical = "build/mre_slice/handoff/mre_slice_typical.lib", fast = "build/mre_slice/handoff/mre_slice_fast.lib" }
 
+# Egress share with both ports ready, on the top's ports: from an idle engine, after a stall of both ports and
+# across a change of the port 0 owner
+[[extra_bench]]
+top = "egress_share_tb"
+files = ["tb/egress_share_tb.sv"]
+plusargs = ["+test=idle_start +seed=1", "+test=idle_start +seed=4", "+test=stalled_start +seed=2", "+test=handover +seed=3"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
