@@ -1,7 +1,7 @@
 Moundbuilder-MRE design review
 ==============================
 
-Before design work started, the plan was reviewed against the requirements and the specification's limits, independently of its writing. Each finding was worked through as a concrete case and kept only if the case fails. Rows R1 to R13 are those findings. Rows C1 to C7 were found later by working further cases through the plan, and were reviewed in the same way. Every row gives the outcome in this design and the test or run that covers it. The testbench runs are described in :doc:`verification` and the models in :doc:`models`.
+Before design work started, the plan was reviewed against the requirements and the specification's limits, independently of its writing. Each finding was worked through as a concrete case and kept only if the case fails. Rows R1 to R13 are those findings. Rows C1 to C9 were found later by working further cases through the plan, and were reviewed in the same way. Row C10 was found on the release 1.1 design, and its fix is left to the next release. Every row gives the outcome in this design and the test or run that covers it. The testbench runs are described in :doc:`verification` and the models in :doc:`models`.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,8 @@ Before design work started, the plan was reviewed against the requirements and t
      - The walker's pointer chase (node SRAM to bank select to pointer mux to four banks' address pins in one cycle) was the planned critical path, but the template port takes one receiver a cycle, so a list can use a node only every two cycles and the combinational loop buys nothing.
      - The next pointer is registered in the list context and the next node is read one cycle later. The remaining single-cycle SRAM-to-SRAM paths are the speculative head read and the template address, given in the plan, section SRAM-to-SRAM paths.
      - Slice unit test at 1.000 copies a cycle on one list, and the workload run's egress figure.
+   * - C10
+     - moderate
+     - All four slices loaded, both egress ports ready. Slice 1 sends first after an idle time, takes ``eg0`` and keeps it, because port 0 prefers the slice that only it can take, which is always the one it took at the previous edge. Slice 1 then sends 50% of the copies, one at every edge, while slices 0, 2 and 3 share ``eg1`` at 16.7% each and wait 3 cycles between copies. A 2,048-receiver list holds ``eg0`` for 2,048 cycles, and which slice gets it depends on the order of earlier traffic, not on the loads. Nothing is lost or reordered and the engine still sends two copies a cycle, but the merge is not fair.
+     - None in this release, whose RTL is unchanged, and *Moundbuilder-MRE interface*, section Egress share, states the behaviour. For the next release, port 0 takes its round-robin choice among every slice it may take, and falls back to a slice that only it can take when its choice would leave port 1 without a slice. With four slices loaded, the egress share testbench measured on a copy of the arbiter so changed, outside the released RTL, a transfer on both ports at every edge, 25% of the copies for each slice and a longest wait of 2 cycles.
+     - Egress share testbench (``tb/egress_share_tb.sv``), which checks the stated shares, waits and owner changes. For the fix, the same bench with the figures of the new statement, and the workload run's egress figure.
