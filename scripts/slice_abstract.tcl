@@ -15,17 +15,6 @@ foreach sram $srams {
 }
 read_db $build/$source.odb
 
-# Write one mode's constraints in a session of their own, with the port budgets resolved against the routed tree
-if {[info exists ::env(VIEW_MODE)]} {
-  set mode $::env(VIEW_MODE)
-  set ::clock_tree_built 1
-  read_sdc [dict get [list func $sdc_func shift $sdc_shift] $mode]
-  set_propagated_clock [all_clocks]
-  write_sdc $views/mre_slice.$mode.sdc
-  puts "abstract: wrote the $mode constraints in $views"
-  exit
-}
-
 # Time without the spine's driving cell, which would be counted into every arc
 set source_sdc [open $sdc_func]
 set text [read $source_sdc]
@@ -37,14 +26,11 @@ foreach line [split $text "\n"] {
 }
 close $out
 
-# Time the placed slice on estimated wires, the routed one behind its tree on extracted wires
+# Time the placed slice on estimated wires, the routed one behind its tree on the hand-off's parasitics
 if {$routed} {
   set ::clock_tree_built 1
   read_sdc $views_sdc
   set_propagated_clock [all_clocks]
-  source $platform/setRC.tcl
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $views/mre_slice_$corner.spef
   read_spef $views/mre_slice_$corner.spef
 } else {
   read_sdc $views_sdc
