@@ -76,23 +76,27 @@ slvt-share:
 # Read the hand-off views back as an integrator would, the GDS in the layout viewer's library and the rest in the timer
 # Time them in OpenROAD, the sign-off's own timer, so that a difference from the sign-off's figures lies in the views.
 VIEW_TIMER_RUN = $(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS)
+READBACK_LEVELS ?= mre_slice mre_top
 handoff-readback:
-	@mkdir -p $(CHECKS)/handoff_readback
+	@rm -rf $(CHECKS)/handoff_readback && mkdir -p $(CHECKS)/handoff_readback
 	@status=0; \
 	python3 scripts/signoff_runs.py build/signoff/mre_slice build/mre_slice/final.def build/signoff/mre_top build/mre_top/final.def \
-	  build/signoff/mre_top build/mre_slice/handoff/mre_slice_slow.lib build/signoff/mre_top build/mre_slice/handoff/mre_slice_fast.lib \
+	  $(foreach view,mre_slice.lef mre_slice_slow.lib mre_slice_typical.lib mre_slice_fast.lib,build/signoff/mre_top build/mre_slice/handoff/$(view)) \
 	  || { echo "read views: a sign-off run did not judge the layout or the slice views as built"; status=1; }; \
 	$(KLAYOUT_PYTHON) scripts/read_gds.py || status=1; \
-	for mode in func shift; do \
-	  for corner in slow fast; do \
-	    log=$(CHECKS)/handoff_readback/$${mode}_$$corner.log; \
-	    echo "read views: $$mode at $$corner, log in $$log"; \
-	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_OUT=$(CHECKS)/handoff_readback \
-	      $(VIEW_TIMER_RUN) scripts/read_views.tcl > $$log 2>&1 || status=1; \
-	    grep -E '^(read views|READ VIEWS)' $$log | sed 's/^/  /'; \
-	    grep -q "^READ VIEWS PASS" $$log || { echo "  read views: $$mode at $$corner did not pass, see $$log"; status=1; }; \
-	    if grep -E 'STA-[0-9]+\] .* not found' $$log; then echo "  read views: the constraints name objects that the netlist lacks"; status=1; fi; \
+	for level in $(READBACK_LEVELS); do \
+	  for mode in func shift; do \
+	    for corner in slow typical fast; do \
+	      log=$(CHECKS)/handoff_readback/$${level}_$${mode}_$$corner.log; \
+	      echo "read views: $$level $$mode at $$corner, log in $$log"; \
+	      VIEW_LEVEL=$$level VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_OUT=$(CHECKS)/handoff_readback \
+	        $(VIEW_TIMER_RUN) scripts/read_views.tcl > $$log 2>&1 || status=1; \
+	      grep -E '^(read views|READ VIEWS)' $$log | sed 's/^/  /'; \
+	      grep -q "^READ VIEWS PASS" $$log || { echo "  read views: $$level $$mode at $$corner did not pass, see $$log"; status=1; }; \
+	      if grep -E 'STA-[0-9]+\] .* not found' $$log; then echo "  read views: the constraints name objects that the netlist lacks"; status=1; fi; \
+	    done; \
 	  done; \
 	done; \
+	python3 scripts/readback_summary.py --dir $(CHECKS)/handoff_readback --levels $(READBACK_LEVELS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "HANDOFF READBACK FAIL"; exit 1; fi; \
-	echo "HANDOFF READBACK PASS: GDS, LEF, Liberty, netlist, SPEF and both modes' SDC at SS and FF"
+	echo "HANDOFF READBACK PASS: GDS, LEF, Liberty, netlist, SPEF and both modes' SDC of $(READBACK_LEVELS) at SS, TT and FF"
