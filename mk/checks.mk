@@ -7,7 +7,7 @@ CHECK_TOP_NETLIST := build/mre_top/final.v
 CHECK_MODELS := views/fakeram7_256x32.sv views/fakeram_256x64.sv views/fakeram_256x128.sv \
                 views/tsensor_stim_pkg.sv views/tsensor.sv
 
-.PHONY: flat-timing scan-shift sensor-ir idle-power spine-power hold-buffers slvt-share handoff-readback
+.PHONY: flat-timing scan-shift sensor-ir idle-power spine-power hold-buffers slvt-share handoff-readback clock-insertion
 
 # Time both levels flat, each mode at SS and FF
 flat-timing:
@@ -100,3 +100,23 @@ handoff-readback:
 	python3 scripts/readback_summary.py --dir $(CHECKS)/handoff_readback --levels $(READBACK_LEVELS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "HANDOFF READBACK FAIL"; exit 1; fi; \
 	echo "HANDOFF READBACK PASS: GDS, LEF, Liberty, netlist, SPEF and both modes' SDC of $(READBACK_LEVELS) at SS, TT and FF"
+
+# Time the clock arrivals behind each gate and at the slice pins on the top's sign-off layout and extraction
+INSERTION_TIMER_RUN = $(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS)
+clock-insertion:
+	@rm -rf $(CHECKS)/clock_insertion && mkdir -p $(CHECKS)/clock_insertion
+	@status=0; \
+	python3 scripts/signoff_runs.py build/signoff/mre_top build/mre_top/final.def \
+	  build/signoff/mre_top build/mre_slice/handoff/mre_slice_slow.lib build/signoff/mre_top build/mre_slice/handoff/mre_slice_fast.lib \
+	  || { echo "clock insertion: the top's sign-off run did not judge the layout or the slice views as built"; status=1; }; \
+	for corner in SS FF; do \
+	  log=$(CHECKS)/clock_insertion/$$corner.log; \
+	  echo "clock insertion: $$corner, log in $$log"; \
+	  INSERTION_CORNER=$$corner INSERTION_OUT=$(CHECKS)/clock_insertion/$$corner.tsv \
+	    $(INSERTION_TIMER_RUN) scripts/clock_insertion.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(clock insertion: (read|worst|.* clocks no register)|CLOCK INSERTION)' $$log | sed 's/^/  /'; \
+	  grep -q '^CLOCK INSERTION PASS' $$log || { echo "  clock insertion: $$corner did not pass, see $$log"; status=1; }; \
+	done; \
+	python3 scripts/insertion_summary.py --dir $(CHECKS)/clock_insertion || status=1; \
+	if [ $$status -ne 0 ]; then echo "CLOCK INSERTION FAIL"; exit 1; fi; \
+	echo "CLOCK INSERTION PASS: clk behind every gate and at every slice pin, and reg_clk, at SS and FF"

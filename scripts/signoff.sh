@@ -104,6 +104,7 @@ done
 
 # Run the checks that the sign-off doesn't make
 step flat-timing make flat-timing
+step clock-insertion make clock-insertion
 step scan-shift make scan-shift
 step reset-xcheck make reset-xcheck
 step sensor-ir make sensor-ir
