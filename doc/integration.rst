@@ -26,33 +26,51 @@ Hand-off views
    * - SDC
      - ``mre_top.func.sdc``, ``mre_top.shift.sdc``, with each port budget counted from a named register clock pin
 
-Sign-off judges SS and FF. The typical views are written for the chip's own runs and were not judged. The Liberty views are timed without a driving cell at the ports, so that the clock port's driver is not counted into every arc.
+Sign-off judges SS and FF. The typical views are written for the chip's own runs, and the read-back below compares them with the sign-off's timing at TT, which it reports without a limit. The Liberty views are timed without a driving cell at the ports, so that the clock port's driver is not counted into every arc.
 
 The top's netlist instantiates ``mre_slice`` four times. For a flat timing run of the chip you read the top's netlist and SPEF together with those of the slice, the slice's once for each instance (``read_spef -path``). In a hierarchical run the slice's Liberty view stands in for the slice.
 
-The top's SPEF is extracted by OpenROAD with the kit's RC rules and via resistances, as the sign-off extracts it, and is the same file at every corner because ASAP7 has one set of rules. The constraints count each port budget from the clock pin of the register nearest the mean clock arrival (``-reference_pin``). That register is chosen on the extracted wires at SS, and it is the one that the top's sign-off chose in its SS sessions. If you read the constraints with no parasitics, or with an extraction of your own, the budgets keep that register but its arrival moves with your wires. The release 1.0 views had the SPEF of the layout tool's own extraction and a register chosen without parasitics, and their worst setup at SS read 30.8 ps better than the sign-off's (run r13).
+The SPEF of each level is extracted by OpenROAD with the kit's RC rules and via resistances, as the sign-off extracts it, and is the same file at every corner because ASAP7 has one set of rules. The Liberty views of each level are written on that SPEF. The constraints count each port budget from the clock pin of the register nearest the mean clock arrival (``-reference_pin``). That register is chosen on the extracted wires at SS, and it is the one that the level's sign-off chose in its SS sessions (``u_walker.context_older[4][1]`` in the slice). If you read the constraints with no parasitics, or with an extraction of your own, the budgets keep that register but its arrival moves with your wires. The release 1.0 views had the SPEF of the layout tool's own extraction and a register chosen without parasitics, and their worst setup at SS read 30.8 ps better than the sign-off's (run r13).
 
-``make handoff-readback`` reads every view back in a fresh session, as you would: both GDS files in the layout viewer's library, and the LEFs, the Liberty views and the top's netlist with its SPEF and each mode's constraints in OpenROAD's timer at SS and FF. In the release 1.1 run (r15) its worst slacks equal the top's sign-off to 0.1 ps:
+``make handoff-readback`` reads every view back in a fresh session, as you would: both GDS files in the layout viewer's library, and the LEFs, the Liberty views and each level's netlist with its SPEF and each mode's constraints in OpenROAD's timer at SS, TT and FF, the top with the slices as their Liberty view. The sign-off judges SS and FF, and it also reports the worst slack at TT, so the typical views are compared with that figure. On the views of this release's hand-off flow and the sign-off runs of a rebuild of release 1.1 (commit ``0112cdb``, sign-off figures equal to run r15's), the read-back gave:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
+   * - Level and mode
      - Setup at SS (ps)
+     - Setup at TT (ps)
+     - Hold at TT (ps)
      - Hold at FF (ps)
-   * - ``func``
-     - +16.8
-     - +11.7
-   * - ``shift``
-     - +234.3
-     - +11.7
+   * - ``mre_slice``, ``func``
+     - +46.8 (sign-off +46.8)
+     - +193.0 (+193.8)
+     - +22.5 (+22.5)
+     - +13.8 (+13.8)
+   * - ``mre_slice``, ``shift``
+     - +5520.9 (+5520.9)
+     - +5652.0 (+5652.8)
+     - +22.5 (+21.2)
+     - +13.8 (+12.2)
+   * - ``mre_top``, ``func``
+     - +16.8 (+16.8)
+     - +150.8 (+149.0)
+     - +18.3 (+19.9)
+     - +11.7 (+11.7)
+   * - ``mre_top``, ``shift``
+     - +234.3 (+234.3)
+     - +442.1 (+441.2)
+     - +19.3 (+19.9)
+     - +11.7 (+11.7)
 
-The check fails when a figure is more than 2% of the clock period (18.8 ps) away from the sign-off's, when an endpoint has no setup check, or when a loaded net has no parasitics. Note these differences when you time the views yourself:
+The top's figures were read with the slice views that the top was built and signed off with, those of release 1.1. The slice views of release 1.1 (the layout tool's extraction, and constraints written without parasitics) read +41.2 ps setup at SS against the slice's sign-off +46.8 ps.
+
+The check fails when a setup or hold figure at any corner is more than 2% of the clock period (18.8 ps) away from the sign-off's of the same mode and corner, when a typical figure lies outside the slow and fast ones, when an endpoint has no setup check, when a loaded net has no parasitics, or when a level's whole sign-off run did not judge the layout and slice views in the build. Note these differences when you time the views yourself:
 
 * OpenSTA passes no rising edge through an ASAP7 clock gate (``ICG``) whose ``SE`` is held at 1, so in ``shift`` it leaves every register behind a clock gate untimed (7,499 endpoints of the top in release 1.0, before the spine had gates of its own; not counted again). The read-back reads copies of the kit's SEQ views, in ``build/mre_top/sta_libs/``, in which each clock gate's first CLK to GCLK arc has no condition. Use them, or check that your timer clocks those registers.
 * At FF the sign-off chooses another reference register, so on release 1.0's views ``func`` setup at FF read +212.4 ps with these constraints against the sign-off's +214.6 ps (r13; not measured again on release 1.1's). Hold is not affected.
 * Timers differ in which arrival of the reference register they take for an output budget. OpenROAD takes the late arrival at the capture edge, and the layout tool's timer the early one, so on release 1.0's views the worst output port at SS read +92.4 ps in the first and +29.6 ps in the second (``scan_out[16]``, r13).
-* The slice's SPEF and constraints are still written by the layout tool, the SPEF from its own extraction and the constraints without parasitics, so they carry the faults that r13 found in the top's release views. They are not read back. The flat runs of r09 and r15 read the sign-off's own extraction of both levels instead.
+* The SPEF of every corner is the same extraction, so a SPEF of the wrong corner cannot be told apart, and the constraints are written once for all corners. The Liberty views of the top are checked for their pins and through the top's timing at each corner, and each level's LEF for its outline and pins only.
 
 The sensor is a black box whose views are written by the project from the sensor's specification:
 
@@ -77,7 +95,28 @@ Timing at the ports
 
 The port budgets are in :doc:`plan`, section Timing constraints. They count from the mean arrival of ``clk`` (or ``reg_clk``) at the engine's registers, not from the clock pin. When you balance the chip's clock tree, take the engine's insertion delay behind its ``clk`` pin into account, so that the forwarding pipeline's registers and the engine's registers see the same edge. Otherwise the difference comes out of the budgets. The mean arrival of ``clk`` at the spine's port registers is 438.8 ps at SS and 247.8 ps at FF (``clock_arrival_clk_func_*`` in the top's sign-off run of r15, against 435 and 243 ps in release 1.0). ``reg_clk`` arrives after 183.8 ps at SS and 110.1 ps at FF.
 
-Since release 1.1 most of the spine's registers sit behind 28 clock gates (:doc:`plan`, section Spine clock gates). The tree balances the gated banks against the free-running registers: in the layout tool's timer at the end of the top's flow (r15), the banks' mean arrivals lie from 4.1 ps before to 15.6 ps after the free-running registers' 430.7 ps at SS, and from 7.7 ps before to 12.6 ps after their 244.1 ps at FF. The same timer puts ``clk`` at the four slices' clock pins at 174.5 to 175.4 ps at SS and 100.9 to 101.6 ps at FF, 0.9 and 0.7 ps apart, so the mirrored slices are clocked together. Behind its pin a slice's registers take a mean of 261.8 ps at SS and 148.5 ps at FF (the slice's sign-off, r15), which puts them at about 436 to 437 ps at SS and 249 to 250 ps at FF, within 3 ps of the spine's port registers at both corners. These sums add figures of two timers and are estimates; the flat run of r15, which times both levels together on the sign-off's extraction, meets every boundary path (section Slice budgets).
+Since release 1.1 most of the spine's registers sit behind 28 clock gates (:doc:`plan`, section Spine clock gates). ``make clock-insertion`` times ``func`` in OpenROAD on the layout and extracted parasitics of the top's whole sign-off run, one corner a session, and prints the arrival behind every gate and at every slice's clock pin. On a rebuild of release 1.1 (commit ``0112cdb``, sign-off figures equal to run r15's) it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers or pin
+     - SS, mean (ps)
+     - FF, mean (ps)
+   * - 143 free-running spine registers on ``clk``
+     - 436.0 (432.8 to 440.3)
+     - 248.4 (243.9 to 252.7)
+   * - 28 gated banks on ``clk``
+     - 431.3 to 452.3, 4.7 ps before to 16.3 ps after the free-running registers
+     - 240.3 to 261.4, 8.1 ps before to 13.0 ps after them
+   * - ``clk`` at the four slices' clock pins
+     - 181.9 to 183.8, 1.9 ps apart
+     - 107.3 to 108.6, 1.3 ps apart
+   * - 89 registers on ``reg_clk``, 49 of them behind 7 gates
+     - 183.8 (176.5 to 191.8)
+     - 110.1 (106.9 to 113.7)
+
+The mirrored slices are clocked together. Behind its pin a slice's registers take a mean of 261.8 ps at SS and 148.5 ps at FF (the slice's sign-off, r15), which puts them at about 444 to 446 ps at SS and 256 to 257 ps at FF, 5 to 9 ps after the spine's port registers. These sums add two sessions of the same timer and extraction; the flat run, which times both levels together, meets every boundary path (section Slice budgets). The layout tool's timer at the end of the top's flow, which gave these figures in release 1.1, put the slice pins 6 to 8 ps earlier and the spine's registers 4 to 6 ps earlier.
 
 The engine's models of its neighbours are a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. A stronger load or a weaker driver on the chip side must be checked in the chip's timing run. ``reg_clk`` is asynchronous to ``clk``, and the engine synchronises every level that crosses, so the chip needs no timing relation between the two.
 

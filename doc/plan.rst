@@ -289,78 +289,82 @@ chain shifts. In capture ``scan_en`` is 0 and the gates act as in ``func``.
      - ``slice_valid[s] && write_pointer == k``
      - ``u_return.g_buffer[s].g_entry[k].u_clock_gate``
      - 256 each
-     - SS 426.7 to 442.0 (112.2 to 115.9 behind the gate), FF 236.4 to 251.9 (61.3 to 63.8)
+     - SS 431.5 to 447.8 (110.8 to 114.8 behind the gate), FF 240.3 to 256.4 (60.9 to 63.3)
    * - ``main_desc`` of each egress port (2 gates)
      - ``mre_spine_egress_port``
      - ``move && (skid_valid || load)``, where ``move = !main_valid || eg_ready``
      - ``u_egress.u_port0.u_clock_gate_main``, ``u_egress.u_port1.u_clock_gate_main``
      - 256 each
-     - SS 427.0 to 433.1 (112.9 to 113.7 behind the gate), FF 236.8 to 242.2 (61.7 to 62.1)
+     - SS 431.3 to 438.2 (111.4 to 112.5 behind the gate), FF 240.4 to 246.3 (61.0 to 61.5)
    * - ``skid_desc`` of each egress port (2 gates)
      - ``mre_spine_egress_port``
      - ``!move && load``
      - ``u_egress.u_port0.u_clock_gate_skid``, ``u_egress.u_port1.u_clock_gate_skid``
      - 256 each
-     - SS 426.6 to 433.4 (112.5 to 114.3 behind the gate), FF 236.7 to 242.2 (61.5 to 62.3)
+     - SS 431.5 to 438.0 (111.5 to 112.5 behind the gate), FF 240.5 to 246.0 (61.1 to 61.5)
    * - ``head_desc``, ``head_slice``
      - ``mre_spine_ingress``
      - ``load_head_from_skid || load_head_from_input``
      - ``u_ingress.u_clock_gate_head``
      - 130
-     - SS 428.5 (101.7 behind the gate), FF 239.0 (54.8)
+     - SS 433.7 (100.6 behind the gate), FF 243.1 (54.4)
    * - ``skid_desc``, ``skid_slice``
      - ``mre_spine_ingress``
      - ``load_skid``
      - ``u_ingress.u_clock_gate_skid``
      - 130
-     - SS 427.1 (100.1 behind the gate), FF 238.4 (54.1)
+     - SS 432.2 (99.0 behind the gate), FF 242.6 (53.7)
    * - ``up_desc``
      - ``mre_spine_ingress``
      - ``head_go``
      - ``u_ingress.u_clock_gate_up``
      - 128
-     - SS 427.1 (100.1 behind the gate), FF 238.6 (54.2)
+     - SS 431.9 (98.6 behind the gate), FF 242.6 (53.5)
    * - ``send_desc``
      - ``mre_spine_ingress``
      - ``up_valid != 0``
      - ``u_ingress.u_clock_gate_send``
      - 128
-     - SS 428.3 (100.9 behind the gate), FF 239.4 (54.6)
+     - SS 433.0 (99.3 behind the gate), FF 243.4 (53.9)
    * - ``cmd_write``, ``cmd_addr``, ``cmd_wdata``
      - ``mre_spine_reg_core``
      - ``state == IDLE && request_seen && access_enable``
      - ``u_reg_core.u_clock_gate_command``
      - 49
-     - SS 442.6 (83.7 behind the gate), FF 253.7 (46.3)
+     - SS 448.8 (83.1 behind the gate), FF 258.5 (46.1)
    * - ``cmd_rdata``
      - ``mre_spine_reg_core``
      - ``(state == TAKEN && !slice_access) || (state == WAIT_ACK && cfg_ack[cmd_slice])``
      - ``u_reg_core.u_clock_gate_rdata``
      - 32
-     - SS 444.5 (85.5 behind the gate), FF 254.7 (47.2)
+     - SS 450.3 (84.5 behind the gate), FF 259.3 (46.8)
    * - ``ingress_count``
      - ``mre_spine_reg_core``
      - ``!rst_n || write_ingress_count || accepted``
      - ``u_reg_core.u_clock_gate_ingress_count``
      - 32
-     - SS 446.3 (83.6 behind the gate), FF 256.7 (46.4)
+     - SS 452.3 (83.0 behind the gate), FF 261.4 (46.2)
    * - ``egress_count``
      - ``mre_spine_reg_core``
      - ``!rst_n || write_egress_count || egress_increment != 0``
      - ``u_reg_core.u_clock_gate_egress_count``
      - 32
-     - SS 440.6 (77.9 behind the gate), FF 250.4 (40.2)
+     - SS 445.4 (76.1 behind the gate), FF 254.6 (39.4)
 
 The last column gives the mean clock arrival at the bank's registers, counted from the ``clk`` port
 of ``mre_top`` at SS and at FF, and in brackets the part of it behind the gate's own clock pin. The
-figures are the layout tool's timer on the extracted wires at the end of the top's flow in the release
-1.1 run (r15). The 143 free-running spine registers on ``clk`` arrive at 430.7 ps at SS and 244.1 ps
-at FF, so the gated banks lie between 4.1 ps before and 15.6 ps after them at SS, and between 7.7 ps
-before and 12.6 ps after them at FF. The latest are the banks in the spine's north half, the register
+figures come from ``make clock-insertion``, which times ``func`` in OpenROAD on the layout and the
+extracted parasitics of the top's whole sign-off run, one corner a session, and takes the mean of the
+early and late arrival at each register. They were read on a rebuild of release 1.1 (commit
+``0112cdb``, sign-off figures equal to run r15's), and a whole ``make signoff`` prints them again in
+the same table. The 143 free-running spine registers on ``clk`` arrive at 436.0 ps at SS and 248.4 ps
+at FF, so the gated banks lie between 4.7 ps before and 16.3 ps after them at SS, and between 8.1 ps
+before and 13.0 ps after them at FF. The latest are the banks in the spine's north half, the register
 core's four gates and return buffers 1 and 3 (gates between 150 and 178 um from the south edge),
-which the tree reaches 10 to 16 ps after the south half's banks. The gates sit at the middle of their registers
+whose means lie at 444.5 to 452.3 ps against 431.3 to 438.4 ps for the south half's banks at SS. The gates sit at the middle of their registers
 (the flow moves each gate there before detailed placement), and the tree builder buffers each gated
-branch.
+branch. The layout tool's own timer and extraction at the end of the top's flow, which gave this table
+in release 1.1, put every bank 4 to 6 ps earlier at SS and 4 to 5 ps earlier at FF.
 
 The gates hold 5,781 flops in all. The two counters are the only gated registers with a reset, and
 their enables hold ``!rst_n`` because a synchronous reset acts only on an edge that reaches the flops.

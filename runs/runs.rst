@@ -236,3 +236,13 @@ Each row is one run of the flow that decided something. The record of each run i
      - 24 (adjusted capacity, free tracks left)
      - 0
      - 3,340
+   * - r16-handoff-views-and-clock-figures
+     - both
+     - 0112cdb, then 06fc023
+     - hand-off views of both levels read back at SS, TT and FF; clock insertion on the sign-off's extraction
+     - +46.8, +16.8
+     - -
+     - +13.8, +11.7
+     - -
+     - -
+     - -

@@ -91,7 +91,7 @@ Open:
 - The flat run's worst scan output into the slices' boundary table fell from +42.7 ps (r09) to +25.9 ps (`u_slice2` to `scan_out[17]`, func SS). The flat run times output budgets in the layout tool's timer, which takes the early arrival of the reference register (r13), so its output figures read lower than OpenROAD's would.
 - One mutant of the top's draw survives, the access term of a slice's `busy`, which no input at the top's ports can show (`doc/verification.rst`, section Surviving mutants). The slice unit testbench catches it at the slice's ports. The slice's own draw counts 100% and 100% with the unit testbench and 100% and 95% by the top-level bench alone.
 - The equivalence proof of release 1.1 covers the five spine modules one by one with `scan_en` at 0, not the whole top; the wiring of `scan_en` to the gates rests on the testbench and the scan shift check.
-- The hand-off read-back covers the top's views at SS and FF. The slice's hand-off SPEF and constraints are still written by the layout tool and are not read back, and neither are the typical views.
+- The hand-off read-back covers both levels' views at SS, TT and FF (r16). Every corner's SPEF is the same extraction, so a SPEF of the wrong corner cannot be detected, and each LEF is checked for its outline and pins only.
 - Egress turns are specified and checked only while one port is stalled. The interface gives no bound for both ports ready.
 - The walker channel between the slice's node banks stays empty (the banks are wired across it, and timing is met).
 - SRAM timing, power and drop rest on typical-only views and are estimates.
