@@ -67,7 +67,7 @@ The top's figures were read with the slice views that the top was built and sign
 
 The check fails when a setup or hold figure at any corner is more than 2% of the clock period (18.8 ps) away from the sign-off's of the same mode and corner, when a typical figure lies outside the slow and fast ones, when an endpoint has no setup check, when a loaded net has no parasitics, or when a level's whole sign-off run did not judge the layout and slice views in the build. Note these differences when you time the views yourself:
 
-* OpenSTA passes no rising edge through an ASAP7 clock gate (``ICG``) whose ``SE`` is held at 1, so in ``shift`` it leaves every register behind a clock gate untimed (7,499 endpoints of the top in release 1.0, before the spine had gates of its own; not counted again). The read-back reads copies of the kit's SEQ views, in ``build/mre_top/sta_libs/``, in which each clock gate's first CLK to GCLK arc has no condition. Use them, or check that your timer clocks those registers.
+* OpenSTA passes no rising edge through an ASAP7 clock gate (``ICG``) whose ``SE`` is held at 1, so in ``shift`` it leaves every register behind a clock gate untimed (7,499 endpoints of the top in release 1.0, before the spine had gates of its own; not counted again). The read-back reads copies of the kit's SEQ views, in ``build/mre_top/sta_libs/`` and ``build/mre_slice/sta_libs/``, in which each clock gate's first CLK to GCLK arc has no condition. Use them, or check that your timer clocks those registers.
 * At FF the sign-off chooses another reference register, so on release 1.0's views ``func`` setup at FF read +212.4 ps with these constraints against the sign-off's +214.6 ps (r13; not measured again on release 1.1's). Hold is not affected.
 * Timers differ in which arrival of the reference register they take for an output budget. OpenROAD takes the late arrival at the capture edge, and the layout tool's timer the early one, so on release 1.0's views the worst output port at SS read +92.4 ps in the first and +29.6 ps in the second (``scan_out[16]``, r13).
 * The SPEF of every corner is the same extraction, so a SPEF of the wrong corner cannot be told apart, and the constraints are written once for all corners. The Liberty views of the top are checked for their pins and through the top's timing at each corner, and each level's LEF for its outline and pins only.
@@ -116,7 +116,7 @@ Since release 1.1 most of the spine's registers sit behind 28 clock gates (:doc:
      - 183.8 (176.5 to 191.8)
      - 110.1 (106.9 to 113.7)
 
-The mirrored slices are clocked together. Behind its pin a slice's registers take a mean of 261.8 ps at SS and 148.5 ps at FF (the slice's sign-off, r15), which puts them at about 444 to 446 ps at SS and 256 to 257 ps at FF, 5 to 9 ps after the spine's port registers. These sums add two sessions of the same timer and extraction; the flat run, which times both levels together, meets every boundary path (section Slice budgets). The layout tool's timer at the end of the top's flow, which gave these figures in release 1.1, put the slice pins 6 to 8 ps earlier and the spine's registers 4 to 6 ps earlier.
+The mirrored slices are clocked together. Behind its pin a slice's registers take a mean of 261.8 ps at SS and 148.5 ps at FF (the slice's sign-off, r15), which puts them at about 444 to 446 ps at SS and 256 to 257 ps at FF, 5 to 9 ps after the spine's port registers. These sums add two sessions of the same timer and extraction. The flat run, which times both levels together, meets every boundary path (section Slice budgets). The layout tool's timer at the end of the top's flow, which gave these figures in release 1.1, put the slice pins 6 to 8 ps earlier and the spine's registers 4 to 6 ps earlier.
 
 The engine's models of its neighbours are a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. A stronger load or a weaker driver on the chip side must be checked in the chip's timing run. ``reg_clk`` is asynchronous to ``clk``, and the engine synchronises every level that crosses, so the chip needs no timing relation between the two.
 
