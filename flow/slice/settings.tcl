@@ -141,6 +141,28 @@ set north_pins {out_credit out_valid out_desc}
 # Each chain's scan input and output stand together, at the height of the strip of flops that it stitches
 set scan_ports {scan_in scan_out}
 
+# Spare cells, placed after the scan chains are stitched
+# Clusters are placed to a radius below the stated distance, because legalisation and repair move cells later.
+set spare_vt R
+set spare_mix {
+  inv INVx1 4  buf BUFx2 2  nand2 NAND2x1 4  nor2 NOR2x1 4  and2 AND2x2 3  or2 OR2x2 3
+  aoi21 AOI21x1 2  oai21 OAI21x1 2  ao22 AO22x1 2  aoi22 AOI22x1 1  oai22 OAI22x1 1
+  xor2 XOR2x1 2  xnor2 XNOR2x1 1  dff DFFHQNx1 4
+}
+set spare_tie_high {nand2 and2 aoi21 oai21 ao22 aoi22 oai22}
+set spare_radius 22
+set spare_distance 25
+set spare_row_width 4.32
+set spare_rows 4
+set spare_units {
+  walker {u_walker.*}
+  lookup {u_lookup.*}
+  window_check {u_lookup.check_window*}
+  rewriter {u_rewriter.*}
+  registers {u_registers.*}
+}
+set spare_keepouts {}
+
 # Clock tree in LVT buffers below the root gate
 set sram_clock_pin clk
 set clock_vt L

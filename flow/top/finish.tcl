@@ -24,6 +24,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 dict for {key value} $counts { puts [format "finish: %-7s %6d" $key $value] }
 
+# Check that the spares are as placed
+source $root/flow/spare_check.tcl
+
 # Save the final layout before extraction, which drops the router's patches
 write_db $build/14_finish.odb
 write_db $build/final.odb

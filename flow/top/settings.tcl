@@ -276,6 +276,30 @@ for {set bit 10} {$bit < 130} {incr bit} { lappend port_delay_ports "in_desc\[$b
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24
 
+# Spare cells, placed after the scan chains are stitched
+# Clusters are placed to a radius below the stated distance, because legalisation and repair move cells later.
+set spare_vt R
+set spare_mix {
+  inv INVx1 4  buf BUFx2 2  nand2 NAND2x1 4  nor2 NOR2x1 4  and2 AND2x2 3  or2 OR2x2 3
+  aoi21 AOI21x1 2  oai21 OAI21x1 2  ao22 AO22x1 2  aoi22 AOI22x1 1  oai22 OAI22x1 1
+  xor2 XOR2x1 2  xnor2 XNOR2x1 1  dff DFFHQNx1 4
+}
+set spare_tie_high {nand2 and2 aoi21 oai21 ao22 aoi22 oai22}
+set spare_radius 22
+set spare_distance 25
+set spare_row_width 4.32
+set spare_rows 4
+set spare_units {
+  registers {u_reg_core.* u_reg_front.*}
+  ingress {u_ingress.*}
+  arbiter {u_egress.pointer*}
+  port0 {u_egress.u_port0.*}
+  port1 {u_egress.u_port1.*}
+  sensor_interface {u_sensor_control.*}
+}
+# Keep cluster centres 3 um beyond the sensor's keep-out, so that a whole cluster stays outside it
+set spare_keepouts [list u_sensor [expr {$sensor_keepout + 3}]]
+
 # Clock tree in LVT buffers, with the slices hung on a branch of their own
 set clock_vt L
 set clock_buffer_sizes {4 8 12}
