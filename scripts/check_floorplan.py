@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 # Floorplan and scan target check
 import argparse
+import collections
 import glob
 import gzip
+import math
 import os
 import re
 import sys
@@ -11,6 +13,8 @@ import sys
 ROW_HEIGHT_UM = 0.27
 M4_PITCH_UM = 0.048
 SITE_WIDTH_UM = 0.054
+SPARE_SHARE_PCT = (2.0, 4.0)
+SPARE_NAME = re.compile(r"spare_(c\d{2})_([a-z]+\d*)_(\d+)$")
 
 
 def read_text(path):
@@ -162,6 +166,56 @@ def trace_chains(design, chain_count):
     return chains
 
 
+def check_spares(design, sizes, classes, bound, check):
+    """Report the spare cells by master, their area share and the farthest cell from a cluster."""
+    cells = {}
+    for name, comp in design["components"].items():
+        master = comp["master"]
+        if master not in sizes or comp["x"] is None or classes.get(master, "").startswith("BLOCK"):
+            continue
+        if re.match(r"(TAPCELL|FILLER|DECAP)", master):
+            continue
+        width, height = sizes[master]
+        cells[name] = (comp["x"] + width / 2, comp["y"] + height / 2, width * height, master)
+    spares = {name: cell for name, cell in cells.items() if name.startswith("spare_")}
+    misnamed = [name for name in spares if not SPARE_NAME.match(name)]
+    check(not misnamed, "every spare_* cell is named spare_<cluster>_<function>_<index> (%d are not: %s)"
+          % (len(misnamed), " ".join(sorted(misnamed)[:4])))
+    by_master = collections.Counter(cell[3] for cell in spares.values())
+    for master, count in sorted(by_master.items()):
+        print("spare %-22s %5d" % (master, count))
+    total_area = sum(cell[2] for cell in cells.values())
+    spare_area = sum(cell[2] for cell in spares.values())
+    share = 100.0 * spare_area / total_area if total_area else 0.0
+    members = collections.defaultdict(list)
+    for name, cell in spares.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            members[match.group(1)].append(cell)
+    centroids = {cluster: (sum(cell[0] for cell in group) / len(group), sum(cell[1] for cell in group) / len(group))
+                 for cluster, group in members.items()}
+    for cluster, (x, y) in sorted(centroids.items()):
+        print("spare cluster %s at %.1f %.1f um, %d cells" % (cluster, x, y, len(members[cluster])))
+    print("%d spares in %d clusters, %.1f of %.1f um2 of standard cells" % (len(spares), len(centroids), spare_area, total_area))
+    check(SPARE_SHARE_PCT[0] <= share <= SPARE_SHARE_PCT[1],
+          "spare cells take %.2f%% of the standard-cell area (%.0f%% to %.0f%%)" % (share, *SPARE_SHARE_PCT))
+    farthest = (0.0, None)
+    if centroids:
+        for name, cell in cells.items():
+            if name in spares:
+                continue
+            distance = min(math.hypot(cell[0] - x, cell[1] - y) for x, y in centroids.values())
+            if distance > farthest[0]:
+                farthest = (distance, name)
+    else:
+        farthest = (math.inf, None)
+    if bound is None:
+        check(False, "a stated spare distance is given (--spare-distance, or spare_distance in the settings)")
+    else:
+        check(farthest[0] <= bound, "every placed cell lies within %.1f um of a spare cluster (largest %.1f um, at %s)"
+              % (bound, farthest[0], farthest[1]))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -169,7 +223,9 @@ def main():
     parser.add_argument("--stage", choices=["placed", "final"], default="placed")
     parser.add_argument("--chains", type=int, default=None)
     parser.add_argument("--lef", action="append", default=[])
-    parser.add_argument("--settings", help="flow settings file that sets the routing layers")
+    parser.add_argument("--settings", help="flow settings file that sets the routing layers and the spare distance")
+    parser.add_argument("--spare-distance", type=float, default=None,
+                        help="largest distance from a cell to a spare cluster in um, in place of the settings' figure")
     args = parser.parse_args()
 
     failures = []
@@ -313,6 +369,13 @@ def main():
         check(re.search(r"^[^#\n]*signal\S*\s+\S*M\d-%s\b" % top, settings, re.M) is not None,
               "flow settings route signals up to %s" % top)
 
+    # Check the spare cells
+    bound = args.spare_distance
+    if bound is None and args.settings:
+        stated = re.search(r"^set\s+spare_distance\s+([\d.]+)", read_text(args.settings), re.M)
+        bound = float(stated.group(1)) if stated else None
+    check_spares(design, sizes, classes, bound, check)
+
     # Check scan chains
     chains = trace_chains(design, chain_count)
     lengths = [len(chain["members"]) for chain in chains]
@@ -322,6 +385,8 @@ def main():
         print("%d chains pass through a hardened block" % through)
     check(all(chain["reached"] for chain in chains), "every chain runs from scan_in to its scan_out")
     synchronisers = [member for chain in chains for member in chain["members"] if "sync" in member]
+    chained_spares = [member for chain in chains for member in chain["members"] if member.startswith("spare_")]
+    check(not chained_spares, "no spare cell is in a chain (%d are)" % len(chained_spares))
     check(not synchronisers, "no synchroniser stage is in a chain (%d are)" % len(synchronisers))
     if args.level == "slice" and lengths:
         check(max(lengths) - min(lengths) <= 1 and min(lengths) > 0, "slice chains are balanced")
