@@ -597,6 +597,123 @@ Each crossing between ``clk`` and ``reg_clk`` and each asynchronous input (``rst
 
 Timing runs from the first placement on include scan flops, clock gates, the uncertainties and 5% OCV. SRAM arcs are derated by 10% instead, because their views are typical only. The OCV derate covers random process variation of path delay, which is discussed in AVATAR: NN-Assisted Variation Aware Timing Analysis and Reporting for Hardware Trojan Detection, section III.B.
 
+Spare cells
+-----------
+
+Both levels carry clusters of unused cells, so that a functional fix after tape-out can be made in the metal layers alone. The flow places them at detailed placement, after the scan chains are stitched and before timing repair (``flow/spare_cells.tcl``, with the mix, radius and units in each level's ``settings.tcl``). They are ordinary instances, so they count in the placed cells, the utilization and the power.
+
+Mix
+~~~
+
+Every cluster holds the same mix, in the RVT cells and the sizes that the flow already uses. The flow's list of barred cells keeps out the ``xp`` and ``x1p`` sizes, so the smallest allowed size is taken for each function. The mix is chosen for the fixes that this design is most likely to need: a term added to an enable or a state machine's next state, a mux select, a polarity, a register-map bit, a counter's enable and a clock gate's enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Count
+     - Use in a fix
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 4
+     - Inverts a polarity, or gives the complement that a new term needs.
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - Drives a net that a fix loads with new pins, or adds delay where a changed path misses hold.
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 4 each
+     - Add a term to an enable or a next-state equation in the inverting form, which is the smallest and fastest.
+   * - ``and2``, ``or2``
+     - ``AND2x2``, ``OR2x2``
+     - 3 each
+     - Qualify an enable, a counter's enable or a clock gate's enable (``ENA``), and form the synchronous reset in front of a spare flop's data pin.
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1``, ``OAI21x1``
+     - 2 each
+     - Add a condition to an existing two-level term, such as a hold or a clear on a counter's enable.
+   * - ``ao22``
+     - ``AO22x1``
+     - 2
+     - Forms a two-way mux. It serves a changed mux select and the read-mux term of a new register-map bit.
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - A mux with inverted output, or a next-state term of two pairs.
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x1``, ``XNOR2x1``
+     - 2 and 1
+     - A polarity that depends on a signal, a compare bit, or the toggle term of a counter bit.
+   * - ``dff``
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - 4
+     - A register-map bit or a state bit. With an ``and2`` in front of its data pin it has the design's synchronous reset, and an ``ao22`` adds it to the read data.
+
+A cluster also holds one ``TIELOx1`` and one ``TIEHIx1``, 37 cells and 4.35 um2 in all. The cells of the table have the ``_ASAP7_75t_R`` suffix.
+
+Places
+~~~~~~
+
+The flow seeds one cluster at the centroid of each unit's cells, found by instance name, and then adds clusters until every placed standard cell (taps and fill aside) lies within 22 um of a cluster. Each added cluster goes to the centroid of the uncovered cells around the cell farthest from every cluster. The stated figure is 25 um, which leaves 3 um for the moves of legalisation and repair. A cluster's position is the centroid of its cells, and no cluster centre lies within 7 um of the sensor, 3 um beyond its keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Seeds
+     - Clusters
+   * - ``mre_slice``
+     - walker (``u_walker``), lookup (``u_lookup``), window check (``u_lookup.check_window``), rewriter (``u_rewriter``), register block (``u_registers``)
+     - 22 (c00 to c04 seeded)
+   * - ``mre_top``
+     - register core and front (``u_reg_core``, ``u_reg_front``), ingress (``u_ingress``), egress arbiter (``u_egress.pointer``), egress ports (``u_egress.u_port0``, ``u_egress.u_port1``), sensor interface (``u_sensor_control``)
+     - 25 (c00 to c05 seeded)
+
+The flow prints every cluster's place at detailed placement, and the floorplan check prints them again from the DEF.
+
+Ties, scan and clock
+~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied to one of its own cluster's two tie cells, and every output is left open. The ``nand2``, ``and2``, ``aoi21``, ``oai21``, ``ao22``, ``aoi22`` and ``oai22`` inputs go to the high tie and the rest to the low one, so the two nets share the pins (42 and 34). The kit's tie cells carry no capacitance limit, the kit and the constraints set no fanout limit, and the sign-off's electrical check reads only those limits. One pair of tie cells a cluster is therefore enough, and it keeps each tie net inside its cluster. A spare flop has its clock and data pins on the low tie, so it draws no clock power and is not in any clock tree. The spare flops are plain ``DFFHQN`` cells and are never stitched, so no spare is on a scan chain.
+
+Names
+~~~~~
+
+Every spare is ``spare_<cluster>_<function>_<index>``, with the cluster as ``c00``, ``c01`` and so on, and the function as in the mix table (``spare_c03_nand2_1``, ``spare_c03_dff_0``). The tie cells are ``spare_<cluster>_tielo_0`` and ``spare_<cluster>_tiehi_0``, on the nets ``spare_<cluster>_tielo`` and ``spare_<cluster>_tiehi``. Nothing else in either level is named ``spare_*``. A metal-only fix finds its spares by these names.
+
+Protection
+~~~~~~~~~~
+
+Every spare, tie cells included, and both tie nets of every cluster are marked dont_touch, so no repair, resizing, buffering or removal changes them. After legalisation the spares are FIRM, so no later legalisation moves them. The clock tree stage lifts dont_touch from the spare flops while the tree is built, because the tree builder stops on a dont_touch flop, and sets it again at once. The detailed-placement stage lists every spare with its cell, place and tie nets in ``reports/spare_cells.rpt``. The finish stage fails when a spare is missing, moved, changed in cell or ties, no longer FIRM or no longer dont_touch, or when a cell named ``spare_*`` was not in the list.
+
+Figures
+~~~~~~~
+
+The floorplan check (``scripts/check_floorplan.py``) reports the spares by cell, their share of the standard-cell area with the spares counted in, and the largest distance from a placed standard cell to a cluster centroid. It fails when the share is outside 2% to 4% or the distance is above the settings' ``spare_distance`` (25 um, or ``--spare-distance``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Spares
+     - Share, placed
+     - Share, final
+     - Largest distance, final
+   * - ``mre_slice``
+     - 814 in 22 clusters, 95.6 um2
+     - 3.32%
+     - 2.95% of 3,244.7 um2
+     - 21.1 um
+   * - ``mre_top``
+     - 925 in 25 clusters, 108.6 um2
+     - 3.31% of 3,283.3 um2
+     - not routed
+     - 31.5 um at placement, above the bound
+
+These figures come from the first build with spares, before the release run (record r16). The final share is lower than the placed one because repair and the clock tree add cells after the spares are placed. At the top, setup repair at detailed placement puts about 20 buffers in a strip at the north end of the spine (x 183 to 186 um, y 244 to 267 um) that held no cell when the clusters were placed, and they lie up to 31.5 um from a cluster. The top's clusters do not yet meet the stated distance.
+
 Test
 ----
 
