@@ -369,12 +369,17 @@ def main():
         check(re.search(r"^[^#\n]*signal\S*\s+\S*M\d-%s\b" % top, settings, re.M) is not None,
               "flow settings route signals up to %s" % top)
 
-    # Check the spare cells
+    # Check the spare cells, which the flow places at global route, after the last repair that moves cells
     bound = args.spare_distance
     if bound is None and args.settings:
         stated = re.search(r"^set\s+spare_distance\s+([\d.]+)", read_text(args.settings), re.M)
         bound = float(stated.group(1)) if stated else None
-    check_spares(design, sizes, classes, bound, check)
+    if args.stage == "final":
+        check_spares(design, sizes, classes, bound, check)
+    else:
+        early = [name for name in design["components"] if name.startswith("spare_")]
+        check(not early, "no spare cell stands before global route (%d do)" % len(early))
+        print("spare cells: not judged at placement, since the flow places them at global route")
 
     # Check scan chains
     chains = trace_chains(design, chain_count)

@@ -46,9 +46,6 @@ foreach inst [$block getInsts] {
 }
 puts "detail place: buffered $port_buffers ports that met logic"
 
-# Place the spare clusters
-source $root/flow/spare_cells.tcl
-
 # Repair slew, capacitance and fanout, then legalise
 estimate_parasitics -placement
 repair_design

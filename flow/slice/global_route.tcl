@@ -17,6 +17,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Place the spare clusters in the space that repair has left
+source $root/flow/spare_cells.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_congestion_repaired.rpt
 check_placement -verbose

@@ -150,10 +150,15 @@ set spare_mix {
   xor2 XOR2x1 2  xnor2 XNOR2x1 1  dff DFFHQNx1 4
 }
 set spare_tie_high {nand2 and2 aoi21 oai21 ao22 aoi22 oai22}
-set spare_radius 22
-set spare_distance 25
+set spare_radius 21
+set spare_distance 28
 set spare_row_width 4.32
 set spare_rows 4
+set spare_bin 1.08
+set spare_halo $macro_halo
+set spare_search 8
+set spare_window {6.48 3.24}
+set spare_cover_gaps {}
 set spare_units {
   walker {u_walker.*}
   lookup {u_lookup.*}

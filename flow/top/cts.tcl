@@ -22,16 +22,11 @@ foreach inst [$block getInsts] {
 }
 puts "cts: took [llength $slice_terms] slice clock pins off $slice_source"
 
-# Lift dont_touch from the spare flops while the tree is built, because the tree builder stops (ODB-0370) on a dont_touch flop
-set spare_flops [get_cells -quiet spare_*_dff_*]
-if {[llength $spare_flops]} { unset_dont_touch $spare_flops }
-
 # Build the trees of the spine's registers
 set clock_cells [lmap size $clock_buffer_sizes { string cat BUFx$size _ASAP7_75t_$clock_vt }]
 clock_tree_synthesis -root_buf [lindex $clock_cells end] -buf_list $clock_cells \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   {*}$cts_tool_options
-if {[llength $spare_flops]} { set_dont_touch $spare_flops }
 
 # Buffer every net that drives register clock pins from a gate rather than a tree buffer
 # The tree builder leaves a clock of few registers without a tree (sns_clk, behind the mux and an inverter).

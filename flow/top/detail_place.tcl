@@ -78,9 +78,6 @@ foreach inst [$block getInsts] {
 }
 puts "detail place: moved $gates clock gates to their registers"
 
-# Place the spare clusters
-source $root/flow/spare_cells.tcl
-
 # Repair slew, capacitance and fanout, then legalise
 estimate_parasitics -placement
 repair_design

@@ -20,6 +20,9 @@ sensor_clock_latency slow
 repair_timing -setup -setup_margin $setup_margin
 sensor_clock_latency fast
 repair_hold $hold_margin
+
+# Place the spare clusters in the space that repair has left
+source $root/flow/spare_cells.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/11_congestion_repaired.rpt
 check_placement -verbose

@@ -280,15 +280,20 @@ set scan_fanout 24
 # Clusters are placed to a radius below the stated distance, because legalisation and repair move cells later.
 set spare_vt R
 set spare_mix {
-  inv INVx1 4  buf BUFx2 2  nand2 NAND2x1 4  nor2 NOR2x1 4  and2 AND2x2 3  or2 OR2x2 3
-  aoi21 AOI21x1 2  oai21 OAI21x1 2  ao22 AO22x1 2  aoi22 AOI22x1 1  oai22 OAI22x1 1
-  xor2 XOR2x1 2  xnor2 XNOR2x1 1  dff DFFHQNx1 4
+  inv INVx2 2  buf BUFx4 2  nand2 NAND2x2 2  nor2 NOR2x2 2  and2 AND2x4 2  or2 OR2x4 2
+  aoi21 AOI21x1 1  oai21 OAI21x1 1  ao22 AO22x2 3  aoi22 AOI22x1 1  oai22 OAI22x1 1  xor2 XOR2x2 1  xnor2 XNOR2x1 1
+  dff DFFHQNx2 5
 }
 set spare_tie_high {nand2 and2 aoi21 oai21 ao22 aoi22 oai22}
-set spare_radius 22
-set spare_distance 25
+set spare_radius 24
+set spare_distance 28
 set spare_row_width 4.32
 set spare_rows 4
+set spare_bin 1.08
+set spare_halo $slice_halo
+set spare_search 8
+set spare_window {6.48 3.24}
+set spare_cover_gaps {u_slice0 u_slice2}
 set spare_units {
   registers {u_reg_core.* u_reg_front.*}
   ingress {u_ingress.*}
