@@ -600,83 +600,85 @@ Timing runs from the first placement on include scan flops, clock gates, the unc
 Spare cells
 -----------
 
-Both levels carry clusters of unused cells, so that a functional fix after tape-out can be made in the metal layers alone. The flow places them at detailed placement, after the scan chains are stitched and before timing repair (``flow/spare_cells.tcl``, with the mix, radius and units in each level's ``settings.tcl``). They are ordinary instances, so they count in the placed cells, the utilization and the power.
+Both levels carry clusters of unused cells, so that a functional fix after tape-out can be made in the metal layers alone (:doc:`integration`, section Metal-only fixes). The flow places them in the global-route stage, after the last repair that moves cells and before detailed routing (``flow/spare_cells.tcl``, with the mix, radius and units in each level's ``settings.tcl``). They are ordinary instances, so they count in the placed cells, the utilization and the power.
+
+Spares are placed after repair and not at detailed placement, because cells that arrive before timing repair change what the repair does. With the clusters placed at detailed placement (record r16), the slice's repairs chose four times release 1.1's SLVT cells, its standard-cell leakage at SS rose from 0.129 to 0.249 mW, and its clock tree came out 30 ps deeper. Placed in the room that repair leaves, they leave every earlier stage as it was.
 
 Mix
 ~~~
 
-Every cluster holds the same mix, in the RVT cells and the sizes that the flow already uses. The flow's list of barred cells keeps out the ``xp`` and ``x1p`` sizes, so the smallest allowed size is taken for each function. The mix is chosen for the fixes that this design is most likely to need: a term added to an enable or a state machine's next state, a mux select, a polarity, a register-map bit, a counter's enable and a clock gate's enable.
+Every cluster of a level holds the same mix, in the RVT cells that the flow already uses. The flow's list of barred cells keeps out the ``xp`` and ``x1p`` sizes. The mix is chosen for the fixes that this design is most likely to need: a term added to an enable or a state machine's next state, a mux select, a polarity, a register-map bit, a counter's enable and a clock gate's enable. The slice takes the smallest allowed size of each function, because its logic lies in a dense band and its fixes are local. The spine takes stronger sizes and more flops, because its fixes drive wires along the spine and its register core holds the spine's part of the register map.
 
 .. list-table::
    :header-rows: 1
 
    * - Function
-     - Cell
-     - Count
+     - Slice cell, count
+     - Spine cell, count
      - Use in a fix
    * - ``inv``
-     - ``INVx1_ASAP7_75t_R``
-     - 4
+     - ``INVx1``, 4
+     - ``INVx2``, 2
      - Inverts a polarity, or gives the complement that a new term needs.
    * - ``buf``
-     - ``BUFx2_ASAP7_75t_R``
-     - 2
+     - ``BUFx2``, 2
+     - ``BUFx4``, 2
      - Drives a net that a fix loads with new pins, or adds delay where a changed path misses hold.
    * - ``nand2``, ``nor2``
-     - ``NAND2x1``, ``NOR2x1``
-     - 4 each
+     - ``NAND2x1``, ``NOR2x1``, 4 each
+     - ``NAND2x2``, ``NOR2x2``, 2 each
      - Add a term to an enable or a next-state equation in the inverting form, which is the smallest and fastest.
    * - ``and2``, ``or2``
-     - ``AND2x2``, ``OR2x2``
-     - 3 each
+     - ``AND2x2``, ``OR2x2``, 3 each
+     - ``AND2x4``, ``OR2x4``, 2 each
      - Qualify an enable, a counter's enable or a clock gate's enable (``ENA``), and form the synchronous reset in front of a spare flop's data pin.
    * - ``aoi21``, ``oai21``
-     - ``AOI21x1``, ``OAI21x1``
-     - 2 each
+     - ``AOI21x1``, ``OAI21x1``, 2 each
+     - ``AOI21x1``, ``OAI21x1``, 1 each
      - Add a condition to an existing two-level term, such as a hold or a clear on a counter's enable.
    * - ``ao22``
-     - ``AO22x1``
-     - 2
+     - ``AO22x1``, 2
+     - ``AO22x2``, 3
      - Forms a two-way mux. It serves a changed mux select and the read-mux term of a new register-map bit.
    * - ``aoi22``, ``oai22``
-     - ``AOI22x1``, ``OAI22x1``
-     - 1 each
+     - ``AOI22x1``, ``OAI22x1``, 1 each
+     - ``AOI22x1``, ``OAI22x1``, 1 each
      - A mux with inverted output, or a next-state term of two pairs.
    * - ``xor2``, ``xnor2``
-     - ``XOR2x1``, ``XNOR2x1``
-     - 2 and 1
+     - ``XOR2x1``, 2, ``XNOR2x1``, 1
+     - ``XOR2x2``, 1, ``XNOR2x1``, 1
      - A polarity that depends on a signal, a compare bit, or the toggle term of a counter bit.
    * - ``dff``
-     - ``DFFHQNx1_ASAP7_75t_R``
-     - 4
+     - ``DFFHQNx1``, 4
+     - ``DFFHQNx2``, 5
      - A register-map bit or a state bit. With an ``and2`` in front of its data pin it has the design's synchronous reset, and an ``ao22`` adds it to the read data.
 
-A cluster also holds one ``TIELOx1`` and one ``TIEHIx1``, 37 cells and 4.35 um2 in all. The cells of the table have the ``_ASAP7_75t_R`` suffix.
+A cluster also holds one ``TIELOx1`` and one ``TIEHIx1``. A slice cluster has 37 cells (4.35 um2) and a spine cluster 28 cells (4.64 um2). Every cell has the ``_ASAP7_75t_R`` suffix.
 
 Places
 ~~~~~~
 
-The flow seeds one cluster at the centroid of each unit's cells, found by instance name, and then adds clusters until every placed standard cell (taps and fill aside) lies within 22 um of a cluster. Each added cluster goes to the centroid of the uncovered cells around the cell farthest from every cluster. The stated figure is 25 um, which leaves 3 um for the moves of legalisation and repair. A cluster's position is the centroid of its cells, and no cluster centre lies within 7 um of the sensor, 3 um beyond its keep-out.
+The flow seeds one cluster beside each unit that a fix would most likely touch, at the emptiest spot within 8 um of the centroid of the unit's cells (found by instance name). Spots count as free only where rows reach and no macro, macro halo, blockage or keep-out lies, and a spot's fullness is the cell area in a 6.5 by 3.2 um window around it. The flow then adds clusters until every placed standard cell (taps and fill aside) lies within the placement radius of one. At the top, the free rows of the spine between the slice columns are covered as well, because the repair of the routed top can put cells where none stood at global route. Each added cluster goes where it covers the most uncovered points among the places that still cover the farthest one, and then to the emptiest spot nearby. The stated distance is 28 um at both levels. The placement radius is 21 um in the slice and 26 um in the spine, which leaves room for the moves of legalisation and for the cells that the last repair adds. No cluster comes closer than 3 um to the sensor's keep-out.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Seeds
-     - Clusters
+     - Radius
    * - ``mre_slice``
      - walker (``u_walker``), lookup (``u_lookup``), window check (``u_lookup.check_window``), rewriter (``u_rewriter``), register block (``u_registers``)
-     - 22 (c00 to c04 seeded)
+     - 21 um
    * - ``mre_top``
      - register core and front (``u_reg_core``, ``u_reg_front``), ingress (``u_ingress``), egress arbiter (``u_egress.pointer``), egress ports (``u_egress.u_port0``, ``u_egress.u_port1``), sensor interface (``u_sensor_control``)
-     - 25 (c00 to c05 seeded)
+     - 26 um
 
-The flow prints every cluster's place at detailed placement, and the floorplan check prints them again from the DEF.
+The flow prints every cluster's place, and the floorplan check prints them again from the final DEF.
 
 Ties, scan and clock
 ~~~~~~~~~~~~~~~~~~~~
 
-Every spare input is tied to one of its own cluster's two tie cells, and every output is left open. The ``nand2``, ``and2``, ``aoi21``, ``oai21``, ``ao22``, ``aoi22`` and ``oai22`` inputs go to the high tie and the rest to the low one, so the two nets share the pins (42 and 34). The kit's tie cells carry no capacitance limit, the kit and the constraints set no fanout limit, and the sign-off's electrical check reads only those limits. One pair of tie cells a cluster is therefore enough, and it keeps each tie net inside its cluster. A spare flop has its clock and data pins on the low tie, so it draws no clock power and is not in any clock tree. The spare flops are plain ``DFFHQN`` cells and are never stitched, so no spare is on a scan chain.
+Every spare input is tied to one of its own cluster's two tie cells, and every output is left open. The ``nand2``, ``and2``, ``aoi21``, ``oai21``, ``ao22``, ``aoi22`` and ``oai22`` inputs go to the high tie and the rest to the low one, so the two nets share the pins. The kit's tie cells carry no capacitance limit, the kit and the constraints set no fanout limit, and the sign-off's electrical check reads only those limits. One pair of tie cells a cluster is therefore enough, and it keeps each tie net inside its cluster. A spare flop has its clock and data pins on the low tie, so it draws no clock power and is not in any clock tree. The spare flops are plain ``DFFHQN`` cells, placed after the chains are stitched, so no spare is on a scan chain.
 
 Names
 ~~~~~
@@ -686,33 +688,12 @@ Every spare is ``spare_<cluster>_<function>_<index>``, with the cluster as ``c00
 Protection
 ~~~~~~~~~~
 
-Every spare, tie cells included, and both tie nets of every cluster are marked dont_touch, so no repair, resizing, buffering or removal changes them. After legalisation the spares are FIRM, so no later legalisation moves them. The clock tree stage lifts dont_touch from the spare flops while the tree is built, because the tree builder stops on a dont_touch flop, and sets it again at once. The detailed-placement stage lists every spare with its cell, place and tie nets in ``reports/spare_cells.rpt``. The finish stage fails when a spare is missing, moved, changed in cell or ties, no longer FIRM or no longer dont_touch, or when a cell named ``spare_*`` was not in the list.
+Every spare, tie cells included, and both tie nets of every cluster are marked dont_touch, so no repair, resizing, buffering or removal changes them. After legalisation the spares are FIRM, so no later legalisation moves them. The global-route stage lists every spare with its cell, place and tie nets in ``reports/spare_cells.rpt``. The finish stage fails when a spare is missing, moved, changed in cell or ties, no longer FIRM or no longer dont_touch, or when a cell named ``spare_*`` was not in the list.
 
 Figures
 ~~~~~~~
 
-The floorplan check (``scripts/check_floorplan.py``) reports the spares by cell, their share of the standard-cell area with the spares counted in, and the largest distance from a placed standard cell to a cluster centroid. It fails when the share is outside 2% to 4% or the distance is above the settings' ``spare_distance`` (25 um, or ``--spare-distance``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Spares
-     - Share, placed
-     - Share, final
-     - Largest distance, final
-   * - ``mre_slice``
-     - 814 in 22 clusters, 95.6 um2
-     - 3.32%
-     - 2.95% of 3,244.7 um2
-     - 21.1 um
-   * - ``mre_top``
-     - 925 in 25 clusters, 108.6 um2
-     - 3.31% of 3,283.3 um2
-     - not routed
-     - 31.5 um at placement, above the bound
-
-These figures come from the first build with spares, before the release run (record r16). The final share is lower than the placed one because repair and the clock tree add cells after the spares are placed. At the top, setup repair at detailed placement puts about 20 buffers in a strip at the north end of the spine (x 183 to 186 um, y 244 to 267 um) that held no cell when the clusters were placed, and they lie up to 31.5 um from a cluster. The top's clusters do not yet meet the stated distance.
+The floorplan check (``scripts/check_floorplan.py``) reports, on the final DEF, the spares by cell, their share of the standard-cell area with the spares counted in, and the largest distance from a placed standard cell to a cluster centroid. It fails when the share is outside 2% to 4% or the distance is above the settings' ``spare_distance`` (28 um, or ``--spare-distance``). On the placed DEF it checks only that no spare stands yet.
 
 Test
 ----

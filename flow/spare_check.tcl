@@ -29,5 +29,5 @@ foreach inst [$block getInsts] {
   incr count
   if {![dict exists $expected [$inst getName]]} { puts "spare check: [$inst getName] was not placed as a spare"; incr faults }
 }
-puts "spare check: $count spares, [dict size $expected] placed at detailed placement, $faults faults"
-if {$faults} { error "spare check: $faults spares changed since detailed placement" }
+puts "spare check: $count spares, [dict size $expected] placed at global route, $faults faults"
+if {$faults} { error "spare check: $faults spares changed since global route" }

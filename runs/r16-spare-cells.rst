@@ -1,82 +1,86 @@
 r16: spare cells in both levels
 ===============================
 
-The spare clusters of *Moundbuilder-MRE plan*, section Spare cells, were placed into both levels by the flow of commit ``f3475d5``, restarting from the floorplan of the release 1.1 build (the settings file is an input of every stage). The slice was taken to its final layout and hand-off views, and its logic, slack, electrical and placement checks were run with ``signoff run --only``. The top was taken through the clock tree and stopped at the global route's slack gate. Both runs used 8 threads.
+The spare clusters of *Moundbuilder-MRE plan*, section Spare cells, were put into both levels in two attempts, each restarting from the floorplan of the release 1.1 build (the settings file is an input of every stage), with 8 threads. The first placed the clusters at detailed placement and was given up. The second places them at global route, after the last repair that moves cells, and is the flow of release 1.2.
 
-Slice
------
+First attempt: clusters at detailed placement
+---------------------------------------------
 
-The slice has 22 clusters, five of them seeded at the walker, the lookup, the window check, the rewriter and the register block, and 814 spares. The flow's own report at detailed placement:
+The flow of commit ``f3475d5`` placed the clusters after the chains were stitched and before repair, with 22 slice clusters (814 spares) and 25 spine clusters (925 spares). The slice reached its final layout, and ``--only structure,equiv,rtl`` and ``--only slack,electrical,placement`` passed on it. But the repairs of the new placement chose far more SLVT cells, and the tree came out deeper:
 
-.. code-block:: text
-
-   spare cells: 814 spares in 22 clusters, 95.6 um2, 3.33% of the standard-cell area with them
-   spare cells: largest distance from a cell to a cluster 21.1 um (stated 25 um)
-
-The finish stage found every spare as placed:
-
-.. code-block:: text
-
-   spare check: 814 spares, 814 placed at detailed placement, 0 faults
-
-The floorplan check on ``final.def`` passed: 2.95% of 3,244.7 um2, largest distance 21.1 um, final utilization 54.0%. ``signoff run signoff/mre_slice.toml --only structure,equiv,rtl --out build/signoff/spares_slice_logic`` passed all three checks with no new ``[[allow]]`` or ``[[inserted]]`` entry. ``--only slack,electrical,placement --out build/signoff/spares_slice_slack`` passed all three, and its electrical check notes that neither Liberty nor the SDC limits fanout.
-
-.. list-table:: Slice, release 1.1 (r15) against spares (r16)
+.. list-table:: Slice, release 1.1 (r15) against the first attempt
    :header-rows: 1
 
    * - Figure
      - r15
-     - r16
-   * - Cells placed, final
-     - 17,640
-     - 18,552 (814 spares)
-   * - Utilization, placed and final
-     - 51.6% and 53.5%
-     - 52.1% and 54.0%
-   * - SLVT cells, final
-     - 585
-     - 2,359 (12.7%)
-   * - Flow setup / hold at the end of the flow (ps)
-     - +35.7 / +14.5
-     - +49.3 / +11.3
-   * - Sign-off setup / hold (ps)
-     - +46.8 / +12.2
-     - +52.6 / +11.2
+     - First attempt
+   * - SLVT cells after CTS, after global route, final
+     - 931, 585, 585
+     - 1,359, 2,359, 2,359
+   * - Standard-cell leakage at SS (OpenROAD ``report_power``, final DEF)
+     - 0.129 mW
+     - 0.249 mW
    * - Clock insertion at SS, mean and spread (ps)
      - 263.0, 32.2
      - 291.6, 45.3
+   * - Sign-off setup / hold (ps)
+     - +46.8 / +12.2
+     - +52.6 / +11.2
 
-Setup gained 5.8 ps and hold lost 1.0 ps at sign-off. The worst hold path is a scan hop from ``u_lookup.check_sequence[21]`` to ``u_lookup.check_sequence[23]``, a direct ``QN`` to ``SI`` connection whose capture clock arrives 26 ps after the launch clock. The hold repair of the routed slice stops at its 8 ps margin, and the clock tree built around the new placement is 28.6 ps deeper at SS with a wider spread, so this hop keeps less than in r15. The repairs of the new placement also chose about four times as many SLVT cells, which raises the slice's leakage. Neither the power nor the reason for the deeper tree was examined in this run.
+Before the global route's repair the worst path was ``rst_n`` into ``u_registers.cfg_rdata[10]`` at -18.4 ps (r15: +6.3 ps for the stage), through a long wire beside the register block's cluster, and the repair then sized the whole block for slack. The leakage of the spares themselves is 1.3 uW a slice, so the rise came from the repair's choices, and it would have taken the engine's idle power past its limit. At the top the run stopped at the global route's gate (-16.3 ps, ``scan_in[28]`` into ``u_slice3/scan_in[4]``, on the slice's changed views), setup repair put buffers up to 31.5 um from a cluster in a strip at the spine's north end that held no cell, and the spine was heading for about 18,280 cells against its 18,000 target.
 
-Top
----
+Second attempt: clusters at global route
+----------------------------------------
 
-The top has 25 clusters, six of them seeded at the register core and front, the ingress, the egress arbiter, both egress ports and the sensor interface, and 925 spares (3.29% at the flow's report). The run stopped at global route:
-
-.. code-block:: text
-
-   cts: setup -38.0 ps at SS, hold 10.0 ps at FF
-   global route: setup -16.3 ps at SS, hold 10.1 ps at FF
-   Error: global_route.tcl, 66 global route: setup slack -16.3231201171875 ps is below -15 ps, so detailed routing would not converge
-
-The failing path runs from ``scan_in[28]`` through the channel to ``u_slice3/scan_in[4]``, with the port buffer and two repair buffers on the way. At ``u_slice3`` the slice's new timing view gives 85.9 ps of setup against 200.6 ps of clock at its pin. r15 reached +3.6 ps at the same stage. The slice's new views differ from r15's at every scan input (at ``scan_in[4]`` the rising setup table moved from -85.9 to -102.4 ps at its first slew, and the hold table from 162.6 to 181.8 ps), which follows the slice's deeper clock tree, but the path was not compared with r15's in detail.
-
-The floorplan check on the placed top fails on the distance, because the setup repair after the spares are placed puts buffers in a strip at the north end of the spine that held no cell before:
+The flow of commit ``5a2dddd`` places the clusters in the global-route stage, after repair and before the stage's last legalisation and incremental route, in the emptiest room near each unit. Added clusters go where they cover the most uncovered points, and at the top the free rows between the slice columns count as points to cover. The spine's mix takes larger drives (28 cells, 4.64 um2 a cluster). Every stage before global route is as in release 1.1, and the global route's repair sees the same design:
 
 .. code-block:: text
 
-   $ python3 scripts/check_floorplan.py --def build/mre_top/9_detail_place.def --level top --stage placed \
-       --lef build/mre_top/views/mre_slice.lef --lef views/tsensor.lef --settings flow/top/settings.tcl
-   925 spares in 25 clusters, 108.6 of 3283.3 um2 of standard cells
-   pass  spare cells take 3.31% of the standard-cell area (2% to 4%)
-   FAIL  every placed cell lies within 25.0 um of a spare cluster (largest 31.5 um, at rebuffer151)
+   global route: setup 29.7 ps at SS, hold 11.3 ps at FF        (release 1.1 build: 30.1, 11.3)
+   spare cells: 740 spares in 20 clusters, 86.9 um2, 2.73% of the standard-cell area with them
+   spare cells: largest distance from a cell to a cluster 20.9 um (stated 28 um)
+   spare check: 740 spares, 740 placed at detailed placement, 0 faults
 
-The spine placed 16,432 cells at detailed placement against 15,248 in r15. r15 grew by 1,847 cells from there to its final 17,095, so the same growth would take the spine past its 18,000-cell target by about 280.
+   spare cells: 784 spares in 28 clusters, 121.7 um2, 3.52% of the standard-cell area with them
+   spare cells: largest distance from a cell to a cluster 23.8 um (stated 28 um)
+   spare check: 784 spares, 784 placed at detailed placement, 0 faults
+
+The floorplan check on both final DEFs passed (slice 2.68% of 3,244.9 um2, largest distance 20.9 um; top 3.52% of 3,460.9 um2, largest 23.8 um; no spare in a chain).
+
+.. list-table:: Release 1.1 build against the second attempt (layout tool's figures at the end of each flow)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Second attempt
+   * - Slice placed cells, final
+     - 17,640
+     - 18,376 (740 spares)
+   * - Slice SLVT cells, final
+     - 585
+     - 585
+   * - Slice standard-cell leakage at SS
+     - 0.129 mW
+     - 0.130 mW
+   * - Slice setup / hold at the end of the flow (ps)
+     - +35.7 / +14.5
+     - +35.8 / +14.5
+   * - Spine placed cells, final
+     - 17,095
+     - 17,890 (784 spares)
+   * - Spine SLVT cells, final
+     - 571
+     - 603
+   * - Top setup / hold at the end of the flow (ps)
+     - +35.0 / +12.1
+     - +33.3 / +12.2
+
+The sign-off figures of this flow come from the release run.
 
 The check seen to fail
 ----------------------
 
-Both bad inputs below were run on the slice's placed DEF of this run.
+Both bad inputs below were run on the slice's placed DEF of the first attempt, with the check of that commit (``f3475d5``), which still judged spares at placement. The check now judges them on the final DEF, with the same code.
 
 .. code-block:: text
 
@@ -96,7 +100,5 @@ Both bad inputs below were run on the slice's placed DEF of this run.
 Open
 ----
 
-- The top is not routed with spares, and its logic and slack checks were not run.
-- The top's clusters must also cover the places that repair fills later, for example by seeding from the rows as well as from the cells.
-- The spine's cell target leaves room for about 900 cells over r15, so the spine's mix or cluster count must shrink toward the 2% end.
-- The slice's deeper clock tree, its hold loss of 1.0 ps and its SLVT growth were not traced to a cause.
+- The cause of the slower ``rst_n`` path of the first attempt was read from the path report only. The second attempt avoids it rather than mending it.
+- The spine's 17,890 placed cells leave 110 cells below its 18,000 target, so a larger spine mix would not fit.
