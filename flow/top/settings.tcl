@@ -276,6 +276,35 @@ for {set bit 10} {$bit < 130} {incr bit} { lappend port_delay_ports "in_desc\[$b
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24
 
+# Spare cells, placed after the scan chains are stitched
+# Clusters are placed to a radius below the stated distance, because legalisation and repair move cells later.
+set spare_vt R
+set spare_mix {
+  inv INVx2 2  buf BUFx4 2  nand2 NAND2x2 2  nor2 NOR2x2 2  and2 AND2x4 2  or2 OR2x4 2
+  aoi21 AOI21x1 1  oai21 OAI21x1 1  ao22 AO22x2 3  aoi22 AOI22x1 1  oai22 OAI22x1 1  xor2 XOR2x2 1  xnor2 XNOR2x1 1
+  dff DFFHQNx2 5
+}
+set spare_tie_high {nand2 and2 aoi21 oai21 ao22 aoi22 oai22}
+set spare_radius 24
+set spare_distance 28
+set spare_row_width 4.32
+set spare_rows 4
+set spare_bin 1.08
+set spare_halo $slice_halo
+set spare_search 8
+set spare_window {6.48 3.24}
+set spare_cover_gaps {u_slice0 u_slice2}
+set spare_units {
+  registers {u_reg_core.* u_reg_front.*}
+  ingress {u_ingress.*}
+  arbiter {u_egress.pointer*}
+  port0 {u_egress.u_port0.*}
+  port1 {u_egress.u_port1.*}
+  sensor_interface {u_sensor_control.*}
+}
+# Keep cluster centres 3 um beyond the sensor's keep-out, so that a whole cluster stays outside it
+set spare_keepouts [list u_sensor [expr {$sensor_keepout + 3}]]
+
 # Clock tree in LVT buffers, with the slices hung on a branch of their own
 set clock_vt L
 set clock_buffer_sizes {4 8 12}
