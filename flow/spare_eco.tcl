@@ -259,10 +259,22 @@ proc eco_find_net {name line create} {
   return $net
 }
 
+# Lift the spares' dont_touch while they are rewired, and set it again afterwards
+set held {}
+proc eco_release {object} {
+  global held
+  if {$object ne "NULL" && [$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend held $object
+  }
+}
+
 # Take each spare off its tie nets and wire its pins
 foreach gate $gates {
   lassign $gate name function pins line
   set inst [dict get $spare_of $name]
+  eco_release $inst
+  foreach iterm [$inst getITerms] { eco_release [$iterm getNet] }
   dict for {pin name_of_net} $pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { eco_fail "gate $name (line $line): [[$inst getMaster] getName] has no pin $pin" }
@@ -287,6 +299,7 @@ foreach gate $gates {
 
 # Cut the old connections, then make the new ones
 foreach iterm $cuts {
+  eco_release [$iterm getNet]
   eco_touch [$iterm getNet]
   puts "eco: cut [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [[$iterm getNet] getName]"
   $iterm disconnect
@@ -295,10 +308,13 @@ foreach connect $connects {
   lassign $connect iterm name_of_net line
   if {[$iterm getNet] ne "NULL"} { eco_fail "line $line: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is still connected, cut it first" }
   set net [eco_find_net $name_of_net $line 0]
+  eco_release $net
   $iterm connect $net
   eco_touch $net
   puts "eco: connect [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to $name_of_net"
 }
+
+foreach object $held { $object setDoNotTouch 1 }
 
 # Remove the wires of every touched net, so that the router takes them again
 dict for {name net} $touched {
