@@ -15,11 +15,11 @@ eco-trial-top: $(ECO_TOP)/final.gds $(ECO_TOP)/synth.v $(ECO_TOP)/start.def
 
 # Inputs of each step, by content
 ECO_SLICE_INPUTS_synth = $(SLICE_RTL) eco/trial_slice/rtl.patch constraints/mre_slice.func.sdc $(SYNTH_SCRIPT) tools/tools.mk
-ECO_SLICE_INPUTS_eco = build/mre_slice/final.odb eco/trial_slice/fix.eco $(ECO_STAGE) flow/slice/spare_eco.tcl $(SLICE_SDC) $(SLICE_SETTINGS)
+ECO_SLICE_INPUTS_eco = build/mre_slice/final.odb build/mre_slice/final.def eco/trial_slice/fix.eco $(ECO_STAGE) flow/slice/spare_eco.tcl $(SLICE_SDC) $(SLICE_SETTINGS)
 ECO_SLICE_INPUTS_gds = $(ECO_SLICE)/final.def flow/slice/gds.py
 ECO_TOP_INPUTS_synth = $(TOP_RTL) eco/trial_top/rtl.patch constraints/mre_top.func.sdc views/tsensor_ss.lib \
                        $(filter %_slow.lib,$(TOP_SLICE_LIBS)) $(SYNTH_SCRIPT) tools/tools.mk
-ECO_TOP_INPUTS_eco = build/mre_top/final.odb eco/trial_top/fix.eco $(ECO_STAGE) flow/top/spare_eco.tcl $(TOP_SDC) $(TOP_SETTINGS)
+ECO_TOP_INPUTS_eco = build/mre_top/final.odb build/mre_top/final.def eco/trial_top/fix.eco $(ECO_STAGE) flow/top/spare_eco.tcl $(TOP_SDC) $(TOP_SETTINGS)
 ECO_TOP_INPUTS_gds = $(ECO_TOP)/final.def flow/top/gds.py $(TOP_SLICE_GDS)
 
 $(ECO_SLICE)/stamps/%.sum: $$(ECO_SLICE_INPUTS_$$*) FORCE
@@ -55,25 +55,19 @@ $(ECO_TOP)/synth.v: $(ECO_TOP)/stamps/synth.sum | top-slice-views
 	  THREADS=$(THREADS) $(SYNTH_RUN) > $(ECO_TOP)/logs/1_synth.log 2>&1 || { tail -n 30 $(ECO_TOP)/logs/1_synth.log; exit 1; }
 	@tail -n 4 $(ECO_TOP)/logs/1_synth.log
 
-# Keep the release's routed DEF as the frozen start of the fix
-$(ECO_SLICE)/start.def: build/mre_slice/final.def
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_TOP)/start.def: build/mre_top/final.def
-	@mkdir -p $(@D)
-	cp $< $@
-
 # Map the fix onto spares and route the touched nets again, on the release's routed database
-$(ECO_SLICE)/final.odb $(ECO_SLICE)/final.def $(ECO_SLICE)/final.v &: $(ECO_SLICE)/stamps/eco.sum
+# The release's routed DEF is copied in the same step as the frozen start, so that it always matches the database.
+$(ECO_SLICE)/start.def $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.def $(ECO_SLICE)/final.v &: $(ECO_SLICE)/stamps/eco.sum
 	@mkdir -p $(ECO_SLICE)/logs
+	cp build/mre_slice/final.def $(ECO_SLICE)/start.def
 	BUILD_DIR=$(ECO_SLICE) ECO_START=build/mre_slice/final.odb ECO_FIX=eco/trial_slice/fix.eco \
 	  $(PNR_RUN) flow/slice/spare_eco.tcl > $(ECO_SLICE)/logs/2_spare_eco.log 2>&1 \
 	  || { grep -E '^eco:' $(ECO_SLICE)/logs/2_spare_eco.log; tail -n 5 $(ECO_SLICE)/logs/2_spare_eco.log; exit 1; }
 	@grep -E '^eco:' $(ECO_SLICE)/logs/2_spare_eco.log
 
-$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(ECO_TOP)/stamps/eco.sum
+$(ECO_TOP)/start.def $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(ECO_TOP)/stamps/eco.sum
 	@mkdir -p $(ECO_TOP)/logs $(ECO_TOP)/views
+	cp build/mre_top/final.def $(ECO_TOP)/start.def
 	cp build/mre_top/views/mre_slice.lef build/mre_top/views/mre_slice_*.lib $(ECO_TOP)/views/
 	BUILD_DIR=$(ECO_TOP) ECO_START=build/mre_top/final.odb ECO_FIX=eco/trial_top/fix.eco \
 	  $(PNR_RUN) flow/top/spare_eco.tcl > $(ECO_TOP)/logs/2_spare_eco.log 2>&1 \
