@@ -254,6 +254,70 @@ Scan
 
 The engine has 37 scan chains, 8 in each slice, 4 on ``clk`` in the spine and 1 on ``reg_clk``. The interface specification, section Test, gives their port numbers and the shift mode. The chains are stitched by location, the spine's gate by gate so that each clock gate's registers follow each other, so their order is read from the routed netlist in the hand-off views.
 
+Metal-only ECO
+--------------
+
+Both levels carry spare cells (the plan, section Spare cells), so that a functional fix after tape-out can be made in the metal layers alone. The ECO stage takes the routed database of a release (``build/mre_slice/final.odb`` or ``build/mre_top/final.odb``) and a fix file, maps each new gate of the fix onto the nearest free spare of its function, wires it, removes the wires of every net whose pins changed and routes those nets again. It adds, moves, resizes and removes no cell, so it does no buffering, hold repair or antenna repair. The released RTL and scripts stay as they are, and ``make`` still rebuilds the frozen layout from them.
+
+Writing a fix
+~~~~~~~~~~~~~
+
+You write the change twice: as an RTL patch (``eco/NAME/rtl.patch``, applied to a copy of ``rtl/``) and as a fix file (``eco/NAME/fix.eco``) that builds the same logic from the routed netlist's own nets. A fix file has one statement a line, and ``#`` starts a comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Meaning
+   * - ``gate NAME FUNCTION PIN=NET ...``
+     - a new gate of that function (``inv``, ``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``aoi21``, ``oai21``, ``ao22``, ``aoi22``, ``oai22``, ``xor2``, ``xnor2``, ``dff``), with the kit cell's pin names. An input that you leave out stays on its tie cell. The output net is made if it does not exist.
+   * - ``cut INSTANCE/PIN``
+     - takes the pin off its net
+   * - ``connect INSTANCE/PIN NET``
+     - puts a cut pin on a net, usually a new gate's output
+
+A net is named either by its name in the routed netlist or as ``pin:INSTANCE/PIN``, which means the net on that pin before anything is cut. Registers keep their RTL names in the netlist (for example ``u_reg_core.busy_q$_DFFE_PP_``), but flip-flops drive only ``QN``, so you must take a register's true value through an inverter. The slice trial is a complete example:
+
+::
+
+   gate request_enable or2 A=pin:u_clock_gate.u_cell/ENA B=cfg_req_port Y=request_enable
+   cut u_clock_gate.u_cell/ENA
+   connect u_clock_gate.u_cell/ENA request_enable
+
+A spare flop needs its clock pin connected to a leaf net of the clock tree and its data pin to the next-state logic. It has no scan input, so a register made from a spare is outside the chains.
+
+Choosing spares
+~~~~~~~~~~~~~~~
+
+Spares are found by name (``spare_CLUSTER_FUNCTION_INDEX``) and master. A spare is free while its output drives nothing and its inputs are on its cluster's tie nets. Each gate is placed by the design's own pins on its nets: the sinks that it will drive and, for each net that it reads, the pin of that net nearest those sinks. The nearest free spare of the function to the centre of those pins is taken, gates in the order of the file. The stage stops with ``eco: FAIL gate NAME`` when no free spare of the function is left, or when the nearest one is more than 30 um from that centre. Where that happens, you can split the fix so that another function serves (an ``or2`` as ``nor2`` and ``inv``, for example), or the change needs new base layers.
+
+Running it
+~~~~~~~~~~
+
+Each level has its own target, build folder and sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Target
+     - Build folder
+     - Sign-off configuration
+   * - ``mre_slice``
+     - ``make eco-trial-slice``
+     - ``build/eco_trial_slice``
+     - ``signoff/trial/mre_slice_eco.toml``
+   * - ``mre_top``
+     - ``make eco-trial-top``
+     - ``build/eco_trial_top``
+     - ``signoff/trial/mre_top_eco.toml``
+
+A target builds the release's layout if it is missing, copies its routed DEF as ``start.def``, patches and synthesizes the RTL copy (``synth.v``, the sign-off's ``files.synth``), runs the stage (``logs/2_spare_eco.log``) and writes ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``. ``reports/spare_map.tsv`` lists each gate's spare and its distance, and the log ends with the stage's timing on extracted wires. The sign-off configuration has the level's limits, modes and budgets, and a ``[frozen]`` table that keeps the base layers, pins and outline of ``start.def``, so that ``equiv`` and ``rtl`` compare the fixed netlist with the patched RTL. To use the stage for a new fix, you give it a folder under ``eco/`` and a target and configuration of its own on the same pattern.
+
+``make eco-reach-check`` runs the slice's stage on ``tests/cases/spare_eco_out_of_reach.eco``, which asks for 28 inverters at the slice's clock gate, and passes only when the stage stops on the first one out of reach.
+
+Because no buffer can be added, a fix lengthens the path it sits on by its spare's own delay and wire, and a long new net can break the slew limit or an antenna rule. Read the stage's timing, its antenna report (``reports/spare_eco_antenna.rpt``) and the sign-off's slack, electrical and routing checks before you take a fix.
+
 State of sign-off
 -----------------
 
