@@ -46,11 +46,22 @@ module mre_slice_ingress
     end
   end
 
-  // Arm the checks at the first reset, since a register's power-up value says nothing before it
+  // Arm the checks after 16 cycles of reset, half the shortest core reset, since a power-up value says nothing
+  // The spine's reset pipeline and credit returns also power up at random, so a reset of a cycle or two can reach
+  // the slice before the real one, with credits still arriving from the spine's unreset state.
+  logic [4:0] reset_cycles = 5'd0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= 5'd0;
+    end else if (!reset_cycles[4]) begin
+      reset_cycles <= reset_cycles + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_cycles[4]) begin
       checks_armed <= 1'b1;
     end
   end
