@@ -116,9 +116,24 @@ foreach name {unclocked unconstrained} {
   }
   dict set counts $name $count
 }
-puts "flat timing: [dict get $counts unclocked] unclocked registers, [dict get $counts unconstrained] unconstrained endpoints (see $out_dir)"
-if {[dict get $counts unclocked] > 0} {
-  lappend failures "[dict get $counts unclocked] registers have no clock"
+
+# Leave out the spare flops, whose clock pins are tied on purpose so that they draw no clock power
+# Every pin of the report must be listed, so that a pin that the count misses fails the check.
+set handle [open $out_dir/unclocked.rpt]
+set pins [regexp -all -inline -line {^\s+(\S+/\S+)$} [read $handle]]
+close $handle
+set spare_pins 0
+set other_pins {}
+foreach {line pin} $pins {
+  if {[regexp {(^|/)spare_c\d+_dff_\d+/CLK$} $pin]} { incr spare_pins } else { lappend other_pins $pin }
+}
+if {$spare_pins + [llength $other_pins] != [dict get $counts unclocked]} {
+  lappend failures "the unclocked report lists [expr {$spare_pins + [llength $other_pins]}] pins for [dict get $counts unclocked]"
+}
+set unclocked [llength $other_pins]
+puts "flat timing: $unclocked unclocked registers besides $spare_pins tied spare flops, [dict get $counts unconstrained] unconstrained endpoints (see $out_dir)"
+if {$unclocked > 0} {
+  lappend failures "$unclocked registers have no clock, such as [lindex $other_pins 0]"
 }
 
 # Report the worst paths
