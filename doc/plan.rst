@@ -662,7 +662,7 @@ A cluster also holds one ``TIELOx1`` and one ``TIEHIx1``. A slice cluster has 37
 Places
 ~~~~~~
 
-The flow seeds one cluster beside each unit that a fix would most likely touch, at the emptiest spot within 8 um of the centroid of the unit's cells (found by instance name). Spots count as free only where rows reach and no macro, macro halo, blockage or keep-out lies, and a spot's fullness is the cell area in a 6.5 by 3.2 um window around it. The flow then adds clusters until every placed standard cell (taps and fill aside) lies within the placement radius of one. At the top, the free rows of the spine between the slice columns are covered as well, because the repair of the routed top can put cells where none stood at global route. Each added cluster goes where it covers the most uncovered points among the places that still cover the farthest one, and then to the emptiest spot nearby. The stated distance is 28 um at both levels. The placement radius is 21 um in the slice and 26 um in the spine, which leaves room for the moves of legalisation and for the cells that the last repair adds. No cluster comes closer than 3 um to the sensor's keep-out.
+The flow seeds one cluster beside each unit that a fix would most likely touch, at the emptiest spot within 8 um of the centroid of the unit's cells (found by instance name). Spots count as free only where rows reach and no macro, macro halo, blockage or keep-out lies, and a spot's fullness is the cell area in a 6.5 by 3.2 um window around it. The flow then adds clusters until every placed standard cell (taps and fill aside) lies within the placement radius of one. At the top, the free rows of the spine between the slice columns are covered as well, because the repair of the routed top can put cells where none stood at global route. Each added cluster goes where it covers the most uncovered points among the places that still cover the farthest one, and then to the emptiest spot nearby. The stated distance is 28 um at both levels. The placement radius is 21 um in the slice and 26 um in the spine, which leaves room for the moves of legalisation and for the cells that the last repair adds. No cluster comes closer than 3 um to the sensor's keep-out. A metal-only fix takes a spare within 30 um of the pins that it joins (:doc:`integration`, section Metal-only ECO), so the 28 um bound leaves a spare of each function within reach of any cell.
 
 .. list-table::
    :header-rows: 1
