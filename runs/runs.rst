@@ -246,6 +246,46 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
      - -
      - -
+   * - r16-spare-cells
+     - both
+     - f3475d5, then 5a2dddd
+     - spares at detailed placement (given up), then at global route; routed at both levels
+     - +35.8, +33.3 (flow)
+     - 0
+     - +14.5, +12.2 (flow)
+     - -
+     - -
+     - 3,245, 3,461
+   * - r18-eco-trials
+     - both
+     - feb1ab7, then b3f8f4e
+     - metal-only ECO trials on the spares, logic, bench and timing checks by --only
+     - +14.0 (slice, after the fix)
+     - -
+     - +11.2
+     - -
+     - 0
+     - -
+   * - r19-release-1-2-attempt
+     - mre_slice
+     - 6defe52
+     - clean make signoff, SIGNOFF PASS
+     - +47.4
+     - 0
+     - +13.9
+     - -
+     - 0
+     - 3,245
+   * - r19-release-1-2-attempt
+     - mre_top
+     - 6defe52
+     - clean make signoff, SIGNOFF FAIL (gatesim)
+     - +48.5
+     - 0
+     - +12.4
+     - -
+     - 0
+     - 3,447
 
 Releases
 --------

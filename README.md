@@ -92,9 +92,18 @@ Open:
 - One mutant of the top's draw survives, the access term of a slice's `busy`, which no input at the top's ports can show (`doc/verification.rst`, section Surviving mutants). The slice unit testbench catches it at the slice's ports. The slice's own draw counts 100% and 100% with the unit testbench and 100% and 95% by the top-level bench alone.
 - The equivalence proof of release 1.1 covers the five spine modules one by one with `scan_en` at 0, not the whole top; the wiring of `scan_en` to the gates rests on the testbench and the scan shift check.
 - The hand-off read-back covers both levels' views at SS, TT and FF (r17). Every corner's SPEF is the same extraction, so a SPEF of the wrong corner cannot be detected, and each LEF is checked for its outline and pins only.
-- Egress turns are specified and checked only while one port is stalled. The interface gives no bound for both ports ready.
 - The walker channel between the slice's node banks stays empty (the banks are wired across it, and timing is met).
 - SRAM timing, power and drop rest on typical-only views and are estimates.
+
+## Release 1.2, in progress
+
+Release 1.2 adds spare cells to both levels (`doc/plan.rst`, section Spare cells; r16), a metal-only ECO stage with a trial fix at each level (`doc/integration.rst`, section Metal-only ECO; r18), the slice's hand-off SPEF and constraints from the sign-off's extractor with every hand-off view read back at SS, TT and FF, the clock insertion behind the spine's gates and at the slices' clock pins on the sign-off's extraction (r17), and the egress share with both ports ready (`doc/interface.rst`, section Egress share, tested by `tb/egress_share_tb.sv`). It is not signed off yet. Its first clean `make signoff` (r19, commit `6defe52`) gave SIGNOFF PASS for `mre_slice` and SIGNOFF FAIL for `mre_top`, on its gate simulation from one random start, and the flat run failed on the tied spare flops. Both causes are fixed since (`runs/r19-release-1-2-attempt.rst`), and the release run, its release bars and the whole sign-off of both ECO trials are still to be made. Until then the figures above are release 1.1's.
+
+Open for release 1.2:
+
+- The clean `make signoff`, the release bars and the trials' whole sign-off with `frozen`.
+- The engine's idle and full-load power in r19 (1.424 and 27.853 mW) lie above r15's by more than the spares' own leakage (about 1.3 uW a slice), by 0.008 mW idle; the full-load rise is not traced.
+- With both egress ports ready, port 0 keeps the slice it took last while that slice has copies ready (`doc/interface.rst`, section Egress share). With four slices loaded, that slice sends 50% of the copies and the others 16.7% each, with a wait of at most 3 cycles. This is a functional finding for the next release (`doc/design_review.rst`, row C10).
 
 ## Release 1.1
 
