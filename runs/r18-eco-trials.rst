@@ -119,9 +119,30 @@ Findings for the plan
 - Registers drive only ``QN`` in the netlist, so a fix that reads a register's true value needs an inverter first. The top's trial took one for four gates. The four inverters of each cluster cover that.
 - The plan bounds the distance from a cell to a cluster (22 um placed, 25 um stated), but not from a fixed gate to its spare. The stage uses 30 um. The plan should state that figure.
 
+On the layouts of r19
+---------------------
+
+Both trials were made again with ``make eco-trial-slice`` and ``make eco-trial-top`` on the routed layouts of run r19 (spares placed at global route), with 4 threads. Neither was signed off.
+
+.. code-block:: text
+
+   eco: gate request_enable   or2    -> spare_c02_or2_0        OR2x2_ASAP7_75t_R      at (124.79, 52.24) um, 8.5 um from its pins' centre, farthest pin 28.1 um
+   eco: 0 router markers after the ECO
+   eco: after, setup 10.8 ps at SS, hold 14.5 ps at FF
+
+   eco: gate core_busy        inv    -> spare_c00_inv_1        INVx2_ASAP7_75t_R      at (156.71, 153.50) um, 7.4 um from its pins' centre, farthest pin 7.4 um
+   eco: gate wake0            or2    -> spare_c12_or2_0        OR2x4_ASAP7_75t_R      at (157.90, 23.09) um, 14.9 um from its pins' centre, farthest pin 14.9 um
+   eco: gate wake1            or2    -> spare_c17_or2_0        OR2x4_ASAP7_75t_R      at (174.20, 189.94) um, 24.2 um from its pins' centre, farthest pin 24.2 um
+   eco: gate wake2            or2    -> spare_c16_or2_1        OR2x4_ASAP7_75t_R      at (199.37, 42.52) um, 18.9 um from its pins' centre, farthest pin 18.9 um
+   eco: gate wake3            or2    -> spare_c09_or2_1        OR2x4_ASAP7_75t_R      at (205.69, 178.06) um, 11.8 um from its pins' centre, farthest pin 11.8 um
+   eco: 0 router markers after the ECO
+   eco: after: setup 34.6 ps at SS, hold 12.4 ps at FF
+
+Before the fixes the layout tool read +35.8 / +14.5 ps (slice) and +34.7 / +12.4 ps (top) at the end of r19's flows. ``make eco-reach-check`` on r19's slice stopped on the 19th inverter (``spare_c16_inv_2``, 30.1 um away) and passed.
+
 Not checked
 -----------
 
-- The top's fix on a real build with spares: the top did not route in r16, so ``make eco-trial-top`` was not run, and the top's bench, gatesim, slack, electrical and routing checks were not run.
+- The whole sign-off of both trials on r19's layouts, with ``frozen``.
 - The whole sign-off of either fixed layout, with coverage, mutants, crossings, power, IR, DRC and LVS. Neither trial's new term can be seen by the benches, so a mutant that removes it is likely to survive.
 - The frozen check's ``pins`` and ``outline`` items are the only guard on the slice's pins in this record.
