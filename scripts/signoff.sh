@@ -51,10 +51,15 @@ step() {
 signoff_step() {
     local name=$1
     local config=$2
+    shift 2
+    local options=("$@")
     local start=$SECONDS
     local result=FAIL
-    echo "== $name: signoff run $config -j $cores --record"
-    signoff run "$config" -j "$cores" --record > "$out/$name.log" 2>&1
+    if [ ${#options[@]} -eq 0 ]; then
+        options=(--record)
+    fi
+    echo "== $name: signoff run $config -j $cores ${options[*]}"
+    signoff run "$config" -j "$cores" "${options[@]}" > "$out/$name.log" 2>&1
     case "$(tail -n 1 "$out/$name.log")" in
         "SIGNOFF PASS"*) result=pass ;;
         "SIGNOFF OPEN"*) result=open ;;
@@ -89,6 +94,7 @@ for config in signoff/*.toml; do
         *) configs+=("$config") ;;
     esac
 done
+trials=(signoff/trial/mre_slice_eco.toml signoff/trial/mre_top_eco.toml)
 
 # Build each level up to the files that its sign-off reads
 for config in "${configs[@]}"; do
@@ -100,6 +106,15 @@ done
 for config in "${configs[@]}"; do
     level=$(basename "$config" .toml)
     signoff_step "signoff-$level" "$config"
+done
+
+# Make the metal-only ECO trials on the routed levels and sign each off whole, in a folder of its own
+# A trial's figures are not the release's, so they are not recorded.
+step eco-reach-check make eco-reach-check
+for config in "${trials[@]}"; do
+    level=$(basename "$config" .toml)
+    step "build-$level" make THREADS="$cores" $(named_files "$config")
+    signoff_step "signoff-$level" "$config" --out "build/signoff/$level"
 done
 
 # Run the checks that the sign-off doesn't make
