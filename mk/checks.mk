@@ -7,7 +7,7 @@ CHECK_TOP_NETLIST := build/mre_top/final.v
 CHECK_MODELS := views/fakeram7_256x32.sv views/fakeram_256x64.sv views/fakeram_256x128.sv \
                 views/tsensor_stim_pkg.sv views/tsensor.sv
 
-.PHONY: flat-timing scan-shift sensor-ir idle-power spine-power hold-buffers slvt-share handoff-readback clock-insertion
+.PHONY: flat-timing scan-shift sensor-ir idle-power spine-power spare-power hold-buffers slvt-share handoff-readback clock-insertion
 
 # Time both levels flat, each mode at SS and FF
 flat-timing:
@@ -54,6 +54,11 @@ idle-power:
 	python3 scripts/idle_power.py --out $(CHECKS)/idle_power --threads $(CHECK_THREADS) \
 	  --whole mre_slice=$(SIGNOFF_RUNS)/mre_slice --whole mre_top=$(SIGNOFF_RUNS)/mre_top \
 	  --spine-limit 15 --engine-idle-mw 1.465 --engine-load-mw 29.78
+
+# Split the spare cells' own power off the engine's, from the two windows of idle-power
+# Release 1.2 may draw no more than release 1.1 (run r15) besides its spares.
+spare-power:
+	python3 scripts/spare_power.py --tables $(CHECKS)/idle_power --engine-idle-mw 1.409 --engine-load-mw 27.73
 
 # Break the spine's standard-cell power down by unit and kind, from the top's two windows of idle-power
 spine-power:

@@ -125,6 +125,7 @@ step reset-xcheck make reset-xcheck
 step sensor-ir make sensor-ir
 step idle-power make idle-power
 step spine-power make spine-power
+step spare-power make spare-power
 step hold-buffers make hold-buffers
 step slvt-share make slvt-share
 step check-floorplan-slice python3 scripts/check_floorplan.py --def build/mre_slice/final.def --level slice \
