@@ -109,12 +109,12 @@ for config in "${configs[@]}"; do
 done
 
 # Make the metal-only ECO trials on the routed levels and sign each off whole, in a folder of its own
-# A trial's figures are not the release's, so they are not recorded.
+# A trial's figures are recorded under its own name, apart from the release's.
 step eco-reach-check make eco-reach-check
 for config in "${trials[@]}"; do
     level=$(basename "$config" .toml)
     step "build-$level" make THREADS="$cores" $(named_files "$config")
-    signoff_step "signoff-$level" "$config" --out "build/signoff/$level"
+    signoff_step "signoff-$level" "$config" --record --out "build/signoff/$level"
 done
 
 # Run the checks that the sign-off doesn't make

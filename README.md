@@ -67,7 +67,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, 
 | `make model` | The Murphi models of the anti-replay protocol (outside CI). |
 | `make handoff` | Both levels to GDS and their hand-off views: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, and the SDC of each mode. |
 | `make handoff-readback` | Reads every hand-off view of both levels back in a fresh session, at SS, TT and FF, against the sign-off's figures. |
-| `make signoff` | Every level from its sources, the whole sign-off of each level in turn with `--record`, the metal-only ECO trial of each level on the routed release with its own whole sign-off (not recorded) and the stage's reach check, every own check (flat timing, clock insertion on the top's sign-off extraction, scan shift, four-state reset, sensor-pin drop, idle power with the spine's and the engine's limits, the spine's power by kind, the hold buffers by class, SLVT share, floorplan), and the hand-off views with their read-back. |
+| `make signoff` | Every level from its sources, the whole sign-off of each level in turn with `--record`, the metal-only ECO trial of each level on the routed release with its own whole sign-off, recorded under the trial's name and the stage's reach check, every own check (flat timing, clock insertion on the top's sign-off extraction, scan shift, four-state reset, sensor-pin drop, idle power with the spine's and the engine's limits, the spine's power by kind, the hold buffers by class, SLVT share, floorplan), and the hand-off views with their read-back. |
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a clean clone. A stage is redone only when the content of its inputs changes.
 
