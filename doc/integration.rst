@@ -30,9 +30,9 @@ Sign-off judges SS and FF. The typical views are written for the chip's own runs
 
 The top's netlist instantiates ``mre_slice`` four times. For a flat timing run of the chip you read the top's netlist and SPEF together with those of the slice, the slice's once for each instance (``read_spef -path``). In a hierarchical run the slice's Liberty view stands in for the slice.
 
-The SPEF of each level is extracted by OpenROAD with the kit's RC rules and via resistances, as the sign-off extracts it, and is the same file at every corner because ASAP7 has one set of rules. The Liberty views of each level are written on that SPEF. The constraints count each port budget from the clock pin of the register nearest the mean clock arrival (``-reference_pin``). That register is chosen on the extracted wires at SS, and it is the one that the level's sign-off chose in its SS sessions (``u_walker.context_older[4][1]`` in the slice). If you read the constraints with no parasitics, or with an extraction of your own, the budgets keep that register but its arrival moves with your wires. The release 1.0 views had the SPEF of the layout tool's own extraction and a register chosen without parasitics, and their worst setup at SS read 30.8 ps better than the sign-off's (run r13).
+The SPEF of each level is extracted by OpenROAD with the kit's RC rules and via resistances, as the sign-off extracts it, and is the same file at every corner because ASAP7 has one set of rules. The Liberty views of each level are written on that SPEF. The constraints count each port budget from the clock pin of the register nearest the mean clock arrival (``-reference_pin``). That register is chosen on the extracted wires at SS, and it is the one that the level's sign-off chose in its SS sessions (``u_rewriter.out_desc[30]`` in the slice in run r20). If you read the constraints with no parasitics, or with an extraction of your own, the budgets keep that register but its arrival moves with your wires. The release 1.0 views had the SPEF of the layout tool's own extraction and a register chosen without parasitics, and their worst setup at SS read 30.8 ps better than the sign-off's (run r13).
 
-``make handoff-readback`` reads every view back in a fresh session, as you would: both GDS files in the layout viewer's library, and the LEFs, the Liberty views and each level's netlist with its SPEF and each mode's constraints in OpenROAD's timer at SS, TT and FF, the top with the slices as their Liberty view. The sign-off judges SS and FF, and it also reports the worst slack at TT, so the typical views are compared with that figure. On the views of this release's hand-off flow and the sign-off runs of a rebuild of release 1.1 (commit ``0112cdb``, sign-off figures equal to run r15's), the read-back gave:
+``make handoff-readback`` reads every view back in a fresh session, as you would: both GDS files in the layout viewer's library, and the LEFs, the Liberty views and each level's netlist with its SPEF and each mode's constraints in OpenROAD's timer at SS, TT and FF, the top with the slices as their Liberty view. The sign-off judges SS and FF, and it also reports the worst slack at TT, so the typical views are compared with that figure. In run r20, the clean ``make signoff`` of commit ``dc846ef``, the read-back gave these figures, with the sign-off's figure of the same mode and corner in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -43,32 +43,32 @@ The SPEF of each level is extracted by OpenROAD with the kit's RC rules and via 
      - Hold at TT (ps)
      - Hold at FF (ps)
    * - ``mre_slice``, ``func``
-     - +46.8 (sign-off +46.8)
-     - +193.0 (+193.8)
+     - +47.4 (sign-off +47.4)
+     - +192.7 (+193.2)
      - +22.5 (+22.5)
-     - +13.8 (+13.8)
+     - +13.9 (+13.8)
    * - ``mre_slice``, ``shift``
-     - +5520.9 (+5520.9)
-     - +5652.0 (+5652.8)
-     - +22.5 (+21.2)
-     - +13.8 (+12.2)
+     - +5517.7 (+5517.7)
+     - +5651.7 (+5652.2)
+     - +22.5 (+22.1)
+     - +13.9 (+13.8)
    * - ``mre_top``, ``func``
-     - +16.8 (+16.8)
-     - +150.8 (+149.0)
-     - +18.3 (+19.9)
-     - +11.7 (+11.7)
+     - +48.5 (+48.5)
+     - +166.4 (+168.6)
+     - +20.9 (+20.9)
+     - +12.4 (+12.4)
    * - ``mre_top``, ``shift``
-     - +234.3 (+234.3)
-     - +442.1 (+441.2)
-     - +19.3 (+19.9)
-     - +11.7 (+11.7)
+     - +236.3 (+236.3)
+     - +443.8 (+443.8)
+     - +20.9 (+20.9)
+     - +12.4 (+12.4)
 
-The top's figures were read with the slice views that the top was built and signed off with, those of release 1.1. The slice views of release 1.1 (the layout tool's extraction, and constraints written without parasitics) read +41.2 ps setup at SS against the slice's sign-off +46.8 ps.
+The top's figures were read with the slice views of the same build, which the top was built and signed off with. The top's setup at SS rose from +16.8 ps in release 1.1 (r15) to +48.5 ps. The slice views of release 1.1 (the layout tool's extraction, and constraints written without parasitics) read +41.2 ps setup at SS against the slice's sign-off +46.8 ps (r17).
 
 The check fails when a setup or hold figure at any corner is more than 2% of the clock period (18.8 ps) away from the sign-off's of the same mode and corner, when a typical figure lies outside the slow and fast ones, when an endpoint has no setup check, when a loaded net has no parasitics, or when a level's whole sign-off run did not judge the layout and slice views in the build. Note these differences when you time the views yourself:
 
 * OpenSTA passes no rising edge through an ASAP7 clock gate (``ICG``) whose ``SE`` is held at 1, so in ``shift`` it leaves every register behind a clock gate untimed (7,499 endpoints of the top in release 1.0, before the spine had gates of its own; not counted again). The read-back reads copies of the kit's SEQ views, in ``build/mre_top/sta_libs/`` and ``build/mre_slice/sta_libs/``, in which each clock gate's first CLK to GCLK arc has no condition. Use them, or check that your timer clocks those registers.
-* At FF the sign-off chooses another reference register, so on release 1.0's views ``func`` setup at FF read +212.4 ps with these constraints against the sign-off's +214.6 ps (r13; not measured again on release 1.1's). Hold is not affected.
+* At FF the sign-off chooses another reference register, so ``func`` setup at FF reads +228.4 ps at the top with these constraints against the sign-off's +226.2 ps, and +263.8 ps in the slice against +264.7 ps (r20). Hold is not affected.
 * Timers differ in which arrival of the reference register they take for an output budget. OpenROAD takes the late arrival at the capture edge, and the layout tool's timer the early one, so on release 1.0's views the worst output port at SS read +92.4 ps in the first and +29.6 ps in the second (``scan_out[16]``, r13).
 * The SPEF of every corner is the same extraction, so a SPEF of the wrong corner cannot be told apart, and the constraints are written once for all corners. The Liberty views of the top are checked for their pins and through the top's timing at each corner, and each level's LEF for its outline and pins only.
 
@@ -93,9 +93,9 @@ The SRAM macros and the sensor stand in the GDS as cells under their library nam
 Timing at the ports
 -------------------
 
-The port budgets are in :doc:`plan`, section Timing constraints. They count from the mean arrival of ``clk`` (or ``reg_clk``) at the engine's registers, not from the clock pin. When you balance the chip's clock tree, take the engine's insertion delay behind its ``clk`` pin into account, so that the forwarding pipeline's registers and the engine's registers see the same edge. Otherwise the difference comes out of the budgets. The mean arrival of ``clk`` at the spine's port registers is 438.8 ps at SS and 247.8 ps at FF (``clock_arrival_clk_func_*`` in the top's sign-off run of r15, against 435 and 243 ps in release 1.0). ``reg_clk`` arrives after 183.8 ps at SS and 110.1 ps at FF.
+The port budgets are in :doc:`plan`, section Timing constraints. They count from the mean arrival of ``clk`` (or ``reg_clk``) at the engine's registers, not from the clock pin. When you balance the chip's clock tree, take the engine's insertion delay behind its ``clk`` pin into account, so that the forwarding pipeline's registers and the engine's registers see the same edge. Otherwise the difference comes out of the budgets. The mean arrival of ``clk`` at the spine's port registers is 432.6 ps at SS and 243.6 ps at FF (``clock_arrival_clk_func_*`` in the top's sign-off run of r20, against r15's 438.8 and 247.8 ps in release 1.1 and 435 and 243 ps in release 1.0). ``reg_clk`` arrives after 164.6 ps at SS and 97.3 ps at FF (183.8 and 110.1 ps in release 1.1).
 
-Since release 1.1 most of the spine's registers sit behind 28 clock gates (:doc:`plan`, section Spine clock gates). ``make clock-insertion`` times ``func`` in OpenROAD on the layout and extracted parasitics of the top's whole sign-off run, one corner a session, and prints the arrival behind every gate and at every slice's clock pin. On a rebuild of release 1.1 (commit ``0112cdb``, sign-off figures equal to run r15's) it gave:
+Since release 1.1 most of the spine's registers sit behind 28 clock gates (:doc:`plan`, section Spine clock gates). ``make clock-insertion`` times ``func`` in OpenROAD on the layout and extracted parasitics of the top's whole sign-off run, one corner a session, and prints the arrival behind every gate and at every slice's clock pin. In run r20 it gave the figures below. Release 1.1's, in the last column, were read on a rebuild of its commit ``0112cdb`` whose sign-off figures equal r15's (r17).
 
 .. list-table::
    :header-rows: 1
@@ -103,27 +103,32 @@ Since release 1.1 most of the spine's registers sit behind 28 clock gates (:doc:
    * - Registers or pin
      - SS, mean (ps)
      - FF, mean (ps)
+     - Release 1.1, SS and FF (ps)
    * - 143 free-running spine registers on ``clk``
-     - 436.0 (432.8 to 440.3)
-     - 248.4 (243.9 to 252.7)
+     - 432.9 (424.9 to 440.1)
+     - 243.9 (239.7 to 249.2)
+     - 436.0 and 248.4
    * - 28 gated banks on ``clk``
-     - 431.3 to 452.3, 4.7 ps before to 16.3 ps after the free-running registers
-     - 240.3 to 261.4, 8.1 ps before to 13.0 ps after them
+     - 429.0 to 441.2, 3.9 ps before to 8.3 ps after the free-running registers
+     - 240.6 to 251.4, 3.3 ps before to 7.5 ps after them
+     - 431.3 to 452.3 and 240.3 to 261.4
    * - ``clk`` at the four slices' clock pins
-     - 181.9 to 183.8, 1.9 ps apart
-     - 107.3 to 108.6, 1.3 ps apart
+     - 179.1 to 180.5, 1.4 ps apart
+     - 104.9 to 106.7, 1.8 ps apart
+     - 181.9 to 183.8 and 107.3 to 108.6
    * - 89 registers on ``reg_clk``, 49 of them behind 7 gates
-     - 183.8 (176.5 to 191.8)
-     - 110.1 (106.9 to 113.7)
+     - 164.6 (157.1 to 171.5)
+     - 97.3 (94.0 to 100.8)
+     - 183.8 and 110.1
 
-The mirrored slices are clocked together. Behind its pin a slice's registers take a mean of 261.8 ps at SS and 148.5 ps at FF (the slice's sign-off, r15), which puts them at about 444 to 446 ps at SS and 256 to 257 ps at FF, 5 to 9 ps after the spine's port registers. These sums add two sessions of the same timer and extraction. The flat run, which times both levels together, meets every boundary path (section Slice budgets). The layout tool's timer at the end of the top's flow, which gave these figures in release 1.1, put the slice pins 6 to 8 ps earlier and the spine's registers 4 to 6 ps earlier.
+The mirrored slices are clocked together. Behind its pin a slice's registers take a mean of 263.5 ps at SS and 149.2 ps at FF (the slice's sign-off, r20, against 261.8 and 148.5 ps in release 1.1). That puts them at about 443 to 444 ps at SS and 254 to 256 ps at FF, 10 to 12 ps after the spine's port registers, where release 1.1 had them 5 to 9 ps after. These sums add two sessions of the same timer and extraction. The flat run, which times both levels together, meets every boundary path (section Slice budgets). In release 1.1 these figures came from the layout tool's timer at the end of the top's flow, which put the slice pins 6 to 8 ps earlier and the spine's registers 4 to 6 ps earlier than the sign-off's extraction (r17).
 
 The engine's models of its neighbours are a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. A stronger load or a weaker driver on the chip side must be checked in the chip's timing run. ``reg_clk`` is asynchronous to ``clk``, and the engine synchronises every level that crosses, so the chip needs no timing relation between the two.
 
 Slice budgets
 -------------
 
-The slice was signed off with every input arriving 400 ps after the mean clock arrival at its registers (20 ps at the earliest) and every output due 400 ps after it, in ``func``, and 4 ns both ways in ``shift``. The table gives, for each port group over the four slice copies, the worst slack of the flat run across both levels (r15, extracted parasitics of both levels' sign-off runs).
+The slice was signed off with every input arriving 400 ps after the mean clock arrival at its registers (20 ps at the earliest) and every output due 400 ps after it, in ``func``, and 4 ns both ways in ``shift``. The table gives, for each port group over the four slice copies, the worst slack of the flat run across both levels (r20, extracted parasitics of both levels' sign-off runs). Release 1.1's figures (r15) are in brackets in the ``func`` columns.
 
 .. list-table::
    :header-rows: 1
@@ -136,72 +141,72 @@ The slice was signed off with every input arriving 400 ps after the mean clock a
      - Hold, shift FF (ps)
    * - ingress (``in_valid``, ``in_desc``)
      - into the slice
-     - +177.1
-     - +52.6
-     - +9236.1
-     - +52.6
+     - +192.7 (+177.1)
+     - +57.9 (+52.6)
+     - +9251.7
+     - +57.9
    * - credits (``out_credit``)
      - into the slice
-     - +326.1
-     - +86.4
-     - +9385.1
-     - +86.4
+     - +335.1 (+326.1)
+     - +58.5 (+86.4)
+     - +9394.1
+     - +58.5
    * - credits (``in_credit``)
      - out of the slice
-     - +276.4
-     - +77.1
-     - +9335.4
-     - +77.1
+     - +337.1 (+276.4)
+     - +83.1 (+77.1)
+     - +9396.1
+     - +83.1
    * - egress (``out_valid``, ``out_desc``)
      - out of the slice
-     - +174.8
-     - +24.9
-     - +9233.8
-     - +24.9
+     - +197.2 (+174.8)
+     - +27.5 (+24.9)
+     - +9256.2
+     - +27.5
    * - configuration (``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``)
      - into the slice
-     - +241.5
-     - +89.9
-     - +9300.5
-     - +89.9
+     - +253.5 (+241.5)
+     - +81.4 (+89.9)
+     - +9312.5
+     - +81.4
    * - configuration (``cfg_ack``, ``cfg_rdata``)
      - out of the slice
-     - +194.0
-     - +75.2
-     - +9253.0
-     - +75.2
+     - +181.1 (+194.0)
+     - +86.1 (+75.2)
+     - +9240.1
+     - +86.1
    * - wake
      - into the slice
-     - +163.7
-     - +214.3
-     - +9222.7
-     - +214.3
+     - +120.5 (+163.7)
+     - +205.9 (+214.3)
+     - +9179.5
+     - +205.9
    * - busy
      - out of the slice
-     - +333.4
-     - +96.7
-     - +9392.4
-     - +96.7
+     - +295.8 (+333.4)
+     - +100.0 (+96.7)
+     - +9354.8
+     - +100.0
    * - reset (``rst_n``)
      - into the slice
-     - +163.8
-     - +80.0
-     - +9222.8
-     - +80.0
+     - +147.6 (+163.8)
+     - +74.2 (+80.0)
+     - +9206.6
+     - +74.2
    * - scan (``scan_en``, ``scan_in``)
      - into the slice
-     - +13.3
-     - +93.5
-     - +5499.5
-     - +93.6
+     - +39.0 (+13.3)
+     - +82.8 (+93.5)
+     - +5523.0
+     - +82.8
    * - scan (``scan_out``)
      - out of the slice
-     - +25.9
-     - +89.8
-     - +5545.9
-     - +85.5
+     - +33.1 (+25.9)
+     - +103.7 (+89.8)
+     - +5562.1
+     - +103.7
 
-The scan inputs are timed in ``func`` too, at the core's 425 ps input budget of the top's ports, and that path from ``scan_in[15]`` across the die into ``u_slice1`` is the tightest of the engine (+13.3 ps). The egress hold (+24.9 ps at FF) is the tightest functional boundary.
+The scan ports are timed in ``func`` too, at the core's 425 ps input and 470 ps output budgets of the top's ports, and their paths are the tightest setup paths of the engine: from ``u_slice3`` out to ``scan_out[29]`` at +33.1 ps, and from ``scan_in[31]`` across the die into ``u_slice3`` at +39.0 ps. In release 1.1 the tightest was ``scan_in[15]`` into ``u_slice1``, at +13.3 ps. The egress hold (+27.5 ps at FF, ``u_slice0``) is the tightest functional boundary.
 
 Supply and bumps
 ----------------
@@ -224,29 +229,31 @@ The specification's drop limits count from the bumps, and the drop in the packag
      - 0.7%
      - 0.22% (1.39 mV)
      - 0.22% (1.40 mV)
-     - r15
+     - r20
    * - ``mre_top``
      - 1.8%
      - 0.84% (5.28 mV)
      - 0.80% (5.03 mV)
-     - r15
+     - r20
    * - engine, the two added
      - 2.5%
      - 1.06%
      - 1.02%
-     - r15
+     - r20
    * - sensor supply pins, at the top
      - 1%
-     - 0.43% (2.70 mV)
-     - 0.45% (2.81 mV)
-     - r15
+     - 0.43% (2.69 mV)
+     - 0.45% (2.80 mV)
+     - r20
 
-The power assumptions are 2 mW for each SRAM and 0.6 mA for the sensor at SS. Each slice draws 24.9 mW in the workload run, and the engine 102.2 mW (r15, 103.8 mW in release 1.0).
+Every drop lies within 0.02 mV of release 1.1's (r15).
+
+The power assumptions are 2 mW for each SRAM and 0.6 mA for the sensor at SS. Each slice draws 24.9 mW in the workload run, and the engine 102.2 mW (r20, the same as r15's in release 1.1, against 103.8 mW in release 1.0).
 
 Idle power
 ----------
 
-With ``clk`` running and no traffic or register access, the engine's standard cells draw 5.1% of their power in the sustained workload (1.409 mW against 27.73 mW, limit 15%), measured with the sign-off's power check in the testbench's idle and load windows (``make idle-power``, r15; 9.8%, 2.93 against 29.78 mW, in release 1.0). Each slice stops its clock and falls to 3.3% of its load power, mostly leakage. The spine's 28 clock gates stop its wide data registers, and it falls to 13.1% of its own load (0.674 against 5.143 mW; 30.4% in release 1.0). Half of what it still draws idle is the clock tree above the gates and the slices' clock branch (0.338 mW), which runs for the free-running registers, the gates and the slices' own gates (``make spine-power``, r15).
+With ``clk`` running and no traffic or register access, the engine's standard cells draw 5.1% of their power in the sustained workload (1.424 mW against 27.853 mW, limit 15%). The figures are measured with the sign-off's power check in the testbench's idle and load windows (``make idle-power``, r20). Release 1.1 drew 1.409 against 27.73 mW (r15), also 5.1%, and release 1.0 2.93 against 29.78 mW (9.8%). Each slice stops its clock and falls to 3.3% of its load power, mostly leakage. The spine's 28 clock gates stop its wide data registers, and it falls to 13.0% of its own load (0.684 against 5.255 mW, against 13.1% in release 1.1 and 30.4% in release 1.0). Half of what it still draws idle is the clock tree above the gates and the slices' clock branch (0.351 mW, against 0.338 mW in release 1.1), which runs for the free-running registers, the gates and the slices' own gates (``make spine-power``, r20).
 
 Reset sequence
 --------------
@@ -351,15 +358,34 @@ Each level has its own target, build folder and sign-off configuration:
      - ``build/eco_trial_top``
      - ``signoff/trial/mre_top_eco.toml``
 
-A target builds the release's layout if it is missing, copies its routed DEF as ``start.def``, patches and synthesizes the RTL copy (``synth.v``, the sign-off's ``files.synth``), runs the stage (``logs/2_spare_eco.log``) and writes ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``. ``reports/spare_map.tsv`` lists each gate's spare and its distance, and the log ends with the stage's timing on extracted wires. The sign-off configuration has the level's limits, modes and budgets, and a ``[frozen]`` table that keeps the base layers, pins and outline of ``start.def``, so that ``equiv`` and ``rtl`` compare the fixed netlist with the patched RTL. To use the stage for a new fix, you give it a folder under ``eco/`` and a target and configuration of its own on the same pattern.
+A target builds the release's layout if it is missing, copies its routed DEF as ``start.def``, patches and synthesizes the RTL copy (``synth.v``, the sign-off's ``files.synth``), runs the stage (``logs/2_spare_eco.log``) and writes ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``. ``reports/spare_map.tsv`` lists each gate's spare and its distance, and the log ends with the stage's timing on extracted wires. The sign-off configuration has the level's limits, modes and budgets, and a ``[frozen]`` table that keeps the base layers, pins and outline of ``start.def``, so that ``equiv`` and ``rtl`` compare the fixed netlist with the patched RTL. To use the stage for a new fix, you give it a folder under ``eco/`` and a target and configuration of its own on the same pattern. ``make signoff`` builds both trials after the release's own sign-off and signs each off whole in ``build/signoff/mre_slice_eco`` and ``build/signoff/mre_top_eco``, with its figures recorded under the trial's name, apart from the release's.
 
 ``make eco-reach-check`` runs the slice's stage on ``tests/cases/spare_eco_out_of_reach.eco``, which asks for 28 inverters at the slice's clock gate, and passes only when the stage stops on the first one out of reach.
+
+In release 1.2 both trials were made on the routed release of run r20 and signed off whole. The slice trial's or2 took ``spare_c02_or2_0``, 8.5 um from its pins' centre, and the top trial's inverter and four or2 gates took spares 7.4 to 24.2 um from theirs. Neither left a router marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Release, setup / hold (sign-off)
+     - Fixed, setup / hold (sign-off)
+   * - Slice: the clock gate also opens on ``cfg_req``
+     - +47.4 / +13.9 ps
+     - +18.6 / +13.9 ps
+   * - Top: every slice's wake held while the register core is busy
+     - +48.5 / +12.4 ps
+     - +47.9 / +12.4 ps
+
+The slice trial shows the cost of a gate on a tight path. Its or2 adds 43 ps to the enable of the slice's clock gate, which sits at the root of the tree and is checked against the root's early clock, and that path from ``rst_n`` becomes the slice's worst.
 
 Because no buffer can be added, a fix lengthens the path it sits on by its spare's own delay and wire, and a long new net can break the slew limit or an antenna rule. Read the stage's timing, its antenna report (``reports/spare_eco_antenna.rpt``) and the sign-off's slack, electrical and routing checks before you take a fix.
 
 State of sign-off
 -----------------
 
-Both levels are signed off. One ``make signoff`` from a clean checkout beside the project's folder (run r15, release 1.1) gave SIGNOFF PASS for ``mre_slice`` and for ``mre_top``, the lock check included, and every own check passed in it: flat timing, scan shift, the four-state reset check, the drop at the sensor's pins, the idle ratio, the spine's power and hold buffers, the SLVT share, the floorplan and the hand-off read-back. ``signoff/pending`` is empty. The release is named in the README, with the release bars' verdicts.
+Both levels are signed off in release 1.2. One ``make signoff`` of commit ``dc846ef`` from a clean checkout beside the project's folder (run r20) gave SIGNOFF PASS for ``mre_slice`` and for ``mre_top``, the lock check included, and every own check passed in it: flat timing, the clock insertion, scan shift, the four-state reset check, the drop at the sensor's pins, the idle ratio, the spine's power and hold buffers, the SLVT share, the floorplan and spares of both levels, the ECO stage's reach check and the hand-off read-back. The same run signed off both ECO trials whole, and every check of theirs passed, ``frozen`` included, except ``record``, because their figures had not been recorded. Signed off again with ``--record`` on the same build, as ``make signoff`` now does, both trials gave SIGNOFF PASS. ``signoff/pending`` lists one own check, the engine's power beside its spares. The release is named in the README, with the release bars' verdicts.
+
+The engine's standard cells draw 7.8 uW more idle and 116 uW more at full load than in release 1.1, besides the spares' own 6.7 uW (``make spare-power``, run by hand on r20's power tables). The rise is in the spine's clock tree, and the README lists it as open.
 
 Timing, power and drop that involve the SRAMs rest on their typical-only views, which are derated by 10% either way, and are estimates. The sensor's timing and current are those of the project's views, so the figures above hold only as long as the analog team's views agree with them.

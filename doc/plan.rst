@@ -289,81 +289,85 @@ chain shifts. In capture ``scan_en`` is 0 and the gates act as in ``func``.
      - ``slice_valid[s] && write_pointer == k``
      - ``u_return.g_buffer[s].g_entry[k].u_clock_gate``
      - 256 each
-     - SS 431.5 to 447.8 (110.8 to 114.8 behind the gate), FF 240.3 to 256.4 (60.9 to 63.3)
+     - SS 429.0 to 435.4 (109.0 to 113.2 behind the gate), FF 240.6 to 247.1 (60.2 to 62.4)
    * - ``main_desc`` of each egress port (2 gates)
      - ``mre_spine_egress_port``
      - ``move && (skid_valid || load)``, where ``move = !main_valid || eg_ready``
      - ``u_egress.u_port0.u_clock_gate_main``, ``u_egress.u_port1.u_clock_gate_main``
      - 256 each
-     - SS 431.3 to 438.2 (111.4 to 112.5 behind the gate), FF 240.4 to 246.3 (61.0 to 61.5)
+     - SS 429.9 to 435.1 (111.5 to 112.2 behind the gate), FF 241.3 to 243.1 (61.1 to 62.0)
    * - ``skid_desc`` of each egress port (2 gates)
      - ``mre_spine_egress_port``
      - ``!move && load``
      - ``u_egress.u_port0.u_clock_gate_skid``, ``u_egress.u_port1.u_clock_gate_skid``
      - 256 each
-     - SS 431.5 to 438.0 (111.5 to 112.5 behind the gate), FF 240.5 to 246.0 (61.1 to 61.5)
+     - SS 429.9 to 430.0 (111.4 to 112.2 behind the gate), FF 241.3 to 241.5 (61.2 to 62.0)
    * - ``head_desc``, ``head_slice``
      - ``mre_spine_ingress``
      - ``load_head_from_skid || load_head_from_input``
      - ``u_ingress.u_clock_gate_head``
      - 130
-     - SS 433.7 (100.6 behind the gate), FF 243.1 (54.4)
+     - SS 431.2 (88.5 behind the gate), FF 244.2 (49.4)
    * - ``skid_desc``, ``skid_slice``
      - ``mre_spine_ingress``
      - ``load_skid``
      - ``u_ingress.u_clock_gate_skid``
      - 130
-     - SS 432.2 (99.0 behind the gate), FF 242.6 (53.7)
+     - SS 431.4 (88.6 behind the gate), FF 244.3 (49.5)
    * - ``up_desc``
      - ``mre_spine_ingress``
      - ``head_go``
      - ``u_ingress.u_clock_gate_up``
      - 128
-     - SS 431.9 (98.6 behind the gate), FF 242.6 (53.5)
+     - SS 431.7 (88.8 behind the gate), FF 244.4 (49.5)
    * - ``send_desc``
      - ``mre_spine_ingress``
      - ``up_valid != 0``
      - ``u_ingress.u_clock_gate_send``
      - 128
-     - SS 433.0 (99.3 behind the gate), FF 243.4 (53.9)
+     - SS 431.0 (88.0 behind the gate), FF 244.1 (49.0)
    * - ``cmd_write``, ``cmd_addr``, ``cmd_wdata``
      - ``mre_spine_reg_core``
      - ``state == IDLE && request_seen && access_enable``
      - ``u_reg_core.u_clock_gate_command``
      - 49
-     - SS 448.8 (83.1 behind the gate), FF 258.5 (46.1)
+     - SS 437.8 (81.7 behind the gate), FF 249.8 (45.5)
    * - ``cmd_rdata``
      - ``mre_spine_reg_core``
      - ``(state == TAKEN && !slice_access) || (state == WAIT_ACK && cfg_ack[cmd_slice])``
      - ``u_reg_core.u_clock_gate_rdata``
      - 32
-     - SS 450.3 (84.5 behind the gate), FF 259.3 (46.8)
+     - SS 441.2 (86.0 behind the gate), FF 251.4 (47.4)
    * - ``ingress_count``
      - ``mre_spine_reg_core``
      - ``!rst_n || write_ingress_count || accepted``
      - ``u_reg_core.u_clock_gate_ingress_count``
      - 32
-     - SS 452.3 (83.0 behind the gate), FF 261.4 (46.2)
+     - SS 439.3 (81.9 behind the gate), FF 249.6 (45.3)
    * - ``egress_count``
      - ``mre_spine_reg_core``
      - ``!rst_n || write_egress_count || egress_increment != 0``
      - ``u_reg_core.u_clock_gate_egress_count``
      - 32
-     - SS 445.4 (76.1 behind the gate), FF 254.6 (39.4)
+     - SS 435.5 (80.3 behind the gate), FF 248.5 (44.6)
 
 The last column gives the mean clock arrival at the bank's registers, counted from the ``clk`` port
 of ``mre_top`` at SS and at FF, and in brackets the part of it behind the gate's own clock pin. The
 figures come from ``make clock-insertion``, which times ``func`` in OpenROAD on the layout and the
 extracted parasitics of the top's whole sign-off run, one corner a session, and takes the mean of the
-early and late arrival at each register. They were read on a rebuild of release 1.1 (commit
-``0112cdb``, sign-off figures equal to run r15's), and a whole ``make signoff`` prints them again in
-the same table. The 143 free-running spine registers on ``clk`` arrive at 436.0 ps at SS and 248.4 ps
-at FF, so the gated banks lie between 4.7 ps before and 16.3 ps after them at SS, and between 8.1 ps
-before and 13.0 ps after them at FF. The latest are the banks in the spine's north half, the register
-core's four gates and return buffers 1 and 3 (gates between 150 and 178 um from the south edge),
-whose means lie at 444.5 to 452.3 ps against 431.3 to 438.4 ps for the south half's banks at SS. The gates sit at the middle of their registers
-(the flow moves each gate there before detailed placement), and the tree builder buffers each gated
-branch. The layout tool's own timer and extraction at the end of the top's flow, which gave this table
+early and late arrival at each register. They were read in run r20, the clean ``make signoff`` of
+commit ``dc846ef``, which prints them in the same table. The 143 free-running spine registers on
+``clk`` arrive at 432.9 ps at SS and 243.9 ps at FF, so the gated banks lie between 3.9 ps before and
+8.3 ps after them at SS, and between 3.3 ps before and 7.5 ps after them at FF. The latest are the
+register core's four gates, 144 to 166 um from the south edge, at 435.5 to 441.2 ps at SS. Return
+buffers 1 and 3 in the spine's north half (171 to 191 um) lie at 432.9 to 435.4 ps, and the banks of
+the south half at 429.0 to 435.1 ps. The gates sit at the middle of their registers (the flow moves
+each gate there before detailed placement), and the tree builder buffers each gated branch.
+
+In release 1.1 the banks lay at 431.3 to 452.3 ps at SS and 240.3 to 261.4 ps at FF, between 4.7 ps
+before and 16.3 ps after its free-running registers (436.0 ps) at SS, with the north half's banks the
+latest. Those figures were read on a rebuild of commit ``0112cdb`` whose sign-off figures equal r15's
+(r17). The layout tool's own timer and extraction at the end of the top's flow, which gave this table
 in release 1.1, put every bank 4 to 6 ps earlier at SS and 4 to 5 ps earlier at FF.
 
 The gates hold 5,781 flops in all. The two counters are the only gated registers with a reset, and
@@ -604,7 +608,7 @@ Timing runs from the first placement on include scan flops, clock gates, the unc
 Spare cells
 -----------
 
-Both levels carry clusters of unused cells, so that a functional fix after tape-out can be made in the metal layers alone (:doc:`integration`, section Metal-only fixes). The flow places them in the global-route stage, after the last repair that moves cells and before detailed routing (``flow/spare_cells.tcl``, with the mix, radius and units in each level's ``settings.tcl``). They are ordinary instances, so they count in the placed cells, the utilization and the power.
+Both levels carry clusters of unused cells, so that a functional fix after tape-out can be made in the metal layers alone (:doc:`integration`, section Metal-only ECO). The flow places them in the global-route stage, after the last repair that moves cells and before detailed routing (``flow/spare_cells.tcl``, with the mix, radius and units in each level's ``settings.tcl``). They are ordinary instances, so they count in the placed cells, the utilization and the power.
 
 Spares are placed after repair and not at detailed placement, because cells that arrive before timing repair change what the repair does. With the clusters placed at detailed placement (record r16), the slice's repairs chose four times release 1.1's SLVT cells, its standard-cell leakage at SS rose from 0.129 to 0.249 mW, and its clock tree came out 30 ps deeper. Placed in the room that repair leaves, they leave every earlier stage as it was.
 
@@ -698,6 +702,30 @@ Figures
 ~~~~~~~
 
 The floorplan check (``scripts/check_floorplan.py``) reports, on the final DEF, the spares by cell, their share of the standard-cell area with the spares counted in, and the largest distance from a placed standard cell to a cluster centroid. It fails when the share is outside 2% to 4% or the distance is above the settings' ``spare_distance`` (28 um, or ``--spare-distance``). On the placed DEF it checks only that no spare stands yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Spares
+     - Clusters
+     - Share of standard-cell area
+     - Largest distance to a cluster
+     - Own power, idle and load
+   * - ``mre_slice``
+     - 740
+     - 20
+     - 2.68% (86.9 of 3,244.9 um2)
+     - 20.9 um
+     - 1.2 uW
+   * - ``mre_top`` (spine)
+     - 672
+     - 24
+     - 3.02% (104.3 of 3,447.3 um2)
+     - 24.2 um
+     - 1.7 uW
+
+The figures are from run r20's floorplan checks and, for the power, ``make spare-power`` on r20's power tables (the sign-off's power check at its default corner, in the testbench's idle and load windows). A spare's power is its leakage alone, the same in both windows, because none of its inputs toggles and no spare flop is clocked. The engine's four slices and spine hold 6.7 uW of spares.
 
 Test
 ----

@@ -286,6 +286,46 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
      - 0
      - 3,447
+   * - r20-release-1-2
+     - mre_slice
+     - dc846ef
+     - clean make signoff, SIGNOFF PASS
+     - +47.4
+     - 0
+     - +13.9
+     - -
+     - 0
+     - 3,245
+   * - r20-release-1-2
+     - mre_top
+     - dc846ef
+     - clean make signoff, SIGNOFF PASS
+     - +48.5
+     - 0
+     - +12.4
+     - -
+     - 0
+     - 3,447
+   * - r20-release-1-2
+     - mre_slice_eco
+     - dc846ef
+     - metal-only ECO trial, whole sign-off with frozen
+     - +18.6
+     - 0
+     - +13.9
+     - -
+     - 0
+     - 3,245
+   * - r20-release-1-2
+     - mre_top_eco
+     - dc846ef
+     - metal-only ECO trial, whole sign-off with frozen
+     - +47.9
+     - 0
+     - +12.4
+     - -
+     - 0
+     - 3,447
 
 Releases
 --------
@@ -307,3 +347,7 @@ Each release is named by its own commit, so a clone without tags finds it. The r
      - 0112cdb
      - r15-release-1-1
      - c56004d
+   * - 1.2
+     - the commit that adds this row
+     - r20-release-1-2
+     - dc846ef

@@ -5,34 +5,71 @@ mre_slice,bench_idle_from_ns,46405.3
 mre_slice,bench_idle_to_ns,48289.3
 mre_slice,bench_load_from_ns,33345.4
 mre_slice,bench_load_to_ns,36171.4
-mre_slice,cell_area_um2,3158.2
+mre_slice,cell_area_um2,3244.87
 mre_slice,core_area_um2,19843.7
 mre_slice,die_area_um2,20457.7
 mre_slice,excepted_endpoints,0
 mre_slice,exceptions,2
-mre_slice,hold_slack_ns,0.012211
+mre_slice,hold_slack_ns,0.01385
 mre_slice,period_ns,0.941
-mre_slice,power_mw,24.9073
-mre_slice,setup_slack_ns,0.046755
+mre_slice,power_mw,24.9085
+mre_slice,setup_slack_ns,0.047397
 mre_slice,synth_cells,12999
 mre_slice,timed_endpoints,22174
-mre_slice,wire_length_um,197661
+mre_slice,wire_length_um,198058
+mre_slice_eco,bench_egress_copies_per_cycle,2
+mre_slice_eco,bench_first_copy_cycles,12
+mre_slice_eco,bench_idle_from_ns,46405.3
+mre_slice_eco,bench_idle_to_ns,48289.3
+mre_slice_eco,bench_load_from_ns,33345.4
+mre_slice_eco,bench_load_to_ns,36171.4
+mre_slice_eco,cell_area_um2,3244.87
+mre_slice_eco,core_area_um2,19843.7
+mre_slice_eco,die_area_um2,20457.7
+mre_slice_eco,excepted_endpoints,0
+mre_slice_eco,exceptions,2
+mre_slice_eco,hold_slack_ns,0.01385
+mre_slice_eco,period_ns,0.941
+mre_slice_eco,power_mw,24.9086
+mre_slice_eco,setup_slack_ns,0.018617
+mre_slice_eco,synth_cells,13032
+mre_slice_eco,timed_endpoints,22174
+mre_slice_eco,wire_length_um,198080
 mre_top,bench_egress_copies_per_cycle,2
 mre_top,bench_first_copy_cycles,12
 mre_top,bench_idle_from_ns,46405.3
 mre_top,bench_idle_to_ns,48289.3
 mre_top,bench_load_from_ns,33345.4
 mre_top,bench_load_to_ns,36171.4
-mre_top,cell_area_um2,3340.19
+mre_top,cell_area_um2,3447.27
 mre_top,core_area_um2,16912.3
 mre_top,die_area_um2,104636
 mre_top,excepted_endpoints,364
 mre_top,exceptions,22
-mre_top,hold_slack_ns,0.011658
+mre_top,hold_slack_ns,0.012356
 mre_top,max_delays_ns,0.941
 mre_top,period_ns,0.941
-mre_top,power_mw,102.177
-mre_top,setup_slack_ns,0.016803
-mre_top,synth_cells,12705
+mre_top,power_mw,102.206
+mre_top,setup_slack_ns,0.048457
+mre_top,synth_cells,12696
 mre_top,timed_endpoints,26810
-mre_top,wire_length_um,341547
+mre_top,wire_length_um,342444
+mre_top_eco,bench_egress_copies_per_cycle,2
+mre_top_eco,bench_first_copy_cycles,12
+mre_top_eco,bench_idle_from_ns,46405.3
+mre_top_eco,bench_idle_to_ns,48289.3
+mre_top_eco,bench_load_from_ns,33345.4
+mre_top_eco,bench_load_to_ns,36171.4
+mre_top_eco,cell_area_um2,3447.27
+mre_top_eco,core_area_um2,16912.3
+mre_top_eco,die_area_um2,104636
+mre_top_eco,excepted_endpoints,364
+mre_top_eco,exceptions,22
+mre_top_eco,hold_slack_ns,0.012356
+mre_top_eco,max_delays_ns,0.941
+mre_top_eco,period_ns,0.941
+mre_top_eco,power_mw,102.207
+mre_top_eco,setup_slack_ns,0.047916
+mre_top_eco,synth_cells,12707
+mre_top_eco,timed_endpoints,26810
+mre_top_eco,wire_length_um,342779

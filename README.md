@@ -4,55 +4,66 @@ Moundbuilder-MRE is the multicast IPsec replication engine of a carrier router c
 
 ![Routed top level: four slices left and right of the spine, the sensor at its center](doc/layout.png)
 
-The figures below come from run r15 (`runs/r15-release-1-1.rst`), one `make signoff` from a clean clone of commit `c56004d` beside the project's folder, with an empty build folder: both levels from their sources to GDS, the whole sign-off of each level with its figures recorded, every own check, and the hand-off views with their read-back. Release 1.0's figures come from r09 (commit `676b81a`). SRAM timing, power and drop rest on the macros' typical-only views and are estimates.
+The figures below come from run r20 (`runs/r20-release-1-2.rst`), one `make signoff` from a clean clone of commit `dc846ef` beside the project's folder, with an empty build folder: both levels from their sources to GDS with their spare cells, the whole sign-off of each level with its figures recorded, the metal-only ECO trial of each level with its whole sign-off, every own check, and the hand-off views with their read-back. Release 1.1's figures come from r15 (commit `c56004d`) and release 1.0's from r09 (commit `676b81a`). SRAM timing, power and drop rest on the macros' typical-only views and are estimates.
 
 ```
 SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF PASS mre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 ```
 
-**Both levels are signed off**, the lock check included, and every own check passed in the same run.
+**Both levels are signed off**, the lock check included, and every own check passed in the same run. The run's last line was `SIGN-OFF FAIL: 2 of 22 steps failed`, because the two ECO trials' sign-offs had no recorded row for their record check; they were signed off again on the same build with `--record` (section Release 1.2).
 
-| Target | Limit | Release 1.0 (r09) | Release 1.1 (r15) |
+| Target | Limit | Release 1.1 (r15) | Release 1.2 (r20) |
 |---|---|---|---|
-| Core clock 1.0625 GHz at SS, slice | setup slack at least 0 | +46.8 ps (hold at FF +12.2 ps) | +46.8 ps (hold at FF +12.2 ps), same slice layout |
-| Core clock 1.0625 GHz at SS, top | setup slack at least 0 | +10.1 ps (hold at FF +8.4 ps) | +16.8 ps (hold at FF +11.7 ps) |
-| Flat timing across both levels, func and shift at SS and FF | no negative slack | +6.8 ps setup (func SS, `scan_in[31]` into `u_slice3`), +8.5 ps hold (FF) | +13.3 ps setup (func SS, `scan_in[15]` into `u_slice1`), +11.7 ps hold (FF, a scan path inside the spine's return buffer 3) |
-| Slice port budgets in the flat run | no negative slack at any port group | every group met, tightest functional one +22.0 ps (egress hold at FF) | every group met, tightest functional one +24.9 ps (egress hold at FF), table in `doc/integration.rst` |
-| Sensor interface in the flat run | REQ 1 ns setup, reading 2.5 ns after the edge, alarm within one period | REQ +6.27 ns, DATA and DONE at least +4.60 ns, ALARM +925.9 ps against 941 ps | REQ +6.38 ns setup and +48.0 ps hold, DATA and DONE at least +4.26 ns, ALARM +929.8 ps against 941 ps |
+| Core clock 1.0625 GHz at SS, slice | setup slack at least 0 | +46.8 ps (hold at FF +12.2 ps) | +47.4 ps (hold at FF +13.9 ps) |
+| Core clock 1.0625 GHz at SS, top | setup slack at least 0 | +16.8 ps (hold at FF +11.7 ps) | +48.5 ps (hold at FF +12.4 ps) |
+| Flat timing across both levels, func and shift at SS and FF | no negative slack | +13.3 ps setup (func SS, `scan_in[15]` into `u_slice1`), +11.7 ps hold (FF) | +33.1 ps setup (func SS, `u_slice3` to `scan_out[29]`), +12.4 ps hold (FF, the register core's scan path) |
+| Slice port budgets in the flat run | no negative slack at any port group | every group met, tightest functional one +24.9 ps (egress hold at FF) | every group met, tightest functional one +27.5 ps (egress hold at FF), table in `doc/integration.rst` |
+| Sensor interface in the flat run | REQ 1 ns setup, reading 2.5 ns after the edge, alarm within one period | REQ +6.38 ns setup and +48.0 ps hold, DATA and DONE at least +4.26 ns, ALARM +929.8 ps against 941 ps | REQ +6.38 ns setup and +46.8 ps hold, DATA and DONE at least +4.59 ns, ALARM +929.2 ps against 941 ps |
 | Router and DRC markers | none | 0 and 0 at both levels | 0 and 0 at both levels |
-| Static IR, slice | 0.7% | 0.22% on each rail | 0.22% on each rail, fed at the top's M7 crossings |
+| Static IR, slice | 0.7% | 0.22% on each rail, fed at the top's M7 crossings | 0.22% on each rail |
 | Static IR, top | 1.8% | 0.84% VDD, 0.80% VSS | 0.84% VDD, 0.80% VSS |
 | Static IR, engine (slice and top added) | 2.5% | 1.06% VDD, 1.02% VSS | 1.06% VDD, 1.02% VSS |
-| IR at the sensor's supply pins | 1% | 0.44% VDD, 0.45% VSS | 0.43% VDD, 0.45% VSS |
-| Idle standard-cell power | at most 15% of full load | 9.8% over the engine (each slice 3.3%, the spine 30.4%) | 5.1% over the engine (each slice 3.3%, the spine 13.1%) |
+| IR at the sensor's supply pins | 1% | 0.43% VDD, 0.45% VSS | 0.43% VDD, 0.45% VSS |
+| Idle standard-cell power | at most 15% of full load | 5.1% over the engine (each slice 3.3%, the spine 13.1%) | 5.1% over the engine (each slice 3.3%, the spine 13.0%) |
 | Egress throughput | 2.0 copies a cycle | 2.000 | 2.000 |
-| First copy | within 14 cycles | 11 cycles | 12 cycles, in the latency run with the idle gap after each core reset that r10 added (11 before it) |
-| SLVT share | at most 32% of cells | 3.5% of the engine, at most 4.1% at one level | 3.3% of the engine, at most 3.34% at one level |
+| First copy | within 14 cycles | 12 cycles | 12 cycles |
+| SLVT share | at most 32% of cells | 3.3% of the engine, at most 3.34% at one level | 3.24% of the engine, at most 3.49% at one level (the spine) |
 | Slice outline | 20,458 um2 | 20,457.7 um2 (150.336 x 136.080 um) | the same |
 | Top outline | 104,637 um2 | 104,636.3 um2 (369.792 x 282.960 um), aspect 1.307 | the same |
-| Slice utilization | 53% on the final layout | 53.5% | 53.5% |
+| Slice utilization | 53% on the final layout | 53.5% | 54.0%, spares included (the floorplan check's band is 50% to 56%) |
 | Channel between slices | at most 10 um | 6.48 um (r01) | the same floorplan |
-| Slice cells, placed | about 26,000 | 17,640 | 17,640 |
-| Spine cells, placed | about 16,000 | 19,200 (with 984 hold buffers) | 17,095 (with 178 hold buffers) |
-| Engine cells, placed | about 120,000 | 89,760 (four slices and the spine) | 87,655 |
+| Slice cells, placed | about 26,000 | 17,640 | 18,376, of them 740 spares |
+| Spine cells, placed | about 16,000 | 17,095 (with 178 hold buffers) | 17,918, of them 672 spares (with 135 hold buffers) |
+| Engine cells, placed | about 120,000 | 87,655 | 91,422 |
 | Coverage, lines and branches | 90% | 100% and 99.6% slice, 99.8% and 99.5% top | the same |
-| Mutants caught, all and control | 85% and 70% | 100% and 95% slice (one counted by a hung run), 90% and 95% top | 100% and 100% slice (100% and 95% by the top-level bench alone, without the slice unit testbench), 96.7% and 100% top |
-| Scan shift through every chain | all bits | 8 slice chains of 591 flops, 37 top chains | 8 slice chains of 591 flops, 37 top chains |
+| Mutants caught, all and control | 85% and 70% | 100% and 100% slice, 96.7% and 100% top | the same |
+| Scan shift through every chain | all bits | 8 slice chains of 591 flops, 37 top chains | the same, no spare on a chain |
 
-Release 1.1's own targets, from the spine's power and area recovery:
+Release 1.1's own targets still hold:
 
-| Target | Limit | Release 1.0 (r09) | Release 1.1 (r15) |
+| Target | Limit | Release 1.1 (r15) | Release 1.2 (r20) |
 |---|---|---|---|
-| Spine idle standard-cell power | at most 15% of its own full load | 30.4% (2.191 of 7.197 mW) | 13.1% (0.674 of 5.143 mW) |
-| Engine idle standard-cell power | at most half of r09's, 1.465 mW | 2.926 mW | 1.409 mW |
-| Engine full-load standard-cell power, same window | not above 29.78 mW | 29.78 mW | 27.73 mW |
-| Spine cells, placed | at most 18,000 | 19,200 | 17,095 |
-| Spine hold buffers | at most 492 | 984 | 178 |
-| Slice margins | at least +46.8 / +12.2 ps | +46.8 / +12.2 ps | +46.8 / +12.2 ps |
-| Top margins | at least +10.1 / +8.4 ps | +10.1 / +8.4 ps | +16.8 / +11.7 ps |
-| Flat margins, both modes | at least +6.8 / +8.5 ps | +6.8 / +8.5 ps | +13.3 / +11.7 ps |
-| Hand-off read-back against the sign-off | within 18.8 ps | +40.9 ps against +10.1 ps (untraced) | +16.8 / +11.7 ps against the same +16.8 / +11.7 ps (func), +234.3 / +11.7 ps (shift); cause of the old gap traced in r13 |
+| Spine idle standard-cell power | at most 15% of its own full load | 13.1% (0.674 of 5.143 mW) | 13.0% (0.684 of 5.255 mW) |
+| Engine idle standard-cell power | at most half of r09's, 1.465 mW | 1.409 mW | 1.424 mW |
+| Engine full-load standard-cell power, same window | not above 29.78 mW | 27.73 mW | 27.853 mW |
+| Spine cells, placed | at most 18,000 | 17,095 | 17,918 |
+| Spine hold buffers | at most 492 | 178 | 135 |
+| Hand-off read-back against the sign-off | within 18.8 ps | +16.8 / +11.7 ps against the same (func) | every view at SS, TT and FF of both levels within 2.2 ps of the sign-off (r20) |
+
+Release 1.2's own targets:
+
+| Target | Limit | Release 1.1 (r15) | Release 1.2 (r20) |
+|---|---|---|---|
+| Spare cells, slice | 2% to 4% of the standard-cell area, every cell within 30 um of a cluster | none | 740 in 20 clusters, 2.68%, at most 20.9 um (plan's bound 28 um) |
+| Spare cells, spine | the same | none | 672 in 24 clusters, 3.02%, at most 24.2 um |
+| ECO trials signed off with `frozen` | both levels | no ECO stage | both, with `frozen` passing (base layers, pins and outline unchanged); see section Release 1.2 |
+| Outlines | unchanged | | unchanged at both levels |
+| Slice final utilization | within the floorplan check's band | 53.5% | 54.0% |
+| Margins, slice | at least +46.8 / +12.2 ps | +46.8 / +12.2 ps | +47.4 / +13.9 ps |
+| Margins, top | at least +16.8 / +11.7 ps | +16.8 / +11.7 ps | +48.5 / +12.4 ps |
+| Margins, flat, both modes | at least +13.3 / +11.7 ps | +13.3 / +11.7 ps | +33.1 / +12.4 ps |
+| Engine idle and full-load standard-cell power | no higher than r15's by more than the spares' own (6.7 uW) | 1.409 and 27.73 mW | **missed**: 1.424 and 27.853 mW, 1.4168 and 27.8462 mW without the spares, 7.8 and 116 uW above r15 (the spine's clock tree; see Release 1.2) |
 
 The slice moves most with the number of lists it walks at once (`ACTIVE_LISTS` in `rtl/mre_pkg.sv`). That number stands at 6, the top of its accepted range of 2 to 6 and the value that comes nearest the slice's 26,000-cell estimate (r01 counted both 4 and 6), so the engine stays below 120,000 cells. No logic was added to reach a size. The spine is above its 16,000 estimate by its port and repair buffers (12,705 cells after synthesis).
 
@@ -83,27 +94,47 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 
 ## Status
 
-Closed: the specification and interface, the protocol models (`make model` passes, and each weakened bypass fails), the reference model, the RTL of both levels at full size (the slice frozen at `decbcd9`; the spine's clock gates and input hold of release 1.1 in `2db1e32`, `4cc0e04` and `f644ea7`, each spine module proved equal to release 1.0 register by register by `make equiv-spine`, r12), the testbench (twelve runs, locked for release 1.1) and the slice unit testbench, both levels routed to GDS and signed off (SIGNOFF PASS at both, r15), flat timing across both levels, the slice budgets as met, scan shift, the four-state reset check, the sensor-pin drop, the idle power ratio, the spine's power and hold-buffer targets of release 1.1, the SLVT share and the hand-off views, read back in a fresh session and equal to the sign-off's timing. `signoff/pending` is empty.
+Closed: the specification and interface, the protocol models (`make model` passes, and each weakened bypass fails), the reference model, the RTL of both levels at full size (the slice frozen at `decbcd9`, its assertions changed since in `1519f36` with the synthesized netlist unchanged; the spine's clock gates and input hold of release 1.1 in `2db1e32`, `4cc0e04` and `f644ea7`, each spine module proved equal to release 1.0 register by register by `make equiv-spine`, r12), the testbench (twelve runs, locked as for release 1.1) and the slice unit testbench, both levels routed to GDS with spare cells and signed off (SIGNOFF PASS at both, r20), the metal-only ECO stage with a trial fix at each level signed off whole with `frozen`, flat timing across both levels, the slice budgets as met, scan shift, the four-state reset check, the sensor-pin drop, the idle power ratio, the spine's power and hold-buffer targets of release 1.1, the SLVT share, the spare share and distance, and the hand-off views of both levels, read back in a fresh session at SS, TT and FF and equal to the sign-off's timing. `signoff/pending` lists one own check, `spare-power`, with the engine's power beside its spares (below).
 
 Open:
 
-- The top's setup margin in `func` rests on scan inputs: `scan_in[15]` into `u_slice1` has +13.3 ps flat (at the top alone the same path is the worst, at +16.8 ps), because `func` times the scan inputs at the core's 425 ps input budget. The worst functional path at the top is `in_desc[5]` into `u_ingress.skid_slice[1]`, at +51.2 ps (+44.8 ps in r09).
-- The flat run's worst scan output into the slices' boundary table fell from +42.7 ps (r09) to +25.9 ps (`u_slice2` to `scan_out[17]`, func SS). The flat run times output budgets in the layout tool's timer, which takes the early arrival of the reference register (r13), so its output figures read lower than OpenROAD's would.
-- One mutant of the top's draw survives, the access term of a slice's `busy`, which no input at the top's ports can show (`doc/verification.rst`, section Surviving mutants). The slice unit testbench catches it at the slice's ports. The slice's own draw counts 100% and 100% with the unit testbench and 100% and 95% by the top-level bench alone.
+- The engine's idle and full-load standard-cell power is 7.8 and 116 uW above release 1.1's once the spares' own 6.7 uW are taken off (`make spare-power` fails on r20's tables, and stands in `signoff/pending`). The rise is the spine's clock tree, which the tree builder made of stronger buffers on a spine that was synthesized against the slice's new views (r20). No attempt to recover it has been made yet.
+- The top's setup margin in `func` rests on scan ports, which `func` times at the core's 425 ps input and 470 ps output budgets: `scan_in[31]` into `u_slice3` is the worst path at the top alone (+48.5 ps), and `u_slice3` to `scan_out[29]` the worst of the flat run (+33.1 ps). The worst purely functional path was not read out in r20 (r15: `in_desc[5]` into `u_ingress.skid_slice[1]`, +51.2 ps). The flat run times output budgets in the layout tool's timer, which takes the early arrival of the reference register (r13), so its output figures read lower than OpenROAD's would.
+- One mutant of the top's draw survives, the access term of a slice's `busy`, which no input at the top's ports can show (`doc/verification.rst`, section Surviving mutants). The slice unit testbench catches it at the slice's ports.
+- With both egress ports ready, port 0 keeps the slice it took last while that slice has copies ready (`doc/interface.rst`, section Egress share). With four slices loaded, that slice sends 50% of the copies and the others 16.7% each, with a wait of at most 3 cycles. This is a functional finding for the next release (`doc/design_review.rst`, row C10); the RTL is unchanged.
 - The equivalence proof of release 1.1 covers the five spine modules one by one with `scan_en` at 0, not the whole top; the wiring of `scan_en` to the gates rests on the testbench and the scan shift check.
-- The hand-off read-back covers both levels' views at SS, TT and FF (r17). Every corner's SPEF is the same extraction, so a SPEF of the wrong corner cannot be detected, and each LEF is checked for its outline and pins only.
+- Every corner's SPEF is the same extraction, so the read-back cannot detect a SPEF of the wrong corner, and each LEF is checked for its outline and pins only.
+- The slice trial's fix leaves +18.6 ps of setup (the release has +47.4 ps). Its or2 adds 43 ps to the enable of the slice's clock gate, which sits at the root of the tree and is checked against the root's early clock, so that path (from `rst_n`) becomes the slice's worst. A fix on that enable with a longer cone would need the gate's own timing looked at first.
 - The walker channel between the slice's node banks stays empty (the banks are wired across it, and timing is met).
 - SRAM timing, power and drop rest on typical-only views and are estimates.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 adds spare cells to both levels (`doc/plan.rst`, section Spare cells; r16), a metal-only ECO stage with a trial fix at each level (`doc/integration.rst`, section Metal-only ECO; r18), the slice's hand-off SPEF and constraints from the sign-off's extractor with every hand-off view read back at SS, TT and FF, the clock insertion behind the spine's gates and at the slices' clock pins on the sign-off's extraction (r17), and the egress share with both ports ready (`doc/interface.rst`, section Egress share, tested by `tb/egress_share_tb.sv`). It is not signed off yet. Its first clean `make signoff` (r19, commit `6defe52`) gave SIGNOFF PASS for `mre_slice` and SIGNOFF FAIL for `mre_top`, on its gate simulation from one random start, and the flat run failed on the tied spare flops. Both causes are fixed since (`runs/r19-release-1-2-attempt.rst`), and the release run, its release bars and the whole sign-off of both ECO trials are still to be made. Until then the figures above are release 1.1's.
+Release 1.2 is the commit that lands run r20's record (named in `runs/runs.rst`, Releases). Its figures come from run r20, the clean `make signoff` of commit `dc846ef` from a clone beside the project's folder. The commits after `dc846ef` add the trials' recording (`7c2b849`), the spare-power check (`992f8b5`), documents, run records and `runs/signoff.csv`, which the runs wrote. A clone may carry the tag `v1.2`, but nothing in the build depends on a tag.
 
-Open for release 1.2:
+What changed from 1.1:
 
-- The clean `make signoff`, the release bars and the trials' whole sign-off with `frozen`.
-- The engine's idle and full-load power in r19 (1.424 and 27.853 mW) lie above r15's by more than the spares' own leakage (about 1.3 uW a slice), by 0.008 mW idle; the full-load rise is not traced.
-- With both egress ports ready, port 0 keeps the slice it took last while that slice has copies ready (`doc/interface.rst`, section Egress share). With four slices loaded, that slice sends 50% of the copies and the others 16.7% each, with a wait of at most 3 cycles. This is a functional finding for the next release (`doc/design_review.rst`, row C10).
+- Spare cells in both levels (`doc/plan.rst`, section Spare cells; r16): clusters of the kit's gates and flops in RVT, placed by the flow after the global route's repair in the emptiest room near the units that a fix would touch, inputs tied, outputs open, flop clocks tied, fixed and kept from every repair. The floorplan check reports their count, share and distance, and fails outside the plan's figures.
+- A metal-only ECO stage (`flow/spare_eco.tcl`, `doc/integration.rst`, section Metal-only ECO; r18): a fix written as a short file of gates, cuts and connections is mapped onto the nearest free spares of each function, the touched nets are routed again, and the stage stops naming the gate when no spare lies within 30 um. `make signoff` runs it on a trial fix at each level (`eco/trial_slice`, `eco/trial_top`) and signs each off with `frozen` keeping the base layers, pins and outline of the release's routed DEF.
+- The slice's hand-off SPEF and constraints come from OpenROAD's extraction, as the top's do, and `make handoff-readback` reads every view of both levels at SS, TT and FF (r17). `make clock-insertion` gives the clock behind every gate of the spine and at the slices' pins from the top's sign-off extraction.
+- The egress share with both ports ready is specified and tested (`doc/interface.rst`, section Egress share; `tb/egress_share_tb.sv`).
+- The slice's assertions arm after 16 cycles of reset (r19); the behaviour at every port is unchanged, and the locked testbench passes as it stands.
+
+What is signed off: `mre_slice` and `mre_top`, with SIGNOFF PASS in r20, the lock check included, and every own check of that run. The two ECO trials failed only their record check in r20, because they were not recorded; with `--record` on r20's build they gave:
+
+```
+SIGNOFF PASS mre_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+SIGNOFF PASS mre_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+```
+
+The release bars were applied to r20's build afterwards, one level at a time (`signoff run signoff/LEVEL.toml --release`):
+
+```
+SIGNOFF PASS mre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS mre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+```
+
+What stays open is listed under Status above. Every target of the requirements and of release 1.1 is met, and so is every target of release 1.2 but the engine's power beside its spares.
 
 ## Release 1.1
 
