@@ -348,6 +348,6 @@ Each release is named by its own commit, so a clone without tags finds it. The r
      - r15-release-1-1
      - c56004d
    * - 1.2
-     - the commit that adds this row
+     - 46e97f1
      - r20-release-1-2
      - dc846ef

@@ -110,7 +110,7 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is the commit that lands run r20's record (named in `runs/runs.rst`, Releases). Its figures come from run r20, the clean `make signoff` of commit `dc846ef` from a clone beside the project's folder. The commits after `dc846ef` add the trials' recording (`7c2b849`), the spare-power check (`992f8b5`), documents, run records and `runs/signoff.csv`, which the runs wrote. A clone may carry the tag `v1.2`, but nothing in the build depends on a tag.
+Release 1.2 is commit `46e97f1`. Its figures come from run r20, the clean `make signoff` of commit `dc846ef` from a clone beside the project's folder. The commits after `dc846ef` add the trials' recording (`7c2b849`), the spare-power check (`992f8b5`), documents, run records and `runs/signoff.csv`, which the runs wrote. A clone may carry the tag `v1.2`, but nothing in the build depends on a tag.
 
 What changed from 1.1:
 
