@@ -160,12 +160,12 @@ To find where, release 1.1 was rebuilt from commit ``c56004d`` in a folder of it
      - 0 -> 0.0017
      - 0 -> 0.0017
 
-The slice is the same layout up to its spares, and apart from them it draws the same idle power and 1.8 uW more at full load, from the rerouted wires around the clusters. The spine's whole rise is its clock tree: the tree builder now uses 377 BUFx8, 39 BUFx4 and 49 BUFx12 where r15 had 149, 273 and 54, and the stronger buffers draw 12 uW more idle and 122 uW more at full load. The tree is built before the spares are placed, and no spare has a clock. It changed because the spine is synthesized and placed against the slice's hand-off views, which changed with the slice's spares and its new extraction (12,696 cells after synthesis, against 12,705 in r15), so the tree builder started from another netlist and placement. No attempt was made in this release to bring the tree back to r15's buffer mix; the target stays open with these figures.
+The slice is the same layout up to its spares, and apart from them it draws the same idle power and 1.8 uW more at full load, from the rerouted wires around the clusters. The spine's whole rise is its clock tree: the tree builder now uses 377 BUFx8, 39 BUFx4 and 49 BUFx12 where r15 had 149, 273 and 54, and the stronger buffers draw 12 uW more idle and 122 uW more at full load. The tree is built before the spares are placed, and no spare has a clock. It changed because the spine is synthesized and placed against the slice's hand-off views, which changed with the slice's spares and its new extraction (12,696 cells after synthesis, against 12,705 in r15), so the tree builder started from another netlist and placement. The release keeps this tree, and the target stays open with these figures. A trial with BUFx4 leaves is record r21.
 
 What was not done
 -----------------
 
 - No ``make signoff`` of commit ``7c2b849`` or later, which records the trials and runs ``spare-power``, was run from a clean clone. The trials' recorded sign-offs above ran on r20's build with the same configuration files, which ``7c2b849`` does not change, and ``spare-power`` ran by hand on r20's tables.
 - ``spare-power`` was seen to fail on a table without spares and on a limit set below the engine's figure, besides on r20's own figures. It stands in ``signoff/pending``.
-- No attempt was made to recover the spine's clock-tree power. The rebuild of release 1.1 that gave the comparison is not part of the project's build.
+- The spine's clock-tree power was not recovered in this run; a first trial is record r21. The rebuild of release 1.1 that gave the comparison is not part of the project's build.
 - The layout picture (``runs/r20_top_final.png``, also ``doc/layout.png``) was drawn from this run's final top DEF with ``flow/top/picture.tcl``.

@@ -326,6 +326,16 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
      - 0
      - 3,447
+   * - r21-spine-tree-power-trial
+     - mre_top
+     - after 7c2b849
+     - routed and filled, power check only
+     - +22.6
+     - 0
+     - +12.3
+     - -
+     - 0
+     - -
 
 Releases
 --------

@@ -98,7 +98,7 @@ Closed: the specification and interface, the protocol models (`make model` passe
 
 Open:
 
-- The engine's idle and full-load standard-cell power is 7.8 and 116 uW above release 1.1's once the spares' own 6.7 uW are taken off (`make spare-power` fails on r20's tables, and stands in `signoff/pending`). The rise is the spine's clock tree, which the tree builder made of stronger buffers on a spine that was synthesized against the slice's new views (r20). No attempt to recover it has been made yet.
+- The engine's idle and full-load standard-cell power is 7.8 and 116 uW above release 1.1's once the spares' own 6.7 uW are taken off (`make spare-power` fails on r20's tables, and stands in `signoff/pending`). The rise is the spine's clock tree, which the tree builder made of stronger buffers on a spine that was synthesized against the slice's new views (r20). A trial that gives the spine's tree BUFx4 leaves (r21, a layout and power run only, not signed off and not in the release) met the idle figure (1.4087 mW) and left full load 15.7 uW above (27.7457 mW).
 - The top's setup margin in `func` rests on scan ports, which `func` times at the core's 425 ps input and 470 ps output budgets: `scan_in[31]` into `u_slice3` is the worst path at the top alone (+48.5 ps), and `u_slice3` to `scan_out[29]` the worst of the flat run (+33.1 ps). The worst purely functional path was not read out in r20 (r15: `in_desc[5]` into `u_ingress.skid_slice[1]`, +51.2 ps). The flat run times output budgets in the layout tool's timer, which takes the early arrival of the reference register (r13), so its output figures read lower than OpenROAD's would.
 - One mutant of the top's draw survives, the access term of a slice's `busy`, which no input at the top's ports can show (`doc/verification.rst`, section Surviving mutants). The slice unit testbench catches it at the slice's ports.
 - With both egress ports ready, port 0 keeps the slice it took last while that slice has copies ready (`doc/interface.rst`, section Egress share). With four slices loaded, that slice sends 50% of the copies and the others 16.7% each, with a wait of at most 3 cycles. This is a functional finding for the next release (`doc/design_review.rst`, row C10); the RTL is unchanged.
