@@ -18,6 +18,9 @@ global_route -start_incremental
 repair_design
 sensor_clock_latency slow
 repair_timing -setup -setup_margin $setup_margin
+
+# Give the slack above the margin back as smaller cells, because the engine may draw no more than release 1.1 besides its spares
+repair_timing -recover_power 100 -setup_margin $setup_margin
 sensor_clock_latency fast
 repair_hold $hold_margin
 
