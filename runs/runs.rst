@@ -329,10 +329,20 @@ Each row is one run of the flow that decided something. The record of each run i
    * - r21-spine-tree-power-trial
      - mre_top
      - after 7c2b849
-     - routed and filled, power check only
+     - BUFx4 leaves (r21a), routed and filled, power check only
      - +22.6
      - 0
      - +12.3
+     - -
+     - 0
+     - -
+   * - r21-spine-tree-power-trial
+     - mre_top
+     - after 7c2b849
+     - BUFx4 leaves and power recovery (r21b), routed and filled, power check only
+     - +24.1
+     - 0
+     - +13.1
      - -
      - 0
      - -
