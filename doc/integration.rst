@@ -384,8 +384,8 @@ Because no buffer can be added, a fix lengthens the path it sits on by its spare
 State of sign-off
 -----------------
 
-Both levels are signed off in release 1.2. One ``make signoff`` of commit ``dc846ef`` from a clean checkout beside the project's folder (run r20) gave SIGNOFF PASS for ``mre_slice`` and for ``mre_top``, the lock check included, and every own check passed in it: flat timing, the clock insertion, scan shift, the four-state reset check, the drop at the sensor's pins, the idle ratio, the spine's power and hold buffers, the SLVT share, the floorplan and spares of both levels, the ECO stage's reach check and the hand-off read-back. The same run signed off both ECO trials whole, and every check of theirs passed, ``frozen`` included, except ``record``, because their figures had not been recorded. Signed off again with ``--record`` on the same build, as ``make signoff`` now does, both trials gave SIGNOFF PASS. ``signoff/pending`` lists one own check, the engine's power beside its spares. The release is named in the README, with the release bars' verdicts.
+Both levels are signed off in release 1.2. One ``make signoff`` of commit ``dc846ef`` from a clean checkout beside the project's folder (run r20) gave SIGNOFF PASS for ``mre_slice`` and for ``mre_top``, the lock check included, and every own check passed in it: flat timing, the clock insertion, scan shift, the four-state reset check, the drop at the sensor's pins, the idle ratio, the spine's power and hold buffers, the SLVT share, the floorplan and spares of both levels, the ECO stage's reach check and the hand-off read-back. The same run signed off both ECO trials whole, and every check of theirs passed, ``frozen`` included, except ``record``, because their figures had not been recorded. Signed off again with ``--record`` on the same build, as ``make signoff`` now does, both trials gave SIGNOFF PASS. ``signoff/pending`` is empty. The release is named in the README, with the release bars' verdicts.
 
-The engine's standard cells draw 7.8 uW more idle and 116 uW more at full load than in release 1.1, besides the spares' own 6.7 uW (``make spare-power``, run by hand on r20's power tables). The rise is in the spine's clock tree, and the README lists it as open.
+The engine's standard cells draw 7.8 uW more idle and 116 uW more at full load than in release 1.1, besides the spares' own 6.7 uW (``make spare-power``, run by hand on r20's power tables). The rise is in the spine's clock tree. The spine's flow since then gives the tree BUFx4 leaves and recovers power after the global route's repair, and its clean ``make signoff`` (run r22, not yet a release) passed with the engine at 1.3480 mW idle and 27.6139 mW at full load besides the spares, below release 1.1.
 
 Timing, power and drop that involve the SRAMs rest on their typical-only views, which are derated by 10% either way, and are estimates. The sensor's timing and current are those of the project's views, so the figures above hold only as long as the analog team's views agree with them.

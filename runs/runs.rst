@@ -346,6 +346,46 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
      - 0
      - -
+   * - r22-spine-power-recovered
+     - mre_slice
+     - 204d797
+     - clean make signoff, SIGNOFF PASS
+     - +47.4
+     - 0
+     - +13.9
+     - -
+     - 0
+     - 3,245
+   * - r22-spine-power-recovered
+     - mre_top
+     - 204d797
+     - clean make signoff, SIGNOFF PASS
+     - +36.1
+     - 0
+     - +13.3
+     - -
+     - 0
+     - 3,414
+   * - r22-spine-power-recovered
+     - mre_slice_eco
+     - 204d797
+     - metal-only ECO trial, whole sign-off with frozen
+     - +18.6
+     - 0
+     - +13.9
+     - -
+     - 0
+     - 3,245
+   * - r22-spine-power-recovered
+     - mre_top_eco
+     - 204d797
+     - metal-only ECO trial, whole sign-off with frozen
+     - +36.0
+     - 0
+     - +13.3
+     - -
+     - 0
+     - 3,414
 
 Releases
 --------

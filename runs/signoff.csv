@@ -41,35 +41,35 @@ mre_top,bench_idle_from_ns,46405.3
 mre_top,bench_idle_to_ns,48289.3
 mre_top,bench_load_from_ns,33345.4
 mre_top,bench_load_to_ns,36171.4
-mre_top,cell_area_um2,3447.27
+mre_top,cell_area_um2,3414.37
 mre_top,core_area_um2,16912.3
 mre_top,die_area_um2,104636
 mre_top,excepted_endpoints,364
 mre_top,exceptions,22
-mre_top,hold_slack_ns,0.012356
+mre_top,hold_slack_ns,0.013338
 mre_top,max_delays_ns,0.941
 mre_top,period_ns,0.941
-mre_top,power_mw,102.206
-mre_top,setup_slack_ns,0.048457
+mre_top,power_mw,102.108
+mre_top,setup_slack_ns,0.036082
 mre_top,synth_cells,12696
 mre_top,timed_endpoints,26810
-mre_top,wire_length_um,342444
+mre_top,wire_length_um,341687
 mre_top_eco,bench_egress_copies_per_cycle,2
 mre_top_eco,bench_first_copy_cycles,12
 mre_top_eco,bench_idle_from_ns,46405.3
 mre_top_eco,bench_idle_to_ns,48289.3
 mre_top_eco,bench_load_from_ns,33345.4
 mre_top_eco,bench_load_to_ns,36171.4
-mre_top_eco,cell_area_um2,3447.27
+mre_top_eco,cell_area_um2,3414.37
 mre_top_eco,core_area_um2,16912.3
 mre_top_eco,die_area_um2,104636
 mre_top_eco,excepted_endpoints,364
 mre_top_eco,exceptions,22
-mre_top_eco,hold_slack_ns,0.012356
+mre_top_eco,hold_slack_ns,0.013336
 mre_top_eco,max_delays_ns,0.941
 mre_top_eco,period_ns,0.941
-mre_top_eco,power_mw,102.207
-mre_top_eco,setup_slack_ns,0.047916
+mre_top_eco,power_mw,102.108
+mre_top_eco,setup_slack_ns,0.036049
 mre_top_eco,synth_cells,12707
 mre_top_eco,timed_endpoints,26810
-mre_top_eco,wire_length_um,342779
+mre_top_eco,wire_length_um,341993

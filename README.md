@@ -4,7 +4,7 @@ Moundbuilder-MRE is the multicast IPsec replication engine of a carrier router c
 
 ![Routed top level: four slices left and right of the spine, the sensor at its center](doc/layout.png)
 
-The figures below come from run r20 (`runs/r20-release-1-2.rst`), one `make signoff` from a clean clone of commit `dc846ef` beside the project's folder, with an empty build folder: both levels from their sources to GDS with their spare cells, the whole sign-off of each level with its figures recorded, the metal-only ECO trial of each level with its whole sign-off, every own check, and the hand-off views with their read-back. Release 1.1's figures come from r15 (commit `c56004d`) and release 1.0's from r09 (commit `676b81a`). SRAM timing, power and drop rest on the macros' typical-only views and are estimates.
+The figures below are release 1.2's and come from run r20 (`runs/r20-release-1-2.rst`), one `make signoff` from a clean clone of commit `dc846ef` beside the project's folder, with an empty build folder: both levels from their sources to GDS with their spare cells, the whole sign-off of each level with its figures recorded, the metal-only ECO trial of each level with its whole sign-off, every own check, and the hand-off views with their read-back. Release 1.1's figures come from r15 (commit `c56004d`) and release 1.0's from r09 (commit `676b81a`). SRAM timing, power and drop rest on the macros' typical-only views and are estimates.
 
 ```
 SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -94,11 +94,11 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 
 ## Status
 
-Closed: the specification and interface, the protocol models (`make model` passes, and each weakened bypass fails), the reference model, the RTL of both levels at full size (the slice frozen at `decbcd9`, its assertions changed since in `1519f36` with the synthesized netlist unchanged; the spine's clock gates and input hold of release 1.1 in `2db1e32`, `4cc0e04` and `f644ea7`, each spine module proved equal to release 1.0 register by register by `make equiv-spine`, r12), the testbench (twelve runs, locked as for release 1.1) and the slice unit testbench, both levels routed to GDS with spare cells and signed off (SIGNOFF PASS at both, r20), the metal-only ECO stage with a trial fix at each level signed off whole with `frozen`, flat timing across both levels, the slice budgets as met, scan shift, the four-state reset check, the sensor-pin drop, the idle power ratio, the spine's power and hold-buffer targets of release 1.1, the SLVT share, the spare share and distance, and the hand-off views of both levels, read back in a fresh session at SS, TT and FF and equal to the sign-off's timing. `signoff/pending` lists one own check, `spare-power`, with the engine's power beside its spares (below).
+Closed: the specification and interface, the protocol models (`make model` passes, and each weakened bypass fails), the reference model, the RTL of both levels at full size (the slice frozen at `decbcd9`, its assertions changed since in `1519f36` with the synthesized netlist unchanged; the spine's clock gates and input hold of release 1.1 in `2db1e32`, `4cc0e04` and `f644ea7`, each spine module proved equal to release 1.0 register by register by `make equiv-spine`, r12), the testbench (twelve runs, locked as for release 1.1) and the slice unit testbench, both levels routed to GDS with spare cells and signed off (SIGNOFF PASS at both, r20), the metal-only ECO stage with a trial fix at each level signed off whole with `frozen`, flat timing across both levels, the slice budgets as met, scan shift, the four-state reset check, the sensor-pin drop, the idle power ratio, the spine's power and hold-buffer targets of release 1.1, the SLVT share, the spare share and distance, and the hand-off views of both levels, read back in a fresh session at SS, TT and FF and equal to the sign-off's timing. `signoff/pending` is empty.
 
 Open:
 
-- The engine's idle and full-load standard-cell power is 7.8 and 116 uW above release 1.1's once the spares' own 6.7 uW are taken off (`make spare-power` fails on r20's tables, and stands in `signoff/pending`). The rise is the spine's clock tree, which the tree builder made of stronger buffers on a spine that was synthesized against the slice's new views (r20). A trial that gives the spine's tree BUFx4 leaves (r21, a layout and power run only, not signed off and not in the release) met the idle figure (1.4087 mW) and left full load 15.7 uW above (27.7457 mW).
+- Release 1.2 (r20) draws 7.8 uW more idle and 116 uW more at full load than release 1.1 besides its spares' own 6.7 uW. The rise is the spine's clock tree, which the tree builder made of stronger buffers on a spine synthesized against the slice's new views (r20). Since the release, the spine's flow gives its tree BUFx4 leaves and gives slack above the repair's margin back as smaller cells (`ef6d8fb`, `204d797`, trials in r21). The clean `make signoff` of `204d797` (r22) gave SIGNOFF PASS at both levels and for both ECO trials, and every own check passed, `spare-power` included: 1.3480 mW idle and 27.6139 mW at full load without the spares, below release 1.1. The top's margins there are +36.1 / +13.3 ps and the flat run's +24.0 / +13.4 ps, both above release 1.1's. The release bars have not been applied to r22's build, so release 1.2 stays r20's and misses this target, and main's flow is r22's.
 - The top's setup margin in `func` rests on scan ports, which `func` times at the core's 425 ps input and 470 ps output budgets: `scan_in[31]` into `u_slice3` is the worst path at the top alone (+48.5 ps), and `u_slice3` to `scan_out[29]` the worst of the flat run (+33.1 ps). The worst purely functional path was not read out in r20 (r15: `in_desc[5]` into `u_ingress.skid_slice[1]`, +51.2 ps). The flat run times output budgets in the layout tool's timer, which takes the early arrival of the reference register (r13), so its output figures read lower than OpenROAD's would.
 - One mutant of the top's draw survives, the access term of a slice's `busy`, which no input at the top's ports can show (`doc/verification.rst`, section Surviving mutants). The slice unit testbench catches it at the slice's ports.
 - With both egress ports ready, port 0 keeps the slice it took last while that slice has copies ready (`doc/interface.rst`, section Egress share). With four slices loaded, that slice sends 50% of the copies and the others 16.7% each, with a wait of at most 3 cycles. This is a functional finding for the next release (`doc/design_review.rst`, row C10); the RTL is unchanged.
@@ -135,6 +135,8 @@ SIGNOFF PASS mre_top: 30 passed; not applicable: frozen, antenna, rebuilt, fault
 ```
 
 What stays open is listed under Status above. Every target of the requirements and of release 1.1 is met, and so is every target of release 1.2 but the engine's power beside its spares.
+
+After release 1.2, commits `ef6d8fb` and `204d797` change the spine's flow to recover that power, and run r22 (`runs/r22-spine-power-recovered.rst`) is their clean `make signoff`. It passed at both levels, for both trials and in every own check, with the engine 61 uW below release 1.1 idle and 116 uW below at full load besides its spares, the top at +36.1 / +13.3 ps and the flat run at +24.0 / +13.4 ps. Its release bars are still to be run, so it is not a release.
 
 ## Release 1.1
 
