@@ -14,7 +14,11 @@ One ``make signoff`` of commit ``204d797`` from a clone beside the project's fol
     spine-power, hold-buffers, slvt-share, both floorplan checks, handoff, handoff-readback: all pass)
    SIGN-OFF DONE: every step passed or is listed in signoff/pending
 
-The release bars were not applied to this build in this session, so its commit is not a release. Release 1.2 stays commit ``46e97f1`` with run r20.
+The slice's release bar was applied to this build afterwards and passed, its record check included. The top's release bar was not run, so this run's commit is not a release, and release 1.2 stays commit ``46e97f1`` with run r20.
+
+.. code-block:: text
+
+   SIGNOFF PASS mre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Figures
 -------
@@ -86,7 +90,7 @@ The slice trial took the same spare as in r20 (``spare_c02_or2_0``, 8.5 um) and 
 What was not done
 -----------------
 
-- The release bars were not run on this build.
+- The top's release bar was not run on this build.
 - ``runs/signoff.csv`` now holds this run's recorded figures (the top's and both trials' changed; the slice's are r20's), so the release bars of the next release compare with r22. Release 1.2's own record is the file at ``46e97f1``.
 - ``signoff/pending`` listed ``spare-power`` for this run, as release 1.2 misses it. The check passed here, so the row is taken out.
 - The layout picture is ``runs/r22_top_final.png``. ``doc/layout.png`` stays release 1.2's.

@@ -98,7 +98,7 @@ Closed: the specification and interface, the protocol models (`make model` passe
 
 Open:
 
-- Release 1.2 (r20) draws 7.8 uW more idle and 116 uW more at full load than release 1.1 besides its spares' own 6.7 uW. The rise is the spine's clock tree, which the tree builder made of stronger buffers on a spine synthesized against the slice's new views (r20). Since the release, the spine's flow gives its tree BUFx4 leaves and gives slack above the repair's margin back as smaller cells (`ef6d8fb`, `204d797`, trials in r21). The clean `make signoff` of `204d797` (r22) gave SIGNOFF PASS at both levels and for both ECO trials, and every own check passed, `spare-power` included: 1.3480 mW idle and 27.6139 mW at full load without the spares, below release 1.1. The top's margins there are +36.1 / +13.3 ps and the flat run's +24.0 / +13.4 ps, both above release 1.1's. The release bars have not been applied to r22's build, so release 1.2 stays r20's and misses this target, and main's flow is r22's.
+- Release 1.2 (r20) draws 7.8 uW more idle and 116 uW more at full load than release 1.1 besides its spares' own 6.7 uW. The rise is the spine's clock tree, which the tree builder made of stronger buffers on a spine synthesized against the slice's new views (r20). Since the release, the spine's flow gives its tree BUFx4 leaves and gives slack above the repair's margin back as smaller cells (`ef6d8fb`, `204d797`, trials in r21). The clean `make signoff` of `204d797` (r22) gave SIGNOFF PASS at both levels and for both ECO trials, and every own check passed, `spare-power` included: 1.3480 mW idle and 27.6139 mW at full load without the spares, below release 1.1. The top's margins there are +36.1 / +13.3 ps and the flat run's +24.0 / +13.4 ps, both above release 1.1's. Of r22's release bars only the slice's has run (SIGNOFF PASS, 29 passed), so release 1.2 stays r20's and misses this target, and main's flow is r22's.
 - The top's setup margin in `func` rests on scan ports, which `func` times at the core's 425 ps input and 470 ps output budgets: `scan_in[31]` into `u_slice3` is the worst path at the top alone (+48.5 ps), and `u_slice3` to `scan_out[29]` the worst of the flat run (+33.1 ps). The worst purely functional path was not read out in r20 (r15: `in_desc[5]` into `u_ingress.skid_slice[1]`, +51.2 ps). The flat run times output budgets in the layout tool's timer, which takes the early arrival of the reference register (r13), so its output figures read lower than OpenROAD's would.
 - One mutant of the top's draw survives, the access term of a slice's `busy`, which no input at the top's ports can show (`doc/verification.rst`, section Surviving mutants). The slice unit testbench catches it at the slice's ports.
 - With both egress ports ready, port 0 keeps the slice it took last while that slice has copies ready (`doc/interface.rst`, section Egress share). With four slices loaded, that slice sends 50% of the copies and the others 16.7% each, with a wait of at most 3 cycles. This is a functional finding for the next release (`doc/design_review.rst`, row C10); the RTL is unchanged.
@@ -136,7 +136,7 @@ SIGNOFF PASS mre_top: 30 passed; not applicable: frozen, antenna, rebuilt, fault
 
 What stays open is listed under Status above. Every target of the requirements and of release 1.1 is met, and so is every target of release 1.2 but the engine's power beside its spares.
 
-After release 1.2, commits `ef6d8fb` and `204d797` change the spine's flow to recover that power, and run r22 (`runs/r22-spine-power-recovered.rst`) is their clean `make signoff`. It passed at both levels, for both trials and in every own check, with the engine 61 uW below release 1.1 idle and 116 uW below at full load besides its spares, the top at +36.1 / +13.3 ps and the flat run at +24.0 / +13.4 ps. Its release bars are still to be run, so it is not a release.
+After release 1.2, commits `ef6d8fb` and `204d797` change the spine's flow to recover that power, and run r22 (`runs/r22-spine-power-recovered.rst`) is their clean `make signoff`. It passed at both levels, for both trials and in every own check, with the engine 61 uW below release 1.1 idle and 116 uW below at full load besides its spares, the top at +36.1 / +13.3 ps and the flat run at +24.0 / +13.4 ps. The slice's release bar passed on its build; the top's is still to be run, so it is not a release.
 
 ## Release 1.1
 
