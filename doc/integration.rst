@@ -30,9 +30,9 @@ Sign-off judges SS and FF. The typical views are written for the chip's own runs
 
 The top's netlist instantiates ``mre_slice`` four times. For a flat timing run of the chip you read the top's netlist and SPEF together with those of the slice, the slice's once for each instance (``read_spef -path``). In a hierarchical run the slice's Liberty view stands in for the slice.
 
-The SPEF of each level is extracted by OpenROAD with the kit's RC rules and via resistances, as the sign-off extracts it, and is the same file at every corner because ASAP7 has one set of rules. The Liberty views of each level are written on that SPEF. The constraints count each port budget from the clock pin of the register nearest the mean clock arrival (``-reference_pin``). That register is chosen on the extracted wires at SS, and it is the one that the level's sign-off chose in its SS sessions (``u_rewriter.out_desc[30]`` in the slice in run r20). If you read the constraints with no parasitics, or with an extraction of your own, the budgets keep that register but its arrival moves with your wires. The release 1.0 views had the SPEF of the layout tool's own extraction and a register chosen without parasitics, and their worst setup at SS read 30.8 ps better than the sign-off's (run r13).
+The SPEF of each level is extracted by OpenROAD with the kit's RC rules and via resistances, as the sign-off extracts it, and is the same file at every corner because ASAP7 has one set of rules. The Liberty views of each level are written on that SPEF. The constraints count each port budget from the clock pin of the register nearest the mean clock arrival (``-reference_pin``). That register is chosen on the extracted wires at SS, and it is the one that the level's sign-off chose in its SS sessions (``u_rewriter.out_desc[30]`` in the slice in run r22). If you read the constraints with no parasitics, or with an extraction of your own, the budgets keep that register but its arrival moves with your wires. The release 1.0 views had the SPEF of the layout tool's own extraction and a register chosen without parasitics, and their worst setup at SS read 30.8 ps better than the sign-off's (run r13).
 
-``make handoff-readback`` reads every view back in a fresh session, as you would: both GDS files in the layout viewer's library, and the LEFs, the Liberty views and each level's netlist with its SPEF and each mode's constraints in OpenROAD's timer at SS, TT and FF, the top with the slices as their Liberty view. The sign-off judges SS and FF, and it also reports the worst slack at TT, so the typical views are compared with that figure. In run r20, the clean ``make signoff`` of commit ``dc846ef``, the read-back gave these figures, with the sign-off's figure of the same mode and corner in brackets:
+``make handoff-readback`` reads every view back in a fresh session, as you would: both GDS files in the layout viewer's library, and the LEFs, the Liberty views and each level's netlist with its SPEF and each mode's constraints in OpenROAD's timer at SS, TT and FF, the top with the slices as their Liberty view. The sign-off judges SS and FF, and it also reports the worst slack at TT, so the typical views are compared with that figure. In run r22, the clean ``make signoff`` of commit ``204d797``, the read-back gave these figures, with the sign-off's figure of the same mode and corner in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -53,22 +53,22 @@ The SPEF of each level is extracted by OpenROAD with the kit's RC rules and via 
      - +22.5 (+22.1)
      - +13.9 (+13.8)
    * - ``mre_top``, ``func``
-     - +48.5 (+48.5)
-     - +166.4 (+168.6)
-     - +20.9 (+20.9)
-     - +12.4 (+12.4)
+     - +36.1 (+36.1)
+     - +162.1 (+162.2)
+     - +21.6 (+21.6)
+     - +13.3 (+13.3)
    * - ``mre_top``, ``shift``
-     - +236.3 (+236.3)
-     - +443.8 (+443.8)
-     - +20.9 (+20.9)
-     - +12.4 (+12.4)
+     - +183.8 (+183.8)
+     - +414.4 (+414.6)
+     - +21.6 (+21.6)
+     - +13.3 (+13.3)
 
-The top's figures were read with the slice views of the same build, which the top was built and signed off with. The top's setup at SS rose from +16.8 ps in release 1.1 (r15) to +48.5 ps. The slice views of release 1.1 (the layout tool's extraction, and constraints written without parasitics) read +41.2 ps setup at SS against the slice's sign-off +46.8 ps (r17).
+The top's figures were read with the slice views of the same build, which the top was built and signed off with. The top's setup at SS is +36.1 ps, against +16.8 ps in release 1.1 (r15). The first build of release 1.2 (r20) had +48.5 ps, before the spine's flow recovered power on its paths with slack. The slice views of release 1.1 (the layout tool's extraction, and constraints written without parasitics) read +41.2 ps setup at SS against the slice's sign-off +46.8 ps (r17).
 
 The check fails when a setup or hold figure at any corner is more than 2% of the clock period (18.8 ps) away from the sign-off's of the same mode and corner, when a typical figure lies outside the slow and fast ones, when an endpoint has no setup check, when a loaded net has no parasitics, or when a level's whole sign-off run did not judge the layout and slice views in the build. Note these differences when you time the views yourself:
 
 * OpenSTA passes no rising edge through an ASAP7 clock gate (``ICG``) whose ``SE`` is held at 1, so in ``shift`` it leaves every register behind a clock gate untimed (7,499 endpoints of the top in release 1.0, before the spine had gates of its own; not counted again). The read-back reads copies of the kit's SEQ views, in ``build/mre_top/sta_libs/`` and ``build/mre_slice/sta_libs/``, in which each clock gate's first CLK to GCLK arc has no condition. Use them, or check that your timer clocks those registers.
-* At FF the sign-off chooses another reference register, so ``func`` setup at FF reads +228.4 ps at the top with these constraints against the sign-off's +226.2 ps, and +263.8 ps in the slice against +264.7 ps (r20). Hold is not affected.
+* At FF the sign-off chooses another reference register, so ``func`` setup at FF reads +216.7 ps at the top with these constraints against the sign-off's +216.8 ps, and +263.8 ps in the slice against +264.7 ps (r22). Hold is not affected.
 * Timers differ in which arrival of the reference register they take for an output budget. OpenROAD takes the late arrival at the capture edge, and the layout tool's timer the early one, so on release 1.0's views the worst output port at SS read +92.4 ps in the first and +29.6 ps in the second (``scan_out[16]``, r13).
 * The SPEF of every corner is the same extraction, so a SPEF of the wrong corner cannot be told apart, and the constraints are written once for all corners. The Liberty views of the top are checked for their pins and through the top's timing at each corner, and each level's LEF for its outline and pins only.
 
@@ -93,9 +93,9 @@ The SRAM macros and the sensor stand in the GDS as cells under their library nam
 Timing at the ports
 -------------------
 
-The port budgets are in :doc:`plan`, section Timing constraints. They count from the mean arrival of ``clk`` (or ``reg_clk``) at the engine's registers, not from the clock pin. When you balance the chip's clock tree, take the engine's insertion delay behind its ``clk`` pin into account, so that the forwarding pipeline's registers and the engine's registers see the same edge. Otherwise the difference comes out of the budgets. The mean arrival of ``clk`` at the spine's port registers is 432.6 ps at SS and 243.6 ps at FF (``clock_arrival_clk_func_*`` in the top's sign-off run of r20, against r15's 438.8 and 247.8 ps in release 1.1 and 435 and 243 ps in release 1.0). ``reg_clk`` arrives after 164.6 ps at SS and 97.3 ps at FF (183.8 and 110.1 ps in release 1.1).
+The port budgets are in :doc:`plan`, section Timing constraints. They count from the mean arrival of ``clk`` (or ``reg_clk``) at the engine's registers, not from the clock pin. When you balance the chip's clock tree, take the engine's insertion delay behind its ``clk`` pin into account, so that the forwarding pipeline's registers and the engine's registers see the same edge. Otherwise the difference comes out of the budgets. The mean arrival of ``clk`` at the spine's port registers is 425.9 ps at SS and 236.3 ps at FF (``clock_arrival_clk_func_*`` in the top's sign-off run of r22, against r15's 438.8 and 247.8 ps in release 1.1 and 435 and 243 ps in release 1.0). ``reg_clk`` arrives after 184.8 ps at SS and 107.6 ps at FF (``clock_arrival_reg_clk_func_*``, against 183.8 and 110.1 ps in release 1.1).
 
-Since release 1.1 most of the spine's registers sit behind 28 clock gates (:doc:`plan`, section Spine clock gates). ``make clock-insertion`` times ``func`` in OpenROAD on the layout and extracted parasitics of the top's whole sign-off run, one corner a session, and prints the arrival behind every gate and at every slice's clock pin. In run r20 it gave the figures below. Release 1.1's, in the last column, were read on a rebuild of its commit ``0112cdb`` whose sign-off figures equal r15's (r17).
+Since release 1.1 most of the spine's registers sit behind 28 clock gates (:doc:`plan`, section Spine clock gates). ``make clock-insertion`` times ``func`` in OpenROAD on the layout and extracted parasitics of the top's whole sign-off run, one corner a session, and prints the arrival behind every gate and at every slice's clock pin. In run r22 it gave the figures below. Release 1.1's, in the last column, were read on a rebuild of its commit ``0112cdb`` whose sign-off figures equal r15's (r17).
 
 .. list-table::
    :header-rows: 1
@@ -105,30 +105,30 @@ Since release 1.1 most of the spine's registers sit behind 28 clock gates (:doc:
      - FF, mean (ps)
      - Release 1.1, SS and FF (ps)
    * - 143 free-running spine registers on ``clk``
-     - 432.9 (424.9 to 440.1)
-     - 243.9 (239.7 to 249.2)
+     - 425.7 (422.2 to 429.3)
+     - 238.5 (236.0 to 241.7)
      - 436.0 and 248.4
    * - 28 gated banks on ``clk``
-     - 429.0 to 441.2, 3.9 ps before to 8.3 ps after the free-running registers
-     - 240.6 to 251.4, 3.3 ps before to 7.5 ps after them
+     - 424.2 to 429.7, 1.5 ps before to 4.0 ps after the free-running registers
+     - 232.7 to 240.7, 5.8 ps before to 2.2 ps after them
      - 431.3 to 452.3 and 240.3 to 261.4
    * - ``clk`` at the four slices' clock pins
-     - 179.1 to 180.5, 1.4 ps apart
-     - 104.9 to 106.7, 1.8 ps apart
+     - 180.2 to 182.7, 2.5 ps apart
+     - 105.7 to 108.2, 2.5 ps apart
      - 181.9 to 183.8 and 107.3 to 108.6
    * - 89 registers on ``reg_clk``, 49 of them behind 7 gates
-     - 164.6 (157.1 to 171.5)
-     - 97.3 (94.0 to 100.8)
+     - 184.8 (183.5 to 186.4)
+     - 107.6 (105.2 to 110.3)
      - 183.8 and 110.1
 
-The mirrored slices are clocked together. Behind its pin a slice's registers take a mean of 263.5 ps at SS and 149.2 ps at FF (the slice's sign-off, r20, against 261.8 and 148.5 ps in release 1.1). That puts them at about 443 to 444 ps at SS and 254 to 256 ps at FF, 10 to 12 ps after the spine's port registers, where release 1.1 had them 5 to 9 ps after. These sums add two sessions of the same timer and extraction. The flat run, which times both levels together, meets every boundary path (section Slice budgets). In release 1.1 these figures came from the layout tool's timer at the end of the top's flow, which put the slice pins 6 to 8 ps earlier and the spine's registers 4 to 6 ps earlier than the sign-off's extraction (r17).
+The mirrored slices are clocked together. Behind its pin a slice's registers take a mean of 263.5 ps at SS and 149.2 ps at FF (the slice's sign-off, r22, against 261.8 and 148.5 ps in release 1.1). That puts them at about 444 to 446 ps at SS and 255 to 257 ps at FF, 18 to 21 ps after the spine's port registers, where release 1.1 had them 5 to 9 ps after. These sums add two sessions of the same timer and extraction. The flat run, which times both levels together, meets every boundary path (section Slice budgets). In release 1.1 these figures came from the layout tool's timer at the end of the top's flow, which put the slice pins 6 to 8 ps earlier and the spine's registers 4 to 6 ps earlier than the sign-off's extraction (r17).
 
 The engine's models of its neighbours are a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. A stronger load or a weaker driver on the chip side must be checked in the chip's timing run. ``reg_clk`` is asynchronous to ``clk``, and the engine synchronises every level that crosses, so the chip needs no timing relation between the two.
 
 Slice budgets
 -------------
 
-The slice was signed off with every input arriving 400 ps after the mean clock arrival at its registers (20 ps at the earliest) and every output due 400 ps after it, in ``func``, and 4 ns both ways in ``shift``. The table gives, for each port group over the four slice copies, the worst slack of the flat run across both levels (r20, extracted parasitics of both levels' sign-off runs). Release 1.1's figures (r15) are in brackets in the ``func`` columns.
+The slice was signed off with every input arriving 400 ps after the mean clock arrival at its registers (20 ps at the earliest) and every output due 400 ps after it, in ``func``, and 4 ns both ways in ``shift``. The table gives, for each port group over the four slice copies, the worst slack of the flat run across both levels (r22, extracted parasitics of both levels' sign-off runs). Release 1.1's figures (r15) are in brackets in the ``func`` columns.
 
 .. list-table::
    :header-rows: 1
@@ -141,72 +141,72 @@ The slice was signed off with every input arriving 400 ps after the mean clock a
      - Hold, shift FF (ps)
    * - ingress (``in_valid``, ``in_desc``)
      - into the slice
-     - +192.7 (+177.1)
-     - +57.9 (+52.6)
-     - +9251.7
-     - +57.9
+     - +180.8 (+177.1)
+     - +56.2 (+52.6)
+     - +9239.8
+     - +56.2
    * - credits (``out_credit``)
      - into the slice
-     - +335.1 (+326.1)
-     - +58.5 (+86.4)
-     - +9394.1
-     - +58.5
+     - +335.5 (+326.1)
+     - +54.4 (+86.4)
+     - +9394.5
+     - +54.4
    * - credits (``in_credit``)
      - out of the slice
-     - +337.1 (+276.4)
-     - +83.1 (+77.1)
-     - +9396.1
-     - +83.1
+     - +288.5 (+276.4)
+     - +80.9 (+77.1)
+     - +9347.5
+     - +80.9
    * - egress (``out_valid``, ``out_desc``)
      - out of the slice
-     - +197.2 (+174.8)
-     - +27.5 (+24.9)
-     - +9256.2
-     - +27.5
+     - +165.2 (+174.8)
+     - +28.1 (+24.9)
+     - +9224.2
+     - +28.1
    * - configuration (``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``)
      - into the slice
-     - +253.5 (+241.5)
-     - +81.4 (+89.9)
-     - +9312.5
-     - +81.4
+     - +268.7 (+241.5)
+     - +66.8 (+89.9)
+     - +9327.7
+     - +66.8
    * - configuration (``cfg_ack``, ``cfg_rdata``)
      - out of the slice
-     - +181.1 (+194.0)
-     - +86.1 (+75.2)
-     - +9240.1
-     - +86.1
+     - +133.3 (+194.0)
+     - +104.3 (+75.2)
+     - +9192.3
+     - +104.3
    * - wake
      - into the slice
-     - +120.5 (+163.7)
-     - +205.9 (+214.3)
-     - +9179.5
-     - +205.9
+     - +181.2 (+163.7)
+     - +204.7 (+214.3)
+     - +9240.2
+     - +204.7
    * - busy
      - out of the slice
-     - +295.8 (+333.4)
-     - +100.0 (+96.7)
-     - +9354.8
-     - +100.0
+     - +357.4 (+333.4)
+     - +108.9 (+96.7)
+     - +9416.4
+     - +108.9
    * - reset (``rst_n``)
      - into the slice
-     - +147.6 (+163.8)
-     - +74.2 (+80.0)
-     - +9206.6
-     - +74.2
+     - +161.5 (+163.8)
+     - +65.9 (+80.0)
+     - +9220.5
+     - +65.9
    * - scan (``scan_en``, ``scan_in``)
      - into the slice
-     - +39.0 (+13.3)
-     - +82.8 (+93.5)
-     - +5523.0
-     - +82.8
+     - +24.0 (+13.3)
+     - +85.2 (+93.5)
+     - +5506.9
+     - +85.2
    * - scan (``scan_out``)
      - out of the slice
-     - +33.1 (+25.9)
-     - +103.7 (+89.8)
-     - +5562.1
-     - +103.7
+     - +36.9 (+25.9)
+     - +103.3 (+89.8)
+     - +5558.4
+     - +99.8
 
-The scan ports are timed in ``func`` too, at the core's 425 ps input and 470 ps output budgets of the top's ports, and their paths are the tightest setup paths of the engine: from ``u_slice3`` out to ``scan_out[29]`` at +33.1 ps, and from ``scan_in[31]`` across the die into ``u_slice3`` at +39.0 ps. In release 1.1 the tightest was ``scan_in[15]`` into ``u_slice1``, at +13.3 ps. The egress hold (+27.5 ps at FF, ``u_slice0``) is the tightest functional boundary.
+The scan ports are timed in ``func`` too, at the core's 425 ps input and 470 ps output budgets of the top's ports, and the scan inputs give the tightest setup path of the engine, from ``scan_in[31]`` across the die into ``u_slice3`` at +24.0 ps. The carry of the register core's ingress counter follows at +36.0 ps in the flat run (+36.1 ps at the top alone), and then the tightest scan output, from ``u_slice2`` to ``scan_out[16]``, at +36.9 ps. In release 1.1 the tightest was ``scan_in[15]`` into ``u_slice1``, at +13.3 ps. The egress hold (+28.1 ps at FF, ``u_slice2``) is the tightest functional boundary.
 
 Supply and bumps
 ----------------
@@ -229,31 +229,31 @@ The specification's drop limits count from the bumps, and the drop in the packag
      - 0.7%
      - 0.22% (1.39 mV)
      - 0.22% (1.40 mV)
-     - r20
+     - r22
    * - ``mre_top``
      - 1.8%
      - 0.84% (5.28 mV)
      - 0.80% (5.03 mV)
-     - r20
+     - r22
    * - engine, the two added
      - 2.5%
      - 1.06%
      - 1.02%
-     - r20
+     - r22
    * - sensor supply pins, at the top
      - 1%
      - 0.43% (2.69 mV)
      - 0.45% (2.80 mV)
-     - r20
+     - r22
 
 Every drop lies within 0.02 mV of release 1.1's (r15).
 
-The power assumptions are 2 mW for each SRAM and 0.6 mA for the sensor at SS. Each slice draws 24.9 mW in the workload run, and the engine 102.2 mW (r20, the same as r15's in release 1.1, against 103.8 mW in release 1.0).
+The power assumptions are 2 mW for each SRAM and 0.6 mA for the sensor at SS. Each slice draws 24.9 mW in the workload run, and the engine 102.1 mW (r22, against 102.2 mW in release 1.1 and 103.8 mW in release 1.0).
 
 Idle power
 ----------
 
-With ``clk`` running and no traffic or register access, the engine's standard cells draw 5.1% of their power in the sustained workload (1.424 mW against 27.853 mW, limit 15%). The figures are measured with the sign-off's power check in the testbench's idle and load windows (``make idle-power``, r20). Release 1.1 drew 1.409 against 27.73 mW (r15), also 5.1%, and release 1.0 2.93 against 29.78 mW (9.8%). Each slice stops its clock and falls to 3.3% of its load power, mostly leakage. The spine's 28 clock gates stop its wide data registers, and it falls to 13.0% of its own load (0.684 against 5.255 mW, against 13.1% in release 1.1 and 30.4% in release 1.0). Half of what it still draws idle is the clock tree above the gates and the slices' clock branch (0.351 mW, against 0.338 mW in release 1.1), which runs for the free-running registers, the gates and the slices' own gates (``make spine-power``, r20).
+With ``clk`` running and no traffic or register access, the engine's standard cells draw 4.9% of their power in the sustained workload (1.355 mW against 27.621 mW, limit 15%). The figures are measured with the sign-off's power check in the testbench's idle and load windows (``make idle-power``, r22). Release 1.1 drew 1.409 against 27.73 mW (r15), 5.1%, and release 1.0 2.93 against 29.78 mW (9.8%). Each slice stops its clock and falls to 3.3% of its load power, mostly leakage. The spine's 28 clock gates stop its wide data registers, and it falls to 12.2% of its own load (0.615 against 5.022 mW, against 13.1% in release 1.1 and 30.4% in release 1.0). Half of what it still draws idle is the clock tree above the gates and the slices' clock branch (0.328 mW, against 0.338 mW in release 1.1), which runs for the free-running registers, the gates and the slices' own gates (``make spine-power``, r22). These figures include the spares' own leakage, 6.7 uW in the engine (``make spare-power``, r22).
 
 Reset sequence
 --------------
@@ -362,7 +362,7 @@ A target builds the release's layout if it is missing, copies its routed DEF as 
 
 ``make eco-reach-check`` runs the slice's stage on ``tests/cases/spare_eco_out_of_reach.eco``, which asks for 28 inverters at the slice's clock gate, and passes only when the stage stops on the first one out of reach.
 
-In release 1.2 both trials were made on the routed release of run r20 and signed off whole. The slice trial's or2 took ``spare_c02_or2_0``, 8.5 um from its pins' centre, and the top trial's inverter and four or2 gates took spares 7.4 to 24.2 um from theirs. Neither left a router marker.
+Both trials were made on the routed layouts of run r22 and signed off whole. The slice trial's or2 took ``spare_c02_or2_0``, 8.5 um from its pins' centre, and the top trial's inverter and four or2 gates took spares 7.2 to 24.3 um from theirs. Neither left a router marker.
 
 .. list-table::
    :header-rows: 1
@@ -374,8 +374,8 @@ In release 1.2 both trials were made on the routed release of run r20 and signed
      - +47.4 / +13.9 ps
      - +18.6 / +13.9 ps
    * - Top: every slice's wake held while the register core is busy
-     - +48.5 / +12.4 ps
-     - +47.9 / +12.4 ps
+     - +36.1 / +13.3 ps
+     - +36.0 / +13.3 ps
 
 The slice trial shows the cost of a gate on a tight path. Its or2 adds 43 ps to the enable of the slice's clock gate, which sits at the root of the tree and is checked against the root's early clock, and that path from ``rst_n`` becomes the slice's worst.
 
@@ -384,8 +384,8 @@ Because no buffer can be added, a fix lengthens the path it sits on by its spare
 State of sign-off
 -----------------
 
-Both levels are signed off in release 1.2. One ``make signoff`` of commit ``dc846ef`` from a clean checkout beside the project's folder (run r20) gave SIGNOFF PASS for ``mre_slice`` and for ``mre_top``, the lock check included, and every own check passed in it: flat timing, the clock insertion, scan shift, the four-state reset check, the drop at the sensor's pins, the idle ratio, the spine's power and hold buffers, the SLVT share, the floorplan and spares of both levels, the ECO stage's reach check and the hand-off read-back. The same run signed off both ECO trials whole, and every check of theirs passed, ``frozen`` included, except ``record``, because their figures had not been recorded. Signed off again with ``--record`` on the same build, as ``make signoff`` now does, both trials gave SIGNOFF PASS. ``signoff/pending`` is empty. The release is named in the README, with the release bars' verdicts.
+Both levels are signed off in release 1.2. One ``make signoff`` of commit ``204d797`` from a clean checkout beside the project's folder (run r22) gave SIGNOFF PASS for ``mre_slice`` and ``mre_top``, the lock check included, and for both ECO trials, whose figures were recorded under their own names. Every own check passed in the same run: flat timing, the clock insertion, scan shift, the four-state reset check, the drop at the sensor's pins, the idle ratio, the spine's power and hold buffers, the spares' power, the SLVT share, the floorplan and spares of both levels, the ECO stage's reach check and the hand-off read-back. The release bars, applied to r22's build one level at a time, gave SIGNOFF PASS for ``mre_slice`` (29 passed) and for ``mre_top`` (30 passed), the record check included at both levels. ``signoff/pending`` is empty. The release is named in the README, with the release bars' verdicts.
 
-The engine's standard cells draw 7.8 uW more idle and 116 uW more at full load than in release 1.1, besides the spares' own 6.7 uW (``make spare-power``, run by hand on r20's power tables). The rise is in the spine's clock tree. The spine's flow since then gives the tree BUFx4 leaves and recovers power after the global route's repair, and its clean ``make signoff`` (run r22, not yet a release) passed with the engine at 1.3480 mW idle and 27.6139 mW at full load besides the spares, below release 1.1.
+Without the spares' own 6.7 uW, the engine's standard cells draw 1.3480 mW idle and 27.6139 mW at full load (``make spare-power``, r22), below release 1.1's 1.409 and 27.73 mW, so release 1.2 meets its power target. Its first landing (commit ``46e97f1``, run r20) missed that target because of the spine's clock tree.
 
 Timing, power and drop that involve the SRAMs rest on their typical-only views, which are derated by 10% either way, and are estimates. The sensor's timing and current are those of the project's views, so the figures above hold only as long as the analog team's views agree with them.

@@ -289,80 +289,81 @@ chain shifts. In capture ``scan_en`` is 0 and the gates act as in ``func``.
      - ``slice_valid[s] && write_pointer == k``
      - ``u_return.g_buffer[s].g_entry[k].u_clock_gate``
      - 256 each
-     - SS 429.0 to 435.4 (109.0 to 113.2 behind the gate), FF 240.6 to 247.1 (60.2 to 62.4)
+     - SS 424.9 to 427.9 (115.1 to 120.6 behind the gate), FF 232.9 to 239.4 (62.5 to 64.9)
    * - ``main_desc`` of each egress port (2 gates)
      - ``mre_spine_egress_port``
      - ``move && (skid_valid || load)``, where ``move = !main_valid || eg_ready``
      - ``u_egress.u_port0.u_clock_gate_main``, ``u_egress.u_port1.u_clock_gate_main``
      - 256 each
-     - SS 429.9 to 435.1 (111.5 to 112.2 behind the gate), FF 241.3 to 243.1 (61.1 to 62.0)
+     - SS 424.2 to 425.6 (117.0 to 117.2 behind the gate), FF 234.6 to 235.8 (63.6 to 63.7)
    * - ``skid_desc`` of each egress port (2 gates)
      - ``mre_spine_egress_port``
      - ``!move && load``
      - ``u_egress.u_port0.u_clock_gate_skid``, ``u_egress.u_port1.u_clock_gate_skid``
      - 256 each
-     - SS 429.9 to 430.0 (111.4 to 112.2 behind the gate), FF 241.3 to 241.5 (61.2 to 62.0)
+     - SS 424.7 to 425.2 (116.9 to 117.7 behind the gate), FF 234.8 to 235.5 (63.4 to 63.9)
    * - ``head_desc``, ``head_slice``
      - ``mre_spine_ingress``
      - ``load_head_from_skid || load_head_from_input``
      - ``u_ingress.u_clock_gate_head``
      - 130
-     - SS 431.2 (88.5 behind the gate), FF 244.2 (49.4)
+     - SS 425.6 (92.9 behind the gate), FF 237.2 (51.2)
    * - ``skid_desc``, ``skid_slice``
      - ``mre_spine_ingress``
      - ``load_skid``
      - ``u_ingress.u_clock_gate_skid``
      - 130
-     - SS 431.4 (88.6 behind the gate), FF 244.3 (49.5)
+     - SS 425.5 (92.7 behind the gate), FF 237.3 (51.2)
    * - ``up_desc``
      - ``mre_spine_ingress``
      - ``head_go``
      - ``u_ingress.u_clock_gate_up``
      - 128
-     - SS 431.7 (88.8 behind the gate), FF 244.4 (49.5)
+     - SS 426.1 (93.0 behind the gate), FF 237.8 (51.4)
    * - ``send_desc``
      - ``mre_spine_ingress``
      - ``up_valid != 0``
      - ``u_ingress.u_clock_gate_send``
      - 128
-     - SS 431.0 (88.0 behind the gate), FF 244.1 (49.0)
+     - SS 425.4 (92.3 behind the gate), FF 237.5 (51.0)
    * - ``cmd_write``, ``cmd_addr``, ``cmd_wdata``
      - ``mre_spine_reg_core``
      - ``state == IDLE && request_seen && access_enable``
      - ``u_reg_core.u_clock_gate_command``
      - 49
-     - SS 437.8 (81.7 behind the gate), FF 249.8 (45.5)
+     - SS 429.7 (88.4 behind the gate), FF 237.9 (48.5)
    * - ``cmd_rdata``
      - ``mre_spine_reg_core``
      - ``(state == TAKEN && !slice_access) || (state == WAIT_ACK && cfg_ack[cmd_slice])``
      - ``u_reg_core.u_clock_gate_rdata``
      - 32
-     - SS 441.2 (86.0 behind the gate), FF 251.4 (47.4)
+     - SS 424.8 (78.4 behind the gate), FF 232.7 (40.0)
    * - ``ingress_count``
      - ``mre_spine_reg_core``
      - ``!rst_n || write_ingress_count || accepted``
      - ``u_reg_core.u_clock_gate_ingress_count``
      - 32
-     - SS 439.3 (81.9 behind the gate), FF 249.6 (45.3)
+     - SS 428.8 (85.0 behind the gate), FF 240.7 (46.6)
    * - ``egress_count``
      - ``mre_spine_reg_core``
      - ``!rst_n || write_egress_count || egress_increment != 0``
      - ``u_reg_core.u_clock_gate_egress_count``
      - 32
-     - SS 435.5 (80.3 behind the gate), FF 248.5 (44.6)
+     - SS 427.7 (82.1 behind the gate), FF 237.7 (45.4)
 
-The last column gives the mean clock arrival at the bank's registers, counted from the ``clk`` port
-of ``mre_top`` at SS and at FF, and in brackets the part of it behind the gate's own clock pin. The
+The last column gives the mean clock arrival at the bank's registers, counted from the ``clk`` port of
+``mre_top`` at SS and at FF, and in brackets the part of it behind the gate's own clock pin. The
 figures come from ``make clock-insertion``, which times ``func`` in OpenROAD on the layout and the
 extracted parasitics of the top's whole sign-off run, one corner a session, and takes the mean of the
-early and late arrival at each register. They were read in run r20, the clean ``make signoff`` of
-commit ``dc846ef``, which prints them in the same table. The 143 free-running spine registers on
-``clk`` arrive at 432.9 ps at SS and 243.9 ps at FF, so the gated banks lie between 3.9 ps before and
-8.3 ps after them at SS, and between 3.3 ps before and 7.5 ps after them at FF. The latest are the
-register core's four gates, 144 to 166 um from the south edge, at 435.5 to 441.2 ps at SS. Return
-buffers 1 and 3 in the spine's north half (171 to 191 um) lie at 432.9 to 435.4 ps, and the banks of
-the south half at 429.0 to 435.1 ps. The gates sit at the middle of their registers (the flow moves
-each gate there before detailed placement), and the tree builder buffers each gated branch.
+early and late arrival at each register. They were read in run r22, the clean ``make signoff`` of
+commit ``204d797``, which prints them in the same table. The 143 free-running spine registers on
+``clk`` arrive at 425.7 ps at SS and 238.5 ps at FF, so the gated banks lie between 1.5 ps before and
+4.0 ps after them at SS, and between 5.8 ps before and 2.2 ps after them at FF. The register core's
+four gates, 144 to 166 um from the south edge, lie at 424.8 to 429.7 ps at SS, and its command and
+ingress counter gates are the latest of all. Return buffers 1 and 3 in the spine's north half (171 to
+192 um) lie at 425.3 to 427.9 ps, and the banks of the south half at 424.2 to 427.0 ps. The gates sit
+at the middle of their registers (the flow moves each gate there before detailed placement), and the
+tree builder buffers each gated branch.
 
 In release 1.1 the banks lay at 431.3 to 452.3 ps at SS and 240.3 to 261.4 ps at FF, between 4.7 ps
 before and 16.3 ps after its free-running registers (436.0 ps) at SS, with the north half's banks the
@@ -721,11 +722,11 @@ The floorplan check (``scripts/check_floorplan.py``) reports, on the final DEF, 
    * - ``mre_top`` (spine)
      - 672
      - 24
-     - 3.02% (104.3 of 3,447.3 um2)
-     - 24.2 um
+     - 3.05% (104.3 of 3,414.4 um2)
+     - 24.1 um
      - 1.7 uW
 
-The figures are from run r20's floorplan checks and, for the power, ``make spare-power`` on r20's power tables (the sign-off's power check at its default corner, in the testbench's idle and load windows). A spare's power is its leakage alone, the same in both windows, because none of its inputs toggles and no spare flop is clocked. The engine's four slices and spine hold 6.7 uW of spares.
+The figures are from the floorplan checks and ``make spare-power`` of run r22. The spare power is read from the sign-off's power check at its default corner, in the testbench's idle and load windows. A spare's power is its leakage alone, the same in both windows, because none of its inputs toggles and no spare flop is clocked. The engine's four slices and spine hold 6.7 uW of spares.
 
 Test
 ----
@@ -762,7 +763,7 @@ The RTL is frozen at commit ``decbcd9``. From then on an RTL change needs a reas
    * - ``mre_slice``
      - 150.336 x 136.080
      - 20,457.7
-     - 53.5% (cells, taps and macros over the core, the slice's whole sign-off run)
+     - 54.0% with the spares (cells, taps and macros over the core, the slice's whole sign-off run in r22, against 53.5% in release 1.1)
    * - ``mre_top``
      - 369.792 x 282.960
      - 104,636.4

@@ -14,11 +14,13 @@ One ``make signoff`` of commit ``204d797`` from a clone beside the project's fol
     spine-power, hold-buffers, slvt-share, both floorplan checks, handoff, handoff-readback: all pass)
    SIGN-OFF DONE: every step passed or is listed in signoff/pending
 
-The slice's release bar was applied to this build afterwards and passed, its record check included. The top's release bar was not run, so this run's commit is not a release, and release 1.2 stays commit ``46e97f1`` with run r20.
+The release bars were applied to this build afterwards, one level at a time, and both passed, their record checks included (the top's took 1,642 s, its DRC on 215 of 1,073 windows). This run is release 1.2, named in the README and in ``runs.rst``; it replaces the first landing of release 1.2 at ``46e97f1`` (run r20), which missed the engine's power beside its spares.
 
 .. code-block:: text
 
    SIGNOFF PASS mre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Figures
 -------
@@ -87,10 +89,9 @@ The slice trial took the same spare as in r20 (``spare_c02_or2_0``, 8.5 um) and 
    SIGNOFF PASS mre_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS mre_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-What was not done
------------------
+Notes
+-----
 
-- The top's release bar was not run on this build.
-- ``runs/signoff.csv`` now holds this run's recorded figures (the top's and both trials' changed; the slice's are r20's), so the release bars of the next release compare with r22. Release 1.2's own record is the file at ``46e97f1``.
-- ``signoff/pending`` listed ``spare-power`` for this run, as release 1.2 misses it. The check passed here, so the row is taken out.
-- The layout picture is ``runs/r22_top_final.png``. ``doc/layout.png`` stays release 1.2's.
+- ``runs/signoff.csv`` holds this run's recorded figures (the top's and both trials' changed, the slice's equal r20's), and the release bars above compared the build with them. The file at ``46e97f1`` holds r20's.
+- ``signoff/pending`` listed ``spare-power`` at the start of this run, as the first landing of release 1.2 missed it. The check passed here, so the row is taken out.
+- The layout picture is ``runs/r22_top_final.png``, also ``doc/layout.png``.

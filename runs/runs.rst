@@ -390,7 +390,7 @@ Each row is one run of the flow that decided something. The record of each run i
 Releases
 --------
 
-Each release is named by its own commit, so a clone without tags finds it. The run gives the figures, and its commit is the one that the clean ``make signoff`` built.
+Each release is named by its own commit, so a clone without tags finds it. The run gives the figures, and its commit is the one that the clean ``make signoff`` built. Release 1.2 first landed as commit ``46e97f1`` with run r20 (``dc846ef``), which missed the engine's power beside its spares. It was named again on run r22, which meets that target, and ``46e97f1`` stays buildable.
 
 .. list-table::
    :header-rows: 1
@@ -408,6 +408,6 @@ Each release is named by its own commit, so a clone without tags finds it. The r
      - r15-release-1-1
      - c56004d
    * - 1.2
-     - 46e97f1
-     - r20-release-1-2
-     - dc846ef
+     - the commit that lands this table's row
+     - r22-spine-power-recovered
+     - 204d797
