@@ -408,6 +408,6 @@ Each release is named by its own commit, so a clone without tags finds it. The r
      - r15-release-1-1
      - c56004d
    * - 1.2
-     - the commit that lands this table's row
+     - 32cfa77
      - r22-spine-power-recovered
      - 204d797

@@ -109,7 +109,7 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is the commit that lands run r22's release record (named in `runs/runs.rst`, Releases). Its figures come from run r22, the clean `make signoff` of commit `204d797` from a clone beside the project's folder. The commits after `204d797` change only documents, run records, `runs/signoff.csv`, which the run wrote, and `signoff/pending`, from which the row of `spare-power` was taken out once the check passed. Nothing in the build depends on a tag.
+Release 1.2 is commit `32cfa77`. Its figures come from run r22, the clean `make signoff` of commit `204d797` from a clone beside the project's folder. The commits after `204d797` change only documents, run records, `runs/signoff.csv`, which the run wrote, and `signoff/pending`, from which the row of `spare-power` was taken out once the check passed. Nothing in the build depends on a tag.
 
 Release 1.2 first landed as commit `46e97f1`, with run r20 (the clean `make signoff` of `dc846ef`). Both levels and both trials were signed off there, but the engine drew 7.8 uW more idle and 116 uW more at full load than release 1.1 besides its spares' own 6.7 uW, which this release's targets do not allow. The rise was in the spine's clock tree, which the tree builder made of BUFx8 leaves on a spine synthesized against the slice's new views (found by rebuilding release 1.1 and comparing the instance tables, r20). Commits `ef6d8fb` and `204d797` give the spine's tree BUFx4 leaves and recover power on paths with slack after the global route's setup repair (trials r21), and r22 is their clean `make signoff`. `46e97f1` stays buildable, and its record is `runs/r20-release-1-2.rst`.
 
