@@ -12,3 +12,4 @@ Moundbuilder-MRE is the multicast IPsec replication engine of the carrier router
    integration
    models
    verification
+   releases

@@ -1,0 +1,170 @@
+Moundbuilder-MRE releases
+=========================
+
+Each release of the engine is named by its own commit, so a clone without tags finds it, and nothing in the build depends on a tag. Its figures come from one clean ``make signoff`` recorded in runs/, and the run's commit is the one that this ``make signoff`` built. The README gives the current release's figures beside the previous one's. The releases are listed here with the newest first, and ``runs/runs.rst``, section Releases, lists the same commits.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``32cfa77``. Its figures come from run r22 (``runs/r22-spine-power-recovered.rst``), one ``make signoff`` of commit ``204d797`` from a clean clone beside the project's folder, with an empty build folder. The run built both levels from their sources to GDS with their spare cells and ran the whole sign-off of each level with its figures recorded. It built the metal-only ECO trial of each level and signed it off whole, recorded under the trial's own name, and it ran every own check and the hand-off views with their read-back. It ended with ``SIGN-OFF DONE: every step passed or is listed in signoff/pending``, and ``signoff/pending`` is empty. The commits after ``204d797`` change only documents, run records, ``runs/signoff.csv``, which the run wrote, and ``signoff/pending``, from which the row of ``spare-power`` was taken out once the check passed.
+
+First landing
+~~~~~~~~~~~~~
+
+Release 1.2 first landed as commit ``46e97f1``, with run r20 (the clean ``make signoff`` of ``dc846ef``, record ``runs/r20-release-1-2.rst``). Both levels and both trials were signed off there. The engine drew 7.8 uW more idle and 116 uW more at full load than release 1.1 besides its spares' own 6.7 uW, which this release's targets do not allow. The rise was in the spine's clock tree, which the tree builder made of BUFx8 leaves on a spine synthesized against the slice's new views. It was found by rebuilding release 1.1 and comparing the instance tables (r20). Commits ``ef6d8fb`` and ``204d797`` give the spine's tree BUFx4 leaves and recover power on paths with slack after the global route's setup repair (trials r21), and r22 is their clean ``make signoff``. ``46e97f1`` stays buildable.
+
+Against r20, the top's setup margin fell from +48.5 to +36.1 ps and the flat run's from +33.1 to +24.0 ps, both still above release 1.1's.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Both levels carry spare cells (:doc:`plan`, section Spare cells, r16). They are clusters of the kit's gates and flops in RVT, placed by the flow after the global route's repair in the emptiest room near the units that a fix would touch. Their inputs are tied, their outputs open and their flop clocks tied, and they are fixed and kept from every repair. The floorplan check reports their count, share and distance, and fails outside the plan's figures. No spare is on a scan chain.
+* A metal-only ECO stage (``flow/spare_eco.tcl``, :doc:`integration`, section Metal-only ECO, r18) maps a fix, written as a short file of gates, cuts and connections, onto the nearest free spares of each function and routes the touched nets again. The stage stops and names the gate when no spare lies within 30 um. ``make signoff`` runs it on a trial fix at each level (``eco/trial_slice``, ``eco/trial_top``) and signs each trial off, recorded under the trial's name, with ``frozen`` keeping the base layers, pins and outline of the release's routed DEF.
+* The slice's hand-off SPEF and constraints come from OpenROAD's extraction, as the top's do, and ``make handoff-readback`` reads every view of both levels at SS, TT and FF (r17). ``make clock-insertion`` gives the clock behind every gate of the spine and at the slices' pins from the top's sign-off extraction.
+* The egress share with both ports ready is specified and tested (:doc:`interface`, section Egress share, ``tb/egress_share_tb.sv``).
+* The slice's assertions arm after 16 cycles of reset (commit ``1519f36``, r19). The synthesized netlist and the behaviour at every port are unchanged, and the locked testbench passes as it stands.
+* The spine's clock tree has BUFx4 leaves, and its flow recovers power after the global route's setup repair (r21, r22). ``make spare-power`` checks the engine's power beside its spares against release 1.1.
+
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.2 (r22)
+   * - Spare cells, slice
+     - 2% to 4% of the standard-cell area, every cell within 30 um of a cluster
+     - 740 in 20 clusters, 2.68%, at most 20.9 um (the plan's bound is 28 um)
+   * - Spare cells, spine
+     - the same
+     - 672 in 24 clusters, 3.05%, at most 24.1 um
+   * - ECO trials
+     - signed off with ``frozen`` at both levels
+     - both, with ``frozen`` passing (base layers, pins and outline unchanged)
+   * - Outlines
+     - unchanged
+     - unchanged at both levels
+   * - Slice final utilization
+     - within the floorplan check's band
+     - 54.0%, spares included (53.5% in release 1.1)
+   * - Margins, slice
+     - at least +46.8 / +12.2 ps
+     - +47.4 / +13.9 ps
+   * - Margins, top
+     - at least +16.8 / +11.7 ps
+     - +36.1 / +13.3 ps
+   * - Margins, flat, both modes
+     - at least +13.3 / +11.7 ps
+     - +24.0 / +13.4 ps
+   * - Engine idle and full-load standard-cell power
+     - no higher than r15's by more than the spares' own (6.7 uW)
+     - 1.355 and 27.621 mW, 1.3480 and 27.6139 mW without the spares, 61 and 116 uW below r15
+
+Every target of the requirements, of release 1.1 and of release 1.2 is met. The flat run's worst setup is ``scan_in[31]`` into ``u_slice3`` (+24.0 ps, func at SS), and its worst hold (+13.4 ps at FF) is on the register core's scan path. The top's worst setup path is the carry of the register core's ingress counter (``u_reg_core.ingress_count``, +36.1 ps). Every hand-off view of both levels reads back within 0.9 ps of the sign-off at SS, TT and FF.
+
+The slice trial's fix leaves +18.6 ps of setup, against the release's +47.4 ps. Its or2 adds 43 ps to the enable of the slice's clock gate, which sits at the root of the tree and is checked against the root's early clock, so that path (from ``rst_n``) becomes the slice's worst. A fix on that enable with a longer cone would need the gate's own timing looked at first.
+
+Sign-off
+~~~~~~~~
+
+``mre_slice`` and ``mre_top`` gave SIGNOFF PASS in r22, the lock check included, and both ECO trials were signed off whole with ``frozen`` in the same run:
+
+.. code-block:: text
+
+   SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS mre_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mre_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The release bars were applied to r22's build afterwards, one level at a time (``signoff run signoff/LEVEL.toml --release``), and the record check passed in both:
+
+.. code-block:: text
+
+   SIGNOFF PASS mre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Work closed at release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following is closed at release 1.2, counting the work of the earlier releases:
+
+* the specification and interface
+* the protocol models (``make model`` passes, and each weakened bypass fails) and the reference model
+* the RTL of both levels at full size, with the slice frozen at ``decbcd9`` and its assertions changed since in ``1519f36`` with the synthesized netlist unchanged, and the spine's clock gates and input hold of release 1.1 in ``2db1e32``, ``4cc0e04`` and ``f644ea7``, each spine module proved equal to release 1.0 register by register by ``make equiv-spine`` (r12)
+* the testbench (twelve runs, locked as for release 1.1) and the slice unit testbench
+* both levels routed to GDS with spare cells and signed off (SIGNOFF PASS at both, r22)
+* the metal-only ECO stage, with a trial fix at each level signed off whole with ``frozen``
+* flat timing across both levels, the slice budgets as met, scan shift, the four-state reset check, the sensor-pin drop, the idle power ratio and the SLVT share
+* the spine's power and hold-buffer targets of release 1.1, the engine's power beside its spares, and the spare share and distance
+* the hand-off views of both levels, read back in a fresh session at SS, TT and FF and equal to the sign-off's timing
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``0112cdb``. Its figures come from run r15 (``runs/r15-release-1-1.rst``), the clean ``make signoff`` of commit ``c56004d`` from a clone beside the project's folder, so the lock was compared inside the recorded run. The commits after ``c56004d`` up to ``0112cdb`` change only the CI entry, documents, run records and ``runs/signoff.csv``, which the run wrote. A clone may carry the tag ``v1.1`` on that commit.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The spine gates the clocks of its wide data registers through 28 clock gates (:doc:`plan`, section Spine clock gates, commit ``2db1e32``).
+* The spine holds the descriptor's fields at 0 while ``in_valid`` is low (``f644ea7``) and keeps its return entries in packed vectors (``4cc0e04``). Each spine module was proved equal to release 1.0 register by register by ``make equiv-spine`` (r12).
+* The top's flow places each gate at its registers, stitches the spine's scan chains gate by gate, repairs hold with the kit's delay cells and buffers the west channel's ports at the spine's edge (r14).
+* The top's hand-off SPEF comes from the sign-off's extractor, and its port budgets are resolved on it (r13).
+
+The behaviour at every port is unchanged, and the locked testbench passes as it stands. The slice is unchanged.
+
+Targets of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.1 (r15)
+     - Release 1.2 (r22)
+   * - Spine idle standard-cell power
+     - at most 15% of its own full load
+     - 13.1% (0.674 of 5.143 mW)
+     - 12.2% (0.615 of 5.022 mW)
+   * - Engine idle standard-cell power
+     - at most half of r09's, 1.465 mW
+     - 1.409 mW
+     - 1.355 mW
+   * - Engine full-load standard-cell power, same window
+     - not above 29.78 mW
+     - 27.73 mW
+     - 27.621 mW
+   * - Spine cells, placed
+     - at most 18,000
+     - 17,095
+     - 17,702
+   * - Spine hold buffers
+     - at most 492
+     - 178
+     - 56
+   * - Hand-off read-back against the sign-off
+     - within 18.8 ps
+     - +16.8 / +11.7 ps against the same (func)
+     - every view at SS, TT and FF of both levels within 0.9 ps
+
+In r15 the flat run's worst setup was ``scan_in[15]`` into ``u_slice1`` (+13.3 ps). The spine had 12,705 cells after synthesis, and its port and repair buffers took it above its 16,000-cell estimate at placement.
+
+Sign-off
+~~~~~~~~
+
+Both levels, ``mre_slice`` and ``mre_top``, gave SIGNOFF PASS in one run, the lock check included, and every own check passed. None of what stayed open was a sign-off item. Every target of release 1.1 was met, and no margin of r09 was given away.
+
+The release bars were applied to the same build afterwards, one level at a time (``signoff run signoff/LEVEL.toml --release``), since they refuse a run that records its figures. The record check passed in both, so every recorded figure lies within its tolerance of this run:
+
+.. code-block:: text
+
+   SIGNOFF PASS mre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``669c7cf`` and stays buildable from that commit. Its figures come from run r09 (``runs/r09-clean-signoff.rst``), the clean ``make signoff`` of commit ``676b81a``, and are listed in that record. The release bars on its build gave SIGNOFF PASS for ``mre_slice`` (28 passed) and ``mre_top`` (29 passed), with the lock not applicable in a clone outside the project's folder.
