@@ -6,9 +6,11 @@ SIM_VERSION := $(shell $(SIM) --version 2>/dev/null | head -n 1)
 .PHONY: reset-xcheck
 
 # Four-state reset check: no control output unknown after reset
+RESET_FILES ?= tb/mre_reset_tb.f
+RESET_LOG ?= build/sim/reset_xcheck.log
 reset-xcheck:
-	@mkdir -p build/sim
-	$(SIM) sim -f tb/mre_reset_tb.f --top mre_reset_tb > build/sim/reset_xcheck.log 2>&1 \
-	  || { tail -n 20 build/sim/reset_xcheck.log; exit 1; }
-	@grep -E '^reset check' build/sim/reset_xcheck.log
-	@tail -n 1 build/sim/reset_xcheck.log | grep -q '^BENCH PASS'
+	@mkdir -p $(dir $(RESET_LOG))
+	$(SIM) sim -f $(RESET_FILES) --top mre_reset_tb > $(RESET_LOG) 2>&1 \
+	  || { tail -n 20 $(RESET_LOG); exit 1; }
+	@grep -E '^reset check' $(RESET_LOG)
+	@tail -n 1 $(RESET_LOG) | grep -q '^BENCH PASS'
