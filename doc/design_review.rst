@@ -1,7 +1,7 @@
 Moundbuilder-MRE design review
 ==============================
 
-Before design work started, the plan was reviewed against the requirements and the specification's limits, independently of its writing. Each finding was worked through as a concrete case and kept only if the case fails. Rows R1 to R13 are those findings. Rows C1 to C9 were found later by working further cases through the plan, and were reviewed in the same way. Row C10 was found on the release 1.1 design, and its fix is left to the next release. Every row gives the outcome in this design and the test or run that covers it. The testbench runs are described in :doc:`verification` and the models in :doc:`models`.
+Before design work started, the plan was reviewed against the requirements and the specification's limits, independently of its writing. Each finding was worked through as a concrete case and kept only if the case fails. Rows R1 to R13 are those findings. Rows C1 to C9 were found later by working further cases through the plan, and were reviewed in the same way. Row C10 was found on the release 1.1 design and is fixed in release 1.3. Rows C11 to C13 were found by reviewing release 1.3's change to the egress merge, independently of its writing, with the requirements, the interface and the change, by working loads of one to four slices, stalls, slices that become loaded or run empty, and resets through it. Every row gives the outcome in this design and the test or run that covers it. The testbench runs are described in :doc:`verification` and the models in :doc:`models`.
 
 .. list-table::
    :header-rows: 1
@@ -125,5 +125,20 @@ Before design work started, the plan was reviewed against the requirements and t
    * - C10
      - moderate
      - All four slices loaded, both egress ports ready. Slice 1 sends first after an idle time, takes ``eg0`` and keeps it, because port 0 prefers the slice that only it can take, which is always the one it took at the previous edge. Slice 1 then sends 50% of the copies, one at every edge, while slices 0, 2 and 3 share ``eg1`` at 16.7% each and wait 3 cycles between copies. A 2,048-receiver list holds ``eg0`` for 2,048 cycles, and which slice gets it depends on the order of earlier traffic, not on the loads. Nothing is lost or reordered and the engine still sends two copies a cycle, but the merge is not fair.
-     - None in this release, whose RTL is unchanged, and *Moundbuilder-MRE interface*, section Egress share, states the behaviour. For the next release, port 0 takes its round-robin choice among every slice it may take, and falls back to a slice that only it can take when its choice would leave port 1 without a slice. With four slices loaded, the egress share testbench measured on a copy of the arbiter so changed, outside the released RTL, a transfer on both ports at every edge, 25% of the copies for each slice and a longest wait of 2 cycles.
-     - Egress share testbench (``tb/egress_share_tb.sv``), which checks the stated shares, waits and owner changes. For the fix, the same bench with the figures of the new statement, and the workload run's egress figure.
+     - Fixed in release 1.3 by a metal-only ECO on release 1.2's top (``eco/egress_share``). The rule first proposed, in which port 0 takes its round-robin choice and falls back to a slice that only it can take when its choice would leave port 1 without a slice, needs 146 gates, or about 40 in a smaller form with nine gate levels ahead of paths that have 66 to 90 ps of slack, against 69 to 92 free spares within reach, and gives the same 50% to one slice with three loaded (row C11). Release 1.3 instead keeps port 0 off the slice whose copy it transfers while at least three slices stay loaded and port 1 has room (*Moundbuilder-MRE interface*, section Egress share). With four loaded, both ports transfer at every edge, each slice gets 25% and waits at most 2 cycles.
+     - Egress share testbench, patched for release 1.3 (``eco/egress_share/tb.patch``), in the sign-off of ``mre_top_egress`` and ``tests/cases/egress_share.sh fix``. The workload run's egress figure.
+   * - C11
+     - moderate
+     - Three slices loaded, both ports ready, in release 1.3. Port 0's choice always leaves port 1 only the slice that it transferred at the previous edge, so that slice keeps ``eg1`` and sends 50% of the copies while the other two alternate on ``eg0`` at 25% each. Which slice keeps ``eg1`` depends on earlier traffic. The rule first proposed for row C10 gives the same split.
+     - None in release 1.3. A fair split needs port 1 to fall back in turn after port 0's grant, which is a second round-robin in series and beyond the spares and the timing of release 1.2's layout. The interface states the split and a wait of at most 2 cycles.
+     - Egress share testbench run ``three_loaded`` and the three-slice window of ``handover``, which check the stated split.
+   * - C12
+     - serious
+     - Release 1.3's first form of the rule barred port 0 from its own slice when three slices had been loaded at the previous edge. Slices 0, 1 and 2 loaded, slice 1's list ends: at the next edge port 0 is still barred from slice 2, takes slice 0, and port 1 has no slice that it may take. With two long lists and a third slice that sends one copy every 3, 4 or 6 cycles, egress carried 1.83, 1.75 and 1.83 copies an edge, against 2.00 in release 1.2.
+     - The bar counts only slices that stay loaded at the next edge whatever that edge pops, because a copy arrives or two are held, and it is registered with port 1's room at the next edge. With three slices sure to stay loaded, each port keeps a slice that it may take.
+     - ``tb/egress_rate_tb.sv`` with a third slice every 2, 3, 4 and 6 cycles, which needs two copies at every edge (in the sign-off of ``mre_top_egress`` and ``tests/cases/egress_share.sh fix``). It fails on the first form.
+   * - C13
+     - moderate
+     - Three slices loaded and ``eg0`` stalled in release 1.3. The bar can make ``eg0`` load a copy of a second slice into its skid register, so it holds copies of two slices, and ``eg1`` has one slice fewer to take until ``eg0`` is ready. If the slice that ``eg1`` serves then runs empty, ``eg1`` stays idle for the rest of the stall, where release 1.2 kept sending.
+     - None in release 1.3. Avoiding it needs the raw ``eg0_ready`` in the arbiter, which the design keeps out of it for timing. The interface states that a stalled port holds copies of one or two slices.
+     - Egress share testbench runs ``eg0_stalled`` and ``eg1_stalled``, which check the stated stall shares.

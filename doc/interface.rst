@@ -206,42 +206,41 @@ Egress share
 
 This section holds while both egress ports are ready at every edge. A slice is loaded while it has a copy at the head of its return entries in the spine, and the spine takes that copy by loading it into one egress port. The wait of a slice is the number of cycles from the edge at which a copy becomes the head of its return entries to the edge at which the spine takes it. With both ports ready, a copy taken at one edge is transferred at the next, so the wait is also the distance in edges between two transfers of the slice.
 
-Port 0 keeps the slice whose copy it took at the previous edge for as long as that slice stays loaded. This slice is the owner of port 0. Port 1 takes the other loaded slices in the order 0, 1, 2, 3, 0, starting after the slice that it took last and skipping the owner. A slice builds at most one copy a cycle, so the owner keeps port 0 while it builds one copy every cycle or has copies queued in the spine.
+At each edge port 0 chooses first. It takes a loaded slice that only it may take, if there is one, and otherwise the first loaded slice that it may take in the order 0, 1, 2, 3, 0, starting after the slice that it took last. Port 1 then takes the first loaded slice that it may take, in the same order from after its own last slice, skipping port 0's choice. A port may not take a slice of which an older copy still waits at the other port, and this includes the copy that the other port transfers at this edge.
 
-.. list-table:: Share and wait with both ports ready, over any 6 consecutive edges
+Port 0 does not take again the slice whose copy it transfers at this edge when, at the previous edge, at least three slices were sure to stay loaded and port 1 was to have room at this edge. A slice is sure to stay loaded when a copy from it arrives in the spine or two of its copies are held there, so that the edge cannot empty it. This rule keeps port 0 from holding one slice for as long as that slice has copies. With both ports ready it never leaves a port idle, because the three loaded slices leave each port a slice that it may take. While port 0 is stalled, it can make port 0 hold copies of two different slices in its two registers where release 1.2 held two copies of one.
+
+.. list-table:: Share and wait with both ports ready
    :header-rows: 1
 
    * - Loaded slices
-     - Owner
-     - Each other loaded slice
-     - Owner's share of the copies
-     - Share of each other slice
-     - Wait of the owner
-     - Wait of each other slice
+     - Ports
+     - Share of each slice
+     - Wait of each slice
    * - 4
-     - one copy at every edge on ``eg0``
-     - one copy at every third edge on ``eg1``
-     - 50%
-     - 16.7%
-     - 1 cycle
-     - 3 cycles
-   * - 3
-     - one copy at every edge on ``eg0``
-     - one copy at every second edge on ``eg1``
-     - 50%
+     - both ports at every edge, and neither port takes one slice at two edges in a row
      - 25%
-     - 1 cycle
      - 2 cycles
+   * - 3
+     - both ports at every edge; ``eg1`` keeps one slice and ``eg0`` alternates between the other two
+     - 50% for the slice on ``eg1``, 25% for each other slice
+     - 1 cycle on ``eg1``, 2 cycles on ``eg0``
+   * - 2
+     - both ports at every edge, each keeping one slice
+     - 50%
+     - 1 cycle
+   * - 1
+     - one port at every edge, the other idle
+     - 100%
+     - 1 cycle
 
-Both ports transfer at every edge in both cases, which is the engine's two copies a cycle. Whatever the loads, a loaded slice waits at most 3 cycles while both ports are ready. These figures count from the second edge at which both ports are ready, because a port that was stalled may still hold a second copy, which it transfers at that edge.
+The engine transfers two copies a cycle whenever at least two slices are loaded. Whatever the loads, a loaded slice waits at most 2 cycles while both ports are ready. These figures count from the second edge at which both ports are ready, because a port that was stalled may still hold a second copy, which it transfers at that edge. Which slice keeps ``eg1`` with three slices loaded depends on the order of earlier traffic.
 
-Which slice owns port 0 depends on the history of the traffic and not on the loads:
+While one port is stalled, it holds copies of one or two slices in its two registers, and those slices wait until it is ready again. The other port takes each remaining loaded slice in turn, one copy every m cycles for m such slices.
 
-* After the engine has been idle, the first slice to be loaded takes port 0, and it keeps the port while it stays loaded. Of two slices loaded at one edge, port 0 takes the first after the slice that it took last, in the order 0, 1, 2, 3, 0.
-* When both ports become ready at one edge after a stall, port 0 keeps the slice of the copy that it transfers at the second edge.
-* When the owner is no longer loaded, port 0 takes the first loaded slice after it in the order 0, 1, 2, 3, 0, skipping the slice whose copy port 1 transfers at the same edge as the owner's last copy. That slice is then the owner.
+Nothing is lost or reordered within a slice under any of these rules.
 
-A slice that stays loaded therefore has all of port 0 for as long as it has copies, while the others share port 1. For example, a 2,048-receiver list can hold port 0 for 2,048 cycles.
+Release 1.2 (commit ``32cfa77``) has no such rule. Its port 0 keeps the slice whose copy it took at the previous edge for as long as that slice stays loaded, because that slice is the one that only port 0 may take. With four slices loaded, that slice sends 50% of the copies and the other three 16.7% each, with a wait of 3 cycles, and a 2,048-receiver list can hold ``eg0`` for 2,048 cycles. Release 1.3 changes this on release 1.2's layout without new cells (*Moundbuilder-MRE integration notes*, section Egress share fix).
 
 Register port
 -------------

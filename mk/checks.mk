@@ -7,36 +7,40 @@ CHECK_TOP_NETLIST := build/mre_top/final.v
 CHECK_MODELS := views/fakeram7_256x32.sv views/fakeram_256x64.sv views/fakeram_256x128.sv \
                 views/tsensor_stim_pkg.sv views/tsensor.sv
 
-.PHONY: flat-timing scan-shift sensor-ir idle-power spine-power spare-power hold-buffers slvt-share handoff-readback clock-insertion
+.PHONY: flat-timing scan-shift sensor-ir idle-power spine-power spare-power hold-buffers slvt-share handoff-readback views-readback clock-insertion
 
 # Time both levels flat, each mode at SS and FF
+FLAT_TOP_RUN ?= build/signoff/mre_top
+FLAT_TOP_DEF ?= build/mre_top/final.def
+FLAT_DIR ?= $(CHECKS)/flat_timing
 flat-timing:
 	@test -n "$(FLAT_TIMING_RUN)" || { echo "flat timing: no timing command, tools/checks.mk is not included"; echo "FLAT TIMING FAIL"; exit 1; }
-	@rm -rf $(CHECKS)/flat_timing && mkdir -p $(CHECKS)/flat_timing
-	@python3 scripts/signoff_runs.py build/signoff/mre_slice build/mre_slice/final.def build/signoff/mre_top build/mre_top/final.def \
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	@python3 scripts/signoff_runs.py build/signoff/mre_slice build/mre_slice/final.def $(FLAT_TOP_RUN) $(FLAT_TOP_DEF) \
 	  || { echo "FLAT TIMING FAIL: a level's whole sign-off run did not judge its layout as built"; exit 1; }
 	@status=0; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
-	    log=$(CHECKS)/flat_timing/$${mode}_$$corner.log; \
+	    log=$(FLAT_DIR)/$${mode}_$$corner.log; \
 	    echo "flat timing: $$mode at $$corner, log in $$log"; \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(CHECKS)/flat_timing/$${mode}_$$corner \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_DIR)/$${mode}_$$corner FLAT_RUN_mre_top=$(FLAT_TOP_RUN) \
 	      $(FLAT_TIMING_RUN) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	    grep -v -E '^(read |wrote |generated-by|\[WARNING|\[INFO)' $$log | sed 's/^/  /'; \
 	    grep -q '^FLAT TIMING PASS' $$log || status=1; \
 	  done; \
 	done; \
-	python3 scripts/flat_summary.py --dir $(CHECKS)/flat_timing || status=1; \
+	python3 scripts/flat_summary.py --dir $(FLAT_DIR) || status=1; \
 	if [ $$status -ne 0 ]; then echo "FLAT TIMING FAIL"; exit 1; fi; \
 	echo "FLAT TIMING PASS: func and shift at SS and FF"
 
 # Shift a pattern through every chain of the routed slice, then of the routed top
+SCAN_DIR ?= $(CHECKS)/scan_shift
 scan-shift:
 	@test -n "$(SCAN_SIM_RUN)" || { echo "scan shift: no simulator command, tools/checks.mk is not included"; echo "SCAN SHIFT FAIL"; exit 1; }
 	@status=0; \
-	python3 scripts/scan_shift.py --slice $(CHECK_SLICE_NETLIST) --out $(CHECKS)/scan_shift/mre_slice \
+	python3 scripts/scan_shift.py --slice $(CHECK_SLICE_NETLIST) --out $(SCAN_DIR)/mre_slice \
 	  --simulator "$(SCAN_SIM_RUN)" --extra $(CHECK_MODELS) || status=1; \
-	python3 scripts/scan_shift.py --slice $(CHECK_SLICE_NETLIST) --top $(CHECK_TOP_NETLIST) --out $(CHECKS)/scan_shift/mre_top \
+	python3 scripts/scan_shift.py --slice $(CHECK_SLICE_NETLIST) --top $(CHECK_TOP_NETLIST) --out $(SCAN_DIR)/mre_top \
 	  --simulator "$(SCAN_SIM_RUN)" --extra $(CHECK_MODELS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "SCAN SHIFT FAIL"; exit 1; fi; \
 	echo "SCAN SHIFT PASS: mre_slice and mre_top"
@@ -82,19 +86,28 @@ slvt-share:
 # Time them in OpenROAD, the sign-off's own timer, so that a difference from the sign-off's figures lies in the views.
 VIEW_TIMER_RUN = $(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS)
 READBACK_LEVELS ?= mre_slice mre_top
+READBACK_TOP_VIEWS ?= build/mre_top/handoff
+READBACK_TOP_RUN ?= build/signoff/mre_top
+READBACK_TOP_DEF ?= build/mre_top/final.def
+READBACK_DIR ?= $(CHECKS)/handoff_readback
 handoff-readback:
-	@rm -rf $(CHECKS)/handoff_readback && mkdir -p $(CHECKS)/handoff_readback
+	@$(MAKE) --no-print-directory views-readback
+	@$(MAKE) --no-print-directory egress-readback
+
+views-readback:
+	@rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)
 	@status=0; \
-	python3 scripts/signoff_runs.py build/signoff/mre_slice build/mre_slice/final.def build/signoff/mre_top build/mre_top/final.def \
-	  $(foreach view,mre_slice.lef mre_slice_slow.lib mre_slice_typical.lib mre_slice_fast.lib,build/signoff/mre_top build/mre_slice/handoff/$(view)) \
+	python3 scripts/signoff_runs.py build/signoff/mre_slice build/mre_slice/final.def $(READBACK_TOP_RUN) $(READBACK_TOP_DEF) \
+	  $(foreach view,mre_slice.lef mre_slice_slow.lib mre_slice_typical.lib mre_slice_fast.lib,$(READBACK_TOP_RUN) build/mre_slice/handoff/$(view)) \
 	  || { echo "read views: a sign-off run did not judge the layout or the slice views as built"; status=1; }; \
-	$(KLAYOUT_PYTHON) scripts/read_gds.py || status=1; \
+	VIEW_TOP_DIR=$(READBACK_TOP_VIEWS) VIEW_TOP_RUN=$(READBACK_TOP_RUN) $(KLAYOUT_PYTHON) scripts/read_gds.py || status=1; \
 	for level in $(READBACK_LEVELS); do \
 	  for mode in func shift; do \
 	    for corner in slow typical fast; do \
-	      log=$(CHECKS)/handoff_readback/$${level}_$${mode}_$$corner.log; \
+	      log=$(READBACK_DIR)/$${level}_$${mode}_$$corner.log; \
 	      echo "read views: $$level $$mode at $$corner, log in $$log"; \
-	      VIEW_LEVEL=$$level VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_OUT=$(CHECKS)/handoff_readback \
+	      VIEW_LEVEL=$$level VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_OUT=$(READBACK_DIR) \
+	      VIEW_TOP_DIR=$(READBACK_TOP_VIEWS) VIEW_TOP_RUN=$(READBACK_TOP_RUN) \
 	        $(VIEW_TIMER_RUN) scripts/read_views.tcl > $$log 2>&1 || status=1; \
 	      grep -E '^(read views|READ VIEWS)' $$log | sed 's/^/  /'; \
 	      grep -q "^READ VIEWS PASS" $$log || { echo "  read views: $$level $$mode at $$corner did not pass, see $$log"; status=1; }; \
@@ -102,7 +115,7 @@ handoff-readback:
 	    done; \
 	  done; \
 	done; \
-	python3 scripts/readback_summary.py --dir $(CHECKS)/handoff_readback --levels $(READBACK_LEVELS) || status=1; \
+	python3 scripts/readback_summary.py --dir $(READBACK_DIR) --levels $(READBACK_LEVELS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "HANDOFF READBACK FAIL"; exit 1; fi; \
 	echo "HANDOFF READBACK PASS: GDS, LEF, Liberty, netlist, SPEF and both modes' SDC of $(READBACK_LEVELS) at SS, TT and FF"
 

@@ -54,6 +54,7 @@ step lock signoff lock
 step reset-xcheck make reset-xcheck
 signoff_step slice-function signoff/mre_slice.toml -j 8 --out build/signoff/mre_slice.function --only lock,design,bench,coverage,mutants
 step egress-share bash tests/cases/egress_share.sh
+step mask-layer-cases "${PYTHON_EXE:-python3}" tests/cases/mask_layers_cases.py
 signoff_step top-function signoff/mre_top.toml -j 8 --out build/signoff/mre_top.function --only lock,design,bench,coverage,mutants
 step slice-global-place make place-slice-global THREADS=4
 step slice-equivalence make equiv-slice-global THREADS=4
@@ -62,6 +63,9 @@ step slice-floorplan make check-floorplan-slice
 step slice-handoff make handoff-slice THREADS=8
 step top-synthesis make top-synth THREADS=4
 signoff_step top-early signoff/mre_top.toml --out build/signoff/mre_top.early --early build/mre_top/synth.v
+step egress-patch make build/eco_egress/synth.v THREADS=4
+step egress-share-fix bash tests/cases/egress_share.sh fix
+signoff_step egress-function signoff/mre_top_egress.toml -j 8 --out build/signoff/mre_top_egress.function --only lock,design,bench,coverage,mutants
 
 echo "ci: $open steps open, listed in signoff/pending"
 echo "ci: $passed passed, $failed failed"

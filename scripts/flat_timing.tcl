@@ -256,7 +256,8 @@ foreach {name side pins} $sensor_ends {
 
 # Read the sign-off's per-level figures, where a run left them
 proc signoff_figure {level name} {
-  set report build/signoff/$level/report.json
+  set run [expr {[info exists ::env(FLAT_RUN_$level)] ? $::env(FLAT_RUN_$level) : "build/signoff/$level"}]
+  set report $run/report.json
   if {![file exists $report]} { return "none" }
   set handle [open $report]
   set text [read $handle]

@@ -80,9 +80,9 @@ def read_power(run_dir, level, window):
     return standard * 1e3
 
 
-def whole_power(run_dir, level):
+def whole_power(run_dir, level, layout):
     try:
-        report = current_report(run_dir, "build/%s/final.def" % level)
+        report = current_report(run_dir, layout)
     except RunError as error:
         raise PowerError("%s: %s" % (level, error))
     check = report.get("checks", {}).get("power", {})
@@ -104,8 +104,20 @@ def main():
     parser.add_argument("--engine-load-mw", type=float, help="most full-load standard-cell power of the engine")
     parser.add_argument("--whole", action="append", default=[], metavar="LEVEL=RUN",
                         help="a level's whole sign-off run, whose power check must have passed")
+    parser.add_argument("--base", action="append", default=[], metavar="LEVEL=CONFIG",
+                        help="a level's sign-off configuration, where it is not signoff/LEVEL.toml")
+    parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=DEF",
+                        help="a level's layout, where it is not build/LEVEL/final.def")
     arguments = parser.parse_args()
     bases = {level: "signoff/%s.toml" % level for level in arguments.levels}
+    layouts = {level: "build/%s/final.def" % level for level in arguments.levels}
+    for option, table in ((arguments.base, bases), (arguments.layout, layouts)):
+        for entry in option:
+            level, _, path = entry.partition("=")
+            if level not in table or not path:
+                print("idle power: cannot read %s" % entry)
+                return 1
+            table[level] = path
     os.makedirs(arguments.out, exist_ok=True)
     failures = []
 
@@ -116,7 +128,7 @@ def main():
             print("idle power: cannot read --whole %s" % entry)
             return 1
         try:
-            whole_power(run_dir, level)
+            whole_power(run_dir, level, layouts[level])
         except (OSError, ValueError, PowerError) as error:
             failures.append(str(error))
             print("idle power: %s" % error)

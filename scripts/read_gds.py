@@ -2,6 +2,7 @@
 # Hand-off GDS read back
 import argparse
 import json
+import os
 import sys
 
 import klayout.db as kdb
@@ -10,12 +11,13 @@ import klayout.db as kdb
 # Expected top cell, outline from the level's whole sign-off run, and cells that must stand in it
 LEVELS = {
     "mre_slice": ("build/mre_slice/handoff/mre_slice.gds", ["fakeram7_256x32", "fakeram_256x64", "fakeram_256x128"]),
-    "mre_top": ("build/mre_top/handoff/mre_top.gds", ["mre_slice", "tsensor"]),
+    "mre_top": (os.path.join(os.environ.get("VIEW_TOP_DIR", "build/mre_top/handoff"), "mre_top.gds"), ["mre_slice", "tsensor"]),
 }
+RUNS = {"mre_slice": "build/signoff/mre_slice", "mre_top": os.environ.get("VIEW_TOP_RUN", "build/signoff/mre_top")}
 
 
 def signed_outline(level):
-    with open("build/signoff/%s/report.json" % level) as handle:
+    with open(os.path.join(RUNS[level], "report.json")) as handle:
         figures = json.load(handle)["figures"]
     return figures["die_width_um"], figures["die_height_um"]
 

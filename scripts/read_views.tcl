@@ -5,7 +5,9 @@ set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 set out_dir $::env(VIEW_OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set top_views build/mre_top/handoff
+set top_views [expr {[info exists ::env(VIEW_TOP_DIR)] ? $::env(VIEW_TOP_DIR) : "build/mre_top/handoff"}]
+set runs [list mre_slice build/signoff/mre_slice mre_top \
+            [expr {[info exists ::env(VIEW_TOP_RUN)] ? $::env(VIEW_TOP_RUN) : "build/signoff/mre_top"}]]
 set slice_views build/mre_slice/handoff
 set views [dict get [list mre_slice $slice_views mre_top $top_views] $level]
 set failures {}
@@ -23,7 +25,7 @@ read_lef $top_views/mre_top.lef
 # Compare each abstract with the outline of its level's sign-off run
 package require json
 proc run_figure {level name} {
-  set handle [open build/signoff/$level/report.json]
+  set handle [open [dict get $::runs $level]/report.json]
   set report [json::json2dict [read $handle]]
   close $handle
   if {![dict exists $report figures $name]} { return "" }

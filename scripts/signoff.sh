@@ -86,7 +86,7 @@ print(" ".join(sorted({path for path in paths if path.startswith("build/")})))
 EOF
 }
 
-# Sign-off configurations, slice first, then the top, then any ECO level
+# Sign-off configurations, slice first, then the top, then the ECO on the top
 configs=(signoff/mre_slice.toml signoff/mre_top.toml)
 for config in signoff/*.toml; do
     case "$config" in
@@ -94,7 +94,6 @@ for config in signoff/*.toml; do
         *) configs+=("$config") ;;
     esac
 done
-trials=(signoff/trial/mre_slice_eco.toml signoff/trial/mre_top_eco.toml)
 
 # Build each level up to the files that its sign-off reads
 for config in "${configs[@]}"; do
@@ -108,14 +107,8 @@ for config in "${configs[@]}"; do
     signoff_step "signoff-$level" "$config"
 done
 
-# Make the metal-only ECO trials on the routed levels and sign each off whole, in a folder of its own
-# A trial's figures are recorded under its own name, apart from the release's.
+# Check that the ECO stage stops on a gate beyond the spares' reach
 step eco-reach-check make eco-reach-check
-for config in "${trials[@]}"; do
-    level=$(basename "$config" .toml)
-    step "build-$level" make THREADS="$cores" $(named_files "$config")
-    signoff_step "signoff-$level" "$config" --record --out "build/signoff/$level"
-done
 
 # Run the checks that the sign-off doesn't make
 step flat-timing make flat-timing
@@ -133,7 +126,16 @@ step check-floorplan-slice python3 scripts/check_floorplan.py --def build/mre_sl
 step check-floorplan-top python3 scripts/check_floorplan.py --def build/mre_top/final.def --level top \
     --stage final --lef build/mre_top/views/mre_slice.lef --lef views/tsensor.lef --settings flow/top/settings.tcl
 
-# Build the hand-off views of both levels and read them back
+# Run the same checks on the top with the egress share fix, which must hold them as release 1.2's top does
+step egress-share-fix bash tests/cases/egress_share.sh fix
+step egress-flat-timing make egress-flat-timing
+step egress-scan-shift make egress-scan-shift
+step egress-reset-xcheck make egress-reset-xcheck
+step egress-sensor-ir make egress-sensor-ir
+step egress-idle-power make egress-idle-power
+step egress-mask-layers make egress-mask-layers
+
+# Build the hand-off views of both levels and of the fixed top, and read them all back
 step handoff make THREADS="$cores" handoff
 step handoff-readback make handoff-readback
 
