@@ -234,7 +234,7 @@ Port 0 does not take again the slice whose copy it transfers at this edge when, 
      - 100%
      - 1 cycle
 
-The engine transfers two copies a cycle whenever at least two slices are loaded. Whatever the loads, a loaded slice waits at most 2 cycles while both ports are ready. These figures count from the second edge at which both ports are ready, because a port that was stalled may still hold a second copy, which it transfers at that edge. Which slice keeps ``eg1`` with three slices loaded depends on the order of earlier traffic.
+The engine transfers two copies a cycle whenever at least two slices are loaded. While the number of loaded slices stays the same, a loaded slice waits at most 2 cycles. While it changes, as lists end, a slice can wait 3 cycles once, because port 0 takes its own slice again when the bar lifts while port 1 serves the others in turn, so that 3 cycles is the bound for any loads, as in release 1.2. These figures count from the second edge at which both ports are ready, because a port that was stalled may still hold a second copy, which it transfers at that edge. Which slice keeps ``eg1`` with three slices loaded depends on the order of earlier traffic.
 
 While one port is stalled, it holds copies of one or two slices in its two registers, and those slices wait until it is ready again. The other port takes each remaining loaded slice in turn, one copy every m cycles for m such slices.
 

@@ -204,6 +204,8 @@ Egress merge
 
 Each slice has a spine return register and four return entries behind it, which it uses by credit. Both egress ports can take a copy from any slice, and the two ports do not take the same slice in one cycle. A copy of a slice goes to a port only when no older copy of that slice waits at the other port. Without this rule a copy stalled at one port would be passed by a later copy of the same slice on the other port, and a receiver could see two copies out of order. Copies of different slices may leave in any order. To sustain two copies a cycle, the arbiter must load both ports in a cycle in which two slices have copies and both ports are free.
 
+Release 1.3 adds one rule to the arbiter, made as a metal-only ECO on release 1.2's routed top with the RTL change as a patch in ``eco/egress_share`` (:doc:`design_review`, row C10). Port 0 does not take again the slice whose copy it transfers when three or more slices are sure to stay loaded at the next edge and port 1 will have room then. With four slices loaded each slice then sends a quarter of the copies, where release 1.2's port 0 kept one slice for as long as that slice had copies. The interface specification, section Egress share, states the rule and the shares that follow from it. The condition is formed one edge ahead, from the copies arriving from the slices, the counts of the return entries and the next state of port 1's skid register, and held in a register (``retake_q``), so that the mask reaches the arbiter one gate after a flop. The register runs on the free-running ``clk`` and has no reset, because it is loaded at every edge from flags that the reset clears.
+
 Clocking
 --------
 
@@ -727,6 +729,31 @@ The floorplan check (``scripts/check_floorplan.py``) reports, on the final DEF, 
      - 1.7 uW
 
 The figures are from the floorplan checks and ``make spare-power`` of run r22. The spare power is read from the sign-off's power check at its default corner, in the testbench's idle and load windows. A spare's power is its leakage alone, the same in both windows, because none of its inputs toggles and no spare flop is clocked. The engine's four slices and spine hold 6.7 uW of spares.
+
+Spares used by release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The egress share fix of release 1.3 (``eco/egress_share/fix.eco``) takes 26 spares of the spine, 22 combinational gates and 4 flops, and routes 62 nets again. The ECO stage of run r24 mapped them as below. Each spare lies within 20.8 um of the centre of the pins that it joins (``unsure_1`` on ``spare_c07_nor2_0`` is the farthest). The gates that combine the flags of slices on both sides of the spine have pins far apart, and the farthest pin of one (``pair_low_n``) is 88.7 um from its spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Spares taken
+   * - ``c02``
+     - ``nand2`` 2, ``nor2`` 1, ``or2`` 1, ``inv`` 1, ``aoi21`` 1, ``ao22`` 2, ``aoi22`` 1, ``oai22`` 1, ``dff`` 4
+   * - ``c05``
+     - ``nand2`` 2, ``and2`` 1
+   * - ``c09``, ``c23``
+     - ``nand2`` 1 and ``or2`` 1 each
+   * - ``c21``
+     - ``nand2`` 2
+   * - ``c07``, ``c16``, ``c19``
+     - ``nor2`` 1 each
+
+The spine keeps 598 of its 624 spare gates and flops free, besides its 48 tie cells. Of the functions that the fix used, 40 ``nand2``, 44 ``nor2``, 45 ``or2``, 47 ``and2``, 47 ``inv``, 23 each of ``aoi21``, ``aoi22`` and ``oai22``, 70 ``ao22`` and 116 ``dff`` are left. Cluster ``c02``, one of the three within 25 um of the arbiter, keeps 12 of its 26 cells and no ``nand2``, ``aoi21``, ``aoi22`` or ``oai22``, so a later fix of the arbiter must reach farther for those.
+
+The four flops hold copies of ``retake_q`` on the arbiter's clock leaf and, unlike unused spares, draw clock power. Like every spare they were placed after the chains were stitched and are on no scan chain. The scan shift simulation therefore does not cover them, and they have no reset (see Egress merge).
 
 Test
 ----

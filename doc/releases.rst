@@ -3,6 +3,28 @@ Moundbuilder-MRE releases
 
 Each release of the engine is named by its own commit, so a clone without tags finds it, and nothing in the build depends on a tag. Its figures come from one clean ``make signoff`` recorded in runs/, and the run's commit is the one that this ``make signoff`` built. The README gives the current release's figures beside the previous one's. The releases are listed here with the newest first, and ``runs/runs.rst``, section Releases, lists the same commits.
 
+Release 1.3
+-----------
+
+Release 1.3 is the commit that adds run r24's record. Its figures come from run r24 (``runs/r24-release-1-3.rst``), one ``make signoff`` of commit ``2caba3d`` from a clean clone beside the project's folder, with an empty build folder and 8 threads. The run built the slice and release 1.2's top from their sources, as release 1.2 builds them, made the egress share fix on that routed top, and signed off all three whole with their figures recorded: ``mre_slice`` and ``mre_top`` with release 1.2's figures to the last digit, and ``mre_top_egress`` with ``frozen`` keeping release 1.2's base layers, pins and outline. It ran every own check on release 1.2's top and the same checks on the fixed top, and the hand-off views of all three with their read-back. It ended with ``SIGN-OFF DONE: every step passed or is listed in signoff/pending`` after 6,638 s, and ``signoff/pending`` is empty. The commits after ``2caba3d`` change documents, run records, ``runs/signoff.csv``, which the run wrote, and the fixed top's sign-off configuration, which gained one ``soak`` run for a surviving mutant (``doc/verification.rst``, section Surviving mutants).
+
+Release 1.3 misses one target of its own: the engine's full-load standard-cell power is 28.383 mW, 0.762 mW above release 1.2's, because the fair share makes the egress data toggle more (``runs/r24-release-1-3.rst``). The top's setup margin fell from +36.1 to +30.8 ps, on the paths through the fix's masks.
+
+The release bars were applied to r24's build afterwards, one at a time, each in a folder of its own (``signoff run signoff/NAME.toml --release``), and the record check passed in each::
+
+   SIGNOFF PASS mre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mre_top_egress: 31 passed; not applicable: antenna, rebuilt, faults
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The egress merge is fair with four slices loaded (row C10): port 0 no longer takes again the slice whose copy it transfers while at least three slices stay loaded and port 1 has room (:doc:`interface`, section Egress share). The change is a metal-only ECO on release 1.2's routed top (``eco/egress_share``, :doc:`integration`, section Egress share fix, run records r23 and r24): 22 gates and four flops on the spine's spares, with M2 to M7 and V1 to V6 changed. The released RTL, constraints and flow are release 1.2's, and ``make`` builds release 1.2's levels before the fix.
+* Finding C10's own proposal did not fit the spares and the timing (r23), and the design review of the new rule gave rows C11 to C13.
+* ``tb/egress_rate_tb.sv`` checks two copies at every edge while the number of loaded slices changes, and the egress share testbench is patched to the new statement (``eco/egress_share/tb.patch``).
+* ``make signoff`` no longer builds release 1.2's ECO trials. ``scripts/mask_layers.py`` lists the mask layers that the fix changes, and the own checks run on the fixed top as on release 1.2's.
+* The README keeps the current release only, and the earlier ones are here.
+
 Release 1.2
 -----------
 

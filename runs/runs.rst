@@ -386,6 +386,46 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
      - 0
      - 3,414
+   * - r23-egress-share-eco
+     - mre_top_egress
+     - 2caba3d
+     - egress share fix on r22's top, ECO stage runs and a partial sign-off
+     - +30.8
+     - 0
+     - +13.3
+     - -
+     - -
+     - 3,414
+   * - r24-release-1-3
+     - mre_slice
+     - 2caba3d
+     - clean make signoff, SIGNOFF PASS
+     - +47.4
+     - 0
+     - +13.9
+     - -
+     - 0
+     - 3,245
+   * - r24-release-1-3
+     - mre_top
+     - 2caba3d
+     - clean make signoff, SIGNOFF PASS
+     - +36.1
+     - 0
+     - +13.3
+     - -
+     - 0
+     - 3,414
+   * - r24-release-1-3
+     - mre_top_egress
+     - 2caba3d
+     - clean make signoff, egress share fix, whole sign-off with frozen, SIGNOFF PASS
+     - +30.8
+     - 0
+     - +13.3
+     - -
+     - 0
+     - 3,414
 
 Releases
 --------
@@ -411,3 +451,7 @@ Each release is named by its own commit, so a clone without tags finds it. The r
      - 32cfa77
      - r22-spine-power-recovered
      - 204d797
+   * - 1.3
+     - RELCOMMIT
+     - r24-release-1-3
+     - 2caba3d

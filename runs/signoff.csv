@@ -73,3 +73,22 @@ mre_top_eco,setup_slack_ns,0.036049
 mre_top_eco,synth_cells,12707
 mre_top_eco,timed_endpoints,26810
 mre_top_eco,wire_length_um,341993
+mre_top_egress,bench_egress_copies_per_cycle,2
+mre_top_egress,bench_first_copy_cycles,12
+mre_top_egress,bench_idle_from_ns,46204.6
+mre_top_egress,bench_idle_to_ns,48088.6
+mre_top_egress,bench_load_from_ns,33345.4
+mre_top_egress,bench_load_to_ns,36171.4
+mre_top_egress,cell_area_um2,3414.37
+mre_top_egress,core_area_um2,16912.3
+mre_top_egress,die_area_um2,104636
+mre_top_egress,excepted_endpoints,364
+mre_top_egress,exceptions,22
+mre_top_egress,hold_slack_ns,0.013324
+mre_top_egress,max_delays_ns,0.941
+mre_top_egress,period_ns,0.941
+mre_top_egress,power_mw,102.228
+mre_top_egress,setup_slack_ns,0.030849
+mre_top_egress,synth_cells,12710
+mre_top_egress,timed_endpoints,26818
+mre_top_egress,wire_length_um,342754

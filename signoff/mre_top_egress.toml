@@ -67,6 +67,15 @@ files = ["tb/egress_rate_tb.sv"]
 plusargs = ["+spacing=2", "+spacing=3", "+spacing=4", "+spacing=6"]
 timescale = "1ns/1ps"
 
+# Soak run of the locked testbench with one more seed: with the fix's arbiter the soak runs of the design's own bench no
+# longer reach a template access while a second node is in flight (the survivor at mre_slice_walker.sv:533), and this one does
+[[extra_bench]]
+top = "mre_tb"
+files = ["tb/mre_ref_pkg.sv", "tb/mre_ref_model.sv", "tb/mre_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=soak +seed=6"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
