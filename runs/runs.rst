@@ -452,6 +452,6 @@ Each release is named by its own commit, so a clone without tags finds it. The r
      - r22-spine-power-recovered
      - 204d797
    * - 1.3
-     - RELCOMMIT
+     - 71a77c8
      - r24-release-1-3
      - 2caba3d

@@ -4,7 +4,7 @@ Moundbuilder-MRE is the multicast IPsec replication engine of a carrier router c
 
 ![Routed top level: four slices left and right of the spine, the sensor at its center](doc/layout.png)
 
-The current release is 1.3. Its figures come from run r24 (`runs/r24-release-1-3.rst`), one clean `make signoff` of commit `2caba3d`, and release 1.2's from run r22 (commit `204d797`). Release 1.3 is release 1.2's layout with a metal-only ECO on the top that makes the egress merge fair (`mre_top_egress`, `doc/integration.rst`, section Egress share fix). The slice and release 1.2's top are built and signed off unchanged beside it. Earlier releases are in [doc/releases.rst](doc/releases.rst). SRAM timing, power and drop rest on typical-only views and are estimates.
+The current release is 1.3, commit `71a77c8`. Its figures come from run r24 (`runs/r24-release-1-3.rst`), one clean `make signoff` of commit `2caba3d`, and release 1.2's from run r22 (commit `204d797`). Release 1.3 is release 1.2's layout with a metal-only ECO on the top that makes the egress merge fair (`mre_top_egress`, `doc/integration.rst`, section Egress share fix). The slice and release 1.2's top are built and signed off unchanged beside it. Earlier releases are in [doc/releases.rst](doc/releases.rst). SRAM timing, power and drop rest on typical-only views and are estimates.
 
 ```
 SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
