@@ -451,7 +451,7 @@ Draw of the fixed top
      - A register access to a template can then take the template port in the cycle in which a node's second receiver reads its template. ``soak`` with ``+seed=2`` caught the same mutant in release 1.2's draw (r22), and the slice's draw holds the same change as its mutant 106, which ``soak`` with ``+seed=2`` caught in r22 with release 1.2's spine. No run of the design's own bench meets that cycle on the fixed top. ``soak`` with ``+seed=6`` does: run on the mutants check's own build of r22's partial run, it failed with the mutant in (``eg1 ... copy 7 of 11 differs``) and passed without it, as did ``+seed=7``
      - caught by ``soak`` ``+seed=6``, an ``[[extra_bench]]`` of the fixed top since r24
 
-Both survivors are in the slice's RTL, which the fix does not change. The run for mutant 99 was added to ``signoff/mre_top_egress.toml`` after r24, so r24's sign-off did not run it. ``make ci`` runs the fixed top's mutants check with it.
+Both survivors are in the slice's RTL, which the fix does not change. The run for mutant 99 was added to ``signoff/mre_top_egress.toml`` after r24, so r24's sign-off did not run it. ``make ci`` runs the fixed top's mutants check with it, and on commit ``dd088e2`` that check caught all 20 control mutants, mutant 99 included, and 29 of 30 of all, the ``busy`` term surviving.
 
 Limits of the bench
 -------------------

@@ -75,7 +75,7 @@ Make `build/` a link to a folder outside the checkout to keep results across a c
 What each release closed is in `doc/releases.rst`. Open:
 
 - The flat run's worst setup in `func` is a scan port timed at the core's 425 and 470 ps budgets (`scan_in[31]` into `u_slice3`). The top's own worst is the carry of `u_reg_core.ingress_count`, where the power recovery gave back slack above the repair's 10 ps margin. The flat run's timer takes the early arrival of the reference register, so its output budgets read lower than OpenROAD's (r13).
-- One mutant of the top's draw survives, the access term of a slice's `busy`, which only the slice unit testbench can catch (`doc/verification.rst`, section Surviving mutants). In the fixed top's draw a second survives, a walker term (`mre_slice_walker.sv:533`) that the soak runs of r24 no longer reach. After r24 the fixed top's sign-off runs one more soak seed, which fails with that mutant in and passes without it (`doc/verification.rst`, section Surviving mutants), and `make ci` runs the mutants check with it.
+- One mutant of the top's draw survives, the access term of a slice's `busy`, which only the slice unit testbench can catch (`doc/verification.rst`, section Surviving mutants). In the fixed top's draw a second survives, a walker term (`mre_slice_walker.sv:533`) that the soak runs of r24 no longer reach. After r24 the fixed top's sign-off runs one more soak seed, which fails with that mutant in and passes without it (`doc/verification.rst`, section Surviving mutants), and `make ci` runs the mutants check with it: on `dd088e2` it caught 20 of 20 control mutants, that one included, and 29 of 30 of all.
 - Release 1.3's egress rule is not the one that row C10 first proposed, which needed 146 gates, or 40 with nine more gate levels than the slack allows, against 69 to 92 spares within reach (`runs/r23-egress-share-eco.rst`). With three slices loaded one slice still gets 50% and the others 25% (row C11), a stalled `eg0` can hold copies of two slices (row C13), and while lists end a slice can wait 3 cycles once (`doc/interface.rst`, section Egress share).
 - The top's setup margin fell from +36.1 to +30.8 ps with the fix, on the paths from port 1's skid slice flags through the fix's masks into the egress arbiter. The flat run's fell from +24.0 to +22.9 ps on the same scan path as before (`scan_in[31]` into `u_slice3`), and its hold from +13.4 to +13.3 ps; these two changes were not traced.
 - The engine's full-load standard-cell power is 28.383 mW, 0.762 mW above release 1.2's 27.621 mW, where the target allows only the fix's own cells (4 uW for its flops). The spine's egress logic, repair and port buffers and egress registers account for it (`runs/r24-release-1-3.rst`): with four slices loaded each port now carries a different slice at every edge, so its 256-bit data toggles more than when one slice held port 0. Only one attempt was made, and the target stays open. The requirement's 29.78 mW and the idle ratio, 4.8%, are met.
