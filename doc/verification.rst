@@ -302,7 +302,7 @@ A span runs through the changes of the loaded slices with both ports ready, from
 
 A run with windows of four loaded slices prints ``FIGURE egress_share_min_pct``, the smallest share of any slice in them, and ``FIGURE egress_wait_max_cycles``, the longest wait. Every run also prints the falls below three loaded slices and the longest wait of its spans.
 
-You run the patched bench with ``tests/cases/egress_share.sh fix`` after ``make build/eco_egress/synth.v``, which patches the copies. It builds the bench on the patched RTL and runs nine starts: ``idle_start`` with seeds 1 and 4, ``stalled_start`` with seed 2, ``handover`` with seed 3, ``three_loaded`` with seed 1, ``two_loaded`` with seed 2, ``one_loaded`` with seed 3, ``eg0_stalled`` with seed 1 and ``eg1_stalled`` with seed 2. It then takes the smallest share and the longest wait that these runs print and fails unless the share is at least 25.0% and the wait at most 2 cycles, and last it runs the egress rate testbench. ``make ci`` and ``make signoff`` both run this mode. The sign-off of ``mre_top_egress`` runs the same nine starts in its coverage and mutants checks (the first ``[[extra_bench]]`` entry in ``signoff/mre_top_egress.toml``), and not on the netlists. Each run takes 0.02 to 0.05 s in Verilator.
+You run the patched bench with ``tests/cases/egress_share.sh fix`` after ``make build/eco_egress/synth.v``, which patches the copies. It builds the bench on the patched RTL and runs eleven starts: ``idle_start`` with seeds 1 and 4, ``stalled_start`` with seed 2, ``handover`` with seed 3, ``three_loaded`` with seed 1, ``two_loaded`` with seed 2, ``one_loaded`` with seed 3, ``drain`` with seeds 3 and 6, ``eg0_stalled`` with seed 1 and ``eg1_stalled`` with seed 2. The two ``drain`` runs were added after r24, because they are the runs that tell finding C10's first proposed rule from release 1.3's where lists end near each other. It then takes the smallest share and the longest wait that these runs print and fails unless the share is at least 25.0% and the wait at most 2 cycles, and last it runs the egress rate testbench. ``make ci`` and ``make signoff`` both run this mode. The sign-off of ``mre_top_egress`` runs the same starts in its coverage and mutants checks (nine of them in r24) (the first ``[[extra_bench]]`` entry in ``signoff/mre_top_egress.toml``), and not on the netlists. Each run takes 0.02 to 0.05 s in Verilator.
 
 Every run with seeds 1 to 32, 288 in all, passed on the patched RTL in Verilator, in a scratch folder outside the repository, with the figures below. The release run (r24) runs the nine starts again.
 

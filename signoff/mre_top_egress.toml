@@ -55,8 +55,8 @@ lib = { slow = "build/mre_slice/handoff/mre_slice_slow.lib", typical = "build/mr
 top = "egress_share_tb"
 files = ["build/eco_egress/tb/egress_share_tb.sv"]
 plusargs = ["+test=idle_start +seed=1", "+test=idle_start +seed=4", "+test=stalled_start +seed=2", "+test=handover +seed=3",
-            "+test=three_loaded +seed=1", "+test=two_loaded +seed=2", "+test=one_loaded +seed=3", "+test=eg0_stalled +seed=1",
-            "+test=eg1_stalled +seed=2"]
+            "+test=three_loaded +seed=1", "+test=two_loaded +seed=2", "+test=one_loaded +seed=3", "+test=drain +seed=3",
+            "+test=drain +seed=6", "+test=eg0_stalled +seed=1", "+test=eg1_stalled +seed=2"]
 timescale = "1ns/1ps"
 
 # Egress rate with two long lists and a third slice that sends one copy every few cycles, so that the number of loaded

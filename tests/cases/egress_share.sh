@@ -21,7 +21,7 @@ case "$mode" in
         sources=$(grep -v '^-v\|^+incdir\|^tb/' tb/mre_tb.f | sed 's#^rtl/#build/eco_egress/rtl/#')
         share_bench=build/eco_egress/tb/egress_share_tb.sv
         runs=("idle_start 1" "idle_start 4" "stalled_start 2" "handover 3" "three_loaded 1" "two_loaded 2" "one_loaded 3"
-              "eg0_stalled 1" "eg1_stalled 2")
+              "drain 3" "drain 6" "eg0_stalled 1" "eg1_stalled 2")
         ;;
     *)
         echo "usage: tests/cases/egress_share.sh [release|fix]"
