@@ -284,6 +284,8 @@ The fixed top's hand-off views are in ``build/eco_egress/handoff`` beside releas
 
 The fixed top was signed off whole in run r24 with ``frozen`` keeping release 1.2's base layers, pins and outline (0 cells added, moved, resized or removed), ``equiv`` proving the fixed netlist equal to the patched RTL's synthesis and ``rtl`` matching it to the patched RTL. Its setup at SS is +30.8 ps, against release 1.2's +36.1 ps, because the masks lie on the paths from port 1's skid slice flags into the arbiter, and its hold at FF is +13.3 ps, as before.
 
+Budget the fixed engine's standard cells at 28.383 mW at full load and 1.361 mW idle (run r24), against release 1.2's 27.621 and 1.355 mW. The fix's own 26 cells draw 6.5 uW of the rise at full load. The rest lies in the egress data path, because with four slices loaded each port now carries copies of two slices in turn, and copies of two lists differ in about twice as many bits as two copies of one list. Any rule that gives every slice 25% with a wait of at most 2 cycles has each port change slice at every edge, and a toggle model of the data path (``make egress-power-model``, run r25) puts the best such rule, with every copy known in advance, at about 28.35 mW. The requirement's 29.78 mW holds.
+
 Reset sequence
 --------------
 

@@ -8,7 +8,7 @@ Release 1.3
 
 Release 1.3 is commit ``71a77c8``. Its figures come from run r24 (``runs/r24-release-1-3.rst``), one ``make signoff`` of commit ``2caba3d`` from a clean clone beside the project's folder, with an empty build folder and 8 threads. The run built the slice and release 1.2's top from their sources, as release 1.2 builds them, made the egress share fix on that routed top, and signed off all three whole with their figures recorded: ``mre_slice`` and ``mre_top`` with release 1.2's figures to the last digit, and ``mre_top_egress`` with ``frozen`` keeping release 1.2's base layers, pins and outline. It ran every own check on release 1.2's top and the same checks on the fixed top, and the hand-off views of all three with their read-back. It ended with ``SIGN-OFF DONE: every step passed or is listed in signoff/pending`` after 6,638 s, and ``signoff/pending`` is empty. The commits after ``2caba3d`` change documents, run records, ``runs/signoff.csv``, which the run wrote, and the fixed top's sign-off configuration, which gained one ``soak`` run for a surviving mutant (``doc/verification.rst``, section Surviving mutants).
 
-Release 1.3 misses one target of its own: the engine's full-load standard-cell power is 28.383 mW, 0.762 mW above release 1.2's, because the fair share makes the egress data toggle more (``runs/r24-release-1-3.rst``). The top's setup margin fell from +36.1 to +30.8 ps, on the paths through the fix's masks.
+Release 1.3 misses one target of its own: the engine's full-load standard-cell power is 28.383 mW, 0.762 mW above release 1.2's, because the fair share makes the egress data toggle more (``runs/r24-release-1-3.rst``). Run r25 (``runs/r25-egress-power-bound.rst``) shows that no rule giving each slice 25% with a wait of 2 cycles comes within about 0.72 mW of that target on the workload, so the target stays open and the release keeps the share. Its idle power is 1.9 uW above release 1.2's plus the fix's cells. The top's setup margin fell from +36.1 to +30.8 ps, on the paths through the fix's masks.
 
 The release bars were applied to r24's build afterwards, one at a time, each in a folder of its own (``signoff run signoff/NAME.toml --release``), and the record check passed in each::
 

@@ -383,6 +383,11 @@ Figures
 
 The sign-off takes figures from ``mre_tb`` only, so the last three figures are not sign-off goals. They are held only by their benches and by ``tests/cases/egress_share.sh fix``.
 
+Egress power model
+~~~~~~~~~~~~~~~~~~
+
+``make egress-power-model`` runs the ``workload`` test, seed 1, in Verilator on release 1.2's RTL and on the fixed RTL, with ``scripts/egress_toggle_probe.sv`` bound into ``mre_spine_egress``. The probe writes, at each edge, the bits changed on both ports, on the two granted-head multiplexers and on the four heads, with the grants and the granted copies. ``scripts/egress_power_model.py`` sums these over the ``load_from_ns`` to ``load_to_ns`` window and fails unless the port toggles agree within 0.002 per bit and edge with a replay of the loads and with the sign-off power check's own activity of each top. It also fails on an unreadable or short trace line, a grant that is not one-hot, a window with no edge and a fixed RTL whose slices did not get equal copies. It then works out the toggles of every schedule that gives each slice 25% with a wait of 2 cycles, from the copies in the trace, and scales them to the spine's power along the line through the two measured tops (run r25). ``make ci`` runs the traces and replay without the sign-off's files, and ``tests/cases/egress_power_model_cases.py``, which ``make ci`` also runs, shows the model failing on another top's activity, on an unfair trace and on a short line. The estimates assume that the spine's power follows the ports' toggles as it did between r22 and r24, and no layout of another schedule was built.
+
 Surviving mutants
 -----------------
 
@@ -470,7 +475,7 @@ Limits of the bench
 * The spans allow a wait of 3 cycles, one more than the interface's bound of 2 cycles for any loads. The patched RTL was seen to need it. In ``idle_start``, whose four lists end within four edges of each other, ``eg0`` takes its slice again once fewer than three slices stay loaded, ``eg1`` serves the others in turn, and the last of them waits 3 cycles (slice 3 with seed 1, and the same at every start). ``drain`` with seed 32 did the same. The interface's bound is not met there, and the bench does not fail on it.
 * The bench counts a slice as sure to stay loaded from the copies left in its list, not from the return entries in the spine, which it cannot see. This holds only for lists sent at full rate, as in every run.
 * ``one_loaded`` requires the copies on ``eg0``, where the interface says only that one port takes them.
-* ``drain`` is in neither the list of ``tests/cases/egress_share.sh fix`` nor the sign-off's.
+* ``drain`` runs with seeds 3 and 6 only, in ``tests/cases/egress_share.sh fix`` and in the fixed top's sign-off list since commit ``738aacd``. r24's sign-off ran the nine starts without them.
 * The egress rate testbench checks only the number of copies at each edge and the number that slice 2 sent. It checks no content, order, share or wait, and runs at spacings of 2, 3, 4 and 6 cycles only.
 * The egress turn rounds assume that the copies of slices 0 to 2 are waiting in the spine while each has more than 12 to go, because a slice builds one copy a cycle and ``eg0`` takes at most one a cycle from three slices. They cannot see the second copy that ``eg1`` holds behind the one it shows.
 * A window rewrite under traffic is predicted only where the descriptors in flight would be stale against the new window, so their own window updates cannot be told apart. The runs keep to that case.

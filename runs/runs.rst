@@ -426,6 +426,16 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
      - 0
      - 3,414
+   * - r25-egress-power-bound
+     - mre_top_egress
+     - 8ab1ea6
+     - toggle model of the egress data path on r24's build, no layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Releases
 --------

@@ -4,7 +4,7 @@ Moundbuilder-MRE is the multicast IPsec replication engine of a carrier router c
 
 ![Routed top level: four slices left and right of the spine, the sensor at its center](doc/layout.png)
 
-The current release is 1.3, commit `71a77c8`. Its figures come from run r24 (`runs/r24-release-1-3.rst`), one clean `make signoff` of commit `2caba3d`, and release 1.2's from run r22 (commit `204d797`). Release 1.3 is release 1.2's layout with a metal-only ECO on the top that makes the egress merge fair (`mre_top_egress`, `doc/integration.rst`, section Egress share fix). The slice and release 1.2's top are built and signed off unchanged beside it. Earlier releases are in [doc/releases.rst](doc/releases.rst). SRAM timing, power and drop rest on typical-only views and are estimates.
+The current release is 1.3, commit `71a77c8`. Its figures come from run r24 (`runs/r24-release-1-3.rst`), one clean `make signoff` of commit `2caba3d`, and release 1.2's from run r22 (commit `204d797`). The bound on the egress power comes from run r25, a toggle model of commit `8ab1ea6` on r24's build. Release 1.3 is release 1.2's layout with a metal-only ECO on the top that makes the egress merge fair (`mre_top_egress`, `doc/integration.rst`, section Egress share fix). The slice and release 1.2's top are built and signed off unchanged beside it. Earlier releases are in [doc/releases.rst](doc/releases.rst). SRAM timing, power and drop rest on typical-only views and are estimates.
 
 ```
 SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -26,7 +26,7 @@ SIGNOFF PASS mre_top_egress: 30 passed; not applicable: antenna, rebuilt, faults
 | IR VDD / VSS, top | 1.8% | 0.84 / 0.80% | 0.84 / 0.80% |
 | IR VDD / VSS, sensor pins | 1% | 0.43 / 0.45% | 0.43 / 0.45% (fixed top) |
 | Idle standard-cell power, engine (a slice, spine) | 15% of full load (engine, spine) | 4.9% (3.3%, 12.2%) | 4.8% (3.3%, 10.7%) (fixed top) |
-| Engine standard-cell power, idle / full load | r22's plus the fix's own | 1.355 / 27.621 mW | 1.361 / 28.383 mW: idle met, full load missed by 0.76 mW |
+| Engine standard-cell power, idle / full load | r22's plus the fix's own | 1.355 / 27.621 mW | 1.361 / 28.383 mW: both missed, idle by 1.9 uW, full load by 0.76 mW (at least about 0.72 mW for any fair rule, r25) |
 | Egress share, four loaded, both ports ready | 25% each, wait at most 2 cycles, both ports every edge | 50% / 16.7%, 3 cycles | 25%, 2 cycles, both ports |
 | Egress throughput | 2.0 copies a cycle | 2.000 | 2.000 |
 | First copy | within 14 cycles | 12 cycles | 12 cycles |
@@ -49,12 +49,13 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: model tests, testbench, coverage and mutants through the sign-off, the slice through global placement with its equivalence check and on to its hand-off views, the top's synthesis, the early sign-off of both levels and the floorplan check. This is the test command that CI runs. |
+| `make ci` | The landing checks: model tests, testbench, coverage and mutants through the sign-off, the slice through global placement with its equivalence check and on to its hand-off views, the top's synthesis, the early sign-off of both levels and the floorplan check, and on the fixed top's RTL the egress share testbenches, the egress power model's traces and the testbench, coverage and mutants through its sign-off. This is the test command that CI runs. |
 | `make test` | The reference model's tests. |
 | `make model` | The Murphi models of the anti-replay protocol (outside CI). |
 | `make egress` | The egress share fix: the patched RTL and testbench copies, the ECO on release 1.2's routed top and its GDS (`build/eco_egress`). |
 | `make handoff` | Both levels and the fixed top to GDS and their hand-off views (`doc/integration.rst`, section Hand-off views). |
 | `make handoff-readback` | Reads every hand-off view back in a fresh session at SS, TT and FF against the sign-off, the fixed top's included. |
+| `make egress-power-model` | The toggle model of the egress data path on release 1.2's RTL and the fixed RTL, held to the sign-off's activity of both tops, with every fair schedule's toggles and estimated spine power (`runs/r25-egress-power-bound.rst`). It reads the power checks of a `make signoff`. |
 | `make signoff` | Every level from its sources, the egress share fix on the routed top, the whole sign-off of the slice, release 1.2's top and the fixed top with `--record`, every own check on release 1.2's top and the same checks on the fixed top, and the hand-off views with their read-back. |
 
 Make `build/` a link to a folder outside the checkout to keep results across a clean clone. A stage is redone only when the content of its inputs changes.
@@ -78,7 +79,7 @@ What each release closed is in `doc/releases.rst`. Open:
 - One mutant of the top's draw survives, the access term of a slice's `busy`, which only the slice unit testbench can catch (`doc/verification.rst`, section Surviving mutants). In the fixed top's draw a second survives, a walker term (`mre_slice_walker.sv:533`) that the soak runs of r24 no longer reach. After r24 the fixed top's sign-off runs one more soak seed, which fails with that mutant in and passes without it (`doc/verification.rst`, section Surviving mutants), and `make ci` runs the mutants check with it: on `dd088e2` it caught 20 of 20 control mutants, that one included, and 29 of 30 of all.
 - Release 1.3's egress rule is not the one that row C10 first proposed, which needed 146 gates, or 40 with nine more gate levels than the slack allows, against 69 to 92 spares within reach (`runs/r23-egress-share-eco.rst`). With three slices loaded one slice still gets 50% and the others 25% (row C11), a stalled `eg0` can hold copies of two slices (row C13), and while lists end a slice can wait 3 cycles once (`doc/interface.rst`, section Egress share).
 - The top's setup margin fell from +36.1 to +30.8 ps with the fix, on the paths from port 1's skid slice flags through the fix's masks into the egress arbiter. The flat run's fell from +24.0 to +22.9 ps on the same scan path as before (`scan_in[31]` into `u_slice3`), and its hold from +13.4 to +13.3 ps; these two changes were not traced.
-- The engine's full-load standard-cell power is 28.383 mW, 0.762 mW above release 1.2's 27.621 mW, where the target allows only the fix's own cells (4 uW for its flops). The spine's egress logic, repair and port buffers and egress registers account for it (`runs/r24-release-1-3.rst`): with four slices loaded each port now carries a different slice at every edge, so its 256-bit data toggles more than when one slice held port 0. Only one attempt was made, and the target stays open. The requirement's 29.78 mW and the idle ratio, 4.8%, are met.
+- The engine's full-load standard-cell power is 28.383 mW (r24), 0.762 mW above release 1.2's 27.621 mW, where the target allows the fix's own 6.5 uW. Three attempts miss it (`runs/r25-egress-power-bound.rst`): release 1.3's rule as measured, every other fair schedule with fixed port places, and the best port assignment at each edge with every copy known in advance, which is not buildable and still gives about 28.35 mW by a toggle model held to the sign-off's activity. What limits it is the share target itself. Giving each of four loaded slices 25% with a wait of 2 cycles makes each port carry a different slice's copy at every edge, and copies of two lists differ in about twice as many bits as two copies of one list. The idle power is 1.9 uW above r22's plus the fix's cells, 1.4 uW of it in the clock leaf buffer that now drives the fix's four flops. The requirement's 29.78 mW and the idle ratio, 4.8%, are met.
 - The share figures are held by the egress share testbench itself and by `tests/cases/egress_share.sh fix`, not by sign-off goals, because the sign-off takes figures only from the design's own testbench.
 - The ECO stage measures a spare's reach from the centre of the pins that it joins (at most 20.8 um). Gates of the fix that join return counters of slices far apart have pins up to 88.7 um from their spare.
 - The equivalence proof of release 1.1 covers the five spine modules one by one with `scan_en` at 0, not the whole top. The wiring of `scan_en` rests on the testbench and the scan shift check.
