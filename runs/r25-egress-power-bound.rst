@@ -75,6 +75,13 @@ From the output of ``make egress-power-model``::
 
 No layout was built in this run, so it has no picture of its own. The fixed top's is r24's.
 
+Flat margins
+------------
+
+r24's flat run on the fixed top lost 1.1 ps of setup and 0.1 ps of hold against r22, on the same paths. Both reports (``build/checks/flat_timing`` and ``build/checks/egress/flat_timing`` of r24's build) were compared stage by stage. On ``scan_in[31]`` into ``u_slice3/u_rewriter.queue_copy[2][211]`` at SS every stage and the capture clock (404.7 ps) are unchanged, and only the launch clock under the input budget moved, from 469.5 to 470.6 ps. The budgets are set at the clock pin nearest the mean clock arrival (``at_mean_arrival`` in the constraints). A session of the flat run's own script, stopped after the constraints were read (``func`` at SS, in a scratch folder), printed that pin for each top: ``u_slice3/u_walker.context_group[0][5]/CLK`` in release 1.2 and ``u_slice0/u_ingress.entries[3][18]/CLK`` in the fixed top. The mean moved with the fix, which adds four clocked flops and rerouted nets, and the new nearest pin arrives 1.1 ps later. Whether the flops or the wires moved the mean was not separated.
+
+The hold path, ``u_return.g_buffer[0].read_pointer[1]`` into ``u_reg_core.cmd_wdata[0]`` at FF, launches at the same 224.6 ps, and its capture clock arrives at 252.0 against 251.9 ps, with a library hold time 0.1 ps larger. That flop is on ``clknet_leaf_7__07212_``, and the fix's flops are on ``clknet_leaf_27_clk``. How the 0.1 ps reaches leaf 7 was not traced.
+
 Result
 ------
 

@@ -78,7 +78,7 @@ What each release closed is in `doc/releases.rst`. Open:
 - The flat run's worst setup in `func` is a scan port timed at the core's 425 and 470 ps budgets (`scan_in[31]` into `u_slice3`). The top's own worst is the carry of `u_reg_core.ingress_count`, where the power recovery gave back slack above the repair's 10 ps margin. The flat run's timer takes the early arrival of the reference register, so its output budgets read lower than OpenROAD's (r13).
 - One mutant of the top's draw survives, the access term of a slice's `busy`, which only the slice unit testbench can catch (`doc/verification.rst`, section Surviving mutants). In the fixed top's draw a second survives, a walker term (`mre_slice_walker.sv:533`) that the soak runs of r24 no longer reach. After r24 the fixed top's sign-off runs one more soak seed, which fails with that mutant in and passes without it (`doc/verification.rst`, section Surviving mutants), and `make ci` runs the mutants check with it: on `dd088e2` it caught 20 of 20 control mutants, that one included, and 29 of 30 of all.
 - Release 1.3's egress rule is not the one that row C10 first proposed, which needed 146 gates, or 40 with nine more gate levels than the slack allows, against 69 to 92 spares within reach (`runs/r23-egress-share-eco.rst`). With three slices loaded one slice still gets 50% and the others 25% (row C11), a stalled `eg0` can hold copies of two slices (row C13), and while lists end a slice can wait 3 cycles once (`doc/interface.rst`, section Egress share).
-- The top's setup margin fell from +36.1 to +30.8 ps with the fix, on the paths from port 1's skid slice flags through the fix's masks into the egress arbiter. The flat run's fell from +24.0 to +22.9 ps on the same scan path as before (`scan_in[31]` into `u_slice3`), and its hold from +13.4 to +13.3 ps; these two changes were not traced.
+- The top's setup margin fell from +36.1 to +30.8 ps with the fix, on the paths from port 1's skid slice flags through the fix's masks into the egress arbiter. The flat run's fell from +24.0 to +22.9 ps on the same scan path as before (`scan_in[31]` into `u_slice3`), whose stages are unchanged: the input budget's reference register, the clock pin nearest the mean clock arrival, moved from `u_slice3/u_walker.context_group[0][5]` to `u_slice0/u_ingress.entries[3][18]`, whose late arrival is 1.1 ps later (r25). Its hold fell from +13.4 to +13.3 ps because the capture clock of `u_reg_core.cmd_wdata[0]` arrives 0.1 ps later at FF, on a leaf other than the one that clocks the fix's flops; how that 0.1 ps arises was not traced.
 - The engine's full-load standard-cell power is 28.383 mW (r24), 0.762 mW above release 1.2's 27.621 mW, where the target allows the fix's own 6.5 uW. Three attempts miss it (`runs/r25-egress-power-bound.rst`): release 1.3's rule as measured, every other fair schedule with fixed port places, and the best port assignment at each edge with every copy known in advance, which is not buildable and still gives about 28.35 mW by a toggle model held to the sign-off's activity. What limits it is the share target itself. Giving each of four loaded slices 25% with a wait of 2 cycles makes each port carry a different slice's copy at every edge, and copies of two lists differ in about twice as many bits as two copies of one list. The idle power is 1.9 uW above r22's plus the fix's cells, 1.4 uW of it in the clock leaf buffer that now drives the fix's four flops. The requirement's 29.78 mW and the idle ratio, 4.8%, are met.
 - The share figures are held by the egress share testbench itself and by `tests/cases/egress_share.sh fix`, not by sign-off goals, because the sign-off takes figures only from the design's own testbench.
 - The ECO stage measures a spare's reach from the centre of the pins that it joins (at most 20.8 um). Gates of the fix that join return counters of slices far apart have pins up to 88.7 um from their spare.
