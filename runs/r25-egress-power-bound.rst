@@ -59,7 +59,7 @@ Attempts
      - 0.8337, 0.8514, 0.8351
      - 5.751 mW at best, estimated
 
-The estimates scale the toggle difference from r24 along the line through the two measured tops, 3.914 mW for each toggle per bit and edge of the two ports. Attempt 2's best schedule is r24's own (0.8417 against 0.8422 measured, the difference being the window's first edge). Attempt 3 is a bound, not a design: it compares both assignments' 256-bit distances to each port's last copy at every edge, which is thousands of gates and is not buildable on the spares, and it still leaves 96% of the rise. Its 5.751 mW gives an engine of about 28.35 mW against 27.627 mW allowed (r22's 27.621 mW and the fix's 6.5 uW).
+The estimates scale the toggle difference from r24 along the line through the two measured tops, 3.914 mW for each toggle per bit and edge of the two ports. Attempt 2's best schedule is r24's own (0.8417 against 0.8422 measured; the model counts whole rounds of the window and leaves out its ends). Attempt 3 is a bound, not a design: it compares both assignments' 256-bit distances to each port's last copy at every edge, which is thousands of gates and is not buildable on the spares, and it still leaves 96% of the rise. Its 5.751 mW gives an engine of about 28.35 mW against 27.627 mW allowed (r22's 27.621 mW and the fix's 6.5 uW).
 
 The project's simulator runs the same test with a random stream of its own (22,311 copies in all on the fixed RTL, against 22,980 in Verilator, which the sign-off runs), so its window cannot be compared with the sign-off's activity. It was run on both RTLs in a scratch folder, and the model read its traces. On that stream, release 1.2 gives 0.6477, release 1.3's rule 0.8878, the best fixed schedule 0.8528 (port 0 takes 0 and 3) and attempt 3 at best 0.8467, so 83% of the rise remains under the best schedule there. The pairing that suits one stream does not suit the other.
 
