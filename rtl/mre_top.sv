@@ -53,6 +53,7 @@ module mre_top
   logic [3:0]                out_credit;
   logic [3:0]                return_pop;
   logic [3:0]                return_available;
+  logic [3:0]                return_available_sure;
   logic [COPY_WIDTH-1:0]     return_head [4];
   logic                      port0_valid;
   logic                      port1_valid;
@@ -139,6 +140,7 @@ module mre_top
     .slice_credit(out_credit),
     .pop         (return_pop),
     .available   (return_available),
+    .available_sure(return_available_sure),
     .head        (return_head)
   );
 
@@ -147,6 +149,7 @@ module mre_top
     .rst_n      (egress_rst_n),
     .scan_en    (scan_en),
     .available  (return_available),
+    .available_sure(return_available_sure),
     .head       (return_head),
     .pop        (return_pop),
     .eg0_valid  (port0_valid),

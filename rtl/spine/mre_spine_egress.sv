@@ -8,6 +8,7 @@ module mre_spine_egress
   input  logic                  scan_en,
 
   input  logic [3:0]            available,
+  input  logic [3:0]            available_sure,
   input  logic [COPY_WIDTH-1:0] head [4],
   output logic [3:0]            pop,
 
@@ -22,8 +23,13 @@ module mre_spine_egress
 
   logic                  space0;
   logic                  space1;
+  logic                  space1_next;
   logic [3:0]            holds0;
   logic [3:0]            holds1;
+  logic [3:0]            main0;
+  logic                  crowded;
+  logic                  retake_q;
+  logic [3:0]            barred0;
   logic [3:0]            eligible0;
   logic [3:0]            eligible1;
   logic [3:0]            exclusive0;
@@ -51,8 +57,20 @@ module mre_spine_egress
     return {grant[3] || grant[2], grant[3] || grant[1]};
   endfunction
 
+  // Find three or more slices that stay loaded at the next edge
+  assign crowded = (available_sure[0] && available_sure[1] && (available_sure[2] || available_sure[3]))
+                || (available_sure[2] && available_sure[3] && (available_sure[0] || available_sure[1]));
+
+  // Bar port 0 from its own slice while three slices stay loaded and port 1 will have room
+  // It has no reset, because reset clears the return counts and port 1's skid register, which sets it within two edges.
+  always_ff @(posedge clk) begin
+    retake_q <= !(crowded && space1_next);
+  end
+
+  assign barred0 = retake_q ? 4'd0 : main0;
+
   // A port takes a slice only when the other port holds none of its copies
-  assign eligible0 = (space0 ? available : 4'd0) & ~holds1;
+  assign eligible0 = (space0 ? available : 4'd0) & ~holds1 & ~barred0;
   assign eligible1 = (space1 ? available : 4'd0) & ~holds0;
 
   // Serve slices that only port 0 can take first, so that both ports stay busy
@@ -92,7 +110,9 @@ module mre_spine_egress
     .load_slice (grant0),
     .load_desc  (desc0),
     .space      (space0),
+    .space_next (),
     .holds      (holds0),
+    .main_slice (main0),
     .eg_valid   (eg0_valid),
     .eg_desc    (eg0_desc),
     .eg_ready   (eg0_ready),
@@ -106,7 +126,9 @@ module mre_spine_egress
     .load_slice (grant1),
     .load_desc  (desc1),
     .space      (space1),
+    .space_next (space1_next),
     .holds      (holds1),
+    .main_slice (),
     .eg_valid   (eg1_valid),
     .eg_desc    (eg1_desc),
     .eg_ready   (eg1_ready),

@@ -10,7 +10,9 @@ module mre_spine_egress_port
   input  logic [3:0]            load_slice,
   input  logic [COPY_WIDTH-1:0] load_desc,
   output logic                  space,
+  output logic                  space_next,
   output logic [3:0]            holds,
+  output logic [3:0]            main_slice,
 
   output logic                  eg_valid,
   output logic [COPY_WIDTH-1:0] eg_desc,
@@ -20,7 +22,6 @@ module mre_spine_egress_port
 
   logic                  load;
   logic                  main_valid;
-  logic [3:0]            main_slice;
   logic [COPY_WIDTH-1:0] main_desc;
   logic                  skid_valid;
   logic [3:0]            skid_slice;
@@ -96,6 +97,10 @@ module mre_spine_egress_port
   assign holds = main_slice | skid_slice;
 
   assign space = !skid_valid;
+
+  // Give the space flag that the next edge will register
+  assign space_next = !rst_n || move || (!load && !skid_valid);
+
   assign eg_valid = main_valid;
   assign eg_desc = main_desc;
   assign transferred = transferred_q;

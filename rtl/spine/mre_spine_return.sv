@@ -13,6 +13,7 @@ module mre_spine_return
 
   input  logic [3:0]            pop,
   output logic [3:0]            available,
+  output logic [3:0]            available_sure,
   output logic [COPY_WIDTH-1:0] head [4]
 );
 
@@ -69,6 +70,10 @@ module mre_spine_return
     end
 
     assign available[s] = available_q;
+
+    // Report a slice that stays loaded at the next edge, whatever this edge pops
+    assign available_sure[s] = slice_valid[s] || count[2] || count[1];
+
     assign head[s] = entry[read_pointer];
     assign slice_credit[s] = credit_q;
   end

@@ -3,38 +3,19 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-# Run on the released RTL, or with "fix" on the copy that the egress share fix patches (make egress)
-mode=${1:-release}
+build=build/egress_share
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-case "$mode" in
-    release)
-        build=build/egress_share
-        sources=$(grep -v '^-v\|^+incdir\|^tb/' tb/mre_tb.f)
-        share_bench=tb/egress_share_tb.sv
-        runs=("idle_start 1" "idle_start 4" "stalled_start 2" "handover 3")
-        ;;
-    fix)
-        build=build/egress_share_fix
-        for file in build/eco_egress/rtl/mre_top.sv build/eco_egress/tb/egress_share_tb.sv; do
-            test -f "$file" || { echo "egress share test: $file is missing, run make build/eco_egress/synth.v first"; exit 1; }
-        done
-        sources=$(grep -v '^-v\|^+incdir\|^tb/' tb/mre_tb.f | sed 's#^rtl/#build/eco_egress/rtl/#')
-        share_bench=build/eco_egress/tb/egress_share_tb.sv
-        runs=("idle_start 1" "idle_start 4" "stalled_start 2" "handover 3" "three_loaded 1" "two_loaded 2" "one_loaded 3"
-              "drain 3" "drain 6" "eg0_stalled 1" "eg1_stalled 2")
-        ;;
-    *)
-        echo "usage: tests/cases/egress_share.sh [release|fix]"
-        exit 2
-        ;;
-esac
+sources=$(grep -v '^-v\|^+incdir\|^tb/' tb/mre_tb.f)
+runs=("idle_start 1" "idle_start 4" "stalled_start 2" "handover 3" "three_loaded 1" "two_loaded 2" "one_loaded 3"
+      "drain 3" "drain 6" "eg0_stalled 1" "eg1_stalled 2")
 mkdir -p "$build"
+rm -f "$build"/*_seed*.log "$build"/rate_spacing*.log
 
 # Build a bench on the top's RTL and the kit cells that the wrappers use
 build_bench() {
     local top=$1
     local bench=$2
-    echo "egress share test: building $top on the $mode RTL"
+    echo "egress share test: building $top"
     # shellcheck disable=SC2086
     verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
         -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY \
@@ -46,7 +27,7 @@ build_bench() {
 }
 
 # Run the starts that the sign-off runs
-build_bench egress_share_tb "$share_bench"
+build_bench egress_share_tb tb/egress_share_tb.sv
 for run in "${runs[@]}"; do
     set -- $run
     echo "egress share test: running $1 with seed $2"
@@ -54,12 +35,8 @@ for run in "${runs[@]}"; do
     grep -E '^BENCH|^FIGURE' "$build/$1_seed$2.log"
     grep -q "^BENCH PASS" "$build/$1_seed$2.log"
 done
-if [ "$mode" = release ]; then
-    echo "egress share test: passed"
-    exit 0
-fi
 
-# Hold the fix's figures to the interface: 25% for every slice and a wait of at most 2 cycles with four loaded
+# Hold the figures to the interface: 25% for every slice and a wait of at most 2 cycles with four loaded
 share=$(cat "$build"/*_seed*.log | awk '$1 == "FIGURE" && $2 == "egress_share_min_pct" { print $3 }' | sort -g | head -n 1)
 wait=$(cat "$build"/*_seed*.log | awk '$1 == "FIGURE" && $2 == "egress_wait_max_cycles" { print $3 }' | sort -g | tail -n 1)
 if [ -z "$share" ] || [ -z "$wait" ]; then
@@ -68,7 +45,7 @@ if [ -z "$share" ] || [ -z "$wait" ]; then
 fi
 echo "egress share test: smallest share with four loaded $share%, longest wait $wait cycles"
 awk -v share="$share" -v wait="$wait" 'BEGIN { exit !(share >= 25.0 && wait <= 2) }' \
-    || { echo "egress share test: the fix misses the stated 25% and 2 cycles"; exit 1; }
+    || { echo "egress share test: the RTL misses the stated 25% and 2 cycles"; exit 1; }
 
 # Run the egress rate with a slow third slice, which must keep two copies at every edge
 build_bench egress_rate_tb tb/egress_rate_tb.sv
@@ -78,4 +55,4 @@ for spacing in 2 3 4 6; do
     grep -E '^BENCH|^FIGURE|^edges' "$build/rate_spacing$spacing.log"
     grep -q "^BENCH PASS" "$build/rate_spacing$spacing.log"
 done
-echo "egress share test: passed on the fix"
+echo "egress share test: passed, ${#runs[@]} starts and 4 spacings"
