@@ -42,12 +42,34 @@ lef = "build/mre_slice/handoff/mre_slice.lef"
 gds = "build/mre_slice/handoff/mre_slice.gds"
 lib = { slow = "build/mre_slice/handoff/mre_slice_slow.lib", typical = "build/mre_slice/handoff/mre_slice_typical.lib", fast = "build/mre_slice/handoff/mre_slice_fast.lib" }
 
-# Egress share with both ports ready, on the top's ports: from an idle engine, after a stall of both ports and
-# across a change of the port 0 owner
+# The sign-off takes figures only from the design's own bench, so the shares and the rate of the next two benches are
+# bounded by the benches themselves and by tests/cases/egress_share.sh
+# Egress share with both ports ready, on the top's ports: from an idle engine, after a stall of both ports, across the
+# end of a list, with three, two and one loaded slices, and with each port stalled alone
 [[extra_bench]]
 top = "egress_share_tb"
 files = ["tb/egress_share_tb.sv"]
-plusargs = ["+test=idle_start +seed=1", "+test=idle_start +seed=4", "+test=stalled_start +seed=2", "+test=handover +seed=3"]
+plusargs = ["+test=idle_start +seed=1", "+test=idle_start +seed=4", "+test=stalled_start +seed=2", "+test=handover +seed=3",
+            "+test=three_loaded +seed=1", "+test=two_loaded +seed=2", "+test=one_loaded +seed=3", "+test=drain +seed=3",
+            "+test=drain +seed=6", "+test=eg0_stalled +seed=1", "+test=eg1_stalled +seed=2"]
+timescale = "1ns/1ps"
+
+# Egress rate with two long lists and a third slice that sends one copy every few cycles, so that the number of loaded
+# slices changes often: two copies at every edge
+[[extra_bench]]
+top = "egress_rate_tb"
+files = ["tb/egress_rate_tb.sv"]
+plusargs = ["+spacing=2", "+spacing=3", "+spacing=4", "+spacing=6"]
+timescale = "1ns/1ps"
+
+# Soak run of the locked testbench with one more seed: with the fair egress rule the soak runs of the design's own bench
+# no longer reach a template access while a second node is in flight (the survivor at mre_slice_walker.sv:533), and this
+# one does
+[[extra_bench]]
+top = "mre_tb"
+files = ["tb/mre_ref_pkg.sv", "tb/mre_ref_model.sv", "tb/mre_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=soak +seed=6"]
 timescale = "1ns/1ps"
 
 [[inserted]]
