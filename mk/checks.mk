@@ -7,7 +7,8 @@ CHECK_TOP_NETLIST := build/mre_top/final.v
 CHECK_MODELS := views/fakeram7_256x32.sv views/fakeram_256x64.sv views/fakeram_256x128.sv \
                 views/tsensor_stim_pkg.sv views/tsensor.sv
 
-.PHONY: flat-timing scan-shift sensor-ir idle-power spine-power spare-power hold-buffers slvt-share handoff-readback views-readback clock-insertion
+.PHONY: flat-timing scan-shift sensor-ir idle-power spine-power spare-power hold-buffers slvt-share handoff-readback views-readback clock-insertion \
+        egress-power-model
 
 # Time both levels flat, each mode at SS and FF
 FLAT_TOP_RUN ?= build/signoff/mre_top
@@ -68,6 +69,22 @@ spare-power:
 spine-power:
 	python3 scripts/spine_power.py --idle $(CHECKS)/idle_power/mre_top_idle/power/instances.tsv \
 	  --load $(CHECKS)/idle_power/mre_top_load/power/instances.tsv --out $(CHECKS)/spine_power.tsv
+
+# Model the egress data toggles of release 1.2's rule and of the RTL's in the full-load window
+# The RTL's run is held to the full-load activity of idle-power in EGRESS_MODEL_CHECKS. Release 1.2's top is no longer
+# built, so its activity, and the power of both tops, are read only when EGRESS_MODEL_RELEASE names the checks folder
+# of a build that made release 1.2's top at the same clock (build/checks of a make signoff of release 1.3's commit).
+EGRESS_MODEL_CHECKS ?= $(CHECKS)
+EGRESS_MODEL_RELEASE ?=
+EGRESS_MODEL_CLOCK_GHZ ?= $(shell python3 -c 'import json; print(next(1 / clock["period_ns"] \
+                            for clock in json.load(open("designs/mre_top.json"))["clocks"] if clock["port"] == "clk"))')
+EGRESS_MODEL_LOAD := idle_power/mre_top_load
+egress-power-model:
+	bash scripts/egress_power_model.sh --clock-ghz $(EGRESS_MODEL_CLOCK_GHZ) \
+	  --activity fix=$(EGRESS_MODEL_CHECKS)/$(EGRESS_MODEL_LOAD)/activity/activity.tcl \
+	  $(if $(EGRESS_MODEL_RELEASE),--activity release=$(EGRESS_MODEL_RELEASE)/$(EGRESS_MODEL_LOAD)/activity/activity.tcl \
+	    --power release=$(EGRESS_MODEL_RELEASE)/$(EGRESS_MODEL_LOAD)/power/instances.tsv \
+	    --power fix=$(EGRESS_MODEL_CHECKS)/$(EGRESS_MODEL_LOAD)/power/instances.tsv)
 
 # Classify the top's hold buffers by the path through each, at most half of run r09's 984
 hold-buffers:

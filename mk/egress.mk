@@ -9,7 +9,7 @@ EGRESS_HANDOFF := $(addprefix $(EGRESS)/handoff/,mre_top.gds mre_top.v mre_top.l
                     mre_top_fast.lib mre_top_slow.spef mre_top_typical.spef mre_top_fast.spef mre_top.func.sdc mre_top.shift.sdc)
 
 .PHONY: egress egress-handoff egress-checks egress-flat-timing egress-scan-shift egress-reset-xcheck egress-sensor-ir \
-        egress-idle-power egress-mask-layers egress-readback egress-power-model
+        egress-idle-power egress-mask-layers egress-readback
 
 egress: $(EGRESS)/final.gds $(EGRESS)/synth.v $(EGRESS)/start.def $(EGRESS)/tb/egress_share_tb.sv
 egress-handoff: $(EGRESS_HANDOFF)
@@ -119,14 +119,6 @@ egress-idle-power:
 	  --whole mre_slice=$(SIGNOFF_RUNS)/mre_slice --whole mre_top=$(EGRESS_RUN) \
 	  --base mre_top=signoff/mre_top_egress.toml --layout mre_top=$(EGRESS)/final.def \
 	  --spine-limit 15 --engine-idle-mw 1.465 --engine-load-mw 29.78
-
-# Model the egress data toggles of both tops in the full-load window, held to the sign-off's activity of each
-egress-power-model: $(EGRESS)/synth.v
-	bash scripts/egress_power_model.sh \
-	  --activity release=$(CHECKS)/idle_power/mre_top_load/activity/activity.tcl \
-	  --activity fix=$(EGRESS_CHECKS)/idle_power/mre_top_load/activity/activity.tcl \
-	  --power release=$(CHECKS)/idle_power/mre_top_load/power/instances.tsv \
-	  --power fix=$(EGRESS_CHECKS)/idle_power/mre_top_load/power/instances.tsv
 
 # List the mask layers that the fix changes, from release 1.2's GDS and the fixed one
 egress-mask-layers: build/mre_top/final.gds $(EGRESS)/final.gds

@@ -56,6 +56,7 @@ signoff_step slice-function signoff/mre_slice.toml -j 8 --out build/signoff/mre_
 step egress-share bash tests/cases/egress_share.sh
 step mask-layer-cases "${PYTHON_EXE:-python3}" tests/cases/mask_layers_cases.py
 step egress-power-model-cases python3 tests/cases/egress_power_model_cases.py
+step egress-power-model bash scripts/egress_power_model.sh
 signoff_step top-function signoff/mre_top.toml -j 8 --out build/signoff/mre_top.function --only lock,design,bench,coverage,mutants
 step slice-global-place make place-slice-global THREADS=4
 step slice-equivalence make equiv-slice-global THREADS=4
@@ -66,7 +67,6 @@ step top-synthesis make top-synth THREADS=4
 signoff_step top-early signoff/mre_top.toml --out build/signoff/mre_top.early --early build/mre_top/synth.v
 step egress-patch make build/eco_egress/synth.v THREADS=4
 step egress-share-fix bash tests/cases/egress_share.sh fix
-step egress-power-model bash scripts/egress_power_model.sh
 signoff_step egress-function signoff/mre_top_egress.toml -j 8 --out build/signoff/mre_top_egress.function --only lock,design,bench,coverage,mutants
 
 echo "ci: $open steps open, listed in signoff/pending"

@@ -4,17 +4,25 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=${POWER_MODEL_DIR:-build/checks/egress/power_model}
-fix_rtl=${POWER_MODEL_FIX_RTL:-build/eco_egress/rtl}
+rule_patch=scripts/egress_share_rule.patch
+release_source=$out/release_source
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-test -f "$fix_rtl/spine/mre_spine_egress.sv" || { echo "egress power model: $fix_rtl is missing, run make build/eco_egress/synth.v first"; exit 1; }
 mkdir -p "$out"
+
+# Rebuild release 1.2's egress rule on a copy of the RTL by reversing the rule's patch
+echo "egress power model: reversing $rule_patch on a copy of rtl/ in $release_source"
+rm -rf "$release_source"
+mkdir -p "$release_source"
+cp -r rtl "$release_source/rtl"
+patch -p1 -R -F 0 --batch --no-backup-if-mismatch -d "$release_source" < "$rule_patch" > "$out/release_source.log" 2>&1 \
+    || { cat "$out/release_source.log"; echo "egress power model: $rule_patch does not reverse on rtl/"; exit 1; }
 
 # Build the workload testbench with the probe on each RTL and run the sign-off's own start
 # Verilator runs it, because the sign-off's activity comes from its random stream. Compile without
 # optimization, because the workload test's long coroutine takes a quarter of an hour at -Os.
 for name in release fix; do
     rtl=rtl
-    [ "$name" = fix ] && rtl=$fix_rtl
+    [ "$name" = release ] && rtl=$release_source/rtl
     sources=$(grep -v '^-v\|^+incdir' tb/mre_tb.f | sed "s#^rtl/#$rtl/#")
     echo "egress power model: building the workload testbench on $rtl"
     # shellcheck disable=SC2086
