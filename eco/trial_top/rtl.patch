@@ -1,6 +1,6 @@
 --- a/rtl/mre_top.sv
 +++ b/rtl/mre_top.sv
-@@ -209,7 +209,8 @@
+@@ -212,7 +212,8 @@
      .alarm_clear   (alarm_clear)
    );
  
