@@ -28,8 +28,8 @@ test:
 signoff:
 	bash scripts/signoff.sh
 
-# Build the hand-off views of both levels, and of the top with the egress share fix, from their routed databases
-handoff: handoff-slice handoff-top egress-handoff
+# Build the hand-off views of both levels from their routed databases
+handoff: handoff-slice handoff-top
 
 clean:
 	rm -rf $(BUILD)/*

@@ -109,7 +109,6 @@ READBACK_TOP_DEF ?= build/mre_top/final.def
 READBACK_DIR ?= $(CHECKS)/handoff_readback
 handoff-readback:
 	@$(MAKE) --no-print-directory views-readback
-	@$(MAKE) --no-print-directory egress-readback
 
 views-readback:
 	@rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)

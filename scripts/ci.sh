@@ -65,9 +65,6 @@ step slice-floorplan make check-floorplan-slice
 step slice-handoff make handoff-slice THREADS=8
 step top-synthesis make top-synth THREADS=4
 signoff_step top-early signoff/mre_top.toml --out build/signoff/mre_top.early --early build/mre_top/synth.v
-step egress-patch make build/eco_egress/synth.v THREADS=4
-step egress-share-fix bash tests/cases/egress_share.sh fix
-signoff_step egress-function signoff/mre_top_egress.toml -j 8 --out build/signoff/mre_top_egress.function --only lock,design,bench,coverage,mutants
 
 echo "ci: $open steps open, listed in signoff/pending"
 echo "ci: $passed passed, $failed failed"

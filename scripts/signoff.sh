@@ -86,14 +86,8 @@ print(" ".join(sorted({path for path in paths if path.startswith("build/")})))
 EOF
 }
 
-# Sign-off configurations, slice first, then the top, then the ECO on the top
+# Sign-off configurations, slice first
 configs=(signoff/mre_slice.toml signoff/mre_top.toml)
-for config in signoff/*.toml; do
-    case "$config" in
-        *.limits.toml | signoff/mre_slice.toml | signoff/mre_top.toml) ;;
-        *) configs+=("$config") ;;
-    esac
-done
 
 # Build each level up to the files that its sign-off reads
 for config in "${configs[@]}"; do
@@ -126,16 +120,10 @@ step check-floorplan-slice python3 scripts/check_floorplan.py --def build/mre_sl
 step check-floorplan-top python3 scripts/check_floorplan.py --def build/mre_top/final.def --level top \
     --stage final --lef build/mre_top/views/mre_slice.lef --lef views/tsensor.lef --settings flow/top/settings.tcl
 
-# Run the same checks on the top with the egress share fix, which must hold them as release 1.2's top does
-step egress-share-fix bash tests/cases/egress_share.sh fix
-step egress-flat-timing make egress-flat-timing
-step egress-scan-shift make egress-scan-shift
-step egress-reset-xcheck make egress-reset-xcheck
-step egress-sensor-ir make egress-sensor-ir
-step egress-idle-power make egress-idle-power
-step egress-mask-layers make egress-mask-layers
+# Hold the egress share and rate figures, which the sign-off takes from no bench but mre_tb
+step egress-share bash tests/cases/egress_share.sh
 
-# Build the hand-off views of both levels and of the fixed top, and read them all back
+# Build the hand-off views of both levels and read them back
 step handoff make THREADS="$cores" handoff
 step handoff-readback make handoff-readback
 

@@ -1,107 +1,0 @@
-{
-  "top": "mre_top",
-  "files": [
-    "build/eco_egress/rtl/mre_pkg.sv",
-    "build/eco_egress/rtl/slice/mre_slice_pkg.sv",
-    "build/eco_egress/rtl/lib/mre_clock_gate.sv",
-    "build/eco_egress/rtl/lib/mre_sram_256x32.sv",
-    "build/eco_egress/rtl/lib/mre_sram_256x64.sv",
-    "build/eco_egress/rtl/lib/mre_sram_256x128.sv",
-    "build/eco_egress/rtl/lib/mre_clock_mux.sv",
-    "build/eco_egress/rtl/lib/mre_reset_sync.sv",
-    "build/eco_egress/rtl/lib/mre_sync.sv",
-    "build/eco_egress/rtl/slice/mre_slice_ingress.sv",
-    "build/eco_egress/rtl/slice/mre_slice_window_check.sv",
-    "build/eco_egress/rtl/slice/mre_slice_lookup.sv",
-    "build/eco_egress/rtl/slice/mre_slice_walker.sv",
-    "build/eco_egress/rtl/slice/mre_slice_rewriter.sv",
-    "build/eco_egress/rtl/slice/mre_slice_registers.sv",
-    "build/eco_egress/rtl/slice/mre_slice.sv",
-    "build/eco_egress/rtl/spine/mre_spine_reset.sv",
-    "build/eco_egress/rtl/spine/mre_spine_ingress.sv",
-    "build/eco_egress/rtl/spine/mre_spine_return.sv",
-    "build/eco_egress/rtl/spine/mre_spine_egress_port.sv",
-    "build/eco_egress/rtl/spine/mre_spine_egress.sv",
-    "build/eco_egress/rtl/spine/mre_spine_reg_front.sv",
-    "build/eco_egress/rtl/spine/mre_spine_reg_core.sv",
-    "build/eco_egress/rtl/spine/mre_spine_sensor.sv",
-    "build/eco_egress/rtl/mre_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
-    },
-    {
-      "port": "reg_clk",
-      "period_ns": 5.0,
-      "target_ns": 5.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "reg_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "mre_tb",
-    "files": [
-      "tb/mre_ref_pkg.sv",
-      "tb/mre_ref_model.sv",
-      "tb/mre_tb.sv"
-    ],
-    "inc": [
-      "tb"
-    ],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=replay",
-      "+test=order",
-      "+test=backpressure",
-      "+test=registers",
-      "+test=full_group",
-      "+test=resets",
-      "+test=sensor",
-      "+test=model_cases",
-      "+test=soak +seed=2",
-      "+test=soak +seed=3"
-    ],
-    "timescale": "1ns/1ps"
-  },
-  "spec": "doc/plan.rst",
-  "model": "model/mre_model.py",
-  "macros": [
-    "fakeram7_256x32",
-    "fakeram_256x64",
-    "fakeram_256x128",
-    "tsensor",
-    "mre_slice"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/mre_top.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
