@@ -125,8 +125,8 @@ Before design work started, the plan was reviewed against the requirements and t
    * - C10
      - moderate
      - All four slices loaded, both egress ports ready. Slice 1 sends first after an idle time, takes ``eg0`` and keeps it, because port 0 prefers the slice that only it can take, which is always the one it took at the previous edge. Slice 1 then sends 50% of the copies, one at every edge, while slices 0, 2 and 3 share ``eg1`` at 16.7% each and wait 3 cycles between copies. A 2,048-receiver list holds ``eg0`` for 2,048 cycles, and which slice gets it depends on the order of earlier traffic, not on the loads. Nothing is lost or reordered and the engine still sends two copies a cycle, but the merge is not fair.
-     - Fixed in release 1.3 by a metal-only ECO on release 1.2's top (``eco/egress_share``). The rule first proposed, in which port 0 takes its round-robin choice and falls back to a slice that only it can take when its choice would leave port 1 without a slice, needs 146 gates, or about 40 in a smaller form with nine gate levels ahead of paths that have 66 to 90 ps of slack, against 69 to 92 free spares within reach, and gives the same 50% to one slice with three loaded (row C11). Release 1.3 instead keeps port 0 off the slice whose copy it transfers while at least three slices stay loaded and port 1 has room (*Moundbuilder-MRE interface*, section Egress share). With four loaded, both ports transfer at every edge, each slice gets 25% and waits at most 2 cycles.
-     - Egress share testbench, patched for release 1.3 (``eco/egress_share/tb.patch``), in the sign-off of ``mre_top_egress`` and ``tests/cases/egress_share.sh fix``. The workload run's egress figure.
+     - Fixed in release 1.3 by a metal-only ECO on release 1.2's top (``eco/egress_share`` of commit ``71a77c8``), and in the RTL from release 1.4. The rule first proposed, in which port 0 takes its round-robin choice and falls back to a slice that only it can take when its choice would leave port 1 without a slice, needs 146 gates, or about 40 in a smaller form with nine gate levels ahead of paths that have 66 to 90 ps of slack, against 69 to 92 free spares within reach, and gives the same 50% to one slice with three loaded (row C11). Release 1.3 instead keeps port 0 off the slice whose copy it transfers while at least three slices stay loaded and port 1 has room (*Moundbuilder-MRE interface*, section Egress share). With four loaded, both ports transfer at every edge, each slice gets 25% and waits at most 2 cycles.
+     - Egress share testbench, in the sign-off of ``mre_top`` and ``tests/cases/egress_share.sh``. The workload run's egress figure.
    * - C11
      - moderate
      - Three slices loaded, both ports ready, in release 1.3. Port 0's choice always leaves port 1 only the slice that it transferred at the previous edge, so that slice keeps ``eg1`` and sends 50% of the copies while the other two alternate on ``eg0`` at 25% each. Which slice keeps ``eg1`` depends on earlier traffic. The rule first proposed for row C10 gives the same split.
@@ -136,7 +136,7 @@ Before design work started, the plan was reviewed against the requirements and t
      - serious
      - Release 1.3's first form of the rule barred port 0 from its own slice when three slices had been loaded at the previous edge. Slices 0, 1 and 2 loaded, slice 1's list ends: at the next edge port 0 is still barred from slice 2, takes slice 0, and port 1 has no slice that it may take. With two long lists and a third slice that sends one copy every 3, 4 or 6 cycles, egress carried 1.83, 1.75 and 1.83 copies an edge, against 2.00 in release 1.2.
      - The bar counts only slices that stay loaded at the next edge whatever that edge pops, because a copy arrives or two are held, and it is registered with port 1's room at the next edge. With three slices sure to stay loaded, each port keeps a slice that it may take.
-     - ``tb/egress_rate_tb.sv`` with a third slice every 2, 3, 4 and 6 cycles, which needs two copies at every edge (in the sign-off of ``mre_top_egress`` and ``tests/cases/egress_share.sh fix``). It fails on the first form.
+     - ``tb/egress_rate_tb.sv`` with a third slice every 2, 3, 4 and 6 cycles, which needs two copies at every edge (in the sign-off of ``mre_top`` and ``tests/cases/egress_share.sh``). It fails on the first form.
    * - C13
      - moderate
      - Three slices loaded and ``eg0`` stalled in release 1.3. The bar can make ``eg0`` load a copy of a second slice into its skid register, so it holds copies of two slices, and ``eg1`` has one slice fewer to take until ``eg0`` is ready. If the slice that ``eg1`` serves then runs empty, ``eg1`` stays idle for the rest of the stall, where release 1.2 kept sending.

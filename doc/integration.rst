@@ -258,9 +258,11 @@ With ``clk`` running and no traffic or register access, the engine's standard ce
 Egress share fix
 ----------------
 
+From release 1.4 the egress share rule is part of the RTL, and the top is built and signed off with it like any other logic. The rest of this section describes release 1.3, which stays buildable from its own commit (``71a77c8``).
+
 Release 1.3 changes the rule by which the spine's egress merge shares the two ports among the slices (the interface specification, section Egress share), as a metal-only ECO on release 1.2's routed top. The slice, the top's ports, pins, outline and placement, and every port budget are those of release 1.2. What you see at the ports is the share: with four slices loaded and both ports ready each slice now sends 25% of the copies and waits at most 2 cycles, where release 1.2 gave one slice 50%.
 
-The fix (``eco/egress_share/fix.eco``, run record r23) adds a register, ``retake_q``, in four copies, and masks the slices that port 0 may take with it. It uses 22 gates and the four flops from the spine's spares, each within 20.8 um of the centre of the pins that it joins, and moves, adds or removes no cell. The gates that count the loaded slices join return counters along the whole spine, so their wires run up to 88.7 um. The four flops are off the scan chains and have no reset; they are loaded at every edge from flags that reset clears.
+The fix (``eco/egress_share/fix.eco`` of release 1.3, run record r23) adds a register, ``retake_q``, in four copies, and masks the slices that port 0 may take with it. It uses 22 gates and the four flops from the spine's spares, each within 20.8 um of the centre of the pins that it joins, and moves, adds or removes no cell. The gates that count the loaded slices join return counters along the whole spine, so their wires run up to 88.7 um. The four flops are off the scan chains and have no reset; they are loaded at every edge from flags that reset clears.
 
 .. list-table:: Spares used by the fix, run r24
    :header-rows: 1
@@ -280,7 +282,7 @@ The fix (``eco/egress_share/fix.eco``, run record r23) adds a register, ``retake
 
 The spine keeps 598 of its 624 spare gates and flops. Cluster ``c22``, 10 um from the arbiter, is untouched, and ``c02`` keeps 14 of its 28.
 
-The fixed top's hand-off views are in ``build/eco_egress/handoff`` beside release 1.2's in ``build/mre_top/handoff``, written by the same scripts. The GDS differs from release 1.2's on M2 to M7 and V1 to V6 only (``make egress-mask-layers``, run r24, with the table of changed shapes in ``build/checks/egress/mask_layers.tsv``), so the base layers' masks are release 1.2's. The LEF is that of release 1.2 in outline and pins. The netlist differs in the fix's gates and 65 rerouted nets, and the SPEF, the Liberty views and the constraints are written again from the fixed layout. ``make handoff-readback`` reads them back against the fixed top's sign-off, and in r24 every setup and hold figure at SS, TT and FF lay within 1.2 ps of it.
+Release 1.3's build writes the fixed top's hand-off views in ``build/eco_egress/handoff`` beside release 1.2's in ``build/mre_top/handoff``, with the same scripts. The GDS differs from release 1.2's on M2 to M7 and V1 to V6 only (``make egress-mask-layers`` of release 1.3, run r24, with the table of changed shapes in ``build/checks/egress/mask_layers.tsv``), so the base layers' masks are release 1.2's. The LEF is that of release 1.2 in outline and pins. The netlist differs in the fix's gates and 65 rerouted nets, and the SPEF, the Liberty views and the constraints are written again from the fixed layout. ``make handoff-readback`` reads them back against the fixed top's sign-off, and in r24 every setup and hold figure at SS, TT and FF lay within 1.2 ps of it.
 
 The fixed top was signed off whole in run r24 with ``frozen`` keeping release 1.2's base layers, pins and outline (0 cells added, moved, resized or removed), ``equiv`` proving the fixed netlist equal to the patched RTL's synthesis and ``rtl`` matching it to the patched RTL. Its setup at SS is +30.8 ps, against release 1.2's +36.1 ps, because the masks lie on the paths from port 1's skid slice flags into the arbiter, and its hold at FF is +13.3 ps, as before.
 
@@ -388,12 +390,8 @@ Each level has its own target, build folder and sign-off configuration:
      - ``make eco-trial-top``
      - ``build/eco_trial_top``
      - ``signoff/trial/mre_top_eco.toml``
-   * - ``mre_top`` with the egress share fix
-     - ``make egress``
-     - ``build/eco_egress``
-     - ``signoff/mre_top_egress.toml``
 
-A target builds the release's layout if it is missing, copies its routed DEF as ``start.def``, patches and synthesizes the RTL copy (``synth.v``, the sign-off's ``files.synth``), runs the stage (``logs/2_spare_eco.log``) and writes ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``. ``reports/spare_map.tsv`` lists each gate's spare and its distance, and the log ends with the stage's timing on extracted wires. The sign-off configuration has the level's limits, modes and budgets, and a ``[frozen]`` table that keeps the base layers, pins and outline of ``start.def``, so that ``equiv`` and ``rtl`` compare the fixed netlist with the patched RTL. To use the stage for a new fix, you give it a folder under ``eco/`` and a target and configuration of its own on the same pattern. Release 1.2's ``make signoff`` built both trials and signed each off whole. Since release 1.3 ``make signoff`` builds the egress share fix instead and signs it off whole in ``build/signoff/mre_top_egress``, with its figures recorded under its own name, and the trials are built only by ``make eco-trials``.
+A target builds the release's layout if it is missing, copies its routed DEF as ``start.def``, patches and synthesizes the RTL copy (``synth.v``, the sign-off's ``files.synth``), runs the stage (``logs/2_spare_eco.log``) and writes ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``. ``reports/spare_map.tsv`` lists each gate's spare and its distance, and the log ends with the stage's timing on extracted wires. The sign-off configuration has the level's limits, modes and budgets, and a ``[frozen]`` table that keeps the base layers, pins and outline of ``start.def``, so that ``equiv`` and ``rtl`` compare the fixed netlist with the patched RTL. To use the stage for a new fix, you give it a folder under ``eco/`` and a target and configuration of its own on the same pattern. Release 1.2's ``make signoff`` built both trials and signed each off whole, and release 1.3's built the egress share fix instead (``make egress``, signed off as ``mre_top_egress``). From release 1.4 ``make signoff`` runs no ECO, and the trials are built only by ``make eco-trials``.
 
 ``make eco-reach-check`` runs the slice's stage on ``tests/cases/spare_eco_out_of_reach.eco``, which asks for 28 inverters at the slice's clock gate, and passes only when the stage stops on the first one out of reach.
 

@@ -240,7 +240,7 @@ While one port is stalled, it holds copies of one or two slices in its two regis
 
 Nothing is lost or reordered within a slice under any of these rules.
 
-Release 1.2 (commit ``32cfa77``) has no such rule. Its port 0 keeps the slice whose copy it took at the previous edge for as long as that slice stays loaded, because that slice is the one that only port 0 may take. With four slices loaded, that slice sends 50% of the copies and the other three 16.7% each, with a wait of 3 cycles, and a 2,048-receiver list can hold ``eg0`` for 2,048 cycles. Release 1.3 changes this on release 1.2's layout without new cells (*Moundbuilder-MRE integration notes*, section Egress share fix).
+The engine has had this rule since release 1.3, and release 1.4 behaves as release 1.3 at every port. Release 1.2 (commit ``32cfa77``) has no such rule. Its port 0 keeps the slice whose copy it took at the previous edge for as long as that slice stays loaded, because that slice is the one that only port 0 may take. With four slices loaded, that slice sends 50% of the copies and the other three 16.7% each, with a wait of 3 cycles, and a 2,048-receiver list can hold ``eg0`` for 2,048 cycles.
 
 Register port
 -------------

@@ -204,7 +204,7 @@ Egress merge
 
 Each slice has a spine return register and four return entries behind it, which it uses by credit. Both egress ports can take a copy from any slice, and the two ports do not take the same slice in one cycle. A copy of a slice goes to a port only when no older copy of that slice waits at the other port. Without this rule a copy stalled at one port would be passed by a later copy of the same slice on the other port, and a receiver could see two copies out of order. Copies of different slices may leave in any order. To sustain two copies a cycle, the arbiter must load both ports in a cycle in which two slices have copies and both ports are free.
 
-Release 1.3 adds one rule to the arbiter, made as a metal-only ECO on release 1.2's routed top with the RTL change as a patch in ``eco/egress_share`` (:doc:`design_review`, row C10). Port 0 does not take again the slice whose copy it transfers when three or more slices are sure to stay loaded at the next edge and port 1 will have room then. With four slices loaded each slice then sends a quarter of the copies, where release 1.2's port 0 kept one slice for as long as that slice had copies. The interface specification, section Egress share, states the rule and the shares that follow from it. The condition is formed one edge ahead, from the copies arriving from the slices, the counts of the return entries and the next state of port 1's skid register, and held in a register (``retake_q``), so that the mask reaches the arbiter one gate after a flop. The register runs on the free-running ``clk`` and has no reset, because it is loaded at every edge from flags that the reset clears.
+The arbiter has one more rule (:doc:`design_review`, row C10), which release 1.3 added as a metal-only ECO on release 1.2's routed top and which is part of the RTL from release 1.4. Port 0 does not take again the slice whose copy it transfers when three or more slices are sure to stay loaded at the next edge and port 1 will have room then. With four slices loaded each slice then sends a quarter of the copies, where release 1.2's port 0 kept one slice for as long as that slice had copies. The interface specification, section Egress share, states the rule and the shares that follow from it. The condition is formed one edge ahead, from the copies arriving from the slices, the counts of the return entries and the next state of port 1's skid register, and held in a register (``retake_q``), so that the mask reaches the arbiter one gate after a flop. The register runs on the free-running ``clk`` and has no reset, because it is loaded at every edge from flags that the reset clears.
 
 Clocking
 --------
@@ -733,7 +733,7 @@ The figures are from the floorplan checks and ``make spare-power`` of run r22. T
 Spares used by release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The egress share fix of release 1.3 (``eco/egress_share/fix.eco``) takes 26 spares of the spine, 22 combinational gates and 4 flops, and routes 62 nets again. The ECO stage of run r24 mapped them as below. Each spare lies within 20.8 um of the centre of the pins that it joins (``unsure_1`` on ``spare_c07_nor2_0`` is the farthest). The gates that combine the flags of slices on both sides of the spine have pins far apart, and the farthest pin of one (``pair_low_n``) is 88.7 um from its spare.
+The egress share fix of release 1.3 (``eco/egress_share/fix.eco`` of commit ``71a77c8``) takes 26 spares of the spine, 22 combinational gates and 4 flops, and routes 62 nets again. The ECO stage of run r24 mapped them as below. Each spare lies within 20.8 um of the centre of the pins that it joins (``unsure_1`` on ``spare_c07_nor2_0`` is the farthest). The gates that combine the flags of slices on both sides of the spine have pins far apart, and the farthest pin of one (``pair_low_n``) is 88.7 um from its spare.
 
 .. list-table::
    :header-rows: 1

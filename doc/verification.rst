@@ -24,11 +24,9 @@ Files
    * - ``tb/unit/slice_tb.sv``
      - slice unit testbench, which drives the ports of ``mre_slice`` alone (see Slice unit testbench)
    * - ``tb/egress_share_tb.sv``
-     - egress share testbench of release 1.2, which drives ``mre_top`` through its ports (see Egress share testbench)
-   * - ``eco/egress_share/tb.patch``
-     - the change that makes it the egress share testbench of release 1.3 (see Release 1.3 egress share testbench)
+     - egress share testbench, which drives ``mre_top`` through its ports (see Egress share testbench)
    * - ``tb/egress_rate_tb.sv``
-     - egress rate testbench of release 1.3 (see Egress rate testbench)
+     - egress rate testbench (see Egress rate testbench)
 
 Running
 -------
@@ -215,33 +213,7 @@ Egress share testbench
 
 The egress share testbench drives ``mre_top`` through its ports and checks how the spine shares the two egress ports among the slices. It gives each slice one group whose list is one node that points to itself, so that a descriptor with a count of n sends n copies, and tells the slices apart by the receiver tag and the handle of each copy. The descriptors are sent back to back, starting at slice ``seed`` mod 4. The runs print each slice's count on each port, its share and its longest wait in every window, and end with ``BENCH PASS``, or with ``BENCH FAIL`` and a fatal error.
 
-The bench comes in two forms. ``tb/egress_share_tb.sv`` holds release 1.2's statement, in which port 0 keeps one slice (*Moundbuilder-MRE interface*, section Egress share, last paragraph), and is described here. ``eco/egress_share/tb.patch`` turns it into the bench of release 1.3 (see Release 1.3 egress share testbench).
-
-In the release 1.2 form each list has 600 copies, enough to keep its slice loaded through the windows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Run
-     - Stimulus and check
-   * - ``idle_start``
-     - Both ports ready from before the first descriptor. The first slice must own ``eg0``.
-   * - ``stalled_start``
-     - Both ports stalled for 60 cycles after the last descriptor, then opened at one edge. The owner is the slice that ``eg0`` transfers at the second open edge, and the window starts at the third.
-   * - ``handover``
-     - The first slice gets a 150-copy list and the others 600. It must own ``eg0`` over a window of 96 edges with four slices loaded. After its last copy, ``eg0`` must pass to the first slice after it that ``eg1`` did not transfer at that edge, and a window of 300 edges is judged with three slices loaded.
-
-In each window, both ports must transfer at every edge, ``eg0`` must carry only the owner, and ``eg1`` must take the next loaded slice after the one it took at the previous edge, skipping the owner. The owner must send a copy at every edge and each other slice one copy every m edges for m such slices (16.7% of the copies with four loaded and 25% with three), with exactly these longest waits, and no wait may exceed 3 cycles. Every run then drains the engine, and each slice must have sent exactly its list.
-
-You run it with ``tests/cases/egress_share.sh``, which ``make ci`` also runs, on the released RTL and four starts (``idle_start`` with seeds 1 and 4, ``stalled_start`` with seed 2 and ``handover`` with seed 3). The sign-off of ``mre_top`` runs the same four in its coverage and mutants checks (the ``[[extra_bench]]`` entry in ``signoff/mre_top.toml``). Its bench and gate-level checks run only ``mre_tb``, so this bench is not run on the netlists. Each run takes about 0.04 s in Verilator.
-
-The bench was seen to fail on two changed inputs, built in a scratch folder outside the repository. A copy of the bench with the wait bound set to 2 cycles failed in ``idle_start`` with ``slice 0 waited up to 3 cycles, stated 3, bound 2``, and the same for slices 2 and 3. A copy of the arbiter in which port 0 no longer prefers the slice that only it can take failed in every run: ``eg0`` then took all four slices in turn, each slice sent 25% of the copies (75 on each port in 300 edges) and waited at most 2 cycles, and the bench reported the owner and rotation errors and the share of every slice.
-
-Release 1.3 egress share testbench
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The patched bench holds release 1.3's merge to *Moundbuilder-MRE interface*, section Egress share. ``make egress`` applies ``eco/egress_share/tb.patch`` to a copy of the bench in ``build/eco_egress/tb``, beside the patched RTL in ``build/eco_egress/rtl``. Lists have 1,000 copies unless a run says otherwise, and a window is 300 edges. A run is judged at every edge, over windows and over spans.
+The bench holds the merge of *Moundbuilder-MRE interface*, section Egress share. Lists have 1,000 copies unless a run says otherwise, and a window is 300 edges. A run is judged at every edge, over windows and over spans. Release 1.2's form of the bench, in which port 0 keeps one slice, stays with release 1.2's commit (``32cfa77``).
 
 At every edge, each copy must belong to a list, the copies of a slice must alternate between receiver 0 and receiver 1 of its node, ``last`` must be set on the final copy of a list only, and no slice may transfer on both ports at one edge. After the drain each slice must have sent exactly its lists.
 
@@ -302,9 +274,9 @@ A span runs through the changes of the loaded slices with both ports ready, from
 
 A run with windows of four loaded slices prints ``FIGURE egress_share_min_pct``, the smallest share of any slice in them, and ``FIGURE egress_wait_max_cycles``, the longest wait. Every run also prints the falls below three loaded slices and the longest wait of its spans.
 
-You run the patched bench with ``tests/cases/egress_share.sh fix`` after ``make build/eco_egress/synth.v``, which patches the copies. It builds the bench on the patched RTL and runs eleven starts: ``idle_start`` with seeds 1 and 4, ``stalled_start`` with seed 2, ``handover`` with seed 3, ``three_loaded`` with seed 1, ``two_loaded`` with seed 2, ``one_loaded`` with seed 3, ``drain`` with seeds 3 and 6, ``eg0_stalled`` with seed 1 and ``eg1_stalled`` with seed 2. The two ``drain`` runs were added after r24, because they are the runs that tell finding C10's first proposed rule from release 1.3's where lists end near each other. It then takes the smallest share and the longest wait that these runs print and fails unless the share is at least 25.0% and the wait at most 2 cycles, and last it runs the egress rate testbench. ``make ci`` and ``make signoff`` both run this mode. The sign-off of ``mre_top_egress`` runs the same starts in its coverage and mutants checks (nine of them in r24) (the first ``[[extra_bench]]`` entry in ``signoff/mre_top_egress.toml``), and not on the netlists. Each run takes 0.02 to 0.05 s in Verilator.
+You run it with ``tests/cases/egress_share.sh``, which ``make ci`` and ``make signoff`` also run. It builds the bench on the RTL and runs eleven starts: ``idle_start`` with seeds 1 and 4, ``stalled_start`` with seed 2, ``handover`` with seed 3, ``three_loaded`` with seed 1, ``two_loaded`` with seed 2, ``one_loaded`` with seed 3, ``drain`` with seeds 3 and 6, ``eg0_stalled`` with seed 1 and ``eg1_stalled`` with seed 2. The two ``drain`` runs were added after r24, because they are the runs that tell finding C10's first proposed rule from release 1.3's where lists end near each other. It then takes the smallest share and the longest wait that these runs print and fails unless the share is at least 25.0% and the wait at most 2 cycles, and last it runs the egress rate testbench. The sign-off of ``mre_top`` runs the same eleven starts in its coverage and mutants checks (the first ``[[extra_bench]]`` entry in ``signoff/mre_top.toml``), and not on the netlists. Release 1.3's sign-off of the fixed top (r24) ran nine of them on the RTL copy that its ECO stage patched. Each run takes 0.02 to 0.05 s in Verilator.
 
-Every run with seeds 1 to 32, 288 in all, passed on the patched RTL in Verilator, in a scratch folder outside the repository, with the figures below. The release run (r24) runs the nine starts again.
+Every run with seeds 1 to 32, 288 in all, passed on release 1.3's patched RTL in Verilator, in a scratch folder outside the repository, with the figures below. The release run (r24) runs the nine starts again.
 
 .. list-table::
    :header-rows: 1
@@ -338,20 +310,22 @@ Every run with seeds 1 to 32, 288 in all, passed on the patched RTL in Verilator
      - 50%
      - 2 cycles
 
-The patched bench was seen to fail on three kinds of changed RTL, all in the same scratch folder:
+The bench was seen to fail on three kinds of changed RTL, all in the same scratch folder:
 
 * On release 1.2's RTL, every run failed but ``two_loaded`` and ``one_loaded``, in which release 1.2 shares the ports in the same way. In ``idle_start`` with seed 1, ``eg0`` kept slice 1 at all 300 edges, and slices 0, 2 and 3 each sent 16.7% of the copies and waited 3 cycles (``four loaded, but eg0 kept slice 1 and eg1 slice -1``, ``slice 0 waited up to 3 cycles, stated 2``).
 * On the rule's first form (*Moundbuilder-MRE design review*, row C12), ``idle_start``, ``three_loaded``, ``handover`` and ``drain`` failed in their spans where a list ended (``eg0 left slice 3 for 1 at edge 1966, while only 2 slices had 2 or more copies left``), and all but ``idle_start`` also found an edge at which one port was idle while two slices were loaded. The other five runs passed.
-* Each of nine changed copies of the fixed arbiter failed at least one of the nine starts of the fix mode. The bar registered without port 1's room failed ``eg1_stalled`` alone, and a slice counted as sure to stay loaded without the copy arriving from it failed ``three_loaded`` and ``handover`` alone.
+* Each of nine changed copies of release 1.3's arbiter failed at least one of the nine starts that the share test then ran. The bar registered without port 1's room failed ``eg1_stalled`` alone, and a slice counted as sure to stay loaded without the copy arriving from it failed ``three_loaded`` and ``handover`` alone.
 
-The twelve runs of ``mre_tb`` also passed on the patched RTL, in the bench check of a partial sign-off of ``mre_top_egress`` on r22's build, with 2.000 copies a cycle in ``workload`` and the first copy within 12 cycles.
+``tests/cases/egress_share.sh`` stops at its first start on release 1.2's RTL, rebuilt by reversing ``scripts/egress_share_rule.patch``, where ``idle_start`` with seed 1 ends with ``BENCH FAIL: 1940 errors``.
+
+The twelve runs of ``mre_tb`` also passed on release 1.3's patched RTL, in the bench check of a partial sign-off of the fixed top (``mre_top_egress``) on r22's build, with 2.000 copies a cycle in ``workload`` and the first copy within 12 cycles.
 
 Egress rate testbench
 ~~~~~~~~~~~~~~~~~~~~~
 
-``tb/egress_rate_tb.sv`` checks that release 1.3's merge keeps both ports busy while the number of loaded slices keeps changing. Slices 0 and 1 get lists of 2,000 receivers, and slice 2 gets a one-receiver descriptor every ``+spacing`` cycles, 250 in all, so that it has a copy now and then and none in between. Both ports stay ready. Over the stream, less 20 edges at each end, every edge must carry two copies, neither long list may end, and the rate must be at least 1.99 copies an edge. Slice 2 must have sent all but at most 20 of its copies by the end of the stream. The run prints ``FIGURE egress_copies_per_edge`` and the number of edges with fewer than two transfers.
+``tb/egress_rate_tb.sv`` checks that the merge keeps both ports busy while the number of loaded slices keeps changing. Slices 0 and 1 get lists of 2,000 receivers, and slice 2 gets a one-receiver descriptor every ``+spacing`` cycles, 250 in all, so that it has a copy now and then and none in between. Both ports stay ready. Over the stream, less 20 edges at each end, every edge must carry two copies, neither long list may end, and the rate must be at least 1.99 copies an edge. Slice 2 must have sent all but at most 20 of its copies by the end of the stream. The run prints ``FIGURE egress_copies_per_edge`` and the number of edges with fewer than two transfers.
 
-``tests/cases/egress_share.sh fix`` runs it on the patched RTL with spacings of 2, 3, 4 and 6 cycles, and the sign-off of ``mre_top_egress`` runs the same four in its coverage and mutants checks (the second ``[[extra_bench]]`` entry). Built in a scratch folder outside the repository, it gave 2.000 copies an edge on the patched RTL at each of these spacings, with no edge short of two copies. On the RTL of the rule's first form (run r23g in ``runs/r23-egress-share-eco.rst``) it gave 2.000 at spacing 2, but 1.832, 1.750 and 1.833 copies an edge at spacings 3, 4 and 6, and failed at those three.
+``tests/cases/egress_share.sh`` runs it on the RTL with spacings of 2, 3, 4 and 6 cycles, and the sign-off of ``mre_top`` runs the same four in its coverage and mutants checks (the second ``[[extra_bench]]`` entry). Built in a scratch folder outside the repository, it gave 2.000 copies an edge on release 1.3's patched RTL at each of these spacings, with no edge short of two copies. On the RTL of the rule's first form (run r23g in ``runs/r23-egress-share-eco.rst``) it gave 2.000 at spacing 2, but 1.832, 1.750 and 1.833 copies an edge at spacings 3, 4 and 6, and failed at those three.
 
 Figures
 ~~~~~~~
@@ -375,18 +349,18 @@ Figures
      - ``latency``
      - the largest number of cycles from acceptance to the first transfer. The specification asks for at most 14
    * - ``egress_share_min_pct``, ``egress_wait_max_cycles``
-     - release 1.3 egress share testbench, runs with four slices loaded
-     - the smallest share of a slice and the longest wait in the windows with four loaded. ``tests/cases/egress_share.sh fix`` asks for at least 25.0% and at most 2 cycles
+     - egress share testbench, runs with four slices loaded
+     - the smallest share of a slice and the longest wait in the windows with four loaded. ``tests/cases/egress_share.sh`` asks for at least 25.0% and at most 2 cycles
    * - ``egress_copies_per_edge``
      - egress rate testbench
      - copies transferred on both ports an edge over the stream. The bench itself asks for at least 1.99
 
-The sign-off takes figures from ``mre_tb`` only, so the last three figures are not sign-off goals. They are held only by their benches and by ``tests/cases/egress_share.sh fix``.
+The sign-off takes figures from ``mre_tb`` only, so the last three figures are not sign-off goals. They are held only by their benches and by ``tests/cases/egress_share.sh``.
 
 Egress power model
 ~~~~~~~~~~~~~~~~~~
 
-``make egress-power-model`` runs the ``workload`` test, seed 1, in Verilator on release 1.2's RTL and on the fixed RTL, with ``scripts/egress_toggle_probe.sv`` bound into ``mre_spine_egress``. The probe writes, at each edge, the bits changed on both ports, on the two granted-head multiplexers and on the four heads, with the grants and the granted copies. ``scripts/egress_power_model.py`` sums these over the ``load_from_ns`` to ``load_to_ns`` window and fails unless the port toggles agree within 0.002 per bit and edge with a replay of the loads and with the sign-off power check's own activity of each top. It also fails on an unreadable or short trace line, a grant that is not one-hot, a window with no edge and a fixed RTL whose slices did not get equal copies. It then works out the toggles of every schedule that gives each slice 25% with a wait of 2 cycles, from the copies in the trace, and scales them to the spine's power along the line through the two measured tops (run r25). ``make ci`` runs the traces and replay without the sign-off's files, and ``tests/cases/egress_power_model_cases.py``, which ``make ci`` also runs, shows the model failing on another top's activity, on an unfair trace and on a short line. The estimates assume that the spine's power follows the ports' toggles as it did between r22 and r24, and no layout of another schedule was built.
+``make egress-power-model`` runs the ``workload`` test, seed 1, in Verilator on the RTL and on release 1.2's RTL, with ``scripts/egress_toggle_probe.sv`` bound into ``mre_spine_egress``. It rebuilds release 1.2's RTL by reversing ``scripts/egress_share_rule.patch`` on a copy of ``rtl/``, with no fuzz, and stops when the patch does not reverse. The probe writes, at each edge, the bits changed on both ports, on the two granted-head multiplexers and on the four heads, with the grants and the granted copies. ``scripts/egress_power_model.py`` sums these over the ``load_from_ns`` to ``load_to_ns`` window and fails unless the port toggles agree within 0.002 per bit and edge with a replay of the loads and with the sign-off power check's own activity of each top that it is given. It also fails on an unreadable or short trace line, a grant that is not one-hot, a window with no edge and an RTL whose slices did not get equal copies. It then works out the toggles of every schedule that gives each slice 25% with a wait of 2 cycles, from the copies in the trace, and scales them to the spine's power along the line through the two measured tops (run r25). The target reads the top's activity from ``make idle-power`` in ``build/checks``. Release 1.2's top is no longer built on this line, so its activity, and the power of both tops, come only from ``EGRESS_MODEL_RELEASE``, the checks folder of a build that made release 1.2's top at the same clock. With ``EGRESS_MODEL_CHECKS`` and ``EGRESS_MODEL_RELEASE`` set to r24's ``build/checks/egress`` and ``build/checks``, it gave r25's table of schedules unchanged. ``make ci`` runs the traces and replay without the sign-off's files, and ``tests/cases/egress_power_model_cases.py``, which ``make ci`` also runs, shows the model failing on another top's activity, on an unfair trace and on a short line. The estimates assume that the spine's power follows the ports' toggles as it did between r22 and r24, and no layout of another schedule was built.
 
 Surviving mutants
 -----------------
@@ -434,10 +408,10 @@ The sign-off's gate-level runs of the extended benches, on the synthesized and r
 
 The release 1.1 run (r15) is the first whole sign-off of these tests, on the gated spine. The slice's draw caught 30 of 30 and 20 of 20 in control logic, of which the top-level bench alone caught 30 and 19 (mutant 102 is left to the slice unit testbench). The top's draw caught 29 of 30 and 20 of 20, and its one survivor is again number 24, the access term of ``u_slice2``'s ``busy``. Three mutants of the top's draw sat on the spine's new gate enables in r12 and were caught or proved equivalent by the sign-off (``runs/r12-spine-clock-gates.rst``, section Mutants). The gate-level runs passed at both levels in the same run.
 
-Draw of the fixed top
-~~~~~~~~~~~~~~~~~~~~~
+Draw of the top with the egress share rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff/mre_top_egress.toml`` draws its own mutants from the patched RTL, and its benches are ``mre_tb``, the release 1.3 egress share testbench and the egress rate testbench. In the release run (r24), with the committed ``tb.patch``, it caught 29 of 30 drawn mutants (96.7%, one more proved equivalent) and 19 of 20 in control logic (95.0%, two more proved equivalent). An earlier partial run on r22's build, with an earlier form of the patched share bench, gave the same figures and survivors.
+The top's draw comes from the RTL with the egress share rule, and its benches are ``mre_tb``, the egress share testbench and the egress rate testbench. Release 1.3 drew it in the fixed top's own configuration (``mre_top_egress``) from the patched RTL. In the release run (r24), with release 1.3's testbench, it caught 29 of 30 drawn mutants (96.7%, one more proved equivalent) and 19 of 20 in control logic (95.0%, two more proved equivalent). An earlier partial run on r22's build, with an earlier form of the patched share bench, gave the same figures and survivors.
 
 .. list-table::
    :header-rows: 1
@@ -454,9 +428,9 @@ Draw of the fixed top
    * - 99
      - ``mre_slice_walker.sv:533``: ``!second_valid`` stuck at 1 in ``cfg_template_grant`` of ``u_slice3.u_walker``
      - A register access to a template can then take the template port in the cycle in which a node's second receiver reads its template. ``soak`` with ``+seed=2`` caught the same mutant in release 1.2's draw (r22), and the slice's draw holds the same change as its mutant 106, which ``soak`` with ``+seed=2`` caught in r22 with release 1.2's spine. No run of the design's own bench meets that cycle on the fixed top. ``soak`` with ``+seed=6`` does: run on the mutants check's own build of r22's partial run, it failed with the mutant in (``eg1 ... copy 7 of 11 differs``) and passed without it, as did ``+seed=7``
-     - caught by ``soak`` ``+seed=6``, an ``[[extra_bench]]`` of the fixed top since r24
+     - caught by ``soak`` ``+seed=6``, an ``[[extra_bench]]`` of the fixed top since r24 and of ``signoff/mre_top.toml`` now
 
-Both survivors are in the slice's RTL, which the fix does not change. The run for mutant 99 was added to ``signoff/mre_top_egress.toml`` after r24, so r24's sign-off did not run it. ``make ci`` runs the fixed top's mutants check with it, and on commit ``dd088e2`` that check caught all 20 control mutants, mutant 99 included, and 29 of 30 of all, the ``busy`` term surviving.
+Both survivors are in the slice's RTL, which the rule does not change. The run for mutant 99 was added to the fixed top's configuration after r24, so r24's sign-off did not run it. On commit ``dd088e2`` the fixed top's mutants check in ``make ci`` caught all 20 control mutants, mutant 99 included, and 29 of 30 of all, the ``busy`` term surviving. ``make ci`` now runs ``soak`` with ``+seed=6`` in the top's own mutants check.
 
 Limits of the bench
 -------------------
@@ -467,15 +441,14 @@ Limits of the bench
 * The spine reads each slice's ``busy`` into its ``STATUS``, but the register port makes one access at a time, so ``STATUS`` is never read while a slice still holds a register access. The access term of ``busy`` is seen only at the ports of ``mre_slice``, which the slice unit testbench drives.
 * Shift mode is not run by this bench, since the interface defines nothing but shifting there. Capture mode is run only in ``sensor``.
 * The interface does not say which free context a list takes. The placement rounds reach every pair of contexts only in a slice that takes the lowest free one, and they vary the placement whatever the rule.
-* The egress turn rounds of ``mre_tb`` check ``eg0`` alone, while ``eg1`` is stalled. ``eg1`` alone is checked only by the release 1.3 egress share testbench (``eg0_stalled``).
-* Release 1.2's egress share testbench checks the share and the wait with four and with three slices loaded, and its bound of 3 cycles is not run with one or two slices loaded or with loads that change.
-* The share and wait figures of release 1.3 are not sign-off goals, because the sign-off takes figures from ``mre_tb`` only. It runs the two egress benches of release 1.3 in its coverage and mutants checks alone, not in its bench and gate-level checks and not at a release, so they are never run on a netlist. The figures are held only by the benches and by ``tests/cases/egress_share.sh fix``.
-* The release 1.3 egress share testbench no longer predicts the slice of each port at every edge. Port 1's choice is judged only through the counts and waits of the windows, and of the two ports only ``eg0`` is checked for taking one slice at two edges in a row with four loaded.
+* The egress turn rounds of ``mre_tb`` check ``eg0`` alone, while ``eg1`` is stalled. ``eg1`` alone is checked only by the egress share testbench (``eg0_stalled``).
+* The share and wait figures are not sign-off goals, because the sign-off takes figures from ``mre_tb`` only. It runs the two egress benches in its coverage and mutants checks alone, not in its bench and gate-level checks and not at a release, so they are never run on a netlist. The figures are held only by the benches and by ``tests/cases/egress_share.sh``.
+* The egress share testbench does not predict the slice of each port at every edge. Port 1's choice is judged only through the counts and waits of the windows, and of the two ports only ``eg0`` is checked for taking one slice at two edges in a row with four loaded.
 * While the loaded slices change (four to three, two, one and none in the spans, and in ``drain``), only ``eg0``'s bar, the number of ports that transfer, the slice order across the ports, the order and count of each slice's copies and a wait limit are checked, and no share.
-* The spans allow a wait of 3 cycles, one more than the interface's bound of 2 cycles for any loads. The patched RTL was seen to need it. In ``idle_start``, whose four lists end within four edges of each other, ``eg0`` takes its slice again once fewer than three slices stay loaded, ``eg1`` serves the others in turn, and the last of them waits 3 cycles (slice 3 with seed 1, and the same at every start). ``drain`` with seed 32 did the same. The interface's bound is not met there, and the bench does not fail on it.
+* The spans allow a wait of 3 cycles, one more than the interface's bound of 2 cycles for any loads. Release 1.3's RTL was seen to need it. In ``idle_start``, whose four lists end within four edges of each other, ``eg0`` takes its slice again once fewer than three slices stay loaded, ``eg1`` serves the others in turn, and the last of them waits 3 cycles (slice 3 with seed 1, and the same at every start). ``drain`` with seed 32 did the same. The interface's bound is not met there, and the bench does not fail on it.
 * The bench counts a slice as sure to stay loaded from the copies left in its list, not from the return entries in the spine, which it cannot see. This holds only for lists sent at full rate, as in every run.
 * ``one_loaded`` requires the copies on ``eg0``, where the interface says only that one port takes them.
-* ``drain`` runs with seeds 3 and 6 only, in ``tests/cases/egress_share.sh fix`` and in the fixed top's sign-off list since commit ``738aacd``. r24's sign-off ran the nine starts without them.
+* ``drain`` runs with seeds 3 and 6 only, in ``tests/cases/egress_share.sh`` and in the top's sign-off list (in the fixed top's since commit ``738aacd``). r24's sign-off ran the nine starts without them.
 * The egress rate testbench checks only the number of copies at each edge and the number that slice 2 sent. It checks no content, order, share or wait, and runs at spacings of 2, 3, 4 and 6 cycles only.
 * The egress turn rounds assume that the copies of slices 0 to 2 are waiting in the spine while each has more than 12 to go, because a slice builds one copy a cycle and ``eg0`` takes at most one a cycle from three slices. They cannot see the second copy that ``eg1`` holds behind the one it shows.
 * A window rewrite under traffic is predicted only where the descriptors in flight would be stale against the new window, so their own window updates cannot be told apart. The runs keep to that case.

@@ -49,14 +49,13 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: model tests, testbench, coverage and mutants through the sign-off, the slice through global placement with its equivalence check and on to its hand-off views, the top's synthesis, the early sign-off of both levels and the floorplan check, and on the fixed top's RTL the egress share testbenches, the egress power model's traces and the testbench, coverage and mutants through its sign-off. This is the test command that CI runs. |
+| `make ci` | The landing checks: model tests, testbench, coverage and mutants through the sign-off with the egress share and rate testbenches, the egress share test and the egress power model's traces, the slice through global placement with its equivalence check and on to its hand-off views, the top's synthesis, the early sign-off of both levels and the floorplan check. This is the test command that CI runs. |
 | `make test` | The reference model's tests. |
 | `make model` | The Murphi models of the anti-replay protocol (outside CI). |
-| `make egress` | The egress share fix: the patched RTL and testbench copies, the ECO on release 1.2's routed top and its GDS (`build/eco_egress`). |
-| `make handoff` | Both levels and the fixed top to GDS and their hand-off views (`doc/integration.rst`, section Hand-off views). |
-| `make handoff-readback` | Reads every hand-off view back in a fresh session at SS, TT and FF against the sign-off, the fixed top's included. |
-| `make egress-power-model` | The toggle model of the egress data path on release 1.2's RTL and the fixed RTL, held to the sign-off's activity of both tops, with every fair schedule's toggles and estimated spine power (`runs/r25-egress-power-bound.rst`). It reads the power checks of a `make signoff`. |
-| `make signoff` | Every level from its sources, the egress share fix on the routed top, the whole sign-off of the slice, release 1.2's top and the fixed top with `--record`, every own check on release 1.2's top and the same checks on the fixed top, and the hand-off views with their read-back. |
+| `make handoff` | Both levels to GDS and their hand-off views (`doc/integration.rst`, section Hand-off views). |
+| `make handoff-readback` | Reads every hand-off view of both levels back in a fresh session at SS, TT and FF against the sign-off. |
+| `make egress-power-model` | The toggle model of the egress data path on the RTL and on release 1.2's rule, rebuilt by reversing `scripts/egress_share_rule.patch` (`runs/r25-egress-power-bound.rst`). It reads the activity of `make idle-power`, and release 1.2's activity and power only from a build named by `EGRESS_MODEL_RELEASE`. |
+| `make signoff` | Every level from its sources, the whole sign-off of the slice and the top with `--record`, every own check and the egress share test, and the hand-off views with their read-back. |
 
 Make `build/` a link to a folder outside the checkout to keep results across a clean clone. A stage is redone only when the content of its inputs changes.
 
@@ -80,7 +79,7 @@ What each release closed is in `doc/releases.rst`. Open:
 - Release 1.3's egress rule is not the one that row C10 first proposed, which needed 146 gates, or 40 with nine more gate levels than the slack allows, against 69 to 92 spares within reach (`runs/r23-egress-share-eco.rst`). With three slices loaded one slice still gets 50% and the others 25% (row C11), a stalled `eg0` can hold copies of two slices (row C13), and while lists end a slice can wait 3 cycles once (`doc/interface.rst`, section Egress share).
 - The top's setup margin fell from +36.1 to +30.8 ps with the fix, on the paths from port 1's skid slice flags through the fix's masks into the egress arbiter. The flat run's fell from +24.0 to +22.9 ps on the same scan path as before (`scan_in[31]` into `u_slice3`), whose stages are unchanged: the input budget's reference register, the clock pin nearest the mean clock arrival, moved from `u_slice3/u_walker.context_group[0][5]` to `u_slice0/u_ingress.entries[3][18]`, whose late arrival is 1.1 ps later (r25). Its hold fell from +13.4 to +13.3 ps because the capture clock of `u_reg_core.cmd_wdata[0]` arrives 0.1 ps later at FF, on a leaf other than the one that clocks the fix's flops; how that 0.1 ps arises was not traced.
 - The engine's full-load standard-cell power is 28.383 mW (r24), 0.762 mW above release 1.2's 27.621 mW, where the target allows the fix's own 6.5 uW. Three attempts miss it (`runs/r25-egress-power-bound.rst`): release 1.3's rule as measured, every other fair schedule with fixed port places, and the best port assignment at each edge with every copy known in advance, which is not buildable and still gives about 28.35 mW by a toggle model held to the sign-off's activity. What limits it is the share target itself. Giving each of four loaded slices 25% with a wait of 2 cycles makes each port carry a different slice's copy at every edge, and copies of two lists differ in about twice as many bits as two copies of one list. The idle power is 1.9 uW above r22's plus the fix's cells, 1.4 uW of it in the clock leaf buffer that now drives the fix's four flops. The requirement's 29.78 mW and the idle ratio, 4.8%, are met.
-- The share figures are held by the egress share testbench itself and by `tests/cases/egress_share.sh fix`, not by sign-off goals, because the sign-off takes figures only from the design's own testbench.
+- The share figures are held by the egress share testbench itself and by `tests/cases/egress_share.sh`, not by sign-off goals, because the sign-off takes figures only from the design's own testbench.
 - The ECO stage measures a spare's reach from the centre of the pins that it joins (at most 20.8 um). Gates of the fix that join return counters of slices far apart have pins up to 88.7 um from their spare.
 - The equivalence proof of release 1.1 covers the five spine modules one by one with `scan_en` at 0, not the whole top. The wiring of `scan_en` rests on the testbench and the scan shift check.
 - Every corner's SPEF is the same extraction, so the read-back cannot detect a wrong corner's SPEF, and each LEF is checked for its outline and pins only.
