@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # Core clock
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -30,3 +30,7 @@ set_input_delay {*}$spine -max 400 $inputs
 set_input_delay {*}$spine -min 20 $inputs
 set_output_delay {*}$spine -max 400 [all_outputs]
 set_output_delay {*}$spine -min 0 [all_outputs]
+
+# Reset, wake and scan enable feed the root clock gate, whose enable is checked against the gate's own early clock.
+# The spine drives them from registers beside the slice, so they get a tighter budget than the data ports.
+set_input_delay {*}$spine -max 250 [get_ports {rst_n wake scan_en}]

@@ -3,7 +3,7 @@
 set_units -time ps -capacitance fF
 
 # Core clock
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -78,10 +78,10 @@ set_output_delay {*}$register_edge -min 0 [get_ports {scan_out[36]}]
 
 # Crossings between reg_clk and clk
 # Bound the request, done and held address and data to one core period and cut their hold checks, because the two clocks are asynchronous and each crossing is synchronised or held stable by the handshake.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Bound the read data and the done level on their way back for the same reason.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Asynchronous inputs
@@ -89,8 +89,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$register_edge 0 [get_ports reg_rst_n]
 # Bound both resets to one core period and cut their hold checks, because each is asserted asynchronously and released through its own synchroniser.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # Bound the sensor alarm to one core period from the sensor pin, which starts the path itself, and cut its hold check, because the alarm changes at any time and enters through a synchroniser.
-set_max_delay 941 -ignore_clock_latency -from [get_pins u_sensor/ALARM]
+set_max_delay 833 -ignore_clock_latency -from [get_pins u_sensor/ALARM]
 set_false_path -hold -from [get_pins u_sensor/ALARM]

@@ -2,6 +2,11 @@
 include = ["signoff/mre_slice.limits.toml", "flow/slice/feeds.toml"]
 design = "designs/mre_slice.json"
 
+# The 1.2 GHz grade: the core clock's period as the sign-off records it
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
 [files]
 synth = "build/mre_slice/synth.v"
 def = "build/mre_slice/final.def"
@@ -37,6 +42,14 @@ plusargs = ["+seed=7", "+seed=2"]
 timescale = "1ns/1ps"
 
 # Slice port budgets, derived in the plan, section Floorplan
+# Reset, wake and scan enable feed the root clock gate and come from spine registers beside the slice.
+[[timing.port]]
+name = ["rst_n", "wake", "scan_en"]
+modes = ["func"]
+input_ns = [0.02, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

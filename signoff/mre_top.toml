@@ -2,6 +2,11 @@
 include = ["signoff/mre_top.limits.toml", "flow/top/bumps.toml"]
 design = "designs/mre_top.json"
 
+# The 1.2 GHz grade: the core clock's period as the sign-off records it
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
 [files]
 synth = "build/mre_top/synth.v"
 def = "build/mre_top/final.def"
@@ -49,9 +54,9 @@ lib = { slow = "build/mre_slice/handoff/mre_slice_slow.lib", typical = "build/mr
 [[extra_bench]]
 top = "egress_share_tb"
 files = ["tb/egress_share_tb.sv"]
-plusargs = ["+test=idle_start +seed=1", "+test=idle_start +seed=4", "+test=stalled_start +seed=2", "+test=handover +seed=3",
-            "+test=three_loaded +seed=1", "+test=two_loaded +seed=2", "+test=one_loaded +seed=3", "+test=drain +seed=3",
-            "+test=drain +seed=6", "+test=eg0_stalled +seed=1", "+test=eg1_stalled +seed=2"]
+plusargs = ["+test=idle_start +seed=1 +period_ns=0.833", "+test=idle_start +seed=4 +period_ns=0.833", "+test=stalled_start +seed=2 +period_ns=0.833", "+test=handover +seed=3 +period_ns=0.833",
+            "+test=three_loaded +seed=1 +period_ns=0.833", "+test=two_loaded +seed=2 +period_ns=0.833", "+test=one_loaded +seed=3 +period_ns=0.833", "+test=drain +seed=3 +period_ns=0.833",
+            "+test=drain +seed=6 +period_ns=0.833", "+test=eg0_stalled +seed=1 +period_ns=0.833", "+test=eg1_stalled +seed=2 +period_ns=0.833"]
 timescale = "1ns/1ps"
 
 # Egress rate with two long lists and a third slice that sends one copy every few cycles, so that the number of loaded
@@ -59,7 +64,7 @@ timescale = "1ns/1ps"
 [[extra_bench]]
 top = "egress_rate_tb"
 files = ["tb/egress_rate_tb.sv"]
-plusargs = ["+spacing=2", "+spacing=3", "+spacing=4", "+spacing=6"]
+plusargs = ["+spacing=2 +period_ns=0.833", "+spacing=3 +period_ns=0.833", "+spacing=4 +period_ns=0.833", "+spacing=6 +period_ns=0.833"]
 timescale = "1ns/1ps"
 
 # Soak run of the locked testbench with one more seed: with the fair egress rule the soak runs of the design's own bench
@@ -69,7 +74,7 @@ timescale = "1ns/1ps"
 top = "mre_tb"
 files = ["tb/mre_ref_pkg.sv", "tb/mre_ref_model.sv", "tb/mre_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=soak +seed=6"]
+plusargs = ["+test=soak +seed=6 +period_ns=0.833"]
 timescale = "1ns/1ps"
 
 [[inserted]]

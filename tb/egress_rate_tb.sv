@@ -7,7 +7,7 @@ module egress_rate_tb;
   localparam int LIST_LONG = 2000;
   localparam int TAG_BASE = 16'h5a00;
 
-  real period_ns = 0.941;
+  real period_ns = 0.833;
   real drive_ns;
   int spacing;
   int stream_length;
@@ -172,6 +172,7 @@ module egress_rate_tb;
     int window;
     int copies;
     int short_edges;
+    void'($value$plusargs("period_ns=%f", period_ns));
     drive_ns = 0.2 * period_ns;
     if (!$value$plusargs("spacing=%d", spacing)) begin
       spacing = 3;

@@ -100,7 +100,7 @@ module egress_share_tb;
       test_name = "idle_start";
     end
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 0.941;
+      period_ns = 0.833;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;

@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "reg_clk",
@@ -65,18 +65,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=replay",
-      "+test=order",
-      "+test=backpressure",
-      "+test=registers",
-      "+test=full_group",
-      "+test=resets",
-      "+test=sensor",
-      "+test=model_cases",
-      "+test=soak +seed=2",
-      "+test=soak +seed=3"
+      "+test=workload +period_ns=0.833",
+      "+test=latency +period_ns=0.833",
+      "+test=replay +period_ns=0.833",
+      "+test=order +period_ns=0.833",
+      "+test=backpressure +period_ns=0.833",
+      "+test=registers +period_ns=0.833",
+      "+test=full_group +period_ns=0.833",
+      "+test=resets +period_ns=0.833",
+      "+test=sensor +period_ns=0.833",
+      "+test=model_cases +period_ns=0.833",
+      "+test=soak +seed=2 +period_ns=0.833",
+      "+test=soak +seed=3 +period_ns=0.833"
     ],
     "timescale": "1ns/1ps"
   },
