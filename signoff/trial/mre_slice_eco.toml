@@ -2,6 +2,11 @@
 include = ["signoff/mre_slice.limits.toml", "flow/slice/feeds.toml"]
 design = "designs/trial/mre_slice_eco.json"
 
+# The 1.2 GHz grade: the core clock's period as the sign-off records it
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
 [files]
 synth = "build/eco_trial_slice/synth.v"
 def = "build/eco_trial_slice/final.def"
@@ -42,6 +47,13 @@ plusargs = ["+seed=7", "+seed=2"]
 timescale = "1ns/1ps"
 
 # Slice port budgets, derived in the plan, section Floorplan
+[[timing.port]]
+name = ["rst_n", "wake", "scan_en"]
+modes = ["func"]
+input_ns = [0.02, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

@@ -2,6 +2,11 @@
 include = ["signoff/mre_top.limits.toml", "flow/top/bumps.toml"]
 design = "designs/trial/mre_top_eco.json"
 
+# The 1.2 GHz grade: the core clock's period as the sign-off records it
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
 [files]
 synth = "build/eco_trial_top/synth.v"
 def = "build/eco_trial_top/final.def"
