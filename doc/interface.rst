@@ -20,7 +20,7 @@ Top ports
      - in
      - 1
      -
-     - core clock, 1.0625 GHz (941 ps)
+     - core clock, 1.2 GHz (833 ps)
    * - ``rst_n``
      - in
      - 1
@@ -462,7 +462,7 @@ The sensor ``tsensor`` (instance ``u_sensor``) measures the die temperature. It 
      - supply
      - 0.6 mA from ``VDD``, on M5
 
-The engine launches ``REQ`` and captures ``DATA`` and ``DONE`` on the falling edge of ``sns_clk``, half a period (7.5 ns) away from the sensor's own edge. ``REQ`` is high for one ``sns_clk`` period for each conversion. A conversion takes five to seven ``sns_clk`` periods from the register write to reading valid.
+The engine launches ``REQ`` and captures ``DATA`` and ``DONE`` on the falling edge of ``sns_clk``, half a period (6.7 ns) away from the sensor's own edge. ``REQ`` is high for one ``sns_clk`` period for each conversion. A conversion takes five to seven ``sns_clk`` periods from the register write to reading valid.
 
 Test
 ----

@@ -1,7 +1,7 @@
 Moundbuilder-MRE plan
 =====================
 
-Moundbuilder-MRE is the multicast replication engine of the carrier router chip. It takes one 256-bit packet descriptor a cycle from the forwarding pipeline, checks the sender's anti-replay window, walks the group's receiver list and sends one 256-bit copy descriptor for each receiver, with the receiver's outer IPv6 header built from a template. Packet data never enters the engine. The engine is built in ASAP7 at 1.0625 GHz (941 ps) and signed off at SS, 0.63 V and 100 C with on-chip variation, with hold also checked at FF.
+Moundbuilder-MRE is the multicast replication engine of the carrier router chip. It takes one 256-bit packet descriptor a cycle from the forwarding pipeline, checks the sender's anti-replay window, walks the group's receiver list and sends one 256-bit copy descriptor for each receiver, with the receiver's outer IPv6 header built from a template. Packet data never enters the engine. The engine is built in ASAP7 at 1.2 GHz (833 ps) and signed off at SS, 0.63 V and 100 C with on-chip variation, with hold also checked at FF.
 
 The engine is a spine and four identical slices. The spine hashes each descriptor's group to one slice, carries the descriptor to it and merges the copies of the four slices onto two egress ports. A slice holds the tables of the groups that hash to it and does all the work of a group. The slice is hardened once as ``mre_slice`` and placed four times in ``mre_top``. The engine holds about 120,000 placed cells, 32 SRAM macros and the on-die temperature sensor ``tsensor``.
 
@@ -104,7 +104,7 @@ The walker registers each following node's next pointer in its list context in t
    * - Item
      - ps
    * - clock period
-     - 941
+     - 833
    * - node SRAM access, 218 ps with the 10% derate for typical-only views
      - 240
    * - SRAM address setup
@@ -112,9 +112,9 @@ The walker registers each following node's next pointer in its list context in t
    * - setup uncertainty
      - 28
    * - left for the muxes, the fan-out and their wires
-     - 941 - 240 - 50 - 28 = 623
+     - 833 - 240 - 50 - 28 = 515
 
-The logic and wires in those 623 ps carry the 5% OCV derate, so they may take about 623 / 1.05 = 593 ps before the derate. These figures rest on the typical-only SRAM views and are estimates. The banks stand round the walker with their pin edges facing it, so the fan-out wire stays short (see Floorplan).
+The logic and wires in those 515 ps carry the 5% OCV derate, so they may take about 515 / 1.05 = 490 ps before the derate. These figures rest on the typical-only SRAM views and are estimates. The banks stand round the walker with their pin edges facing it, so the fan-out wire stays short (see Floorplan).
 
 Memories
 --------
@@ -220,7 +220,7 @@ Clocking
      - Domain
    * - ``clk``
      - port ``clk``
-     - 941 ps
+     - 833 ps
      - 10 ns
      - 8 / 28 ps
      - spine and slices
@@ -232,7 +232,7 @@ Clocking
      - register port front end, asynchronous to ``clk``
    * - ``sns_clk``
      - generated, ``clk`` divided by 16
-     - 16 x 941 = 15,056 ps
+     - 16 x 833 = 13,328 ps
      - not defined (``clk`` is selected)
      - 8 / 28 ps
      - sensor interface
@@ -242,7 +242,7 @@ The divider is a counter in the spine, clocked by ``clk`` and held while the cor
 Sensor interface
 ~~~~~~~~~~~~~~~~
 
-The sensor's timing is known only as its latest output time (2.5 ns after its rising edge) and its ``REQ`` setup (1 ns). Its earliest output time and its ``REQ`` hold are not known. The specification's rule is that the engine launches ``REQ`` and captures ``DATA`` and ``DONE`` on the falling edge of ``sns_clk``. The divider toggles its output every 8 ``clk`` cycles, so ``sns_clk`` has a duty cycle of exactly 50% and its falling edge lies 8 x 941 = 7,528 ps from the sensor's rising edge.
+The sensor's timing is known only as its latest output time (2.5 ns after its rising edge) and its ``REQ`` setup (1 ns). Its earliest output time and its ``REQ`` hold are not known. The specification's rule is that the engine launches ``REQ`` and captures ``DATA`` and ``DONE`` on the falling edge of ``sns_clk``. The divider toggles its output every 8 ``clk`` cycles, so ``sns_clk`` has a duty cycle of exactly 50% and its falling edge lies 8 x 833 = 6,664 ps from the sensor's rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -250,15 +250,15 @@ The sensor's timing is known only as its latest output time (2.5 ns after its ri
    * - Check
      - Margin before the engine's delays
    * - ``REQ`` setup at the sensor
-     - 7,528 - 1,000 - 28 = 6,500 ps, less the launch flop and wire
+     - 6,664 - 1,000 - 28 = 5,636 ps, less the launch flop and wire
    * - ``REQ`` hold at the sensor
-     - 7,528 - 8 = 7,520 ps, whatever hold the sensor needs below that
+     - 6,664 - 8 = 6,656 ps, whatever hold the sensor needs below that
    * - ``DATA`` and ``DONE`` setup at the engine
-     - 7,528 - 2,500 - 28 = 5,000 ps, less wire and flop setup
+     - 6,664 - 2,500 - 28 = 4,136 ps, less wire and flop setup
    * - ``DATA`` and ``DONE`` hold at the engine
-     - 7,528 - 8 = 7,520 ps, even if the outputs change at once after the edge
+     - 6,664 - 8 = 6,656 ps, even if the outputs change at once after the edge
 
-Any earliest output time and any ``REQ`` hold up to about 7.5 ns is therefore met, so neither unstated value matters. The sensor's Liberty views use 0 ns for both.
+Any earliest output time and any ``REQ`` hold up to about 6.6 ns is therefore met, so neither unstated value matters. The sensor's Liberty views use 0 ns for both.
 
 Slice clock gate
 ~~~~~~~~~~~~~~~~
@@ -422,7 +422,7 @@ The reset pipeline and the slices need 4 cycles. The length is set by the sensor
      - ``reg_clk`` cycles
    * - front-end synchroniser, which asserts at once, and the request level falling
      - 1
-   * - core seeing the request level fall and lowering its done level (two ``clk`` stages and one more edge, 3 x 941 ps, within one ``reg_clk`` cycle)
+   * - core seeing the request level fall and lowering its done level (two ``clk`` stages and one more edge, 3 x 833 ps, within one ``reg_clk`` cycle)
      - 1
    * - done and core-busy levels through their two-stage synchronisers
      - 2
@@ -595,16 +595,22 @@ Port delays count from the mean clock arrival at the block's registers, so the c
      - ``shift``
      - 40% of the period
      - 40% of the period
-   * - slice ports (``mre_slice``)
+   * - slice ports (``mre_slice``) but the three below
      - ``func``
      - 400 ps
      - 400 ps
+   * - slice ``rst_n``, ``wake``, ``scan_en``
+     - ``func``
+     - 250 ps
+     -
 
-Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF. Each input register on ``in_*`` and ``eg*_ready`` is a skid buffer, so ``in_ready`` and both ``eg*_valid`` come straight from registers. A top input then has 941 - 425 - 28 = 488 ps to its first register, less setup, and an output has 941 - 470 - 28 = 443 ps from the clock.
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF. Each input register on ``in_*`` and ``eg*_ready`` is a skid buffer, so ``in_ready`` and both ``eg*_valid`` come straight from registers. A top input then has 833 - 425 - 28 = 380 ps to its first register, less setup, and an output has 833 - 470 - 28 = 335 ps from the clock. The budgets are absolute, so they take a larger share of the 1.2 GHz cycle than of the 941 ps cycle of release 1.3.
 
-The slice budgets come from the top floorplan. Slice inputs go to registers near the pin edge and slice outputs come from them, so the slice needs far less than its 941 - 400 - 28 = 513 ps. The spine registers at the other end of each slice link (E2 and the return register) stand beside the slice's pins, so the top's 400 ps hold a clock-to-output and a short wire. The long wires run between spine registers, from E1 at the spine's middle up to about 160 um to the farthest upper-slice pins, with a full cycle for them. The flat timing run checks every path across the boundary with extracted parasitics.
+The slice budgets come from the top floorplan. Slice inputs go to registers near the pin edge and slice outputs come from them, so the slice needs far less than its 833 - 400 - 28 = 405 ps. The spine registers at the other end of each slice link (E2 and the return register) stand beside the slice's pins, so the top's 400 ps hold a clock-to-output and a short wire. The long wires run between spine registers, from E1 at the spine's middle up to about 160 um to the farthest upper-slice pins, with a full cycle for them. The flat timing run checks every path across the boundary with extracted parasitics.
 
-Each crossing between ``clk`` and ``reg_clk`` and each asynchronous input (``rst_n``, ``reg_rst_n`` and the sensor's ``ALARM``) is bounded by ``set_max_delay`` of at most 941 ps, with its hold check cut. The sensor's Liberty views give 2.5 ns as the latest clock-to-output and 1 ns of setup on ``REQ``.
+The slice's ``rst_n``, ``wake`` and ``scan_en`` feed its root clock gate, whose enable is checked against the gate's own clock, about 40 ps behind the slice's clock pin, while the budgets count from the registers' mean arrival, 290 to 350 ps behind it. A 400 ps budget left under 30 ps for the port buffer and the enable's OR at 833 ps (run r26). The spine drives these three from registers beside the slice (on release 1.3's layout at 833 ps, ``rst_n`` arrives within 134 ps of the mean and ``wake`` within 227 ps), so their budget is 250 ps. ``scan_en`` is constant in ``func`` at the top.
+
+Each crossing between ``clk`` and ``reg_clk`` and each asynchronous input (``rst_n``, ``reg_rst_n`` and the sensor's ``ALARM``) is bounded by ``set_max_delay`` of one core period (833 ps), with its hold check cut. The sensor's Liberty views give 2.5 ns as the latest clock-to-output and 1 ns of setup on ``REQ``.
 
 Timing runs from the first placement on include scan flops, clock gates, the uncertainties and 5% OCV. SRAM arcs are derated by 10% instead, because their views are typical only. The OCV derate covers random process variation of path delay, which is discussed in AVATAR: NN-Assisted Variation Aware Timing Analysis and Reporting for Hardware Trojan Detection, section III.B.
 
@@ -761,6 +767,8 @@ Test
 Scan uses ASAP7's ``SDFH`` flops. They are swapped in after the floorplan and stitched by location after the first global placement. A slice has 8 chains of balanced length, each on a top-level scan port of its own. The spine has separate chains for each functional clock, four on ``clk`` and one on ``reg_clk``, 4 x 8 + 4 + 1 = 37 in all. The sensor interface runs on ``clk`` in ``shift`` through the clock mux, so its flops are in ``clk`` chains.
 
 No chain ends on a synchroniser's first stage. That flop must drive only its second stage, to keep the most time for a metastable state to resolve. The chain order and the port numbering are in the interface specification, section Test.
+
+The spine gates each slice chain's scan input and its scan output with ``scan_en``. In ``func`` no flop selects its scan input and no slice chain carries data that the chip reads, so with ``scan_en`` at 0 the timer sees constants at both ends and the 32 slice chains need no exception. Without the gates those paths would be timed at the core's 425 and 470 ps port budgets across the die (``scan_in[31]`` into ``u_slice3`` was 85 ps short at 833 ps, run r26). The spine's own chains start and end in the spine beside the west edge and keep their direct ports.
 
 A scan shift simulation runs a pattern through every chain of the routed netlists.
 

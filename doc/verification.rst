@@ -36,7 +36,7 @@ You build the bench once and choose the run with ``+test``:
 .. code-block:: sh
 
    verilator --binary --timing -Wno-fatal -j 3 --top-module mre_tb -f tb/mre_tb.f -Mdir build/tb/obj
-   build/tb/obj/Vmre_tb +test=workload +period_ns=0.941
+   build/tb/obj/Vmre_tb +test=workload +period_ns=0.833
 
 The file list names the kit's sequential, inverter and AND-OR cell models through ``$FLOW_HOME``, because the clock gate and the sensor clock mux are kit cells. The same list runs in the project's simulator (see ``tools/``). The twelve runs take about 10 s together in Verilator (10.4 s of run time in the bench check of ``signoff run signoff/mre_top.toml --only design,bench``, which passed 16 of 16 items).
 
@@ -54,7 +54,7 @@ The file list names the kit's sequential, inverter and AND-OR cell models throug
      - seed of every random choice (tables, traffic, ready patterns)
    * - ``+period_ns=P``
      - 0.941
-     - ``clk`` period. ``reg_clk`` is always 5 ns with a phase offset of 1.37 ns
+     - ``clk`` period. Every sign-off run and CI pass 0.833, the 1.2 GHz grade. ``reg_clk`` is always 5 ns with a phase offset of 1.37 ns
    * - ``+queue_ahead=N``
      - 6
      - short lists queued ahead of the descriptor in MC4
