@@ -38,6 +38,9 @@ set_design_rules -same_polarity
 
 # Gate the clocks of wide enabled registers
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+if {[info exists ::env(SYNTH_UNGATED)] && $::env(SYNTH_UNGATED) ne ""} {
+  set_clock_gating -except $::env(SYNTH_UNGATED)
+}
 
 # Read the design and its functional constraints
 set blackboxes [expr {[info exists ::env(SYNTH_BLACKBOX)] ? $::env(SYNTH_BLACKBOX) : {}}]
