@@ -259,6 +259,23 @@ set expected 0
 foreach inst [$scan_block getInsts] {
   if {[regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} { incr expected }
 }
+
+# Count the gates that hold a block's chain ports at 0 outside shift mode as sinks too
+set port_gates 0
+foreach sink $sinks {
+  set inst [[lindex $sink 0] getInst]
+  if {![string match AND* [[$inst getMaster] getName]]} continue
+  set out [[$inst findITerm Y] getNet]
+  if {$out eq "NULL"} continue
+  set to_port 0
+  foreach bterm [$out getBTerms] { if {[string match scan_out* [$bterm getName]]} { set to_port 1 } }
+  foreach iterm [$out getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} { set to_port 1 }
+  }
+  incr port_gates $to_port
+}
+puts "scan stitch: $port_gates gates on the chain ports of hardened blocks"
+incr expected $port_gates
 if {$expected != [llength $sinks]} { error "scan stitch: $expected scan flops and clock gates, but [llength $sinks] reach the scan enable through buffers" }
 set level 0
 while {[llength $sinks] > $scan_fanout} {

@@ -62,11 +62,15 @@ $(TOP_STAMPS)/%.sum: $$(TOP_INPUTS_$$*) FORCE
 	@{ echo "$(SYNTH_VERSION) $(PNR_VERSION)"; sha256sum $(TOP_INPUTS_$*) $(TOP_VIEWS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: inputs of $* changed"; fi
 
+# Keep the data enables of the egress descriptor registers as multiplexers, because their own clock gates sit
+# before them and a second gate would delay the launch of the egress outputs
+TOP_UNGATED := u_egress.u_port*.main_desc* u_egress.u_port*.skid_desc*
+
 # Synthesis of the spine at the slow corner, slices and sensor as macros
 $(TOP)/synth.v: $(TOP_STAMPS)/synth.sum
 	@mkdir -p $(TOP_LOGS)
 	SYNTH_TOP=mre_top SYNTH_OUT=$(TOP) SYNTH_SDC=constraints/mre_top.func.sdc \
-	  SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOX="mre_slice tsensor" \
+	  SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOX="mre_slice tsensor" SYNTH_UNGATED="$(TOP_UNGATED)" \
 	  SYNTH_BLOCK_LIBS="views/tsensor_ss.lib $(filter %_slow.lib,$(TOP_SLICE_LIBS))" \
 	  THREADS=$(THREADS) $(SYNTH_RUN) > $(TOP_LOGS)/1_synth.log 2>&1 \
 	  || { tail -n 30 $(TOP_LOGS)/1_synth.log; exit 1; }

@@ -107,8 +107,23 @@ def parse_def(path):
     return {"die": die, "rows": rows, "row_boxes": row_boxes, "components": components, "pins": pins, "nets": nets}
 
 
-def next_in_chain(design, pin_net, masters, net, port):
-    """Find the scan input or scan port that a net reaches through repeaters."""
+def scan_enable_nets(design, pin_net, masters):
+    """Nets that the scan enable port drives through buffers."""
+    found = set()
+    frontier = [pin_net.get(("PIN", "scan_en"))]
+    while frontier:
+        current = frontier.pop()
+        if current is None or current in found:
+            continue
+        found.add(current)
+        for comp, pin in design["nets"][current]:
+            if pin == "A" and re.match(r"(BUF|HB)", masters.get(comp, "")):
+                frontier.append(pin_net.get((comp, "Y")))
+    return found
+
+
+def next_in_chain(design, pin_net, masters, net, port, enables=frozenset()):
+    """Find the scan input or scan port that a net reaches through repeaters and scan enable gates."""
     frontier = [net]
     visited = set()
     while frontier:
@@ -129,6 +144,11 @@ def next_in_chain(design, pin_net, masters, net, port):
                 output = pin_net.get((comp, "Y"))
                 if output is not None:
                     frontier.append(output)
+            if pin in ("A", "B") and re.match(r"AND2x", masters.get(comp, "")):
+                other = pin_net.get((comp, "B" if pin == "A" else "A"))
+                output = pin_net.get((comp, "Y"))
+                if other in enables and current not in enables and output is not None:
+                    frontier.append(output)
     return None
 
 
@@ -138,6 +158,7 @@ def trace_chains(design, chain_count):
         for comp, pin in connections:
             pin_net[(comp, pin)] = net
     masters = {name: comp["master"] for name, comp in design["components"].items()}
+    enables = scan_enable_nets(design, pin_net, masters)
     chains = []
     for index in range(chain_count):
         port = "scan_out[%d]" % index
@@ -148,7 +169,7 @@ def trace_chains(design, chain_count):
         seen = set()
         while net is not None and net not in seen:
             seen.add(net)
-            found = next_in_chain(design, pin_net, masters, net, port)
+            found = next_in_chain(design, pin_net, masters, net, port, enables)
             if found is None:
                 break
             kind, item = found

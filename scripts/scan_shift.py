@@ -105,6 +105,23 @@ class Level:
         return bits[len(bits) - 1 - index]
 
 
+# Tell whether a net is the scan enable port, through buffers
+def on_scan_enable(level, net):
+    for _ in range(1000):
+        if net == "scan_en":
+            return True
+        if net in level.aliases:
+            net = level.aliases[net]
+            continue
+        if net not in level.drivers:
+            return False
+        cell, instance, pin, index = level.drivers[net]
+        if not re.match(r"^(BUF|HB\d)", cell):
+            return False
+        net = level.connection(instance, "A")
+    return False
+
+
 # Walk back from a scan output to its scan input, counting flops and inversions
 def trace_chain(level, end_net, start_net, blocks, chain_name):
     length = 0
@@ -137,6 +154,13 @@ def trace_chain(level, end_net, start_net, blocks, chain_name):
         elif re.match(r"^(INV|CKINV)", cell):
             parity ^= 1
             net = level.connection(instance, "A")
+        elif re.match(r"^AND2x", cell):
+            # Pass a gate that holds a block's chain port at 0 outside shift mode
+            inputs = [level.connection(instance, "A"), level.connection(instance, "B")]
+            enables = [on_scan_enable(level, bit) for bit in inputs]
+            if enables.count(True) != 1:
+                raise TraceError("%s passes through %s (%s), which is no scan enable gate" % (chain_name, instance, cell))
+            net = inputs[enables.index(False)]
         elif re.match(r"^SDF[HL]x", cell) and pin == "QN":
             length += 1
             parity ^= 1

@@ -180,8 +180,8 @@ set sram_clock_step 20
 set sram_clock_lead 80
 set sram_clock_stages 12
 
-# Timing repair after the tree, with a hold margin for the flat run across both levels
-set setup_margin 10
+# Timing repair after the tree, with margins for the flat run across both levels
+set setup_margin 20
 set hold_margin 10
 
 # Routing, started in detail only from a global route without overflow and within this slack at SS

@@ -189,7 +189,6 @@ report_slice_clocks cts
 # Read the constraints again with the tree built, so that the port budgets count from the mean arrival at the flops
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
-free_scan_enable
 estimate_parasitics -placement
 puts "cts: after the tree"
 report_worst_slack -max -digits 1

@@ -48,6 +48,7 @@ proc load_timing {sdc} {
 }
 
 # Read a database behind the tree, with the port budgets against the tree's mean arrival
+# The scan enable stays at 0 as in the sign-off's func mode, because hold on the shift paths is repaired in shift mode.
 proc load_built {odb} {
   global sdc_func signal_layers
   load_libraries
@@ -55,13 +56,7 @@ proc load_built {odb} {
   set ::clock_tree_built 1
   load_timing $sdc_func
   set_propagated_clock [all_clocks]
-  free_scan_enable
   set_routing_layers -signal $signal_layers -clock $signal_layers
-}
-
-# Leave the scan enable free, so that repair also sees the shift paths into the scan inputs
-proc free_scan_enable {} {
-  unset_case_analysis [get_ports scan_en]
 }
 
 # Set the sensor clock's source latency by hand, from its arrival at the mux output at one corner
@@ -91,7 +86,6 @@ proc load_func_timing {} {
   unset_disable_timing -from B2 -to Y [get_cells u_sensor_clock_mux.u_mux]
   read_sdc $sdc_func
   set_propagated_clock [all_clocks]
-  free_scan_enable
 }
 
 # Extract the routed wires and time with them, through a SPEF file as the sign-off does
@@ -317,8 +311,10 @@ set clock_delay_step 20
 set clock_delay_stages 16
 set small_clock_registers 10
 
-# Timing repair after the tree, with a hold margin for the flat run across both levels
-set setup_margin 10
+# Timing repair after the tree, with margins for the flat run across both levels
+# The flat run counts the port budgets from the whole engine's mean clock arrival, which lies behind the slices'
+# deeper trees, and read the egress outputs 40 to 70 ps lower than this level's own timer at 833 ps (run r27).
+set setup_margin 25
 set hold_margin 10
 
 # Routing on M2 to M7, started in detail only from a global route without overflow and within this slack at SS
