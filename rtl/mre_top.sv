@@ -91,6 +91,8 @@ module mre_top
   logic [11:0]               sensor_data;
   logic                      sensor_done;
   logic                      sensor_alarm;
+  logic [4*SLICE_CHAINS-1:0] slice_scan_in;
+  logic [4*SLICE_CHAINS-1:0] slice_scan_out;
 
   // Resets
   mre_spine_reset u_reset (
@@ -284,8 +286,8 @@ module mre_top
     .cfg_rdata (cfg_rdata[0]),
     .busy      (slice_busy[0]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[7:0]),
-    .scan_out  (scan_out[7:0])
+    .scan_in   (slice_scan_in[7:0]),
+    .scan_out  (slice_scan_out[7:0])
   );
 
   mre_slice u_slice1 (
@@ -306,8 +308,8 @@ module mre_top
     .cfg_rdata (cfg_rdata[1]),
     .busy      (slice_busy[1]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[15:8]),
-    .scan_out  (scan_out[15:8])
+    .scan_in   (slice_scan_in[15:8]),
+    .scan_out  (slice_scan_out[15:8])
   );
 
   mre_slice u_slice2 (
@@ -328,8 +330,8 @@ module mre_top
     .cfg_rdata (cfg_rdata[2]),
     .busy      (slice_busy[2]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[23:16]),
-    .scan_out  (scan_out[23:16])
+    .scan_in   (slice_scan_in[23:16]),
+    .scan_out  (slice_scan_out[23:16])
   );
 
   mre_slice u_slice3 (
@@ -350,9 +352,15 @@ module mre_top
     .cfg_rdata (cfg_rdata[3]),
     .busy      (slice_busy[3]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[31:24]),
-    .scan_out  (scan_out[31:24])
+    .scan_in   (slice_scan_in[31:24]),
+    .scan_out  (slice_scan_out[31:24])
   );
+
+  // Gate the slice chains with the scan enable
+  // In func no flop selects its scan input and no slice chain carries data that the chip reads, so the
+  // timer then sees constants at both ends rather than paths at the core's port budgets.
+  assign slice_scan_in = scan_in[4*SLICE_CHAINS-1:0] & {4*SLICE_CHAINS{scan_en}};
+  assign scan_out[4*SLICE_CHAINS-1:0] = slice_scan_out & {4*SLICE_CHAINS{scan_en}};
 
   // Spine chains are stitched after placement
   assign scan_out[SCAN_CHAINS-1:4*SLICE_CHAINS] = '0;

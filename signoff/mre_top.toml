@@ -61,6 +61,13 @@ timescale = "1ns/1ps"
 
 # Egress rate with two long lists and a third slice that sends one copy every few cycles, so that the number of loaded
 # slices changes often: two copies at every edge
+# Scan port gates of the slice chains in both modes, which no functional bench drives
+[[extra_bench]]
+top = "scan_port_tb"
+files = ["tb/scan_port_tb.sv"]
+plusargs = ["+seed=1 +period_ns=0.833"]
+timescale = "1ns/1ps"
+
 [[extra_bench]]
 top = "egress_rate_tb"
 files = ["tb/egress_rate_tb.sv"]

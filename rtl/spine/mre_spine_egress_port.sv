@@ -67,9 +67,11 @@ module mre_spine_egress_port
     end
   end
 
-  // Clock the copy registers only when they load
-  assign main_load = move && (skid_valid || load);
-  assign skid_load = !move && load;
+  // Clock the copy registers only when they may load
+  // The gates open on registered state and the arbiter's grant alone, because a gate's enable is due before its early
+  // clock and the raw ready arrives too late for that. The ready then steers the registers as a data enable.
+  assign main_load = skid_valid || load;
+  assign skid_load = main_valid && load;
 
   mre_clock_gate u_clock_gate_main (
     .clk         (clk),
@@ -86,11 +88,15 @@ module mre_spine_egress_port
   );
 
   always_ff @(posedge main_clk) begin
-    main_desc <= skid_valid ? skid_desc : load_desc;
+    if (move) begin
+      main_desc <= skid_valid ? skid_desc : load_desc;
+    end
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_desc <= load_desc;
+    if (!move) begin
+      skid_desc <= load_desc;
+    end
   end
 
   // Report slices with a copy still waiting here
