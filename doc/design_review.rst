@@ -1,7 +1,7 @@
 Moundbuilder-MRE design review
 ==============================
 
-Before design work started, the plan was reviewed against the requirements and the specification's limits, independently of its writing. Each finding was worked through as a concrete case and kept only if the case fails. Rows R1 to R13 are those findings. Rows C1 to C9 were found later by working further cases through the plan, and were reviewed in the same way. Row C10 was found on the release 1.1 design and is fixed in release 1.3. Rows C11 to C13 were found by reviewing release 1.3's change to the egress merge, independently of its writing, with the requirements, the interface and the change, by working loads of one to four slices, stalls, slices that become loaded or run empty, and resets through it. Every row gives the outcome in this design and the test or run that covers it. The testbench runs are described in :doc:`verification` and the models in :doc:`models`.
+Before design work started, the plan was reviewed against the requirements and the specification's limits, independently of its writing. Each finding was worked through as a concrete case and kept only if the case fails. Rows R1 to R13 are those findings. Rows C1 to C9 were found later by working further cases through the plan, and were reviewed in the same way. Row C10 was found on the release 1.1 design and is fixed in release 1.3. Rows C11 to C13 were found by reviewing release 1.3's change to the egress merge, independently of its writing, with the requirements, the interface and the change, by working loads of one to four slices, stalls, slices that become loaded or run empty, and resets through it. Rows P1 to P10 were found by reviewing the changes of the 1.2 GHz grade (release 1.4) before the RTL was changed, independently of their writing, with the requirements, the specification, the interface and the planned changes: the first copy, a slice at one copy a cycle with both egress ports stalled and released, two lists with a preemption, back-to-back descriptors through the window check, a reset of each domain in mid-traffic, and scan shift through the new gates. Every row gives the outcome in this design and the test or run that covers it. The testbench runs are described in :doc:`verification` and the models in :doc:`models`.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,53 @@ Before design work started, the plan was reviewed against the requirements and t
      - Three slices loaded and ``eg0`` stalled in release 1.3. The bar can make ``eg0`` load a copy of a second slice into its skid register, so it holds copies of two slices, and ``eg1`` has one slice fewer to take until ``eg0`` is ready. If the slice that ``eg1`` serves then runs empty, ``eg1`` stays idle for the rest of the stall, where release 1.2 kept sending.
      - None in release 1.3. Avoiding it needs the raw ``eg0_ready`` in the arbiter, which the design keeps out of it for timing. The interface states that a stalled port holds copies of one or two slices.
      - Egress share testbench runs ``eg0_stalled`` and ``eg1_stalled``, which check the stated stall shares.
+   * - P1
+     - serious
+     - The scan enable gates on the slice chains do not take the scan port paths out of the top's own flow, which timed ``func`` with ``scan_en`` free. The gates are then ordinary logic, the scan port paths stay timed at the core's port budgets, and global route stops at its slack gate (-125.6 ps at 833 ps).
+     - The top's flow keeps ``scan_en`` at 0 in ``func`` as the sign-off does, and repairs shift hold in a pass in ``shift`` mode.
+     - The top's flow through global route at 833 ps (run r27).
+   * - P2
+     - serious
+     - The scan stitch stage counts every sink of ``scan_en`` against the scan flops and clock gates, so the 64 new gate inputs stop it.
+     - The stitch counts gates whose output drives a hardened block's ``scan_in`` or a ``scan_out`` port as sinks, and prints their number.
+     - The top's scan stitch log (64 gates) in every build.
+   * - P3
+     - serious
+     - Both chain traces (the scan shift simulation and the floorplan check) stop at a gate on a chain. One AND gate inserted before ``u_slice3/scan_in[7]`` made the scan shift check fail on chain 31.
+     - Both traces pass an AND gate only when its other input comes from ``scan_en`` through buffers. Any other gate still fails the trace.
+     - The scan shift check and the top's floorplan check in ``make signoff``. The floorplan check failed with one gate's enable input moved off ``scan_en``.
+   * - P4
+     - serious
+     - The slice's port budget entry requires every input's budget to be at least 400 ps, so a 250 ps budget for three ports fails the sign-off's constraint check.
+     - The three ports get an entry of their own ahead of the general one (``signoff/mre_slice.toml``).
+     - The slice's early sign-off in CI (constraint check passed).
+   * - P5
+     - serious
+     - On release 1.3's layout at 833 ps the spine takes 275.3 ps of ``rst_n`` into ``u_slice2`` and 256.9 ps of its ``wake``, above the planned 250 ps. The planned figures of 134 and 227 ps came from a probe that found no path into the mirrored slices.
+     - The budget is 275 ps. On the rebuilt layout the spine takes at most 247.7 ps (``wake`` into ``u_slice3``), measured at each slice's port buffer against that slice's mean register clock, and the slice's root gate had 90 ps to spare at 250 ps.
+     - The flat run's boundary groups and the spine's share of both ports on all four slices (run r27).
+   * - P6
+     - serious
+     - At 1.2 GHz the dynamic power scales by 941/833, so the engine's full load is at least about 31.9 mW, above release 1.1's bound of 29.78 mW and release 1.3's figure, whatever the egress rule.
+     - None by design. The power is stated beside release 1.3's with the rise split into the clock's scaling and the cells that this grade adds (run r27).
+     - The sign-off's power check and the idle power check on the rebuilt levels.
+   * - P7
+     - moderate
+     - With both ports ready the skid gate now opens at every edge of a saturated port and clocks 256 flops a port that hold their value, which costs an estimated 0.4 mW at full load. The skid's hold multiplexer is redundant, because the arbiter loads a port only while its skid is empty.
+     - The hold multiplexer stays, because without it the skid's data would toggle at every edge and cost more. Splitting each bank over gates beside its registers would let the gate see the raw ready again, and is left open.
+     - The power check's figure for the egress port registers (run r27). A lockstep run of release 1.3's port against the changed one over 1.2 million cycles matched at every cycle.
+   * - P8
+     - minor
+     - The egress rate testbench and the design files ran at 941 ps. The locked four-state reset bench keeps a fixed period.
+     - Every bench that takes a period runs at 0.833 ns. The four-state reset bench's period is fixed in a locked file and does not change its result, which is in cycles.
+     - Bench logs.
+   * - P9
+     - minor
+     - The plan still gave the egress gate enables as they were, the 941 ps figures and the sensor's 7.5 ns half period.
+     - The plan and the interface are brought to the 1.2 GHz grade.
+     - This document set.
+   * - P10
+     - minor
+     - No bench raises ``scan_en``, so a mutant of the new output gate would survive.
+     - ``tb/scan_port_tb.sv`` drives random scan inputs in both modes and checks every scan output. It failed with the output gate turned into an OR.
+     - The top's sign-off bench and mutant checks.

@@ -271,8 +271,11 @@ Spine clock gates
 ~~~~~~~~~~~~~~~~~
 
 The spine's wide data registers take ``clk`` through 28 instances of the clock gate wrapper
-(``mre_clock_gate``), each opened exactly in the cycles in which its bank loads. The registers behind a
-gate load on every edge of the gated clock, so they need no multiplexer to hold their value. Every gate
+(``mre_clock_gate``). Most are opened exactly in the cycles in which their bank loads, and the registers
+behind them load on every edge of the gated clock, so they need no multiplexer to hold their value. The
+egress ports' gates are the exception. Their enables may not wait for the raw ``eg_ready``, which arrives
+too late for a gate's early clock at 833 ps, so they open whenever a bank may load, and ``eg_ready`` holds
+the bank through a multiplexer (run r26). Synthesis is told to put no second gate on those registers. Every gate
 has ``scan_en`` on its test enable, as the slice's gate has. In ``shift`` all gates are open and every
 chain shifts. In capture ``scan_en`` is 0 and the gates act as in ``func``.
 
@@ -294,13 +297,13 @@ chain shifts. In capture ``scan_en`` is 0 and the gates act as in ``func``.
      - SS 424.9 to 427.9 (115.1 to 120.6 behind the gate), FF 232.9 to 239.4 (62.5 to 64.9)
    * - ``main_desc`` of each egress port (2 gates)
      - ``mre_spine_egress_port``
-     - ``move && (skid_valid || load)``, where ``move = !main_valid || eg_ready``
+     - ``skid_valid || load``, and the bank loads when ``move = !main_valid || eg_ready``
      - ``u_egress.u_port0.u_clock_gate_main``, ``u_egress.u_port1.u_clock_gate_main``
      - 256 each
      - SS 424.2 to 425.6 (117.0 to 117.2 behind the gate), FF 234.6 to 235.8 (63.6 to 63.7)
    * - ``skid_desc`` of each egress port (2 gates)
      - ``mre_spine_egress_port``
-     - ``!move && load``
+     - ``main_valid && load``, and the bank loads when ``!move``
      - ``u_egress.u_port0.u_clock_gate_skid``, ``u_egress.u_port1.u_clock_gate_skid``
      - 256 each
      - SS 424.7 to 425.2 (116.9 to 117.7 behind the gate), FF 234.8 to 235.5 (63.4 to 63.9)
