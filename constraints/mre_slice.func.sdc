@@ -33,4 +33,4 @@ set_output_delay {*}$spine -min 0 [all_outputs]
 
 # Reset, wake and scan enable feed the root clock gate, whose enable is checked against the gate's own early clock.
 # The spine drives them from registers beside the slice, so they get a tighter budget than the data ports.
-set_input_delay {*}$spine -max 275 [get_ports {rst_n wake scan_en}]
+set_input_delay {*}$spine -max 250 [get_ports {rst_n wake scan_en}]

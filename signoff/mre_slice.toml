@@ -46,7 +46,7 @@ timescale = "1ns/1ps"
 [[timing.port]]
 name = ["rst_n", "wake", "scan_en"]
 modes = ["func"]
-input_ns = [0.02, 0.275]
+input_ns = [0.02, 0.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
