@@ -7,7 +7,7 @@ CHECK_TOP_NETLIST := build/mre_top/final.v
 CHECK_MODELS := views/fakeram7_256x32.sv views/fakeram_256x64.sv views/fakeram_256x128.sv \
                 views/tsensor_stim_pkg.sv views/tsensor.sv
 
-.PHONY: flat-timing scan-shift sensor-ir idle-power spine-power spare-power hold-buffers slvt-share handoff-readback views-readback clock-insertion \
+.PHONY: slice-pin-share flat-timing scan-shift sensor-ir idle-power spine-power spare-power hold-buffers slvt-share handoff-readback views-readback clock-insertion \
         egress-power-model
 
 # Time both levels flat, each mode at SS and FF
@@ -85,6 +85,10 @@ egress-power-model:
 	  $(if $(EGRESS_MODEL_RELEASE),--activity release=$(EGRESS_MODEL_RELEASE)/$(EGRESS_MODEL_LOAD)/activity/activity.tcl \
 	    --power release=$(EGRESS_MODEL_RELEASE)/$(EGRESS_MODEL_LOAD)/power/instances.tsv \
 	    --power fix=$(EGRESS_MODEL_CHECKS)/$(EGRESS_MODEL_LOAD)/power/instances.tsv)
+
+# Spine's share of rst_n and wake at each slice, against the slice's 250 ps budget for the inputs of its root gate
+slice-pin-share:
+	SHARE_BUDGET_PS=250 $(FLAT_TIMING_RUN) scripts/slice_pin_share.tcl
 
 # Classify the top's hold buffers by the path through each, at most half of run r09's 984
 hold-buffers:
