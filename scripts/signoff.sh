@@ -106,6 +106,7 @@ step eco-reach-check make eco-reach-check
 
 # Run the checks that the sign-off doesn't make
 step flat-timing make flat-timing
+step slice-pin-share make slice-pin-share
 step clock-insertion make clock-insertion
 step scan-shift make scan-shift
 step reset-xcheck make reset-xcheck
