@@ -24,6 +24,9 @@ repair_hold $eco_hold_margin
 # Repair slew and capacitance on the nets that the hold buffers lengthened
 load_func_timing
 repair_design
+
+# Buffer again any port that repair has wired straight to logic
+puts "eco: buffered [buffer_ports] ports that met logic after repair"
 detailed_placement
 
 # Route the changed nets again, since the detailed router keeps the sound wires

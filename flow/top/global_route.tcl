@@ -24,6 +24,9 @@ repair_timing -recover_power 100 -setup_margin $setup_margin
 sensor_clock_latency fast
 repair_hold $hold_margin
 
+# Buffer again any port that repair has wired straight to logic
+puts "global route: buffered [buffer_ports] ports that met logic after repair"
+
 # Place the spare clusters in the space that repair has left
 source $root/flow/spare_cells.tcl
 detailed_placement

@@ -267,6 +267,81 @@ set channel_port_buffer BUFx6f_ASAP7_75t_R
 set port_delay_buffer HB4xp67_ASAP7_75t_R
 set port_delay_ports {}
 for {set bit 10} {$bit < 130} {incr bit} { lappend port_delay_ports "in_desc\[$bit\]" }
+
+# Put a kept buffer at every port that meets logic directly, beside the port at the spine's edge, because repair
+# leaves some ports wired straight to gates. A port that already drives or takes a kept port buffer is left alone.
+# Ports on the west edge reach the spine through the channel between the slices, which has no rows, so each of
+# them gets a stronger buffer at the spine's edge, whatever repair has put behind it, to drive or take that wire.
+proc buffer_ports {} {
+  global channel_port_buffer port_buffer port_delay_ports port_delay_buffer
+  set block [ord::get_db_block]
+  set spine_llx [ord::dbu_to_microns [[[$block findInst u_slice0] getBBox] xMax]]
+  set spine_urx [ord::dbu_to_microns [[[$block findInst u_slice2] getBBox] xMin]]
+  set core [$block getCoreArea]
+  set core_lly [ord::dbu_to_microns [$core yMin]]
+  set core_ury [ord::dbu_to_microns [$core yMax]]
+  set port_buffers 0
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    set net [$port getNet]
+    if {$name in {clk reg_clk scan_en} || [$net getSigType] in {POWER GROUND}} continue
+    # Move loads that repair has hung on a port's net behind the port's kept buffer, which carries the same signal
+    set kept ""
+    foreach term [$net getITerms] {
+      if {[string match port_buffer_* [[$term getInst] getName]]} { set kept [$term getInst] }
+    }
+    if {$kept ne ""} {
+      set inner [[$kept findITerm [expr {[$port getIoType] eq "INPUT" ? "Y" : "A"}]] getNet]
+      set moved 0
+      foreach term [$net getITerms] {
+        if {[$term getInst] eq $kept} continue
+        if {![$term isInputSignal]} { error "buffer ports: [[$term getInst] getName] drives the net of port $name" }
+        $term disconnect
+        $term connect $inner
+        incr moved
+      }
+      if {$moved} { incr port_buffers }
+      continue
+    }
+    set box [$port getBBox]
+    set port_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set port_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set channel [expr {$port_x < $spine_llx}]
+    set logic 0
+    foreach term [$net getITerms] {
+      if {![regexp {^BUF} [[[$term getInst] getMaster] getName]]} { set logic 1 }
+    }
+    if {!$logic && !$channel} continue
+    set label [string map {[ _ ] {}} $name]
+    # Leave a port whose kept buffer repair has moved behind buffers of its own, and name a second kept buffer apart
+    if {[$block findInst port_buffer_$label] ne "NULL"} {
+      if {!$logic} continue
+      set label ${label}_again
+    }
+    set master [expr {$channel ? $channel_port_buffer : $port_buffer}]
+    if {$name in $port_delay_ports} { set master $port_delay_buffer }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] port_buffer_$label]
+    set inner [odb::dbNet_create $block ${label}_port]
+    foreach term [$net getITerms] {
+      $term disconnect
+      $term connect $inner
+    }
+    if {[$port getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    set x [expr {min(max($port_x, $spine_llx + 2), $spine_urx - 2)}]
+    set y [expr {min(max($port_y, $core_lly + 1), $core_ury - 1)}]
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells port_buffer_$label]
+    incr port_buffers
+  }
+  return $port_buffers
+}
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24
 
