@@ -165,7 +165,7 @@ Before design work started, the plan was reviewed against the requirements and t
    * - P5
      - serious
      - On release 1.3's layout at 833 ps the spine takes 275.3 ps of ``rst_n`` into ``u_slice2`` and 256.9 ps of its ``wake``, above the planned 250 ps. The planned figures of 134 and 227 ps came from a probe that found no path into the mirrored slices.
-     - The budget stays 250 ps, measured on the rebuilt layout, where the spine's registers are placed for it: the spine takes at most 247.7 ps (``wake`` into ``u_slice3``) and 197.4 ps of ``rst_n`` (``u_slice2``), measured at each slice's port buffer against that slice's mean register clock. A budget of 275 ps was tried: the rebuilt slice's clock tree came out 74 ps deeper and the flat run missed on the egress outputs by 8.4 ps (run r27). The 2.3 ps left on ``wake`` is listed as open.
+     - The budget stays 250 ps, measured on the rebuilt layout, where the spine's registers are placed for it: the spine takes at most 245.9 ps of ``wake`` (``u_slice3``) and 195.8 ps of ``rst_n`` (``u_slice2``) in run r27, measured at each slice's port buffer against that slice's mean register clock. A budget of 275 ps was tried: the rebuilt slice's clock tree came out 74 ps deeper and the flat run missed on the egress outputs by 8.4 ps (run r27). The 4.1 ps left on ``wake`` is listed as open.
      - The flat run's boundary groups and the spine's share of both ports on all four slices (run r27).
    * - P6
      - serious

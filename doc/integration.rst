@@ -86,16 +86,16 @@ The sensor is a black box whose views are written by the project from the sensor
    * - behaviour for simulation
      - ``views/tsensor.sv``
 
-The views model the pin timing of the interface specification, section Sensor. ``REQ`` is sampled at the rising edge of ``CLK`` with 1 ns of setup, and ``DATA`` and ``DONE`` change up to 2.5 ns after a rising edge. ``ALARM`` is asynchronous and has no timing arc. The sensor draws 0.6 mA from ``VDD`` through its M5 pins. The engine launches ``REQ`` and captures ``DATA`` and ``DONE`` on the falling edge of ``sns_clk``, half a sensor period (7.5 ns) away from the sensor's own edge. The analog team's layout and views replace the project's views in the chip, and the engine's sensor timing has to be checked again with them.
+The views model the pin timing of the interface specification, section Sensor. ``REQ`` is sampled at the rising edge of ``CLK`` with 1 ns of setup, and ``DATA`` and ``DONE`` change up to 2.5 ns after a rising edge. ``ALARM`` is asynchronous and has no timing arc. The sensor draws 0.6 mA from ``VDD`` through its M5 pins. The engine launches ``REQ`` and captures ``DATA`` and ``DONE`` on the falling edge of ``sns_clk``, half a sensor period (6.7 ns at 833 ps) away from the sensor's own edge. The analog team's layout and views replace the project's views in the chip, and the engine's sensor timing has to be checked again with them.
 
 The SRAM macros and the sensor stand in the GDS as cells under their library names, so the chip's GDS merge can insert their layouts.
 
 Timing at the ports
 -------------------
 
-The port budgets are in :doc:`plan`, section Timing constraints. They count from the mean arrival of ``clk`` (or ``reg_clk``) at the engine's registers, not from the clock pin. When you balance the chip's clock tree, take the engine's insertion delay behind its ``clk`` pin into account, so that the forwarding pipeline's registers and the engine's registers see the same edge. Otherwise the difference comes out of the budgets. The mean arrival of ``clk`` at the spine's port registers is 425.9 ps at SS and 236.3 ps at FF (``clock_arrival_clk_func_*`` in the top's sign-off run of r22, against r15's 438.8 and 247.8 ps in release 1.1 and 435 and 243 ps in release 1.0). ``reg_clk`` arrives after 184.8 ps at SS and 107.6 ps at FF (``clock_arrival_reg_clk_func_*``, against 183.8 and 110.1 ps in release 1.1).
+The port budgets are in :doc:`plan`, section Timing constraints. They count from the mean arrival of ``clk`` (or ``reg_clk``) at the engine's registers, not from the clock pin. When you balance the chip's clock tree, take the engine's insertion delay behind its ``clk`` pin into account, so that the forwarding pipeline's registers and the engine's registers see the same edge. Otherwise the difference comes out of the budgets. The mean arrival of ``clk`` at the spine's port registers is 431.5 ps at SS and 242.3 ps at FF (``clock_arrival_clk_func_*`` in the top's sign-off run of r27, against r22's 425.9 and 236.3 ps in release 1.2 and 1.3). ``reg_clk`` arrives after 170.7 ps at SS and 101.7 ps at FF (``clock_arrival_reg_clk_func_*``, against 184.8 and 107.6 ps in r22).
 
-Since release 1.1 most of the spine's registers sit behind 28 clock gates (:doc:`plan`, section Spine clock gates). ``make clock-insertion`` times ``func`` in OpenROAD on the layout and extracted parasitics of the top's whole sign-off run, one corner a session, and prints the arrival behind every gate and at every slice's clock pin. In run r22 it gave the figures below. Release 1.1's, in the last column, were read on a rebuild of its commit ``0112cdb`` whose sign-off figures equal r15's (r17).
+Since release 1.1 most of the spine's registers sit behind 28 clock gates (:doc:`plan`, section Spine clock gates). ``make clock-insertion`` times ``func`` in OpenROAD on the layout and extracted parasitics of the top's whole sign-off run, one corner a session, and prints the arrival behind every gate and at every slice's clock pin. In run r27 it gave the figures below. Release 1.1's, in the last column, were read on a rebuild of its commit ``0112cdb`` whose sign-off figures equal r15's (r17).
 
 .. list-table::
    :header-rows: 1
@@ -104,31 +104,31 @@ Since release 1.1 most of the spine's registers sit behind 28 clock gates (:doc:
      - SS, mean (ps)
      - FF, mean (ps)
      - Release 1.1, SS and FF (ps)
-   * - 143 free-running spine registers on ``clk``
-     - 425.7 (422.2 to 429.3)
-     - 238.5 (236.0 to 241.7)
+   * - 144 free-running spine registers on ``clk``
+     - 431.5 (424.9 to 439.7)
+     - 243.8 (239.1 to 248.6)
      - 436.0 and 248.4
    * - 28 gated banks on ``clk``
-     - 424.2 to 429.7, 1.5 ps before to 4.0 ps after the free-running registers
-     - 232.7 to 240.7, 5.8 ps before to 2.2 ps after them
+     - 4.5 ps before to 13.0 ps after the free-running registers
+     - 5.1 ps before to 6.5 ps after them
      - 431.3 to 452.3 and 240.3 to 261.4
    * - ``clk`` at the four slices' clock pins
-     - 180.2 to 182.7, 2.5 ps apart
-     - 105.7 to 108.2, 2.5 ps apart
+     - 181.7 to 182.9, 1.2 ps apart
+     - 107.8 to 108.9, 1.1 ps apart
      - 181.9 to 183.8 and 107.3 to 108.6
    * - 89 registers on ``reg_clk``, 49 of them behind 7 gates
-     - 184.8 (183.5 to 186.4)
-     - 107.6 (105.2 to 110.3)
+     - 170.7 (158.8 to 183.3)
+     - 101.7 (95.9 to 109.1)
      - 183.8 and 110.1
 
-The mirrored slices are clocked together. Behind its pin a slice's registers take a mean of 263.5 ps at SS and 149.2 ps at FF (the slice's sign-off, r22, against 261.8 and 148.5 ps in release 1.1). That puts them at about 444 to 446 ps at SS and 255 to 257 ps at FF, 18 to 21 ps after the spine's port registers, where release 1.1 had them 5 to 9 ps after. These sums add two sessions of the same timer and extraction. The flat run, which times both levels together, meets every boundary path (section Slice budgets). In release 1.1 these figures came from the layout tool's timer at the end of the top's flow, which put the slice pins 6 to 8 ps earlier and the spine's registers 4 to 6 ps earlier than the sign-off's extraction (r17).
+The mirrored slices are clocked together. Behind its pin a slice's registers take a mean of 273.2 ps at SS and 154.2 ps at FF (the slice's sign-off, r27, against 263.5 and 149.2 ps in r22). That puts them at about 455 to 456 ps at SS and 262 to 263 ps at FF, 23 to 25 ps after the spine's port registers. These sums add two sessions of the same timer and extraction. The flat run, which times both levels together, meets every boundary path (section Slice budgets).
 
 The engine's models of its neighbours are a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. A stronger load or a weaker driver on the chip side must be checked in the chip's timing run. ``reg_clk`` is asynchronous to ``clk``, and the engine synchronises every level that crosses, so the chip needs no timing relation between the two.
 
 Slice budgets
 -------------
 
-The slice was signed off with every input arriving 400 ps after the mean clock arrival at its registers (20 ps at the earliest) and every output due 400 ps after it, in ``func``, and 4 ns both ways in ``shift``. The table gives, for each port group over the four slice copies, the worst slack of the flat run across both levels (r22, extracted parasitics of both levels' sign-off runs). Release 1.1's figures (r15) are in brackets in the ``func`` columns.
+The slice is signed off with every input arriving 400 ps after the mean clock arrival at its registers (20 ps at the earliest) and every output due 400 ps after it, in ``func``, except ``rst_n``, ``wake`` and ``scan_en``, which arrive within 250 ps because they feed the slice's root clock gate (:doc:`plan`, section Timing constraints). In ``shift`` every port has 4 ns both ways. The spine takes at most 195.8 ps of ``rst_n`` and 245.9 ps of ``wake`` on any copy (``make slice-pin-share``). The table gives, for each port group over the four slice copies, the worst slack of the flat run across both levels at 833 ps (r27, extracted parasitics of both levels' sign-off runs).
 
 .. list-table::
    :header-rows: 1
@@ -141,72 +141,72 @@ The slice was signed off with every input arriving 400 ps after the mean clock a
      - Hold, shift FF (ps)
    * - ingress (``in_valid``, ``in_desc``)
      - into the slice
-     - +180.8 (+177.1)
-     - +56.2 (+52.6)
-     - +9239.8
-     - +56.2
+     - +122.3
+     - +55.4
+     - +9289.3
+     - +55.4
    * - credits (``out_credit``)
      - into the slice
-     - +335.5 (+326.1)
-     - +54.4 (+86.4)
-     - +9394.5
-     - +54.4
+     - +187.5
+     - +88.8
+     - +9354.5
+     - +88.8
    * - credits (``in_credit``)
      - out of the slice
-     - +288.5 (+276.4)
-     - +80.9 (+77.1)
-     - +9347.5
-     - +80.9
+     - +207.4
+     - +83.3
+     - +9374.4
+     - +83.3
    * - egress (``out_valid``, ``out_desc``)
      - out of the slice
-     - +165.2 (+174.8)
-     - +28.1 (+24.9)
-     - +9224.2
-     - +28.1
+     - +72.7
+     - +26.0
+     - +9239.7
+     - +26.0
    * - configuration (``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``)
      - into the slice
-     - +268.7 (+241.5)
-     - +66.8 (+89.9)
-     - +9327.7
-     - +66.8
+     - +176.4
+     - +67.4
+     - +9343.4
+     - +67.4
    * - configuration (``cfg_ack``, ``cfg_rdata``)
      - out of the slice
-     - +133.3 (+194.0)
-     - +104.3 (+75.2)
-     - +9192.3
-     - +104.3
+     - +110.5
+     - +84.2
+     - +9277.5
+     - +84.2
    * - wake
      - into the slice
-     - +181.2 (+163.7)
-     - +204.7 (+214.3)
-     - +9240.2
-     - +204.7
+     - +100.3
+     - +207.7
+     - +9267.3
+     - +207.7
    * - busy
      - out of the slice
-     - +357.4 (+333.4)
-     - +108.9 (+96.7)
-     - +9416.4
-     - +108.9
+     - +247.8
+     - +91.2
+     - +9414.8
+     - +91.2
    * - reset (``rst_n``)
      - into the slice
-     - +161.5 (+163.8)
-     - +65.9 (+80.0)
-     - +9220.5
-     - +65.9
+     - +89.3
+     - +82.9
+     - +9256.3
+     - +82.9
    * - scan (``scan_en``, ``scan_in``)
      - into the slice
-     - +24.0 (+13.3)
-     - +85.2 (+93.5)
-     - +5506.9
-     - +85.2
+     - no path
+     - no path
+     - +5357.0
+     - +101.8
    * - scan (``scan_out``)
      - out of the slice
-     - +36.9 (+25.9)
-     - +103.3 (+89.8)
-     - +5558.4
-     - +99.8
+     - no path
+     - no path
+     - +5410.1
+     - +101.8
 
-The scan ports are timed in ``func`` too, at the core's 425 ps input and 470 ps output budgets of the top's ports, and the scan inputs give the tightest setup path of the engine, from ``scan_in[31]`` across the die into ``u_slice3`` at +24.0 ps. The carry of the register core's ingress counter follows at +36.0 ps in the flat run (+36.1 ps at the top alone), and then the tightest scan output, from ``u_slice2`` to ``scan_out[16]``, at +36.9 ps. In release 1.1 the tightest was ``scan_in[15]`` into ``u_slice1``, at +13.3 ps. The egress hold (+28.1 ps at FF, ``u_slice2``) is the tightest functional boundary.
+The slice chains' scan ports are gated with ``scan_en`` at the spine, so in ``func`` they carry constants and have no path. The tightest setup path of the engine is the egress output, from ``u_egress.u_port0.main_desc[189]`` to ``eg0_desc[189]`` at +17.7 ps, because the flat run counts the top's output budgets from the mean clock arrival of the whole engine, behind the slices' trees. The egress hold (+26.0 ps at FF) is the tightest functional boundary.
 
 Supply and bumps
 ----------------

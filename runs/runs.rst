@@ -436,6 +436,26 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
      - -
      - -
+   * - r26-paths-at-833
+     - mre_slice
+     - 611a069
+     - release 1.3's routed slice timed at 833 ps, no layout
+     - -60.6
+     - -12,980
+     - +13.9
+     - -
+     - -
+     - 3,245
+   * - r26-paths-at-833
+     - mre_top_egress
+     - 611a069
+     - release 1.3's routed top timed at 833 ps, no layout
+     - -77.2
+     - -7,795
+     - +13.3
+     - -
+     - -
+     - 3,414
 
 Releases
 --------
