@@ -89,7 +89,7 @@ Edges are counted from E0, the rising edge of ``clk`` at which ``in_valid`` and 
 
 The slice's ``wake`` must be high from two cycles before its ``in_valid`` (see the interface specification, section Slice protocol). ``wake`` leaves the spine with the skid buffer at E0, so the descriptor is presented at the slice's pins from E2 and the slice takes it at E3. The stage at E2 also splits the wire up the spine.
 
-The specification's limit is a first copy within 14 cycles of E0 when nothing else is in flight. The worst case transfers at E12, so 14 - 12 = 2 cycles are left for register stages that the wires of the floorplan may need. A slice sends one copy a cycle on four return credits only while the loop from sending a copy to getting its credit back takes at most four cycles. A wire stage added on a slice link lengthens that loop, so it needs a return credit added with it.
+The specification's limit is a first copy within 14 cycles of E0 when nothing else is in flight. The worst case transfers at E12, so 14 - 12 = 2 cycles are left for register stages that the wires of the floorplan may need. At 833 ps that is 10.0 ns against 11.7 ns, and release 1.4 adds no stage (the latency run gave 12 cycles in run r27). A slice sends one copy a cycle on four return credits only while the loop from sending a copy to getting its credit back takes at most four cycles. A wire stage added on a slice link lengthens that loop, so it needs a return credit added with it.
 
 SRAM-to-SRAM paths
 ~~~~~~~~~~~~~~~~~~

@@ -3,6 +3,24 @@ Moundbuilder-MRE releases
 
 Each release of the engine is named by its own commit, so a clone without tags finds it, and nothing in the build depends on a tag. Its figures come from one clean ``make signoff`` recorded in runs/, and the run's commit is the one that this ``make signoff`` built. The README gives the current release's figures beside the previous one's. The releases are listed here with the newest first, and ``runs/runs.rst``, section Releases, lists the same commits.
 
+Release 1.4
+-----------
+
+Release 1.4 is the 1.2 GHz grade of the engine, at a core period of 833 ps in release 1.3's outlines. Its figures come from run r27 (``runs/r27-release-1-4.rst``), one ``make signoff`` of commit ``629b3b1`` from a clean clone beside the project's folder, with an empty build folder and 8 threads. The run built both levels from their sources, signed both off whole with their figures recorded, ran every own check and the egress share test, and built the hand-off views with their read-back. It ended with ``SIGN-OFF DONE: every step passed or is listed in signoff/pending`` after 4,882 s. Both levels gave ``SIGNOFF PASS`` with the period goal of 0.833 ns. ``make eco-trials`` built both trial fixes on that build, and each was signed off afterwards: both passed ``frozen`` with their base layers, pins and outline, and both miss setup on the slice's root gate enable (slice -67.9 ps, top -41.8 ps), so they stay open. The release bars were still running on that build when this was written. The commits after ``629b3b1`` change documents, run records, ``runs/signoff.csv``, which the run wrote, and ``signoff/pending``'s text.
+
+Release 1.4 misses two own checks, both release 1.1's power bounds set at 941 ps: the engine's idle power is 1.868 mW against 1.465 mW, and 1.861 mW without the spares against 1.409 mW. The rise over release 1.3 is the clock's own scaling and the slices' leakage from the SLVT cells that repair chose at 833 ps. Every other target of the requirements is met, and the figures beside release 1.3's are in the README.
+
+Changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The core clock is 833 ps in both levels' constraints, designs and sign-off configurations, with a goal on the period figure, and every bench runs at 0.833 ns. The sensor clock is core/16 (13.328 ns), and every crossing, reset and alarm bound is one core period.
+* Release 1.3's egress rule is in the RTL and the egress share testbench in ``tb/``, so release 1.4 behaves as release 1.3 at every port. The ECO stage of the egress fix is gone from the main line.
+* The slice chains' scan ports are gated with ``scan_en`` at the spine, so they carry constants in ``func`` (run r26), and ``tb/scan_port_tb.sv`` checks them in both modes.
+* The egress ports' clock gates open without the raw ``eg_ready``, which steers the descriptor registers as a data enable, and synthesis puts no second gate on those registers.
+* The slice's ``rst_n``, ``wake`` and ``scan_en`` have a 250 ps budget, because they feed the root clock gate, and ``make slice-pin-share`` holds the spine to it.
+* The top's flow keeps ``scan_en`` at 0 in ``func``, buffers again every port that repair wires straight to logic, and repairs setup to 25 ps (slice 20 ps).
+* The plan's review of these changes is rows P1 to P10 of :doc:`design_review`.
+
 Release 1.3
 -----------
 

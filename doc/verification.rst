@@ -27,6 +27,8 @@ Files
      - egress share testbench, which drives ``mre_top`` through its ports (see Egress share testbench)
    * - ``tb/egress_rate_tb.sv``
      - egress rate testbench (see Egress rate testbench)
+   * - ``tb/scan_port_tb.sv``
+     - scan port testbench, which drives random scan inputs with ``scan_en`` and ``test_mode`` low and then high, and checks that every scan output reads 0, as the RTL's chains are empty and the slice chains' ports are gated with ``scan_en``. It failed with the output gate turned into an OR, and it runs in the top's sign-off, where no other bench raises ``scan_en``
 
 Running
 -------

@@ -456,6 +456,36 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
      - -
      - 3,414
+   * - r27-release-1-4
+     - mre_slice
+     - ad7f9d3
+     - first clean make signoff at 833 ps, SIGNOFF PASS; the top failed its electrical check (rst_n)
+     - +46.7
+     - 0
+     - +10.8
+     - -
+     - 0
+     - 3,282
+   * - r27-release-1-4
+     - mre_slice
+     - 629b3b1
+     - clean make signoff at 833 ps, SIGNOFF PASS
+     - +46.7
+     - 0
+     - +10.8
+     - -
+     - 0
+     - 3,282
+   * - r27-release-1-4
+     - mre_top
+     - 629b3b1
+     - clean make signoff at 833 ps, SIGNOFF PASS
+     - +53.6
+     - 0
+     - +11.4
+     - -
+     - 0
+     - 3,574
 
 Releases
 --------

@@ -1,47 +1,48 @@
 # Moundbuilder-MRE
 
-Moundbuilder-MRE is the multicast IPsec replication engine of a carrier router chip. It takes one 256-bit packet descriptor a cycle from the forwarding pipeline, checks the sender's anti-replay window, walks the group's receiver list and sends one 256-bit copy descriptor for each receiver on two egress ports, with the receiver's outer IPv6 header built from a template. It is a spine and four copies of one hardened slice (`mre_slice`, eight SRAMs each) with an on-die temperature sensor at the spine's center, built in ASAP7 for 1.0625 GHz and signed off at SS, 0.63 V, 100 C, hold also at FF.
+Moundbuilder-MRE is the multicast IPsec replication engine of a carrier router chip. It takes one 256-bit packet descriptor a cycle from the forwarding pipeline, checks the sender's anti-replay window, walks the group's receiver list and sends one 256-bit copy descriptor for each receiver on two egress ports, with the receiver's outer IPv6 header built from a template. It is a spine and four copies of one hardened slice (`mre_slice`, eight SRAMs each) with an on-die temperature sensor at the spine's center, built in ASAP7 for 1.2 GHz (833 ps) and signed off at SS, 0.63 V, 100 C, hold also at FF.
 
 ![Routed top level: four slices left and right of the spine, the sensor at its center](doc/layout.png)
 
-The current release is 1.3, commit `71a77c8`. Its figures come from run r24 (`runs/r24-release-1-3.rst`), one clean `make signoff` of commit `2caba3d`, and release 1.2's from run r22 (commit `204d797`). The bound on the egress power comes from run r25, a toggle model of commit `8ab1ea6` on r24's build. Release 1.3 is release 1.2's layout with a metal-only ECO on the top that makes the egress merge fair (`mre_top_egress`, `doc/integration.rst`, section Egress share fix). The slice and release 1.2's top are built and signed off unchanged beside it. Earlier releases are in [doc/releases.rst](doc/releases.rst). SRAM timing, power and drop rest on typical-only views and are estimates.
+The current release is 1.4, the 1.2 GHz grade, in the outlines of release 1.3. Its figures come from run r27 (`runs/r27-release-1-4.rst`), one clean `make signoff` of commit `629b3b1`. Release 1.3 (commit `71a77c8`, run r24) is the 1.0625 GHz grade and stays buildable from its commit. Earlier releases are in [doc/releases.rst](doc/releases.rst). SRAM timing, power and drop rest on typical-only views and are estimates.
 
 ```
 SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF PASS mre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-SIGNOFF PASS mre_top_egress: 30 passed; not applicable: antenna, rebuilt, faults, record
 ```
 
-**All three are signed off**, the lock check included, and the fixed top with `frozen` keeping release 1.2's base layers, pins and outline. Every own check passed on release 1.2's top, and on the fixed top the checks that the flat run must hold (flat timing in both modes at SS and FF with the slice port budgets and the sensor interface, the sensor-pin drop, the idle ratio, scan shift, the four-state reset), the egress share and rate testbenches, the mask layer list and the hand-off read-back. `signoff/pending` is empty. The release bars on r24's build gave SIGNOFF PASS for `mre_slice` (29 passed) and `mre_top` (30 passed), and `mre_top_egress` (31 passed, the record check included).
+**Both levels are signed off at 833 ps**, the lock check included, and the flat run's own checks pass at 833 ps. Two own checks stay open in `signoff/pending`: the engine's idle power against release 1.1's bound, and the same beside the spares (section Status). The release bars were still running on r27's build when this was written.
 
-| Target | Limit | Release 1.2 (r22) | Release 1.3 (r24) |
+| Target | Limit | Release 1.3 (r24) | Release 1.4 (r27) |
 |---|---|---|---|
-| Slice, setup SS / hold FF | at least 0 and r22's | +47.4 / +13.9 ps | the same |
-| Top, setup SS / hold FF | at least 0 and r22's | +36.1 / +13.3 ps | +30.8 / +13.3 ps (fixed top) |
-| Flat, both modes, setup SS / hold FF | at least 0 and r22's | +24.0 / +13.4 ps | +22.9 / +13.3 ps (fixed top) |
-| Slice port budgets, flat, tightest functional | at least 0 | +28.1 ps (egress hold at FF) | the same |
-| Sensor slack, flat: REQ setup / hold, DATA and DONE, ALARM | 1 ns setup, 2.5 ns, 941 ps | +6.28 ns / +53.0 ps, +4.58 ns, +930.9 ps | the same on the fixed top |
+| Core clock | 1.2 GHz in this grade | 1.0625 GHz (941 ps) | 1.2 GHz (833 ps), period goal met at both levels |
+| Slice, setup SS / hold FF | at least 0 | +47.4 / +13.9 ps | +46.7 / +10.8 ps |
+| Top, setup SS / hold FF | at least 0 | +30.8 / +13.3 ps | +53.6 / +11.4 ps |
+| Flat, both modes, setup SS / hold FF | at least 0 | +22.9 / +13.3 ps | +17.7 / +10.8 ps |
+| Slice port budgets, flat, tightest functional | at least 0 | +28.1 ps (egress hold at FF) | +26.0 ps (egress hold at FF) |
+| Spine's share of a slice's `rst_n` / `wake` | 250 ps (new in this grade) | not budgeted | at most 195.8 / 245.9 ps |
+| Sensor slack, flat: REQ setup / hold, DATA and DONE, ALARM | 1 ns setup, 2.5 ns, one core period | +6.28 ns / +53.0 ps, +4.58 ns, +930.9 ps | +5.42 ns / +113.7 ps, +3.72 ns, +819.7 ps |
 | Router and DRC markers | none | 0 and 0 | 0 and 0 |
-| IR VDD / VSS, slice | 0.7% | 0.22 / 0.22% | the same |
-| IR VDD / VSS, top | 1.8% | 0.84 / 0.80% | 0.84 / 0.80% |
-| IR VDD / VSS, sensor pins | 1% | 0.43 / 0.45% | 0.43 / 0.45% (fixed top) |
-| Idle standard-cell power, engine (a slice, spine) | 15% of full load (engine, spine) | 4.9% (3.3%, 12.2%) | 4.8% (3.3%, 10.7%) (fixed top) |
-| Engine standard-cell power, idle / full load | r22's plus the fix's own | 1.355 / 27.621 mW | 1.361 / 28.383 mW: both missed, idle by 1.9 uW, full load by 0.76 mW (at least about 0.72 mW for any fair rule, r25) |
-| Egress share, four loaded, both ports ready | 25% each, wait at most 2 cycles, both ports every edge | 50% / 16.7%, 3 cycles | 25%, 2 cycles, both ports |
+| IR VDD / VSS, slice | 0.7% | 0.22 / 0.22% | 0.25 / 0.23% |
+| IR VDD / VSS, top | 1.8% | 0.84 / 0.80% | 0.85 / 0.81% |
+| IR VDD / VSS, sensor pins | 1% | 0.43 / 0.45% | 0.43 / 0.45% |
+| Idle standard-cell power, engine (a slice, spine) | 15% of full load | 4.8% (3.3%, 10.7%) | 7.5% (6.3%, 10.2%) |
+| Engine standard-cell power, idle / full load | stated, with the rise split | 1.361 / 28.383 mW | 1.868 / 25.022 mW (clock scaling +0.074 / +3.591 mW; see Status) |
+| Egress share, four loaded, both ports ready | 25% each, wait at most 2 cycles | 25%, 2 cycles | 25%, 2 cycles |
 | Egress throughput | 2.0 copies a cycle | 2.000 | 2.000 |
-| First copy | within 14 cycles | 12 cycles | 12 cycles |
-| Fix on spares, metal only | every gate on a spare within 30 um, `frozen` base layers, pins, outline | no fix | 22 gates and 4 flops, at most 20.8 um; `frozen` passed; M2 to M7 and V1 to V6 changed |
-| SLVT share, engine (worst level) | 32% of cells | 2.71% (3.18%, slice) | the same |
+| First copy | within 14 cycles | 12 cycles (11.3 ns) | 12 cycles (10.0 ns) |
+| ECO trials on spares, metal only | `frozen` base layers, pins, outline | not run | built on spares within 24.2 um, `frozen` passed at both; setup misses: slice -67.9 ps, top -41.8 ps, both on the root gate's enable (open) |
+| SLVT share, engine (slice, spine) | 32% of cells | 2.71% (3.18%, 0.75%) | 6.83% (7.99%, 2.11%) |
 | Slice / top outline | 20,458 / 104,637 um2, unchanged | 20,457.7 / 104,636.3 um2 | the same |
-| Slice utilization, final | 53%, check's band 50% to 56% | 54.0% | the same |
-| Spare cells, slice / spine | 2% to 4% of cell area, within 30 um | 2.68%, 20.9 um / 3.05%, 24.1 um | the same, 26 of the spine's used |
-| Placed cells, engine | about 120,000 | 91,206 | the same |
-| Hand-off read-back | within 18.8 ps of the sign-off | within 0.9 ps at SS, TT and FF | the same, fixed top within 1.2 ps |
-| Coverage, lines and branches | 90% | slice 100% and 99.6%, top 99.8% and 99.5% | the same, fixed top 99.8% and 99.5% |
-| Mutants caught, all and control | 85% and 70% | top 96.7% and 100% | fixed top 96.7% and 95.0% |
-| Scan shift through every chain | all bits | 8 slice chains of 591 flops, 37 top chains | the same on the fixed top |
+| Slice utilization, final | 53%, check's band 50% to 56% | 54.0% | 54.2% |
+| Spare cells, slice / spine | 2% to 4% of cell area, within 30 um | 2.68%, 20.9 um / 3.05%, 24.1 um | 2.38%, 21.0 um / 3.16%, 24.0 um |
+| Placed cells, engine | about 120,000 | 91,206 | 95,079 |
+| Hand-off read-back | within 18.8 ps of the sign-off | within 1.2 ps | within 2.2 ps (16.7 ps at 833 ps) |
+| Coverage, lines and branches | 90% | top 99.8% and 99.5% | slice 100% and 99.6%, top 99.8% and 99.5% |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 95.0% | slice 100% and 100%, top 96.7% and 100% |
+| Scan shift through every chain | all bits | 8 slice chains of 591 flops, 37 top chains | the same |
 
-`ACTIVE_LISTS` is 6, the value nearest the slice's estimate, and no logic was added to reach a size (`doc/plan.rst`, section Sizing). The spine's port and repair buffers take it above its estimate.
+The worst setup paths, the power split and the changes are in the run record. The egress rule of release 1.3 is in the RTL, so release 1.4 behaves as release 1.3 at every port. `ACTIVE_LISTS` is 6, the value nearest the slice's estimate, and no logic was added to reach a size (`doc/plan.rst`, section Sizing).
 
 ## Using it
 
@@ -55,10 +56,13 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, 
 | `make handoff` | Both levels to GDS and their hand-off views (`doc/integration.rst`, section Hand-off views). |
 | `make handoff-readback` | Reads every hand-off view of both levels back in a fresh session at SS, TT and FF against the sign-off. |
 | `make egress-power-model` | The toggle model of the egress data path on the RTL and on release 1.2's rule, rebuilt by reversing `scripts/egress_share_rule.patch` (`runs/r25-egress-power-bound.rst`). It reads the activity of `make idle-power`, and release 1.2's activity and power only from a build named by `EGRESS_MODEL_RELEASE`. |
+| `make slice-pin-share` | The spine's share of `rst_n` and `wake` at each slice against the slice's 250 ps budget, from both levels' sign-off runs. |
+| `make eco-trials` | The metal-only trial fix of each level on its routed database, for `signoff run signoff/trial/NAME.toml`. |
 | `make signoff` | Every level from its sources, the whole sign-off of the slice and the top with `--record`, every own check and the egress share test, and the hand-off views with their read-back. |
 
 Make `build/` a link to a folder outside the checkout to keep results across a clean clone. A stage is redone only when the content of its inputs changes.
 
+## Documents
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking, resets, power and sizing.
@@ -72,16 +76,14 @@ Make `build/` a link to a folder outside the checkout to keep results across a c
 
 ## Status
 
-What each release closed is in `doc/releases.rst`. Open:
+What each release closed is in `doc/releases.rst`. Open in release 1.4:
 
-- The flat run's worst setup in `func` is a scan port timed at the core's 425 and 470 ps budgets (`scan_in[31]` into `u_slice3`). The top's own worst is the carry of `u_reg_core.ingress_count`, where the power recovery gave back slack above the repair's 10 ps margin. The flat run's timer takes the early arrival of the reference register, so its output budgets read lower than OpenROAD's (r13).
-- One mutant of the top's draw survives, the access term of a slice's `busy`, which only the slice unit testbench can catch (`doc/verification.rst`, section Surviving mutants). In the fixed top's draw a second survives, a walker term (`mre_slice_walker.sv:533`) that the soak runs of r24 no longer reach. After r24 the fixed top's sign-off runs one more soak seed, which fails with that mutant in and passes without it (`doc/verification.rst`, section Surviving mutants), and `make ci` runs the mutants check with it: on `dd088e2` it caught 20 of 20 control mutants, that one included, and 29 of 30 of all.
-- Release 1.3's egress rule is not the one that row C10 first proposed, which needed 146 gates, or 40 with nine more gate levels than the slack allows, against 69 to 92 spares within reach (`runs/r23-egress-share-eco.rst`). With three slices loaded one slice still gets 50% and the others 25% (row C11), a stalled `eg0` can hold copies of two slices (row C13), and while lists end a slice can wait 3 cycles once (`doc/interface.rst`, section Egress share).
-- The top's setup margin fell from +36.1 to +30.8 ps with the fix, on the paths from port 1's skid slice flags through the fix's masks into the egress arbiter. The flat run's fell from +24.0 to +22.9 ps on the same scan path as before (`scan_in[31]` into `u_slice3`), whose stages are unchanged: the input budget's reference register, the clock pin nearest the mean clock arrival, moved from `u_slice3/u_walker.context_group[0][5]` to `u_slice0/u_ingress.entries[3][18]`, whose late arrival is 1.1 ps later (r25). Its hold fell from +13.4 to +13.3 ps because the capture clock of `u_reg_core.cmd_wdata[0]` arrives 0.1 ps later at FF, on a leaf other than the one that clocks the fix's flops; how that 0.1 ps arises was not traced.
-- The engine's full-load standard-cell power is 28.383 mW (r24), 0.762 mW above release 1.2's 27.621 mW, where the target allows the fix's own 6.5 uW. Three attempts miss it (`runs/r25-egress-power-bound.rst`): release 1.3's rule as measured, every other fair schedule with fixed port places, and the best port assignment at each edge with every copy known in advance, which is not buildable and still gives about 28.35 mW by a toggle model held to the sign-off's activity. What limits it is the share target itself. Giving each of four loaded slices 25% with a wait of 2 cycles makes each port carry a different slice's copy at every edge, and copies of two lists differ in about twice as many bits as two copies of one list. The idle power is 1.9 uW above r22's plus the fix's cells, 1.4 uW of it in the clock leaf buffer that now drives the fix's four flops. The requirement's 29.78 mW and the idle ratio, 4.8%, are met.
-- The share figures are held by the egress share testbench itself and by `tests/cases/egress_share.sh`, not by sign-off goals, because the sign-off takes figures only from the design's own testbench.
-- The ECO stage measures a spare's reach from the centre of the pins that it joins (at most 20.8 um). Gates of the fix that join return counters of slices far apart have pins up to 88.7 um from their spare.
-- The equivalence proof of release 1.1 covers the five spine modules one by one with `scan_en` at 0, not the whole top. The wiring of `scan_en` rests on the testbench and the scan shift check.
-- Every corner's SPEF is the same extraction, so the read-back cannot detect a wrong corner's SPEF, and each LEF is checked for its outline and pins only.
-- The ECO trials of release 1.2 are no longer in `make signoff` and were not run for release 1.3. `make eco-trials` still builds them.
-- The walker channel between the slice's node banks stays empty, since timing is met with the banks wired across it.
+- The engine's idle standard-cell power is 1.868 mW (r27), above release 1.1's bound of 1.465 mW (1.861 against 1.409 mW without the spares), so `idle-power` and `spare-power` stand in `signoff/pending`. Of the 0.507 mW above release 1.3, 0.074 mW is the clock's own scaling (941/833), 0.35 mW the slices' leakage from the SLVT cells that repair chose at 833 ps (585 to 1,524 a slice), and 0.08 mW the spine, mostly its clock tree. The idle ratio (7.5%) holds. The full-load figure, 25.022 mW, is below r24's 28.383 mW, but the saturated window of the workload starts at another cycle at this period and `u_slice0`, whose activity stands for all four slices, carries a different share of it, so the two do not compare directly (`runs/r27-release-1-4.rst`, section Power). Beside the scaling (+3.591 mW) the spine's full load rose by 1.04 mW, 0.43 mW of it in the egress port registers, whose skid banks are now clocked at every edge of a saturated port (review row P7).
+- The slice's ECO trial misses setup by 67.9 ps at 833 ps: its fix ORs `cfg_req`, which keeps a data port's 400 ps budget, into the root clock gate's enable. The top's trial, which ORs the register core's busy level into every slice's `wake` through two spare gates, misses by 41.8 ps against the slice's 250 ps `wake` budget, and its whole sign-off was stopped after that check to leave time for the release bars (`runs/r27-release-1-4.rst`, section ECO trials).
+- The spine takes 245.9 ps of a slice's `wake` against the slice's 250 ps budget (`u_slice3`), 4.1 ps to spare.
+- One mutant of the top's draw survives, the access term of a slice's `busy`, which only the slice unit testbench can catch (`doc/verification.rst`, section Surviving mutants).
+- The egress rule is release 1.3's: with three slices loaded one slice gets 50% and the others 25% (row C11), a stalled `eg0` can hold copies of two slices (row C13), and while lists end a slice can wait 3 cycles once (`doc/interface.rst`, section Egress share). The share figures are held by the egress share testbench and `tests/cases/egress_share.sh`, not by sign-off goals.
+- The flat run counts the top's output budgets from the whole engine's mean clock arrival, which lies behind the slices' trees, so it reads the egress outputs 51 ps lower than the top's own timer (+17.7 against +68.6 ps on `eg0_desc[189]`). The top's repair keeps a 25 ps setup margin for it.
+- The ECO stage measures a spare's reach from the centre of the pins that it joins; the slice trial's gate has a pin 47.5 um from its spare.
+- The equivalence proof covers the top with `scan_en` at 0; `make equiv-spine`, which proves five spine modules against release 1.0, fails on the three modules that the egress rule changed and is not part of the sign-off. The four-state reset testbench is locked with a fixed 941 ps clock, and its result is in cycles.
+- Every corner's SPEF is the same extraction, so the read-back cannot detect a wrong corner's SPEF, and each LEF is checked for its outline and pins only. The walker channel between the slice's node banks stays empty. SRAM figures are estimates.
