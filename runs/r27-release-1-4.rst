@@ -139,7 +139,11 @@ The slice trial ORs ``cfg_req`` into the root clock gate's enable, and ``cfg_req
 Release bars
 ------------
 
-The release bars were still running on this build when this record was written.
+Applied afterwards on this build, one at a time, each in a folder of its own (``signoff run signoff/NAME.toml --release``)::
+
+   SIGNOFF PASS mre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The first attempt stopped when the machine's disk filled during the slice's routing check, and it was run again from an empty folder. The top's release bars were still running when this record was written.
 
 Not run
 -------

@@ -515,3 +515,7 @@ Each release is named by its own commit, so a clone without tags finds it. The r
      - 71a77c8
      - r24-release-1-3
      - 2caba3d
+   * - 1.4
+     - c5dfc9d
+     - r27-release-1-4
+     - 629b3b1

@@ -4,14 +4,14 @@ Moundbuilder-MRE is the multicast IPsec replication engine of a carrier router c
 
 ![Routed top level: four slices left and right of the spine, the sensor at its center](doc/layout.png)
 
-The current release is 1.4, the 1.2 GHz grade, in the outlines of release 1.3. Its figures come from run r27 (`runs/r27-release-1-4.rst`), one clean `make signoff` of commit `629b3b1`. Release 1.3 (commit `71a77c8`, run r24) is the 1.0625 GHz grade and stays buildable from its commit. Earlier releases are in [doc/releases.rst](doc/releases.rst). SRAM timing, power and drop rest on typical-only views and are estimates.
+The current release is 1.4, commit `c5dfc9d`, the 1.2 GHz grade in the outlines of release 1.3. Its figures come from run r27 (`runs/r27-release-1-4.rst`), one clean `make signoff` of commit `629b3b1`. Release 1.3 (commit `71a77c8`, run r24) is the 1.0625 GHz grade and stays buildable from its commit. Earlier releases are in [doc/releases.rst](doc/releases.rst). SRAM timing, power and drop rest on typical-only views and are estimates.
 
 ```
 SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF PASS mre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 ```
 
-**Both levels are signed off at 833 ps**, the lock check included, and the flat run's own checks pass at 833 ps. Two own checks stay open in `signoff/pending`: the engine's idle power against release 1.1's bound, and the same beside the spares (section Status). The release bars were still running on r27's build when this was written.
+**Both levels are signed off at 833 ps**, the lock check included, and the flat run's own checks pass at 833 ps. Two own checks stay open in `signoff/pending`: the engine's idle power against release 1.1's bound, and the same beside the spares (section Status). The release bars on r27's build gave SIGNOFF PASS for `mre_slice` (29 passed, the record check included); the top's bars were still running when this was written.
 
 | Target | Limit | Release 1.3 (r24) | Release 1.4 (r27) |
 |---|---|---|---|
