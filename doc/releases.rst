@@ -6,7 +6,7 @@ Each release of the engine is named by its own commit, so a clone without tags f
 Release 1.4
 -----------
 
-Release 1.4 is commit ``c5dfc9d``, the 1.2 GHz grade of the engine, at a core period of 833 ps in release 1.3's outlines. Its figures come from run r27 (``runs/r27-release-1-4.rst``), one ``make signoff`` of commit ``629b3b1`` from a clean clone beside the project's folder, with an empty build folder and 8 threads. The run built both levels from their sources, signed both off whole with their figures recorded, ran every own check and the egress share test, and built the hand-off views with their read-back. It ended with ``SIGN-OFF DONE: every step passed or is listed in signoff/pending`` after 4,882 s. Both levels gave ``SIGNOFF PASS`` with the period goal of 0.833 ns. ``make eco-trials`` built both trial fixes on that build, and each was signed off afterwards: both passed ``frozen`` with their base layers, pins and outline, and both miss setup on the slice's root gate enable (slice -67.9 ps, top -41.8 ps), so they stay open. The release bars were applied to that build afterwards, one at a time, each in a folder of its own: ``mre_slice`` gave SIGNOFF PASS with 29 passed, the record check included, and the top's were still running when this was written. The commits after ``629b3b1`` change documents, run records, ``runs/signoff.csv``, which the run wrote, and ``signoff/pending``'s text.
+Release 1.4 is commit ``c5dfc9d``, the 1.2 GHz grade of the engine, at a core period of 833 ps in release 1.3's outlines. Its figures come from run r27 (``runs/r27-release-1-4.rst``), one ``make signoff`` of commit ``629b3b1`` from a clean clone beside the project's folder, with an empty build folder and 8 threads. The run built both levels from their sources, signed both off whole with their figures recorded, ran every own check and the egress share test, and built the hand-off views with their read-back. It ended with ``SIGN-OFF DONE: every step passed or is listed in signoff/pending`` after 4,882 s. Both levels gave ``SIGNOFF PASS`` with the period goal of 0.833 ns. ``make eco-trials`` built both trial fixes on that build, and each was signed off afterwards: both passed ``frozen`` with their base layers, pins and outline, and both miss setup on the slice's root gate enable (slice -67.9 ps, top -41.8 ps), so they stay open. The release bars were applied to that build afterwards, one at a time, each in a folder of its own: ``mre_slice`` gave SIGNOFF PASS with 29 passed and ``mre_top`` with 30 passed, the record check included in each. The commits after ``629b3b1`` change documents, run records, ``runs/signoff.csv``, which the run wrote, and ``signoff/pending``'s text.
 
 Release 1.4 misses two own checks, both release 1.1's power bounds set at 941 ps: the engine's idle power is 1.868 mW against 1.465 mW, and 1.861 mW without the spares against 1.409 mW. The rise over release 1.3 is the clock's own scaling and the slices' leakage from the SLVT cells that repair chose at 833 ps. Every other target of the requirements is met, and the figures beside release 1.3's are in the README.
 

@@ -142,8 +142,9 @@ Release bars
 Applied afterwards on this build, one at a time, each in a folder of its own (``signoff run signoff/NAME.toml --release``)::
 
    SIGNOFF PASS mre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The first attempt stopped when the machine's disk filled during the slice's routing check, and it was run again from an empty folder. The top's release bars were still running when this record was written.
+The first attempt stopped when the machine's disk filled during the slice's routing check, and it was run again from an empty folder.
 
 Not run
 -------

@@ -11,7 +11,7 @@ SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, lev
 SIGNOFF PASS mre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 ```
 
-**Both levels are signed off at 833 ps**, the lock check included, and the flat run's own checks pass at 833 ps. Two own checks stay open in `signoff/pending`: the engine's idle power against release 1.1's bound, and the same beside the spares (section Status). The release bars on r27's build gave SIGNOFF PASS for `mre_slice` (29 passed, the record check included); the top's bars were still running when this was written.
+**Both levels are signed off at 833 ps**, the lock check included, and the flat run's own checks pass at 833 ps. Two own checks stay open in `signoff/pending`: the engine's idle power against release 1.1's bound, and the same beside the spares (section Status). The release bars on r27's build gave SIGNOFF PASS for `mre_slice` (29 passed) and `mre_top` (30 passed), the record check included.
 
 | Target | Limit | Release 1.3 (r24) | Release 1.4 (r27) |
 |---|---|---|---|
