@@ -8,3 +8,6 @@ FLAT_TIMING_RUN = $(PNR) -exit -no_splash -threads $(CHECK_THREADS)
 
 # Timer session that classifies the top's hold buffers
 HOLD_TIMER_RUN = $(PNR) -exit -no_splash -threads $(CHECK_THREADS)
+
+# Timer session that swaps the low-threshold cells one at a time
+CAUSE_TIMER_RUN = $(PNR) -exit -no_splash -threads $(CHECK_THREADS)
