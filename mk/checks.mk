@@ -7,7 +7,7 @@ CHECK_TOP_NETLIST := build/mre_top/final.v
 CHECK_MODELS := views/fakeram7_256x32.sv views/fakeram_256x64.sv views/fakeram_256x128.sv \
                 views/tsensor_stim_pkg.sv views/tsensor.sv
 
-.PHONY: slice-pin-share flat-timing scan-shift sensor-ir idle-power spine-power spare-power hold-buffers slvt-share handoff-readback views-readback clock-insertion \
+.PHONY: slice-pin-share flat-timing scan-shift sensor-ir idle-power spine-power spare-power hold-buffers slvt-share power-causes handoff-readback views-readback clock-insertion \
         egress-power-model
 
 # Time both levels flat, each mode at SS and FF
@@ -98,6 +98,37 @@ hold-buffers:
 	  > $(CHECKS)/hold_buffers.log 2>&1 || { tail -n 20 $(CHECKS)/hold_buffers.log; exit 1; }
 	@grep '^hold buffers:' $(CHECKS)/hold_buffers.log
 	python3 scripts/hold_summary.py $(CHECKS)/hold_buffers.tsv --limit 492
+
+# Tables behind the power causes, from the build in CAUSE_BUILD (this checkout's own by default)
+# Each level's timer runs in a folder of its own, because it writes a library copy and its extraction there.
+CAUSE_BUILD ?= build
+CAUSE_DIR ?= $(CHECKS)/power_causes
+CAUSE_SLICE_SLVT ?=
+# Setup margins of each level's repair after the tree, in ps
+CAUSE_SLICE_MARGIN ?= 20
+CAUSE_TOP_MARGIN ?= 25
+power-causes:
+	@test -n "$(CAUSE_TIMER_RUN)" || { echo "power causes: no timer command, tools/checks.mk is not included"; echo "POWER CAUSES FAIL"; exit 1; }
+	@rm -rf $(CAUSE_DIR) && mkdir -p $(CAUSE_DIR)/mre_slice $(CAUSE_DIR)/mre_top
+	@cp -r $(CAUSE_BUILD)/mre_top/views $(CAUSE_DIR)/mre_top/views
+	@status=0; \
+	for level in slice:$(CAUSE_SLICE_MARGIN) top:$(CAUSE_TOP_MARGIN); do \
+	  margin=$${level#*:}; level=$${level%:*}; dir=$(CAUSE_DIR)/mre_$$level; \
+	  echo "power causes: mre_$$level threshold swaps, log in $$dir/threshold_slack.log"; \
+	  BUILD_DIR=$$(realpath $$dir) CAUSE_LEVEL=$$level CAUSE_MARGIN=$$margin CAUSE_ODB=$(CAUSE_BUILD)/mre_$$level/final.odb CAUSE_OUT=$$dir \
+	    $(CAUSE_TIMER_RUN) scripts/threshold_slack.tcl > $$dir/threshold_slack.log 2>&1 || status=1; \
+	  grep -E '^(threshold slack|THRESHOLD SLACK)' $$dir/threshold_slack.log | sed 's/^/  /'; \
+	  grep -q '^THRESHOLD SLACK DONE' $$dir/threshold_slack.log || status=1; \
+	  python3 scripts/threshold_stages.py --build $(CAUSE_BUILD) --level mre_$$level --out $$dir/stages.tsv || status=1; \
+	done; \
+	python3 scripts/threshold_causes.py --dir $(CAUSE_DIR)/mre_slice --level mre_slice --margin $(CAUSE_SLICE_MARGIN) $(if $(CAUSE_SLICE_SLVT),--count $(CAUSE_SLICE_SLVT)) \
+	  > $(CAUSE_DIR)/mre_slice/causes.txt || status=1; \
+	python3 scripts/threshold_causes.py --dir $(CAUSE_DIR)/mre_top --level mre_top --margin $(CAUSE_TOP_MARGIN) > $(CAUSE_DIR)/mre_top/causes.txt || status=1; \
+	python3 scripts/power_groups.py --power $(CAUSE_BUILD)/checks/idle_power --clock $(CAUSE_DIR) > $(CAUSE_DIR)/power_groups.txt || status=1; \
+	python3 scripts/hold_paths.py $(CAUSE_BUILD)/checks/hold_buffers.tsv > $(CAUSE_DIR)/hold_paths.txt || status=1; \
+	tail -n 2 $(CAUSE_DIR)/*/causes.txt $(CAUSE_DIR)/power_groups.txt $(CAUSE_DIR)/hold_paths.txt; \
+	if [ $$status -ne 0 ]; then echo "POWER CAUSES FAIL"; exit 1; fi; \
+	echo "POWER CAUSES DONE: tables in $(CAUSE_DIR)"
 
 # Count the SLVT share of the final netlists
 slvt-share:
