@@ -486,6 +486,26 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
      - 0
      - 3,574
+   * - r28-power-causes
+     - mre_slice
+     - ef0e902
+     - r27's final database read by the flow's timer with threshold swaps, no layout
+     - +40.7
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r28-power-causes
+     - mre_top
+     - ef0e902
+     - r27's final database read by the flow's timer with threshold swaps, no layout
+     - +33.5
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Releases
 --------
