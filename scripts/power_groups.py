@@ -52,7 +52,7 @@ def group_of(instance, master, clock):
 
 def tree_level(level, instance, row):
     gated = row["gate"] != "-"
-    gate = instance.startswith("ICG") or row["master"].startswith("ICG")
+    gate = row["master"].startswith("ICG")
     if level == "mre_slice":
         if instance.startswith("u_clock_gate."):
             return "root gate"

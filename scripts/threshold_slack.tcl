@@ -44,10 +44,8 @@ proc walk_clock {net depth gate root branch} {
 }
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
-    if {[get_property $source is_port] eq 1 || [string first / [get_full_name $source]] < 0} {
-      set port [$block findBTerm [get_full_name $source]]
-      if {$port ne "NULL"} { walk_clock [$port getNet] 1 - [get_full_name $source] - }
-    }
+    set port [$block findBTerm [get_full_name $source]]
+    if {$port ne "NULL"} { walk_clock [$port getNet] 1 - [get_full_name $source] - }
   }
 }
 
