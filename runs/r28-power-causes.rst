@@ -1,7 +1,7 @@
 r28: where release 1.4's power goes
 ===================================
 
-Every figure measured for this record comes from run r27's build, the clean ``make signoff`` of commit ``629b3b1`` that is release 1.4, read without change. No layout was built. The tables come from ``make power-causes`` at commit ``ef0e902`` with 3 threads::
+Every figure measured for this record comes from run r27's build, the clean ``make signoff`` of commit ``629b3b1`` that is release 1.4, read without change. No layout was built. The tables come from ``make power-causes`` at commit ``c8a1f11`` with 3 threads::
 
    make power-causes CAUSE_BUILD=<r27 build> CAUSE_SLICE_SLVT=1524
 
@@ -122,7 +122,7 @@ A cell is counted at the first stage from which it stays SLVT up to the final da
      - 236
      - 398
 
-Detailed routing, the routed ECO and the finish stage chose no SLVT cell at either level. At the slice, 733 of the 1,524 came from the two repairs after the tree, which keep the 20 ps margin, and 791 from synthesis and placement. At the top, 236 of 398 came from the global route stage, whose power recovery runs after its repair in the same stage.
+Detailed routing, the routed ECO and the finish stage chose no SLVT cell at either level. The slice's 70 cells on ``scan_en`` paths come from its flow's reading with ``scan_en`` free (``free_scan_enable``), so the repair after the tree sized the scan enable's paths at the functional period, 66 of them at the tree. At the slice, 733 of the 1,524 came from the two repairs after the tree, which keep the 20 ps margin, and 791 from synthesis and placement. At the top, 236 of 398 came from the global route stage, whose power recovery runs after its repair in the same stage.
 
 Slack at a higher threshold
 ---------------------------
@@ -177,7 +177,7 @@ Every SLVT cell of the slice sits on paths with more than 40 ps of setup slack a
 
 By class, the slice's cells that fall below 20 ps as RVT are on the window check (12), the statistics registers (9), the walker (6), a clock gate enable (1) and the rewriter (1). By stage, 22 of those 29 were chosen by synthesis or placement. At the top, the 9 below 20 ps are all on the egress arbiter (``u_egress``, ``u_return``), and the arbiter holds 194 of the 196 cells between 20 and 40 ps. The full tables by class and by stage for each case are written to ``build/checks/power_causes/LEVEL/causes.txt``.
 
-One cell at a time overstates what can move, because most SLVT cells share paths. Moving together the 1,495 slice cells that keep 20 ps alone left the slice at -356.8 ps (``u_window.u_macro/wd_in[105]``), and the 363 top cells that keep 25 ps alone left the top at -136.2 ps (the core reset synchronizer's reset pin). The script therefore also runs a trial recovery on the timer. It moves one cell after another, SLVT cells first and the most slack first, keeps a move when the cell's own pins keep the level's margin with the earlier moves in place, and tries LVT where RVT fails. No layout is changed, and legality, hold and the sign-off's timing were not checked on the result.
+One cell at a time overstates what can move, because most SLVT cells share paths. Moving together the 1,495 slice cells that keep 20 ps alone left the slice at -356.8 ps (``u_window.u_macro/wd_in[105]``), and the 363 top cells that keep 25 ps alone left the top at -136.2 ps (the core reset synchronizer's reset pin). The script therefore also runs a trial recovery on the timer. It moves one cell after another, SLVT cells first and within each kind the cells with the most slack first, keeps a move when the cell's own pins keep the level's margin with the earlier moves in place, and tries LVT where RVT fails. No layout is changed, and legality, hold and the sign-off's timing were not checked on the result.
 
 .. list-table:: Trial recovery at each level's repair margin
    :header-rows: 1
@@ -476,4 +476,4 @@ Causes
 Not run
 -------
 
-No layout was built and no sign-off was run. The trial recovery ran on the timer only, without legalization, hold or the sign-off's extraction. The new masters' leakage was not read, so the recovery figures are upper bounds. Release 1.3's hold buffers and idle tree were not compared path by path or level by level, because no build of it was kept.
+No layout was built and no sign-off was run. A cell's slack is the timer's worst setup slack over both loaded corners. The corners were not read apart, on the expectation that setup is tighter at SS. The trial recovery ran on the timer only, without legalization, hold or the sign-off's extraction. The new masters' leakage was not read, so the recovery figures are upper bounds. Release 1.3's hold buffers and idle tree were not compared path by path or level by level, because no build of it was kept.

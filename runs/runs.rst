@@ -488,7 +488,7 @@ Each row is one run of the flow that decided something. The record of each run i
      - 3,574
    * - r28-power-causes
      - mre_slice
-     - ef0e902
+     - c8a1f11
      - r27's final database read by the flow's timer with threshold swaps, no layout
      - +40.7
      - -
@@ -498,7 +498,7 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
    * - r28-power-causes
      - mre_top
-     - ef0e902
+     - c8a1f11
      - r27's final database read by the flow's timer with threshold swaps, no layout
      - +33.5
      - -
