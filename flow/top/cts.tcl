@@ -194,11 +194,14 @@ puts "cts: after the tree"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup at both corners, then hold with a margin for the flat run
+# Repair setup at both corners, then hold with a margin for the flat run, the slices' gate inputs bounded
+report_slice_pin_share cts
+bound_slice_pin_share
 sensor_clock_latency slow
 repair_timing -setup -setup_margin $setup_margin
 sensor_clock_latency fast
 repair_hold $hold_margin
+release_slice_pin_share
 
 # Repair hold in shift mode too, whose inputs have no minimum delay
 load_shift_timing
@@ -215,6 +218,7 @@ report_clocks cts
 report_gate_clocks cts
 report_slice_clocks cts
 report_timing_at cts 10
+report_slice_pin_share cts
 # Connect the supplies of the new cells and save
 global_connect
 save_stage 10_cts

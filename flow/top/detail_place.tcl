@@ -34,6 +34,11 @@ foreach inst [$block getInsts] {
 }
 puts "detail place: moved $gates clock gates to their registers"
 
+# Bound the slices' gate inputs for repair
+estimate_parasitics -placement
+report_slice_pin_share "detail place"
+bound_slice_pin_share
+
 # Repair slew, capacitance and fanout, then legalise
 estimate_parasitics -placement
 repair_design
@@ -48,8 +53,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Report timing at both corners
+# Report timing at both corners, with the sign-off's constraints alone
 estimate_parasitics -placement
+report_slice_pin_share "detail place"
+release_slice_pin_share
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

@@ -12,9 +12,11 @@ global_route -guide_file $reports/11_route.guide -congestion_iterations $route_i
 estimate_parasitics -global_routing
 puts "global route: before repair"
 report_timing_at "global route" 11
+report_slice_pin_share "global route"
 
-# Repair on the global routes and update them
+# Repair on the global routes and update them, the slices' gate inputs bounded
 global_route -start_incremental
+bound_slice_pin_share
 repair_design
 sensor_clock_latency slow
 repair_timing -setup -setup_margin $setup_margin
@@ -23,6 +25,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -recover_power 100 -setup_margin $setup_margin
 sensor_clock_latency fast
 repair_hold $hold_margin
+release_slice_pin_share
 
 # Buffer again any port that repair has wired straight to logic
 puts "global route: buffered [buffer_ports] ports that met logic after repair"
@@ -64,6 +67,7 @@ foreach {name table} [list "over the sensor" $over "beside the sensor" $beside] 
 # Report timing at both corners
 estimate_parasitics -global_routing
 lassign [report_timing_at "global route" 11] setup_slack hold_slack
+report_slice_pin_share "global route"
 
 # Connect the supplies of the new cells and save
 global_connect

@@ -342,6 +342,147 @@ proc buffer_ports {} {
   }
   return $port_buffers
 }
+
+# Slice gate inputs
+# A slice's root clock gate takes rst_n and wake within 250 ps of the slice's mean register clock arrival. The flow
+# holds the spine to 225 ps of it at every slice, so that a tenth of that budget stays with the slice.
+set slice_gate_pins {rst_n wake}
+set slice_gate_bound 225
+set slice_gate_margin 10
+set slice_gate_inset 1.080
+
+# Find the registers that launch a net, looking back through the gates in front of it
+proc launch_registers {net {depth 0}} {
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set driver [$term getInst] }
+  }
+  if {$driver eq "" || $depth > 8 || [[$driver getMaster] isBlock]} { return {} }
+  if {[$driver findITerm CLK] ne "NULL" && ![string match ICG* [[$driver getMaster] getName]]} { return [list $driver] }
+  set found {}
+  foreach term [$driver getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      lappend found {*}[launch_registers [$term getNet] [expr {$depth + 1}]]
+    }
+  }
+  lsort -unique $found
+}
+
+# Tell whether a net is fed from a top port through gates alone
+proc fed_by_port {net {depth 0}} {
+  if {[llength [$net getBTerms]]} { return 1 }
+  if {$depth > 12} { return 0 }
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} continue
+    set inst [$term getInst]
+    if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} { return 0 }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [fed_by_port [$input getNet] [expr {$depth + 1}]]} { return 1 }
+    }
+  }
+  return 0
+}
+
+# Hold each slice's gate input registers in the spine beside the slice's pins, for global placement to build around
+# A register whose input comes from a top port stays where placement puts it, because the port's 425 ps input delay
+# leaves that side no room for the wire (the ingress wake flags, about 40 ps to spare in the flat run of r27).
+proc hold_slice_gate_registers {} {
+  global slice_gate_pins slice_gate_inset slice_halo
+  set block [ord::get_db_block]
+  set core_lly [[$block getCoreArea] yMin]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set held {}
+  foreach slice [$block getInsts] {
+    if {[[$slice getMaster] getName] ne "mre_slice"} continue
+    set box [$slice getBBox]
+    set west [expr {[$slice getOrient] eq "R0"}]
+    set step 0
+    foreach name $slice_gate_pins {
+      set term [$slice findITerm $name]
+      lassign [$term getAvgXY] - - pin_y
+      foreach register [launch_registers [$term getNet]] {
+        set name_of [$register getName]
+        if {[fed_by_port [[$register findITerm D] getNet]]} {
+          puts "global place: [$slice getName]/$name from $name_of, left to placement"
+          continue
+        }
+        set width [[$register getMaster] getWidth]
+        set offset [expr {[ord::microns_to_dbu [expr {$slice_halo + $slice_gate_inset}]] + $step}]
+        set x [expr {$west ? [$box xMax] + $offset : [$box xMin] - $offset - $width}]
+        set x [expr {($x / $site_width) * $site_width}]
+        set y [expr {$core_lly + round(double($pin_y - $core_lly) / $row_height) * $row_height}]
+        $register setLocation $x $y
+        $register setPlacementStatus FIRM
+        lappend held $register
+        incr step [expr {$width + 2 * $site_width}]
+        puts [format "global place: [$slice getName]/$name from %s, held at %.3f %.3f" $name_of \
+          [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      }
+    }
+  }
+  return $held
+}
+
+# List the slices' gate input pins
+proc slice_gate_terms {} {
+  global slice_gate_pins
+  set pins {}
+  foreach slice [lsort [lmap inst [get_cells -quiet u_slice*] { get_full_name $inst }]] {
+    foreach name $slice_gate_pins { lappend pins [get_pins $slice/$name] }
+  }
+  return $pins
+}
+
+# Give the latest clock arrival at a slice's registers at SS, from its clock pin and the slice view's insertion delay
+# Ahead of the tree the clocks are ideal, and the timer puts the slice's registers at the edge.
+proc slice_register_arrival {slice} {
+  global build slice_clock_pin
+  if {![info exists ::clock_tree_built]} { return 0.0 }
+  set arrival [get_property [get_pins $slice/$slice_clock_pin] arrival_max_rise]
+  set in [open $build/views/mre_slice_slow.lib]
+  set text [read $in]
+  close $in
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text -> insertion]} {
+    error "no max_clock_tree_path in the slow slice view"
+  }
+  expr {$arrival + $insertion}
+}
+
+# Report the spine's share of each gate input, its latest arrival after the slice's registers' clock, at SS
+proc report_slice_pin_share {stage} {
+  global slice_gate_bound
+  set worst -1e9
+  foreach pin [slice_gate_terms] {
+    set slice [get_full_name [get_cells -of_objects $pin]]
+    set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    set share [expr {$arrival - [slice_register_arrival $slice]}]
+    set worst [expr {max($worst, $share)}]
+    puts [format "%s: slice pin share %s %.1f ps of %s ps" $stage [get_full_name $pin] $share $slice_gate_bound]
+  }
+  puts [format "%s: slice pin share at most %.1f ps of %s ps" $stage $worst $slice_gate_bound]
+  return $worst
+}
+
+# Bound each gate input's arrival for repair at the spine's share less the margin
+# The slice view's own check on these pins left 92 ps of slack on u_slice3's wake in this level's timer (run r27),
+# so repair had no reason to shorten them. The bound lives in the flow only and is taken back before every report.
+proc bound_slice_pin_share {} {
+  global slice_gate_bound slice_gate_margin
+  set pins [slice_gate_terms]
+  unset_path_exceptions -setup -to $pins
+  set period [get_property [get_clocks clk] period]
+  foreach pin $pins {
+    set slice [get_full_name [get_cells -of_objects $pin]]
+    set target [expr {[slice_register_arrival $slice] + $slice_gate_bound - $slice_gate_margin}]
+    set required [expr {max([get_property $pin required_max_rise], [get_property $pin required_max_fall])}]
+    set_max_delay [expr {$period + $target - $required}] -to $pin -comment "spine's share of a slice gate input"
+  }
+}
+proc release_slice_pin_share {} {
+  unset_path_exceptions -setup -to [slice_gate_terms]
+}
+
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24
 
