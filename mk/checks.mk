@@ -86,9 +86,11 @@ egress-power-model:
 	    --power release=$(EGRESS_MODEL_RELEASE)/$(EGRESS_MODEL_LOAD)/power/instances.tsv \
 	    --power fix=$(EGRESS_MODEL_CHECKS)/$(EGRESS_MODEL_LOAD)/power/instances.tsv)
 
-# Spine's share of rst_n and wake at each slice, against the slice's 250 ps budget for the inputs of its root gate
+# Spine's share of rst_n and wake at each slice, within 225 ps of the slice's 250 ps budget for the inputs of its root
+# gate, so that a tenth of the budget is left at every slice
+SHARE_BOUND_PS ?= 225
 slice-pin-share:
-	SHARE_BUDGET_PS=250 $(FLAT_TIMING_RUN) scripts/slice_pin_share.tcl
+	SHARE_BUDGET_PS=250 SHARE_BOUND_PS=$(SHARE_BOUND_PS) $(FLAT_TIMING_RUN) scripts/slice_pin_share.tcl
 
 # Classify the top's hold buffers by the path through each, at most half of run r09's 984
 hold-buffers:

@@ -2,6 +2,8 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set budget $::env(SHARE_BUDGET_PS)
+set bound $::env(SHARE_BOUND_PS)
+if {$bound > $budget} { error "slice pin share: bound of $bound ps above the budget of $budget ps" }
 set runs [dict create]
 foreach level {mre_slice mre_top} {
   dict set runs $level [expr {[info exists ::env(SHARE_RUN_$level)] ? $::env(SHARE_RUN_$level) : "build/signoff/$level"}]
@@ -53,12 +55,13 @@ foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
     set fall [get_property $pin arrival_max_fall]
     if {![string is double -strict $rise] || ![string is double -strict $fall]} { error "slice pin share: no arrival at $instance/$port" }
     set share [expr {max($rise, $fall) - $mean}]
-    puts [format "slice pin share: %s %-5s %6.1f ps of %s ps (register mean %.1f ps)" $instance $port $share $budget $mean]
-    if {$share > $budget} { incr over }
+    puts [format "slice pin share: %s %-5s %6.1f ps, bound %s ps of the %s ps budget (register mean %.1f ps)" \
+      $instance $port $share $bound $budget $mean]
+    if {$share > $bound} { incr over }
   }
 }
 if {$over} {
-  puts "SLICE PIN SHARE FAIL: $over pins over the budget"
+  puts "SLICE PIN SHARE FAIL: $over pins over the bound of $bound ps"
   exit 1
 }
-puts "SLICE PIN SHARE PASS"
+puts "SLICE PIN SHARE PASS: every pin within $bound ps"

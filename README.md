@@ -56,7 +56,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, 
 | `make handoff` | Both levels to GDS and their hand-off views (`doc/integration.rst`, section Hand-off views). |
 | `make handoff-readback` | Reads every hand-off view of both levels back in a fresh session at SS, TT and FF against the sign-off. |
 | `make egress-power-model` | The toggle model of the egress data path on the RTL and on release 1.2's rule, rebuilt by reversing `scripts/egress_share_rule.patch` (`runs/r25-egress-power-bound.rst`). It reads the activity of `make idle-power`, and release 1.2's activity and power only from a build named by `EGRESS_MODEL_RELEASE`. |
-| `make slice-pin-share` | The spine's share of `rst_n` and `wake` at each slice against the slice's 250 ps budget, from both levels' sign-off runs. |
+| `make slice-pin-share` | The spine's share of `rst_n` and `wake` at each slice, held within 225 ps of the slice's 250 ps budget, from both levels' sign-off runs. |
 | `make eco-trials` | The metal-only trial fix of each level on its routed database, for `signoff run signoff/trial/NAME.toml`. |
 | `make signoff` | Every level from its sources, the whole sign-off of the slice and the top with `--record`, every own check and the egress share test, and the hand-off views with their read-back. |
 
