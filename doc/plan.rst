@@ -611,7 +611,7 @@ Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF. Each input re
 
 The slice budgets come from the top floorplan. Slice inputs go to registers near the pin edge and slice outputs come from them, so the slice needs far less than its 833 - 400 - 28 = 405 ps. The spine registers at the other end of each slice link (E2 and the return register) stand beside the slice's pins, so the top's 400 ps hold a clock-to-output and a short wire. The long wires run between spine registers, from E1 at the spine's middle up to about 160 um to the farthest upper-slice pins, with a full cycle for them. The flat timing run checks every path across the boundary with extracted parasitics.
 
-The slice's ``rst_n``, ``wake`` and ``scan_en`` feed its root clock gate, whose enable is checked against the gate's own clock, about 40 ps behind the slice's clock pin, while the budgets count from the registers' mean arrival, 290 to 350 ps behind it. A 400 ps budget left under 30 ps for the port buffer and the enable's OR at 833 ps (run r26). The spine drives ``rst_n`` and ``wake`` from its reset and wake registers, so their budget is 250 ps. On release 1.4's layout (run r27) the spine takes at most 195.8 ps of ``rst_n`` (``u_slice2``) and 245.9 ps of ``wake`` (``u_slice3``), and ``make slice-pin-share`` holds it to the budget on all four slices. A budget of 275 ps gave the slice a clock tree 74 ps deeper and cost the flat run its margin on the egress outputs. ``scan_en`` is constant in ``func`` at the top.
+The slice's ``rst_n``, ``wake`` and ``scan_en`` feed its root clock gate, whose enable is checked against the gate's own clock, about 40 ps behind the slice's clock pin, while the budgets count from the registers' mean arrival, 290 to 350 ps behind it. A 400 ps budget left under 30 ps for the port buffer and the enable's OR at 833 ps (run r26). The spine drives ``rst_n`` and ``wake`` from its reset and wake registers, so their budget is 250 ps. The spine may take at most 225 ps of it at any slice, so that a tenth of the budget is left, and ``make slice-pin-share`` holds it to that bound on all four slices. On release 1.4's layout (run r27) the spine took at most 195.8 ps of ``rst_n`` (``u_slice2``) and 245.9 ps of ``wake`` (``u_slice3``). The layout now places the reset flops and the register core's wake flags beside each slice's pins, while the ingress wake flags stay at the descriptor port, whose input delay leaves their inputs no room for the wire. Run r30 took at most 122.7 ps of ``rst_n`` and 169.8 ps of ``wake``. A budget of 275 ps gave the slice a clock tree 74 ps deeper and cost the flat run its margin on the egress outputs. ``scan_en`` is constant in ``func`` at the top.
 
 Each crossing between ``clk`` and ``reg_clk`` and each asynchronous input (``rst_n``, ``reg_rst_n`` and the sensor's ``ALARM``) is bounded by ``set_max_delay`` of one core period (833 ps), with its hold check cut. The sensor's Liberty views give 2.5 ns as the latest clock-to-output and 1 ns of setup on ``REQ``.
 

@@ -506,6 +506,16 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
      - -
      - -
+   * - r30-slice-pin-share
+     - mre_top
+     - 36b2335
+     - routed, sign-off slack check only; spine's share of ``rst_n`` and ``wake`` at most 169.8 ps
+     - +40.1
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 3,572
 
 Releases
 --------
