@@ -3,7 +3,7 @@ r30: the spine's share of the slices' wake and rst_n
 
 Each slice's root clock gate takes ``rst_n`` and ``wake`` within the slice's 250 ps budget, counted from the mean clock arrival at the slice's registers. In release 1.4 (run r27) the spine took up to 245.9 ps of it, on ``wake`` of ``u_slice3``. This run brings the spine's share to at most 225 ps at every slice, so that a tenth of the budget is left, without a change to the RTL or to the sign-off constraints. ``make slice-pin-share`` now fails above 225 ps.
 
-The run is the top's flow of commit ``36b2335`` with 4 threads, from global placement to the routed top, on r27's synthesized top and r27's slice views (``build/mre_top``). The routed top was timed by the sign-off's own slack check (``signoff run signoff/mre_top.toml --only slack -j 4 --out build/so_top``), and ``make slice-pin-share`` read that run with r27's slice sign-off run (``SHARE_RUN_mre_top=build/so_top``). The flow was run twice from the floorplan, and both runs gave the same ``final.def`` and ``final.v``.
+The run is the top's flow of commit ``36b2335`` with 4 threads, from the floorplan to the routed top, on r27's synthesized top and r27's slice views (``build/mre_top``). The routed top was timed by the sign-off's own slack check (``signoff run signoff/mre_top.toml --only slack -j 4 --out build/so_top``), and ``make slice-pin-share`` read that run with r27's slice sign-off run (``SHARE_RUN_mre_top=build/so_top``). The flow was run twice from the floorplan, and both runs gave the same ``final.def`` and ``final.v``.
 
 Cause
 -----
@@ -45,7 +45,7 @@ Both changes are in the top's flow (``flow/top/settings.tcl``, section Slice gat
 - Global placement holds the flops that launch each slice's ``rst_n`` and ``wake`` in the spine beside that slice's pins, found by walking back from the pins through the gates in front of them. A flop whose input comes from a top port stays where placement puts it, because the descriptor port's 425 ps input delay leaves that side about 40 ps. Only the ingress wake flags stay for that reason.
 - The placement, tree and global route stages bound each gate input for repair by ``set_max_delay``, set so that the required time at the pin is the slice's register arrival plus 215 ps (the 225 ps bound less a 10 ps margin). The register arrival is the slice clock pin's latest arrival plus the slice view's latest insertion delay, or the ideal edge before the tree. The bound is taken back before every report, so the reports, the route gate and the sign-off see only the released constraints. Each of these stages writes the share as its timer sees it into its log.
 
-The flow's share reads about 12 ps above the check's (257.7 against 245.9 ps on r27's routed top), because the slice view's insertion delay lies below the flat run's mean.
+The flow's share reads 7 to 12 ps above the check's on a routed top (257.7 against 245.9 ps on r27's, 176.5 against 169.8 ps on this run's), because the slice view's insertion delay lies below the flat run's mean.
 
 Each idea was judged at placement and global route in a trial build (``build/trials``), from the same scan-swapped database, with a copy of the flow that left out the other change. Figures are the flow's share, at most over the eight pins. r27's were read on its placed database and on a global route redone on its ``11_global_route.odb``.
 
