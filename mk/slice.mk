@@ -36,7 +36,8 @@ SLICE_INPUTS_cts := $(SLICE)/7_detail_place.odb flow/slice/cts.tcl $(SLICE_SDC) 
 SLICE_INPUTS_global_route := $(SLICE)/8_cts.odb flow/slice/global_route.tcl flow/spare_cells.tcl $(SLICE_SDC) $(SLICE_SETTINGS)
 SLICE_INPUTS_detail_route := $(SLICE)/9_global_route.odb flow/slice/detail_route.tcl $(SLICE_SDC) $(SLICE_SETTINGS)
 SLICE_INPUTS_eco := $(SLICE)/10_detail_route.odb flow/slice/eco.tcl $(SLICE_SDC) $(SLICE_SETTINGS)
-SLICE_INPUTS_finish := $(SLICE)/11_eco.odb flow/slice/finish.tcl flow/spare_check.tcl $(SLICE_SDC) $(SLICE_SETTINGS)
+SLICE_INPUTS_recover := $(SLICE)/11_eco.odb flow/slice/recover.tcl flow/vt_recovery.tcl $(SLICE_SDC) $(SLICE_SETTINGS)
+SLICE_INPUTS_finish := $(SLICE)/12_recover.odb flow/slice/finish.tcl flow/spare_check.tcl $(SLICE_SDC) $(SLICE_SETTINGS)
 SLICE_INPUTS_gds := $(SLICE)/final.def flow/slice/gds.py
 SLICE_INPUTS_handoff := $(SLICE)/final.odb scripts/slice_abstract.tcl $(SLICE_SDC) $(SLICE_SETTINGS)
 SLICE_INPUTS_abstract := $(SLICE)/7_detail_place.odb scripts/slice_abstract.tcl $(SLICE_SDC) $(SLICE_SETTINGS)
@@ -62,7 +63,7 @@ $(SLICE)/$(1)_$(2).odb: $(SLICE_STAMPS)/$(2).sum
 	@mkdir -p $(SLICE_LOGS)
 	BUILD_DIR=$(SLICE) $(PNR_RUN) flow/slice/$(2).tcl > $(SLICE_LOGS)/$(1)_$(2).log 2>&1 \
 	  || { tail -n 30 $(SLICE_LOGS)/$(1)_$(2).log; exit 1; }
-	@grep -E '^(floorplan|pdn|scan swap|global place|scan stitch|detail place|cts|global route|detail route|eco|finish):' $(SLICE_LOGS)/$(1)_$(2).log | tail -n 16 || true
+	@grep -E '^(floorplan|pdn|scan swap|global place|scan stitch|detail place|cts|global route|detail route|eco|recover|finish):' $(SLICE_LOGS)/$(1)_$(2).log | tail -n 16 || true
 endef
 $(eval $(call slice_stage,2,floorplan))
 $(eval $(call slice_stage,3,pdn))
@@ -74,10 +75,11 @@ $(eval $(call slice_stage,8,cts))
 $(eval $(call slice_stage,9,global_route))
 $(eval $(call slice_stage,10,detail_route))
 $(eval $(call slice_stage,11,eco))
-$(eval $(call slice_stage,12,finish))
+$(eval $(call slice_stage,12,recover))
+$(eval $(call slice_stage,13,finish))
 
 # Final files named by the sign-off configuration
-$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v: $(SLICE)/12_finish.odb
+$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v: $(SLICE)/13_finish.odb
 	@test -f $@
 
 # GDS with the kit's cells as instances, merged by KLayout

@@ -50,7 +50,8 @@ TOP_INPUTS_cts := $(TOP)/9_detail_place.odb flow/top/cts.tcl $(TOP_SDC) $(TOP_SE
 TOP_INPUTS_global_route := $(TOP)/10_cts.odb flow/top/global_route.tcl flow/spare_cells.tcl $(TOP_SDC) $(TOP_SETTINGS)
 TOP_INPUTS_detail_route := $(TOP)/11_global_route.odb flow/top/detail_route.tcl $(TOP_SDC) $(TOP_SETTINGS)
 TOP_INPUTS_eco := $(TOP)/12_detail_route.odb flow/top/eco.tcl $(TOP_SDC) $(TOP_SETTINGS)
-TOP_INPUTS_finish := $(TOP)/13_eco.odb flow/top/finish.tcl flow/spare_check.tcl $(TOP_SDC) $(TOP_SETTINGS)
+TOP_INPUTS_recover := $(TOP)/13_eco.odb flow/top/recover.tcl flow/vt_recovery.tcl $(TOP_SDC) $(TOP_SETTINGS)
+TOP_INPUTS_finish := $(TOP)/14_recover.odb flow/top/finish.tcl flow/spare_check.tcl $(TOP_SDC) $(TOP_SETTINGS)
 TOP_INPUTS_gds := $(TOP)/final.def flow/top/gds.py
 TOP_VIEWS_gds := $(TOP_SLICE_GDS)
 TOP_INPUTS_handoff := $(TOP)/final.odb flow/top/handoff.tcl $(TOP_SDC) $(TOP_SETTINGS)
@@ -90,7 +91,7 @@ $(TOP)/$(1)_$(2).odb: $(TOP_STAMPS)/$(2).sum
 	@mkdir -p $(TOP_LOGS)
 	BUILD_DIR=$(TOP) $(PNR_RUN) flow/top/$(2).tcl > $(TOP_LOGS)/$(1)_$(2).log 2>&1 \
 	  || { tail -n 30 $(TOP_LOGS)/$(1)_$(2).log; exit 1; }
-	@grep -E '^(floorplan|macros|pins|pdn|scan swap|scan stitch|global place|detail place|cts|global route|detail route|eco|finish|worst slack|tns):' $(TOP_LOGS)/$(1)_$(2).log | tail -n 16
+	@grep -E '^(floorplan|macros|pins|pdn|scan swap|scan stitch|global place|detail place|cts|global route|detail route|eco|recover|finish|worst slack|tns):' $(TOP_LOGS)/$(1)_$(2).log | tail -n 16
 endef
 $(eval $(call top_stage,2,floorplan))
 $(eval $(call top_stage,3,macros))
@@ -104,10 +105,11 @@ $(eval $(call top_stage,10,cts))
 $(eval $(call top_stage,11,global_route))
 $(eval $(call top_stage,12,detail_route))
 $(eval $(call top_stage,13,eco))
-$(eval $(call top_stage,14,finish))
+$(eval $(call top_stage,14,recover))
+$(eval $(call top_stage,15,finish))
 
 # Final files named by the sign-off configuration
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v: $(TOP)/14_finish.odb
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v: $(TOP)/15_finish.odb
 	@test -f $@
 
 # GDS with the kit's cells as instances and the slice's own GDS merged in, the sensor as a black box

@@ -6,7 +6,7 @@ set out $::env(HOLD_OUT)
 load_built $build/$source.odb
 
 # Time on the flow's own extraction of the routed top
-set spef $build/14_finish.spef
+set spef $build/15_finish.spef
 if {![file exists $spef]} { error "hold buffers: no $spef" }
 read_spef $spef
 sensor_clock_latency fast

@@ -1,7 +1,7 @@
 # mre_slice fill and final files
 
 source [file dirname [info script]]/settings.tcl
-load_built $build/11_eco.odb
+load_built $build/12_recover.odb
 set reports $build/reports
 
 # Fill every gap in the rows
@@ -26,21 +26,21 @@ dict for {key value} $counts { puts [format "finish: %-7s %6d" $key $value] }
 source $root/flow/spare_check.tcl
 
 # Save the final layout before extraction, which drops the router's patches
-write_db $build/12_finish.odb
+write_db $build/13_finish.odb
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 puts "finish: wrote $build/final.odb, final.def and final.v"
 
 # Check the wiring once the fill is in
-detailed_route -check_only -output_drc $reports/12_final_drc.rpt
+detailed_route -check_only -output_drc $reports/13_final_drc.rpt
 
 # Report timing at both corners on extracted wires
-time_extracted 12_finish
+time_extracted 13_finish
 puts [format "finish: setup %.1f ps at SS, hold %.1f ps at FF" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_tns -digits 1
 report_insertion finish
-report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew input_pins} -digits 1 > $reports/12_setup_slow.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/12_hold_fast.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_electrical.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew input_pins} -digits 1 > $reports/13_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/13_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/13_electrical.rpt

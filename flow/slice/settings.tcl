@@ -194,6 +194,11 @@ set detail_route_iterations 64
 set eco_setup_margin 5
 set eco_hold_margin 8
 
+# Threshold recovery on the routed slice
+# The flat run reads the slice's own paths as the slice does, and the sign-off reads them about 6 ps better than the
+# flow's extraction, so 10 ps is kept on every path.
+set recovery_margin 10
+
 # Fill with plain fillers, because decap cells placed after routing can break spacing to the wires
 set fill_cells {}
 foreach vt $vts { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }

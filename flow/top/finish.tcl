@@ -1,7 +1,7 @@
 # mre_top fill and final files
 
 source [file dirname [info script]]/settings.tcl
-load_built $build/13_eco.odb
+load_built $build/14_recover.odb
 set reports $build/reports
 
 # Fill every gap in the rows
@@ -28,18 +28,18 @@ dict for {key value} $counts { puts [format "finish: %-7s %6d" $key $value] }
 source $root/flow/spare_check.tcl
 
 # Save the final layout before extraction, which drops the router's patches
-write_db $build/14_finish.odb
+write_db $build/15_finish.odb
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 puts "finish: wrote $build/final.odb, final.def and final.v"
 
 # Check the wiring once the fill is in
-detailed_route -check_only -output_drc $reports/14_final_drc.rpt
+detailed_route -check_only -output_drc $reports/15_final_drc.rpt
 
 # Report timing at both corners on extracted wires
-time_extracted 14_finish
-report_timing_at finish 14
+time_extracted 15_finish
+report_timing_at finish 15
 report_clocks finish
 report_gate_clocks finish
 report_slice_clocks finish

@@ -547,6 +547,10 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 set eco_setup_margin 5
 set eco_hold_margin 12
 
+
+# Threshold recovery on the routed top, with the paths that need more kept out of it
+set recovery_margin 10
+
 # Fill with plain fillers, because decap cells placed after routing can break spacing to the wires
 set fill_cells {}
 foreach vt $vts { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }

@@ -1,0 +1,43 @@
+# mre_top threshold recovery on the routed top
+
+source [file dirname [info script]]/settings.tcl
+source $root/flow/vt_recovery.tcl
+load_built $build/13_eco.odb
+set reports $build/reports
+
+# Time the routed top on extracted wires
+time_extracted 14_recover
+lassign [report_timing_at "recover: before" 14] setup_before hold_before
+threshold_counts "recover: before"
+
+# Keep the paths to the core clock's outputs as they are, because the flat run reads their budgets from the engine's
+# mean clock arrival, behind the slices' trees, and so finds about 50 ps less slack there than this timer does
+set kept_pins [get_ports -filter "direction == output" {in_ready eg0_* eg1_*}]
+
+# Keep the paths into the slices' rst_n and wake too, whose share of the slice's root gate budget is bounded apart
+lappend kept_pins {*}[get_pins {u_slice*/rst_n u_slice*/wake}]
+set excluded [recovery_exclusions $kept_pins]
+
+# Keep the sensor interface, whose clock takes its latency by hand for each corner
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_sensor* [$inst getName]]} { dict set excluded [$inst getName] 1 }
+}
+puts "recover: [dict size $excluded] cells kept on the excluded paths"
+
+# Move logic up a threshold wherever the slack after the move stays above the margin
+sensor_clock_latency slow
+set recovery_moves [dict create]
+recover_thresholds recover SL L $recovery_margin $hold_margin $excluded
+recover_thresholds recover L R $recovery_margin $hold_margin $excluded
+
+# Undo moves that together took a path below the margin, or a pin over its limits
+recovery_settle recover [expr {min($recovery_margin, $setup_before)}] [expr {min($hold_margin, $hold_before)}] \
+  {sensor_clock_latency slow} {sensor_clock_latency fast}
+recovery_electrical recover
+threshold_counts "recover: after"
+
+# Save, with the wires as they are
+save_stage 14_recover
+
+# Report timing at both corners on the same wires
+report_timing_at "recover: after" 14
