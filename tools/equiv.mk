@@ -61,11 +61,11 @@ endef
 $(eval $(call equiv_check,global,$(EQUIV_SLICE)/global_place.def))
 $(eval $(call equiv_check,place,$(EQUIV_SLICE)/7_detail_place.odb))
 
-# Spine modules of the RTL against release 1.0
-# Each changed module is synthesized by tools/synth.tcl alone and proved register by register against the
-# reference of its release 1.0 source, with each clock gate read as the enable of its registers.
-# EQUIV_SPINE_RTL may name a scratch copy of rtl/, to see the check fail on a faulty one.
-EQUIV_SPINE_BASE := f3da3c2
+# Spine modules of the RTL against release 1.4
+# Each module is synthesized by tools/synth.tcl alone and proved register by register against the
+# reference of its release 1.4 source, taken from git, with each clock gate read as the enable of its
+# registers. EQUIV_SPINE_RTL may name a scratch copy of rtl/, to see the check fail on a faulty one.
+EQUIV_SPINE_BASE := c5dfc9d
 EQUIV_SPINE_RTL ?= rtl
 EQUIV_SPINE_DIR ?= build/equiv_spine
 EQUIV_SPINE_SDC := constraints/mre_top.func.sdc
@@ -76,9 +76,34 @@ EQUIV_SPINE_SOURCES_mre_spine_egress := spine/mre_spine_egress_port.sv spine/mre
 EQUIV_SPINE_SOURCES_mre_spine_ingress := spine/mre_spine_ingress.sv
 EQUIV_SPINE_SOURCES_mre_spine_reg_core := lib/mre_sync.sv spine/mre_spine_reg_core.sv
 
-.PHONY: equiv-spine
-equiv-spine: $(foreach module,$(EQUIV_SPINE_MODULES),$(EQUIV_SPINE_DIR)/$(module).pass)
-	@echo "equiv: spine: $(words $(EQUIV_SPINE_MODULES)) modules of $(EQUIV_SPINE_RTL) equal to release 1.0"
+# Modules whose function differs from release 1.4
+# A module listed here is not proved, and each must name the testbenches that hold its new function in
+# EQUIV_SPINE_BENCHES_<module>. Any spine source or rtl/mre_top.sv that differs from release 1.4 and is not
+# proved must be listed. None differs so far.
+EQUIV_SPINE_CHANGED :=
+EQUIV_SPINE_PROVED := $(filter-out $(EQUIV_SPINE_CHANGED),$(EQUIV_SPINE_MODULES))
+
+.PHONY: equiv-spine equiv-spine-changed
+equiv-spine: equiv-spine-changed $(foreach module,$(EQUIV_SPINE_PROVED),$(EQUIV_SPINE_DIR)/$(module).pass)
+	@echo "equiv: spine: $(words $(EQUIV_SPINE_PROVED)) modules of $(EQUIV_SPINE_RTL) equal to release 1.4 ($(EQUIV_SPINE_BASE)), $(words $(EQUIV_SPINE_CHANGED)) changed"
+
+# List each changed module with its testbenches, and stop on a changed source that is neither proved nor listed
+equiv-spine-changed:
+	@git cat-file -e $(EQUIV_SPINE_BASE)^{commit} 2> /dev/null || \
+	  { echo "equiv: spine: FAILED, commit $(EQUIV_SPINE_BASE) of release 1.4 is not in this clone"; exit 1; }
+	@$(foreach module,$(EQUIV_SPINE_CHANGED),\
+	  if [ -z "$(strip $(EQUIV_SPINE_BENCHES_$(module)))" ]; then \
+	    echo "equiv: $(module): FAILED, changed from release 1.4 with no testbench named"; exit 1; fi; \
+	  echo "equiv: $(module): changed from release 1.4, not proved, held by $(EQUIV_SPINE_BENCHES_$(module))";)
+	@for file in mre_top.sv $$(cd $(EQUIV_SPINE_RTL) && ls spine/*.sv); do \
+	  module=$$(basename $$file .sv); \
+	  case " $(EQUIV_SPINE_PROVED) $(EQUIV_SPINE_CHANGED) " in *" $$module "*) continue ;; esac; \
+	  if ! git show $(EQUIV_SPINE_BASE):rtl/$$file 2> /dev/null | cmp -s - $(EQUIV_SPINE_RTL)/$$file; then \
+	    echo "equiv: $$module: FAILED, $(EQUIV_SPINE_RTL)/$$file differs from release 1.4 and is neither proved nor listed"; \
+	    exit 1; \
+	  fi; \
+	done
+	@echo "equiv: spine: $(words $(EQUIV_SPINE_CHANGED)) modules listed as changed from release 1.4, every other spine source unchanged or to be proved"
 
 # One module, redone when the checksum of its sources, the synthesis script or this file changes
 define equiv_spine_check
@@ -94,23 +119,23 @@ $(EQUIV_SPINE_DIR)/$(1).pass: $(EQUIV_SPINE_DIR)/$(1).sum
 	@rm -rf $(EQUIV_SPINE_DIR)/$(1)
 	@mkdir -p $(EQUIV_SPINE_DIR)/$(1)/golden
 
-# Take the release 1.0 sources, and give the module an unread scan_en as its new RTL has
-	@echo "equiv: $(1): release 1.0 sources from $(EQUIV_SPINE_BASE)"
-	@for file in mre_pkg.sv $(EQUIV_SPINE_SOURCES_$(1)); do \
-	  git show $(EQUIV_SPINE_BASE):rtl/$$$$file > $(EQUIV_SPINE_DIR)/$(1)/golden/$$$$(basename $$$$file) || exit 1; \
+# Take the release 1.4 sources from git
+# A clone without the commit has no reference, and the check stops there.
+	@echo "equiv: $(1): release 1.4 sources from $(EQUIV_SPINE_BASE)"
+	@git cat-file -e $(EQUIV_SPINE_BASE)^{commit} 2> /dev/null || \
+	  { echo "equiv: $(1): FAILED, commit $(EQUIV_SPINE_BASE) of release 1.4 is not in this clone"; exit 1; }
+	@for file in mre_pkg.sv lib/mre_clock_gate.sv $(EQUIV_SPINE_SOURCES_$(1)); do \
+	  git show $(EQUIV_SPINE_BASE):rtl/$$$$file > $(EQUIV_SPINE_DIR)/$(1)/golden/$$$$(basename $$$$file) || \
+	    { echo "equiv: $(1): FAILED, no rtl/$$$$file at $(EQUIV_SPINE_BASE)"; exit 1; }; \
 	done
-	@python3 tools/equiv_job.py add-input --module $(1) --port scan_en --after rst_n \
-	  $(EQUIV_SPINE_DIR)/$(1)/golden/$(notdir $(lastword $(EQUIV_SPINE_SOURCES_$(1)))) \
-	  $(EQUIV_SPINE_DIR)/$(1)/golden/scan_$(notdir $(lastword $(EQUIV_SPINE_SOURCES_$(1))))
-	@rm $(EQUIV_SPINE_DIR)/$(1)/golden/$(notdir $(lastword $(EQUIV_SPINE_SOURCES_$(1))))
 
 # Write the golden reference
-	@echo "equiv: $(1): reference of release 1.0"
+	@echo "equiv: $(1): reference of release 1.4"
 	@$$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(EQUIV_LIBS)) -o $(EQUIV_SPINE_DIR)/$(1)/golden.v \
 	  --findings $(EQUIV_SPINE_DIR)/$(1)/findings.txt \
-	  $(addprefix $(EQUIV_SPINE_DIR)/$(1)/golden/,mre_pkg.sv $(notdir $(filter-out $(lastword $(EQUIV_SPINE_SOURCES_$(1))),$(EQUIV_SPINE_SOURCES_$(1)))) \
-	    scan_$(notdir $(lastword $(EQUIV_SPINE_SOURCES_$(1))))) \
+	  $(addprefix $(EQUIV_SPINE_DIR)/$(1)/golden/,mre_pkg.sv mre_clock_gate.sv $(notdir $(EQUIV_SPINE_SOURCES_$(1)))) \
 	  > $(EQUIV_SPINE_DIR)/$(1).ref.log 2>&1 || { tail -n 20 $(EQUIV_SPINE_DIR)/$(1).ref.log; exit 1; }
+	@test -s $(EQUIV_SPINE_DIR)/$(1)/golden.v || { echo "equiv: $(1): FAILED, empty reference"; exit 1; }
 	@grep -v -E '^(wire|memory|module|file|box) ' $(EQUIV_SPINE_DIR)/$(1)/findings.txt | sed 's/^/equiv: $(1): reference finding: /' || true
 
 # Synthesize the candidate with the flow's own script

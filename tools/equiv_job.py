@@ -26,20 +26,6 @@ def remove_output(text, port):
     return text
 
 
-def add_input(text, module, port, after):
-    header = re.search(r'\bmodule\s+%s\s+(?:import\s+[\w:*]+\s*;\s*)*\(\s*\n(.*?)\n\s*\);' % module, text, re.S)
-    if not header:
-        sys.exit(f"equiv: no header of module {module}")
-    if re.search(r'\b%s\b' % port, header.group(1)):
-        sys.exit(f"equiv: {module} already has a port {port}")
-    line = re.search(r'^(\s*)input(\s+)logic(\s+)%s,\n' % after, header.group(1), re.M)
-    if not line:
-        sys.exit(f"equiv: no one-bit input {after} in the header of {module}")
-    added = f"{line.group(1)}input{line.group(2)}logic{line.group(3)}{port.ljust(len(after))},\n"
-    start = header.start(1) + line.end()
-    return text[:start] + added + text[start:]
-
-
 def quoted(items):
     return '[' + ', '.join(f"'{item}'" for item in items) + ']'
 
@@ -88,7 +74,7 @@ def write_job(args):
 
 def write_spine_job(args):
     lines = [
-        f'# {args.top} against release 1.0',
+        f'# {args.top} against release 1.4',
         'input_paths:',
         f"  - {quoted([args.reference, args.reference + '.boxes'])}",
         f"  - {quoted([args.netlist, args.reference + '.boxes'])}",
@@ -97,7 +83,7 @@ def write_spine_job(args):
         f'liberty_files: {quoted(args.lib)}',
         '',
         '# Claim',
-        '# Every register of the netlist pairs with the release 1.0 register of its name, from the first frame.',
+        '# Every register of the netlist pairs with the release 1.4 register of its name, from the first frame.',
         'registers: paired',
         f"clock: {quoted(args.clock)}",
         '# A gate of the clock gate wrapper stands for the enable of the registers behind it.',
@@ -108,8 +94,7 @@ def write_spine_job(args):
         'controls: plain',
         '',
         '# Functional mode only',
-        '# The scan enable is held at 0. The golden was given the same input, unread, because the checker',
-        '# refuses a port that only one design has. With scan_en at 1 the gates are open and nothing is claimed.',
+        '# The scan enable is held at 0. With scan_en at 1 the gates are open and nothing is claimed.',
         f"constants: {{{args.scan_enable}: 0}}",
         '',
         '# Reading of the RTL',
@@ -135,13 +120,6 @@ def main():
     strip.add_argument('--port', required=True)
     strip.add_argument('source')
     strip.add_argument('copy')
-
-    port = commands.add_parser('add-input')
-    port.add_argument('--module', required=True)
-    port.add_argument('--port', required=True)
-    port.add_argument('--after', required=True)
-    port.add_argument('source')
-    port.add_argument('copy')
 
     job = commands.add_parser('job')
     job.add_argument('--top', required=True)
@@ -175,11 +153,6 @@ def main():
     if args.command == 'remove-output':
         with open(args.source) as source:
             text = remove_output(source.read(), args.port)
-        with open(args.copy, 'w') as copy:
-            copy.write(text)
-    elif args.command == 'add-input':
-        with open(args.source) as source:
-            text = add_input(source.read(), args.module, args.port, args.after)
         with open(args.copy, 'w') as copy:
             copy.write(text)
     elif args.command == 'spine-job':
