@@ -434,6 +434,34 @@ The top's draw comes from the RTL with the egress share rule, and its benches ar
 
 Both survivors are in the slice's RTL, which the rule does not change. The run for mutant 99 was added to the fixed top's configuration after r24, so r24's sign-off did not run it. On commit ``dd088e2`` the fixed top's mutants check in ``make ci`` caught all 20 control mutants, mutant 99 included, and 29 of 30 of all, the ``busy`` term surviving. ``make ci`` now runs ``soak`` with ``+seed=6`` in the top's own mutants check.
 
+Equivalence of the spine
+------------------------
+
+Each netlist of the slice is proved equal to its RTL by the equivalence checker (``tools/README.rst``, section Equivalence). The spine's RTL is held to release 1.4 as well, so that a change made for power does not change what the spine does. ``make equiv-spine`` takes five spine modules (``mre_spine_return``, ``mre_spine_egress_port``, ``mre_spine_egress``, ``mre_spine_ingress`` and ``mre_spine_reg_core``), synthesizes each alone from ``rtl/`` and proves it equal, register by register and with ``scan_en`` at 0, to the same module at release 1.4's commit ``c5dfc9d``. The reference is built from that commit's files in git, so a clean clone has it, and the check fails when the commit or one of its files is missing. ``make signoff`` runs it as the step ``equiv-spine``.
+
+A module whose function is meant to change from release 1.4 is listed in ``tools/equiv.mk`` with the testbenches that hold its new function, and is then reported and not proved. A listed module without a testbench fails the check. The other spine sources and ``rtl/mre_top.sv`` are not proved, so they must match release 1.4 exactly unless they are listed. No module is listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Command
+     - Result
+   * - ``rtl/`` at ``c9ce2b6``
+     - ``make equiv-spine THREADS=2``
+     - all five modules equivalent, about 12 s
+   * - copy of ``rtl/`` in which ``mre_spine_egress_port`` drops ``skid_valid`` from the next ``main_valid``
+     - ``make -k equiv-spine THREADS=2 EQUIV_SPINE_RTL=build/equiv_bad/rtl EQUIV_SPINE_DIR=build/equiv_bad/check``
+     - ``mre_spine_egress_port`` and ``mre_spine_egress`` not equivalent, the other three equivalent, make exits 2
+   * - reference commit missing (``EQUIV_SPINE_BASE=0123abc``)
+     - ``make equiv-spine EQUIV_SPINE_BASE=0123abc``
+     - stops before any proof, make exits 2
+   * - copy of ``rtl/`` with one space added in ``mre_spine_sensor.sv``, not listed
+     - ``make equiv-spine EQUIV_SPINE_RTL=build/equiv_bad/rtl_sensor``
+     - fails, the file differs from release 1.4 and is neither proved nor listed
+
+The faulty copies were made in the build folder and never committed. The proofs say nothing of scan mode or of the top's netlist, because each module is synthesized alone. ``mre_spine_reg_front``, ``mre_spine_reset``, ``mre_spine_sensor`` and the top's own logic in ``mre_top`` are compared as text only.
+
 Limits of the bench
 -------------------
 

@@ -105,6 +105,7 @@ done
 step eco-reach-check make eco-reach-check
 
 # Run the checks that the sign-off doesn't make
+step equiv-spine make equiv-spine
 step flat-timing make flat-timing
 step slice-pin-share make slice-pin-share
 step clock-insertion make clock-insertion

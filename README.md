@@ -85,5 +85,5 @@ What each release closed is in `doc/releases.rst`. Open in release 1.4:
 - The egress rule is release 1.3's: with three slices loaded one slice gets 50% and the others 25% (row C11), a stalled `eg0` can hold copies of two slices (row C13), and while lists end a slice can wait 3 cycles once (`doc/interface.rst`, section Egress share). The share figures are held by the egress share testbench and `tests/cases/egress_share.sh`, not by sign-off goals.
 - The flat run counts the top's output budgets from the whole engine's mean clock arrival, which lies behind the slices' trees, so it reads the egress outputs 51 ps lower than the top's own timer (+17.7 against +68.6 ps on `eg0_desc[189]`). The top's repair keeps a 25 ps setup margin for it.
 - The ECO stage measures a spare's reach from the centre of the pins that it joins; the slice trial's gate has a pin 47.5 um from its spare.
-- The equivalence proof covers the top with `scan_en` at 0; `make equiv-spine`, which proves five spine modules against release 1.0, fails on the three modules that the egress rule changed and is not part of the sign-off. The four-state reset testbench is locked with a fixed 941 ps clock, and its result is in cycles.
+- The equivalence proof covers the top with `scan_en` at 0. `make equiv-spine`, which `make signoff` runs, proves five spine modules equal to release 1.4 one by one and holds the other spine sources to its text (`doc/verification.rst`, section Equivalence of the spine). The four-state reset testbench is locked with a fixed 941 ps clock, and its result is in cycles.
 - Every corner's SPEF is the same extraction, so the read-back cannot detect a wrong corner's SPEF, and each LEF is checked for its outline and pins only. The walker channel between the slice's node banks stays empty. SRAM figures are estimates.
