@@ -193,11 +193,13 @@ proc threshold_counts {stage} {
   puts [format "%s: cells RVT %d, LVT %d, SLVT %d" $stage [dict get $counts R] [dict get $counts L] [dict get $counts SL]]
 }
 
-# Leave out every cell in the fan-in of the given pins, up to the registers that start their paths
-proc recovery_exclusions {pins} {
+# Leave out every cell on the paths from the given inputs and to the given outputs, with the registers at their ends
+proc recovery_exclusions {from_pins to_pins} {
   set excluded [dict create]
-  if {![llength $pins]} { return $excluded }
-  foreach cell [get_fanin -to $pins -flat -only_cells] {
+  set cells {}
+  if {[llength $from_pins]} { lappend cells {*}[get_fanout -from $from_pins -flat -only_cells] }
+  if {[llength $to_pins]} { lappend cells {*}[get_fanin -to $to_pins -flat -only_cells] }
+  foreach cell $cells {
     set name [get_name $cell]
     if {$name ne ""} { dict set excluded $name 1 }
   }

@@ -161,6 +161,7 @@ set slice_mean [expr {[slice_arrival slow] + $slice_delay_slow}]
 puts [format "cts: before balance, spine flops %.1f ps, slice flops %.1f ps at SS" $spine_mean $slice_mean]
 set spine_head $root_net
 set stages 0
+set spine_first [expr {$spine_mean < $slice_mean}]
 while {abs($spine_mean - $slice_mean) > $clock_delay_step / 2 && $stages < $clock_delay_stages} {
   incr stages
   if {$spine_mean < $slice_mean} {
@@ -175,6 +176,10 @@ while {abs($spine_mean - $slice_mean) > $clock_delay_step / 2 && $stages < $cloc
   set spine_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
   set slice_mean [expr {[slice_arrival slow] + $slice_delay_slow}]
   puts [format "cts: delay stage %d, spine flops %.1f ps, slice flops %.1f ps at SS" $stages $spine_mean $slice_mean]
+
+  # Stop once a stage carries one side past the other, because a stage on the other side is longer than that gap
+  # and each round trip would add about 40 ps to every register's insertion delay.
+  if {($spine_mean < $slice_mean) != $spine_first} break
 }
 detailed_placement
 estimate_parasitics -placement

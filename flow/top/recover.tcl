@@ -16,7 +16,7 @@ set kept_pins [get_ports -filter "direction == output" {in_ready eg0_* eg1_*}]
 
 # Keep the paths into the slices' rst_n and wake too, whose share of the slice's root gate budget is bounded apart
 lappend kept_pins {*}[get_pins {u_slice*/rst_n u_slice*/wake}]
-set excluded [recovery_exclusions $kept_pins]
+set excluded [recovery_exclusions {} $kept_pins]
 
 # Keep the sensor interface, whose clock takes its latency by hand for each corner
 foreach inst [[ord::get_db_block] getInsts] {
