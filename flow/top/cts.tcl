@@ -161,8 +161,9 @@ set slice_mean [expr {[slice_arrival slow] + $slice_delay_slow}]
 puts [format "cts: before balance, spine flops %.1f ps, slice flops %.1f ps at SS" $spine_mean $slice_mean]
 set spine_head $root_net
 set stages 0
-set spine_first [expr {$spine_mean < $slice_mean}]
-while {abs($spine_mean - $slice_mean) > $clock_delay_step / 2 && $stages < $clock_delay_stages} {
+set step $clock_delay_step
+while {abs($spine_mean - $slice_mean) > $step / 2 && $stages < $clock_delay_stages} {
+  set gap [expr {$spine_mean - $slice_mean}]
   incr stages
   if {$spine_mean < $slice_mean} {
     # Delay the spine's tree: every load of the root net but the slice branch moves behind the new stage.
@@ -177,9 +178,9 @@ while {abs($spine_mean - $slice_mean) > $clock_delay_step / 2 && $stages < $cloc
   set slice_mean [expr {[slice_arrival slow] + $slice_delay_slow}]
   puts [format "cts: delay stage %d, spine flops %.1f ps, slice flops %.1f ps at SS" $stages $spine_mean $slice_mean]
 
-  # Stop once a stage carries one side past the other, because a stage on the other side is longer than that gap
-  # and each round trip would add about 40 ps to every register's insertion delay.
-  if {($spine_mean < $slice_mean) != $spine_first} break
+  # Add a stage only while the gap is over half of what the last one added, since a longer one would leave a wider
+  # gap on the other side. A spine late on the slices costs hold on the 1,024 return registers behind every slice.
+  set step [expr {abs($spine_mean - $slice_mean - $gap)}]
 }
 detailed_placement
 estimate_parasitics -placement
