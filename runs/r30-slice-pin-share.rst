@@ -3,7 +3,7 @@ r30: the spine's share of the slices' wake and rst_n
 
 Each slice's root clock gate takes ``rst_n`` and ``wake`` within the slice's 250 ps budget, counted from the mean clock arrival at the slice's registers. In release 1.4 (run r27) the spine took up to 245.9 ps of it, on ``wake`` of ``u_slice3``. This run brings the spine's share to at most 225 ps at every slice, so that a tenth of the budget is left, without a change to the RTL or to the sign-off constraints. ``make slice-pin-share`` now fails above 225 ps.
 
-The run is the top's flow of commit ``36b2335`` with 4 threads, from the floorplan to the routed top, on r27's synthesized top and r27's slice views (``build/mre_top``). The routed top was timed by the sign-off's own slack check (``signoff run signoff/mre_top.toml --only slack -j 4 --out build/so_top``), and ``make slice-pin-share`` read that run with r27's slice sign-off run (``SHARE_RUN_mre_top=build/so_top``). The flow was run twice from the floorplan, and both runs gave the same ``final.def`` and ``final.v``.
+The run is the top's flow of commit ``7599cc5`` with 4 threads, from the floorplan to the routed top, on r27's synthesized top and r27's slice views (``build/mre_top``). The routed top was timed by the sign-off's own slack check (``signoff run signoff/mre_top.toml --only slack -j 4 --out build/so_top``), and ``make slice-pin-share`` read that run with r27's slice sign-off run (``SHARE_RUN_mre_top=build/so_top``). The flow was run twice from the floorplan, and both runs gave the same ``final.def`` and ``final.v``.
 
 Cause
 -----

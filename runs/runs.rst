@@ -508,7 +508,7 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
    * - r30-slice-pin-share
      - mre_top
-     - 36b2335
+     - 7599cc5
      - routed, sign-off slack check only; spine's share of ``rst_n`` and ``wake`` at most 169.8 ps
      - +40.1
      - 0
