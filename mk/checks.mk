@@ -7,7 +7,7 @@ CHECK_TOP_NETLIST := build/mre_top/final.v
 CHECK_MODELS := views/fakeram7_256x32.sv views/fakeram_256x64.sv views/fakeram_256x128.sv \
                 views/tsensor_stim_pkg.sv views/tsensor.sv
 
-.PHONY: slice-pin-share flat-timing scan-shift sensor-ir idle-power spine-power spare-power hold-buffers slvt-share power-causes handoff-readback views-readback clock-insertion \
+.PHONY: slice-pin-share flat-timing scan-shift sensor-ir workload-window idle-power spine-power spare-power hold-buffers slvt-share power-causes handoff-readback views-readback clock-insertion \
         egress-power-model
 
 # Time both levels flat, each mode at SS and FF
@@ -52,18 +52,33 @@ sensor-ir:
 	python3 scripts/sensor_ir.py --run $(SIGNOFF_RUNS)/mre_top --slice-run $(SIGNOFF_RUNS)/mre_slice \
 	  --def build/mre_top/final.def --lef views/tsensor.lef --instance u_sensor
 
+# Find the full-load window on the workload run, with a probe beside the bench
+# The window opens at the edge that accepts the 100th descriptor and lasts 3000 core cycles. The bench's own window
+# starts 400 cycles after the register programming ends, whose length in core cycles follows the core period and the
+# register port's phase. The run follows the sign-off's activity run, so the times apply to the power check.
+WINDOW_DIR ?= $(CHECKS)/workload_window
+WINDOW_ACCEPTS := 100
+WINDOW_CYCLES := 3000
+workload-window:
+	python3 scripts/workload_window.py run --out $(WINDOW_DIR) --window $(WINDOW_DIR)/window.json \
+	  --accepts $(WINDOW_ACCEPTS) --cycles $(WINDOW_CYCLES) --threads $(CHECK_THREADS)
+
 # Compare idle and full-load power of the standard cells, with the sign-off's power check in two windows
 # The spine and engine bounds are release 1.1's, against run r09: the spine at most 15% of its own load, the engine's
 # idle power at most half of 2.93 mW, and its full-load power not above 29.78 mW
-idle-power:
-	python3 scripts/idle_power.py --out $(CHECKS)/idle_power --threads $(CHECK_THREADS) \
+IDLE_POWER_DIR ?= $(CHECKS)/idle_power
+IDLE_POWER_OPTIONS ?=
+idle-power: workload-window
+	python3 scripts/idle_power.py --out $(IDLE_POWER_DIR) --threads $(CHECK_THREADS) \
+	  --load-window $(WINDOW_DIR)/window.json $(IDLE_POWER_OPTIONS) \
 	  --whole mre_slice=$(SIGNOFF_RUNS)/mre_slice --whole mre_top=$(SIGNOFF_RUNS)/mre_top \
 	  --spine-limit 15 --engine-idle-mw 1.465 --engine-load-mw 29.78
 
 # Split the spare cells' own power off the engine's, from the two windows of idle-power
 # Release 1.2 may draw no more than release 1.1 (run r15) besides its spares.
 spare-power:
-	python3 scripts/spare_power.py --tables $(CHECKS)/idle_power --engine-idle-mw 1.409 --engine-load-mw 27.73
+	python3 scripts/spare_power.py --tables $(IDLE_POWER_DIR) --load-window $(WINDOW_DIR)/window.json \
+	  --engine-idle-mw 1.409 --engine-load-mw 27.73
 
 # Break the spine's standard-cell power down by unit and kind, from the top's two windows of idle-power
 spine-power:

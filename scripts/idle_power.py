@@ -11,7 +11,8 @@ import sys
 from signoff_runs import RunError, current_report
 
 
-WINDOWS = {"load": ("load_from_ns", "load_to_ns"), "idle": ("idle_from_ns", "idle_to_ns")}
+WINDOWS = ("load", "idle")
+IDLE_SPAN = ("idle_from_ns", "idle_to_ns")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 SLICE_COPIES = 4
 
@@ -20,20 +21,40 @@ class PowerError(Exception):
     pass
 
 
-def write_config(path, level, window, base):
-    start, end = WINDOWS[window]
+# Read the full-load window that the probe found on the workload run
+def read_window(path):
+    try:
+        with open(path) as handle:
+            window = json.load(handle)
+        start = float(window["from_ns"])
+        end = float(window["to_ns"])
+        figures = dict(window["figures"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise PowerError("no full-load window in %s (%s)" % (path, error))
+    if not 0 < start < end or not figures:
+        raise PowerError("%s: no usable window (%s to %s ns, %d figures)" % (path, start, end, len(figures)))
+    print("idle power: full-load window %.3f to %.3f ns, from accept %s over %s cycles of the probe's run"
+          % (start, end, window.get("accepts"), window.get("cycles")))
+    return start, end, figures
+
+
+def write_config(path, level, span, base):
+    start, end = span
     with open(path, "w") as handle:
         handle.write('include = "%s"\n' % base)
         handle.write('name = "%s"\n\n' % level)
         handle.write("[power]\n")
-        handle.write('from_ns = "%s"\n' % start)
-        handle.write('to_ns = "%s"\n' % end)
+        for key, value in (("from_ns", start), ("to_ns", end)):
+            if isinstance(value, str):
+                handle.write('%s = "%s"\n' % (key, value))
+            else:
+                handle.write("%s = %.3f\n" % (key, value))
 
 
-def run_power(out_dir, level, window, threads, base):
+def run_power(out_dir, level, window, span, threads, base):
     config = os.path.join(out_dir, "%s_%s.toml" % (level, window))
     run_dir = os.path.join(out_dir, "%s_%s" % (level, window))
-    write_config(config, level, window, base)
+    write_config(config, level, span, base)
     print("idle power: %s, %s window, power check into %s" % (level, window, run_dir))
     with open(run_dir + ".log", "w") as log:
         status = subprocess.call(["signoff", "run", config, "--only", "power", "-j", str(threads), "--out", run_dir],
@@ -42,7 +63,25 @@ def run_power(out_dir, level, window, threads, base):
         print("idle power: the power check of %s in the %s window exited with %d, see %s.log" % (level, window, status, run_dir))
 
 
-def read_power(run_dir, level, window):
+# The power run's own workload must be the probe's, or the window's times name other events
+def same_workload(run_dir, level, window, figures):
+    log_path = os.path.join(run_dir, "activity", "run.log")
+    seen = {}
+    try:
+        with open(log_path) as handle:
+            for line in handle:
+                match = re.match(r"^FIGURE (\S+) (\S+)$", line.strip())
+                if match:
+                    seen[match.group(1)] = match.group(2)
+    except OSError as error:
+        raise PowerError("%s %s window: cannot read the workload run's log (%s)" % (level, window, error))
+    differ = ["%s %s against %s" % (name, seen.get(name), value) for name, value in sorted(figures.items())
+              if seen.get(name) != value]
+    if differ:
+        raise PowerError("%s %s window: the power run's workload is not the probe's: %s" % (level, window, "; ".join(differ)))
+
+
+def read_power(run_dir, level, window, span, figures):
     report_path = os.path.join(run_dir, "report.json")
     table_path = os.path.join(run_dir, "power", "instances.tsv")
     if not os.path.exists(report_path) or not os.path.exists(table_path):
@@ -53,9 +92,16 @@ def read_power(run_dir, level, window):
     if check.get("status") != "pass":
         texts = "; ".join(item.get("text", "") for item in check.get("items", []) if item.get("status") != "pass")
         raise PowerError("%s %s window: the power check says %s (%s)" % (level, window, check.get("status"), texts[:300]))
-    span = [note for note in check.get("notes", []) if note.startswith("activity is counted")]
-    if not span:
+    notes = [note for note in check.get("notes", []) if note.startswith("activity is counted")]
+    if not notes:
         raise PowerError("%s %s window: the power check names no window of the run" % (level, window))
+    counted = re.match(r"activity is counted from ([0-9.]+) to ([0-9.]+) ns", notes[0])
+    if not counted:
+        raise PowerError("%s %s window: cannot read '%s'" % (level, window, notes[0]))
+    if not isinstance(span[0], str) and any(abs(float(counted.group(k + 1)) - span[k]) > 0.06 for k in (0, 1)):
+        raise PowerError("%s %s window: the power check counted %s, not %.3f to %.3f ns"
+                         % (level, window, notes[0], span[0], span[1]))
+    same_workload(run_dir, level, window, figures)
     standard = 0.0
     leakage = 0.0
     other = 0.0
@@ -76,7 +122,7 @@ def read_power(run_dir, level, window):
     if rows == 0:
         raise PowerError("%s has no rows" % table_path)
     print("idle power: %s %s window: %s, standard cells %.3f mW (leakage %.3f mW), macros and blocks %.3f mW"
-          % (level, window, span[0], standard * 1e3, leakage * 1e3, other * 1e3))
+          % (level, window, notes[0], standard * 1e3, leakage * 1e3, other * 1e3))
     return standard * 1e3
 
 
@@ -96,6 +142,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--levels", nargs="+", default=["mre_slice", "mre_top"])
+    parser.add_argument("--load-window", required=True, help="full-load window of workload_window.py")
     parser.add_argument("--reuse", action="store_true", help="read earlier runs in --out instead of running the checks")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--limit", type=float, default=15.0)
@@ -133,6 +180,15 @@ def main():
             failures.append(str(error))
             print("idle power: %s" % error)
 
+    # Take the full-load window as numbers, and keep the idle window on the bench's figures
+    try:
+        start, end, figures = read_window(arguments.load_window)
+    except PowerError as error:
+        print("idle power: %s" % error)
+        print("IDLE POWER FAIL")
+        return 1
+    spans = {"load": (start, end), "idle": IDLE_SPAN}
+
     # Measure each level in each window
     power = {}
     for level in arguments.levels:
@@ -140,8 +196,8 @@ def main():
             run_dir = os.path.join(arguments.out, "%s_%s" % (level, window))
             try:
                 if not arguments.reuse:
-                    run_power(arguments.out, level, window, arguments.threads, bases[level])
-                power[level, window] = read_power(run_dir, level, window)
+                    run_power(arguments.out, level, window, spans[window], arguments.threads, bases[level])
+                power[level, window] = read_power(run_dir, level, window, spans[window], figures)
             except (OSError, ValueError, PowerError) as error:
                 failures.append(str(error))
                 print("idle power: %s" % error)

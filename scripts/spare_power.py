@@ -2,6 +2,8 @@
 # Spare cells' own power against the engine's power targets
 import argparse
 import csv
+import json
+import os
 import re
 import sys
 
@@ -42,12 +44,31 @@ def read_table(path):
     return count, spares, spare_leakage, total
 
 
+# A load table counts only when its power run counted the probe's window
+def check_window(tables, level, window_path):
+    try:
+        with open(window_path) as handle:
+            window = json.load(handle)
+        with open(os.path.join(tables, "%s_load" % level, "report.json")) as handle:
+            notes = json.load(handle)["checks"]["power"]["notes"]
+        start, end = float(window["from_ns"]), float(window["to_ns"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit("spare power: cannot match the %s load run to the window in %s (%s)" % (level, window_path, error))
+    for note in notes:
+        counted = re.match(r"activity is counted from ([0-9.]+) to ([0-9.]+) ns", note)
+        if counted and abs(float(counted.group(1)) - start) <= 0.06 and abs(float(counted.group(2)) - end) <= 0.06:
+            print("spare power: %s load run %s" % (level, note))
+            return
+    sys.exit("spare power: the %s load run did not count %.3f to %.3f ns" % (level, start, end))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tables", required=True,
                         help="folder of idle-power with LEVEL_WINDOW/power/instances.tsv")
     parser.add_argument("--engine-idle-mw", type=float, required=True, help="idle figure not to exceed, spares aside")
     parser.add_argument("--engine-load-mw", type=float, required=True, help="load figure not to exceed, spares aside")
+    parser.add_argument("--load-window", required=True, help="full-load window of workload_window.py")
     arguments = parser.parse_args()
 
     # Read both levels in both windows
@@ -57,6 +78,7 @@ def main():
             path = "%s/%s_%s/power/instances.tsv" % (arguments.tables, level, window)
             print("spare power: reading %s" % path)
             figures[level, window] = read_table(path)
+        check_window(arguments.tables, level, arguments.load_window)
 
     # Add the four slice copies to the spine
     print("%-10s %-5s %7s %12s %14s %12s" % ("level", "window", "spares", "spares mW", "spare leak mW", "all mW"))
