@@ -99,7 +99,7 @@ def read_power(run_dir, level, window, span, figures):
     if not counted:
         raise PowerError("%s %s window: cannot read '%s'" % (level, window, notes[0]))
     if not isinstance(span[0], str) and any(abs(float(counted.group(k + 1)) - span[k]) > 0.06 for k in (0, 1)):
-        raise PowerError("%s %s window: the power check counted %s, not %.3f to %.3f ns"
+        raise PowerError("%s %s window: the power check says '%s', not %.3f to %.3f ns"
                          % (level, window, notes[0], span[0], span[1]))
     same_workload(run_dir, level, window, figures)
     standard = 0.0
