@@ -491,6 +491,10 @@ Each row is one run of the flow that decided something. The record of each run i
      - c8a1f11
      - r27's final database read by the flow's timer with threshold swaps, no layout
      - +40.7
+   * - r31-power-window
+     - mre_slice, mre_top
+     - 213aaeb
+     - power checks of r27's layouts on the workload's event window, no layout
      - -
      - -
      - -
@@ -516,6 +520,7 @@ Each row is one run of the flow that decided something. The record of each run i
      - 0
      - 0
      - 3,572
+     - -
 
 Releases
 --------
