@@ -343,7 +343,7 @@ Figures
      - copies transferred on both ports a cycle over the saturated window. The specification asks for 2.0
    * - ``load_from_ns``, ``load_to_ns``
      - ``workload``
-     - the saturated window, for the power run
+     - the testbench's saturated window. Since run r31 the power check's full-load window is found instead by ``make workload-window``, which opens it at the 100th accepted descriptor for 3,000 cycles, and the power runs must print these figures as the probe's run did
    * - ``idle_from_ns``, ``idle_to_ns``
      - ``workload``
      - the idle window with clocks running
