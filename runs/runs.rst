@@ -493,7 +493,7 @@ Each row is one run of the flow that decided something. The record of each run i
      - +40.7
    * - r31-power-window
      - mre_slice, mre_top
-     - 213aaeb
+     - 8277024
      - power checks of r27's layouts on the workload's event window, no layout
      - -
      - -
