@@ -26,7 +26,7 @@ proc eco_distance {a b} {
 }
 
 # Find an instance pin written as INSTANCE/PIN
-proc eco_iterm {text line} {
+proc eco_pin {text line} {
   global block
   set split [string last / $text]
   set name [string range $text 0 [expr {$split - 1}]]
@@ -38,9 +38,55 @@ proc eco_iterm {text line} {
   return $iterm
 }
 
+proc eco_buffer {inst} {
+  get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_buffer
+}
+
+# Find a pin written as INSTANCE/PIN, or as FROM>TO for the input through which the signal of output FROM
+# enters the gate that drives input TO, with buffers allowed on either side of that gate
+proc eco_iterm {text line} {
+  if {![regexp {^([^>]+)>([^>]+)$} $text -> from to]} { return [eco_pin $text $line] }
+  set source [[eco_pin $from $line] getNet]
+  set target [[eco_pin $to $line] getNet]
+  if {$source eq "NULL" || $target eq "NULL"} { eco_fail "line $line: $text has an unconnected end" }
+  set carried [list $source]
+  for {set index 0} {$index < [llength $carried]} {incr index} {
+    foreach iterm [[lindex $carried $index] getITerms] {
+      if {[$iterm isInputSignal] && [eco_buffer [$iterm getInst]]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend carried [$out getNet] }
+        }
+      }
+    }
+  }
+  set driven [list $target]
+  while {1} {
+    set driver ""
+    foreach iterm [[lindex $driven end] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![eco_buffer $driver]} break
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set input $iterm }
+    }
+    lappend driven [$input getNet]
+  }
+  set found {}
+  foreach net $carried {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] in $driven} { lappend found $iterm }
+      }
+    }
+  }
+  if {[llength $found] != 1} { eco_fail "line $line: $text names [llength $found] pins, not one" }
+  return [lindex $found 0]
+}
+
 # Read the fix file
-# Lines: gate NAME FUNCTION PIN=NET ..., cut INSTANCE/PIN, connect INSTANCE/PIN NET
-# A net is a net name, or pin:INSTANCE/PIN for the net on that pin in the start database.
+# Lines: gate NAME FUNCTION PIN=NET ... [near=PIN], cut PIN, connect PIN NET, where a pin is INSTANCE/PIN or FROM>TO
+# A net is a net name, pin:PIN for the net on a pin in the start database, or port:NAME for a port's net.
 set gates {}
 set cuts {}
 set connects {}
@@ -56,11 +102,16 @@ while {[gets $handle text] >= 0} {
     gate {
       if {[llength $words] < 4} { eco_fail "line $number: a gate needs a name, a function and its pins" }
       set pins [dict create]
+      set near ""
       foreach word [lrange $words 3 end] {
+        if {[regexp {^near=(\S+)$} $word -> pin]} {
+          set near [eco_iterm $pin $number]
+          continue
+        }
         if {![regexp {^([A-Za-z0-9_]+)=(\S+)$} $word -> pin net]} { eco_fail "line $number: $word is not PIN=NET" }
         dict set pins $pin $net
       }
-      lappend gates [list [lindex $words 1] [lindex $words 2] $pins $number]
+      lappend gates [list [lindex $words 1] [lindex $words 2] $pins $number $near]
     }
     cut {
       if {[llength $words] != 2} { eco_fail "line $number: cut takes one pin" }
@@ -76,9 +127,14 @@ while {[gets $handle text] >= 0} {
 close $handle
 puts "eco: [llength $gates] gates, [llength $cuts] cuts and [llength $connects] connections from $eco_fix"
 
-# Resolve pin: nets against the start database, before anything is cut
+# Resolve pin: and port: nets against the start database, before anything is cut
 proc eco_net_name {text line} {
-  global pin_nets
+  global pin_nets block
+  if {[string match port:* $text]} {
+    set bterm [$block findBTerm [string range $text 5 end]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { eco_fail "line $line: $text is no connected port" }
+    return [[$bterm getNet] getName]
+  }
   if {![string match pin:* $text]} { return $text }
   if {![dict exists $pin_nets $text]} {
     set net [[eco_iterm [string range $text 4 end] $line] getNet]
@@ -92,7 +148,7 @@ foreach gate $gates {
   lassign $gate name function pins line
   set names [dict create]
   dict for {pin net} $pins { dict set names $pin [eco_net_name $net $line] }
-  lappend resolved [list $name $function $names $line]
+  lappend resolved [list $name $function $names $line [lindex $gate 4]]
 }
 set gates $resolved
 set resolved {}
@@ -139,21 +195,37 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Locate the pins that a gate's spare will be wired to
-# An input net counts by its pin nearest the gate's fixed sinks, since the new wire can join the net there.
-set mapped [dict create]
-proc eco_net_points {name} {
-  global block mapped
-  set points {}
+# List the pins that a net will have after the fix, each as a label, a point, whether it drives and whether it is a spare
+# A cut pin leaves its old net, a connected pin joins its new one, and a spare counts once its gate is mapped.
+set cut_names [lmap iterm $cuts { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+set spare_of [dict create]
+set centre_distance [dict create]
+proc eco_net_pins {name {skip ""}} {
+  global block gates connects cut_names spare_of
+  set pins {}
   set net [$block findNet $name]
   if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
-      if {[string match spare_* [[$iterm getInst] getName]] && ![dict exists $mapped [[$iterm getInst] getName]]} continue
-      lappend points [eco_center $iterm]
+      set inst [[$iterm getInst] getName]
+      if {[string match spare_* $inst]} continue
+      if {[list $inst [[$iterm getMTerm] getName]] in $cut_names} continue
+      lappend pins [list [eco_label $inst/[[$iterm getMTerm] getName]] [eco_center $iterm] [$iterm isOutputSignal] 0]
     }
-    foreach bterm [$net getBTerms] { lappend points [eco_center $bterm] }
+    foreach bterm [$net getBTerms] { lappend pins [list "port [$bterm getName]" [eco_center $bterm] [expr {[$bterm getIoType] eq "INPUT"}] 0] }
   }
-  return $points
+  foreach connect $connects {
+    lassign $connect iterm target
+    if {$target eq $name} { lappend pins [list [eco_label [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] [eco_center $iterm] 0 0] }
+  }
+  foreach gate $gates {
+    lassign $gate gate_name function gate_pins
+    if {$gate_name eq $skip || ![dict exists $spare_of $gate_name]} continue
+    set spare [dict get $spare_of $gate_name]
+    dict for {pin net} $gate_pins {
+      if {$net eq $name} { lappend pins [list [$spare getName]/$pin [eco_center $spare] [regexp {^(Y|QN|Q)$} $pin] 1] }
+    }
+  }
+  return $pins
 }
 
 proc eco_mean {points} {
@@ -166,14 +238,45 @@ proc eco_mean {points} {
   list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
 }
 
+proc eco_label {name} {
+  string map {\\[ [ \\] ]} $name
+}
+
+# Find the farthest pin that a spare at a point joins
+# An input joins its net at that net's nearest pin, and an output reaches every pin that reads it. As in placing the
+# gates, other spares of the fix count only on a net without pins of the design, so a shared net shows its full reach.
+proc eco_farthest {name point} {
+  global gates
+  set gate [lsearch -exact -inline -index 0 $gates $name]
+  set farthest [list 0.0 none]
+  dict for {pin net} [lindex $gate 2] {
+    set output [regexp {^(Y|QN|Q)$} $pin]
+    set items [eco_net_pins $net $name]
+    set design [lsearch -all -inline -index 3 $items 0]
+    if {[llength $design]} { set items $design }
+    set reach ""
+    foreach item $items {
+      lassign $item label place drives
+      set distance [eco_distance $point $place]
+      if {$output} {
+        if {$drives} continue
+        if {$reach eq "" || $distance > [lindex $reach 0]} { set reach [list $distance $label] }
+      } elseif {$reach eq "" || $distance < [lindex $reach 0]} {
+        set reach [list $distance $label]
+      }
+    }
+    if {$reach ne "" && [lindex $reach 0] > [lindex $farthest 0]} { set farthest $reach }
+  }
+  return $farthest
+}
+
 # Map each gate onto the nearest free spare of its function
-# Its place is set by the design's own pins on its nets, and by gates mapped before it only where it has none.
-set touched [dict create]
-set spare_of [dict create]
-set map_file [open $reports/spare_map.tsv w]
-puts $map_file "gate\tfunction\tspare\tmaster\tx_um\ty_um\tdistance_um\tfarthest_pin_um"
+# A gate goes beside the pins that it drives, so that the long wires of a fix are driven by the design's own cells.
+# Only a gate that drives no known pin goes by the nets that it reads, and only one that reads none by the gates mapped before it.
+# The fix's other spares count only on a net that no pin of the design is on.
+# A gate with near=PIN goes beside that pin, as a repeater beside a weak driver does.
 foreach gate $gates {
-  lassign $gate name function pins line
+  lassign $gate name function pins line near
   set sinks {}
   set sources {}
   set neighbours {}
@@ -183,34 +286,42 @@ foreach gate $gates {
       if {$other_name eq $name || ![dict exists $spare_of $other_name]} continue
       if {$net in [dict values [lindex $other 2]]} { lappend neighbours [eco_center [dict get $spare_of $other_name]] }
     }
-    if {[regexp {^(Y|QN|Q)$} $pin]} {
-      foreach connect $connects {
-        lassign $connect iterm target
-        if {$target eq $net} { lappend sinks [eco_center $iterm] }
+    set items [eco_net_pins $net $name]
+    set design [lsearch -all -inline -index 3 $items 0]
+    if {[llength $design]} { set items $design }
+    set points {}
+    foreach item $items {
+      lassign $item label place drives
+      if {[regexp {^(Y|QN|Q)$} $pin]} {
+        if {!$drives} { lappend sinks $place }
+      } else {
+        lappend points $place
       }
-    } else {
-      set points [eco_net_points $net]
-      if {[llength $points]} { lappend sources $points }
     }
+    if {[llength $points]} { lappend sources $points }
   }
-  set anchors $sinks
-  if {[llength $sinks]} {
-    set target [eco_mean $sinks]
+  if {$near ne ""} {
+    set anchor [eco_center $near]
+  } elseif {[llength $sinks]} {
+    set anchor [eco_mean $sinks]
   } elseif {[llength $sources]} {
     set target [eco_mean [concat {*}$sources]]
-  }
-  foreach points $sources {
-    set nearest [lindex $points 0]
-    foreach point $points {
-      if {[eco_distance $point $target] < [eco_distance $nearest $target]} { set nearest $point }
+    set anchors {}
+    foreach points $sources {
+      set nearest [lindex $points 0]
+      foreach point $points {
+        if {[eco_distance $point $target] < [eco_distance $nearest $target]} { set nearest $point }
+      }
+      lappend anchors $nearest
     }
-    lappend anchors $nearest
+    set anchor [eco_mean $anchors]
+  } elseif {[llength $neighbours]} {
+    set anchor [eco_mean $neighbours]
+  } else {
+    eco_fail "gate $name (line $line): none of its nets has a placed pin to place it by"
   }
-  if {![llength $anchors]} { set anchors $neighbours }
-  if {![llength $anchors]} { eco_fail "gate $name (line $line): none of its nets has a placed pin to place it by" }
-  set anchor [eco_mean $anchors]
 
-  # Take the nearest free spare within the plan's reach
+  # Take the nearest free spare within the plan's reach of the pins' centre
   if {![dict exists $spares $function] || ![llength [dict get $spares $function]]} {
     eco_fail "gate $name (line $line): no free spare of function $function is left"
   }
@@ -223,23 +334,42 @@ foreach gate $gates {
     }
   }
   if {$best_distance > $spare_reach} {
-    eco_fail [format "gate %s (line %d): the nearest free %s spare, %s, is %.1f um away, beyond the plan's %.1f um" \
-      $name $line $function [$best getName] $best_distance $spare_reach]
+    lassign [eco_farthest $name [eco_center $best]] farthest label
+    eco_fail [format "gate %s (line %d): the nearest free %s spare, %s, is %.1f um from its pins' centre, beyond the plan's %.1f um, and %.1f um from its farthest pin (%s)" \
+      $name $line $function [$best getName] $best_distance $spare_reach $farthest $label]
   }
   dict set spares $function [lsearch -all -inline -not -exact [dict get $spares $function] $best]
   dict set spare_of $name $best
-  dict set mapped [$best getName] 1
-  set farthest 0.0
-  foreach point $anchors { set farthest [expr {max($farthest, [eco_distance [eco_center $best] $point])}] }
+  dict set centre_distance $name $best_distance
   lassign [eco_center $best] x y
-  puts [format "eco: gate %-16s %-6s -> %-22s %-22s at (%.2f, %.2f) um, %.1f um from its pins' centre, farthest pin %.1f um" \
-    $name $function [$best getName] [[$best getMaster] getName] [eco_um $x] [eco_um $y] $best_distance $farthest]
-  puts $map_file [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%.1f\t%.1f" $name $function [$best getName] [[$best getMaster] getName] \
-    [eco_um $x] [eco_um $y] $best_distance $farthest]
+  puts [format "eco: gate %-16s %-6s -> %-22s %-22s at (%.2f, %.2f) um, %.1f um from its pins' centre" \
+    $name $function [$best getName] [[$best getMaster] getName] [eco_um $x] [eco_um $y] $best_distance]
+}
+
+# Report each spare's reach once every gate has its place
+# The plan bounds the distance from the pins' centre, and the farthest pin is stated beside it.
+set map_file [open $reports/spare_map.tsv w]
+puts $map_file "gate\tfunction\tspare\tmaster\tx_um\ty_um\tcentre_distance_um\tfarthest_pin_um\tfarthest_pin"
+set widest [list 0.0 none none]
+set largest_centre [list 0.0 none]
+foreach gate $gates {
+  lassign $gate name function
+  set spare [dict get $spare_of $name]
+  lassign [eco_farthest $name [eco_center $spare]] farthest label
+  set centre [dict get $centre_distance $name]
+  lassign [eco_center $spare] x y
+  puts [format "eco: reach %-16s %.1f um from its pins' centre, %.1f um to its farthest pin (%s)" $name $centre $farthest $label]
+  puts $map_file [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%.1f\t%.1f\t%s" $name $function [$spare getName] [[$spare getMaster] getName] \
+    [eco_um $x] [eco_um $y] $centre $farthest $label]
+  if {$farthest > [lindex $widest 0]} { set widest [list $farthest $name $label] }
+  if {$centre > [lindex $largest_centre 0]} { set largest_centre [list $centre $name] }
 }
 close $map_file
+puts [format "eco: reach of the fix: at most %.1f um from a gate's pins' centre (%s, bound %.1f um), farthest pin %.1f um (%s, %s)" \
+  [lindex $largest_centre 0] [lindex $largest_centre 1] $spare_reach {*}$widest]
 
 # Rewire in an incremental global route
+set touched [dict create]
 set_global_routing_layer_adjustment $eco_layers $route_adjustment
 global_route -start_incremental
 
@@ -270,6 +400,13 @@ proc eco_release {object} {
 }
 
 # Take each spare off its tie nets and wire its pins
+# A net that one gate of the fix drives and another reads is made for whichever comes first.
+set fix_outputs {}
+foreach gate $gates {
+  dict for {pin name_of_net} [lindex $gate 2] {
+    if {[regexp {^(Y|QN|Q)$} $pin]} { lappend fix_outputs $name_of_net }
+  }
+}
 foreach gate $gates {
   lassign $gate name function pins line
   set inst [dict get $spare_of $name]
@@ -286,7 +423,7 @@ foreach gate $gates {
     }
     eco_touch [$iterm getNet]
     $iterm disconnect
-    set net [eco_find_net $name_of_net $line $output]
+    set net [eco_find_net $name_of_net $line [expr {$output || $name_of_net in $fix_outputs}]]
     $iterm connect $net
     eco_touch $net
   }

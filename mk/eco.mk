@@ -86,11 +86,15 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/stamps/gds.sum
 	@tail -n 1 $(ECO_TOP)/logs/3_gds.log
 
 # Run the stage on a fix that asks for more spares than lie within reach, which must stop naming the gate
+# and state both its distance from the pins' centre and its distance to the farthest pin
 eco-reach-check: build/mre_slice/final.odb
 	@mkdir -p build/eco_reach_check
 	@status=0; BUILD_DIR=build/eco_reach_check ECO_START=build/mre_slice/final.odb ECO_FIX=tests/cases/spare_eco_out_of_reach.eco \
 	  $(PNR_RUN) flow/slice/spare_eco.tcl > build/eco_reach_check/spare_eco.log 2>&1 || status=$$?; \
 	grep -E '^eco: (gate|FAIL)' build/eco_reach_check/spare_eco.log; \
-	if [ $$status -ne 0 ] && grep -q '^eco: FAIL gate invert' build/eco_reach_check/spare_eco.log; then \
-	  echo "ECO REACH CHECK PASS: the stage stopped on a gate out of reach"; \
-	else echo "ECO REACH CHECK FAIL: the stage did not stop on the gate out of reach"; exit 1; fi
+	if [ $$status -eq 0 ] || ! grep -q '^eco: FAIL gate invert' build/eco_reach_check/spare_eco.log; then \
+	  echo "ECO REACH CHECK FAIL: the stage did not stop on the gate out of reach"; exit 1; \
+	elif ! grep -Eq "^eco: FAIL gate invert.* um from its pins' centre, beyond the plan's 30.0 um, and [0-9.]+ um from its farthest pin \(.+\)$$" \
+	  build/eco_reach_check/spare_eco.log; then \
+	  echo "ECO REACH CHECK FAIL: the stage stopped without stating the spare's reach to its farthest pin"; exit 1; \
+	else echo "ECO REACH CHECK PASS: the stage stopped on a gate out of reach and stated its reach to the farthest pin"; fi
