@@ -1,11 +1,13 @@
 # Serve a register request that arrives without wake
 
-# Open the slice clock gate in the cycle of cfg_req too, through its test enable
-# The gate ORs its test enable with its enable, so the enable's own paths from rst_n and wake keep their slack.
-# cfg_req is taken from the port ahead of its buffer, because the gate's latch closes on the root's early clock.
-# The port must see an inverter first, and the request takes the NAND's faster input. scan_en is 0 in functional mode.
-gate test_enable nand2 A=eco_scan_enable_n B=eco_request_n Y=eco_test_enable
+# Open the slice clock gate in the cycle of cfg_req too
+# The gate ORs its enable with its test enable. The request takes the test enable alone, through two inverters from
+# its port, because the gate's latch closes on the root's early clock and the port must meet an inverter first.
+# scan_en moves onto the enable through an or2, on the paths from rst_n and wake, which have the slack for it.
+gate enable or2 A=pin:u_clock_gate.u_cell/ENA B=pin:u_clock_gate.u_cell/SE Y=eco_enable
+gate request inv A=eco_request_n Y=eco_request
 gate request_n inv A=port:cfg_req Y=eco_request_n
-gate scan_enable_n inv A=pin:u_clock_gate.u_cell/SE Y=eco_scan_enable_n
+cut u_clock_gate.u_cell/ENA
 cut u_clock_gate.u_cell/SE
-connect u_clock_gate.u_cell/SE eco_test_enable
+connect u_clock_gate.u_cell/ENA eco_enable
+connect u_clock_gate.u_cell/SE eco_request
