@@ -348,27 +348,35 @@ You write the change twice: as an RTL patch (``eco/NAME/rtl.patch``, applied to 
 
    * - Statement
      - Meaning
-   * - ``gate NAME FUNCTION PIN=NET ...``
-     - a new gate of that function (``inv``, ``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``aoi21``, ``oai21``, ``ao22``, ``aoi22``, ``oai22``, ``xor2``, ``xnor2``, ``dff``), with the kit cell's pin names. An input that you leave out stays on its tie cell. The output net is made if it does not exist.
-   * - ``cut INSTANCE/PIN``
+   * - ``gate NAME FUNCTION PIN=NET ... [near=PIN]``
+     - a new gate of that function (``inv``, ``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``aoi21``, ``oai21``, ``ao22``, ``aoi22``, ``oai22``, ``xor2``, ``xnor2``, ``dff``), with the kit cell's pin names. An input that you leave out stays on its tie cell. The output net is made if it does not exist. ``near`` places the gate beside a pin, as for a repeater beside a weak driver.
+   * - ``cut PIN``
      - takes the pin off its net
-   * - ``connect INSTANCE/PIN NET``
+   * - ``connect PIN NET``
      - puts a cut pin on a net, usually a new gate's output
 
-A net is named either by its name in the routed netlist or as ``pin:INSTANCE/PIN``, which means the net on that pin before anything is cut. Registers keep their RTL names in the netlist (for example ``u_reg_core.busy_q$_DFFE_PP_``), but flip-flops drive only ``QN``, so you must take a register's true value through an inverter. The slice trial is a complete example:
+A pin is written as ``INSTANCE/PIN``, or as ``FROM>TO``, which means the input through which the signal of the output pin ``FROM`` enters the gate that drives the input pin ``TO``, with buffers allowed on either side of that gate. The second form finds a gate that synthesis or repair named by the registers and ports around it, and the stage stops when it names no pin or more than one. A net is named by its name in the routed netlist, as ``pin:PIN``, which means the net on that pin before anything is cut, or as ``port:NAME``, the net on a port ahead of its buffer. Registers keep their RTL names in the netlist (for example ``u_reg_core.busy_q$_DFFE_PP_``), but flip-flops drive only ``QN``, so a register's true value needs an inverter, or a copy of the register whose ``QN`` gives the polarity that the fix wants. The slice trial is a complete example:
 
 ::
 
-   gate request_enable or2 A=pin:u_clock_gate.u_cell/ENA B=cfg_req_port Y=request_enable
+   gate enable or2 A=pin:u_clock_gate.u_cell/ENA B=pin:u_clock_gate.u_cell/SE Y=eco_enable
+   gate request inv A=eco_request_n Y=eco_request
+   gate request_n inv A=port:cfg_req Y=eco_request_n
    cut u_clock_gate.u_cell/ENA
-   connect u_clock_gate.u_cell/ENA request_enable
+   cut u_clock_gate.u_cell/SE
+   connect u_clock_gate.u_cell/ENA eco_enable
+   connect u_clock_gate.u_cell/SE eco_request
 
-A spare flop needs its clock pin connected to a leaf net of the clock tree and its data pin to the next-state logic. It has no scan input, so a register made from a spare is outside the chains.
+A spare flop needs its clock pin connected to a leaf net of the clock tree, which you name as ``pin:`` on the clock pin of a register beside it, and its data pin to the next-state logic. It has no scan input and no reset, so a register made from a spare is outside the chains. A copy of an existing register takes that register's data net, whose next state already holds the reset. The top trial makes four such copies of ``busy_q``.
+
+The sign-off's electrical check fails a port whose net meets logic before a buffer. In run record r29 an ``or2`` on ``cfg_req`` failed it and an inverter passed, so a gate that reads a port directly should be an ``inv`` or a ``buf``.
 
 Choosing spares
 ~~~~~~~~~~~~~~~
 
-Spares are found by name (``spare_CLUSTER_FUNCTION_INDEX``) and master. A spare is free while its output drives nothing and its inputs are on its cluster's tie nets. Each gate is placed by the design's own pins on its nets: the sinks that it will drive and, for each net that it reads, the pin of that net nearest those sinks. The nearest free spare of the function to the centre of those pins is taken, gates in the order of the file. The stage stops with ``eco: FAIL gate NAME`` when no free spare of the function is left, or when the nearest one is more than 30 um from that centre. Where that happens, you can split the fix so that another function serves (an ``or2`` as ``nor2`` and ``inv``, for example), or the change needs new base layers.
+Spares are found by name (``spare_CLUSTER_FUNCTION_INDEX``) and master. A spare is free while its output drives nothing and its inputs are on its cluster's tie nets. Gates are mapped in the order of the file. Each gate is placed beside the pins that it drives: the pins that the fix connects to its output and the inputs of gates mapped before it that read its output. The long wires of a fix are then driven by the design's own cells rather than by the small spares, so list a gate before the gates that feed it. A gate that drives no such pin is placed by the nets that it reads, at the centre of one pin from each net, the one nearest the centre of all their pins. A gate written with ``near`` goes beside that pin. The nearest free spare of the function to the centre of those pins is taken. The stage stops with ``eco: FAIL gate NAME`` when no free spare of the function is left, or when the nearest one is more than 30 um from that centre. Where that happens, you can split the fix so that another function serves (an ``or2`` as ``nor2`` and ``inv``, for example), or the change needs new base layers.
+
+The 30 um bound is kept from the pins' centre. The stage also states each spare's reach to the farthest pin that it joins, since that sets the length of the new wires. An input joins its net at the net's nearest pin and an output reaches every pin that it drives. The fix's other spares count only on a net that no pin of the design is on, so a net that several spares read shows its full reach. The figure is stated and not bounded, because a gate that joins two distant pins, such as a port and the root clock gate, reaches one of them from any place.
 
 Running it
 ~~~~~~~~~~
@@ -391,26 +399,29 @@ Each level has its own target, build folder and sign-off configuration:
      - ``build/eco_trial_top``
      - ``signoff/trial/mre_top_eco.toml``
 
-A target builds the release's layout if it is missing, copies its routed DEF as ``start.def``, patches and synthesizes the RTL copy (``synth.v``, the sign-off's ``files.synth``), runs the stage (``logs/2_spare_eco.log``) and writes ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``. ``reports/spare_map.tsv`` lists each gate's spare and its distance, and the log ends with the stage's timing on extracted wires. The sign-off configuration has the level's limits, modes and budgets, and a ``[frozen]`` table that keeps the base layers, pins and outline of ``start.def``, so that ``equiv`` and ``rtl`` compare the fixed netlist with the patched RTL. To use the stage for a new fix, you give it a folder under ``eco/`` and a target and configuration of its own on the same pattern. Release 1.2's ``make signoff`` built both trials and signed each off whole, and release 1.3's built the egress share fix instead (``make egress``, signed off as ``mre_top_egress``). From release 1.4 ``make signoff`` runs no ECO, and the trials are built only by ``make eco-trials``.
+A target builds the release's layout if it is missing, copies its routed DEF as ``start.def``, patches and synthesizes the RTL copy (``synth.v``, the sign-off's ``files.synth``), runs the stage (``logs/2_spare_eco.log``) and writes ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``. ``reports/spare_map.tsv`` lists each gate's spare with its distance from the pins' centre and its reach to the farthest pin, which the log also gives (``eco: reach``, with the largest of each over the fix), and the log ends with the stage's timing on extracted wires. The sign-off configuration has the level's limits, modes and budgets, and a ``[frozen]`` table that keeps the base layers, pins and outline of ``start.def``, so that ``equiv`` and ``rtl`` compare the fixed netlist with the patched RTL. To use the stage for a new fix, you give it a folder under ``eco/`` and a target and configuration of its own on the same pattern. Release 1.2's ``make signoff`` built both trials and signed each off whole, and release 1.3's built the egress share fix instead (``make egress``, signed off as ``mre_top_egress``). From release 1.4 ``make signoff`` runs no ECO, and the trials are built only by ``make eco-trials``.
 
-``make eco-reach-check`` runs the slice's stage on ``tests/cases/spare_eco_out_of_reach.eco``, which asks for 28 inverters at the slice's clock gate, and passes only when the stage stops on the first one out of reach.
+``make eco-reach-check`` runs the slice's stage on ``tests/cases/spare_eco_out_of_reach.eco``, which asks for 28 inverters at the slice's clock gate, and passes only when the stage stops on the first one out of reach and states that spare's distance from the pins' centre and its reach to the farthest pin.
 
-Both trials were made on the routed layouts of run r22 and signed off whole. The slice trial's or2 took ``spare_c02_or2_0``, 8.5 um from its pins' centre, and the top trial's inverter and four or2 gates took spares 7.2 to 24.3 um from theirs. Neither left a router marker.
+Both trials were made again on the routed layouts of run r27 at 833 ps (run record r29) and checked with ``--only slack,frozen,electrical`` and ``--only design,bench,equiv,rtl``, which passed at both levels. Neither left a router marker. Neither was signed off whole.
 
 .. list-table::
    :header-rows: 1
 
    * - Trial
-     - Release, setup / hold (sign-off)
+     - Spares
+     - Release 1.4, setup / hold (sign-off)
      - Fixed, setup / hold (sign-off)
    * - Slice: the clock gate also opens on ``cfg_req``
-     - +47.4 / +13.9 ps
-     - +18.6 / +13.9 ps
-   * - Top: every slice's wake held while the register core is busy
-     - +36.1 / +13.3 ps
-     - +36.0 / +13.3 ps
+     - two ``inv`` from the port into the gate's test enable, ``or2`` of the enable and ``scan_en``
+     - +46.7 / +10.8 ps
+     - +9.6 / +10.8 ps
+   * - Top: every slice awake while the register core is busy
+     - four ``dff`` copies of ``busy_q``, four ``and2``, one ``buf``
+     - +53.6 / +11.4 ps
+     - +53.6 / +11.3 ps
 
-The slice trial shows the cost of a gate on a tight path. Its or2 adds 43 ps to the enable of the slice's clock gate, which sits at the root of the tree and is checked against the root's early clock, and that path from ``rst_n`` becomes the slice's worst.
+The slice trial shows how little room a term has at the root clock gate. ``cfg_req`` has a data port's 400 ps budget, and the gate's latch closes on the root's clock, 266 ps ahead of the registers' mean arrival, so the request can pass only the inverter that its port needs and one more inverter. It therefore takes the gate's test enable alone, and ``scan_en`` moves onto the enable's paths, which have the slack for an ``or2``. A request is high for one cycle, so it cannot be registered first: nothing in the slice is clocked while the gate is closed. The top trial adds no gate to the far side of any slice's wake driver, and the spine's share of ``wake`` stays within the slice's 250 ps budget at every slice.
 
 Because no buffer can be added, a fix lengthens the path it sits on by its spare's own delay and wire, and a long new net can break the slew limit or an antenna rule. Read the stage's timing, its antenna report (``reports/spare_eco_antenna.rpt``) and the sign-off's slack, electrical and routing checks before you take a fix.
 
