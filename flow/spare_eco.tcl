@@ -244,7 +244,7 @@ proc eco_label {name} {
 
 # Find the farthest pin that a spare at a point joins
 # An input joins its net at that net's nearest pin, and an output reaches every pin that reads it. As in placing the
-# gates, other spares of the fix count only on a net without pins of the design, so a shared net shows its full reach.
+# gates, other spares of the fix count only on a net without pins of the design, so a net that several read shows its full reach.
 proc eco_farthest {name point} {
   global gates
   set gate [lsearch -exact -inline -index 0 $gates $name]
