@@ -522,7 +522,7 @@ Each row is one run of the flow that decided something. The record of each run i
      - 3,572
    * - r29-eco-trials-833
      - mre_slice_eco
-     - f973bb8
+     - 0acaf1f
      - ECO trial on r27's slice, slack, frozen and electrical by --only
      - +9.6
      - 0
@@ -532,7 +532,7 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
    * - r29-eco-trials-833
      - mre_top_eco
-     - f973bb8
+     - 0acaf1f
      - ECO trial on r27's top, slack, frozen and electrical by --only
      - +53.6
      - 0
