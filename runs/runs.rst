@@ -491,10 +491,6 @@ Each row is one run of the flow that decided something. The record of each run i
      - c8a1f11
      - r27's final database read by the flow's timer with threshold swaps, no layout
      - +40.7
-   * - r31-power-window
-     - mre_slice, mre_top
-     - 8277024
-     - power checks of r27's layouts on the workload's event window, no layout
      - -
      - -
      - -
@@ -510,16 +506,6 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
      - -
      - -
-   * - r30-slice-pin-share
-     - mre_top
-     - 7599cc5
-     - routed, sign-off slack check only; spine's share of ``rst_n`` and ``wake`` at most 169.8 ps
-     - +40.1
-     - 0
-     - +11.7
-     - 0
-     - 0
-     - 3,572
    * - r29-eco-trials-833
      - mre_slice_eco
      - 0acaf1f
@@ -539,6 +525,26 @@ Each row is one run of the flow that decided something. The record of each run i
      - +11.3
      - -
      - 0
+     - -
+   * - r30-slice-pin-share
+     - mre_top
+     - 7599cc5
+     - routed, sign-off slack check only; spine's share of ``rst_n`` and ``wake`` at most 169.8 ps
+     - +40.1
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 3,572
+   * - r31-power-window
+     - mre_slice, mre_top
+     - 8277024
+     - power checks of r27's layouts on the workload's event window, no layout
+     - -
+     - -
+     - -
+     - -
+     - -
      - -
 
 Releases
