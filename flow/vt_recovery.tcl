@@ -194,10 +194,11 @@ proc threshold_counts {stage} {
 }
 
 # Leave out every cell on the paths from the given inputs and to the given outputs, with the registers at their ends
+# The walk from the inputs crosses every delay arc, so that it also follows inputs that a mode holds constant.
 proc recovery_exclusions {from_pins to_pins} {
   set excluded [dict create]
   set cells {}
-  if {[llength $from_pins]} { lappend cells {*}[get_fanout -from $from_pins -flat -only_cells] }
+  if {[llength $from_pins]} { lappend cells {*}[get_fanout -from $from_pins -flat -only_cells -trace_arcs all] }
   if {[llength $to_pins]} { lappend cells {*}[get_fanin -to $to_pins -flat -only_cells] }
   foreach cell $cells {
     set name [get_name $cell]

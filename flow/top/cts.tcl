@@ -203,11 +203,13 @@ report_worst_slack -min -digits 1
 # Repair setup at both corners, then hold with a margin for the flat run, the slices' gate inputs bounded
 report_slice_pin_share cts
 bound_slice_pin_share
+tighten_core_ports
 sensor_clock_latency slow
 repair_timing -setup -setup_margin $setup_margin
 sensor_clock_latency fast
 repair_hold $hold_margin
 release_slice_pin_share
+release_core_ports
 
 # Repair hold in shift mode too, whose inputs have no minimum delay
 load_shift_timing

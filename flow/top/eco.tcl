@@ -8,11 +8,16 @@ set reports $build/reports
 time_extracted 13_eco
 lassign [report_timing_at "eco: before" 13] setup_slack hold_slack
 
-# Repair setup only where it fails, then hold, so that the rest of the routed top stays as it is
-if {$setup_slack < 0} {
-  sensor_clock_latency slow
+# Repair setup only where it fails, with the core clock's ports as the flat run reads them, then hold, so that the
+# rest of the routed top stays as it is
+sensor_clock_latency slow
+tighten_core_ports
+set flat_setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "eco: setup %.1f ps at SS with the flat run's port budgets" $flat_setup_slack]
+if {$setup_slack < 0 || $flat_setup_slack < 0} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
+release_core_ports
 sensor_clock_latency fast
 repair_hold $eco_hold_margin
 

@@ -15,8 +15,13 @@ report_timing_at "global route" 11
 report_slice_pin_share "global route"
 
 # Repair on the global routes and update them, the slices' gate inputs bounded
+# The scan enable's buffers are held meanwhile, because both modes hold the enable constant, so the timer sees neither
+# slack nor slew on its tree, and this repair took one buffer of 40 loads down to BUFx2 (346 ps of slew at the sign-off).
 global_route -start_incremental
 bound_slice_pin_share
+tighten_core_ports
+set scan_enable_buffers [get_cells -quiet scan_enable_buffer_*]
+set_dont_touch $scan_enable_buffers
 repair_design
 sensor_clock_latency slow
 repair_timing -setup -setup_margin $setup_margin
@@ -26,6 +31,8 @@ repair_timing -recover_power 100 -setup_margin $setup_margin
 sensor_clock_latency fast
 repair_hold $hold_margin
 release_slice_pin_share
+release_core_ports
+unset_dont_touch $scan_enable_buffers
 
 # Buffer again any port that repair has wired straight to logic
 puts "global route: buffered [buffer_ports] ports that met logic after repair"

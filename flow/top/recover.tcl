@@ -12,11 +12,18 @@ threshold_counts "recover: before"
 
 # Keep the paths to the core clock's outputs as they are, because the flat run reads their budgets from the engine's
 # mean clock arrival, behind the slices' trees, and so finds about 50 ps less slack there than this timer does
-set kept_pins [get_ports -filter "direction == output" {in_ready eg0_* eg1_*}]
+set kept_pins [get_ports -filter "direction == output" {in_ready eg0_* eg1_* scan_out*}]
+
+# Keep the paths from the inputs too, which the sign-off reads about 10 ps below this timer
+set kept_inputs [get_ports -filter "direction == input" {in_* eg0_ready eg1_ready scan_in* reg_*}]
 
 # Keep the paths into the slices' rst_n and wake too, whose share of the slice's root gate budget is bounded apart
 lappend kept_pins {*}[get_pins {u_slice*/rst_n u_slice*/wake}]
-set excluded [recovery_exclusions {} $kept_pins]
+set excluded [recovery_exclusions $kept_inputs $kept_pins]
+
+# Keep the trees of the scan enable and test mode, which func holds at 0, so that the timer judges neither their slack
+# nor their slew there while the sign-off still checks their slew
+dict for {name value} [recovery_exclusions [get_ports {scan_en test_mode}] {}] { dict set excluded $name 1 }
 
 # Keep the sensor interface, whose clock takes its latency by hand for each corner
 foreach inst [[ord::get_db_block] getInsts] {

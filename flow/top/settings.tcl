@@ -261,6 +261,9 @@ set signal_layers M2-M7
 set place_density 0.45
 set port_buffer BUFx4_ASAP7_75t_R
 set channel_port_buffer BUFx6f_ASAP7_75t_R
+# Outputs there take a stronger buffer, because the wire from the spine's edge to a west port cost scan_out[34] 81 ps
+# and the flat run its margin, while a stronger input buffer loads the port's own driver past its slew limit
+set channel_output_buffer BUFx12f_ASAP7_75t_R
 # Give the descriptor's data inputs a delay cell as their port buffer, because with no minimum input delay they need
 # about 45 ps of path at FF to meet hold at the skid registers, and one cell at the port serves both registers behind it.
 # The group bits (in_desc[9:0]) feed the slice hash and the wake flags, and keep the plain buffer.
@@ -273,7 +276,7 @@ for {set bit 10} {$bit < 130} {incr bit} { lappend port_delay_ports "in_desc\[$b
 # Ports on the west edge reach the spine through the channel between the slices, which has no rows, so each of
 # them gets a stronger buffer at the spine's edge, whatever repair has put behind it, to drive or take that wire.
 proc buffer_ports {} {
-  global channel_port_buffer port_buffer port_delay_ports port_delay_buffer
+  global channel_port_buffer channel_output_buffer port_buffer port_delay_ports port_delay_buffer
   set block [ord::get_db_block]
   set spine_llx [ord::dbu_to_microns [[[$block findInst u_slice0] getBBox] xMax]]
   set spine_urx [ord::dbu_to_microns [[[$block findInst u_slice2] getBBox] xMin]]
@@ -319,6 +322,7 @@ proc buffer_ports {} {
       set label ${label}_again
     }
     set master [expr {$channel ? $channel_port_buffer : $port_buffer}]
+    if {$channel && [$port getIoType] eq "OUTPUT"} { set master $channel_output_buffer }
     if {$name in $port_delay_ports} { set master $port_delay_buffer }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] port_buffer_$label]
     set inner [odb::dbNet_create $block ${label}_port]
@@ -481,6 +485,31 @@ proc bound_slice_pin_share {} {
 }
 proc release_slice_pin_share {} {
   unset_path_exceptions -setup -to [slice_gate_terms]
+}
+
+# Core clock ports as the flat run reads them
+# The flat run counts the top's port budgets from the whole engine's mean clock arrival, which lies about 45 ps before
+# the spine's registers, so the flat run read release 1.4's egress outputs 51 ps and this layout's ready inputs 20 ps
+# below this timer. Repair takes the core clock's ports with these extra delays, and the reports see the released ones.
+set flat_input_margin 25
+set flat_output_margin 50
+proc core_port_budgets {input_extra output_extra} {
+  set edge [at_mean_arrival clk]
+  set inputs [get_ports {in_valid in_desc[*] eg0_ready eg1_ready}]
+  set outputs [get_ports {in_ready eg0_valid eg0_desc[*] eg1_valid eg1_desc[*]}]
+  for {set chain 0} {$chain < 36} {incr chain} {
+    lappend inputs [get_ports "scan_in\[$chain\]"]
+    lappend outputs [get_ports "scan_out\[$chain\]"]
+  }
+  set_input_delay {*}$edge -max [expr {425 + $input_extra}] $inputs
+  set_output_delay {*}$edge -max [expr {470 + $output_extra}] $outputs
+}
+proc tighten_core_ports {} {
+  global flat_input_margin flat_output_margin
+  core_port_budgets $flat_input_margin $flat_output_margin
+}
+proc release_core_ports {} {
+  core_port_budgets 0 0
 }
 
 set scan_buffer BUFx4_ASAP7_75t_R
