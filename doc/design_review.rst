@@ -1,7 +1,7 @@
 Moundbuilder-MRE design review
 ==============================
 
-Before design work started, the plan was reviewed against the requirements and the specification's limits, independently of its writing. Each finding was worked through as a concrete case and kept only if the case fails. Rows R1 to R13 are those findings. Rows C1 to C9 were found later by working further cases through the plan, and were reviewed in the same way. Row C10 was found on the release 1.1 design and is fixed in release 1.3. Rows C11 to C13 were found by reviewing release 1.3's change to the egress merge, independently of its writing, with the requirements, the interface and the change, by working loads of one to four slices, stalls, slices that become loaded or run empty, and resets through it. Rows P1 to P10 were found by reviewing the changes of the 1.2 GHz grade (release 1.4) before the RTL was changed, independently of their writing, with the requirements, the specification, the interface and the planned changes: the first copy, a slice at one copy a cycle with both egress ports stalled and released, two lists with a preemption, back-to-back descriptors through the window check, a reset of each domain in mid-traffic, and scan shift through the new gates. Every row gives the outcome in this design and the test or run that covers it. The testbench runs are described in :doc:`verification` and the models in :doc:`models`.
+Before design work started, the plan was reviewed against the requirements and the specification's limits, independently of its writing. Each finding was worked through as a concrete case and kept only if the case fails. Rows R1 to R13 are those findings. Rows C1 to C9 were found later by working further cases through the plan, and were reviewed in the same way. Row C10 was found on the release 1.1 design and is fixed in release 1.3. Rows C11 to C13 were found by reviewing release 1.3's change to the egress merge, independently of its writing, with the requirements, the interface and the change, by working loads of one to four slices, stalls, slices that become loaded or run empty, and resets through it. Rows P1 to P10 were found by reviewing the changes of the 1.2 GHz grade (release 1.4) before the RTL was changed, independently of their writing, with the requirements, the specification, the interface and the planned changes: the first copy, a slice at one copy a cycle with both egress ports stalled and released, two lists with a preemption, back-to-back descriptors through the window check, a reset of each domain in mid-traffic, and scan shift through the new gates. Rows T1 to T6 were found by reviewing release 1.5's two redesigned ECO trials, independently of their writing, with the requirements, the specification, the interface and the trial patches: a register access to an idle slice and after a reset, a reset of each domain in mid-traffic, scan shift and capture through the changed root gate, the top trial's copies of the busy level after reset, and glitches on the gate enable. Every row gives the outcome in this design and the test or run that covers it. The testbench runs are described in :doc:`verification` and the models in :doc:`models`.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +192,33 @@ Before design work started, the plan was reviewed against the requirements and t
      - No bench raises ``scan_en``, so a mutant of the new output gate would survive.
      - ``tb/scan_port_tb.sv`` drives random scan inputs in both modes and checks every scan output. It failed with the output gate turned into an OR.
      - The top's sign-off bench and mutant checks.
+   * - T1
+     - moderate
+     - The scan shift check passes a slice trial whose root gate never sees ``scan_en``. With the new ``or2``'s ``scan_en`` input tied to 0 in a copy of the trial's netlist, the gate's enable was unknown for 120 cycles and then 1, because the shifted data set ``busy``, and the four-state simulation counts an unknown clock edge as a rising one. All 8 chains shifted without an error.
+     - None in this release. The scan shift check should require each clock gate's enable or test enable to be exactly 1 during shift and shift a pattern that clears the gate's other enable terms. The trial's scan shift is therefore not shown by that check.
+     - The mutant netlist above, which the improved check must fail (open).
+   * - T2
+     - moderate
+     - The slice trial's RTL patch puts ``cfg_req`` on the root gate's test enable, but the flow's scan swap connects every clock gate's test enable to ``scan_en``. A layout rebuilt from the patched RTL would lose the request term, and its equivalence check would fail.
+     - None needed for the metal fix, which is checked against this patch. A base-layer change would add ``cfg_req`` to the gate's enable and keep ``scan_en`` on its test enable.
+     - Stated in :doc:`integration`, section Metal-only ECO. Not run.
+   * - T3
+     - moderate
+     - No testbench of either trial's sign-off exercises the fix. The slice unit testbench always raises ``wake`` two cycles before ``cfg_req``, and the top's spine always wakes a slice first, so the trials' bench runs show only that nothing regressed. No-wake register accesses in a copy of the slice testbench (local registers, every table, a request in the first cycle after reset) failed on the released RTL and passed on the patched one, with seeds 7 and 2.
+     - None in this release. A testbench patch under ``eco/trial_slice/`` with those accesses, and a gate-level run of the top trial that asserts each slice's ``wake`` while the busy level is high, would cover them.
+     - The no-wake accesses above, run outside the project (open).
+   * - T4
+     - minor
+     - The slice trial's margin at the gate (+9.6 ps on release 1.4) comes from ``cfg_req``'s 400 ps data budget. The spine takes only 123.6 to 234.0 ps of it on release 1.4's layout, so across both levels the path has about 190 ps more, and the trial's statement that the request has no room for a second input holds only against the budget.
+     - None in this release. A budget of its own for ``cfg_req`` at the root gate, from the measured share, would give the trial room.
+     - A probe of the spine's share of ``cfg_req`` on r27's sign-off netlists. Flat timing of the trial was not run.
+   * - T5
+     - minor
+     - The top trial opens all four slices' gates during every register access, also to the spine's own registers. At 44% busy duty an open, idle slice draws about 3.3 mW, so continuous polling of a status register would take idle power to about 31% of full load (estimate from r27's power tables).
+     - None in the trial. A fix for a real part would add the busy level only for the addressed slice. The project's idle window holds no register traffic and would not see it.
+     - Estimate only. No power run with register polling.
+   * - T6
+     - minor
+     - In the top trial's capture cycle, ``wake`` comes from the four copies of the busy level, which load its functional next state while ``busy_q`` loads chain data, so test patterns computed from the RTL can mismatch there.
+     - None needed for function. Pattern generation, which the project does not have, would have to know it.
+     - None.
