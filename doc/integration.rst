@@ -93,9 +93,9 @@ The SRAM macros and the sensor stand in the GDS as cells under their library nam
 Timing at the ports
 -------------------
 
-The port budgets are in :doc:`plan`, section Timing constraints. They count from the mean arrival of ``clk`` (or ``reg_clk``) at the engine's registers, not from the clock pin. When you balance the chip's clock tree, take the engine's insertion delay behind its ``clk`` pin into account, so that the forwarding pipeline's registers and the engine's registers see the same edge. Otherwise the difference comes out of the budgets. The mean arrival of ``clk`` at the spine's port registers is 431.5 ps at SS and 242.3 ps at FF (``clock_arrival_clk_func_*`` in the top's sign-off run of r27, against r22's 425.9 and 236.3 ps in release 1.2 and 1.3). ``reg_clk`` arrives after 170.7 ps at SS and 101.7 ps at FF (``clock_arrival_reg_clk_func_*``, against 184.8 and 107.6 ps in r22).
+The port budgets are in :doc:`plan`, section Timing constraints. They count from the mean arrival of ``clk`` (or ``reg_clk``) at the engine's registers, not from the clock pin. When you balance the chip's clock tree, take the engine's insertion delay behind its ``clk`` pin into account, so that the forwarding pipeline's registers and the engine's registers see the same edge. Otherwise the difference comes out of the budgets. The mean arrival of ``clk`` at the spine's port registers is 423.5 ps at SS and 234.9 ps at FF (``clock_arrival_clk_func_*`` in the top's sign-off run of r33, against r27's 431.5 and 242.3 ps). ``reg_clk`` arrives after 165.8 ps at SS and 98.1 ps at FF (``clock_arrival_reg_clk_func_*``, against 170.7 and 101.7 ps in r27).
 
-Since release 1.1 most of the spine's registers sit behind 28 clock gates (:doc:`plan`, section Spine clock gates). ``make clock-insertion`` times ``func`` in OpenROAD on the layout and extracted parasitics of the top's whole sign-off run, one corner a session, and prints the arrival behind every gate and at every slice's clock pin. In run r27 it gave the figures below. Release 1.1's, in the last column, were read on a rebuild of its commit ``0112cdb`` whose sign-off figures equal r15's (r17).
+Since release 1.1 most of the spine's registers sit behind 28 clock gates (:doc:`plan`, section Spine clock gates). ``make clock-insertion`` times ``func`` in OpenROAD on the layout and extracted parasitics of the top's whole sign-off run, one corner a session, and prints the arrival behind every gate and at every slice's clock pin. In run r33 it gave the figures below. Release 1.1's, in the last column, were read on a rebuild of its commit ``0112cdb`` whose sign-off figures equal r15's (r17).
 
 .. list-table::
    :header-rows: 1
@@ -105,30 +105,30 @@ Since release 1.1 most of the spine's registers sit behind 28 clock gates (:doc:
      - FF, mean (ps)
      - Release 1.1, SS and FF (ps)
    * - 144 free-running spine registers on ``clk``
-     - 431.5 (424.9 to 439.7)
-     - 243.8 (239.1 to 248.6)
+     - 421.3 (416.7 to 424.7)
+     - 235.5 (230.7 to 240.4)
      - 436.0 and 248.4
    * - 28 gated banks on ``clk``
-     - 4.5 ps before to 13.0 ps after the free-running registers
-     - 5.1 ps before to 6.5 ps after them
+     - 0.3 ps before to 8.5 ps after the free-running registers
+     - 5.6 ps before to 6.3 ps after them
      - 431.3 to 452.3 and 240.3 to 261.4
    * - ``clk`` at the four slices' clock pins
-     - 181.7 to 182.9, 1.2 ps apart
-     - 107.8 to 108.9, 1.1 ps apart
+     - 178.8 to 180.9, 2.1 ps apart
+     - 104.4 to 106.5, 2.1 ps apart
      - 181.9 to 183.8 and 107.3 to 108.6
    * - 89 registers on ``reg_clk``, 49 of them behind 7 gates
-     - 170.7 (158.8 to 183.3)
-     - 101.7 (95.9 to 109.1)
+     - 165.8 (154.0 to 176.1)
+     - 98.1 (92.7 to 103.0)
      - 183.8 and 110.1
 
-The mirrored slices are clocked together. Behind its pin a slice's registers take a mean of 273.2 ps at SS and 154.2 ps at FF (the slice's sign-off, r27, against 263.5 and 149.2 ps in r22). That puts them at about 455 to 456 ps at SS and 262 to 263 ps at FF, 23 to 25 ps after the spine's port registers. These sums add two sessions of the same timer and extraction. The flat run, which times both levels together, meets every boundary path (section Slice budgets).
+The mirrored slices are clocked together. Behind its pin a slice's registers take a mean of 273.2 ps at SS and 154.2 ps at FF (the slice's sign-off, r33, as in r27). That puts them at about 452 to 454 ps at SS and 259 to 261 ps at FF, 29 to 31 ps and 24 to 26 ps after the spine's port registers. These sums add two sessions of the same timer and extraction. The flat run, which times both levels together, meets every boundary path (section Slice budgets).
 
 The engine's models of its neighbours are a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. A stronger load or a weaker driver on the chip side must be checked in the chip's timing run. ``reg_clk`` is asynchronous to ``clk``, and the engine synchronises every level that crosses, so the chip needs no timing relation between the two.
 
 Slice budgets
 -------------
 
-The slice is signed off with every input arriving 400 ps after the mean clock arrival at its registers (20 ps at the earliest) and every output due 400 ps after it, in ``func``, except ``rst_n``, ``wake`` and ``scan_en``, which arrive within 250 ps because they feed the slice's root clock gate (:doc:`plan`, section Timing constraints). In ``shift`` every port has 4 ns both ways. The spine takes at most 195.8 ps of ``rst_n`` and 245.9 ps of ``wake`` on any copy (``make slice-pin-share``). The table gives, for each port group over the four slice copies, the worst slack of the flat run across both levels at 833 ps (r27, extracted parasitics of both levels' sign-off runs).
+The slice is signed off with every input arriving 400 ps after the mean clock arrival at its registers (20 ps at the earliest) and every output due 400 ps after it, in ``func``, except ``rst_n``, ``wake`` and ``scan_en``, which arrive within 250 ps because they feed the slice's root clock gate (:doc:`plan`, section Timing constraints). In ``shift`` every port has 4 ns both ways. The spine may take at most 225 ps of ``rst_n`` and ``wake``, and takes at most 115.4 ps of ``rst_n`` and 216.3 ps of ``wake`` on any copy (``make slice-pin-share``, r33). The table gives, for each port group over the four slice copies, the worst slack of the flat run across both levels at 833 ps (r33, extracted parasitics of both levels' sign-off runs).
 
 .. list-table::
    :header-rows: 1
@@ -141,72 +141,72 @@ The slice is signed off with every input arriving 400 ps after the mean clock ar
      - Hold, shift FF (ps)
    * - ingress (``in_valid``, ``in_desc``)
      - into the slice
-     - +122.3
-     - +55.4
-     - +9289.3
-     - +55.4
+     - +68.2
+     - +47.4
+     - +9235.2
+     - +47.4
    * - credits (``out_credit``)
      - into the slice
-     - +187.5
-     - +88.8
-     - +9354.5
-     - +88.8
+     - +225.6
+     - +79.6
+     - +9392.6
+     - +79.6
    * - credits (``in_credit``)
      - out of the slice
-     - +207.4
-     - +83.3
-     - +9374.4
-     - +83.3
+     - +89.9
+     - +109.9
+     - +9256.9
+     - +109.9
    * - egress (``out_valid``, ``out_desc``)
      - out of the slice
-     - +72.7
-     - +26.0
-     - +9239.7
-     - +26.0
+     - +14.5
+     - +28.8
+     - +9181.5
+     - +28.8
    * - configuration (``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``)
      - into the slice
-     - +176.4
-     - +67.4
-     - +9343.4
-     - +67.4
+     - +162.3
+     - +59.9
+     - +9329.3
+     - +59.9
    * - configuration (``cfg_ack``, ``cfg_rdata``)
      - out of the slice
-     - +110.5
-     - +84.2
-     - +9277.5
-     - +84.2
+     - +16.1
+     - +93.0
+     - +9183.1
+     - +93.0
    * - wake
      - into the slice
-     - +100.3
-     - +207.7
-     - +9267.3
-     - +207.7
+     - +113.2
+     - +189.5
+     - +9280.2
+     - +189.5
    * - busy
      - out of the slice
-     - +247.8
-     - +91.2
-     - +9414.8
-     - +91.2
+     - +235.0
+     - +114.4
+     - +9402.0
+     - +114.4
    * - reset (``rst_n``)
      - into the slice
-     - +89.3
-     - +82.9
-     - +9256.3
-     - +82.9
+     - +122.9
+     - +50.3
+     - +9289.9
+     - +50.3
    * - scan (``scan_en``, ``scan_in``)
      - into the slice
      - no path
      - no path
-     - +5357.0
-     - +101.8
+     - +5376.6
+     - +92.8
    * - scan (``scan_out``)
      - out of the slice
      - no path
      - no path
-     - +5410.1
-     - +101.8
+     - +5386.7
+     - +120.8
 
-The slice chains' scan ports are gated with ``scan_en`` at the spine, so in ``func`` they carry constants and have no path. The tightest setup path of the engine is the egress output, from ``u_egress.u_port0.main_desc[189]`` to ``eg0_desc[189]`` at +17.7 ps, because the flat run counts the top's output budgets from the mean clock arrival of the whole engine, behind the slices' trees. The egress hold (+26.0 ps at FF) is the tightest functional boundary.
+The slice chains' scan ports are gated with ``scan_en`` at the spine, so in ``func`` they carry constants and have no path. The tightest setup path of the engine is a top input, from ``eg1_ready`` to ``u_egress.u_port1.main_desc[219]`` at +1.8 ps, because the flat run counts the top's port budgets from the mean clock arrival of the whole engine. The egress outputs of the slices (+14.5 ps at SS) are the tightest functional boundary: the recovery stage moved cells on the slice's own output paths, which its 400 ps budgets allow, and release 1.4 had +72.7 ps there.
 
 Supply and bumps
 ----------------
@@ -253,7 +253,7 @@ The power assumptions are 2 mW for each SRAM and 0.6 mA for the sensor at SS. Ea
 Idle power
 ----------
 
-With ``clk`` running and no traffic or register access, the engine's standard cells draw 4.9% of their power in the sustained workload (1.355 mW against 27.621 mW, limit 15%). The figures are measured with the sign-off's power check in the testbench's idle and load windows (``make idle-power``, r22). Release 1.1 drew 1.409 against 27.73 mW (r15), 5.1%, and release 1.0 2.93 against 29.78 mW (9.8%). Each slice stops its clock and falls to 3.3% of its load power, mostly leakage. The spine's 28 clock gates stop its wide data registers, and it falls to 12.2% of its own load (0.615 against 5.022 mW, against 13.1% in release 1.1 and 30.4% in release 1.0). Half of what it still draws idle is the clock tree above the gates and the slices' clock branch (0.328 mW, against 0.338 mW in release 1.1), which runs for the free-running registers, the gates and the slices' own gates (``make spine-power``, r22). These figures include the spares' own leakage, 6.7 uW in the engine (``make spare-power``, r22).
+With ``clk`` running and no traffic or register access, the engine's standard cells draw 5.6% of their power in the sustained workload (1.356 mW against 24.365 mW, limit 15%, run r33). The figures are measured with the sign-off's power check in the testbench's idle window and in the full-load window that ``make workload-window`` finds by the workload's own events (``make idle-power``). Each slice stops its clock and falls to 3.4% of its load power, almost all of it leakage (0.135 of 0.144 mW), most of that in its LVT clock tree. The spine's clock gates stop its wide data registers, and it falls to 10.3% of its own load (0.781 against 7.552 mW). Half of what it still draws idle is the clock tree above the gates and the slices' clock branch (0.389 mW), which runs for the free-running registers, the gates and the slices' own gates. Without the spares' own 6.5 uW the engine draws 1.350 mW idle, within release 1.1's 1.409 mW (``make spare-power``). A recovery stage on each routed level moves logic to higher thresholds where the timing allows it (:doc:`plan`, section Power), which took a slice's idle power from 0.274 mW in release 1.4 to 0.144 mW.
 
 Egress share fix
 ----------------
@@ -403,33 +403,31 @@ A target builds the release's layout if it is missing, copies its routed DEF as 
 
 ``make eco-reach-check`` runs the slice's stage on ``tests/cases/spare_eco_out_of_reach.eco``, which asks for 28 inverters at the slice's clock gate, and passes only when the stage stops on the first one out of reach and states that spare's distance from the pins' centre and its reach to the farthest pin.
 
-Both trials were made again on the routed layouts of run r27 at 833 ps (run record r29) and checked with ``--only slack,frozen,electrical`` and ``--only design,bench,equiv,rtl``, which passed at both levels. Neither left a router marker. Neither was signed off whole.
+Both trials were made again on the routed layouts of release 1.5 (run r33) by ``make eco-trials``, and each was signed off whole with ``--record`` (record r33, section ECO trials and release bars). Neither left a router marker. Their design was first tried on release 1.4's layouts (run record r29).
 
 .. list-table::
    :header-rows: 1
 
    * - Trial
-     - Spares
-     - Release 1.4, setup / hold (sign-off)
+     - Spares, farthest pin
+     - Release 1.5, setup / hold (sign-off)
      - Fixed, setup / hold (sign-off)
    * - Slice: the clock gate also opens on ``cfg_req``
-     - two ``inv`` from the port into the gate's test enable, ``or2`` of the enable and ``scan_en``
-     - +46.7 / +10.8 ps
-     - +9.6 / +10.8 ps
+     - two ``inv`` from the port into the gate's test enable, ``or2`` of the enable and ``scan_en``; 3.7 um from the pins' centre, 60.3 um to the farthest pin
+     - +15.1 / +13.1 ps
+     - +8.5 / +13.1 ps, SIGNOFF PASS (29 passed)
    * - Top: every slice awake while the register core is busy
-     - four ``dff`` copies of ``busy_q``, four ``and2``, one ``buf``
-     - +53.6 / +11.4 ps
-     - +53.6 / +11.3 ps
+     - four ``dff`` copies of ``busy_q``, four ``and2``, one ``buf``; 18.1 um from the pins' centre, 134.1 um to the farthest pin
+     - +14.2 / +11.6 ps
+     - +13.5 / +11.6 ps, SIGNOFF PASS (30 passed)
 
-The slice trial shows how little room a term has at the root clock gate. ``cfg_req`` has a data port's 400 ps budget, and the gate's latch closes on the root's clock, 266 ps ahead of the registers' mean arrival, so the request can pass only the inverter that its port needs and one more inverter. It therefore takes the gate's test enable alone, and ``scan_en`` moves onto the enable's paths, which have the slack for an ``or2``. A request is high for one cycle, so it cannot be registered first: nothing in the slice is clocked while the gate is closed. The top trial adds no gate to the far side of any slice's wake driver, and the spine's share of ``wake`` stays within the slice's 250 ps budget at every slice.
+The slice trial shows how little room a term has at the root clock gate against the slice's budgets. ``cfg_req`` has a data port's 400 ps budget, and the gate's latch closes on the root's clock, 266 ps ahead of the registers' mean arrival, so within that budget the request can pass only the inverter that its port needs and one more inverter. The spine itself took only 123.6 to 234.0 ps of ``cfg_req`` on release 1.4's layout (review row T4), so the limit is the budget, not the layout. The request therefore takes the gate's test enable alone, and ``scan_en`` moves onto the enable's paths, which have the slack for an ``or2``. The patched RTL is the reference for this metal fix only: the flow's scan swap connects every clock gate's test enable to ``scan_en``, so a layout rebuilt from it would lose the request (row T2). A request is high for one cycle, so it cannot be registered first: nothing in the slice is clocked while the gate is closed. The top trial adds no gate to the far side of any slice's wake driver. Its copies of ``busy_q`` sit beside the wake drivers, so the one buffer that feeds all four reaches its farthest copy 134.1 um away (``spare_c12_dff_0``). The stage's 30 um bound counts from the centre of a gate's pins and does not cover that wire, which the sign-off's slack and electrical checks judge.
 
 Because no buffer can be added, a fix lengthens the path it sits on by its spare's own delay and wire, and a long new net can break the slew limit or an antenna rule. Read the stage's timing, its antenna report (``reports/spare_eco_antenna.rpt``) and the sign-off's slack, electrical and routing checks before you take a fix.
 
 State of sign-off
 -----------------
 
-Both levels are signed off in release 1.2. One ``make signoff`` of commit ``204d797`` from a clean checkout beside the project's folder (run r22) gave SIGNOFF PASS for ``mre_slice`` and ``mre_top``, the lock check included, and for both ECO trials, whose figures were recorded under their own names. Every own check passed in the same run: flat timing, the clock insertion, scan shift, the four-state reset check, the drop at the sensor's pins, the idle ratio, the spine's power and hold buffers, the spares' power, the SLVT share, the floorplan and spares of both levels, the ECO stage's reach check and the hand-off read-back. The release bars, applied to r22's build one level at a time, gave SIGNOFF PASS for ``mre_slice`` (29 passed) and for ``mre_top`` (30 passed), the record check included at both levels. ``signoff/pending`` is empty. The release is named in the README, with the release bars' verdicts.
-
-Without the spares' own 6.7 uW, the engine's standard cells draw 1.3480 mW idle and 27.6139 mW at full load (``make spare-power``, r22), below release 1.1's 1.409 and 27.73 mW, so release 1.2 meets its power target. Its first landing (commit ``46e97f1``, run r20) missed that target because of the spine's clock tree.
+Both levels are signed off in release 1.5. One ``make signoff`` of commit ``64bb8f2`` from a clean checkout beside the project's folder (run r33) gave SIGNOFF PASS for ``mre_slice`` and ``mre_top`` at 833 ps, the lock check included, and every own check passed in the same run: flat timing, the spine's share of the slices' gate inputs, the clock insertion, scan shift, the four-state reset check, the drop at the sensor's pins, the idle ratio and release 1.1's idle power bounds, the spine's power and hold buffers, the spares' power, the SLVT share, the floorplan and spares of both levels, the spine's equivalence against release 1.4, the ECO stage's reach check, the egress share test and the hand-off read-back. ``signoff/pending`` is empty. The release bars, applied to r33's build one level at a time, gave SIGNOFF PASS for ``mre_slice`` (29 passed) and ``mre_top`` (30 passed), the record check included, and both ECO trials, built by ``make eco-trials`` on that build, were signed off whole (``mre_slice_eco`` and ``mre_top_eco``, SIGNOFF PASS).
 
 Timing, power and drop that involve the SRAMs rest on their typical-only views, which are derated by 10% either way, and are estimates. The sensor's timing and current are those of the project's views, so the figures above hold only as long as the analog team's views agree with them.

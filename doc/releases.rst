@@ -3,6 +3,26 @@ Moundbuilder-MRE releases
 
 Each release of the engine is named by its own commit, so a clone without tags finds it, and nothing in the build depends on a tag. Its figures come from one clean ``make signoff`` recorded in runs/, and the run's commit is the one that this ``make signoff`` built. The README gives the current release's figures beside the previous one's. The releases are listed here with the newest first, and ``runs/runs.rst``, section Releases, lists the same commits.
 
+Release 1.5
+-----------
+
+Release 1.5 is the commit that records run r33, the power recovery of the 1.2 GHz grade, in the outlines and at the period of release 1.4. Its figures come from run r33 (``runs/r33-release-1-5.rst``), one ``make signoff`` of commit ``64bb8f2`` from a clean clone beside the project's folder, with an empty build folder and 12 threads. The run built both levels from their sources, signed both off whole with their figures recorded, ran every own check and the egress share test, and built the hand-off views with their read-back. It ended with ``SIGN-OFF DONE: every step passed or is listed in signoff/pending`` after 4,451 s. Both levels gave ``SIGNOFF PASS`` with the period goal of 0.833 ns. ``make eco-trials`` built both trial fixes on that build, and each was signed off whole with ``--record``: ``mre_slice_eco`` gave SIGNOFF PASS with 29 passed (+8.5 / +13.1 ps) and ``mre_top_eco`` with 30 passed (+13.5 / +11.6 ps), both with ``frozen`` keeping their base layers, pins and outline. The release bars were applied to that build afterwards, one at a time, each in a folder of its own: ``mre_slice`` gave SIGNOFF PASS with 29 passed and ``mre_top`` with 30 passed, the record check included in each. The commits after ``64bb8f2`` change documents, run records, ``runs/signoff.csv``, which the run wrote, and ``signoff/pending``.
+
+The engine's idle standard-cell power is 1.356 mW, within release 1.1's bound of 1.465 mW, and 1.350 mW without the spares, within 1.409 mW, so ``idle-power`` and ``spare-power`` have left ``signoff/pending``. The README gives every figure beside release 1.4's.
+
+Changes from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Run r28 split release 1.4's power by threshold, path class, the stage that chose each SLVT cell and the clock tree's levels (``make power-causes``). Every SLVT cell of the slice had more than 40 ps of setup slack.
+* Each level has a threshold recovery stage after its routed ECO (run r32). It moves cells up a threshold where the setup slack after the move stays at 10 ps or more and changes no placement or wire. The top keeps its port paths and the constant scan enable tree out of it.
+* The top's clock balance adds a delay stage only while the gap is over half of the last stage's delay. With release 1.4's loop the recovered slice's views made the tree cross back and forth and add about 40 ps to every register (run r32).
+* The top's tree, global route and ECO stages repair with 25 ps more input and 50 ps more output delay on the core clock's ports, which the flat run reads lower than the top's timer, and the sign-off constraints are unchanged. West outputs take a ``BUFx12f`` port buffer. The scan enable's buffers are held during the global route's repairs, whose timer sees the enable constant.
+* The spine places each slice's reset and register wake flops beside the slice's pins and bounds those paths for its repair, so its share of ``rst_n`` and ``wake`` is at most 225 ps at every slice, and ``make slice-pin-share`` fails above that (run r30).
+* Full load is measured in a window found by the workload's own events (``make workload-window``, run r31), and release 1.4 measured on it gives 25.017 mW.
+* ``make equiv-spine`` proves the spine's modules against release 1.4 and runs in ``make signoff``.
+* Both ECO trials are redesigned for 833 ps (run r29): the slice trial's request reaches the root gate's test enable, and the top trial wakes each slice from copies of the register core's busy level beside each wake driver. The ECO stage finds its pins by query and states each spare's reach to its farthest pin.
+* The repair margins stay at 20 ps (slice) and 25 ps (top): lower margins gave fewer cells but less slack and more SLVT cells after recovery (run r32). The egress skid banks' clock gate (row P7) is unchanged. Run r28 bounds what it can save at full load to 0.864 mW, the full-load target is met without it, and splitting each bank over gates beside its registers, which would let them see the raw ready again, was not tried.
+
 Release 1.4
 -----------
 

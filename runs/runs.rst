@@ -546,6 +546,56 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
      - -
      - -
+   * - r32-threshold-recovery
+     - mre_slice
+     - f213488
+     - trial make signoff with the recovery stage, SIGNOFF PASS
+     - +15.1
+     - 0
+     - +13.1
+     - -
+     - 0
+     - 3,282
+   * - r32-threshold-recovery
+     - mre_top
+     - f213488
+     - trial make signoff, SIGNOFF FAIL on slew, flat run -18.5 ps
+     - +0.2
+     - 0
+     - +11.3
+     - -
+     - 0
+     - 3,565
+   * - r32-threshold-recovery
+     - mre_top
+     - 64bb8f2
+     - rebuilt from detailed placement, slack and electrical by --only, flat run +1.8 ps
+     - +14.2
+     - 0
+     - +11.6
+     - -
+     - -
+     - -
+   * - r33-release-1-5
+     - mre_slice
+     - 64bb8f2
+     - clean make signoff at 833 ps, SIGNOFF PASS
+     - +15.1
+     - 0
+     - +13.1
+     - -
+     - 0
+     - 3,282
+   * - r33-release-1-5
+     - mre_top
+     - 64bb8f2
+     - clean make signoff at 833 ps, SIGNOFF PASS
+     - +14.2
+     - 0
+     - +11.6
+     - -
+     - 0
+     - 3,597
 
 Releases
 --------
@@ -579,3 +629,7 @@ Each release is named by its own commit, so a clone without tags finds it. The r
      - c5dfc9d
      - r27-release-1-4
      - 629b3b1
+   * - 1.5
+     - the commit that records r33
+     - r33-release-1-5
+     - 64bb8f2

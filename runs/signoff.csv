@@ -10,10 +10,10 @@ mre_slice,core_area_um2,19843.7
 mre_slice,die_area_um2,20457.7
 mre_slice,excepted_endpoints,0
 mre_slice,exceptions,2
-mre_slice,hold_slack_ns,0.010847
+mre_slice,hold_slack_ns,0.013137
 mre_slice,period_ns,0.833
-mre_slice,power_mw,25.2468
-mre_slice,setup_slack_ns,0.046708
+mre_slice,power_mw,25.1185
+mre_slice,setup_slack_ns,0.015143
 mre_slice,synth_cells,13402
 mre_slice,timed_endpoints,22174
 mre_slice,wire_length_um,198196
@@ -28,51 +28,51 @@ mre_slice_eco,core_area_um2,19843.7
 mre_slice_eco,die_area_um2,20457.7
 mre_slice_eco,excepted_endpoints,0
 mre_slice_eco,exceptions,2
-mre_slice_eco,hold_slack_ns,0.010847
+mre_slice_eco,hold_slack_ns,0.013137
 mre_slice_eco,period_ns,0.833
-mre_slice_eco,power_mw,25.2468
-mre_slice_eco,setup_slack_ns,-0.067897
-mre_slice_eco,synth_cells,13405
-mre_slice_eco,timed_endpoints,22174
-mre_slice_eco,wire_length_um,198256
+mre_slice_eco,power_mw,25.1186
+mre_slice_eco,setup_slack_ns,0.008486
+mre_slice_eco,synth_cells,13410
+mre_slice_eco,timed_endpoints,22175
+mre_slice_eco,wire_length_um,198279
 mre_top,bench_egress_copies_per_cycle,2
 mre_top,bench_first_copy_cycles,12
 mre_top,bench_idle_from_ns,45920.5
 mre_top,bench_idle_to_ns,47588.5
 mre_top,bench_load_from_ns,33926.7
 mre_top,bench_load_to_ns,36428.7
-mre_top,cell_area_um2,3573.86
+mre_top,cell_area_um2,3596.9
 mre_top,core_area_um2,16912.3
 mre_top,die_area_um2,104636
 mre_top,excepted_endpoints,364
 mre_top,exceptions,22
-mre_top,hold_slack_ns,0.01136
+mre_top,hold_slack_ns,0.011597
 mre_top,max_delays_ns,0.833
 mre_top,period_ns,0.833
-mre_top,power_mw,104.092
-mre_top,setup_slack_ns,0.053624
-mre_top,synth_cells,13670
+mre_top,power_mw,103.59
+mre_top,setup_slack_ns,0.014152
+mre_top,synth_cells,13581
 mre_top,timed_endpoints,26750
-mre_top,wire_length_um,356055
+mre_top,wire_length_um,354306
 mre_top_eco,bench_egress_copies_per_cycle,2
 mre_top_eco,bench_first_copy_cycles,12
-mre_top_eco,bench_idle_from_ns,46405.3
-mre_top_eco,bench_idle_to_ns,48289.3
-mre_top_eco,bench_load_from_ns,33345.4
-mre_top_eco,bench_load_to_ns,36171.4
-mre_top_eco,cell_area_um2,3414.37
+mre_top_eco,bench_idle_from_ns,45920.5
+mre_top_eco,bench_idle_to_ns,47588.5
+mre_top_eco,bench_load_from_ns,33926.7
+mre_top_eco,bench_load_to_ns,36428.7
+mre_top_eco,cell_area_um2,3596.9
 mre_top_eco,core_area_um2,16912.3
 mre_top_eco,die_area_um2,104636
 mre_top_eco,excepted_endpoints,364
 mre_top_eco,exceptions,22
-mre_top_eco,hold_slack_ns,0.013336
-mre_top_eco,max_delays_ns,0.941
-mre_top_eco,period_ns,0.941
-mre_top_eco,power_mw,102.108
-mre_top_eco,setup_slack_ns,0.036049
-mre_top_eco,synth_cells,12707
-mre_top_eco,timed_endpoints,26810
-mre_top_eco,wire_length_um,341993
+mre_top_eco,hold_slack_ns,0.011596
+mre_top_eco,max_delays_ns,0.833
+mre_top_eco,period_ns,0.833
+mre_top_eco,power_mw,103.6
+mre_top_eco,setup_slack_ns,0.013489
+mre_top_eco,synth_cells,13321
+mre_top_eco,timed_endpoints,26758
+mre_top_eco,wire_length_um,354730
 mre_top_egress,bench_egress_copies_per_cycle,2
 mre_top_egress,bench_first_copy_cycles,12
 mre_top_egress,bench_idle_from_ns,46204.6
