@@ -6,7 +6,7 @@ Each release of the engine is named by its own commit, so a clone without tags f
 Release 1.5
 -----------
 
-Release 1.5 is the commit that records run r33, the power recovery of the 1.2 GHz grade, in the outlines and at the period of release 1.4. Its figures come from run r33 (``runs/r33-release-1-5.rst``), one ``make signoff`` of commit ``64bb8f2`` from a clean clone beside the project's folder, with an empty build folder and 12 threads. The run built both levels from their sources, signed both off whole with their figures recorded, ran every own check and the egress share test, and built the hand-off views with their read-back. It ended with ``SIGN-OFF DONE: every step passed or is listed in signoff/pending`` after 4,451 s. Both levels gave ``SIGNOFF PASS`` with the period goal of 0.833 ns. ``make eco-trials`` built both trial fixes on that build, and each was signed off whole with ``--record``: ``mre_slice_eco`` gave SIGNOFF PASS with 29 passed (+8.5 / +13.1 ps) and ``mre_top_eco`` with 30 passed (+13.5 / +11.6 ps), both with ``frozen`` keeping their base layers, pins and outline. The release bars were applied to that build afterwards, one at a time, each in a folder of its own: ``mre_slice`` gave SIGNOFF PASS with 29 passed and ``mre_top`` with 30 passed, the record check included in each. The commits after ``64bb8f2`` change documents, run records, ``runs/signoff.csv``, which the run wrote, and ``signoff/pending``.
+Release 1.5 is commit ``e0cdff0``, the power recovery of the 1.2 GHz grade, in the outlines and at the period of release 1.4. Its figures come from run r33 (``runs/r33-release-1-5.rst``), one ``make signoff`` of commit ``64bb8f2`` from a clean clone beside the project's folder, with an empty build folder and 12 threads. The run built both levels from their sources, signed both off whole with their figures recorded, ran every own check and the egress share test, and built the hand-off views with their read-back. It ended with ``SIGN-OFF DONE: every step passed or is listed in signoff/pending`` after 4,451 s. Both levels gave ``SIGNOFF PASS`` with the period goal of 0.833 ns. ``make eco-trials`` built both trial fixes on that build, and each was signed off whole with ``--record``: ``mre_slice_eco`` gave SIGNOFF PASS with 29 passed (+8.5 / +13.1 ps) and ``mre_top_eco`` with 30 passed (+13.5 / +11.6 ps), both with ``frozen`` keeping their base layers, pins and outline. The release bars were applied to that build afterwards, one at a time, each in a folder of its own: ``mre_slice`` gave SIGNOFF PASS with 29 passed and ``mre_top`` with 30 passed, the record check included in each. The commits after ``64bb8f2`` change documents, run records, ``runs/signoff.csv``, which the run wrote, and ``signoff/pending``.
 
 The engine's idle standard-cell power is 1.356 mW, within release 1.1's bound of 1.465 mW, and 1.350 mW without the spares, within 1.409 mW, so ``idle-power`` and ``spare-power`` have left ``signoff/pending``. The README gives every figure beside release 1.4's.
 

@@ -630,6 +630,6 @@ Each release is named by its own commit, so a clone without tags finds it. The r
      - r27-release-1-4
      - 629b3b1
    * - 1.5
-     - the commit that records r33
+     - e0cdff0
      - r33-release-1-5
      - 64bb8f2

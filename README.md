@@ -4,7 +4,7 @@ Moundbuilder-MRE is the multicast IPsec replication engine of a carrier router c
 
 ![Routed top level: four slices left and right of the spine, the sensor at its center](doc/layout.png)
 
-The current release is 1.5, the commit that records run r33, the 1.2 GHz grade with its power recovered. Its figures come from run r33 (`runs/r33-release-1-5.rst`), one clean `make signoff` of commit `64bb8f2`, and the figures of release 1.4 (commit `c5dfc9d`, run r27) stand beside them. Earlier releases are in [doc/releases.rst](doc/releases.rst). SRAM timing, power and drop rest on typical-only views and are estimates.
+The current release is 1.5, commit `e0cdff0`, the 1.2 GHz grade with its power recovered. Its figures come from run r33 (`runs/r33-release-1-5.rst`), one clean `make signoff` of commit `64bb8f2`, and the figures of release 1.4 (commit `c5dfc9d`, run r27) stand beside them. Earlier releases are in [doc/releases.rst](doc/releases.rst). SRAM timing, power and drop rest on typical-only views and are estimates.
 
 ```
 SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
