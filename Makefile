@@ -13,6 +13,18 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 all: place-slice place-top
 
+# Product: the released engine (mre_slice, mre_top) or its column derivative (mre_col_slice, mre_col_top)
+PRODUCT ?= engine
+ifeq ($(PRODUCT),engine)
+SLICE_LEVEL := mre_slice
+TOP_LEVEL := mre_top
+else ifeq ($(PRODUCT),column)
+SLICE_LEVEL := mre_col_slice
+TOP_LEVEL := mre_col_top
+else
+$(error PRODUCT must be engine or column, not $(PRODUCT))
+endif
+
 include tools/tools.mk tools/sim.mk tools/checks.mk
 include $(sort $(wildcard mk/*.mk))
 

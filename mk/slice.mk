@@ -1,13 +1,14 @@
-# mre_slice synthesis and layout
+# Slice synthesis and layout, for the level that the product names
 
-SLICE := build/mre_slice
+SLICE_LEVEL ?= mre_slice
+SLICE := build/$(SLICE_LEVEL)
 SLICE_STAMPS := $(SLICE)/stamps
 SLICE_LOGS := $(SLICE)/logs
 SLICE_RTL := rtl/mre_pkg.sv rtl/slice/mre_slice_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) \
              $(filter-out rtl/slice/mre_slice_pkg.sv,$(sort $(wildcard rtl/slice/*.sv)))
 SLICE_SDC := constraints/mre_slice.func.sdc constraints/mre_slice.shift.sdc
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-SLICE_SETTINGS := flow/slice/settings.tcl tools/hooks/slice_settings.tcl mk/slice.mk tools/tools.mk
+SLICE_SETTINGS := flow/slice/settings.tcl flow/levels/$(SLICE_LEVEL).tcl tools/hooks/slice_settings.tcl mk/slice.mk tools/tools.mk
 
 .PHONY: slice slice-synth slice-floorplan slice-global slice-place slice-abstract slice-check slice-picture slice-clean FORCE
 .PHONY: synth-slice floorplan-slice place-slice-global place-slice check-floorplan-slice
@@ -61,7 +62,7 @@ $(SLICE)/synth.v: $(SLICE_STAMPS)/synth.sum
 define slice_stage
 $(SLICE)/$(1)_$(2).odb: $(SLICE_STAMPS)/$(2).sum
 	@mkdir -p $(SLICE_LOGS)
-	BUILD_DIR=$(SLICE) $(PNR_RUN) flow/slice/$(2).tcl > $(SLICE_LOGS)/$(1)_$(2).log 2>&1 \
+	LEVEL=$(SLICE_LEVEL) BUILD_DIR=$(SLICE) $(PNR_RUN) flow/slice/$(2).tcl > $(SLICE_LOGS)/$(1)_$(2).log 2>&1 \
 	  || { tail -n 30 $(SLICE_LOGS)/$(1)_$(2).log; exit 1; }
 	@grep -E '^(floorplan|pdn|scan swap|global place|scan stitch|detail place|cts|global route|detail route|eco|recover|finish):' $(SLICE_LOGS)/$(1)_$(2).log | tail -n 16 || true
 endef
@@ -90,7 +91,7 @@ $(SLICE)/final.gds: $(SLICE_STAMPS)/gds.sum
 # Views of the routed slice for the top, one session a corner
 $(SLICE)/handoff/mre_slice_%.lib $(SLICE)/handoff/mre_slice_%.spef: $(SLICE_STAMPS)/handoff.sum
 	@mkdir -p $(SLICE_LOGS)
-	CORNER=$* VIEW_SOURCE=final VIEW_DIR=handoff BUILD_DIR=$(SLICE) $(PNR_RUN) scripts/slice_abstract.tcl \
+	CORNER=$* VIEW_SOURCE=final VIEW_DIR=handoff LEVEL=$(SLICE_LEVEL) BUILD_DIR=$(SLICE) $(PNR_RUN) scripts/slice_abstract.tcl \
 	  > $(SLICE_LOGS)/14_handoff_$*.log 2>&1 || { tail -n 30 $(SLICE_LOGS)/14_handoff_$*.log; exit 1; }
 	@grep '^abstract:' $(SLICE_LOGS)/14_handoff_$*.log || true
 
@@ -100,7 +101,7 @@ $(SLICE)/handoff/mre_slice.lef $(SLICE)/handoff/mre_slice.v: $(SLICE)/handoff/mr
 # Constraints of each mode, one session each
 $(SLICE)/handoff/mre_slice.%.sdc: $(SLICE_STAMPS)/handoff.sum
 	@mkdir -p $(SLICE_LOGS)
-	VIEW_MODE=$* CORNER=slow VIEW_SOURCE=final VIEW_DIR=handoff BUILD_DIR=$(SLICE) $(PNR_RUN) scripts/slice_abstract.tcl \
+	VIEW_MODE=$* CORNER=slow VIEW_SOURCE=final VIEW_DIR=handoff LEVEL=$(SLICE_LEVEL) BUILD_DIR=$(SLICE) $(PNR_RUN) scripts/slice_abstract.tcl \
 	  > $(SLICE_LOGS)/14_handoff_$*.log 2>&1 || { tail -n 30 $(SLICE_LOGS)/14_handoff_$*.log; exit 1; }
 	@grep '^abstract:' $(SLICE_LOGS)/14_handoff_$*.log || true
 
@@ -115,12 +116,12 @@ $(SLICE)/global_place.def: $(SLICE)/6_scan_stitch.odb
 # Floorplan and scan targets on the placed slice
 slice-check check-floorplan-slice: $(SLICE)/7_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(SLICE)/7_detail_place.def --level slice --stage placed \
-	  --settings flow/slice/settings.tcl
+	  --settings flow/slice/settings.tcl --settings flow/levels/$(SLICE_LEVEL).tcl
 
 # Views of the placed slice for the top, one session a corner
 $(SLICE)/abstract/mre_slice_%.lib: $(SLICE_STAMPS)/abstract.sum
 	@mkdir -p $(SLICE_LOGS)
-	CORNER=$* BUILD_DIR=$(SLICE) $(PNR_RUN) scripts/slice_abstract.tcl > $(SLICE_LOGS)/8_abstract_$*.log 2>&1 \
+	CORNER=$* LEVEL=$(SLICE_LEVEL) BUILD_DIR=$(SLICE) $(PNR_RUN) scripts/slice_abstract.tcl > $(SLICE_LOGS)/8_abstract_$*.log 2>&1 \
 	  || { tail -n 30 $(SLICE_LOGS)/8_abstract_$*.log; exit 1; }
 	@grep '^abstract:' $(SLICE_LOGS)/8_abstract_$*.log || true
 
@@ -129,7 +130,7 @@ $(SLICE)/abstract/mre_slice.lef: $(SLICE)/abstract/mre_slice_slow.lib
 
 # Pictures of the placed slice, drawn by OpenROAD from the DEF
 slice-picture: $(SLICE)/7_detail_place.odb
-	BUILD_DIR=$(SLICE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/slice/picture.tcl \
+	LEVEL=$(SLICE_LEVEL) BUILD_DIR=$(SLICE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/slice/picture.tcl \
 	  > $(SLICE_LOGS)/picture.log 2>&1 || { tail -n 30 $(SLICE_LOGS)/picture.log; exit 1; }
 	@tail -n 1 $(SLICE_LOGS)/picture.log
 

@@ -18,7 +18,7 @@ $(SLICE_STA_LIBS)/copied: scripts/clock_gate_liberty.py
 # Extract the routed slice in OpenROAD, the sign-off's own extractor
 $(SLICE_HANDOFF_SPEF) &: $(SLICE_STAMPS)/handoff.sum $(SLICE_STA_LIBS)/copied
 	@mkdir -p $(SLICE_LOGS)
-	BUILD_DIR=$(SLICE) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/slice/handoff_extract.tcl \
+	LEVEL=$(SLICE_LEVEL) BUILD_DIR=$(SLICE) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/slice/handoff_extract.tcl \
 	  > $(SLICE_LOGS)/14_handoff_extract.log 2>&1 || { tail -n 30 $(SLICE_LOGS)/14_handoff_extract.log; exit 1; }
 	@grep '^handoff:' $(SLICE_LOGS)/14_handoff_extract.log
 
@@ -30,6 +30,6 @@ $(SLICE)/handoff/mre_slice_fast.lib: $(SLICE)/handoff/mre_slice_fast.spef
 # Write each mode's constraints in OpenROAD on the slow parasitics
 $(SLICE_HANDOFF_SDC): $(SLICE)/handoff/mre_slice.%.sdc: $(SLICE)/handoff/mre_slice_slow.spef
 	@mkdir -p $(SLICE_LOGS)
-	VIEW_MODE=$* BUILD_DIR=$(SLICE) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/slice/handoff_extract.tcl \
+	VIEW_MODE=$* LEVEL=$(SLICE_LEVEL) BUILD_DIR=$(SLICE) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/slice/handoff_extract.tcl \
 	  > $(SLICE_LOGS)/14_handoff_$*.log 2>&1 || { tail -n 30 $(SLICE_LOGS)/14_handoff_$*.log; exit 1; }
 	@grep -E '^(handoff:|worst slack)' $(SLICE_LOGS)/14_handoff_$*.log

@@ -1,4 +1,4 @@
-# mre_slice floorplan
+# Slice floorplan
 
 source [file dirname [info script]]/settings.tcl
 
@@ -52,29 +52,10 @@ proc snap {value step} { expr {round($value / $step) * $step} }
 set x_step 0.432
 set y_step 2.160
 
-# Place the node banks in two columns facing the walker between them
-# A gap parts the stacked banks, because the lowest pin of the upper bank sits 48 nm above its edge and can't
-# be reached with the lower bank's obstruction abutting it.
-set bank_low [snap [expr {$core_lly + $core_height / 2 - $short - $bank_gap / 2}] $y_step]
-set bank_high [expr {$bank_low + $short + $bank_gap}]
-set bank_west $core_llx
-set bank_east [snap [expr {$bank_west + $sram_width + $walker_channel}] $x_step]
-place_macro -macro_name [lindex $node_rams 0] -location [list $bank_west $bank_low] -orientation MY
-place_macro -macro_name [lindex $node_rams 1] -location [list $bank_west $bank_high] -orientation MY
-place_macro -macro_name [lindex $node_rams 2] -location [list $bank_east $bank_low] -orientation R0
-place_macro -macro_name [lindex $node_rams 3] -location [list $bank_east $bank_high] -orientation R0
+# Place the SRAMs as the level lays them out
+place_srams
 
-# Place the templates facing the rewriter, the first back to back with the east banks
-set template_low [snap [expr {$core_lly + ($core_height - $tall) / 2}] $y_step]
-set template_west [expr {$bank_east + $sram_width}]
-set template_east [snap [expr {$template_west + $sram_width + $rewriter_channel}] $x_step]
-place_macro -macro_name [lindex $template_rams 0] -location [list $template_west $template_low] -orientation MY
-place_macro -macro_name [lindex $template_rams 1] -location [list $template_east $template_low] -orientation R0
-
-# Place the window and group tables facing the ingress logic along the pin edge
-set lookup_west [expr {$template_east + $sram_width}]
-place_macro -macro_name $window_ram -location [list $lookup_west $core_lly] -orientation MY
-place_macro -macro_name $group_ram -location [list $lookup_west [snap [expr {$core_lly + $tall + 2 * $macro_halo}] $y_step]] -orientation MY
+# Fix the SRAMs and report where they stand
 foreach name [concat $node_rams $template_rams $window_ram $group_ram] {
   set inst [[ord::get_db_block] findInst $name]
   $inst setPlacementStatus FIRM

@@ -1,6 +1,7 @@
-# mre_slice layout settings
+# Slice layout settings
 
 set design mre_slice
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "mre_slice"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD_DIR)
 set root [pwd]
@@ -106,18 +107,14 @@ proc load_timing {sdc} {
 # Cells the flow leaves alone
 set dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDFL* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
 
-# Floorplan, with the outline on the row (0.270 um) and M4 track (0.048 um) grids in y
-# and on the site (0.054 um) and M5 track (0.048 um) grids in x
-set die_width 150.336
-set die_height 136.080
+# Floorplan margins and pins, with the outline and the macro places in the level's own file
 set core_margin 1.080
 set macro_halo 1.080
 set bank_gap 2.160
-set walker_channel 16.200
-set rewriter_channel 16.200
 set pin_layer M4
-set pin_band 0.80
 set tap_distance 25
+set level_settings $root/flow/levels/$level.tcl
+source $level_settings
 
 # Power grid
 set strap_pitch 5.400

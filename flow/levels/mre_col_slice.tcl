@@ -1,0 +1,40 @@
+# mre_col_slice outline and SRAM places
+
+# Outline of the column derivative, 1,030 sites (0.108 um mirror steps) wide and 85 row pairs of 2.160 um tall, so that
+# the upper slices of the top keep their pins on the M4 tracks
+set die_width 111.240
+set die_height 183.600
+set walker_channel 16.200
+set rewriter_channel 16.200
+set pin_band 0.80
+
+# Two groups stacked along the pin edge, in the order of the data flow from the ingress pins in the south half to the
+# copy pins in the north half: the node banks round the walker with the window and group tables beside them, then the
+# templates round the rewriter
+proc place_srams {} {
+  global core_llx core_lly core_ury short tall sram_width bank_gap walker_channel rewriter_channel macro_halo
+  global x_step y_step node_rams template_rams window_ram group_ram
+
+  # Place the node banks in two columns facing the walker, stacked in the south group
+  # A gap parts the stacked banks, because the lowest pin of the upper bank sits 48 nm above its edge and can't
+  # be reached with the lower bank's obstruction abutting it.
+  set bank_low [snap [expr {$core_lly + $macro_halo}] $y_step]
+  set bank_high [expr {$bank_low + $short + $bank_gap}]
+  set bank_west $core_llx
+  set bank_east [snap [expr {$bank_west + $sram_width + $walker_channel}] $x_step]
+  place_macro -macro_name [lindex $node_rams 0] -location [list $bank_west $bank_low] -orientation MY
+  place_macro -macro_name [lindex $node_rams 1] -location [list $bank_west $bank_high] -orientation MY
+  place_macro -macro_name [lindex $node_rams 2] -location [list $bank_east $bank_low] -orientation R0
+  place_macro -macro_name [lindex $node_rams 3] -location [list $bank_east $bank_high] -orientation R0
+
+  # Place the window table back to back with the east banks and the group table above it, both facing the ingress logic
+  set lookup_west [expr {$bank_east + $sram_width}]
+  place_macro -macro_name $window_ram -location [list $lookup_west $core_lly] -orientation MY
+  place_macro -macro_name $group_ram -location [list $lookup_west [snap [expr {$core_lly + $tall + 2 * $macro_halo}] $y_step]] -orientation MY
+
+  # Place the templates facing the rewriter in the north group, against the core's top edge
+  set template_low [snap [expr {$core_ury - $tall - $macro_halo}] $y_step]
+  set template_east [snap [expr {$core_llx + $sram_width + $rewriter_channel}] $x_step]
+  place_macro -macro_name [lindex $template_rams 0] -location [list $core_llx $template_low] -orientation MY
+  place_macro -macro_name [lindex $template_rams 1] -location [list $template_east $template_low] -orientation R0
+}
