@@ -817,6 +817,190 @@ The RTL is frozen at commit ``decbcd9``. From then on an RTL change needs a reas
 
 The slice outline sits on the row and M4 track grids (504 rows, 2,835 M4 pitches high), so every slice origin at the top stays on the top's tracks. The top outline follows from two slice columns, the 64.8 um spine between them and the 6.48 um channel, each rounded to the same grids.
 
+Column derivative
+-----------------
+
+The column derivative is the same engine for a chip that places it in a column between the forwarding pipeline to the south and the egress fabric to the north. It is built from the released RTL, testbenches and sign-off constraints and hardened as two more levels, ``mre_col_slice`` (module ``mre_slice``) and ``mre_col_top`` (module ``mre_top``, with ``mre_col_slice`` as its slice). The released levels ``mre_slice`` and ``mre_top`` keep building as before. Both products run through the same stage scripts, and each level's outline, pin edges and SRAM places come from its own file in ``flow/levels/``. ``make PRODUCT=column`` builds and checks the derivative, and ``make`` alone the released engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Released engine
+     - Column derivative
+   * - top die
+     - 369.792 x 282.960 um, 1.307 times as wide as tall
+     - 291.600 x 378.000 um, width over height 0.771
+   * - slice outline
+     - 150.336 x 136.080 um
+     - 111.240 x 183.600 um
+   * - slice places
+     - ``u_slice0`` SW R0, ``u_slice1`` NW R0, ``u_slice2`` SE MY, ``u_slice3`` NE MY
+     - the same
+   * - spine
+     - 64.800 um, full die height
+     - the same
+   * - channel between stacked slices
+     - 6.480 um
+     - 6.480 um
+   * - ``clk``, ``rst_n``, ``in_*``
+     - south
+     - south
+   * - ``eg0_*``, ``eg1_*``
+     - south
+     - north
+   * - ``reg_*``, ``scan_*``, ``test_mode``
+     - west, at the channel
+     - west, at the channel
+   * - sensor
+     - spine centre, 4 um keep-out
+     - the same
+
+Grids
+~~~~~
+
+Rows are 0.270 um and sites 0.054 um. Slice pins are on M4, whose tracks are 0.048 um apart with a 0.012 um offset. Both the row and the M4 grids meet every 2.160 um, so every slice origin at the top lies on a multiple of 2.160 um in y. A mirrored slice keeps its rows on the site grid when its width is a whole number of 0.108 um steps (two sites). The slice outline is therefore a multiple of 0.108 um wide and of 2.160 um tall.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The derivative's slice holds the same cells, taps and SRAMs as the released one (10,709.52 um\ :sup:`2` planned, 7,373.52 of them SRAMs), so it keeps the released slice's area and its spine-facing edge becomes the long one. 1,030 steps of 0.108 um give 111.240 um, and 85 steps of 2.160 um give 183.600 um, 20,423.7 um\ :sup:`2` against the limit of 20,458. The next steps up, 111.348 um or 185.760 um, would be over it. With the same 1.080 um margin the core is 109.080 x 181.440 um, 19,791.9 um\ :sup:`2`, against the released 19,843.7, so the final utilization is expected 0.1 point above the released slice's 54.2% (run r33), inside the band of 50% to 56%.
+
+A node bank is 16.72 x 42.0 um, a template or window SRAM 16.72 x 84.0 um and the group table 8.36 x 42.0 um. The released slice stands them in five columns across its 148 um core, which the 109 um core can't hold beside a logic band, so the derivative stacks them in two groups along the pin edge in the order of the data flow. The south group holds the node banks round the walker and the lookup tables beside the ingress logic. The north group holds the templates round the rewriter, next to the copy pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Orientation
+     - Lower left (um)
+     - Pins face
+   * - ``u_node_bank0``, ``u_node_bank1``
+     - MY
+     - 1.080, 2.160 and 1.080, 46.320
+     - the walker channel
+   * - ``u_node_bank2``, ``u_node_bank3``
+     - R0
+     - 34.128, 2.160 and 34.128, 46.320
+     - the walker channel
+   * - ``u_window``
+     - MY
+     - 50.848, 1.080
+     - the pin edge
+   * - ``u_group_table``
+     - MY
+     - 50.848, 86.400
+     - the pin edge
+   * - ``u_template0``
+     - MY
+     - 1.080, 97.200
+     - the rewriter channel
+   * - ``u_template1``
+     - R0
+     - 34.128, 97.200
+     - the rewriter channel
+
+The walker and rewriter channels are 16.3 um wide as in the released slice, and the stacked banks keep the released 2.16 um gap. The node banks end at 88.32 um and the templates start at 97.20 um, which leaves an 8.9 um channel for the walker's template index and receiver fields on their way to the rewriter. East of the SRAMs the logic band is 42.6 um wide beside the window, 51.0 um beside the group table and 59.3 um above it, against the released 32 um band along a shorter edge.
+
+The pins stand on M4 over the middle 80% of the east edge, from 18.36 to 165.24 um, with ``clk`` at 91.80 um, in the released order: the register port, ``rst_n``, ``wake`` and the descriptor in the south half, and the copy port and its credit in the north half. The 223 pins below the clock are 0.33 um apart and the 266 above it 0.27 um apart, every one on its own M4 track.
+
+Top die
+~~~~~~~
+
+The top follows from the slice and the spine as in the released engine. The die is 2 x 2.160 + 2 x 111.240 + 64.800 = 291.600 um wide and 2 x 2.160 + 2 x 183.600 + 6.480 = 378.000 um tall, 110,224.8 um\ :sup:`2` against the limit of 110,400, and its width over height is 0.771 (band 0.75 to 0.79). The channel between stacked slices is the released 6.480 um, the nearest multiple of 2.160 um above 6 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+   * - ``u_slice0``
+     - R0
+     - 2.160, 2.160
+   * - ``u_slice1``
+     - R0
+     - 2.160, 192.240
+   * - ``u_slice2``
+     - MY
+     - 178.200, 2.160
+   * - ``u_slice3``
+     - MY
+     - 178.200, 192.240
+   * - ``u_sensor``
+     - R0
+     - 133.920, 177.120
+
+The spine runs from 113.400 to 178.200 um. The sensor stands at its centre, snapped to the 0.432 um and 2.160 um grids, with its keep-out from 173.12 to 205.12 um in y. The lower slices' pins end at 167.40 um and the upper slices' begin at 210.60 um, so no spine logic for a slice pin needs to stand in the sensor's band. Rows stand in the spine only, as in the released top.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Stretch
+     - Spacing
+   * - south
+     - ``in_valid``, ``in_desc``, ``clk``, ``rst_n``, ``in_ready``, with the clock and reset in the middle of the descriptor
+     - 260
+     - under the spine, 114.4 to 177.2 um
+     - 0.242 um, on M5 and M7 by turns (0.483 um on each layer)
+   * - north
+     - ``eg0_valid``, ``eg0_desc``, ``eg0_ready``, then the same of ``eg1``
+     - 516
+     - under the spine, 114.4 to 177.2 um
+     - 0.122 um, on M5 and M7 by turns (0.243 um on each layer)
+   * - west
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` and the register port
+     - 161
+     - the channel, 185.76 to 192.24 um
+     - 0.040 um, on M4 and M6 by turns (0.080 um on each layer)
+
+Every pin is on its own track of its layer, at least the track pitch (0.048 um on M4 and M5, 0.064 um on M6 and M7) from the next pin of that layer.
+
+Spine and buses
+~~~~~~~~~~~~~~~
+
+Data flows from south to north. The ingress skid, the hash and the wake flags sit at the spine's south end beside the descriptor pins, and the descriptor bus runs up the spine on M5 and M7 to the slices' pin bands. Each slice's copy bus runs up to the egress merge, whose skid banks and output registers sit at the north end beside the egress pins. Credits return down the spine. The register core sits at the spine's middle beside the west channel, above or below the sensor's keep-out. The clock enters at the south, and its tree spans the spine to the four slice clock pins, which stand at 93.96 um (lower) and 284.04 um (upper), with the slices' insertion balanced as in the released top.
+
+The wires that pass the sensor's height are about as many as in the released engine, because the copy buses of the lower slices now pass it instead of those of the upper slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires past the sensor
+     - Count
+   * - copy buses of ``u_slice0`` and ``u_slice2`` up to the egress (256 bits and valid)
+     - 2 x 257 = 514
+   * - descriptor to the upper slices, shared, with a valid for each
+     - 128 + 2 = 130
+   * - ``wake``, ``in_credit``, ``out_credit``, ``busy`` and reset, each upper slice
+     - 2 x 5 = 10
+   * - register access to and from the slices on the far side of the register core
+     - at most 115
+   * - scan, 8 in and 8 out for each of two slices, and ``scan_en``
+     - 33
+   * - total
+     - at most 802
+
+The strips beside the sensor are (64.8 - 24) / 2 = 20.4 um wide and offer 20.4 / 0.048 + 20.4 / 0.064 = 743 vertical tracks each on M5 and M7, 1,486 in both, and M7 adds 375 over the sensor. The 802 wires use 54% of the strips alone, as in the released engine, so the spine keeps its 64.8 um width. A narrower spine would need a crossing table of its own and a global route with no overflow in the sensor band.
+
+Budgets
+~~~~~~~
+
+The port budgets, the slice budgets and the spine's 225 ps share of ``rst_n`` and ``wake`` are those of the released engine. The paths that grow are those from the south end to the upper slices. The descriptor to an upper slice now runs up to about 270 um from its spine register, against about 200 um, with the full cycle less the slice's 400 ps budget for it. ``wake`` and ``rst_n`` leave spine registers and must reach the upper slices' root gates within the slice's 250 ps budget. In release 1.5 (run r33) the spine took at most 216.3 ps of ``wake`` over about 209 um. The column stretches that to about 253 um, which at the same rate is about 237 ps. The derivative's first routed top gives the figure. If the layout can't bring it under 225 ps, ``wake`` and the descriptor to the upper slices get one more stage together through a spine parameter whose released value leaves the released netlist unchanged, so that ``wake`` still leads the descriptor by two cycles and the first copy stays within 14 cycles. No stage goes on a slice's copy link or credit return, because a slice sends one copy a cycle only while its credit loop is four cycles.
+
+The copy buses of the lower slices now run north to the egress, as far as those of the upper slices ran south in the released engine, so their paths keep the released lengths.
+
+Power
+~~~~~
+
+The grids, bump model and IR shares are the released engine's, laid out for the new outlines: 0.7% in the slice, 1.8% at the top and 1% at the sensor's pins. The bumps lie on the 50 um grid centred on the sensor, with a VDD and VSS pair over it.
+
 Verification and sign-off
 -------------------------
 
