@@ -1,16 +1,17 @@
-# mre_top synthesis and layout
+# Top synthesis and layout, for the level that the product names
 
-TOP := build/mre_top
+TOP_LEVEL ?= mre_top
+TOP := build/$(TOP_LEVEL)
 TOP_STAMPS := $(TOP)/stamps
 TOP_LOGS := $(TOP)/logs
 TOP_RTL := rtl/mre_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/spine/*.sv)) \
            rtl/slice/mre_slice_pkg.sv rtl/slice/mre_slice.sv rtl/mre_top.sv
 TOP_SDC := constraints/mre_top.func.sdc constraints/mre_top.shift.sdc
 TOP_SENSOR := views/tsensor.lef views/tsensor_ss.lib views/tsensor_tt.lib views/tsensor_ff.lib
-TOP_SETTINGS := flow/top/settings.tcl tools/hooks/top_settings.tcl mk/top.mk tools/tools.mk
+TOP_SETTINGS := flow/top/settings.tcl flow/levels/$(TOP_LEVEL).tcl tools/hooks/top_settings.tcl mk/top.mk tools/tools.mk
 
 # Slice views from the routed slice's hand-off (make handoff-slice)
-SLICE_HANDOFF ?= build/mre_slice/handoff
+SLICE_HANDOFF ?= build/$(SLICE_LEVEL)/handoff
 TOP_SLICE_LEF ?= $(SLICE_HANDOFF)/mre_slice.lef
 TOP_SLICE_LIBS ?= $(addprefix $(SLICE_HANDOFF)/mre_slice_,slow.lib typical.lib fast.lib)
 TOP_SLICE_GDS ?= $(SLICE_HANDOFF)/mre_slice.gds
@@ -89,7 +90,7 @@ $(TOP)/views.copied: $(TOP_STAMPS)/floorplan.sum
 define top_stage
 $(TOP)/$(1)_$(2).odb: $(TOP_STAMPS)/$(2).sum
 	@mkdir -p $(TOP_LOGS)
-	BUILD_DIR=$(TOP) $(PNR_RUN) flow/top/$(2).tcl > $(TOP_LOGS)/$(1)_$(2).log 2>&1 \
+	LEVEL=$(TOP_LEVEL) BUILD_DIR=$(TOP) $(PNR_RUN) flow/top/$(2).tcl > $(TOP_LOGS)/$(1)_$(2).log 2>&1 \
 	  || { tail -n 30 $(TOP_LOGS)/$(1)_$(2).log; exit 1; }
 	@grep -E '^(floorplan|macros|pins|pdn|scan swap|scan stitch|global place|detail place|cts|global route|detail route|eco|recover|finish|worst slack|tns):' $(TOP_LOGS)/$(1)_$(2).log | tail -n 16
 endef
@@ -121,7 +122,7 @@ $(TOP)/final.gds: $(TOP_STAMPS)/gds.sum
 # Views of the routed top, one session a corner
 $(TOP)/handoff/mre_top_%.lib $(TOP)/handoff/mre_top_%.spef: $(TOP_STAMPS)/handoff.sum
 	@mkdir -p $(TOP_LOGS)
-	CORNER=$* BUILD_DIR=$(TOP) $(PNR_RUN) flow/top/handoff.tcl > $(TOP_LOGS)/16_handoff_$*.log 2>&1 \
+	CORNER=$* LEVEL=$(TOP_LEVEL) BUILD_DIR=$(TOP) $(PNR_RUN) flow/top/handoff.tcl > $(TOP_LOGS)/16_handoff_$*.log 2>&1 \
 	  || { tail -n 30 $(TOP_LOGS)/16_handoff_$*.log; exit 1; }
 	@grep '^handoff:' $(TOP_LOGS)/16_handoff_$*.log || true
 
@@ -131,7 +132,7 @@ $(TOP)/handoff/mre_top.lef $(TOP)/handoff/mre_top.v: $(TOP)/handoff/mre_top_slow
 # Constraints of each mode, one session each
 $(TOP)/handoff/mre_top.%.sdc: $(TOP_STAMPS)/handoff.sum
 	@mkdir -p $(TOP_LOGS)
-	VIEW_MODE=$* CORNER=slow BUILD_DIR=$(TOP) $(PNR_RUN) flow/top/handoff.tcl > $(TOP_LOGS)/16_handoff_$*.log 2>&1 \
+	VIEW_MODE=$* CORNER=slow LEVEL=$(TOP_LEVEL) BUILD_DIR=$(TOP) $(PNR_RUN) flow/top/handoff.tcl > $(TOP_LOGS)/16_handoff_$*.log 2>&1 \
 	  || { tail -n 30 $(TOP_LOGS)/16_handoff_$*.log; exit 1; }
 	@grep '^handoff:' $(TOP_LOGS)/16_handoff_$*.log || true
 
@@ -141,25 +142,25 @@ $(TOP)/handoff/mre_top.gds: $(TOP)/final.gds
 
 # Bump feed points for the sign-off power sources
 top-bumps: $(TOP)/5_pdn.odb
-	BUILD_DIR=$(TOP) $(PNR_RUN) flow/top/bumps.tcl > $(TOP_LOGS)/bumps.log 2>&1 \
+	LEVEL=$(TOP_LEVEL) BUILD_DIR=$(TOP) $(PNR_RUN) flow/top/bumps.tcl > $(TOP_LOGS)/bumps.log 2>&1 \
 	  || { tail -n 30 $(TOP_LOGS)/bumps.log; exit 1; }
 	@tail -n 3 $(TOP_LOGS)/bumps.log
 
 # Global route of the placed top, for congestion in the sensor band
 top-congestion: $(TOP)/9_detail_place.odb
-	BUILD_DIR=$(TOP) $(PNR_RUN) flow/top/congestion.tcl > $(TOP_LOGS)/congestion.log 2>&1 \
+	LEVEL=$(TOP_LEVEL) BUILD_DIR=$(TOP) $(PNR_RUN) flow/top/congestion.tcl > $(TOP_LOGS)/congestion.log 2>&1 \
 	  || { tail -n 30 $(TOP_LOGS)/congestion.log; exit 1; }
 	@grep -E '^congestion:|GRT-9011|GRT-9038' $(TOP_LOGS)/congestion.log | tail -n 8
 
 # Picture of the placed top
 top-picture: $(TOP)/9_detail_place.odb
-	BUILD_DIR=$(TOP) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/top/picture.tcl \
+	LEVEL=$(TOP_LEVEL) BUILD_DIR=$(TOP) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/top/picture.tcl \
 	  > $(TOP_LOGS)/picture.log 2>&1 || { tail -n 30 $(TOP_LOGS)/picture.log; exit 1; }
 	@tail -n 2 $(TOP_LOGS)/picture.log
 
 # Early sign-off on the placed DEF
 top-early: $(TOP)/9_detail_place.odb
-	signoff run signoff/mre_top.toml --early $(TOP)/9_detail_place.def --out $(TOP)/early
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP)/9_detail_place.def --out $(TOP)/early
 
 top-clean:
 	rm -rf $(TOP)

@@ -20,7 +20,7 @@ $(TOP_STA_LIBS)/copied: scripts/clock_gate_liberty.py
 # Extract the routed top in OpenROAD, the sign-off's own extractor
 $(TOP_HANDOFF_SPEF) &: $(TOP_STAMPS)/handoff.sum $(TOP_STA_LIBS)/copied
 	@mkdir -p $(TOP_LOGS)
-	BUILD_DIR=$(TOP) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/top/handoff_extract.tcl \
+	LEVEL=$(TOP_LEVEL) BUILD_DIR=$(TOP) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/top/handoff_extract.tcl \
 	  > $(TOP_LOGS)/16_handoff_extract.log 2>&1 || { tail -n 30 $(TOP_LOGS)/16_handoff_extract.log; exit 1; }
 	@grep '^handoff:' $(TOP_LOGS)/16_handoff_extract.log
 
@@ -32,6 +32,6 @@ $(TOP)/handoff/mre_top_fast.lib: $(TOP)/handoff/mre_top_fast.spef
 # Write each mode's constraints in OpenROAD on the slow parasitics
 $(TOP_HANDOFF_SDC): $(TOP)/handoff/mre_top.%.sdc: $(TOP)/handoff/mre_top_slow.spef
 	@mkdir -p $(TOP_LOGS)
-	VIEW_MODE=$* BUILD_DIR=$(TOP) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/top/handoff_extract.tcl \
+	VIEW_MODE=$* LEVEL=$(TOP_LEVEL) BUILD_DIR=$(TOP) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/top/handoff_extract.tcl \
 	  > $(TOP_LOGS)/16_handoff_$*.log 2>&1 || { tail -n 30 $(TOP_LOGS)/16_handoff_$*.log; exit 1; }
 	@grep -E '^(handoff:|worst slack)' $(TOP_LOGS)/16_handoff_$*.log

@@ -1,4 +1,4 @@
-# mre_top bump feed points
+# Top bump feed points
 
 source [file dirname [info script]]/settings.tcl
 read_db $build/5_pdn.odb
@@ -54,8 +54,8 @@ foreach net {VDD VSS} shift [list -$pad_offset $pad_offset] {
 }
 
 # Write them as the sign-off configuration's power sources
-set out [open $root/flow/top/bumps.toml w]
-puts $out "# mre_top bump feed points, written by flow/top/bumps.tcl (make top-bumps)"
+set out [open $root/$bumps_file w]
+puts $out "# $level bump feed points, written by flow/top/bumps.tcl (make top-bumps)"
 puts $out ""
 puts $out "# Each rail has a pad on a [format %.0f $bump_pitch] um grid, [format %.0f $bump_pad] um wide, fed at four points on each M9 strap of its net under it."
 puts $out "# The grid is centred on the sensor, with one VDD and one VSS pad over it."

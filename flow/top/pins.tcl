@@ -1,4 +1,4 @@
-# mre_top pin placement
+# Top pin placement
 
 source [file dirname [info script]]/settings.tcl
 load_libraries
@@ -33,7 +33,12 @@ proc bits {name} {
 }
 proc group {names} {
   set pins {}
-  foreach name $names { lappend pins {*}[bits $name] }
+  foreach name $names {
+    lassign [split $name :] port low high
+    set found [bits $port]
+    if {$low ne ""} { set found [lrange $found $low $high] }
+    lappend pins {*}$found
+  }
   return $pins
 }
 
@@ -47,7 +52,7 @@ proc on_track {layer value} {
 
 # Spread pins evenly over a stretch of an edge, alternating between two layers
 proc spread {pins edge low high layers} {
-  global pin_length pin_width
+  global pin_length pin_width die_height
   set step [expr {($high - $low) / [llength $pins]}]
   set at [expr {$low + $step / 2}]
   set index 0
@@ -57,6 +62,8 @@ proc spread {pins edge low high layers} {
     set width [dict get $pin_width $layer]
     if {$edge eq "south"} {
       place_pin -pin_name $pin -layer $layer -location [list $position [expr {$pin_length / 2}]] -pin_size [list $width $pin_length]
+    } elseif {$edge eq "north"} {
+      place_pin -pin_name $pin -layer $layer -location [list $position [expr {$die_height - $pin_length / 2}]] -pin_size [list $width $pin_length]
     } else {
       place_pin -pin_name $pin -layer $layer -location [list [expr {$pin_length / 2}] $position] -pin_size [list $pin_length $width]
     }
@@ -65,22 +72,21 @@ proc spread {pins edge low high layers} {
   }
 }
 
-# Put egress port 0, the ingress and egress port 1 side by side on the south edge under the spine
-# The ingress sits in the middle under the bus it feeds, with the clock and reset beside it.
-set egress0 [group {eg0_valid eg0_desc eg0_ready}]
-set ingress [group {in_valid in_desc in_ready}]
-set clocks [group {clk rst_n}]
-set egress1 [group {eg1_valid eg1_desc eg1_ready}]
-set south_low [expr {$spine_llx + 1.0}]
-set south_high [expr {$spine_urx - 1.0}]
-set per_pin [expr {($south_high - $south_low) / ([llength $egress0] + [llength $ingress] + [llength $clocks] + [llength $egress1])}]
-set at $south_low
-foreach pins [list $egress0 $ingress $clocks $egress1] {
-  set end [expr {$at + $per_pin * [llength $pins]}]
-  spread $pins south $at $end $south_layers
-  set at $end
+# Put the level's groups side by side under the spine on the south and north edges, in the order given
+set edge_low [expr {$spine_llx + 1.0}]
+set edge_high [expr {$spine_urx - 1.0}]
+dict for {edge groups} $pin_groups {
+  set lists [lmap names $groups { group $names }]
+  set count [tcl::mathop::+ {*}[lmap pins $lists { llength $pins }]]
+  set per_pin [expr {($edge_high - $edge_low) / $count}]
+  set at $edge_low
+  foreach pins $lists {
+    set end [expr {$at + $per_pin * [llength $pins]}]
+    spread $pins $edge $at $end $edge_layers
+    set at $end
+  }
+  puts "pins: $count on the $edge edge, [format %.3f $per_pin] um apart"
 }
-puts "pins: [expr {[llength $egress0] + [llength $ingress] + [llength $clocks] + [llength $egress1]}] on the south edge, [format %.3f $per_pin] um apart"
 
 # Put the scan and test pins and the register port on the west edge at the channel's mouth
 set west [group {scan_en test_mode scan_in scan_out reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata}]

@@ -1,6 +1,7 @@
-# mre_top layout settings
+# Top layout settings
 
 set design mre_top
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "mre_top"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD_DIR)
 set root [pwd]
@@ -240,10 +241,14 @@ set tap_distance 25
 # Pins
 set track_pitch {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set track_offset {M4 0.012 M5 0.012 M6 0.016 M7 0.016}
-set south_layers {M5 M7}
+set edge_layers {M5 M7}
 set west_layers {M4 M6}
 set pin_length 0.240
 set pin_width {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
+
+# Pin edges and bump file of the level
+set level_settings $root/flow/levels/$level.tcl
+source $level_settings
 
 # Power grid
 set strap_pitch 5.400
