@@ -38,3 +38,8 @@ proc place_srams {} {
   place_macro -macro_name [lindex $template_rams 0] -location [list $core_llx $template_low] -orientation MY
   place_macro -macro_name [lindex $template_rams 1] -location [list $template_east $template_low] -orientation R0
 }
+
+# Keep the port paths out of threshold recovery
+# Recovery on the released slice used the slack that the port budgets leave on them, which took the egress group from
+# 72.7 to 14.5 ps and the flat run across both levels to 1.8 ps (run r33).
+set recovery_keep_ports 1

@@ -1,4 +1,4 @@
-# mre_slice threshold recovery on the routed slice
+# Slice threshold recovery on the routed database
 
 source [file dirname [info script]]/settings.tcl
 source $root/flow/vt_recovery.tcl
@@ -12,10 +12,17 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "recover: before, setup %.1f ps at SS, hold %.1f ps at FF" $setup_before $hold_before]
 threshold_counts "recover: before"
 
+# Keep the paths from and to the ports where the level asks for it
+set excluded [dict create]
+if {$recovery_keep_ports} {
+  set excluded [recovery_exclusions [get_ports -filter "direction == input" *] [get_ports -filter "direction == output" *]]
+  puts "recover: [dict size $excluded] cells kept on the port paths"
+}
+
 # Move logic up a threshold wherever the slack after the move stays above the margin
 set recovery_moves [dict create]
-recover_thresholds recover SL L $recovery_margin $hold_margin [dict create]
-recover_thresholds recover L R $recovery_margin $hold_margin [dict create]
+recover_thresholds recover SL L $recovery_margin $hold_margin $excluded
+recover_thresholds recover L R $recovery_margin $hold_margin $excluded
 
 # Undo moves that together took a path below the margin, or a pin over its limits
 recovery_settle recover [expr {min($recovery_margin, $setup_before)}] [expr {min($hold_margin, $hold_before)}]

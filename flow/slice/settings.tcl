@@ -113,8 +113,6 @@ set macro_halo 1.080
 set bank_gap 2.160
 set pin_layer M4
 set tap_distance 25
-set level_settings $root/flow/levels/$level.tcl
-source $level_settings
 
 # Power grid
 set strap_pitch 5.400
@@ -196,9 +194,16 @@ set eco_hold_margin 8
 # flow's extraction, so 10 ps is kept on every path.
 set recovery_margin 10
 
+# Recovery takes the port paths too, unless the level keeps them for the flat run
+set recovery_keep_ports 0
+
 # Fill with plain fillers, because decap cells placed after routing can break spacing to the wires
 set fill_cells {}
 foreach vt $vts { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+
+# Level's outline, macro places, pins and the settings that it sets apart from these
+set level_settings $root/flow/levels/$level.tcl
+source $level_settings
 
 # Options that only the present place-and-route tool takes
 set cts_tool_options {}

@@ -246,10 +246,6 @@ set west_layers {M4 M6}
 set pin_length 0.240
 set pin_width {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
 
-# Pin edges and bump file of the level
-set level_settings $root/flow/levels/$level.tcl
-source $level_settings
-
 # Power grid
 set strap_pitch 5.400
 set slice_strap_pitch 10.800
@@ -588,6 +584,10 @@ set recovery_margin 10
 # Fill with plain fillers, because decap cells placed after routing can break spacing to the wires
 set fill_cells {}
 foreach vt $vts { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+
+# Level's outline, macro places, pins and the settings that it sets apart from these
+set level_settings $root/flow/levels/$level.tcl
+source $level_settings
 
 # Options that only the present place-and-route tool takes
 set cts_tool_options {}
