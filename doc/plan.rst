@@ -864,7 +864,7 @@ Rows are 0.270 um and sites 0.054 um. Slice pins are on M4, whose tracks are 0.0
 Slice outline
 ~~~~~~~~~~~~~
 
-The derivative's slice holds the same cells, taps and SRAMs as the released one (10,709.52 um\ :sup:`2` planned, 7,373.52 of them SRAMs), so it keeps the released slice's area and its spine-facing edge becomes the long one. 1,030 steps of 0.108 um give 111.240 um, and 85 steps of 2.160 um give 183.600 um, 20,423.7 um\ :sup:`2` against the limit of 20,458. The next steps up, 111.348 um or 185.760 um, would be over it. With the same 1.080 um margin the core is 109.080 x 181.440 um, 19,791.9 um\ :sup:`2`, against the released 19,843.7, so the final utilization is expected 0.1 point above the released slice's 54.2% (run r33), inside the band of 50% to 56%.
+The derivative's slice holds the same cells, taps and SRAMs as the released one (10,709.52 um\ :sup:`2` planned, 7,373.52 of them SRAMs), so it keeps the released slice's area and its spine-facing edge becomes the long one. 1,030 steps of 0.108 um give 111.240 um, and 85 steps of 2.160 um give 183.600 um, 20,423.7 um\ :sup:`2` against the limit of 20,458. The next steps up, 111.348 um or 185.760 um, would be over it. With the same 1.080 um margin the core is 109.080 x 181.440 um, 19,791.5 um\ :sup:`2`, against the released 19,843.7, so the final utilization is expected 0.1 point above the released slice's 54.2% (run r33), inside the band of 50% to 56%.
 
 A node bank is 16.72 x 42.0 um, a template or window SRAM 16.72 x 84.0 um and the group table 8.36 x 42.0 um. The released slice stands them in five columns across its 148 um core, which the 109 um core can't hold beside a logic band, so the derivative stacks them in two groups along the pin edge in the order of the data flow. The south group holds the node banks round the walker and the lookup tables beside the ingress logic. The north group holds the templates round the rewriter, next to the copy pins.
 
@@ -902,7 +902,7 @@ A node bank is 16.72 x 42.0 um, a template or window SRAM 16.72 x 84.0 um and th
 
 The walker and rewriter channels are 16.3 um wide as in the released slice, and the stacked banks keep the released 2.16 um gap. The node banks end at 88.32 um and the templates start at 97.20 um, which leaves an 8.9 um channel for the walker's template index and receiver fields on their way to the rewriter. East of the SRAMs the logic band is 42.6 um wide beside the window, 51.0 um beside the group table and 59.3 um above it, against the released 32 um band along a shorter edge.
 
-The pins stand on M4 over the middle 80% of the east edge, from 18.36 to 165.24 um, with ``clk`` at 91.80 um, in the released order: the register port, ``rst_n``, ``wake`` and the descriptor in the south half, and the copy port and its credit in the north half. The 223 pins below the clock are 0.33 um apart and the 266 above it 0.27 um apart, every one on its own M4 track.
+The pins stand on M4 over the middle 80% of the east edge, from 18.36 to 165.24 um, with ``clk`` on the track at 91.788 um. Their order follows the column's data flow from the bottom of the band up: ``rst_n``, ``wake`` and the descriptor nearest the ingress at the die's south end, then ``in_credit``, ``busy``, ``scan_en`` and the register port toward the register core at the die's middle, and above the clock the copy descriptor, with ``out_valid`` and ``out_credit`` at the top, nearest the egress at the north end. The released order, kept by ``mre_slice``, would put a lower slice's ``out_valid`` 283 um from the egress pins, 70 um farther than in release 1.5, on the paths into the egress arbiter that set the top's worst slack (review row D1). The 223 pins below the clock are 0.327 um apart and the 266 above it 0.274 um apart, every one on its own M4 track. The scan ports stand in pairs among them as in the released slice.
 
 Top die
 ~~~~~~~
@@ -957,15 +957,15 @@ Pins
    * - west
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` and the register port
      - 161
-     - the channel, 185.76 to 192.24 um
-     - 0.040 um, on M4 and M6 by turns (0.080 um on each layer)
+     - the channel, 185.96 to 192.04 um
+     - 0.038 um, on M4 and M6 by turns (0.076 um on each layer)
 
 Every pin is on its own track of its layer, at least the track pitch (0.048 um on M4 and M5, 0.064 um on M6 and M7) from the next pin of that layer.
 
 Spine and buses
 ~~~~~~~~~~~~~~~
 
-Data flows from south to north. The ingress skid, the hash and the wake flags sit at the spine's south end beside the descriptor pins, and the descriptor bus runs up the spine on M5 and M7 to the slices' pin bands. Each slice's copy bus runs up to the egress merge, whose skid banks and output registers sit at the north end beside the egress pins. Credits return down the spine. The register core sits at the spine's middle beside the west channel, above or below the sensor's keep-out. The clock enters at the south, and its tree spans the spine to the four slice clock pins, which stand at 93.96 um (lower) and 284.04 um (upper), with the slices' insertion balanced as in the released top.
+Data flows from south to north. The ingress skid, the hash and the wake flags sit at the spine's south end beside the descriptor pins, and the descriptor bus runs up the spine on M5 and M7 to the slices' pin bands. Each slice's copy bus runs up to the egress merge, whose skid banks and output registers sit at the north end beside the egress pins. Credits return down the spine. The register core sits below the sensor's keep-out, across the spine from 151.12 to 173.12 um, near the west channel's pins, held there by a placement region of the top's level file. Its request and wake flags for each slice stand beside that slice's pins. Above the keep-out, the path from a lower slice's ``cfg_ack`` through the core's read multiplexer to the wake flags beside the lower slices would be about 100 um longer than in release 1.5, where it had 15.5 ps to spare (review row D3). The clock enters at the south, and its tree spans the spine to the four slice clock pins, which stand at 93.948 um (lower) and 284.028 um (upper), with the slices' insertion balanced as in the released top.
 
 The wires that pass the sensor's height are about as many as in the released engine, because the copy buses of the lower slices now pass it instead of those of the upper slices.
 
@@ -978,7 +978,7 @@ The wires that pass the sensor's height are about as many as in the released eng
      - 2 x 257 = 514
    * - descriptor to the upper slices, shared, with a valid for each
      - 128 + 2 = 130
-   * - ``wake``, ``in_credit``, ``out_credit``, ``busy`` and reset, each upper slice
+   * - ``wake``, ``in_credit``, ``busy`` and reset of each upper slice, and ``out_credit`` of each lower slice
      - 2 x 5 = 10
    * - register access to and from the slices on the far side of the register core
      - at most 115
@@ -987,12 +987,12 @@ The wires that pass the sensor's height are about as many as in the released eng
    * - total
      - at most 802
 
-The strips beside the sensor are (64.8 - 24) / 2 = 20.4 um wide and offer 20.4 / 0.048 + 20.4 / 0.064 = 743 vertical tracks each on M5 and M7, 1,486 in both, and M7 adds 375 over the sensor. The 802 wires use 54% of the strips alone, as in the released engine, so the spine keeps its 64.8 um width. A narrower spine would need a crossing table of its own and a global route with no overflow in the sensor band.
+The strips beside the sensor are (64.8 - 24) / 2 = 20.4 um wide and offer 20.4 / 0.048 + 20.4 / 0.064 = 743 vertical tracks each on M5 and M7, 1,486 in both, and M7 adds 375 over the sensor. The 802 wires use 54% of the strips alone, as in the released engine, so the spine keeps its 64.8 um width. Up to about 130 wires of the west pins also turn vertically in the west strip within the sensor's band, which fills that strip to at most 71%. A narrower spine would need a crossing table of its own and a global route with no overflow in the sensor band.
 
 Budgets
 ~~~~~~~
 
-The port budgets, the slice budgets and the spine's 225 ps share of ``rst_n`` and ``wake`` are those of the released engine. The paths that grow are those from the south end to the upper slices. The descriptor to an upper slice now runs up to about 270 um from its spine register, against about 200 um, with the full cycle less the slice's 400 ps budget for it. ``wake`` and ``rst_n`` leave spine registers and must reach the upper slices' root gates within the slice's 250 ps budget. In release 1.5 (run r33) the spine took at most 216.3 ps of ``wake`` over about 209 um. The column stretches that to about 253 um, which at the same rate is about 237 ps. The derivative's first routed top gives the figure. If the layout can't bring it under 225 ps, ``wake`` and the descriptor to the upper slices get one more stage together through a spine parameter whose released value leaves the released netlist unchanged, so that ``wake`` still leads the descriptor by two cycles and the first copy stays within 14 cycles. No stage goes on a slice's copy link or credit return, because a slice sends one copy a cycle only while its credit loop is four cycles.
+The port budgets, the slice budgets and the spine's 225 ps share of ``rst_n`` and ``wake`` are those of the released engine. The paths that grow are those from the south end to the upper slices. The descriptor to an upper slice now runs up to about 270 um from its spine register, against about 200 um, with the full cycle less the slice's 400 ps budget for it. ``wake`` leaves the ingress's wake flags at the descriptor pins and must reach the upper slices' root gates within the slice's 250 ps budget. In release 1.5 (run r33) the spine took at most 216.3 ps of it, from a flag at 27.8 um to ``u_slice1``'s pin at 179.48 um. With ``wake`` second from the bottom of the derivative's pin band, the upper slices' pins stand at 211.1 um, 31.6 um farther, which at 0.24 to 0.48 ps/um (the rates of run r33's slice outputs and of review row X1) gives about 224 to 231 ps. ``rst_n`` does not grow, because its last stages stand beside each slice's pins. The flow logs the spine's share at global placement and global route, and the derivative's first global route decides. If the layout can't bring it under 225 ps, ``wake`` and the descriptor to the upper slices get one more stage together through a spine parameter whose released value leaves the released netlist unchanged, so that ``wake`` still leads the descriptor by two cycles and the first copy stays within 14 cycles. No stage goes on a slice's copy link or credit return, because a slice sends one copy a cycle only while its credit loop is four cycles.
 
 The copy buses of the lower slices now run north to the egress, as far as those of the upper slices ran south in the released engine, so their paths keep the released lengths.
 

@@ -39,7 +39,15 @@ proc place_srams {} {
   place_macro -macro_name [lindex $template_rams 1] -location [list $template_east $template_low] -orientation R0
 }
 
-# Keep the port paths out of threshold recovery
-# Recovery on the released slice used the slack that the port budgets leave on them, which took the egress group from
-# 72.7 to 14.5 ps and the flat run across both levels to 1.8 ps (run r33).
-set recovery_keep_ports 1
+# Keep 30 ps more on the port paths in threshold recovery, 40 ps in all
+# Recovery on the released slice used the slack that the port budgets leave there, which took the flat run's egress
+# group from 72.7 to 14.5 ps (run r33).
+set recovery_port_margin 30
+
+# Pins in the order of the column's data flow, from the bottom of the band up: reset, wake and the descriptor nearest
+# the ingress at the die's south end, the register port toward the register core at the die's middle, and the copy
+# port's valid and credit at the top, nearest the egress at the north end
+# With the released order, out_valid of a lower slice stood 283 um from the egress, 70 um farther than in release 1.5,
+# on the paths into the egress arbiter that set the top's worst slack.
+set south_pins {rst_n wake in_valid in_desc in_credit busy scan_en cfg_req cfg_write cfg_addr cfg_wdata cfg_ack cfg_rdata}
+set north_pins {out_desc out_valid out_credit}

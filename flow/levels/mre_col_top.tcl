@@ -9,3 +9,11 @@ set pin_groups {
 
 # Bump feed points for the sign-off, written by make top-bumps
 set bumps_file flow/levels/mre_col_top.bumps.toml
+
+# Register core below the sensor's keep-out (173.12 um) across the spine, near the west channel's pins, with its
+# per-slice request and wake flags left to stand beside their slices
+# Above the keep-out, the path from a lower slice's cfg_ack through the core's read multiplexer to the wake flags held
+# beside the lower slices would be about 100 um longer than in release 1.5, where it had 15.5 ps to spare.
+set spine_regions {
+  register_core {114.480 151.120 177.120 173.120} {u_reg_core.*} {u_reg_core.cfg_req_q* u_reg_core.wake_q*}
+}

@@ -12,22 +12,23 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "recover: before, setup %.1f ps at SS, hold %.1f ps at FF" $setup_before $hold_before]
 threshold_counts "recover: before"
 
-# Keep the paths from and to the ports where the level asks for it
-set excluded [dict create]
-if {$recovery_keep_ports} {
-  set excluded [recovery_exclusions [get_ports -filter "direction == input" *] [get_ports -filter "direction == output" *]]
-  puts "recover: [dict size $excluded] cells kept on the port paths"
+# Tighten the port budgets where the level keeps more margin on the port paths
+if {$recovery_port_margin > 0} {
+  slice_port_budgets $recovery_port_margin
+  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "recover: port budgets %d ps tighter, setup %.1f ps at SS" $recovery_port_margin $setup_before]
 }
 
 # Move logic up a threshold wherever the slack after the move stays above the margin
 set recovery_moves [dict create]
-recover_thresholds recover SL L $recovery_margin $hold_margin $excluded
-recover_thresholds recover L R $recovery_margin $hold_margin $excluded
+recover_thresholds recover SL L $recovery_margin $hold_margin [dict create]
+recover_thresholds recover L R $recovery_margin $hold_margin [dict create]
 
 # Undo moves that together took a path below the margin, or a pin over its limits
 recovery_settle recover [expr {min($recovery_margin, $setup_before)}] [expr {min($hold_margin, $hold_before)}]
 recovery_electrical recover
 threshold_counts "recover: after"
+if {$recovery_port_margin > 0} { slice_port_budgets 0 }
 
 # Save, with the wires as they are
 write_db $build/12_recover.odb

@@ -194,8 +194,17 @@ set eco_hold_margin 8
 # flow's extraction, so 10 ps is kept on every path.
 set recovery_margin 10
 
-# Recovery takes the port paths too, unless the level keeps them for the flat run
-set recovery_keep_ports 0
+# Extra margin that recovery keeps on the paths from and to the ports, none unless the level asks for it
+set recovery_port_margin 0
+
+# Set the port budgets with extra delay on every data port, or back as the constraints give them with none
+proc slice_port_budgets {extra} {
+  set spine [at_mean_arrival clk]
+  set inputs [delete_from_list [all_inputs] [get_ports clk]]
+  set_input_delay {*}$spine -max [expr {400 + $extra}] $inputs
+  set_output_delay {*}$spine -max [expr {400 + $extra}] [all_outputs]
+  set_input_delay {*}$spine -max [expr {250 + $extra}] [get_ports {rst_n wake scan_en}]
+}
 
 # Fill with plain fillers, because decap cells placed after routing can break spacing to the wires
 set fill_cells {}

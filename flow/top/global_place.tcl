@@ -11,6 +11,9 @@ set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 # Hold each slice's gate input registers beside its pins
 set held [hold_slice_gate_registers]
 
+# Hold the level's groups of spine cells in their regions
+make_spine_regions
+
 # Place by timing, with ideal clocks ahead of the tree
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers

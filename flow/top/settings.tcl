@@ -259,6 +259,30 @@ set pad_straps 4
 
 # Placement
 set signal_layers M2-M7
+
+# Regions that hold groups of the spine's cells during placement, none unless the level sets them: for each, a name,
+# a box in um, the cell name patterns that it holds and those that it leaves out
+set spine_regions {}
+proc make_spine_regions {} {
+  global spine_regions
+  set block [ord::get_db_block]
+  foreach {name box patterns left_out} $spine_regions {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+    set count 0
+    foreach inst [$block getInsts] {
+      set inst_name [$inst getName]
+      set held 0
+      foreach pattern $patterns { if {[string match $pattern $inst_name]} { set held 1 } }
+      foreach pattern $left_out { if {[string match $pattern $inst_name]} { set held 0 } }
+      if {!$held} continue
+      $region addInst $inst
+      incr count
+    }
+    puts "global place: region $name holds $count cells in $box"
+  }
+}
 set place_density 0.45
 set port_buffer BUFx4_ASAP7_75t_R
 set channel_port_buffer BUFx6f_ASAP7_75t_R
