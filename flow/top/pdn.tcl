@@ -63,6 +63,19 @@ for {set index 0} {$index < $pad_straps} {incr index} {
     -pitch $bump_pitch -offset $offset
 }
 
+# Give the westmost VSS pads straps of their own where they stand west of the first VDD strap, because every strap
+# pair above starts with VDD
+set vss_west [expr {$sensor_x + $pad_offset - floor(($sensor_x + $pad_offset - $bump_pad / 2) / $bump_pitch) * $bump_pitch}]
+set vdd_west [expr {$core_llx + fmod($sensor_x - $pad_offset - $core_llx + 10 * $bump_pitch, $bump_pitch)}]
+if {$vss_west < $vdd_west + $bump_pitch / 2 - $bump_pad / 2} {
+  for {set index 0} {$index < $pad_straps} {incr index} {
+    set shift [expr {$index * $strap_span / ($pad_straps - 1) - $strap_span / 2}]
+    add_pdn_stripe -grid core -layer M9 -nets VSS -width $mesh_width -pitch $bump_pitch \
+      -offset [expr {$vss_west + $shift - $core_llx}] -number_of_straps 1
+  }
+  puts [format "pdn: VSS pads at %.2f um get M9 straps of their own" $vss_west]
+}
+
 # Add a VDD and VSS M9 strap over the sensor, between its two pads
 set m9_center_offset [expr {$sensor_x - 2.5 - $core_llx}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {5.0 - $mesh_width}] \

@@ -335,9 +335,11 @@ proc buffer_ports {} {
     set port_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set port_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     set channel [expr {$port_x < $spine_llx}]
+    # Count hold repair's delay cells as buffers, because a second delay cell at a descriptor port behind them cost
+    # the column top 100 ps of setup at its first global route
     set logic 0
     foreach term [$net getITerms] {
-      if {![regexp {^BUF} [[[$term getInst] getMaster] getName]]} { set logic 1 }
+      if {![regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} { set logic 1 }
     }
     if {!$logic && !$channel} continue
     set label [string map {[ _ ] {}} $name]
