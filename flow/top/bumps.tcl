@@ -82,4 +82,4 @@ foreach swire [[$block findNet VDD] getSWires] {
     }
   }
 }
-puts "bumps: $cuts VDD vias over the sensor, wrote $root/flow/top/bumps.toml"
+puts "bumps: $cuts VDD vias over the sensor, wrote $root/$bumps_file"
