@@ -2,7 +2,8 @@
 
 set corner $::env(INSERTION_CORNER)
 set out_file $::env(INSERTION_OUT)
-set run build/signoff/mre_top
+set run [expr {[info exists ::env(INSERTION_RUN)] ? $::env(INSERTION_RUN) : "build/signoff/mre_top"}]
+set slice_views [expr {[info exists ::env(INSERTION_SLICE_VIEWS)] ? $::env(INSERTION_SLICE_VIEWS) : "build/mre_slice/handoff"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set failures {}
 
@@ -13,7 +14,7 @@ foreach group {AO INVBUF OA SEQ SIMPLE} {
   }
 }
 read_liberty views/tsensor_[string tolower $corner].lib
-read_liberty build/mre_slice/handoff/mre_slice_[dict get {SS slow FF fast} $corner].lib
+read_liberty $slice_views/mre_slice_[dict get {SS slow FF fast} $corner].lib
 read_db $run/layout/final.odb
 read_spef $run/parasitics/$corner.spef
 puts "clock insertion: read $run/layout/final.odb and $run/parasitics/$corner.spef"

@@ -269,9 +269,10 @@ proc signoff_figure {level name} {
   return "none"
 }
 
-# Print the table
+# Print the table, with each module's column under its level's name
+set level_names [expr {[info exists ::env(FLAT_LEVELS)] ? $::env(FLAT_LEVELS) : "mre_slice mre_top"}]
 puts ""
-puts [format "%-34s %10s %14s %14s" "$mode $corner (ps)" "flat" "mre_slice" "mre_top"]
+puts [format "%-34s %10s %14s %14s" "$mode $corner (ps)" "flat" {*}$level_names]
 foreach check {setup hold} slack [list $setup_slack $hold_slack] {
   set name ${check}_slack_${mode}_${corner}_ns
   puts [format "%-34s %10.1f %14s %14s" "worst $check slack" $slack \

@@ -141,7 +141,8 @@ def whole_power(run_dir, level, layout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
-    parser.add_argument("--levels", nargs="+", default=["mre_slice", "mre_top"])
+    parser.add_argument("--levels", nargs=2, default=["mre_slice", "mre_top"], metavar=("SLICE", "TOP"),
+                        help="the slice's level and the top's level")
     parser.add_argument("--load-window", required=True, help="full-load window of workload_window.py")
     parser.add_argument("--reuse", action="store_true", help="read earlier runs in --out instead of running the checks")
     parser.add_argument("--threads", type=int, default=3)
@@ -208,16 +209,17 @@ def main():
         if (level, "load") in power and (level, "idle") in power:
             rows.append((level, power[level, "load"], power[level, "idle"]))
     # The slice's run takes u_slice0 of the top's workload, so the four copies are counted at its power
-    if all((level, window) in power for level in ("mre_slice", "mre_top") for window in WINDOWS):
-        rows.append(("engine", SLICE_COPIES * power["mre_slice", "load"] + power["mre_top", "load"],
-                     SLICE_COPIES * power["mre_slice", "idle"] + power["mre_top", "idle"]))
-    print("%-10s %12s %12s %8s" % ("level", "load (mW)", "idle (mW)", "ratio"))
+    slice_level, top_level = arguments.levels
+    if all((level, window) in power for level in arguments.levels for window in WINDOWS):
+        rows.append(("engine", SLICE_COPIES * power[slice_level, "load"] + power[top_level, "load"],
+                     SLICE_COPIES * power[slice_level, "idle"] + power[top_level, "idle"]))
+    print("%-13s %12s %12s %8s" % ("level", "load (mW)", "idle (mW)", "ratio"))
     for name, load, idle in rows:
         ratio = 100.0 * idle / load if load > 0 else float("inf")
-        print("%-10s %12.3f %12.3f %7.1f%%" % (name, load, idle, ratio))
+        print("%-13s %12.3f %12.3f %7.1f%%" % (name, load, idle, ratio))
         if name == "engine" and not ratio <= arguments.limit:
             failures.append("%s: idle power is %.1f%% of full load, over %.0f%%" % (name, ratio, arguments.limit))
-        if name == "mre_top" and arguments.spine_limit is not None and not ratio <= arguments.spine_limit:
+        if name == top_level and arguments.spine_limit is not None and not ratio <= arguments.spine_limit:
             failures.append("spine: idle power is %.1f%% of its full load, over %.0f%%" % (ratio, arguments.spine_limit))
         if name == "engine" and arguments.engine_idle_mw is not None and not idle <= arguments.engine_idle_mw:
             failures.append("engine: idle power %.3f mW, over %.3f mW" % (idle, arguments.engine_idle_mw))

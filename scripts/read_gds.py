@@ -9,11 +9,14 @@ import klayout.db as kdb
 
 
 # Expected top cell, outline from the level's whole sign-off run, and cells that must stand in it
+# Each module's views and run are the released engine's unless the environment names another level's.
 LEVELS = {
-    "mre_slice": ("build/mre_slice/handoff/mre_slice.gds", ["fakeram7_256x32", "fakeram_256x64", "fakeram_256x128"]),
+    "mre_slice": (os.path.join(os.environ.get("VIEW_SLICE_DIR", "build/mre_slice/handoff"), "mre_slice.gds"),
+                  ["fakeram7_256x32", "fakeram_256x64", "fakeram_256x128"]),
     "mre_top": (os.path.join(os.environ.get("VIEW_TOP_DIR", "build/mre_top/handoff"), "mre_top.gds"), ["mre_slice", "tsensor"]),
 }
-RUNS = {"mre_slice": "build/signoff/mre_slice", "mre_top": os.environ.get("VIEW_TOP_RUN", "build/signoff/mre_top")}
+RUNS = {"mre_slice": os.environ.get("VIEW_SLICE_RUN", "build/signoff/mre_slice"),
+        "mre_top": os.environ.get("VIEW_TOP_RUN", "build/signoff/mre_top")}
 
 
 def signed_outline(level):

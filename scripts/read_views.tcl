@@ -5,10 +5,11 @@ set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 set out_dir $::env(VIEW_OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set top_views [expr {[info exists ::env(VIEW_TOP_DIR)] ? $::env(VIEW_TOP_DIR) : "build/mre_top/handoff"}]
-set runs [list mre_slice build/signoff/mre_slice mre_top \
-            [expr {[info exists ::env(VIEW_TOP_RUN)] ? $::env(VIEW_TOP_RUN) : "build/signoff/mre_top"}]]
-set slice_views build/mre_slice/handoff
+# Views and sign-off runs of each module's level, the released engine's unless the environment names others
+proc from_env {name default} { expr {[info exists ::env($name)] ? $::env($name) : $default} }
+set slice_views [from_env VIEW_SLICE_DIR build/mre_slice/handoff]
+set top_views [from_env VIEW_TOP_DIR build/mre_top/handoff]
+set runs [list mre_slice [from_env VIEW_SLICE_RUN build/signoff/mre_slice] mre_top [from_env VIEW_TOP_RUN build/signoff/mre_top]]
 set views [dict get [list mre_slice $slice_views mre_top $top_views] $level]
 set failures {}
 file mkdir $out_dir

@@ -63,6 +63,8 @@ def main():
     parser.add_argument("--instance", default="u_slice0")
     parser.add_argument("--macro", default="mre_slice")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--level", default="mre_slice", help="the slice's level, named in the file's title")
+    parser.add_argument("--command", default="make slice-feeds", help="the command that writes the file")
     args = parser.parse_args()
 
     # Find the crossings of the top's M7 stripes with the slice's own M6 pins
@@ -88,7 +90,7 @@ def main():
 
     # Write them as the slice's power sources
     with open(args.out, "w") as handle:
-        handle.write("# mre_slice supply feed points, written by scripts/slice_feeds.py (make slice-feeds)\n")
+        handle.write("# %s supply feed points, written by scripts/slice_feeds.py (%s)\n" % (args.level, args.command))
         handle.write("# The top feeds each slice only where its M7 stripes cross the slice's M6 pins, read from %s at %s.\n\n"
                      % (args.instance, args.def_path))
         handle.write("[power]\n")

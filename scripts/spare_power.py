@@ -69,11 +69,14 @@ def main():
     parser.add_argument("--engine-idle-mw", type=float, required=True, help="idle figure not to exceed, spares aside")
     parser.add_argument("--engine-load-mw", type=float, required=True, help="load figure not to exceed, spares aside")
     parser.add_argument("--load-window", required=True, help="full-load window of workload_window.py")
+    parser.add_argument("--levels", nargs=2, default=["mre_slice", "mre_top"], metavar=("SLICE", "TOP"),
+                        help="the slice's level and the top's level")
     arguments = parser.parse_args()
+    slice_level, top_level = arguments.levels
 
     # Read both levels in both windows
     figures = {}
-    for level in ("mre_slice", "mre_top"):
+    for level in arguments.levels:
         for window in ("idle", "load"):
             path = "%s/%s_%s/power/instances.tsv" % (arguments.tables, level, window)
             print("spare power: reading %s" % path)
@@ -81,15 +84,15 @@ def main():
         check_window(arguments.tables, level, arguments.load_window)
 
     # Add the four slice copies to the spine
-    print("%-10s %-5s %7s %12s %14s %12s" % ("level", "window", "spares", "spares mW", "spare leak mW", "all mW"))
+    print("%-13s %-5s %7s %12s %14s %12s" % ("level", "window", "spares", "spares mW", "spare leak mW", "all mW"))
     failed = False
     limits = {"idle": arguments.engine_idle_mw, "load": arguments.engine_load_mw}
     for window in ("idle", "load"):
         engine_spares = 0.0
         engine_total = 0.0
-        for level, copies in (("mre_slice", SLICE_COPIES), ("mre_top", 1)):
+        for level, copies in ((slice_level, SLICE_COPIES), (top_level, 1)):
             count, spares, leakage, total = figures[level, window]
-            print("%-10s %-5s %7d %12.4f %14.4f %12.4f" % (level, window, count, spares, leakage, total))
+            print("%-13s %-5s %7d %12.4f %14.4f %12.4f" % (level, window, count, spares, leakage, total))
             engine_spares += copies * spares
             engine_total += copies * total
         rest = engine_total - engine_spares
