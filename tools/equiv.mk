@@ -3,7 +3,7 @@
 EQCHECK := eqcheck
 EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null | head -n 1)
 EQUIV_WALL ?= 300
-EQUIV_SLICE := build/mre_slice
+EQUIV_SLICE := build/$(SLICE_LEVEL)
 EQUIV_DIR := $(EQUIV_SLICE)/equiv
 EQUIV_NETLIST_global := $(EQUIV_SLICE)/6_scan_stitch.v
 EQUIV_NETLIST_place := $(EQUIV_SLICE)/7_detail_place.v
