@@ -46,14 +46,16 @@ handoff: handoff-slice handoff-top
 clean:
 	rm -rf $(BUILD)/*
 
-# Floorplan and scan targets on the placed top
+# Floorplan and scan targets on the placed top, with the level's pin edges and die area goal
 .PHONY: check-floorplan-top
-check-floorplan-top: build/mre_top/9_detail_place.odb
-	python3 scripts/check_floorplan.py --def build/mre_top/9_detail_place.def --level top --stage placed \
-	  --lef build/mre_top/views/mre_slice.lef --lef views/tsensor.lef --settings flow/top/settings.tcl
+check-floorplan-top: $(TOP)/9_detail_place.odb
+	python3 scripts/check_floorplan.py --def $(TOP)/9_detail_place.def --level top --stage placed \
+	  --lef $(TOP)/views/mre_slice.lef --lef views/tsensor.lef --settings flow/top/settings.tcl \
+	  --settings flow/levels/$(TOP_LEVEL).tcl --limits signoff/$(TOP_LEVEL).limits.toml
 
 # Slice feed points where the top's M7 straps cross the slice's M6 pins
+SLICE_FEEDS := $(if $(filter engine,$(PRODUCT)),flow/slice/feeds.toml,flow/levels/$(SLICE_LEVEL).feeds.toml)
 .PHONY: slice-feeds
-slice-feeds: build/mre_top/final.odb
-	python3 scripts/slice_feeds.py --def build/mre_top/final.def --lef build/mre_slice/handoff/mre_slice.lef \
-	  --out flow/slice/feeds.toml
+slice-feeds: $(TOP)/final.odb
+	python3 scripts/slice_feeds.py --def $(TOP)/final.def --lef $(SLICE)/handoff/mre_slice.lef --out $(SLICE_FEEDS) \
+	  --level $(SLICE_LEVEL) --command "make $(if $(filter engine,$(PRODUCT)),,PRODUCT=$(PRODUCT) )slice-feeds"

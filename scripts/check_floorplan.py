@@ -7,14 +7,29 @@ import gzip
 import math
 import os
 import re
+import subprocess
 import sys
+import tomllib
 
 
 ROW_HEIGHT_UM = 0.27
 M4_PITCH_UM = 0.048
 SITE_WIDTH_UM = 0.054
+MIRROR_STEP_UM = 0.108
+SLICE_Y_GRID_UM = 2.160
+SPINE_WIDTH_UM = 64.8
 SPARE_SHARE_PCT = (2.0, 4.0)
 SPARE_NAME = re.compile(r"spare_(c\d{2})_([a-z]+\d*)_(\d+)$")
+
+# Width over height of each top level, from the specification
+ASPECT_BANDS = {"mre_top": (1.25, 1.35), "mre_col_top": (0.75, 0.79)}
+
+# Edge of each top port group in the specification's pin plan; the west ports sit at the channel between the slice rows
+PLAN_EDGES = {
+    "mre_top": {"in_": "south", "clk": "south", "rst_n": "south", "eg0_": "south", "eg1_": "south"},
+    "mre_col_top": {"in_": "south", "clk": "south", "rst_n": "south", "eg0_": "north", "eg1_": "north"},
+}
+WEST_PORTS = re.compile(r"(reg_|scan_|test_mode$)")
 
 
 def read_text(path):
@@ -39,6 +54,89 @@ def read_lef_sizes(paths):
             if kind:
                 classes[match.group(1)] = " ".join(part for part in kind.groups() if part)
     return sizes, classes
+
+
+def read_level_file(path):
+    """Evaluate a level's settings file in Tcl and return its values, with pin_groups as edge -> list of groups."""
+    script = r"""
+source [lindex $argv 0]
+foreach name {die_width die_height pin_band bumps_file} {
+  if {[info exists $name]} { puts "value\t$name\t[set $name]" }
+}
+if {[info exists pin_groups]} {
+  dict for {edge groups} $pin_groups {
+    foreach group $groups { puts "group\t$edge\t[join $group { }]" }
+  }
+}
+"""
+    result = subprocess.run(["tclsh", "/dev/stdin", path], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise ValueError("%s does not evaluate in Tcl: %s" % (path, (result.stderr.strip().splitlines() or ["no message"])[0]))
+    values = {}
+    groups = {}
+    for line in result.stdout.splitlines():
+        fields = line.split("\t")
+        if fields[0] == "value" and len(fields) == 3:
+            values[fields[1]] = fields[2]
+        elif fields[0] == "group" and len(fields) == 3:
+            groups.setdefault(fields[1], []).append(fields[2].split())
+        else:
+            raise ValueError("%s: unread line from Tcl: %s" % (path, line))
+    if groups:
+        values["pin_groups"] = groups
+    return values
+
+
+def read_die_area_goal(path):
+    with open(path, "rb") as handle:
+        limits = tomllib.load(handle)
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2" and "max" in goal]
+    if len(goals) != 1:
+        raise ValueError("%s holds %d die_area_um2 goals with a max" % (path, len(goals)))
+    return float(goals[0]["max"])
+
+
+def read_macro_pins(paths, macro):
+    """Signal pins of a macro as name -> list of (layer, left, bottom, right, top)."""
+    for path in paths:
+        text = read_text(path)
+        match = re.search(r"^MACRO\s+%s\b(.*?)^END\s+%s\b" % (re.escape(macro), re.escape(macro)), text, re.M | re.S)
+        if not match:
+            continue
+        pins = {}
+        for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", match.group(1), re.M | re.S):
+            body = pin.group(2)
+            use = re.search(r"USE\s+(\w+)", body)
+            if use and use.group(1) in ("POWER", "GROUND"):
+                continue
+            shapes = []
+            layer = None
+            for token in re.finditer(r"LAYER\s+(\S+)\s*;|RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body):
+                if token.group(1):
+                    layer = token.group(1)
+                else:
+                    shapes.append((layer,) + tuple(float(token.group(index)) for index in range(2, 6)))
+            pins[pin.group(1)] = shapes
+        return pins
+    return None
+
+
+def ports_of(pins, names):
+    """Expand port names and bit ranges (in_desc:0:127, lowest bit first) to the DEF's pin names."""
+    found = []
+    for name in names:
+        port, _, bits = name.partition(":")
+        members = sorted((int(match.group(1)) if match.group(1) else 0, pin) for pin in pins
+                         for match in [re.match(r"^%s(?:\[(\d+)\])?$" % re.escape(port), pin)] if match)
+        if bits:
+            low, high = (int(part) for part in bits.split(":"))
+            members = members[low:high + 1]
+        found.append((name, [pin for _, pin in members]))
+    return found
+
+
+def on_grid(value, step):
+    return abs(value / step - round(value / step)) < 1e-3
 
 
 def def_sections(text):
@@ -244,7 +342,11 @@ def main():
     parser.add_argument("--stage", choices=["placed", "final"], default="placed")
     parser.add_argument("--chains", type=int, default=None)
     parser.add_argument("--lef", action="append", default=[])
-    parser.add_argument("--settings", help="flow settings file that sets the routing layers and the spare distance")
+    parser.add_argument("--settings", action="append", default=[],
+                        help="flow settings file that sets the routing layers and the spare distance, and the level's own "
+                             "file under flow/levels, which gives its outline or pin edges (may be given more than once)")
+    parser.add_argument("--name", help="the level's name, by default that of its file under flow/levels")
+    parser.add_argument("--limits", help="the level's limits file, by default signoff/NAME.limits.toml")
     parser.add_argument("--spare-distance", type=float, default=None,
                         help="largest distance from a cell to a spare cluster in um, in place of the settings' figure")
     args = parser.parse_args()
@@ -255,6 +357,20 @@ def main():
         print("%s  %s" % ("pass" if condition else "FAIL", message))
         if not condition:
             failures.append(message)
+
+    # Read the settings, the level's own file apart
+    level_files = [path for path in args.settings if os.path.basename(os.path.dirname(os.path.abspath(path))) == "levels"]
+    flow_files = [path for path in args.settings if path not in level_files]
+    level_name = args.name or (os.path.splitext(os.path.basename(level_files[-1]))[0] if level_files else
+                         {"slice": "mre_slice", "top": "mre_top"}[args.level])
+    print("level %s, settings %s" % (level_name, " ".join(args.settings) or "none"))
+    level_values = {}
+    for path in level_files:
+        try:
+            level_values.update(read_level_file(path))
+        except (OSError, ValueError) as error:
+            check(False, "the level file %s is read (%s)" % (path, error))
+    settings = "\n".join(read_text(path) for path in flow_files + level_files)
 
     # Read views
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -267,6 +383,14 @@ def main():
     height = die[3] - die[1]
     components = design["components"]
     print("die %.3f x %.3f um, %d components, %d pins" % (width, height, len(components), len(design["pins"])))
+
+    # Check the die area against the level's goal
+    limits = args.limits or os.path.join("signoff", "%s.limits.toml" % level_name)
+    try:
+        goal = read_die_area_goal(limits)
+        check(width * height <= goal + 1e-6, "die area %.1f um2 is at most the goal of %.0f um2 in %s" % (width * height, goal, limits))
+    except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+        check(False, "the die area goal is read from %s (%s)" % (limits, error))
 
     # Check that every instance is placed and known
     unplaced = [name for name, comp in components.items() if comp["status"] == "UNPLACED"]
@@ -305,15 +429,25 @@ def main():
     signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
 
     if args.level == "slice":
+        # Check the outline against the level's file, with its width on the mirror step
+        if "die_width" in level_values and "die_height" in level_values:
+            planned = (float(level_values["die_width"]), float(level_values["die_height"]))
+            check(abs(width - planned[0]) < 1e-6 and abs(height - planned[1]) < 1e-6,
+                  "slice outline is the level's %.3f x %.3f um" % planned)
+        else:
+            check(False, "the level's file gives die_width and die_height")
+        check(on_grid(width, MIRROR_STEP_UM), "slice width %.3f um is on the %.3f um mirror step" % (width, MIRROR_STEP_UM))
+
         # Check pin edge, layer and band
-        band_low = die[1] + 0.1 * height
-        band_high = die[3] - 0.1 * height
+        band = float(level_values.get("pin_band", 0.8))
+        band_low = die[1] + (1 - band) / 2 * height
+        band_high = die[3] - (1 - band) / 2 * height
         off_edge = [name for name, pin in signal_pins.items() if pin["x"] is None or abs(pin["x"] - die[2]) > 0.5]
         check(not off_edge, "every signal pin is on the east edge (%d are not: %s)" % (len(off_edge), " ".join(off_edge[:4])))
         off_layer = [name for name, pin in signal_pins.items() if pin["layer"] != "M4"]
         check(not off_layer, "every signal pin is on M4 (%d are not)" % len(off_layer))
         off_band = [name for name, pin in signal_pins.items() if pin["y"] is not None and not band_low <= pin["y"] <= band_high]
-        check(not off_band, "every signal pin is in the middle 80%% of the edge (%d are not)" % len(off_band))
+        check(not off_band, "every signal pin is in the middle %.0f%% of the edge (%d are not)" % (100 * band, len(off_band)))
         clock = signal_pins.get("clk")
         check(clock is not None and abs(clock["y"] - (die[1] + height / 2)) <= 0.05 * height,
               "clock pin is at the middle of the edge")
@@ -325,7 +459,13 @@ def main():
     else:
         # Check die aspect
         aspect = width / height
-        check(1.25 <= aspect <= 1.35, "die aspect %.3f is about 1.3" % aspect)
+        if level_name == "mre_top":
+            check(1.25 <= aspect <= 1.35, "die aspect %.3f is about 1.3" % aspect)
+        elif level_name in ASPECT_BANDS:
+            low, high = ASPECT_BANDS[level_name]
+            check(low <= aspect <= high, "die width over height %.3f is within %.2f to %.2f" % (aspect, low, high))
+        else:
+            check(False, "the specification gives an aspect band for %s" % level_name)
 
         # Check slice places
         slices = {name: components.get(name) for name in ("u_slice0", "u_slice1", "u_slice2", "u_slice3")}
@@ -349,9 +489,36 @@ def main():
                 on_rows = abs(((comp["y"] - row0) / ROW_HEIGHT_UM) - round((comp["y"] - row0) / ROW_HEIGHT_UM)) < 1e-3
                 on_tracks = abs((comp["y"] / M4_PITCH_UM) - round(comp["y"] / M4_PITCH_UM)) < 1e-3
                 check(on_rows and on_tracks, "%s origin y %.3f is on the row and M4 grids" % (name, comp["y"]))
+            for instance, comp in slices.items():
+                check(on_grid(comp["y"], SLICE_Y_GRID_UM) and on_grid(comp["x"], SITE_WIDTH_UM),
+                      "%s origin %.3f %.3f is on the %.3f um grid in y and the %.3f um site grid in x"
+                      % (instance, comp["x"], comp["y"], SLICE_Y_GRID_UM, SITE_WIDTH_UM))
             spine_left = slices["u_slice0"]["x"] + slice_width
             spine_right = slices["u_slice2"]["x"]
             print("spine from %.2f to %.2f um" % (spine_left, spine_right))
+            stated = re.search(r"^set\s+spine_width\s+([\d.]+)", settings, re.M)
+            check(abs(spine_right - spine_left - SPINE_WIDTH_UM) < 1e-3 and stated is not None
+                  and abs(float(stated.group(1)) - SPINE_WIDTH_UM) < 1e-3,
+                  "spine is %.3f um wide, and the settings' %s um, against %.1f um"
+                  % (spine_right - spine_left, stated.group(1) if stated else "none", SPINE_WIDTH_UM))
+            check(abs(slices["u_slice1"]["x"] + slice_width - spine_left) < 1e-6 and abs(slices["u_slice3"]["x"] - spine_right) < 1e-6,
+                  "the upper slices stand on the spine's edges too")
+
+            # Check the slice's pins, on M4 and on the edge that faces the spine in each orientation
+            macro_pins = read_macro_pins(args.lef, slices["u_slice0"]["master"])
+            if not macro_pins:
+                check(False, "the slice LEF gives the pins of %s" % slices["u_slice0"]["master"])
+            else:
+                off_layer = sorted(pin for pin, shapes in macro_pins.items() if not shapes or any(shape[0] != "M4" for shape in shapes))
+                check(not off_layer, "every slice signal pin is on M4 alone (%d of %d are not: %s)"
+                      % (len(off_layer), len(macro_pins), " ".join(off_layer[:4])))
+                off_edge = sorted(pin for pin, shapes in macro_pins.items() if not any(abs(shape[3] - slice_width) < 1e-3 for shape in shapes))
+                check(not off_edge, "every slice signal pin reaches the slice's east edge (%d are not: %s)"
+                      % (len(off_edge), " ".join(off_edge[:4])))
+                for instance, comp in sorted(slices.items()):
+                    facing = comp["x"] + slice_width if comp["orient"] == "N" else comp["x"] if comp["orient"] == "FN" else None
+                    check(facing is not None and (abs(facing - spine_left) < 1e-6 or abs(facing - spine_right) < 1e-6),
+                          "%s (%s) has its pin edge on the spine" % (instance, comp["orient"]))
 
             # Check the sensor and its keep-out
             sensor = components.get("u_sensor")
@@ -374,26 +541,50 @@ def main():
                         intruders.append(name)
                 check(not intruders, "no cell within 4 um of the sensor (%d are)" % len(intruders))
 
-        # Check pin sides
-        south = [name for name in signal_pins if re.match(r"(in_|eg[01]_|clk$|rst_n$)", name)]
-        west = [name for name in signal_pins if re.match(r"(reg_|scan_|test_mode$)", name)]
-        check(south and all(abs(signal_pins[name]["y"] - die[1]) < 0.5 for name in south),
-              "descriptor, egress, clock and reset pins are on the south edge (%d pins)" % len(south))
-        check(west and all(abs(signal_pins[name]["x"] - die[0]) < 0.5 for name in west),
+        # Check pin sides against the level's pin groups, which must follow the specification's pin plan
+        distance = {"south": lambda pin: abs(pin["y"] - die[1]), "north": lambda pin: abs(pin["y"] - die[3]),
+                    "west": lambda pin: abs(pin["x"] - die[0]), "east": lambda pin: abs(pin["x"] - die[2])}
+        pin_groups = level_values.get("pin_groups")
+        placed_edge = {}
+        if not pin_groups:
+            check(False, "the level's file gives pin_groups")
+        else:
+            for edge, groups in sorted(pin_groups.items()):
+                for group in groups:
+                    for port, members in ports_of(signal_pins, group):
+                        if edge not in distance or not members:
+                            check(False, "%s on the %s edge names pins of this layout" % (port, edge))
+                            continue
+                        planned = [plan_edge for prefix, plan_edge in PLAN_EDGES.get(level_name, {}).items() if port.startswith(prefix)]
+                        away = [pin for pin in members if signal_pins[pin]["x"] is None or distance[edge](signal_pins[pin]) >= 0.5]
+                        check(planned == [edge] and not away, "%s: %d pins on the %s edge, the specification's %s (%d are not: %s)"
+                              % (port, len(members), edge, "/".join(planned) or "none", len(away), " ".join(away[:3])))
+                        placed_edge.update((pin, edge) for pin in members)
+        west = [pin for pin in signal_pins if WEST_PORTS.match(pin) and pin not in placed_edge]
+        placed_edge.update((pin, "west") for pin in west)
+        check(west and all(signal_pins[pin]["x"] is not None and distance["west"](signal_pins[pin]) < 0.5 for pin in west),
               "register, scan and test pins are on the west edge (%d pins)" % len(west))
+        if not missing:
+            channel_low = slices["u_slice0"]["y"] + slice_height
+            channel_high = slices["u_slice1"]["y"]
+            outside = [pin for pin in west if signal_pins[pin]["y"] is None
+                       or not channel_low <= signal_pins[pin]["y"] <= channel_high]
+            check(west and not outside, "west pins lie at the channel from %.3f to %.3f um (%d do not: %s)"
+                  % (channel_low, channel_high, len(outside), " ".join(outside[:3])))
+        stray = sorted(pin for pin in signal_pins if pin not in placed_edge)
+        check(not stray, "every signal pin belongs to an edge of the pin plan (%d do not: %s)" % (len(stray), " ".join(stray[:4])))
         chain_count = args.chains or 37
 
     # Check the routing layers that the flow sets
-    if args.settings:
-        settings = read_text(args.settings)
+    if flow_files:
         top = "M6" if args.level == "slice" else "M7"
         check(re.search(r"^[^#\n]*signal\S*\s+\S*M\d-%s\b" % top, settings, re.M) is not None,
               "flow settings route signals up to %s" % top)
 
     # Check the spare cells, which the flow places at global route, after the last repair that moves cells
     bound = args.spare_distance
-    if bound is None and args.settings:
-        stated = re.search(r"^set\s+spare_distance\s+([\d.]+)", read_text(args.settings), re.M)
+    if bound is None and flow_files:
+        stated = re.search(r"^set\s+spare_distance\s+([\d.]+)", settings, re.M)
         bound = float(stated.group(1)) if stated else None
     if args.stage == "final":
         check_spares(design, sizes, classes, bound, check)
