@@ -1,0 +1,69 @@
+# mre_col_slice sign-off configuration: module mre_slice in the column derivative's outline
+# The limits hold the 833 ps period themselves, so no period goal is added.
+include = ["signoff/mre_col_slice.limits.toml", "flow/levels/mre_col_slice.feeds.toml"]
+design = "designs/mre_slice.json"
+
+[files]
+synth = "build/mre_col_slice/synth.v"
+def = "build/mre_col_slice/final.def"
+gds = "build/mre_col_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mre_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mre_slice.shift.sdc"]
+
+# SRAM models with writes that replace the word
+[[macro]]
+name = "fakeram7_256x32"
+model = ["views/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["views/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["views/fakeram_256x128.sv"]
+
+# Slice unit testbench on the slice's own ports, for what the top cannot drive: one-cycle resets and wake
+# dropped once a register request is taken
+[[extra_bench]]
+top = "slice_tb"
+files = ["tb/unit/slice_tb.sv"]
+plusargs = ["+seed=7", "+seed=2"]
+timescale = "1ns/1ps"
+
+# Slice port budgets, derived in the plan, section Floorplan
+# Reset, wake and scan enable feed the root clock gate and come from spine registers beside the slice.
+[[timing.port]]
+name = ["rst_n", "wake", "scan_en"]
+modes = ["func"]
+input_ns = [0.02, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.02, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
