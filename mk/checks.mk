@@ -2,7 +2,8 @@
 
 # Results of the released engine's checks stay in build/checks, and the column derivative's go to a folder of their own
 CHECKS_ROOT := build/checks
-CHECKS := $(CHECKS_ROOT)$(if $(filter column,$(PRODUCT)),/column)
+CHECKS_PART := checks$(if $(filter column,$(PRODUCT)),/column)
+CHECKS := build/$(CHECKS_PART)
 CHECK_THREADS ?= 3
 CHECK_SLICE_NETLIST = $(SLICE)/final.v
 CHECK_TOP_NETLIST = $(TOP)/final.v
@@ -135,23 +136,24 @@ CAUSE_SLICE_MARGIN ?= 20
 CAUSE_TOP_MARGIN ?= 25
 power-causes:
 	@test -n "$(CAUSE_TIMER_RUN)" || { echo "power causes: no timer command, tools/checks.mk is not included"; echo "POWER CAUSES FAIL"; exit 1; }
-	@rm -rf $(CAUSE_DIR) && mkdir -p $(CAUSE_DIR)/mre_slice $(CAUSE_DIR)/mre_top
-	@cp -r $(CAUSE_BUILD)/mre_top/views $(CAUSE_DIR)/mre_top/views
+	@rm -rf $(CAUSE_DIR) && mkdir -p $(CAUSE_DIR)/$(SLICE_LEVEL) $(CAUSE_DIR)/$(TOP_LEVEL)
+	@cp -r $(CAUSE_BUILD)/$(TOP_LEVEL)/views $(CAUSE_DIR)/$(TOP_LEVEL)/views
 	@status=0; \
-	for level in slice:$(CAUSE_SLICE_MARGIN) top:$(CAUSE_TOP_MARGIN); do \
-	  margin=$${level#*:}; level=$${level%:*}; dir=$(CAUSE_DIR)/mre_$$level; \
-	  echo "power causes: mre_$$level threshold swaps, log in $$dir/threshold_slack.log"; \
-	  BUILD_DIR=$$(realpath $$dir) CAUSE_LEVEL=$$level CAUSE_MARGIN=$$margin CAUSE_ODB=$(CAUSE_BUILD)/mre_$$level/final.odb CAUSE_OUT=$$dir \
+	for level in slice:$(CAUSE_SLICE_MARGIN):$(SLICE_LEVEL) top:$(CAUSE_TOP_MARGIN):$(TOP_LEVEL); do \
+	  kind=$${level%%:*}; name=$${level##*:}; margin=$${level#*:}; margin=$${margin%:*}; dir=$(CAUSE_DIR)/$$name; \
+	  echo "power causes: $$name threshold swaps, log in $$dir/threshold_slack.log"; \
+	  BUILD_DIR=$$(realpath $$dir) LEVEL=$$name CAUSE_LEVEL=$$kind CAUSE_MARGIN=$$margin CAUSE_ODB=$(CAUSE_BUILD)/$$name/final.odb CAUSE_OUT=$$dir \
 	    $(CAUSE_TIMER_RUN) scripts/threshold_slack.tcl > $$dir/threshold_slack.log 2>&1 || status=1; \
 	  grep -E '^(threshold slack|THRESHOLD SLACK)' $$dir/threshold_slack.log | sed 's/^/  /'; \
 	  grep -q '^THRESHOLD SLACK DONE' $$dir/threshold_slack.log || status=1; \
-	  python3 scripts/threshold_stages.py --build $(CAUSE_BUILD) --level mre_$$level --out $$dir/stages.tsv || status=1; \
+	  python3 scripts/threshold_stages.py --build $(CAUSE_BUILD) --level $$name --kind $$kind --out $$dir/stages.tsv || status=1; \
 	done; \
-	python3 scripts/threshold_causes.py --dir $(CAUSE_DIR)/mre_slice --level mre_slice --margin $(CAUSE_SLICE_MARGIN) $(if $(CAUSE_SLICE_SLVT),--count $(CAUSE_SLICE_SLVT)) \
-	  > $(CAUSE_DIR)/mre_slice/causes.txt || status=1; \
-	python3 scripts/threshold_causes.py --dir $(CAUSE_DIR)/mre_top --level mre_top --margin $(CAUSE_TOP_MARGIN) > $(CAUSE_DIR)/mre_top/causes.txt || status=1; \
-	python3 scripts/power_groups.py --power $(CAUSE_BUILD)/checks/idle_power --clock $(CAUSE_DIR) > $(CAUSE_DIR)/power_groups.txt || status=1; \
-	python3 scripts/hold_paths.py $(CAUSE_BUILD)/checks/hold_buffers.tsv > $(CAUSE_DIR)/hold_paths.txt || status=1; \
+	python3 scripts/threshold_causes.py --dir $(CAUSE_DIR)/$(SLICE_LEVEL) --level $(SLICE_LEVEL) --margin $(CAUSE_SLICE_MARGIN) $(if $(CAUSE_SLICE_SLVT),--count $(CAUSE_SLICE_SLVT)) \
+	  > $(CAUSE_DIR)/$(SLICE_LEVEL)/causes.txt || status=1; \
+	python3 scripts/threshold_causes.py --dir $(CAUSE_DIR)/$(TOP_LEVEL) --level $(TOP_LEVEL) --margin $(CAUSE_TOP_MARGIN) > $(CAUSE_DIR)/$(TOP_LEVEL)/causes.txt || status=1; \
+	python3 scripts/power_groups.py --power $(CAUSE_BUILD)/$(CHECKS_PART)/idle_power --clock $(CAUSE_DIR) --levels $(SLICE_LEVEL) $(TOP_LEVEL) \
+	  > $(CAUSE_DIR)/power_groups.txt || status=1; \
+	python3 scripts/hold_paths.py $(CAUSE_BUILD)/$(CHECKS_PART)/hold_buffers.tsv > $(CAUSE_DIR)/hold_paths.txt || status=1; \
 	tail -n 2 $(CAUSE_DIR)/*/causes.txt $(CAUSE_DIR)/power_groups.txt $(CAUSE_DIR)/hold_paths.txt; \
 	if [ $$status -ne 0 ]; then echo "POWER CAUSES FAIL"; exit 1; fi; \
 	echo "POWER CAUSES DONE: tables in $(CAUSE_DIR)"

@@ -4,7 +4,8 @@ set level $::env(LEVEL)
 set odb $::env(PLACED_ODB)
 set out $::env(PATHS_OUT)
 set period $::env(PERIOD_PS)
-source flow/[dict get {mre_slice slice mre_top top} $level]/settings.tcl
+set part [expr {[string match *slice $level] ? "slice" : "top"}]
+source flow/$part/settings.tcl
 
 # Read the placed database with the functional constraints and an ideal clock at the given period
 load_libraries
@@ -13,7 +14,7 @@ load_timing $sdc_func
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
-if {$level eq "mre_top"} {
+if {$part eq "top"} {
   create_generated_clock -name sns_clk -source [get_ports clk] -divide_by 16 [get_pins u_sensor_clock_mux.u_mux/Y]
 }
 estimate_parasitics -placement

@@ -7,7 +7,6 @@ import os
 import re
 import sys
 
-LEVELS = ["mre_slice", "mre_top"]
 WINDOWS = ["idle", "load"]
 THRESHOLDS = ["R", "L", "SL"]
 GROUPS = ["clock tree", "sequential", "buffers and inverters", "logic", "spares"]
@@ -50,10 +49,10 @@ def group_of(instance, master, clock):
     return "logic"
 
 
-def tree_level(level, instance, row):
+def tree_level(kind, instance, row):
     gated = row["gate"] != "-"
     gate = row["master"].startswith("ICG")
-    if level == "mre_slice":
+    if kind == "slice":
         if instance.startswith("u_clock_gate."):
             return "root gate"
         if not gated:
@@ -81,10 +80,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--power", required=True, help="idle_power folder with each level's two windows")
     parser.add_argument("--clock", required=True, help="folder with each level's clock_cells.tsv")
+    parser.add_argument("--levels", nargs=2, default=["mre_slice", "mre_top"], metavar=("SLICE", "TOP"),
+                        help="the slice's level and the top's level")
     arguments = parser.parse_args()
+    levels = arguments.levels
+    slice_level, top_level = levels
 
     tables = {}
-    for level in LEVELS:
+    for level in levels:
         clock = read_clock(os.path.join(arguments.clock, level, "clock_cells.tsv"))
         for window in WINDOWS:
             cells = read_power(os.path.join(arguments.power, "%s_%s" % (level, window), "power", "instances.tsv"))
@@ -95,7 +98,7 @@ def main():
             tables[level, window] = (cells, clock)
 
     # Leakage by threshold and group, in uW, in each window
-    for level, window in [(level, window) for level in LEVELS for window in WINDOWS]:
+    for level, window in [(level, window) for level in levels for window in WINDOWS]:
         cells, clock = tables[level, window]
         leakage = collections.defaultdict(float)
         counts = collections.Counter()
@@ -114,7 +117,7 @@ def main():
             for name in THRESHOLDS), sum(leakage.values())))
 
     # Leakage of the cells that the trial recovery moved, as they stand in the idle window
-    for level in LEVELS:
+    for level in levels:
         cells = tables[level, "idle"][0]
         moves = collections.defaultdict(lambda: [0, 0.0])
         with open(os.path.join(arguments.clock, level, "recovery.tsv")) as handle:
@@ -130,15 +133,15 @@ def main():
             print("%-24s %6d %10.2f" % (name, *moves[name]))
 
     # Clock tree power by level of the tree, in uW
-    for level in LEVELS:
+    for level in levels:
         print("\n%s: clock tree by level, uW, idle and load windows%s" % (
-            level, ", one slice" if level == "mre_slice" else ""))
+            level, ", one slice" if level == slice_level else ""))
         print("%-28s %6s %10s %10s %10s %10s" % ("", "cells", "idle", "leakage", "load", "load leak"))
         totals = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
         idle_cells, clock = tables[level, "idle"]
         load_cells = tables[level, "load"][0]
         for instance, row in clock.items():
-            name = tree_level(level, instance, row)
+            name = tree_level("slice" if level == slice_level else "top", instance, row)
             idle = idle_cells[instance]
             load = load_cells[instance]
             entry = totals[name]
@@ -155,11 +158,11 @@ def main():
         print("power groups: %s clock tree %.2f of %.2f uW idle standard-cell power (%.1f%%)"
               % (level, whole[1], every, 100 * whole[1] / every))
     # Egress port banks, their registers and the tree behind each bank's gate, in uW
-    print("\nmre_top: egress port banks, uW, idle and load windows")
+    print("\n%s: egress port banks, uW, idle and load windows" % top_level)
     print("%-16s %9s %10s %10s %10s %10s %10s" % ("", "registers", "idle", "load", "tree cells", "tree idle", "tree load"))
     banks = collections.defaultdict(lambda: [0, 0.0, 0.0, 0, 0.0, 0.0])
-    idle_cells, clock = tables["mre_top", "idle"]
-    load_cells = tables["mre_top", "load"][0]
+    idle_cells, clock = tables[top_level, "idle"]
+    load_cells = tables[top_level, "load"][0]
     for instance, (master, _, _, _, _) in idle_cells.items():
         register = re.match(r"u_egress\.u_port(\d)\.(main|skid)_", instance)
         if register and instance not in clock and re.match(r"(DFF|SDF)", master):

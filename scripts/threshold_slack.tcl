@@ -1,14 +1,15 @@
 # Slack of low-threshold cells at other thresholds
 
-set level $::env(CAUSE_LEVEL)
+# The settings set level to the level's name, so the slice or top part is kept apart
+set part $::env(CAUSE_LEVEL)
 set out $::env(CAUSE_OUT)
-source flow/$level/settings.tcl
+source flow/$part/settings.tcl
 file mkdir $out
 
 # Time the routed database as the flow does, on its own extraction at both corners
 load_built $::env(CAUSE_ODB)
-time_extracted causes_$level
-if {$level eq "top"} { sensor_clock_latency slow }
+time_extracted causes_$part
+if {$part eq "top"} { sensor_clock_latency slow }
 puts [format "threshold slack: %s read, setup %.1f ps" $design [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
 # Walk each clock from its source through buffers, inverters, gates and muxes to the register pins

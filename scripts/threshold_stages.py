@@ -6,10 +6,10 @@ import re
 import sys
 
 STAGES = {
-    "mre_slice": [("7_detail_place", "placement"), ("8_cts", "clock tree repair"),
+    "slice": [("7_detail_place", "placement"), ("8_cts", "clock tree repair"),
                   ("9_global_route", "global route repair"), ("10_detail_route", "detailed route"),
                   ("11_eco", "routed ECO"), ("final", "finish")],
-    "mre_top": [("9_detail_place", "placement"), ("10_cts", "clock tree repair"),
+    "top": [("9_detail_place", "placement"), ("10_cts", "clock tree repair"),
                 ("11_global_route", "global route repair"), ("12_detail_route", "detailed route"),
                 ("13_eco", "routed ECO"), ("final", "finish")],
 }
@@ -50,14 +50,16 @@ def read_verilog(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True, help="build folder of the run")
-    parser.add_argument("--level", required=True, choices=sorted(STAGES))
+    parser.add_argument("--level", required=True, help="the level, whose build folder holds the stages")
+    parser.add_argument("--kind", choices=sorted(STAGES), help="slice or top, by default from the level's name")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+    kind = arguments.kind or ("slice" if arguments.level.endswith("slice") else "top")
 
     # Read the netlist of synthesis and each stage's DEF
     print("threshold stages: %s synthesis" % arguments.level)
     history = [("synthesis", read_verilog("%s/%s/synth.v" % (arguments.build, arguments.level)))]
-    for stage, name in STAGES[arguments.level]:
+    for stage, name in STAGES[kind]:
         print("threshold stages: %s %s" % (arguments.level, stage))
         history.append((name, read_def("%s/%s/%s.def" % (arguments.build, arguments.level, stage))))
 
