@@ -86,13 +86,14 @@ print(" ".join(sorted({path for path in paths if path.startswith("build/")})))
 EOF
 }
 
-# Sign-off configurations, slice first
-configs=(signoff/mre_slice.toml signoff/mre_top.toml)
+# Sign-off configurations of both products, each slice before its top, with the product that builds each level
+configs=(signoff/mre_slice.toml signoff/mre_top.toml signoff/mre_col_slice.toml signoff/mre_col_top.toml)
+declare -A product=([mre_slice]=engine [mre_top]=engine [mre_col_slice]=column [mre_col_top]=column)
 
 # Build each level up to the files that its sign-off reads
 for config in "${configs[@]}"; do
     level=$(basename "$config" .toml)
-    step "build-$level" make THREADS="$cores" $(named_files "$config")
+    step "build-$level" make PRODUCT="${product[$level]}" THREADS="$cores" $(named_files "$config")
 done
 
 # Run the sign-off, one level at a time
@@ -101,33 +102,43 @@ for config in "${configs[@]}"; do
     signoff_step "signoff-$level" "$config"
 done
 
-# Check that the ECO stage stops on a gate beyond the spares' reach
-step eco-reach-check make eco-reach-check
-
-# Run the checks that the sign-off doesn't make
+# Run the checks of the RTL, which both products share: the spine's equivalence, the four-state reset and the
+# egress share and rate figures, which the sign-off takes from no bench but mre_tb
 step equiv-spine make equiv-spine
-step flat-timing make flat-timing
-step slice-pin-share make slice-pin-share
-step clock-insertion make clock-insertion
-step scan-shift make scan-shift
 step reset-xcheck make reset-xcheck
-step sensor-ir make sensor-ir
-step idle-power make idle-power
-step spine-power make spine-power
-step spare-power make spare-power
-step hold-buffers make hold-buffers
-step slvt-share make slvt-share
-step check-floorplan-slice python3 scripts/check_floorplan.py --def build/mre_slice/final.def --level slice \
-    --stage final --settings flow/slice/settings.tcl
-step check-floorplan-top python3 scripts/check_floorplan.py --def build/mre_top/final.def --level top \
-    --stage final --lef build/mre_top/views/mre_slice.lef --lef views/tsensor.lef --settings flow/top/settings.tcl
-
-# Hold the egress share and rate figures, which the sign-off takes from no bench but mre_tb
 step egress-share bash tests/cases/egress_share.sh
 
-# Build the hand-off views of both levels and read them back
-step handoff make THREADS="$cores" handoff
-step handoff-readback make handoff-readback
+# Run the checks that the sign-off doesn't make on each product's layouts, the column's steps under names of their own
+# Check that the ECO stage stops on a gate beyond the spares' reach, then the flat timing, clocks, scan, drop, power,
+# thresholds and floorplans, and build the hand-off views of both levels and read them back.
+for name in engine column; do
+    if [ "$name" = engine ]; then
+        prefix=""
+        slice=mre_slice
+        top=mre_top
+        floorplan=check-floorplan
+        readback=handoff-readback
+    else
+        prefix=column-
+        slice=mre_col_slice
+        top=mre_col_top
+        floorplan=column-floorplan
+        readback=column-readback
+    fi
+    step "${prefix}eco-reach-check" make PRODUCT="$name" eco-reach-check
+    for check in flat-timing slice-pin-share clock-insertion scan-shift sensor-ir idle-power spine-power spare-power \
+                 hold-buffers slvt-share; do
+        step "$prefix$check" make PRODUCT="$name" "$check"
+    done
+    step "$floorplan-slice" python3 scripts/check_floorplan.py \
+        --def "build/$slice/final.def" --level slice --stage final \
+        --settings flow/slice/settings.tcl --settings "flow/levels/$slice.tcl" --limits "signoff/$slice.limits.toml"
+    step "$floorplan-top" python3 scripts/check_floorplan.py \
+        --def "build/$top/final.def" --level top --stage final --lef "build/$top/views/mre_slice.lef" --lef views/tsensor.lef \
+        --settings flow/top/settings.tcl --settings "flow/levels/$top.tcl" --limits "signoff/$top.limits.toml"
+    step "${prefix}handoff" make PRODUCT="$name" THREADS="$cores" handoff
+    step "$readback" make PRODUCT="$name" handoff-readback
+done
 
 # Print the summary
 failed=0
