@@ -66,6 +66,21 @@ step slice-handoff make handoff-slice THREADS=8
 step top-synthesis make top-synth THREADS=4
 signoff_step top-early signoff/mre_top.toml --out build/signoff/mre_top.early --early build/mre_top/synth.v
 
+# Column derivative: its slice through global placement and on to the hand-off that its top's synthesis reads, then
+# the top placed, each level's early sign-off and floorplan check
+step floorplan-cases python3 tests/cases/check_floorplan_cases.py
+step column-slice-global-place make PRODUCT=column place-slice-global THREADS=4
+step column-slice-equivalence make PRODUCT=column equiv-slice-global THREADS=4
+signoff_step column-slice-early signoff/mre_col_slice.toml --out build/signoff/mre_col_slice.early \
+    --early build/mre_col_slice/global_place.def
+step column-slice-floorplan make PRODUCT=column check-floorplan-slice
+step column-slice-handoff make PRODUCT=column handoff-slice THREADS=8
+step column-top-synthesis make PRODUCT=column top-synth THREADS=4
+step column-top-placement make PRODUCT=column place-top THREADS=4
+step column-top-floorplan make PRODUCT=column check-floorplan-top
+signoff_step column-top-early signoff/mre_col_top.toml --out build/signoff/mre_col_top.early \
+    --early build/mre_col_top/9_detail_place.def
+
 echo "ci: $open steps open, listed in signoff/pending"
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
