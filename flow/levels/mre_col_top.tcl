@@ -17,3 +17,14 @@ set bumps_file flow/levels/mre_col_top.bumps.toml
 set spine_regions {
   register_core {114.480 151.120 177.120 173.120} {u_reg_core.*} {u_reg_core.cfg_req_q* u_reg_core.wake_q*}
 }
+
+# Spare clusters to a radius of 27 um and a stated distance of 30 um
+# The column's spine is 378 um tall against the released 283 um, and at the released 24 um radius its cover took 38
+# clusters, 4.25% of the standard-cell area, over the 4% bound.
+set spare_radius 27
+set spare_distance 30
+
+# Keep the descriptor's paths into the slices out of threshold recovery too
+# On the column the shared descriptor register at the spine's south end drives the upper slices over about 270 um,
+# and the sign-off read that path 10.8 ps below this flow's timer after recovery, 0.6 ps short (run r34).
+set recovery_slice_pins {rst_n wake in_valid in_desc*}

@@ -17,8 +17,9 @@ set kept_pins [get_ports -filter "direction == output" {in_ready eg0_* eg1_* sca
 # Keep the paths from the inputs too, which the sign-off reads about 10 ps below this timer
 set kept_inputs [get_ports -filter "direction == input" {in_* eg0_ready eg1_ready scan_in* reg_*}]
 
-# Keep the paths into the slices' rst_n and wake too, whose share of the slice's root gate budget is bounded apart
-lappend kept_pins {*}[get_pins {u_slice*/rst_n u_slice*/wake}]
+# Keep the paths into the slices' rst_n and wake too, whose share of the slice's root gate budget is bounded apart,
+# and into the other slice pins that the level names
+lappend kept_pins {*}[get_pins [lmap pin $recovery_slice_pins { string cat u_slice*/ $pin }]]
 set excluded [recovery_exclusions $kept_inputs $kept_pins]
 
 # Keep the trees of the scan enable and test mode, which func holds at 0, so that the timer judges neither their slack
