@@ -28,3 +28,13 @@ set spare_distance 30
 # On the column the shared descriptor register at the spine's south end drives the upper slices over about 270 um,
 # and the sign-off read that path 10.8 ps below this flow's timer after recovery, 0.6 ps short (run r34).
 set recovery_slice_pins {rst_n wake in_valid in_desc*}
+
+# Repair the slices' gate inputs to 90 ps under the share bound by this flow's estimate
+# The flat check read u_slice3's wake at 257.1 ps where this flow's global route had put it at 162.9 ps (run r34): the
+# estimate counts from the slice view's latest register clock, not the mean, on global routes.
+set slice_gate_margin 90
+
+# Repair the core clock's outputs with 95 ps of extra output delay
+# The flat run counts the output budgets from the engine's mean clock arrival, 70 ps before the spine's registers
+# here, and read the spine's scan_out[34] 31.6 ps short with the released 50 ps (run r34).
+set flat_output_margin 95
