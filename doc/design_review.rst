@@ -1,7 +1,7 @@
 Moundbuilder-MRE design review
 ==============================
 
-Before design work started, the plan was reviewed against the requirements and the specification's limits, independently of its writing. Each finding was worked through as a concrete case and kept only if the case fails. Rows R1 to R13 are those findings. Rows C1 to C9 were found later by working further cases through the plan, and were reviewed in the same way. Row C10 was found on the release 1.1 design and is fixed in release 1.3. Rows C11 to C13 were found by reviewing release 1.3's change to the egress merge, independently of its writing, with the requirements, the interface and the change, by working loads of one to four slices, stalls, slices that become loaded or run empty, and resets through it. Rows P1 to P10 were found by reviewing the changes of the 1.2 GHz grade (release 1.4) before the RTL was changed, independently of their writing, with the requirements, the specification, the interface and the planned changes: the first copy, a slice at one copy a cycle with both egress ports stalled and released, two lists with a preemption, back-to-back descriptors through the window check, a reset of each domain in mid-traffic, and scan shift through the new gates. Rows T1 to T6 were found by reviewing release 1.5's two redesigned ECO trials, independently of their writing, with the requirements, the specification, the interface and the trial patches: a register access to an idle slice and after a reset, a reset of each domain in mid-traffic, scan shift and capture through the changed root gate, the top trial's copies of the busy level after reset, and glitches on the gate enable. Every row gives the outcome in this design and the test or run that covers it. The testbench runs are described in :doc:`verification` and the models in :doc:`models`.
+Before design work started, the plan was reviewed against the requirements and the specification's limits, independently of its writing. Each finding was worked through as a concrete case and kept only if the case fails. Rows R1 to R13 are those findings. Rows C1 to C9 were found later by working further cases through the plan, and were reviewed in the same way. Row C10 was found on the release 1.1 design and is fixed in release 1.3. Rows C11 to C13 were found by reviewing release 1.3's change to the egress merge, independently of its writing, with the requirements, the interface and the change, by working loads of one to four slices, stalls, slices that become loaded or run empty, and resets through it. Rows P1 to P10 were found by reviewing the changes of the 1.2 GHz grade (release 1.4) before the RTL was changed, independently of their writing, with the requirements, the specification, the interface and the planned changes: the first copy, a slice at one copy a cycle with both egress ports stalled and released, two lists with a preemption, back-to-back descriptors through the window check, a reset of each domain in mid-traffic, and scan shift through the new gates. Rows X1 to X4 were found by reviewing the plan of the column derivative against its budgets and geometry, and rows D1 to D4 by reviewing that plan's floorplan and pin plan before the derivative's floorplan was built, independently of its writing, with the requirements, the specification, the interface and release 1.5's layout: the descriptor and copy buses at SS with OCV, the credit loops, the register port, the scan chains, the clock tree over the taller spine, the sensor's supply and the pins on each edge. Rows T1 to T6 were found by reviewing release 1.5's two redesigned ECO trials, independently of their writing, with the requirements, the specification, the interface and the trial patches: a register access to an idle slice and after a reset, a reset of each domain in mid-traffic, scan shift and capture through the changed root gate, the top trial's copies of the busy level after reset, and glitches on the gate enable. Every row gives the outcome in this design and the test or run that covers it. The testbench runs are described in :doc:`verification` and the models in :doc:`models`.
 
 .. list-table::
    :header-rows: 1
