@@ -222,3 +222,43 @@ Before design work started, the plan was reviewed against the requirements and t
      - In the top trial's capture cycle, ``wake`` comes from the four copies of the busy level, which load its functional next state while ``busy_q`` loads chain data, so test patterns computed from the RTL can mismatch there.
      - None needed for function. Pattern generation, which the project does not have, would have to know it.
      - None.
+   * - X1
+     - serious
+     - ``wake`` to an upper slice grows from about 209 um to 253 um in the column. At release 1.5's 216.3 ps share and about 0.48 ps/um, the share becomes about 237 ps, over the 225 ps bound and near the 250 ps budget.
+     - ``wake`` is named among the paths that grow, and the plan holds a further stage on ``wake`` and the upper slices' descriptor in reserve behind a spine parameter. The derivative puts ``wake`` at the bottom of the slice's pin band and repairs the slices' gate inputs 90 ps under the bound by the flow's estimate, which reads them low. No stage was needed.
+     - ``make slice-pin-share`` on the column top: 257.1 ps on the first build, at most 190.8 ps with the repair bound (run r34). The latency run gives 12 cycles on the column top's sign-off.
+   * - X2
+     - serious
+     - A 48 um spine would shrink the strips beside the sensor to 2 x 12 um, 875 tracks on M5 and M7 against 1,494, for the same 650 to 800 wires, about 92% full. The area and aspect limits first given capped the spine at about 52.5 um.
+     - The spine keeps the released 64.8 um, set by the buses past the sensor, and the die limit is 110,400 um\ :sup:`2`.
+     - The column top's global route: 187 nets over the sensor on M7 and 200 on M7, 227 on M5 and 345 on M3 beside it, with 4 gcell edges over their adjusted capacity and all of them with free tracks (run r34). The floorplan check holds the spine at 64.8 um.
+   * - X3
+     - moderate
+     - A stage on a lower slice's copy link would make its credit loop five cycles, so that slice sends 0.8 copies a cycle and the two lower slices 1.6 copies a cycle against 2.0.
+     - No stage goes on a copy link or a credit return. The RTL is the released one.
+     - The column top's sign-off bench: 2.000 copies a cycle and the egress rate bench (run r34). ``make equiv-spine`` proves the spine equal to release 1.4's.
+   * - X4
+     - moderate
+     - 115 x 178 um is 20,470 um\ :sup:`2`, over the 20,458 um\ :sup:`2` limit, and off the 0.27 um row grid and the 0.108 um mirror step.
+     - The slice is 111.240 x 183.600 um (20,423.7 um\ :sup:`2`), 1,030 mirror steps by 85 row pairs.
+     - The die area goal of ``mre_col_slice`` and the floorplan checks of the slice outline and the top's slice origins (run r34).
+   * - D1
+     - serious
+     - With the released pin order, a lower slice's ``out_valid`` would stand 283 um from the north egress pins, 70 um farther than the upper slices' in release 1.5. ``out_valid`` feeds the arbiter's paths that set the top's worst slack there (+14.2 ps), so at 0.24 to 0.48 ps/um they miss by 2 to 19 ps.
+     - The column slice orders its pins by the column's data flow, with ``out_valid`` and ``out_credit`` at the top of the band (164.84 um in the slice).
+     - The column slice's floorplan DEF. The column top's sign-off slack check, +16.1 ps on its second build (run r34), with its worst path inside the egress ports (``skid_slice`` to ``main_desc``) and no path from a slice's ``out_valid`` among the worst.
+   * - D2
+     - moderate
+     - The plan understated the growth of ``wake``: the upper slices' pin moves 59.7 um farther from the ingress wake flags, which gives 231 to 245 ps. ``rst_n`` does not grow, because its last stages stand beside each slice.
+     - ``wake`` stands second from the bottom of the slice's band, 31.6 um farther than in release 1.5, and the flow bounds it as under X1. The plan no longer lists ``rst_n`` among the paths that grow.
+     - ``make slice-pin-share``: ``rst_n`` at most 138.2 ps, ``wake`` at most 190.8 ps (run r34).
+   * - D3
+     - moderate
+     - With the register core above the sensor's keep-out, a lower slice's ``cfg_ack`` runs through the core's read multiplexer to the wake flags held beside the lower slices over 343.5 um, 104 um more than in release 1.5, where the path had 15.5 ps to spare.
+     - The column top holds the register core below the keep-out in a placement region, with its per-slice request and wake flags left beside their slices.
+     - The global placement log (160 cells in the region) and the flat run's configuration group, +72.4 ps into and +18.0 ps out of the slices at SS (run r34).
+   * - D4
+     - minor
+     - The plan gave the slice clock pin and the west pins off their tracks, the slice core's area as 19,791.9 um\ :sup:`2`, the upper slices' ``out_credit`` as crossing the sensor's band, and left out the west pins' wires that turn in the west strip.
+     - The plan gives the flow's positions (``clk`` at 91.788 um, west pins from 185.96 to 192.04 um, 0.038 um apart), 19,791.5 um\ :sup:`2`, the lower slices' ``out_credit``, and the west strip at most 71% full.
+     - The pin placement log and the floorplan checks (run r34).
