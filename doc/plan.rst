@@ -996,6 +996,33 @@ The port budgets, the slice budgets and the spine's 225 ps share of ``rst_n`` an
 
 The copy buses of the lower slices now run north to the egress, as far as those of the upper slices ran south in the released engine, so their paths keep the released lengths.
 
+Flow settings of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A few flow-only settings of the derivative differ from the released levels'. Each comes from the derivative's own reports (run r34), and none changes the sign-off constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setting
+     - Reason
+   * - ``mre_col_slice``
+     - threshold recovery keeps 40 ps on the port paths, 30 ps more than elsewhere
+     - In release 1.5 recovery used the slack that the port budgets leave, which took the flat run's egress group from +72.7 to +14.5 ps.
+   * - ``mre_col_top``
+     - threshold recovery keeps the paths into the slices' ``in_valid`` and ``in_desc`` as well as ``rst_n`` and ``wake``
+     - The shared descriptor register at the south end drives the upper slices over about 270 um, and the sign-off read that path 10.8 ps below the flow's timer after recovery, 0.6 ps short.
+   * - ``mre_col_top``
+     - repair with 95 ps of extra output delay on the core clock's outputs (released 50 ps)
+     - The flat run counts the output budgets from the engine's mean clock arrival, 70 ps before the column spine's registers, and read ``scan_out[34]`` 31.6 ps short with 50 ps.
+   * - ``mre_col_top``
+     - repair the slices' gate inputs 90 ps under the 225 ps bound by the flow's estimate (released 10 ps)
+     - The flow's estimate counts from the slice view's latest register clock on global routes and read ``wake`` 94 ps below the flat check (162.9 against 257.1 ps).
+   * - ``mre_col_top``
+     - spare clusters to a 27 um radius and a stated distance of 30 um (released 24 and 28 um)
+     - At the released radius the 378 um spine took 38 clusters, 4.25% of the standard-cell area.
+
 Power
 ~~~~~
 
