@@ -7,13 +7,13 @@ CHECKS := build/$(CHECKS_PART)
 CHECK_THREADS ?= 3
 CHECK_SLICE_NETLIST = $(SLICE)/final.v
 CHECK_TOP_NETLIST = $(TOP)/final.v
+CHECK_MODELS := views/fakeram7_256x32.sv views/fakeram_256x64.sv views/fakeram_256x128.sv \
+                views/tsensor_stim_pkg.sv views/tsensor.sv
 
 # Whole sign-off runs of the product's two levels
 SIGNOFF_RUNS := build/signoff
 SLICE_RUN := $(SIGNOFF_RUNS)/$(SLICE_LEVEL)
 TOP_RUN := $(SIGNOFF_RUNS)/$(TOP_LEVEL)
-CHECK_MODELS := views/fakeram7_256x32.sv views/fakeram_256x64.sv views/fakeram_256x128.sv \
-                views/tsensor_stim_pkg.sv views/tsensor.sv
 
 .PHONY: slice-pin-share flat-timing scan-shift sensor-ir workload-window idle-power spine-power spare-power hold-buffers slvt-share power-causes handoff-readback views-readback clock-insertion \
         egress-power-model
