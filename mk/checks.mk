@@ -160,7 +160,7 @@ power-causes:
 
 # Count the SLVT share of the final netlists
 slvt-share:
-	python3 scripts/slvt_share.py --slice $(CHECK_SLICE_NETLIST) --top $(CHECK_TOP_NETLIST)
+	python3 scripts/slvt_share.py --slice $(CHECK_SLICE_NETLIST) --top $(CHECK_TOP_NETLIST) --levels $(SLICE_LEVEL) $(TOP_LEVEL)
 
 # Read the hand-off views back as an integrator would, the GDS in the layout viewer's library and the rest in the timer
 # Time them in OpenROAD, the sign-off's own timer, so that a difference from the sign-off's figures lies in the views.

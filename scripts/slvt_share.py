@@ -43,24 +43,27 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--slice", required=True, help="final netlist of mre_slice")
 parser.add_argument("--top", required=True, help="final netlist of mre_top")
 parser.add_argument("--limit", type=float, default=32.0)
+parser.add_argument("--levels", nargs=2, default=["mre_slice", "mre_top"], metavar=("SLICE", "TOP"),
+                    help="the levels' names for the table, whose netlists keep the modules mre_slice and mre_top")
 arguments = parser.parse_args()
+slice_level, top_level = arguments.levels
 
 # Count both levels
 failures = []
 rows = []
 try:
     slice_counts, _ = count_cells(arguments.slice, "mre_slice", {"fakeram7_256x32", "fakeram_256x64", "fakeram_256x128"})
-    rows.append(("mre_slice", 1, slice_counts))
+    rows.append((slice_level, 1, slice_counts))
 except (OSError, NetlistError) as error:
-    failures.append("mre_slice: %s" % error)
+    failures.append("%s: %s" % (slice_level, error))
     slice_counts = None
 try:
     spine_counts, blocks = count_cells(arguments.top, "mre_top", {"mre_slice", "tsensor"})
-    rows.append(("mre_top spine", 1, spine_counts))
+    rows.append(("%s spine" % top_level, 1, spine_counts))
     if sorted(blocks.get("mre_slice", [])) != SLICE_INSTANCES:
-        failures.append("mre_top: slice instances are %s, not %s" % (sorted(blocks.get("mre_slice", [])), SLICE_INSTANCES))
+        failures.append("%s: slice instances are %s, not %s" % (top_level, sorted(blocks.get("mre_slice", [])), SLICE_INSTANCES))
 except (OSError, NetlistError) as error:
-    failures.append("mre_top: %s" % error)
+    failures.append("%s: %s" % (top_level, error))
     spine_counts = None
 
 # Add up the engine, four slices and the spine
@@ -68,10 +71,10 @@ if slice_counts and spine_counts:
     engine = {vt: 4 * slice_counts[vt] + spine_counts[vt] for vt in slice_counts}
     rows.append(("engine", 1, engine))
 
-print("%-16s %8s %8s %8s %8s %8s" % ("level", "cells", "RVT", "LVT", "SLVT", "SLVT %"))
+print("%-18s %8s %8s %8s %8s %8s" % ("level", "cells", "RVT", "LVT", "SLVT", "SLVT %"))
 for name, _, counts in rows:
     percent, total = share(counts)
-    print("%-16s %8d %8d %8d %8d %7.2f%%" % (name, total, counts["R"], counts["L"], counts["SL"], percent))
+    print("%-18s %8d %8d %8d %8d %7.2f%%" % (name, total, counts["R"], counts["L"], counts["SL"], percent))
     if total == 0:
         failures.append("%s: no cells counted" % name)
     elif percent > arguments.limit:
