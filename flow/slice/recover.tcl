@@ -1,4 +1,4 @@
-# mre_slice threshold recovery on the routed slice
+# Slice threshold recovery on the routed database
 
 source [file dirname [info script]]/settings.tcl
 source $root/flow/vt_recovery.tcl
@@ -12,6 +12,13 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "recover: before, setup %.1f ps at SS, hold %.1f ps at FF" $setup_before $hold_before]
 threshold_counts "recover: before"
 
+# Tighten the port budgets where the level keeps more margin on the port paths
+if {$recovery_port_margin > 0} {
+  slice_port_budgets $recovery_port_margin
+  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "recover: port budgets %d ps tighter, setup %.1f ps at SS" $recovery_port_margin $setup_before]
+}
+
 # Move logic up a threshold wherever the slack after the move stays above the margin
 set recovery_moves [dict create]
 recover_thresholds recover SL L $recovery_margin $hold_margin [dict create]
@@ -21,6 +28,7 @@ recover_thresholds recover L R $recovery_margin $hold_margin [dict create]
 recovery_settle recover [expr {min($recovery_margin, $setup_before)}] [expr {min($hold_margin, $hold_before)}]
 recovery_electrical recover
 threshold_counts "recover: after"
+if {$recovery_port_margin > 0} { slice_port_budgets 0 }
 
 # Save, with the wires as they are
 write_db $build/12_recover.odb

@@ -113,8 +113,6 @@ set macro_halo 1.080
 set bank_gap 2.160
 set pin_layer M4
 set tap_distance 25
-set level_settings $root/flow/levels/$level.tcl
-source $level_settings
 
 # Power grid
 set strap_pitch 5.400
@@ -196,9 +194,25 @@ set eco_hold_margin 8
 # flow's extraction, so 10 ps is kept on every path.
 set recovery_margin 10
 
+# Extra margin that recovery keeps on the paths from and to the ports, none unless the level asks for it
+set recovery_port_margin 0
+
+# Set the port budgets with extra delay on every data port, or back as the constraints give them with none
+proc slice_port_budgets {extra} {
+  set spine [at_mean_arrival clk]
+  set inputs [delete_from_list [all_inputs] [get_ports clk]]
+  set_input_delay {*}$spine -max [expr {400 + $extra}] $inputs
+  set_output_delay {*}$spine -max [expr {400 + $extra}] [all_outputs]
+  set_input_delay {*}$spine -max [expr {250 + $extra}] [get_ports {rst_n wake scan_en}]
+}
+
 # Fill with plain fillers, because decap cells placed after routing can break spacing to the wires
 set fill_cells {}
 foreach vt $vts { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+
+# Level's outline, macro places, pins and the settings that it sets apart from these
+set level_settings $root/flow/levels/$level.tcl
+source $level_settings
 
 # Options that only the present place-and-route tool takes
 set cts_tool_options {}

@@ -246,10 +246,6 @@ set west_layers {M4 M6}
 set pin_length 0.240
 set pin_width {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
 
-# Pin edges and bump file of the level
-set level_settings $root/flow/levels/$level.tcl
-source $level_settings
-
 # Power grid
 set strap_pitch 5.400
 set slice_strap_pitch 10.800
@@ -263,6 +259,30 @@ set pad_straps 4
 
 # Placement
 set signal_layers M2-M7
+
+# Regions that hold groups of the spine's cells during placement, none unless the level sets them: for each, a name,
+# a box in um, the cell name patterns that it holds and those that it leaves out
+set spine_regions {}
+proc make_spine_regions {} {
+  global spine_regions
+  set block [ord::get_db_block]
+  foreach {name box patterns left_out} $spine_regions {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+    set count 0
+    foreach inst [$block getInsts] {
+      set inst_name [$inst getName]
+      set held 0
+      foreach pattern $patterns { if {[string match $pattern $inst_name]} { set held 1 } }
+      foreach pattern $left_out { if {[string match $pattern $inst_name]} { set held 0 } }
+      if {!$held} continue
+      $region addInst $inst
+      incr count
+    }
+    puts "global place: region $name holds $count cells in $box"
+  }
+}
 set place_density 0.45
 set port_buffer BUFx4_ASAP7_75t_R
 set channel_port_buffer BUFx6f_ASAP7_75t_R
@@ -315,9 +335,11 @@ proc buffer_ports {} {
     set port_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set port_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     set channel [expr {$port_x < $spine_llx}]
+    # Count hold repair's delay cells as buffers, because a second delay cell at a descriptor port behind them cost
+    # the column top 100 ps of setup at its first global route
     set logic 0
     foreach term [$net getITerms] {
-      if {![regexp {^BUF} [[[$term getInst] getMaster] getName]]} { set logic 1 }
+      if {![regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} { set logic 1 }
     }
     if {!$logic && !$channel} continue
     set label [string map {[ _ ] {}} $name]
@@ -588,6 +610,10 @@ set recovery_margin 10
 # Fill with plain fillers, because decap cells placed after routing can break spacing to the wires
 set fill_cells {}
 foreach vt $vts { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+
+# Level's outline, macro places, pins and the settings that it sets apart from these
+set level_settings $root/flow/levels/$level.tcl
+source $level_settings
 
 # Options that only the present place-and-route tool takes
 set cts_tool_options {}
