@@ -135,6 +135,12 @@ def ports_of(pins, names):
     return found
 
 
+def last_setting(text, name):
+    """The number that the last plain set of a variable gives, since the level's file is sourced after the flow's."""
+    found = re.findall(r"^set\s+%s\s+([\d.]+)\s*$" % name, text, re.M)
+    return float(found[-1]) if found else None
+
+
 def on_grid(value, step):
     return abs(value / step - round(value / step)) < 1e-3
 
@@ -371,6 +377,8 @@ def main():
         except (OSError, ValueError) as error:
             check(False, "the level file %s is read (%s)" % (path, error))
     settings = "\n".join(read_text(path) for path in flow_files + level_files)
+    if level_files and flow_files and args.settings.index(level_files[0]) < args.settings.index(flow_files[-1]):
+        print("note: the level's file is read after the flow's settings, as the flow sources it, whatever the order given")
 
     # Read views
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -496,11 +504,11 @@ def main():
             spine_left = slices["u_slice0"]["x"] + slice_width
             spine_right = slices["u_slice2"]["x"]
             print("spine from %.2f to %.2f um" % (spine_left, spine_right))
-            stated = re.search(r"^set\s+spine_width\s+([\d.]+)", settings, re.M)
+            stated = last_setting(settings, "spine_width")
             check(abs(spine_right - spine_left - SPINE_WIDTH_UM) < 1e-3 and stated is not None
-                  and abs(float(stated.group(1)) - SPINE_WIDTH_UM) < 1e-3,
+                  and abs(stated - SPINE_WIDTH_UM) < 1e-3,
                   "spine is %.3f um wide, and the settings' %s um, against %.1f um"
-                  % (spine_right - spine_left, stated.group(1) if stated else "none", SPINE_WIDTH_UM))
+                  % (spine_right - spine_left, stated, SPINE_WIDTH_UM))
             check(abs(slices["u_slice1"]["x"] + slice_width - spine_left) < 1e-6 and abs(slices["u_slice3"]["x"] - spine_right) < 1e-6,
                   "the upper slices stand on the spine's edges too")
 
@@ -584,8 +592,7 @@ def main():
     # Check the spare cells, which the flow places at global route, after the last repair that moves cells
     bound = args.spare_distance
     if bound is None and flow_files:
-        stated = re.search(r"^set\s+spare_distance\s+([\d.]+)", settings, re.M)
-        bound = float(stated.group(1)) if stated else None
+        bound = last_setting(settings, "spare_distance")
     if args.stage == "final":
         check_spares(design, sizes, classes, bound, check)
     else:

@@ -172,6 +172,8 @@ def main():
                              limits="signoff/no_such_level.limits.toml"),
             lambda: top_case("upper slices 5.4 um higher", {"fail": ["channel between u_slice0 and u_slice1"]}, upper_y=5.4),
             lambda: top_case("a spine one site wider", {"fail": ["spine is 64.854 um wide"]}, right_x=0.054),
+            lambda: top_case("a level file that narrows the spine in its settings", {"fail": ["the settings' 48.0 um"]},
+                             level_text=column_top + "\nset spine_width 48.000\n"),
             lambda: top_case("upper slices one row off the 2.160 um grid", {"fail": ["u_slice1 origin 2.160 192.510"]}, upper_y=0.27),
             lambda: top_case("right slices off the site grid", {"fail": ["u_slice2 origin 178.227 2.160"]}, right_x=0.027),
             lambda: top_case("eg0_valid on the south edge", {"fail": ["eg0_valid: 1 pins on the north edge"]},
