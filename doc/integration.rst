@@ -425,9 +425,134 @@ The slice trial shows how little room a term has at the root clock gate against 
 
 Because no buffer can be added, a fix lengthens the path it sits on by its spare's own delay and wire, and a long new net can break the slew limit or an antenna rule. Read the stage's timing, its antenna report (``reports/spare_eco_antenna.rpt``) and the sign-off's slack, electrical and routing checks before you take a fix.
 
+Column derivative
+-----------------
+
+The column derivative is the same engine for a chip that places it in a column between the forwarding pipeline to the south and the egress fabric to the north. It is delivered as ``mre_col_top``, with four instances of its own hardened slice ``mre_col_slice``. Both keep the module names of the released engine (``mre_top`` and ``mre_slice``), so their netlists, ports and registers are those of :doc:`interface`, and only the outlines, the pin edges and the figures below differ. ``make PRODUCT=column handoff`` builds their views into ``build/mre_col_top/handoff/`` and ``build/mre_col_slice/handoff/``, with the file names of the table in Hand-off views, and ``make PRODUCT=column handoff-readback`` reads them back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``mre_col_top``
+   * - outline
+     - 291.600 x 378.000 um (110,224.8 um\ :sup:`2`), width over height 0.771
+   * - south edge, facing the forwarding pipeline
+     - ``clk``, ``rst_n``, ``in_valid``, ``in_desc``, ``in_ready``, 260 pins under the spine from 114.4 to 177.2 um, on M5 and M7 by turns, 0.242 um apart
+   * - north edge, facing the egress fabric
+     - ``eg0_*`` then ``eg1_*``, 516 pins over the same stretch, on M5 and M7 by turns, 0.122 um apart
+   * - west edge, at the channel between the slice rows
+     - ``reg_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, 161 pins from 185.96 to 192.04 um, on M4 and M6 by turns
+   * - slice
+     - ``mre_col_slice``, 111.240 x 183.600 um, at 2.160 / 2.160 and 2.160 / 192.240 um (R0) and 178.200 / 2.160 and 178.200 / 192.240 um (MY)
+   * - sensor
+     - ``u_sensor`` at the spine's centre, 133.920 / 177.120 um
+
+The port budgets, the slice budgets, the bump model and the IR shares are those of the released engine. The spine takes at most 137.9 ps of ``rst_n`` and 190.8 ps of ``wake`` of the slice's 250 ps, within the bound of 225 ps (``make PRODUCT=column slice-pin-share``, run r35). The flat run across both levels gives, over the four slice copies (run r35):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Direction
+     - Setup, func SS (ps)
+     - Hold, func FF (ps)
+     - Setup, shift SS (ps)
+     - Hold, shift FF (ps)
+   * - ingress (``in_valid``, ``in_desc``)
+     - into the slice
+     - +100.9
+     - +48.3
+     - +9267.9
+     - +48.3
+   * - credits (``out_credit``)
+     - into the slice
+     - +123.6
+     - +104.1
+     - +9290.6
+     - +104.1
+   * - credits (``in_credit``)
+     - out of the slice
+     - +164.1
+     - +78.9
+     - +9331.1
+     - +78.9
+   * - egress (``out_valid``, ``out_desc``)
+     - out of the slice
+     - +69.7
+     - +11.2
+     - +9236.7
+     - +11.2
+   * - configuration (``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``)
+     - into the slice
+     - +80.6
+     - +66.8
+     - +9247.6
+     - +66.8
+   * - configuration (``cfg_ack``, ``cfg_rdata``)
+     - out of the slice
+     - +16.6
+     - +98.5
+     - +9183.6
+     - +98.5
+   * - wake
+     - into the slice
+     - +136.0
+     - +190.4
+     - +9303.0
+     - +190.4
+   * - busy
+     - out of the slice
+     - +229.0
+     - +102.4
+     - +9396.0
+     - +102.4
+   * - reset (``rst_n``)
+     - into the slice
+     - +132.2
+     - +65.9
+     - +9299.2
+     - +65.9
+   * - scan (``scan_en``, ``scan_in``)
+     - into the slice
+     - no path
+     - no path
+     - +5256.7
+     - +99.8
+   * - scan (``scan_out``)
+     - out of the slice
+     - no path
+     - no path
+     - +5431.2
+     - +97.3
+
+The tightest functional boundary groups are the slices' egress outputs in hold at FF (+11.2 ps) and their configuration outputs (``cfg_ack``, ``cfg_rdata``) in setup at SS (+16.6 ps). The egress outputs have +69.7 ps of setup, against +14.5 ps in the released engine, because the column slice's threshold recovery keeps 40 ps on its port paths. The worst path of the flat run is inside a slice (+10.5 ps at SS), and hold is +10.6 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drop
+     - Share
+     - VDD
+     - VSS
+   * - ``mre_col_slice``, fed at the top's M7 crossings
+     - 0.7%
+     - 0.20% (1.29 mV)
+     - 0.21% (1.32 mV)
+   * - ``mre_col_top``
+     - 1.8%
+     - 0.64% (4.06 mV)
+     - 0.61% (3.84 mV)
+   * - sensor supply pins, at the top
+     - 1%
+     - 0.48% (3.01 mV)
+     - 0.51% (3.20 mV)
+
+The derivative's idle standard-cell power is 1.495 mW against the bound of 1.465 mW, and 1.488 mW without the spares against 1.409 mW, so both bounds are open (run r35, README section Status). Its spine's clock tree spans a 378 um spine and draws more than the released spine's. The ECO trials are not repeated for the derivative. Its spares and ECO stage are those of the released engine, and ``make PRODUCT=column eco-reach-check`` shows the stage stopping at a gate beyond its spares' reach.
+
 State of sign-off
 -----------------
 
-Both levels are signed off in release 1.5. One ``make signoff`` of commit ``64bb8f2`` from a clean checkout beside the project's folder (run r33) gave SIGNOFF PASS for ``mre_slice`` and ``mre_top`` at 833 ps, the lock check included, and every own check passed in the same run: flat timing, the spine's share of the slices' gate inputs, the clock insertion, scan shift, the four-state reset check, the drop at the sensor's pins, the idle ratio and release 1.1's idle power bounds, the spine's power and hold buffers, the spares' power, the SLVT share, the floorplan and spares of both levels, the spine's equivalence against release 1.4, the ECO stage's reach check, the egress share test and the hand-off read-back. ``signoff/pending`` is empty. The release bars, applied to r33's build one level at a time, gave SIGNOFF PASS for ``mre_slice`` (29 passed) and ``mre_top`` (30 passed), the record check included, and both ECO trials, built by ``make eco-trials`` on that build, were signed off whole (``mre_slice_eco`` and ``mre_top_eco``, SIGNOFF PASS).
+All four levels are signed off in release 1.6. One ``make signoff`` of commit ``613ce17`` from a clean checkout beside the project's folder (run r35) gave SIGNOFF PASS for ``mre_slice``, ``mre_top``, ``mre_col_slice`` and ``mre_col_top`` at 833 ps, the lock check included. For the released engine every own check passed in the same run, with release 1.5's figures: flat timing, the spine's share of the slices' gate inputs, the clock insertion, scan shift, the four-state reset check, the drop at the sensor's pins, the idle ratio and release 1.1's idle power bounds, the spine's power and hold buffers, the spares' power, the SLVT share, the floorplan and spares of both levels, the spine's equivalence against release 1.4, the ECO stage's reach check, the egress share test and the hand-off read-back. For the column derivative the same checks passed except its idle power bounds, which stand in ``signoff/pending``. The release bars on that build gave SIGNOFF PASS for ``mre_slice`` (29 passed) and ``mre_top`` (30 passed), the record check included. The release bars of ``mre_col_slice`` and ``mre_col_top`` were started on the same build after the engine's, one at a time, and had not finished when this release landed, so they are not recorded here.
 
 Timing, power and drop that involve the SRAMs rest on their typical-only views, which are derated by 10% either way, and are estimates. The sensor's timing and current are those of the project's views, so the figures above hold only as long as the analog team's views agree with them.

@@ -3,6 +3,23 @@ Moundbuilder-MRE releases
 
 Each release of the engine is named by its own commit, so a clone without tags finds it, and nothing in the build depends on a tag. Its figures come from one clean ``make signoff`` recorded in runs/, and the run's commit is the one that this ``make signoff`` built. The README gives the current release's figures beside the previous one's. The releases are listed here with the newest first, and ``runs/runs.rst``, section Releases, lists the same commits.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit ``@REL@``. It adds the column derivative of the engine, ``mre_col_slice`` and ``mre_col_top``, the same RTL, testbenches and sign-off constraints hardened for a column between the forwarding pipeline to the south and the egress fabric to the north, and keeps the released levels ``mre_slice`` and ``mre_top`` as they were. Its figures come from run r35 (``runs/r35-release-1-6.rst``), one ``make signoff`` of commit ``613ce17`` from a clean clone beside the project's folder, with an empty build folder and 12 threads. The run built all four levels from their sources, signed each off whole with its figures recorded, slice before top and one at a time, ran every own check of both products and the RTL's shared checks, and built both products' hand-off views with their read-back. It ended with ``SIGN-OFF DONE: every step passed or is listed in signoff/pending`` after 9,409 s. All four levels gave ``SIGNOFF PASS``. The release bars were applied to that build afterwards, one level at a time, each in a folder of its own: ``mre_slice`` gave SIGNOFF PASS with 29 passed and ``mre_top`` with 30 passed, the record check included in each. The release bars of ``mre_col_slice`` and ``mre_col_top`` were started on the same build after the engine's, one at a time, and had not finished when this release landed, so they are not recorded here. The commits after ``613ce17`` change documents, run records, ``runs/signoff.csv``, which the run wrote, and the column's layout picture.
+
+The released levels rebuild byte for byte as in release 1.5 and give r33's sign-off figures and own checks to the last digit. The column derivative meets every target but its two idle power bounds: its engine draws 1.495 mW idle against 1.465 mW and 1.488 mW without the spares against 1.409 mW, because its spine's clock tree spans a 378 um spine and its recovery keeps the port paths whole. Run r36 records three attempts, and the best that keeps every other target meets the first bound and misses the second by 20 uW. That change came after the run and is not in this release.
+
+Changes from release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``make PRODUCT=column`` builds and checks the derivative with the same stage scripts. Each level's outline, SRAM places, pin edges and the settings it sets apart stand in ``flow/levels/``, and every check and make target takes the level pair that the product names.
+* The column slice is 111.240 x 183.600 um with its SRAMs in two groups along the pin edge and its pins in the column's data-flow order (review rows X4 and D1). Its recovery keeps 40 ps on its port paths.
+* The column top is 291.600 x 378.000 um with the ingress on the south edge, both egress ports on the north edge and the register core held below the sensor's keep-out (row D3). Its repair bounds the slices' gate inputs 90 ps under the share bound and repairs its core outputs with 95 ps of extra output delay, its recovery keeps the descriptor paths into the slices, and its spares are spread to 27 um (run r34).
+* Shared scripts changed without changing the released layouts: the port buffering counts hold repair's delay cells as buffers, the westmost VSS bump pads get straps of their own when the pad grid needs them, and a level may hold groups of spine cells in placement regions.
+* ``scripts/check_floorplan.py`` holds the column to its aspect, die area, spine width, pin plan and origin grids, and ``make ci`` takes the derivative slice through global placement with its equivalence check, its hand-off, the derivative top's synthesis and placement, and both levels' early sign-offs and floorplan checks.
+* No stage was added on ``wake`` or the descriptor, and the RTL is release 1.5's (review rows X1 to X4 and D1 to D4 of :doc:`design_review`).
+
 Release 1.5
 -----------
 

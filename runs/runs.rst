@@ -596,6 +596,86 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
      - 0
      - 3,597
+   * - r34-column-first-layouts
+     - mre_col_slice
+     - 31b6e30
+     - whole sign-off, SIGNOFF PASS
+     - +14.9
+     - 0
+     - +13.8
+     - -
+     - 0
+     - 3,258
+   * - r34-column-first-layouts
+     - mre_col_top
+     - 4cc766d
+     - whole sign-off, slack 0.6 ps short
+     - -0.6
+     - -0.6
+     - +10.9
+     - -
+     - 0
+     - 3,889
+   * - r34-column-first-layouts
+     - mre_col_top
+     - 596a4aa
+     - whole sign-off, all but the record passed; flat run and wake share missed
+     - +16.1
+     - 0
+     - +11.3
+     - -
+     - 0
+     - 3,847
+   * - r35-release-1-6
+     - mre_slice
+     - 613ce17
+     - clean make signoff at 833 ps, SIGNOFF PASS
+     - +15.1
+     - 0
+     - +13.1
+     - -
+     - 0
+     - 3,282
+   * - r35-release-1-6
+     - mre_top
+     - 613ce17
+     - clean make signoff at 833 ps, SIGNOFF PASS
+     - +14.2
+     - 0
+     - +11.6
+     - -
+     - 0
+     - 3,597
+   * - r35-release-1-6
+     - mre_col_slice
+     - 613ce17
+     - clean make signoff at 833 ps, SIGNOFF PASS
+     - +14.9
+     - 0
+     - +13.8
+     - -
+     - 0
+     - 3,258
+   * - r35-release-1-6
+     - mre_col_top
+     - 613ce17
+     - clean make signoff at 833 ps, SIGNOFF PASS
+     - +15.8
+     - 0
+     - +10.5
+     - -
+     - 0
+     - 3,835
+   * - r36-column-idle-attempts
+     - mre_col_top
+     - 613ce17 + attempt 2
+     - routed, sign-off slack check only
+     - +15.1
+     - 0
+     - +10.4
+     - -
+     - -
+     - -
 
 Releases
 --------

@@ -1,4 +1,41 @@
 name,figure,value
+mre_col_slice,bench_egress_copies_per_cycle,2
+mre_col_slice,bench_first_copy_cycles,12
+mre_col_slice,bench_idle_from_ns,45920.5
+mre_col_slice,bench_idle_to_ns,47588.5
+mre_col_slice,bench_load_from_ns,33926.7
+mre_col_slice,bench_load_to_ns,36428.7
+mre_col_slice,cell_area_um2,3257.58
+mre_col_slice,core_area_um2,19791.5
+mre_col_slice,die_area_um2,20423.7
+mre_col_slice,excepted_endpoints,0
+mre_col_slice,exceptions,2
+mre_col_slice,hold_slack_ns,0.01375
+mre_col_slice,period_ns,0.833
+mre_col_slice,power_mw,25.0989
+mre_col_slice,setup_slack_ns,0.014885
+mre_col_slice,synth_cells,13402
+mre_col_slice,timed_endpoints,22174
+mre_col_slice,wire_length_um,178259
+mre_col_top,bench_egress_copies_per_cycle,2
+mre_col_top,bench_first_copy_cycles,12
+mre_col_top,bench_idle_from_ns,45920.5
+mre_col_top,bench_idle_to_ns,47588.5
+mre_col_top,bench_load_from_ns,33926.7
+mre_col_top,bench_load_to_ns,36428.7
+mre_col_top,cell_area_um2,3834.64
+mre_col_top,core_area_um2,22680.9
+mre_col_top,die_area_um2,110225
+mre_col_top,excepted_endpoints,364
+mre_col_top,exceptions,22
+mre_col_top,hold_slack_ns,0.010541
+mre_col_top,max_delays_ns,0.833
+mre_col_top,period_ns,0.833
+mre_col_top,power_mw,103.669
+mre_col_top,setup_slack_ns,0.015755
+mre_col_top,synth_cells,13401
+mre_col_top,timed_endpoints,26750
+mre_col_top,wire_length_um,364345
 mre_slice,bench_egress_copies_per_cycle,2
 mre_slice,bench_first_copy_cycles,12
 mre_slice,bench_idle_from_ns,45920.5
