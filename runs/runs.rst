@@ -713,3 +713,7 @@ Each release is named by its own commit, so a clone without tags finds it. The r
      - e0cdff0
      - r33-release-1-5
      - 64bb8f2
+   * - 1.6
+     - e08804b
+     - r35-release-1-6
+     - 613ce17

@@ -4,7 +4,7 @@ Moundbuilder-MRE is the multicast IPsec replication engine of a carrier router c
 
 ![Routed top level: four slices left and right of the spine, the sensor at its center](doc/layout.png) ![Routed column derivative: the same engine 1.3 times as tall as wide, egress on the north edge](doc/layout_column.png)
 
-The current release is 1.6, commit `@REL@`. It adds the column derivative, the same engine hardened as `mre_col_slice` and `mre_col_top` for a column between the forwarding pipeline to the south and the egress fabric to the north, 1.3 times as tall as wide with its egress on the north edge (`doc/plan.rst`, section Column derivative). Its figures come from run r35 (`runs/r35-release-1-6.rst`), one clean `make signoff` of commit `613ce17` that built and signed off all four levels. Release 1.5 (commit `e0cdff0`, run r33) stands beside it, and earlier releases are in [doc/releases.rst](doc/releases.rst). SRAM timing, power and drop rest on typical-only views and are estimates.
+The current release is 1.6, commit `e08804b`. It adds the column derivative, the same engine hardened as `mre_col_slice` and `mre_col_top` for a column between the forwarding pipeline to the south and the egress fabric to the north, 1.3 times as tall as wide with its egress on the north edge (`doc/plan.rst`, section Column derivative). Its figures come from run r35 (`runs/r35-release-1-6.rst`), one clean `make signoff` of commit `613ce17` that built and signed off all four levels. Main after release 1.6 also holds the column top's recovery change of run r36's attempt 2, which no release run has signed off yet, and a shared placement procedure for the slice's node banks that rebuilds both products' slices byte for byte. Release 1.5 (commit `e0cdff0`, run r33) stands beside it, and earlier releases are in [doc/releases.rst](doc/releases.rst). SRAM timing, power and drop rest on typical-only views and are estimates.
 
 ```
 SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
