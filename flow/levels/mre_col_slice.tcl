@@ -16,16 +16,7 @@ proc place_srams {} {
   global x_step y_step node_rams template_rams window_ram group_ram
 
   # Place the node banks in two columns facing the walker, stacked in the south group
-  # A gap parts the stacked banks, because the lowest pin of the upper bank sits 48 nm above its edge and can't
-  # be reached with the lower bank's obstruction abutting it.
-  set bank_low [snap [expr {$core_lly + $macro_halo}] $y_step]
-  set bank_high [expr {$bank_low + $short + $bank_gap}]
-  set bank_west $core_llx
-  set bank_east [snap [expr {$bank_west + $sram_width + $walker_channel}] $x_step]
-  place_macro -macro_name [lindex $node_rams 0] -location [list $bank_west $bank_low] -orientation MY
-  place_macro -macro_name [lindex $node_rams 1] -location [list $bank_west $bank_high] -orientation MY
-  place_macro -macro_name [lindex $node_rams 2] -location [list $bank_east $bank_low] -orientation R0
-  place_macro -macro_name [lindex $node_rams 3] -location [list $bank_east $bank_high] -orientation R0
+  set bank_east [place_node_banks [snap [expr {$core_lly + $macro_halo}] $y_step]]
 
   # Place the window table back to back with the east banks and the group table above it, both facing the ingress logic
   set lookup_west [expr {$bank_east + $sram_width}]

@@ -52,6 +52,22 @@ proc snap {value step} { expr {round($value / $step) * $step} }
 set x_step 0.432
 set y_step 2.160
 
+# Place the four node banks in two columns from the core's west edge, facing the walker between them, the lower pair
+# at the given height, and return the east column's edge
+# A gap parts the stacked banks, because the lowest pin of the upper bank sits 48 nm above its edge and can't be
+# reached with the lower bank's obstruction abutting it.
+proc place_node_banks {bank_low} {
+  global core_llx short sram_width bank_gap walker_channel x_step node_rams
+  set bank_high [expr {$bank_low + $short + $bank_gap}]
+  set bank_west $core_llx
+  set bank_east [snap [expr {$bank_west + $sram_width + $walker_channel}] $x_step]
+  place_macro -macro_name [lindex $node_rams 0] -location [list $bank_west $bank_low] -orientation MY
+  place_macro -macro_name [lindex $node_rams 1] -location [list $bank_west $bank_high] -orientation MY
+  place_macro -macro_name [lindex $node_rams 2] -location [list $bank_east $bank_low] -orientation R0
+  place_macro -macro_name [lindex $node_rams 3] -location [list $bank_east $bank_high] -orientation R0
+  return $bank_east
+}
+
 # Place the SRAMs as the level lays them out
 place_srams
 
