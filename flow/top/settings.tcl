@@ -607,6 +607,7 @@ set eco_hold_margin 12
 # Threshold recovery on the routed top, with the paths that need more kept out of it
 set recovery_margin 10
 set recovery_slice_pins {rst_n wake}
+set recovery_core_ports_tightened 0
 
 # Fill with plain fillers, because decap cells placed after routing can break spacing to the wires
 set fill_cells {}
