@@ -553,6 +553,6 @@ The derivative's idle standard-cell power is 1.495 mW against the bound of 1.465
 State of sign-off
 -----------------
 
-All four levels are signed off in release 1.6. One ``make signoff`` of commit ``613ce17`` from a clean checkout beside the project's folder (run r35) gave SIGNOFF PASS for ``mre_slice``, ``mre_top``, ``mre_col_slice`` and ``mre_col_top`` at 833 ps, the lock check included. For the released engine every own check passed in the same run, with release 1.5's figures: flat timing, the spine's share of the slices' gate inputs, the clock insertion, scan shift, the four-state reset check, the drop at the sensor's pins, the idle ratio and release 1.1's idle power bounds, the spine's power and hold buffers, the spares' power, the SLVT share, the floorplan and spares of both levels, the spine's equivalence against release 1.4, the ECO stage's reach check, the egress share test and the hand-off read-back. For the column derivative the same checks passed except its idle power bounds, which stand in ``signoff/pending``. The release bars on that build gave SIGNOFF PASS for ``mre_slice`` (29 passed) and ``mre_top`` (30 passed), the record check included. The release bars of the column levels followed on the same build, one at a time: ``mre_col_slice`` gave SIGNOFF PASS with 29 passed, the record check included. Those of ``mre_col_top`` had not finished when this was written.
+All four levels are signed off in release 1.6. One ``make signoff`` of commit ``613ce17`` from a clean checkout beside the project's folder (run r35) gave SIGNOFF PASS for ``mre_slice``, ``mre_top``, ``mre_col_slice`` and ``mre_col_top`` at 833 ps, the lock check included. For the released engine every own check passed in the same run, with release 1.5's figures: flat timing, the spine's share of the slices' gate inputs, the clock insertion, scan shift, the four-state reset check, the drop at the sensor's pins, the idle ratio and release 1.1's idle power bounds, the spine's power and hold buffers, the spares' power, the SLVT share, the floorplan and spares of both levels, the spine's equivalence against release 1.4, the ECO stage's reach check, the egress share test and the hand-off read-back. For the column derivative the same checks passed except its idle power bounds, which stand in ``signoff/pending``. The release bars on that build gave SIGNOFF PASS for ``mre_slice`` (29 passed) and ``mre_top`` (30 passed), the record check included. The release bars of the column levels followed on the same build, one at a time: ``mre_col_slice`` gave SIGNOFF PASS with 29 passed and ``mre_col_top`` with 30 passed, the record check included in each.
 
 Timing, power and drop that involve the SRAMs rest on their typical-only views, which are derated by 10% either way, and are estimates. The sensor's timing and current are those of the project's views, so the figures above hold only as long as the analog team's views agree with them.

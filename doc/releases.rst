@@ -6,7 +6,7 @@ Each release of the engine is named by its own commit, so a clone without tags f
 Release 1.6
 -----------
 
-Release 1.6 is commit ``e08804b``. It adds the column derivative of the engine, ``mre_col_slice`` and ``mre_col_top``, the same RTL, testbenches and sign-off constraints hardened for a column between the forwarding pipeline to the south and the egress fabric to the north, and keeps the released levels ``mre_slice`` and ``mre_top`` as they were. Its figures come from run r35 (``runs/r35-release-1-6.rst``), one ``make signoff`` of commit ``613ce17`` from a clean clone beside the project's folder, with an empty build folder and 12 threads. The run built all four levels from their sources, signed each off whole with its figures recorded, slice before top and one at a time, ran every own check of both products and the RTL's shared checks, and built both products' hand-off views with their read-back. It ended with ``SIGN-OFF DONE: every step passed or is listed in signoff/pending`` after 9,409 s. All four levels gave ``SIGNOFF PASS``. The release bars were applied to that build afterwards, one level at a time, each in a folder of its own: ``mre_slice`` gave SIGNOFF PASS with 29 passed and ``mre_top`` with 30 passed, the record check included in each. The release bars of the column levels followed on the same build, one at a time: ``mre_col_slice`` gave SIGNOFF PASS with 29 passed, the record check included. Those of ``mre_col_top`` had not finished when this was written. The commits after ``613ce17`` change documents, run records, ``runs/signoff.csv``, which the run wrote, and the column's layout picture.
+Release 1.6 is commit ``e08804b``. It adds the column derivative of the engine, ``mre_col_slice`` and ``mre_col_top``, the same RTL, testbenches and sign-off constraints hardened for a column between the forwarding pipeline to the south and the egress fabric to the north, and keeps the released levels ``mre_slice`` and ``mre_top`` as they were. Its figures come from run r35 (``runs/r35-release-1-6.rst``), one ``make signoff`` of commit ``613ce17`` from a clean clone beside the project's folder, with an empty build folder and 12 threads. The run built all four levels from their sources, signed each off whole with its figures recorded, slice before top and one at a time, ran every own check of both products and the RTL's shared checks, and built both products' hand-off views with their read-back. It ended with ``SIGN-OFF DONE: every step passed or is listed in signoff/pending`` after 9,409 s. All four levels gave ``SIGNOFF PASS``. The release bars were applied to that build afterwards, one level at a time, each in a folder of its own: ``mre_slice`` gave SIGNOFF PASS with 29 passed and ``mre_top`` with 30 passed, the record check included in each. The release bars of the column levels followed on the same build, one at a time: ``mre_col_slice`` gave SIGNOFF PASS with 29 passed and ``mre_col_top`` with 30 passed, the record check included in each. The commits after ``613ce17`` change documents, run records, ``runs/signoff.csv``, which the run wrote, and the column's layout picture.
 
 The released levels rebuild byte for byte as in release 1.5 and give r33's sign-off figures and own checks to the last digit. The column derivative meets every target but its two idle power bounds: its engine draws 1.495 mW idle against 1.465 mW and 1.488 mW without the spares against 1.409 mW, because its spine's clock tree spans a 378 um spine and its recovery keeps the port paths whole. Run r36 records three attempts, and the best that keeps every other target meets the first bound and misses the second by 20 uW. That change came after the run and is not in this release.
 

@@ -87,6 +87,6 @@ The flat run across both column levels passed in both modes at SS and FF, with +
 Release bars
 ------------
 
-The release bars were applied to this build afterwards, one level at a time, each in a folder of its own (``signoff run signoff/NAME.toml --release``): ``mre_slice`` gave SIGNOFF PASS with 29 passed and ``mre_top`` with 30 passed, the record check included in each. The release bars of the column levels followed on the same build, one at a time: ``mre_col_slice`` gave SIGNOFF PASS with 29 passed, the record check included. Those of ``mre_col_top`` had not finished when this was written.
+The release bars were applied to this build afterwards, one level at a time, each in a folder of its own (``signoff run signoff/NAME.toml --release``): ``mre_slice`` gave SIGNOFF PASS with 29 passed and ``mre_top`` with 30 passed, the record check included in each. The release bars of the column levels followed on the same build, one at a time: ``mre_col_slice`` gave SIGNOFF PASS with 29 passed and ``mre_col_top`` with 30 passed, the record check included in each.
 
 The column top's layout picture is ``runs/r35_col_top_final.png``, and ``doc/layout_column.png`` is the same layout at a smaller size.

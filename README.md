@@ -13,7 +13,7 @@ SIGNOFF PASS mre_col_slice: 28 passed; not applicable: frozen, antenna, rebuilt,
 SIGNOFF PASS mre_col_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 ```
 
-**All four levels are signed off at 833 ps**, the lock check included. Every own check of `make signoff` passes for the released engine, which reproduces release 1.5's layouts byte for byte and its figures to the last digit. For the column derivative every own check passes except its two idle power bounds, which stand in `signoff/pending` (Status below). The release bars on r35's build gave SIGNOFF PASS for `mre_slice` (29 passed) and `mre_top` (30 passed), the record check included. Those of `mre_col_slice` gave SIGNOFF PASS (29 passed), and those of `mre_col_top` had not finished when this was written.
+**All four levels are signed off at 833 ps**, the lock check included. Every own check of `make signoff` passes for the released engine, which reproduces release 1.5's layouts byte for byte and its figures to the last digit. For the column derivative every own check passes except its two idle power bounds, which stand in `signoff/pending` (Status below). The release bars on r35's build gave SIGNOFF PASS for `mre_slice` (29 passed) and `mre_top` (30 passed), the record check included. Those of the column levels gave SIGNOFF PASS for `mre_col_slice` (29 passed) and `mre_col_top` (30 passed), the record check included.
 
 The released engine, release 1.5 against this run:
 
