@@ -87,6 +87,7 @@ module mre_slice
   logic                         speculate;
   logic [NODE_ADDR_WIDTH-1:0]   head_next;
   logic                         probe_valid;
+  logic [INDEX_WIDTH-1:0]       probe_index;
   logic [HANDLE_WIDTH-1:0]      probe_handle;
   logic [LENGTH_WIDTH-1:0]      probe_length;
   logic                         list_valid;
@@ -107,6 +108,7 @@ module mre_slice
   logic                         receiver_last;
   logic                         receiver_drain;
   logic                         receiver_hold;
+  logic [INDEX_WIDTH-1:0]       receiver_group;
   logic [3:0]                   rewriter_reserved;
 
   logic                         count_accepted;
@@ -187,6 +189,7 @@ module mre_slice
     .speculate          (speculate),
     .head_next          (head_next),
     .probe_valid        (probe_valid),
+    .probe_index        (probe_index),
     .probe_handle       (probe_handle),
     .probe_length       (probe_length),
     .list_valid         (list_valid),
@@ -221,6 +224,7 @@ module mre_slice
     .list_hold            (list_hold),
     .pending_count        (pending_count),
     .probe_valid          (probe_valid),
+    .probe_index          (probe_index),
     .probe_handle         (probe_handle),
     .probe_length         (probe_length),
     .group_rdata          (group_rdata),
@@ -249,6 +253,7 @@ module mre_slice
     .quota                (quota),
     .drain_set            (drain_set),
     .hold_set             (hold_set),
+    .hold_index           (cfg_group_index),
     .hold_group           (hold_group),
     .hold_pending         (hold_pending),
     .walker_drain         (walker_drain),
@@ -261,6 +266,7 @@ module mre_slice
     .receiver_last        (receiver_last),
     .receiver_drain       (receiver_drain),
     .receiver_hold        (receiver_hold),
+    .receiver_group       (receiver_group),
     .lists_active         (lists_active),
     .busy                 (walker_busy)
   );
@@ -276,12 +282,14 @@ module mre_slice
     .receiver_last   (receiver_last),
     .receiver_drain  (receiver_drain),
     .receiver_hold   (receiver_hold),
+    .receiver_group  (receiver_group),
     .template_rdata  (template_rdata),
     .out_valid       (out_valid),
     .out_desc        (out_desc),
     .out_credit      (out_credit),
     .drain_set       (drain_set),
     .hold_set        (hold_set),
+    .hold_index      (cfg_group_index),
     .rewriter_drain  (rewriter_drain),
     .rewriter_hold   (rewriter_hold),
     .reserved        (rewriter_reserved),

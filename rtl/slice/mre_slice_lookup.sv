@@ -46,6 +46,7 @@ module mre_slice_lookup
   input  logic                         speculate,
   input  logic [NODE_ADDR_WIDTH-1:0]   head_next,
   output logic                         probe_valid,
+  output logic [INDEX_WIDTH-1:0]       probe_index,
   output logic [HANDLE_WIDTH-1:0]      probe_handle,
   output logic [LENGTH_WIDTH-1:0]      probe_length,
   output logic                         list_valid,
@@ -70,7 +71,6 @@ module mre_slice_lookup
 
   // Probe stage, group and window read in flight
   logic                      probe_bypass;
-  logic [INDEX_WIDTH-1:0]    probe_index;
   logic [SLOT_WIDTH-1:0]     probe_slot;
   logic [SEQ_WIDTH-1:0]      probe_sequence;
 
@@ -252,7 +252,7 @@ module mre_slice_lookup
       list_length <= check_length;
       list_started <= check_speculative;
       list_drain <= drain_set;
-      list_hold <= hold_set;
+      list_hold <= hold_set && check_index == cfg_group_index;
       if (check_speculative) begin
         list_pointer <= head_next;
         list_count <= check_count - 12'd2;

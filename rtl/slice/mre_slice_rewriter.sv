@@ -15,6 +15,7 @@ module mre_slice_rewriter
   input  logic                      receiver_last,
   input  logic                      receiver_drain,
   input  logic                      receiver_hold,
+  input  logic [INDEX_WIDTH-1:0]    receiver_group,
   input  logic [TEMPLATE_WIDTH-1:0] template_rdata,
 
   // Slice output
@@ -24,6 +25,7 @@ module mre_slice_rewriter
 
   input  logic                      drain_set,
   input  logic                      hold_set,
+  input  logic [INDEX_WIDTH-1:0]    hold_index,
   output logic                      rewriter_drain,
   output logic                      rewriter_hold,
   output logic [3:0]                reserved,
@@ -42,12 +44,14 @@ module mre_slice_rewriter
   logic                      template_last;
   logic                      template_drain;
   logic                      template_hold;
+  logic [INDEX_WIDTH-1:0]    template_group;
 
   // Output queue
   logic [COPY_WIDTH-1:0]     queue_copy [OUTPUT_DEPTH];
   logic [OUTPUT_DEPTH-1:0]   queue_valid;
   logic [OUTPUT_DEPTH-1:0]   queue_drain;
   logic [OUTPUT_DEPTH-1:0]   queue_hold;
+  logic [INDEX_WIDTH-1:0]    queue_group [OUTPUT_DEPTH];
   logic [POINTER_BITS-1:0]   queue_read;
   logic [POINTER_BITS-1:0]   queue_write;
   logic [3:0]                queue_count;
@@ -77,9 +81,10 @@ module mre_slice_rewriter
       template_handle <= receiver_handle;
       template_length <= receiver_length;
       template_last <= receiver_last;
+      template_group <= receiver_group;
     end
     template_drain <= receiver_drain || drain_set;
-    template_hold <= receiver_hold || hold_set;
+    template_hold <= receiver_hold || (hold_set && receiver_group == hold_index);
   end
 
   // Build the copy
@@ -122,10 +127,11 @@ module mre_slice_rewriter
     end
   end
 
-  // Queue copies that find no credit
+  // Queue copies that find no credit, each with its group for the marks of a group write
   always_ff @(posedge clk) begin
     if (push) begin
       queue_copy[queue_write] <= copy;
+      queue_group[queue_write] <= template_group;
     end
   end
 
@@ -142,13 +148,13 @@ module mre_slice_rewriter
         if (push && queue_write == POINTER_BITS'(i)) begin
           queue_valid[i] <= 1'b1;
           queue_drain[i] <= template_drain || drain_set;
-          queue_hold[i] <= template_hold || hold_set;
+          queue_hold[i] <= template_hold || (hold_set && template_group == hold_index);
         end else begin
           if (pop && queue_read == POINTER_BITS'(i)) begin
             queue_valid[i] <= 1'b0;
           end
           queue_drain[i] <= queue_drain[i] || drain_set;
-          queue_hold[i] <= queue_hold[i] || hold_set;
+          queue_hold[i] <= queue_hold[i] || (hold_set && queue_group[i] == hold_index);
         end
       end
       if (push) begin

@@ -21,6 +21,7 @@ module mre_slice_walker
 
   // Speculative head read
   input  logic                         probe_valid,
+  input  logic [INDEX_WIDTH-1:0]       probe_index,
   input  logic [HANDLE_WIDTH-1:0]      probe_handle,
   input  logic [LENGTH_WIDTH-1:0]      probe_length,
   input  logic [GROUP_ENTRY_WIDTH-1:0] group_rdata,
@@ -57,6 +58,7 @@ module mre_slice_walker
   // Drain and group hold
   input  logic                         drain_set,
   input  logic                         hold_set,
+  input  logic [INDEX_WIDTH-1:0]       hold_index,
   input  logic [INDEX_WIDTH-1:0]       hold_group,
   input  logic                         hold_pending,
   output logic                         walker_drain,
@@ -71,6 +73,7 @@ module mre_slice_walker
   output logic                         receiver_last,
   output logic                         receiver_drain,
   output logic                         receiver_hold,
+  output logic [INDEX_WIDTH-1:0]       receiver_group,
 
   output logic [ORDER_BITS-1:0]        lists_active,
   output logic                         busy
@@ -123,6 +126,7 @@ module mre_slice_walker
   logic [LENGTH_WIDTH-1:0]    node_length;
   logic                       node_drain;
   logic                       node_hold;
+  logic [INDEX_WIDTH-1:0]     node_group;
   logic [NODE_WIDTH-1:0]      node_word;
 
   // Receiver 1 waiting for the template port
@@ -135,6 +139,7 @@ module mre_slice_walker
   logic                       second_last;
   logic                       second_drain;
   logic                       second_hold;
+  logic [INDEX_WIDTH-1:0]     second_group;
 
   // Template read in flight
   logic                       read_valid;
@@ -145,6 +150,7 @@ module mre_slice_walker
   logic                       read_last;
   logic                       read_drain;
   logic                       read_hold;
+  logic [INDEX_WIDTH-1:0]     read_group;
 
   logic                       from_pending;
   logic                       source_valid;
@@ -215,7 +221,9 @@ module mre_slice_walker
     end
   end
 
-  // Hold a list that saw a rewritten group entry until the older lists end
+  // Hold a list that saw a rewritten group entry until the older lists of its group end
+  // A group write marks only what belongs to its group: contexts and queued lists by their index, and receivers in
+  // flight by the group they carry. A second group write waits until no mark is left, so every mark is of hold_group.
   assign source_held = hold_pending && source_index == hold_group && !source_hold;
 
   // Find a free context
@@ -259,13 +267,13 @@ module mre_slice_walker
         if (pending_push && pending_write == 2'(i)) begin
           pending_valid[i] <= 1'b1;
           pending_drain[i] <= list_drain || drain_set;
-          pending_hold[i] <= list_hold || hold_set;
+          pending_hold[i] <= list_hold || (hold_set && list_index == hold_index);
         end else begin
           if (pending_pop && pending_read == 2'(i)) begin
             pending_valid[i] <= 1'b0;
           end
           pending_drain[i] <= pending_drain[i] || drain_set;
-          pending_hold[i] <= pending_hold[i] || hold_set;
+          pending_hold[i] <= pending_hold[i] || (hold_set && pending_index[i] == hold_index);
         end
       end
       if (pending_push) begin
@@ -312,8 +320,10 @@ module mre_slice_walker
   assign throttle_ok = reserved + 5'd2 <= 5'(OUTPUT_DEPTH);
 
   // Receiver 1 of the node in flight takes the template port next, so no read may start now
+  // A register access to a template waits for the port to be free and takes it for one cycle. A node read in that
+  // cycle returns in the next one, so only the cycles before the grant stop the walk.
   assign port_taken = node_valid && node_two;
-  assign traffic_blocked = cfg_node_request || cfg_template_request;
+  assign traffic_blocked = cfg_node_request || (cfg_template_request && !cfg_template_grant);
 
   // Select the list to read
   // A node's next pointer is written into its context when the node returns. A read in the following
@@ -440,13 +450,13 @@ module mre_slice_walker
         if (allocate && free_context == CONTEXT_BITS'(i)) begin
           context_valid[i] <= 1'b1;
           context_drain[i] <= source_drain || drain_set;
-          context_hold[i] <= source_hold || hold_set;
+          context_hold[i] <= source_hold || (hold_set && source_index == hold_index);
         end else begin
           if (retire && current == CONTEXT_BITS'(i)) begin
             context_valid[i] <= 1'b0;
           end
           context_drain[i] <= context_drain[i] || drain_set;
-          context_hold[i] <= context_hold[i] || hold_set;
+          context_hold[i] <= context_hold[i] || (hold_set && context_group[i] == hold_index);
         end
       end
     end
@@ -509,7 +519,8 @@ module mre_slice_walker
       node_handle <= probe_handle;
       node_length <= probe_length;
       node_drain <= drain_set;
-      node_hold <= hold_set;
+      node_hold <= hold_set && probe_index == hold_index;
+      node_group <= probe_index;
     end else if (walk) begin
       node_context <= current;
       node_bank <= bank;
@@ -518,10 +529,11 @@ module mre_slice_walker
       node_handle <= context_handle[current];
       node_length <= context_length[current];
       node_drain <= context_drain[current] || drain_set;
-      node_hold <= context_hold[current] || hold_set;
+      node_hold <= context_hold[current] || (hold_set && context_group[current] == hold_index);
+      node_group <= context_group[current];
     end else begin
       node_drain <= node_drain || drain_set;
-      node_hold <= node_hold || hold_set;
+      node_hold <= node_hold || (hold_set && node_group == hold_index);
     end
   end
 
@@ -562,7 +574,8 @@ module mre_slice_walker
       second_length <= node_length;
       second_last <= node_last;
       second_drain <= node_drain || drain_set;
-      second_hold <= node_hold || hold_set;
+      second_hold <= node_hold || (hold_set && node_group == hold_index);
+      second_group <= node_group;
     end
   end
 
@@ -585,7 +598,8 @@ module mre_slice_walker
       read_length <= second_length;
       read_last <= second_last;
       read_drain <= second_drain || drain_set;
-      read_hold <= second_hold || hold_set;
+      read_hold <= second_hold || (hold_set && second_group == hold_index);
+      read_group <= second_group;
     end else if (node_valid) begin
       read_speculative <= node_speculative;
       read_tag <= node_word[NODE_RX0_TAG_LSB +: TAG_WIDTH];
@@ -593,10 +607,11 @@ module mre_slice_walker
       read_length <= node_length;
       read_last <= node_last && !node_two;
       read_drain <= node_drain || drain_set;
-      read_hold <= node_hold || hold_set;
+      read_hold <= node_hold || (hold_set && node_group == hold_index);
+      read_group <= node_group;
     end else begin
       read_drain <= read_drain || drain_set;
-      read_hold <= read_hold || hold_set;
+      read_hold <= read_hold || (hold_set && read_group == hold_index);
     end
   end
 
@@ -608,6 +623,7 @@ module mre_slice_walker
   assign receiver_last = read_last;
   assign receiver_drain = read_drain;
   assign receiver_hold = read_hold;
+  assign receiver_group = read_group;
 
   // Report marked lists
   assign walker_drain = |(context_valid & context_drain) || |(pending_valid & pending_drain)

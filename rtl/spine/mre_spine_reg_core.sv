@@ -50,6 +50,9 @@ module mre_spine_reg_core
   logic [1:0]                cmd_slice;
   logic                      slice_access;
   logic                      spine_access;
+  logic                      group_write;
+  logic                      probing;
+  logic                      hold_seen;
   logic                      busy_q;
   logic                      done_q;
   logic [3:0]                wake_q;
@@ -85,6 +88,7 @@ module mre_spine_reg_core
   assign cmd_slice = cmd_addr[15:14];
   assign slice_access = cmd_addr[13:12] != 2'b11;
   assign spine_access = cmd_addr[15:12] == 4'h3;
+  assign group_write = cmd_write && cmd_addr[13:8] == 6'b010100;
   assign spine_write = state == TAKEN && !slice_access && spine_access && cmd_write;
   assign write_ingress_count = spine_write && cmd_addr == SPINE_INGRESS_COUNT;
   assign write_egress_count = spine_write && cmd_addr == SPINE_EGRESS_COUNT;
@@ -106,6 +110,11 @@ module mre_spine_reg_core
     end
   end
 
+  // A group-entry write is taken only once its slice has no group hold pending: the slice's STATUS is read first,
+  // again while bit 2 shows a hold, and the write is dropped unseen if the request falls meanwhile (a register-port
+  // reset). Only this core issues group writes, so no hold can start between that read and the write.
+  assign hold_seen = cfg_rdata[cmd_slice][2];
+
   // Access sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,6 +123,7 @@ module mre_spine_reg_core
       done_q <= 1'b0;
       wake_q <= 4'd0;
       cfg_req_q <= 4'd0;
+      probing <= 1'b0;
     end else begin
       cfg_req_q <= 4'd0;
       case (state)
@@ -126,6 +136,7 @@ module mre_spine_reg_core
         TAKEN: begin
           if (slice_access) begin
             wake_q[cmd_slice] <= 1'b1;
+            probing <= group_write;
             state <= WAKE;
           end else begin
             done_q <= 1'b1;
@@ -141,9 +152,21 @@ module mre_spine_reg_core
         end
         WAIT_ACK: begin
           if (cfg_ack[cmd_slice]) begin
-            wake_q <= 4'd0;
-            done_q <= 1'b1;
-            state <= DONE;
+            if (!probing) begin
+              wake_q <= 4'd0;
+              done_q <= 1'b1;
+              state <= DONE;
+            end else if (!hold_seen) begin
+              probing <= 1'b0;
+              state <= ISSUE;
+            end else if (!request_seen) begin
+              wake_q <= 4'd0;
+              busy_q <= 1'b0;
+              probing <= 1'b0;
+              state <= IDLE;
+            end else begin
+              state <= ISSUE;
+            end
           end
         end
         DONE: begin
@@ -249,8 +272,8 @@ module mre_spine_reg_core
   assign rdata = cmd_rdata;
   assign cfg_wake = wake_q;
   assign cfg_req = cfg_req_q;
-  assign cfg_write = cmd_write;
-  assign cfg_addr = cmd_addr[CFG_ADDR_WIDTH-1:0];
+  assign cfg_write = cmd_write && !probing;
+  assign cfg_addr = probing ? SLICE_STATUS : cmd_addr[CFG_ADDR_WIDTH-1:0];
   assign cfg_wdata = cmd_wdata;
 
 endmodule

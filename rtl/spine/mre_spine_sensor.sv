@@ -110,7 +110,9 @@ module mre_spine_sensor (
     end
   end
 
-  assign in_progress = start_level || active;
+  // A conversion stays in progress until its reading is valid: reading_valid rises one clk edge after the sensor side
+  // goes idle, at the edge at which active_q falls.
+  assign in_progress = start_level || active || active_q;
 
   // Copy the start level for the sensor side, never at an edge where sns_clk falls
   // The sensor side then reads a stable value, so simulation and the cells agree.
