@@ -188,7 +188,7 @@ Copy order
 ~~~~~~~~~~
 
 * The copies of one descriptor leave in list order, on either port.
-* Copies that descriptors of one group send to one place of the group's list (one node and receiver) leave in the order in which the descriptors were accepted. Across a change of the group entry, every copy of a descriptor that saw the old entry leaves before any copy of a descriptor that saw the new one. A receiver that appears once in each list therefore gets its copies in acceptance order. A list that visits a receiver more than once (a count larger than the list) keeps only the order at each place.
+* Copies that descriptors of one group send to one place of the group's list (one node and receiver) leave in the order in which the descriptors were accepted. Across a change of the group entry, every copy of a descriptor that saw the old entry leaves before any copy of a descriptor that saw the new one. A receiver that appears once in each list therefore gets its copies in acceptance order. A list that visits a receiver more than once (a count larger than the list) keeps the order only among the k-th copies that descriptors send to each place.
 * Copies of one slice leave in the order in which that slice built them. A copy of a slice is not loaded into one egress port while an older copy of the same slice still waits at the other.
 * While one egress port is stalled and takes no more copies, the other port takes the slices that have copies waiting for it in turn. It takes a second copy of one slice only after a copy of each other slice that has one waiting. A slice whose older copy waits at the stalled port has none waiting for the other port.
 * Otherwise, copies of different slices, and of different groups in one slice, may leave in any order.
@@ -196,7 +196,7 @@ Copy order
 Performance
 ~~~~~~~~~~~
 
-* A slice starts at most one descriptor every two cycles and builds at most one copy a cycle. The engine sustains two copies a cycle at egress while at least two slices have copies to send and both ports are ready.
+* A slice starts at most one descriptor every two cycles and builds at most one copy a cycle. The engine takes one descriptor a cycle while no slice is sent more than one descriptor in any two cycles and every slice has a free list context. The engine sustains two copies a cycle at egress while at least two slices have copies to send and both ports are ready.
 * The first copy of a descriptor accepted into an idle engine is transferred at most 14 cycles after the edge at which it was accepted (E0 in the Moundbuilder-MRE plan, section Slice pipeline), when the egress port is ready. At the 1.2 GHz grade's 833 ps the bound is 11.7 ns, and the latency run gave 12 cycles (10.0 ns) in run r27.
 * A slice with no work stops its clock and keeps its state, so the length of an idle time changes nothing that follows it. Two runs that differ only in how many cycles the engine stays idle, with no descriptor, copy or register access in progress, send every later copy the same number of cycles after its descriptor is accepted.
 * Each slice holds ``ACTIVE_LISTS`` (6) list contexts. A descriptor that has passed its window check waits while all contexts are busy. The walker works on two lists at a time, in the order in which they were admitted, and a list that has read ``QUOTA`` nodes while another list waits goes to the back of that order. A list whose next node has not yet been read by an older list of its group gives up its turn. A node takes two cycles of the template port. With every context holding a list and the egress ready, a waiting descriptor takes a context within 2 x ``ACTIVE_LISTS`` x ``QUOTA`` x ceil(r / (2 x ``QUOTA``)) + 32 cycles, where r is the number of receivers that the shortest active list has left.
@@ -319,11 +319,11 @@ The tables are SRAMs with no reset: software writes every entry that traffic wil
    * - ``0x2000``
      - STATUS
      - R
-     - bit 0 busy (the access that reads STATUS is not counted), bit 1 drain pending, bit 2 group hold pending, bits 6:4 lists active
+     - bit 0 busy (the access that reads STATUS is not counted), bit 1 drain pending, bit 2 group hold pending (1 from a group entry's commit until the lists that its descriptors wait for have sent their last copy), bits 6:4 lists active
    * - ``0x2001``
      - DRAIN
      - R/W
-     - a write marks every list that has passed its window check. Bit 0 reads 1 until each marked list has sent its last copy to the spine
+     - a write marks every list that has passed its window check, those waiting for a context included. Bit 0 reads 1 until each marked list has sent its last copy to the spine
    * - ``0x2002``
      - QUOTA
      - R/W
@@ -353,7 +353,7 @@ The tables are SRAMs with no reset: software writes every entry that traffic wil
      - R
      - bits 2:0 ``ACTIVE_LISTS``
 
-Counters are 32 bits, wrap, reset to 0, and take the written value.
+Counters are 32 bits, wrap, reset to 0, and take the written value. An event in the cycle in which a counter is written is not counted.
 
 .. list-table:: Spine registers
    :header-rows: 1
@@ -387,6 +387,8 @@ Counters are 32 bits, wrap, reset to 0, and take the written value.
      - R/W
      - copies transferred on both egress ports
 
+Bits that a register's row does not name read 0 and ignore writes. ALARM_CLEAR reads 0.
+
 Reading valid goes to 0 when a conversion is requested and to 1 when it ends. Alarm now is the synchronised alarm level, and alarm seen is set in every cycle in which alarm now is 1.
 
 Collisions
@@ -408,7 +410,7 @@ Collisions
    * - register read of a window entry and traffic of that slot
      - The read returns the SRAM word before or after a traffic update. An update that is still in the write slot is not seen.
    * - register access and traffic on one SRAM
-     - The access takes the SRAM within 8 cycles and stops traffic on that SRAM for one cycle. On the window table it can delay one descriptor's window read by two cycles.
+     - The access takes the SRAM within 8 cycles and stops traffic on that SRAM for one cycle. On the window table it can delay one descriptor's window read by two cycles. A first copy that meets such an access can leave up to 3 cycles later than from an idle engine.
    * - staging register and a second master
      - There is one staging register a slice. Interleaving the words of two entries of one slice gives mixed entries.
    * - conversion request while a conversion is in progress
@@ -425,7 +427,7 @@ Resets
      - What it does
    * - ``rst_n``
      - 32 ``clk`` cycles, with ``clk`` running
-     - Clears the spine, the slices and the sensor interface. Descriptors and copies in flight are lost, and a window update that is not yet written is lost. Counters, QUOTA, DRAIN and the group hold return to their reset values, and the reading becomes invalid. Tables keep their contents. A register request that waits or that the core has not finished waits until the core is out of reset, and is then performed in full.
+     - Clears the spine, the slices and the sensor interface. Descriptors and copies in flight are lost, and a window update that is not yet written is lost. Counters, QUOTA, DRAIN and the group hold return to their reset values, and the reading becomes invalid. Tables and the staging register keep their contents. A register request that waits or that the core has not finished waits until the core is out of reset, and is then performed in full.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles, with ``reg_clk`` running
      - Clears the register front end and lowers ``reg_ack``. An access that the core had already taken is completed with the address and data that it took, and is not acknowledged. An access not yet taken is dropped. The master starts again with ``reg_req`` low. Traffic is not affected.
@@ -469,7 +471,7 @@ Test
 
 ``scan_in[8s+c]`` and ``scan_out[8s+c]`` are chain ``c`` of slice ``s``, for ``s`` from 0 to 3 and ``c`` from 0 to 7. ``scan_in[35:32]`` and ``scan_out[35:32]`` are the spine's chains on ``clk``, and ``scan_in[36]`` and ``scan_out[36]`` its chain on ``reg_clk``. In shift mode (``scan_en`` and ``test_mode`` at 1) each chain shifts at each rising edge of its clock, at up to 100 MHz, and ``sns_clk`` is ``clk``. In functional mode ``scan_out`` carries no meaning.
 
-With ``test_mode`` at 1 and ``scan_en`` at 0 (capture), the engine works as in functional mode except that ``sns_clk`` is ``clk``. The sensor interface then runs at the rate of ``clk``, a conversion takes five to seven ``clk`` periods, and the sensor's outputs are captured half a ``clk`` period after its edge. Change ``test_mode`` only while ``rst_n`` is low.
+With ``test_mode`` at 1 and ``scan_en`` at 0 (capture), the engine works as in functional mode except that ``sns_clk`` is ``clk``. The sensor interface then runs at the rate of ``clk``, a conversion takes five to seven ``clk`` periods, ``REQ`` meets the sensor's edge half a ``clk`` period after it leaves, and the sensor's outputs are captured half a ``clk`` period after its edge. Half a period must therefore cover the 2.5 ns in which ``DATA`` and ``DONE`` may change and the capture path behind them (0.7 to 0.9 ns in the flat runs r33 and r35), so run ``clk`` at the 100 MHz shift rate or slower in capture. At the core clock's 833 ps the sensor's pin timing is not met, and no mode's constraints time capture. Change ``test_mode`` only while ``rst_n`` is low.
 
 Slice ports (``mre_slice``)
 ---------------------------

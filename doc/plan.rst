@@ -190,7 +190,7 @@ The argument above needs two lists of one group to use the same list. When softw
 
 The specification's rule is the group-entry hold. Each started list keeps the index of its group. A descriptor that reads a group entry committed after older lists of its group started waits, before it takes a context, until those older lists have sent their last copy. While such a hold is pending, a second group-entry write waits, so a slice has at most one hold at a time. STATUS bit 2 shows the hold.
 
-Nodes and templates of a list in use are not protected in this way. DRAIN marks every list started so far and reads 1 until each marked list has sent its last copy to the spine. The safe way to change a list is in :doc:`integration`.
+Nodes and templates of a list in use are not protected in this way. DRAIN marks every list that has passed its window check and reads 1 until each marked list has sent its last copy to the spine. The safe way to change a list is in :doc:`integration`.
 
 Rewriter
 --------

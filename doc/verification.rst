@@ -140,7 +140,7 @@ Runs
      - Reset values, every table of slices 2 and 3 written and read back while slices 0 and 1 carry traffic, staging before and after a commit, staging shared between tables, the last entry of each table, reserved bits, unmapped addresses read and written (including aliases of mapped registers), every slice and spine register, counters written near their wrap, ``DRAIN`` and ``STATUS`` with a marked list and a later unmarked one, ``DRAIN`` read across the start of a held list (section DRAIN at a held list), ``DRAIN`` and busy with copies queued in a slice and with lists that wait for a context (section Queued copies and waiting lists), and accesses in the first cycle after a core reset and a register-port reset
      -
    * - ``sensor``
-     - Four conversions over the reading's bits with the time to reading valid, a second request during a conversion, the alarm (now, seen, clear, clear while high), a core reset during a conversion followed by a request in the first cycle after it, the reading invalid after a reset, and a conversion request raised during a core reset, which must be acknowledged after the release and complete. A core reset swept in steps of 2.5 ns over a conversion request, so that it meets ``REQ`` high: one request never starts two conversions, none starts after the release for a request acknowledged before the reset, and no conversion stays in progress. Four conversions in capture mode (``test_mode`` 1, ``scan_en`` 0, entered and left during a core reset), in which ``sns_clk`` is ``clk``, so the first ``SENSOR_STATUS`` read after the request must show the new reading valid. The sensor model answers in 0.2 ns there, because the engine captures its outputs half a ``clk`` period after its edge
+     - Four conversions over the reading's bits with the time to reading valid, a second request during a conversion, the alarm (now, seen, clear, clear while high), a core reset during a conversion followed by a request in the first cycle after it, the reading invalid after a reset, and a conversion request raised during a core reset, which must be acknowledged after the release and complete. A core reset swept in steps of 2.5 ns over a conversion request, so that it meets ``REQ`` high: one request never starts two conversions, none starts after the release for a request acknowledged before the reset, and no conversion stays in progress. Four conversions in capture mode (``test_mode`` 1, ``scan_en`` 0, entered and left during a core reset), in which ``sns_clk`` is ``clk``, so the first ``SENSOR_STATUS`` read after the request must show the new reading valid. The sensor model answers in 0.2 ns there, so this case shows the logic of capture mode and not its timing (the interface specification, section Test)
      - R5, C4, C8
    * - ``resets``
      - Four core resets of 32 cycles in mid-traffic, each with a descriptor and a register read in the first cycle after it and checks of counters and ``QUOTA``. A register-port reset of 8 ``reg_clk`` cycles at each of the first 20 cycles of a node commit and of a group write (before ``reg_ack``, with it high, and after the handshake), with address and data dropped during the reset. The written entry must hold the old or the new value, the entry at the dropped address must not change, and an access follows in the first cycle after the release. A core reset at each of 16 cycles of a group write, which must then complete. Both resets together with traffic and a write in flight
