@@ -322,7 +322,7 @@ Changing a group's list
 A group entry can be changed under traffic. Nodes and templates cannot, so you change a list in this order:
 
 1. Write the new list into nodes (and templates) that no list in use reads.
-2. Commit the new group entry with one write. Descriptors accepted after ``reg_ack`` use it, and the slice holds each of them until the group's older lists have finished, so the copies for each receiver stay in order. A second group-entry write to the same slice is acknowledged only after that hold has ended.
+2. Commit the new group entry with one write. Descriptors accepted after ``reg_ack`` use it, and the slice holds each of them until the group's older lists have finished, so the copies for each receiver stay in order. A second group-entry write to the same slice is taken and acknowledged only after that hold has ended, and a reset of the register port before then drops it.
 3. Write DRAIN, and read it until bit 0 is 0. All lists that started before the write have then sent their last copy.
 4. Only then rewrite or reuse the old nodes and templates.
 

@@ -188,7 +188,7 @@ Group-entry hold and DRAIN
 
 The argument above needs two lists of one group to use the same list. When software commits a new group entry while the group has traffic, a later descriptor would otherwise start on the new list while an earlier one is still on the old list. With a 500-node list that has receiver R last, and a new list that has R first, the later descriptor's copy for R would leave hundreds of cycles before the earlier one's.
 
-The specification's rule is the group-entry hold. Each started list keeps the index of its group. A descriptor that reads a group entry committed after older lists of its group started waits, before it takes a context, until those older lists have sent their last copy. While such a hold is pending, a second group-entry write waits, so a slice has at most one hold at a time. STATUS bit 2 shows the hold.
+The specification's rule is the group-entry hold. Each started list keeps the index of its group. A descriptor that reads a group entry committed after older lists of its group started waits, before it takes a context, until those older lists have sent their last copy. The commit marks only those lists: the contexts and queued lists of the group by their index, and their receivers in flight by the group index that each carries through the walker and the rewriter's queue. Lists of other groups run on. While such a hold is pending, a second group-entry write waits, so a slice has at most one hold at a time. STATUS bit 2 shows the hold.
 
 Nodes and templates of a list in use are not protected in this way. DRAIN marks every list that has passed its window check and reads 1 until each marked list has sent its last copy to the spine. The safe way to change a list is in :doc:`integration`.
 
@@ -440,6 +440,8 @@ Register port crossing
 The register port front end runs on ``reg_clk`` and the access is made on ``clk``. Three levels cross: the request level into ``clk``, and the done level and the core-busy level back into ``reg_clk``, each through a two-stage synchroniser. The direction, address and write data cross as qualified data, held in registers that have no reset. These registers load only when the front end is idle and sees the core idle, and they stay unchanged until the core has finished.
 
 The specification's rule is that these registers have no reset, because a reset of the register port alone can come in the middle of a write. If it cleared the address while the core was still using it, the core would write the data to an unrelated entry. The core instead completes the access it took with the address and data it took, and the front end waits for the core-busy level to fall before it loads the next access. Read data crosses the same way, held stable by the done level.
+
+The core takes a group-entry write only while its slice has no group hold pending. It first reads the slice's STATUS, again while bit 2 is 1, and issues the write once bit 2 reads 0. Only the core issues group writes, so no hold can start between that read and the write. Until then the access is not taken: if the request level falls, because the register port was reset, the core drops the write, lowers its busy level and performs nothing.
 
 Floorplan
 ---------
