@@ -27,6 +27,8 @@ Files
      - egress share testbench, which drives ``mre_top`` through its ports (see Egress share testbench)
    * - ``tb/egress_rate_tb.sv``
      - egress rate testbench (see Egress rate testbench)
+   * - ``tb/collision_tb.sv``
+     - collision testbench, which drives ``mre_top`` through its ports (see Collision testbench)
    * - ``tb/scan_port_tb.sv``
      - scan port testbench, which drives random scan inputs with ``scan_en`` and ``test_mode`` low and then high, and checks that every scan output reads 0, as the RTL's chains are empty and the slice chains' ports are gated with ``scan_en``. It failed with the output gate turned into an OR, and it runs in the top's sign-off, where no other bench raises ``scan_en``
 
@@ -328,6 +330,32 @@ Egress rate testbench
 ``tb/egress_rate_tb.sv`` checks that the merge keeps both ports busy while the number of loaded slices keeps changing. Slices 0 and 1 get lists of 2,000 receivers, and slice 2 gets a one-receiver descriptor every ``+spacing`` cycles, 250 in all, so that it has a copy now and then and none in between. Both ports stay ready. Over the stream, less 20 edges at each end, every edge must carry two copies, neither long list may end, and the rate must be at least 1.99 copies an edge. Slice 2 must have sent all but at most 20 of its copies by the end of the stream. The run prints ``FIGURE egress_copies_per_edge`` and the number of edges with fewer than two transfers.
 
 ``tests/cases/egress_share.sh`` runs it on the RTL with spacings of 2, 3, 4 and 6 cycles, and the sign-off of ``mre_top`` runs the same four in its coverage and mutants checks (the second ``[[extra_bench]]`` entry). Built in a scratch folder outside the repository, it gave 2.000 copies an edge on release 1.3's patched RTL at each of these spacings, with no edge short of two copies. On the RTL of the rule's first form (run r23g in ``runs/r23-egress-share-eco.rst``) it gave 2.000 at spacing 2, but 1.832, 1.750 and 1.833 copies an edge at spacings 3, 4 and 6, and failed at those three.
+
+Collision testbench
+~~~~~~~~~~~~~~~~~~~
+
+``tb/collision_tb.sv`` drives four cases from *Moundbuilder-MRE interface*, sections Collisions, Resets and Spine registers, each with its own ``+test``. It programs its lists, templates and windows through the register port, predicts every copy (tag, next hop, ``last``, count and the order within a group across an entry change) and fails on any other copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Checks
+   * - ``group_hold``
+     - A list of 2,000 receivers runs in one slice, both ports ready. 100 to 300 cycles later the entry of a group with no list in the slice is committed, as a new 6-receiver list and as its unchanged value, and a descriptor of that group follows within 20 cycles of ``reg_ack``, then 40 descriptors over all four slices. Then a second write, to another unused group. Then a write of the running list's own group.
+     - The unheld descriptor's first copy leaves within 16 cycles of its acceptance, beside the long list. The 40 descriptors see no stall at the ingress and each sends a first copy within the context wait of section Performance plus one turn of each list. The second write's ``reg_ack`` comes within 40 ``reg_clk`` cycles. For the own group, STATUS bit 2 reads 1 while the old list runs and 0 after it, and the new descriptor's first copy leaves only after the old list's last
+   * - ``reset_group_write``
+     - Three lists of one group run, with both ports ready or stalled. A write of the group's entry is acknowledged, a second one waits for the hold, and 20 ``reg_clk`` cycles after its ``reg_req`` ``reg_rst_n`` is low for 8 ``reg_clk`` cycles. A read of CONFIG of another slice is raised in the first ``reg_clk`` cycle after the reset.
+     - The read is acknowledged within 40 ``reg_clk`` cycles, and once the old lists have ended the group entry reads the first write's value, never the cut write's
+   * - ``sensor_status``
+     - Conversions requested through SENSOR_CONTROL, with SENSOR_STATUS read at random spacings and once each aimed at the end of the conversion.
+     - No read after a request shows bits 13:12 as 00. A read shows 10 while converting and 01 after, and SENSOR_CONTROL bit 0 agrees with bit 13
+   * - ``template_access``
+     - One slice sends one copy a cycle from two lists of 2,000 receivers, both ports ready, while template words are read, templates that no list uses are committed and nodes are read, one at a time.
+     - No access leaves more than one cycle without a copy of the slice, no window without an access leaves any, and read data equals what was written
+
+Each run fails on the RTL of release 1.6 (commit ``e08804b``) and passes on the current RTL, in Verilator over seeds 1 to 20 and in the project's simulator with seed 1. The checks were also seen to fail on six faults put into copies of the bench outside the repository: a wrong next hop, ``last`` flag, copy order, sensor reading, SENSOR_CONTROL bit 0 and template read data in the expected values. The 16-cycle bound of ``group_hold`` holds without contention from other slices, so the 40 descriptors are sent after the first copy or 20 cycles after the acceptance. The read aimed at the end of a conversion is timed from the first six conversions of the run. The sign-off of every level runs the four runs in its coverage and mutants checks (an ``[[extra_bench]]`` entry), and at a release, where extra benches do not count, only the design's own bench does.
 
 Figures
 ~~~~~~~

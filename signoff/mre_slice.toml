@@ -41,6 +41,29 @@ files = ["tb/unit/slice_tb.sv"]
 plusargs = ["+seed=7", "+seed=2"]
 timescale = "1ns/1ps"
 
+# Collisions at the top's ports, with the rest of the top around the slice: the group write's marks and the copy
+# cycles of a template access are the slice's own logic
+[[extra_bench]]
+top = "collision_tb"
+files = ["rtl/lib/mre_clock_mux.sv",
+         "rtl/lib/mre_reset_sync.sv",
+         "rtl/lib/mre_sync.sv",
+         "rtl/spine/mre_spine_reset.sv",
+         "rtl/spine/mre_spine_ingress.sv",
+         "rtl/spine/mre_spine_return.sv",
+         "rtl/spine/mre_spine_egress_port.sv",
+         "rtl/spine/mre_spine_egress.sv",
+         "rtl/spine/mre_spine_reg_front.sv",
+         "rtl/spine/mre_spine_reg_core.sv",
+         "rtl/spine/mre_spine_sensor.sv",
+         "rtl/mre_top.sv",
+         "views/tsensor_stim_pkg.sv",
+         "views/tsensor.sv",
+         "tb/collision_tb.sv"]
+plusargs = ["+test=group_hold +seed=1 +period_ns=0.833", "+test=reset_group_write +seed=2 +period_ns=0.833",
+            "+test=sensor_status +seed=3 +period_ns=0.833", "+test=template_access +seed=4 +period_ns=0.833"]
+timescale = "1ns/1ps"
+
 # Slice port budgets, derived in the plan, section Floorplan
 # Reset, wake and scan enable feed the root clock gate and come from spine registers beside the slice.
 [[timing.port]]

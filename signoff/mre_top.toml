@@ -74,6 +74,15 @@ files = ["tb/egress_rate_tb.sv"]
 plusargs = ["+spacing=2 +period_ns=0.833", "+spacing=3 +period_ns=0.833", "+spacing=4 +period_ns=0.833", "+spacing=6 +period_ns=0.833"]
 timescale = "1ns/1ps"
 
+# Collisions at the top's ports: a group write beside another group's list, a register-port reset that meets a group
+# write waiting for a hold, SENSOR_STATUS at the end of a conversion, and the copy cycles that a template access takes
+[[extra_bench]]
+top = "collision_tb"
+files = ["tb/collision_tb.sv"]
+plusargs = ["+test=group_hold +seed=1 +period_ns=0.833", "+test=reset_group_write +seed=2 +period_ns=0.833",
+            "+test=sensor_status +seed=3 +period_ns=0.833", "+test=template_access +seed=4 +period_ns=0.833"]
+timescale = "1ns/1ps"
+
 # Soak run of the locked testbench with one more seed: with the fair egress rule the soak runs of the design's own bench
 # no longer reach a template access while a second node is in flight (the survivor at mre_slice_walker.sv:533), and this
 # one does
