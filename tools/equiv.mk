@@ -79,8 +79,10 @@ EQUIV_SPINE_SOURCES_mre_spine_reg_core := lib/mre_sync.sv spine/mre_spine_reg_co
 # Modules whose function differs from release 1.4
 # A module listed here is not proved, and each must name the testbenches that hold its new function in
 # EQUIV_SPINE_BENCHES_<module>. Any spine source or rtl/mre_top.sv that differs from release 1.4 and is not
-# proved must be listed. None differs so far.
-EQUIV_SPINE_CHANGED :=
+# proved must be listed.
+EQUIV_SPINE_CHANGED := mre_spine_reg_core mre_spine_sensor
+EQUIV_SPINE_BENCHES_mre_spine_reg_core := tb/collision_tb.sv (reset_group_write, group_hold) and tb/mre_tb.sv (registers, resets)
+EQUIV_SPINE_BENCHES_mre_spine_sensor := tb/collision_tb.sv (sensor_status) and tb/mre_tb.sv (sensor)
 EQUIV_SPINE_PROVED := $(filter-out $(EQUIV_SPINE_CHANGED),$(EQUIV_SPINE_MODULES))
 
 .PHONY: equiv-spine equiv-spine-changed
