@@ -467,7 +467,7 @@ Equivalence of the spine
 
 Each netlist of the slice is proved equal to its RTL by the equivalence checker (``tools/README.rst``, section Equivalence). The spine's RTL is held to release 1.4 as well, so that a change made for power does not change what the spine does. ``make equiv-spine`` takes five spine modules (``mre_spine_return``, ``mre_spine_egress_port``, ``mre_spine_egress``, ``mre_spine_ingress`` and ``mre_spine_reg_core``), synthesizes each alone from ``rtl/`` and proves it equal, register by register and with ``scan_en`` at 0, to the same module at release 1.4's commit ``c5dfc9d``. The reference is built from that commit's files in git, so a clean clone has it, and the check fails when the commit or one of its files is missing. ``make signoff`` runs it as the step ``equiv-spine``.
 
-A module whose function is meant to change from release 1.4 is listed in ``tools/equiv.mk`` with the testbenches that hold its new function, and is then reported and not proved. A listed module without a testbench fails the check. The other spine sources and ``rtl/mre_top.sv`` are not proved, so they must match release 1.4 exactly unless they are listed. No module is listed.
+A module whose function is meant to change from release 1.4 is listed in ``tools/equiv.mk`` with the testbenches that hold its new function, and is then reported and not proved. A listed module without a testbench fails the check. The other spine sources and ``rtl/mre_top.sv`` are not proved, so they must match release 1.4 exactly unless they are listed. Two modules are listed: ``mre_spine_reg_core``, which takes a group-entry write only while its slice shows no group hold, held by the ``reset_group_write`` and ``group_hold`` runs of the collision testbench and by ``registers`` and ``resets`` of ``mre_tb``, and ``mre_spine_sensor``, whose conversion stays in progress until the reading is valid, held by ``sensor_status`` and by ``sensor``. With them listed, ``make equiv-spine`` proved the other four modules equivalent.
 
 .. list-table::
    :header-rows: 1

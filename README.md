@@ -79,7 +79,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, 
 | `make slice-pin-share` | The spine's share of `rst_n` and `wake` at each slice, held within 225 ps of the slice's 250 ps budget. |
 | `make workload-window` | Finds the full-load window of the power workload by its own events, for `make idle-power`. |
 | `make power-causes` | Threshold, path class, stage and clock tree tables of a build's power (`runs/r28-power-causes.rst`). |
-| `make equiv-spine` | Proves the spine's modules equal to release 1.4's. |
+| `make equiv-spine` | Proves the spine's modules equal to release 1.4's, but for the register core and the sensor controller, which are listed as changed with the testbenches that hold them. |
 | `make egress-power-model` | The toggle model of the egress data path (`runs/r25-egress-power-bound.rst`). |
 
 Make `build/` a link to a folder outside the checkout to keep results across a clean clone. A stage is redone only when the content of its inputs changes.
