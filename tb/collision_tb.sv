@@ -21,6 +21,11 @@ module collision_tb;
   // and a short list's three.
   localparam int SHORT_LIST_LIMIT = 2 * ACTIVE_LISTS * QUOTA_RESET + 32 + 2 * QUOTA_RESET + 2 * 3 * 4 + 16;
 
+  // Copies of one slice that the spine can hold with both ports stalled. The slice sends only with one of its four
+  // output credits, which return as the spine loads copies into an egress port, and only one port may hold copies of
+  // the slice, in its two registers.
+  localparam int SPINE_COPIES = 4 + 2;
+
   // Table layout written by this bench
   localparam int TEMPLATES = 8;
   localparam int SPARE_TEMPLATE_BASE = 16;
@@ -452,6 +457,16 @@ module collision_tb;
 
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
+  endtask
+
+  // Make both ports ready at one edge
+  task automatic egress_pulse();
+    @(posedge clk);
+    ready_want[0] = 1'b1;
+    ready_want[1] = 1'b1;
+    @(posedge clk);
+    ready_want[0] = 1'b0;
+    ready_want[1] = 1'b0;
   endtask
 
   task automatic wait_accepted(input int id, input int limit);
@@ -1475,6 +1490,288 @@ module collision_tb;
                $sformatf("%0d cycles without a copy in the quiet windows", base_bubbles)};
   endtask
 
+  // Hold run helpers
+
+  // Draw a free table index with bit 3 set whose neighbour with bit 3 clear is free too
+  function automatic int paired_index(input int slice);
+    int index;
+    bit clash;
+    do begin
+      index = pick(0, 255) | 8;
+      clash = 1'b0;
+      for (int role = 0; role < ROLES; role++) begin
+        clash |= group_index[slice][role] == index || group_index[slice][role] == (index & ~8);
+      end
+    end while (clash);
+    return index;
+  endfunction
+
+  // Move a role to another table index with a fresh window
+  task automatic place_group(input int slice, input int role, input int index);
+    group_index[slice][role] = index;
+    sequence_next[slice][role] = 64'(pick(1, 1000));
+    write_window(slice, index, 128'd0);
+  endtask
+
+  function automatic int group_number(input int slice, input int role);
+    return int'(group_of(slice, group_index[slice][role]));
+  endfunction
+
+  task automatic read_status(input int slice, output logic [31:0] status);
+    reg_read(slice_address(slice, 14'h2000), status);
+  endtask
+
+  task automatic wait_complete(input int id, input int limit);
+    int waited;
+    waited = 0;
+    while (!complete(id) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // hold_unlisted_group
+
+  // The commit's cycle cannot be seen at the ports, so the stall's start is swept over the cycles after reg_req. A
+  // stall a few cycles ahead of the commit leaves the list's copies piling up in the slice while its walk goes on.
+  localparam int UNLISTED_TRIALS = 48;
+  localparam int STALL_SPAN = 24;
+
+  task automatic test_hold_unlisted_group();
+    int slice;
+    int listed;
+    int unlisted;
+    int long_id;
+    int lists;
+    int version;
+    int stall_at;
+    int left;
+    int left_min;
+    int ack_max;
+    logic [31:0] status;
+    slice = pick(0, 3);
+    program_slice(slice);
+
+    // Place the list's group and the committed group at indices that differ in bit 3 alone
+    listed = paired_index(slice);
+    unlisted = listed & ~8;
+    place_group(slice, ROLE_LONG, listed);
+    place_group(slice, ROLE_UNUSED, unlisted);
+    write_group(slice, ROLE_LONG, entry(ring_head(0), LONG_LIST, 1'b1));
+    write_group(slice, ROLE_UNUSED, entry(pick(0, 1023), pick(0, 2048), 1'b0));
+    $display("hold_unlisted_group: slice %0d, list of group %0d (index %h), commits of group %0d (index %h), no list",
+             slice, group_number(slice, ROLE_LONG), listed, group_number(slice, ROLE_UNUSED), unlisted);
+    set_ready(1'b1, 1'b1);
+    long_id = -1;
+    lists = 0;
+    left_min = LONG_LIST;
+    ack_max = 0;
+
+    for (int trial = 0; trial < UNLISTED_TRIALS; trial++) begin
+      // Start a list once the last one runs short
+      if (long_id < 0 || slice_copies_left(long_id) < 300) begin
+        if (long_id >= 0) begin
+          drain($sformatf("list %0d", lists), 8000);
+        end
+        long_id = send(slice, ROLE_LONG);
+        lists++;
+        wait_accepted(long_id, 100);
+        wait_first_copy(long_id, 100);
+      end
+      wait_cycles(pick(20, 40));
+
+      // Stall both ports some cycles after reg_req, and commit the unlisted group's entry
+      stall_at = trial % STALL_SPAN;
+      group_begin(slice, ROLE_UNUSED, entry(short_head(0), pick(1, 6), 1'(trial % 2)), version);
+      fork
+        begin
+          wait_cycles(stall_at);
+          ready_want[0] = 1'b0;
+          ready_want[1] = 1'b0;
+        end
+        begin
+          group_await(version);
+          reg_end();
+        end
+      join
+      ack_max = reg_waited > ack_max ? reg_waited : ack_max;
+
+      // The listed group's copies wait in the slice, and none of them belongs to the committed group
+      read_status(slice, status);
+      left = slice_copies_left(long_id);
+      left_min = left < left_min ? left : left_min;
+      if (trial % 8 == 0) begin
+        $display("  trial %0d: ports stalled %0d cycles after reg_req, STATUS %h, %0d copies of the list left", trial,
+                 stall_at, status, left);
+      end
+      if (status[2] !== 1'b0) begin
+        fail($sformatf("trial %0d: STATUS %h, bit 2 set after a commit of group %0d, which has no list (stall at %0d)",
+                       trial, status, group_number(slice, ROLE_UNUSED), stall_at));
+      end
+      if (left <= SPINE_COPIES) begin
+        fail($sformatf("trial %0d: only %0d copies of the list were left, so none had to wait in the slice", trial,
+                       left));
+      end
+      set_ready(1'b1, 1'b1);
+    end
+    drain("hold_unlisted_group", 8000);
+    read_status(slice, status);
+    if (status[2] !== 1'b0) begin
+      fail($sformatf("STATUS %h, bit 2 set with the engine idle", status));
+    end
+    summary = {$sformatf("hold_unlisted_group: %0d commits beside %0d lists, stalls 0 to %0d cycles after reg_req, ",
+                         UNLISTED_TRIALS, lists, STALL_SPAN - 1),
+               $sformatf("reg_ack within %0d reg_clk cycles, at least %0d copies left at each STATUS read", ack_max,
+                         left_min)};
+  endtask
+
+  // hold_queued_copies
+
+  localparam int QUEUED_ROUNDS = 8;
+
+  // Let a short list end its walk behind stalled ports, then commit its group's entry
+  task automatic queued_round(input int round, input int slice, inout int gap_min);
+    int count;
+    int old_id;
+    int new_id;
+    int gap;
+    logic [31:0] status;
+
+    // Start a list of a few more receivers than the spine holds
+    place_group(slice, ROLE_NEW, paired_index(slice));
+    count = pick(SPINE_COPIES + 1, SPINE_COPIES + 4);
+    set_ready(1'b0, 1'b0);
+    write_group(slice, ROLE_NEW, entry(ring_head(0), count, 1'b1));
+    old_id = send(slice, ROLE_NEW);
+    wait_accepted(old_id, 100);
+    wait_cycles(60);
+
+    // Commit while the list's last copies wait in the slice
+    write_group(slice, ROLE_NEW, entry(ring_head(0), pick(2, 6), 1'b1));
+    read_status(slice, status);
+    $display("queued round %0d: slice %0d, group %0d, list of %0d with ports stalled, STATUS %h after the commit", round,
+             slice, group_number(slice, ROLE_NEW), count, status);
+    if (status[2] !== 1'b1) begin
+      fail($sformatf("round %0d: STATUS %h, bit 2 clear after a commit of group %0d, whose list has %0d copies not transferred",
+                     round, status, group_number(slice, ROLE_NEW), count - received[old_id]));
+    end
+
+    // Send a descriptor that sees the new entry
+    new_id = send(slice, ROLE_NEW);
+    wait_accepted(new_id, 100);
+    wait_cycles(40);
+    read_status(slice, status);
+    if (status[2] !== 1'b1) begin
+      fail($sformatf("round %0d: STATUS %h, bit 2 clear with %0d copies of the old list not transferred and a new one waiting",
+                     round, status, count - received[old_id]));
+    end
+
+    // Open the ports
+    set_ready(1'b1, 1'b1);
+    wait_complete(old_id, 2000);
+    read_status(slice, status);
+    if (status[2] !== 1'b0) begin
+      fail($sformatf("round %0d: STATUS %h, bit 2 set after the old list's last copy", round, status));
+    end
+    drain($sformatf("round %0d", round), 3000);
+    gap = received[new_id] > 0 ? first_edge[new_id] - last_edge[old_id] : -1;
+    $display("  new descriptor's first copy %0d cycles after the old list's last", gap);
+    if (gap <= 0) begin
+      fail($sformatf("round %0d: the new descriptor's first copy left %0d cycles after the old list's last", round,
+                     gap));
+    end
+    gap_min = gap < gap_min ? gap : gap_min;
+  endtask
+
+  task automatic test_hold_queued_copies();
+    int gap_min;
+    gap_min = 1 << 30;
+    for (int s = 0; s < 4; s++) begin
+      program_slice(s);
+    end
+    for (int round = 0; round < QUEUED_ROUNDS; round++) begin
+      queued_round(round, round % 4, gap_min);
+    end
+    summary = $sformatf("hold_queued_copies: %0d rounds, first copy of a new descriptor at least %0d cycles after the old list",
+                        QUEUED_ROUNDS, gap_min);
+  endtask
+
+  // hold_last_receiver
+
+  localparam int LAST_RECEIVER_ROUNDS = 4;
+
+  // Commit while a list still has nodes to read, then let its copies out one at a time
+  task automatic last_receiver_round(input int round, input int slice, inout int reads);
+    int count;
+    int old_id;
+    int new_id;
+    int left;
+    int last_reads;
+    logic [31:0] status;
+    logic [31:0] after;
+
+    // Fill the slice behind stalled ports. An even count makes the last copy receiver 1 of the last node.
+    place_group(slice, ROLE_NEW, paired_index(slice));
+    count = 2 * pick(10, 16);
+    set_ready(1'b0, 1'b0);
+    write_group(slice, ROLE_NEW, entry(ring_head(0), count, 1'b1));
+    old_id = send(slice, ROLE_NEW);
+    wait_accepted(old_id, 100);
+    wait_cycles(60);
+
+    // Commit, and send a descriptor that sees the new entry
+    write_group(slice, ROLE_NEW, entry(ring_head(0), pick(2, 6), 1'b1));
+    new_id = send(slice, ROLE_NEW);
+    wait_accepted(new_id, 100);
+
+    // Release one copy at a time. With more copies left than the spine holds, the last one is still in the slice.
+    last_reads = 0;
+    left = count - received[old_id];
+    while (left > SPINE_COPIES) begin
+      read_status(slice, status);
+      reads++;
+      if (status[2] !== 1'b1) begin
+        fail($sformatf("round %0d: STATUS %h, bit 2 clear with %0d copies of the old list not transferred", round, status,
+                       left));
+      end
+      if (left == SPINE_COPIES + 1) begin
+        last_reads++;
+      end
+      egress_pulse();
+      wait_cycles(20);
+      left = count - received[old_id];
+    end
+    read_status(slice, after);
+    $display("last receiver round %0d: slice %0d, group %0d, list of %0d, STATUS %h with %0d copies left and %h with %0d",
+             round, slice, group_number(slice, ROLE_NEW), count, status, SPINE_COPIES + 1, after, left);
+    if (last_reads == 0) begin
+      fail($sformatf("round %0d: no STATUS read with exactly %0d copies of the old list left", round,
+                     SPINE_COPIES + 1));
+    end
+
+    // Open the ports
+    set_ready(1'b1, 1'b1);
+    wait_complete(old_id, 2000);
+    read_status(slice, status);
+    if (status[2] !== 1'b0) begin
+      fail($sformatf("round %0d: STATUS %h, bit 2 set after the old list's last copy", round, status));
+    end
+    drain($sformatf("round %0d", round), 3000);
+  endtask
+
+  task automatic test_hold_last_receiver();
+    int reads;
+    reads = 0;
+    for (int s = 0; s < 4; s++) begin
+      program_slice(s);
+    end
+    for (int round = 0; round < LAST_RECEIVER_ROUNDS; round++) begin
+      last_receiver_round(round, round, reads);
+    end
+    summary = $sformatf("hold_last_receiver: %0d rounds, %0d STATUS reads with the old list's last copy in the slice",
+                        LAST_RECEIVER_ROUNDS, reads);
+  endtask
+
   // End the run
 
   task automatic finish_run();
@@ -1537,6 +1834,9 @@ module collision_tb;
       "reset_group_write": test_reset_group_write();
       "sensor_status": test_sensor_status(96);
       "template_access": test_template_access();
+      "hold_unlisted_group": test_hold_unlisted_group();
+      "hold_queued_copies": test_hold_queued_copies();
+      "hold_last_receiver": test_hold_last_receiver();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
