@@ -334,7 +334,7 @@ Egress rate testbench
 Collision testbench
 ~~~~~~~~~~~~~~~~~~~
 
-``tb/collision_tb.sv`` drives four cases from *Moundbuilder-MRE interface*, sections Collisions, Resets and Spine registers, each with its own ``+test``. It programs its lists, templates and windows through the register port, predicts every copy (tag, next hop, ``last``, count and the order within a group across an entry change) and fails on any other copy.
+``tb/collision_tb.sv`` drives seven cases from *Moundbuilder-MRE interface*, sections Collisions, Resets and Spine registers, each with its own ``+test``. It programs its lists, templates and windows through the register port, predicts every copy (tag, next hop, ``last``, count and the order within a group across an entry change) and fails on any other copy.
 
 .. list-table::
    :header-rows: 1
@@ -354,8 +354,17 @@ Collision testbench
    * - ``template_access``
      - One slice sends one copy a cycle from two lists of 2,000 receivers, both ports ready, while template words are read, templates that no list uses are committed and nodes are read, one at a time.
      - No access leaves more than one cycle without a copy of the slice, no window without an access leaves any, and read data equals what was written
+   * - ``hold_unlisted_group``
+     - A list of 2,000 receivers of group A runs in one slice, and the entry of group B, whose index differs from A's in one bit and which has no list, is written 48 times. In each trial both ports are stalled 0 to 23 cycles after ``reg_req``, so that copies of A wait in the slice around the commit.
+     - STATUS bit 2 reads 0 after every such write while A's copies wait
+   * - ``hold_queued_copies``
+     - With both ports stalled, a list of 7 to 10 receivers ends its walk with copies still in the slice, and its group's entry is then committed, in 8 rounds.
+     - STATUS bit 2 reads 1 after the commit and while a new descriptor of the group waits, the new descriptor sends nothing before the old list's last copy, and bit 2 reads 0 after that copy
+   * - ``hold_last_receiver``
+     - A list with an even count of 20 to 32, so that its last copy is receiver 1 of its last node, has its group's entry committed while it still has nodes to read, and the ports then release one copy an edge, in 4 rounds.
+     - STATUS bit 2 reads 1 at every read while more than 6 copies are left (the slice's four output credits and the two registers of the one port that may hold its copies), and 0 after the last copy
 
-Each run fails on the RTL of release 1.6 (commit ``e08804b``) and passes on the current RTL, in Verilator over seeds 1 to 20 and in the project's simulator with seed 1. The checks were also seen to fail on six faults put into copies of the bench outside the repository: a wrong next hop, ``last`` flag, copy order, sensor reading, SENSOR_CONTROL bit 0 and template read data in the expected values. The 16-cycle bound of ``group_hold`` holds without contention from other slices, so the 40 descriptors are sent after the first copy or 20 cycles after the acceptance. The read aimed at the end of a conversion is timed from the first six conversions of the run. The sign-off of every level runs the four runs in its coverage and mutants checks (an ``[[extra_bench]]`` entry), and at a release, where extra benches do not count, only the design's own bench does.
+The first four runs fail on the RTL of release 1.6 (commit ``e08804b``) and pass on the current RTL, in Verilator over seeds 1 to 20 and in the project's simulator with seed 1. The three hold runs pass on the current RTL over seeds 1 to 10 in Verilator and with their sign-off seeds in the simulator, and each failed on copies of the RTL in which a commit left queued copies unmarked, marked a receiver whatever its group, dropped receiver 1's mark, or lost one bit of the group index that a copy carries. The checks were also seen to fail on six faults put into copies of the bench outside the repository: a wrong next hop, ``last`` flag, copy order, sensor reading, SENSOR_CONTROL bit 0 and template read data in the expected values. The 16-cycle bound of ``group_hold`` holds without contention from other slices, so the 40 descriptors are sent after the first copy or 20 cycles after the acceptance. The read aimed at the end of a conversion is timed from the first six conversions of the run. The three hold runs judge STATUS bit 2 at 0 only after the old list's last copy has been transferred, so a hold that ends a few cycles late is not seen. ``hold_unlisted_group`` places the commit by sweeping the stall over 0 to 23 cycles after ``reg_req`` (the commit came 16 to 17 cycles after it on this RTL), ``hold_queued_copies`` reaches copies queued after the walk has ended only because the slice's output queue holds 6, and ``hold_last_receiver`` relies on the spine holding its 6 copies of the slice at the read with 7 left, none of which the interface states. The sign-off of every level runs them in its coverage and mutants checks (an ``[[extra_bench]]`` entry), and at a release, where extra benches do not count, only the design's own bench does.
 
 Figures
 ~~~~~~~
