@@ -401,7 +401,7 @@ Each level has its own target, build folder and sign-off configuration:
 
 A target builds the release's layout if it is missing, copies its routed DEF as ``start.def``, patches and synthesizes the RTL copy (``synth.v``, the sign-off's ``files.synth``), runs the stage (``logs/2_spare_eco.log``) and writes ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``. ``reports/spare_map.tsv`` lists each gate's spare with its distance from the pins' centre and its reach to the farthest pin, which the log also gives (``eco: reach``, with the largest of each over the fix), and the log ends with the stage's timing on extracted wires. The sign-off configuration has the level's limits, modes and budgets, and a ``[frozen]`` table that keeps the base layers, pins and outline of ``start.def``, so that ``equiv`` and ``rtl`` compare the fixed netlist with the patched RTL. To use the stage for a new fix, you give it a folder under ``eco/`` and a target and configuration of its own on the same pattern. Release 1.2's ``make signoff`` built both trials and signed each off whole, and release 1.3's built the egress share fix instead (``make egress``, signed off as ``mre_top_egress``). From release 1.4 ``make signoff`` runs no ECO, and the trials are built only by ``make eco-trials``.
 
-``make eco-reach-check`` runs the slice's stage on ``tests/cases/spare_eco_out_of_reach.eco``, which asks for 28 inverters at the slice's clock gate, and passes only when the stage stops on the first one out of reach and states that spare's distance from the pins' centre and its reach to the farthest pin.
+``make eco-reach-check`` runs the slice's stage on ``tests/cases/spare_eco_out_of_reach.eco``, which asks for 48 inverters at the slice's clock gate, and passes only when the stage stops on the first one out of reach and states that spare's distance from the pins' centre and its reach to the farthest pin.
 
 Both trials were made again on the routed layouts of release 1.5 (run r33) by ``make eco-trials``, and each was signed off whole with ``--record`` (record r33, section ECO trials and release bars). Neither left a router marker. Their design was first tried on release 1.4's layouts (run record r29).
 

@@ -515,11 +515,13 @@ proc release_slice_pin_share {} {
 }
 
 # Core clock ports as the flat run reads them
-# The flat run counts the top's port budgets from the whole engine's mean clock arrival, which lies about 45 ps before
-# the spine's registers, so the flat run read release 1.4's egress outputs 51 ps and this layout's ready inputs 20 ps
-# below this timer. Repair takes the core clock's ports with these extra delays, and the reports see the released ones.
+# The flat run counts the top's port budgets from the whole engine's mean clock arrival, which lies about 45 to 60 ps
+# before the spine's registers. It read release 1.4's egress outputs 51 ps and release 1.5's ready inputs 20 ps below
+# this timer, and scan_out[33] of the group-hold layout 3.1 ps short after the routed repair had met 50 ps more output
+# delay by 5.7 ps (run r37). Repair takes the core clock's ports with these extra delays, and the reports see the
+# released ones.
 set flat_input_margin 25
-set flat_output_margin 50
+set flat_output_margin 80
 proc core_port_budgets {input_extra output_extra} {
   set edge [at_mean_arrival clk]
   set inputs [get_ports {in_valid in_desc[*] eg0_ready eg1_ready}]
