@@ -57,6 +57,8 @@ module collision_tb;
   real drive_ns = 0.1666;
   int unsigned seed = 1;
   int unsigned random_state = 32'h2545f491;
+  int slice_wanted = -1;
+  int index_bit = 3;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -175,6 +177,13 @@ module collision_tb;
 
   function automatic int pick(input int low, input int high);
     return low + int'(draw() % 32'(high - low + 1));
+  endfunction
+
+  // Draw a slice even when +slice names one, to keep the rest of the seed's stimulus unchanged
+  function automatic int pick_slice();
+    int slice;
+    slice = pick(0, 3);
+    return slice_wanted < 0 ? slice : slice_wanted;
   endfunction
 
   function automatic logic [255:0] draw_wide();
@@ -931,7 +940,7 @@ module collision_tb;
     first_max = 0;
     wait_max = 0;
     short_max = 0;
-    slice = pick(0, 3);
+    slice = pick_slice();
     for (int s = 0; s < 4; s++) begin
       program_slice(s);
     end
@@ -968,7 +977,7 @@ module collision_tb;
     logic [31:0] data;
     string egress;
     string note;
-    slice = pick(0, 3);
+    slice = pick_slice();
     other = (slice + pick(1, 3)) % 4;
     stalled = trial % 2 == 1;
     count = stalled ? pick(100, 300) : pick(1800, 2000);
@@ -1372,7 +1381,7 @@ module collision_tb;
     kind_name[TEMPLATE_COMMIT] = "template commit";
     kind_name[NODE_READ] = "node read";
     kind_name[NODE_COMMIT] = "node commit";
-    slice = pick(0, 3);
+    slice = pick_slice();
     for (int k = 0; k < KINDS; k++) begin
       cost_max[k] = 0;
       done_count[k] = 0;
@@ -1492,15 +1501,17 @@ module collision_tb;
 
   // Hold run helpers
 
-  // Draw a free table index with bit 3 set whose neighbour with bit 3 clear is free too
+  // Draw a free table index with bit index_bit set whose neighbour with that bit clear is free too
   function automatic int paired_index(input int slice);
     int index;
+    int mask;
     bit clash;
+    mask = 1 << index_bit;
     do begin
-      index = pick(0, 255) | 8;
+      index = pick(0, 255) | mask;
       clash = 1'b0;
       for (int role = 0; role < ROLES; role++) begin
-        clash |= group_index[slice][role] == index || group_index[slice][role] == (index & ~8);
+        clash |= group_index[slice][role] == index || group_index[slice][role] == (index & ~mask);
       end
     end while (clash);
     return index;
@@ -1549,12 +1560,13 @@ module collision_tb;
     int left_min;
     int ack_max;
     logic [31:0] status;
-    slice = pick(0, 3);
+    slice = pick_slice();
     program_slice(slice);
 
-    // Place the list's group and the committed group at indices that differ in bit 3 alone
+    // Place the list's group and the committed group at indices that differ in bit index_bit alone. A receiver that
+    // carries its group with that bit wrong is then marked by the commit and shows in STATUS bit 2.
     listed = paired_index(slice);
-    unlisted = listed & ~8;
+    unlisted = listed & ~(1 << index_bit);
     place_group(slice, ROLE_LONG, listed);
     place_group(slice, ROLE_UNUSED, unlisted);
     write_group(slice, ROLE_LONG, entry(ring_head(0), LONG_LIST, 1'b1));
@@ -1828,6 +1840,31 @@ module collision_tb;
       random_state = 1;
     end
     $display("collision test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
+
+    // Take the slice and the index bit from the command line, and refuse those that the run would ignore
+    if ($value$plusargs("slice=%d", slice_wanted)) begin
+      $display("slice %0d from +slice", slice_wanted);
+      if (slice_wanted < 0 || slice_wanted > 3) begin
+        fail($sformatf("+slice=%0d is not a slice from 0 to 3", slice_wanted));
+      end
+      if (test_name != "group_hold" && test_name != "reset_group_write" && test_name != "template_access" &&
+          test_name != "hold_unlisted_group") begin
+        fail($sformatf("+slice given, but %s picks no slice", test_name));
+      end
+    end
+    if ($value$plusargs("index_bit=%d", index_bit)) begin
+      $display("table index bit %0d from +index_bit", index_bit);
+      if (index_bit < 0 || index_bit > 7) begin
+        fail($sformatf("+index_bit=%0d is not a table index bit from 0 to 7", index_bit));
+      end
+      if (test_name != "hold_unlisted_group" && test_name != "hold_queued_copies" &&
+          test_name != "hold_last_receiver") begin
+        fail($sformatf("+index_bit given, but %s draws no paired index", test_name));
+      end
+    end
+    if (errors > 0) begin
+      finish_run();
+    end
     start_engine();
     case (test_name)
       "group_hold": test_group_hold();
