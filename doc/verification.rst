@@ -364,7 +364,7 @@ Collision testbench
      - A list with an even count of 20 to 32, so that its last copy is receiver 1 of its last node, has its group's entry committed while it still has nodes to read, and the ports then release one copy an edge, in 4 rounds.
      - STATUS bit 2 reads 1 at every read while more than 6 copies are left (the slice's four output credits and the two registers of the one port that may hold its copies), and 0 after the last copy
 
-The first four runs fail on the RTL of release 1.6 (commit ``e08804b``) and pass on the current RTL, in Verilator over seeds 1 to 20 and in the project's simulator with seed 1. The three hold runs pass on the current RTL over seeds 1 to 10 in Verilator and with their sign-off seeds in the simulator, and each failed on copies of the RTL in which a commit left queued copies unmarked, marked a receiver whatever its group, dropped receiver 1's mark, or lost one bit of the group index that a copy carries. The checks were also seen to fail on six faults put into copies of the bench outside the repository: a wrong next hop, ``last`` flag, copy order, sensor reading, SENSOR_CONTROL bit 0 and template read data in the expected values. The 16-cycle bound of ``group_hold`` holds without contention from other slices, so the 40 descriptors are sent after the first copy or 20 cycles after the acceptance. The read aimed at the end of a conversion is timed from the first six conversions of the run. The three hold runs judge STATUS bit 2 at 0 only after the old list's last copy has been transferred, so a hold that ends a few cycles late is not seen. ``hold_unlisted_group`` places the commit by sweeping the stall over 0 to 23 cycles after ``reg_req`` (the commit came 16 to 17 cycles after it on this RTL), ``hold_queued_copies`` reaches copies queued after the walk has ended only because the slice's output queue holds 6, and ``hold_last_receiver`` relies on the spine holding its 6 copies of the slice at the read with 7 left, none of which the interface states. The sign-off of every level runs them in its coverage and mutants checks (an ``[[extra_bench]]`` entry), and at a release, where extra benches do not count, only the design's own bench does.
+The first four runs fail on the RTL of release 1.6 (commit ``e08804b``) and pass on the current RTL, in Verilator over seeds 1 to 20 and in the project's simulator with seed 1. The three hold runs pass on the current RTL over seeds 1 to 10 in Verilator and with their sign-off seeds in the simulator, and each failed on copies of the RTL in which a commit left queued copies unmarked, marked a receiver whatever its group, dropped receiver 1's mark, or lost one bit of the group index that a copy carries. The checks were also seen to fail on six faults put into copies of the bench outside the repository: a wrong next hop, ``last`` flag, copy order, sensor reading, SENSOR_CONTROL bit 0 and template read data in the expected values. The 16-cycle bound of ``group_hold`` holds without contention from other slices, so the 40 descriptors are sent after the first copy or 20 cycles after the acceptance. The read aimed at the end of a conversion is timed from the first six conversions of the run. The three hold runs judge STATUS bit 2 at 0 only after the old list's last copy has been transferred, so a hold that ends a few cycles late is not seen. ``hold_unlisted_group`` places the commit by sweeping the stall over 0 to 23 cycles after ``reg_req`` (the commit came 16 to 17 cycles after it on this RTL), ``hold_queued_copies`` reaches copies queued after the walk has ended only because the slice's output queue holds 6, and ``hold_last_receiver`` relies on the spine holding its 6 copies of the slice at the read with 7 left, none of which the interface states. The seed picks the slice of a run, and ``+slice=N`` names it instead for ``group_hold``, ``reset_group_write``, ``template_access`` and ``hold_unlisted_group``. ``+index_bit=K`` names the table index bit that separates the two groups of ``hold_unlisted_group`` (3 by default). A run fails at once on a value out of range or on one of these plusargs that its test does not take. The sign-off of every level runs the seven runs with their own seeds, ``template_access`` once more in slices 0, 1 and 2, and ``hold_unlisted_group`` on bit 6 in every slice, 14 runs in about 3 s of Verilator time, in its coverage and mutants checks (an ``[[extra_bench]]`` entry). A mutant of the top's draw sits in one slice, so these runs reach every slice: a template access granted while receiver 1 needs the template port, and a group index that loses bit 6 in the node stage, each made by hand in ``u_slice3`` alone on a copy of the RTL, failed ``template_access`` and ``hold_unlisted_group`` in that slice on every seed from 1 to 10. At a release, where extra benches do not count, only the design's own bench does.
 
 Figures
 ~~~~~~~

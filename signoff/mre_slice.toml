@@ -61,7 +61,16 @@ files = ["rtl/lib/mre_clock_mux.sv",
          "views/tsensor.sv",
          "tb/collision_tb.sv"]
 plusargs = ["+test=group_hold +seed=1 +period_ns=0.833", "+test=reset_group_write +seed=2 +period_ns=0.833",
-            "+test=sensor_status +seed=3 +period_ns=0.833", "+test=template_access +seed=4 +period_ns=0.833"]
+            "+test=sensor_status +seed=3 +period_ns=0.833", "+test=template_access +seed=4 +period_ns=0.833",
+            "+test=hold_unlisted_group +seed=5 +period_ns=0.833",
+            "+test=hold_queued_copies +seed=6 +period_ns=0.833", "+test=hold_last_receiver +seed=7 +period_ns=0.833",
+            "+test=template_access +seed=8 +slice=0 +period_ns=0.833",
+            "+test=template_access +seed=9 +slice=1 +period_ns=0.833",
+            "+test=template_access +seed=10 +slice=2 +period_ns=0.833",
+            "+test=hold_unlisted_group +seed=7 +slice=0 +index_bit=6 +period_ns=0.833",
+            "+test=hold_unlisted_group +seed=8 +slice=1 +index_bit=6 +period_ns=0.833",
+            "+test=hold_unlisted_group +seed=9 +slice=2 +index_bit=6 +period_ns=0.833",
+            "+test=hold_unlisted_group +seed=10 +slice=3 +index_bit=6 +period_ns=0.833"]
 timescale = "1ns/1ps"
 
 # Slice port budgets, derived in the plan, section Floorplan

@@ -75,12 +75,22 @@ plusargs = ["+spacing=2 +period_ns=0.833", "+spacing=3 +period_ns=0.833", "+spac
 timescale = "1ns/1ps"
 
 # Collisions at the top's ports: a group write beside another group's list, a register-port reset that meets a group
-# write waiting for a hold, SENSOR_STATUS at the end of a conversion, and the copy cycles that a template access takes
+# write waiting for a hold, SENSOR_STATUS at the end of a conversion, the copy cycles that a template access takes
+# (in every slice) and the group hold's STATUS bit 2 (unlisted group on two index bits, queued copies, last receiver)
 [[extra_bench]]
 top = "collision_tb"
 files = ["tb/collision_tb.sv"]
 plusargs = ["+test=group_hold +seed=1 +period_ns=0.833", "+test=reset_group_write +seed=2 +period_ns=0.833",
-            "+test=sensor_status +seed=3 +period_ns=0.833", "+test=template_access +seed=4 +period_ns=0.833"]
+            "+test=sensor_status +seed=3 +period_ns=0.833", "+test=template_access +seed=4 +period_ns=0.833",
+            "+test=hold_unlisted_group +seed=5 +period_ns=0.833",
+            "+test=hold_queued_copies +seed=6 +period_ns=0.833", "+test=hold_last_receiver +seed=7 +period_ns=0.833",
+            "+test=template_access +seed=8 +slice=0 +period_ns=0.833",
+            "+test=template_access +seed=9 +slice=1 +period_ns=0.833",
+            "+test=template_access +seed=10 +slice=2 +period_ns=0.833",
+            "+test=hold_unlisted_group +seed=7 +slice=0 +index_bit=6 +period_ns=0.833",
+            "+test=hold_unlisted_group +seed=8 +slice=1 +index_bit=6 +period_ns=0.833",
+            "+test=hold_unlisted_group +seed=9 +slice=2 +index_bit=6 +period_ns=0.833",
+            "+test=hold_unlisted_group +seed=10 +slice=3 +index_bit=6 +period_ns=0.833"]
 timescale = "1ns/1ps"
 
 # Soak run of the locked testbench with one more seed: with the fair egress rule the soak runs of the design's own bench
