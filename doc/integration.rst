@@ -403,7 +403,7 @@ A target builds the release's layout if it is missing, copies its routed DEF as 
 
 ``make eco-reach-check`` runs the slice's stage on ``tests/cases/spare_eco_out_of_reach.eco``, which asks for 48 inverters at the slice's clock gate, and passes only when the stage stops on the first one out of reach and states that spare's distance from the pins' centre and its reach to the farthest pin.
 
-Both trials were made again on the routed layouts of release 1.5 (run r33) by ``make eco-trials``, and each was signed off whole with ``--record`` (record r33, section ECO trials and release bars). Neither left a router marker. Their design was first tried on release 1.4's layouts (run record r29).
+Both trials were made again on the routed layouts of release 1.5 (run r33) by ``make eco-trials``, and each was signed off whole with ``--record`` (record r33, section ECO trials and release bars). Release 1.6 kept those layouts, so the trials run at its commit ``e08804b``. Release 1.7 changed the RTL of both levels and has new layouts, on which the trials were not made, and neither ``make signoff`` nor CI runs them. Neither left a router marker. Their design was first tried on release 1.4's layouts (run record r29).
 
 .. list-table::
    :header-rows: 1
