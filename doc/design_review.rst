@@ -1,7 +1,7 @@
 Moundbuilder-MRE design review
 ==============================
 
-Before design work started, the plan was reviewed against the requirements and the specification's limits, independently of its writing. Each finding was worked through as a concrete case and kept only if the case fails. Rows R1 to R13 are those findings. Rows C1 to C9 were found later by working further cases through the plan, and were reviewed in the same way. Row C10 was found on the release 1.1 design and is fixed in release 1.3. Rows C11 to C13 were found by reviewing release 1.3's change to the egress merge, independently of its writing, with the requirements, the interface and the change, by working loads of one to four slices, stalls, slices that become loaded or run empty, and resets through it. Rows P1 to P10 were found by reviewing the changes of the 1.2 GHz grade (release 1.4) before the RTL was changed, independently of their writing, with the requirements, the specification, the interface and the planned changes: the first copy, a slice at one copy a cycle with both egress ports stalled and released, two lists with a preemption, back-to-back descriptors through the window check, a reset of each domain in mid-traffic, and scan shift through the new gates. Rows X1 to X4 were found by reviewing the plan of the column derivative against its budgets and geometry, and rows D1 to D4 by reviewing that plan's floorplan and pin plan before the derivative's floorplan was built, independently of its writing, with the requirements, the specification, the interface and release 1.5's layout: the descriptor and copy buses at SS with OCV, the credit loops, the register port, the scan chains, the clock tree over the taller spine, the sensor's supply and the pins on each edge. Rows T1 to T6 were found by reviewing release 1.5's two redesigned ECO trials, independently of their writing, with the requirements, the specification, the interface and the trial patches: a register access to an idle slice and after a reset, a reset of each domain in mid-traffic, scan shift and capture through the changed root gate, the top trial's copies of the busy level after reset, and glitches on the gate enable. Every row gives the outcome in this design and the test or run that covers it. The testbench runs are described in :doc:`verification` and the models in :doc:`models`.
+Before design work started, the plan was reviewed against the requirements and the specification's limits, independently of its writing. Each finding was worked through as a concrete case and kept only if the case fails. Rows R1 to R13 are those findings. Rows C1 to C9 were found later by working further cases through the plan, and were reviewed in the same way. Row C10 was found on the release 1.1 design and is fixed in release 1.3. Rows C11 to C13 were found by reviewing release 1.3's change to the egress merge, independently of its writing, with the requirements, the interface and the change, by working loads of one to four slices, stalls, slices that become loaded or run empty, and resets through it. Rows P1 to P10 were found by reviewing the changes of the 1.2 GHz grade (release 1.4) before the RTL was changed, independently of their writing, with the requirements, the specification, the interface and the planned changes: the first copy, a slice at one copy a cycle with both egress ports stalled and released, two lists with a preemption, back-to-back descriptors through the window check, a reset of each domain in mid-traffic, and scan shift through the new gates. Rows X1 to X4 were found by reviewing the plan of the column derivative against its budgets and geometry, and rows D1 to D4 by reviewing that plan's floorplan and pin plan before the derivative's floorplan was built, independently of its writing, with the requirements, the specification, the interface and release 1.5's layout: the descriptor and copy buses at SS with OCV, the credit loops, the register port, the scan chains, the clock tree over the taller spine, the sensor's supply and the pins on each edge. Rows T1 to T6 were found by reviewing release 1.5's two redesigned ECO trials, independently of their writing, with the requirements, the specification, the interface and the trial patches: a register access to an idle slice and after a reset, a reset of each domain in mid-traffic, scan shift and capture through the changed root gate, the top trial's copies of the busy level after reset, and glitches on the gate enable. Row G1 was found by reviewing release 1.7's RTL change (the group hold's marks, the register core's STATUS read before a group write, the sensor's status at a conversion's end and the template access), independently of its writing, with the requirements, the plan, the interface and the change: register-port and core resets in each state of the new sequence, copy order under random group changes and egress stalls (three seeds of 900 descriptors over all four slices, with 70 to 89 group writes each), the marks at the commit's cycle, a conversion request in the cycle in which the last one ends, and a template access against receiver 1's template read. No other case failed. Every row gives the outcome in this design and the test or run that covers it. The testbench runs are described in :doc:`verification` and the models in :doc:`models`.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +262,8 @@ Before design work started, the plan was reviewed against the requirements and t
      - The plan gave the slice clock pin and the west pins off their tracks, the slice core's area as 19,791.9 um\ :sup:`2`, the upper slices' ``out_credit`` as crossing the sensor's band, and left out the west pins' wires that turn in the west strip.
      - The plan gives the flow's positions (``clk`` at 91.788 um, west pins from 185.96 to 192.04 um, 0.038 um apart), 19,791.5 um\ :sup:`2`, the lower slices' ``out_credit``, and the west strip at most 71% full.
      - The pin placement log and the floorplan checks (run r34).
+   * - G1
+     - minor
+     - A second write of group G's entry waits in the register core while G's old lists end, with both egress ports stalled and then released. ``reg_rst_n`` is asserted, with ``reg_req`` low, less than about 7 ns before the hold ends. The request level's fall reaches the core one ``reg_clk`` edge and two ``clk`` stages later, and a STATUS read that returns bit 2 at 0 issues the write whatever that level is, so the cut write was committed, without ``reg_ack``, in 9 of 33 trials (reset 1 to 7 ns before the hold's end).
+     - The interface, section Collisions, and the plan, section Register port crossing, state the window: a ``reg_rst_n`` asserted within one ``reg_clk`` period and five ``clk`` cycles of the wait's end can find the write already taken, and it is then performed without ``reg_ack``. Checking the request level again before the write would narrow the window by one STATUS read and cannot close it, and is not made in release 1.7.
+     - A sweep of the reset over the hold's end on a scratch copy of the collision testbench. The collision testbench's ``reset_group_write`` places its reset well before the hold ends.

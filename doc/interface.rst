@@ -402,7 +402,7 @@ Collisions
    * - register write of a group entry and descriptors of that group
      - The new entry applies to every descriptor accepted after ``reg_ack``. A descriptor accepted earlier sees the old or the new entry. The commit waits until no descriptor is between its group read and its window check. A descriptor of that group that sees the new entry then waits until every list of that group started before the commit has sent its last copy, so copy order holds across the change. Lists admitted after it wait behind it.
    * - two group-entry writes to one slice
-     - A group-entry write is taken only while its slice has no such wait pending. The second is therefore taken only after the first one's wait has ended, so its ``reg_ack`` may be late by the time that the old lists take, and a ``reg_rst_n`` before then drops it.
+     - A group-entry write is taken only while its slice has no such wait pending. The second is therefore taken only after the first one's wait has ended, so its ``reg_ack`` may be late by the time that the old lists take, and a ``reg_rst_n`` before then drops it. A ``reg_rst_n`` asserted within one ``reg_clk`` period and five ``clk`` cycles before the wait ends can find the write already taken, and it is then performed without ``reg_ack``.
    * - register write of a window entry and descriptors of that slot
      - The commit is the newest write to the slot. It takes its place behind every traffic update already checked. A descriptor checked after the commit sees it, whatever stage it was in at the commit, and no earlier traffic update overwrites it. Which descriptors accepted before ``reg_ack`` are checked against the old entry is free. Replayed, stale and disabled descriptors write nothing to the window.
    * - register write of a node or template and a list that uses it

@@ -441,7 +441,7 @@ The register port front end runs on ``reg_clk`` and the access is made on ``clk`
 
 The specification's rule is that these registers have no reset, because a reset of the register port alone can come in the middle of a write. If it cleared the address while the core was still using it, the core would write the data to an unrelated entry. The core instead completes the access it took with the address and data it took, and the front end waits for the core-busy level to fall before it loads the next access. Read data crosses the same way, held stable by the done level.
 
-The core takes a group-entry write only while its slice has no group hold pending. It first reads the slice's STATUS, again while bit 2 is 1, and issues the write once bit 2 reads 0. Only the core issues group writes, so no hold can start between that read and the write. Until then the access is not taken: if the request level falls, because the register port was reset, the core drops the write, lowers its busy level and performs nothing.
+The core takes a group-entry write only while its slice has no group hold pending. It first reads the slice's STATUS, again while bit 2 is 1, and issues the write once bit 2 reads 0. Only the core issues group writes, so no hold can start between that read and the write. Until then the access is not taken: if the request level falls, because the register port was reset, the core drops the write, lowers its busy level and performs nothing. The core looks at the request level only when a STATUS read shows the hold, and the level's fall reaches it one ``reg_clk`` edge and two ``clk`` stages after the reset, so a reset within one ``reg_clk`` period and five ``clk`` cycles before the hold ends can find the write taken (review row G1).
 
 Floorplan
 ---------
