@@ -448,7 +448,7 @@ The column derivative is the same engine for a chip that places it in a column b
    * - sensor
      - ``u_sensor`` at the spine's centre, 133.920 / 177.120 um
 
-The port budgets, the slice budgets, the bump model and the IR shares are those of the released engine. The spine takes at most 137.9 ps of ``rst_n`` and 190.8 ps of ``wake`` of the slice's 250 ps, within the bound of 225 ps (``make PRODUCT=column slice-pin-share``, run r35). The flat run across both levels gives, over the four slice copies (run r35):
+The port budgets, the slice budgets, the bump model and the IR shares are those of the released engine. The spine takes at most 119.0 ps of ``rst_n`` and 177.1 ps of ``wake`` of the slice's 250 ps, within the bound of 225 ps (``make PRODUCT=column slice-pin-share``, run r38). The flat run across both levels gives, over the four slice copies (run r38):
 
 .. list-table::
    :header-rows: 1
@@ -461,72 +461,72 @@ The port budgets, the slice budgets, the bump model and the IR shares are those 
      - Hold, shift FF (ps)
    * - ingress (``in_valid``, ``in_desc``)
      - into the slice
-     - +100.9
-     - +48.3
-     - +9267.9
-     - +48.3
+     - +103.6
+     - +43.9
+     - +9270.6
+     - +43.9
    * - credits (``out_credit``)
      - into the slice
-     - +123.6
-     - +104.1
-     - +9290.6
-     - +104.1
+     - +123.0
+     - +88.8
+     - +9290.0
+     - +88.8
    * - credits (``in_credit``)
      - out of the slice
-     - +164.1
-     - +78.9
-     - +9331.1
-     - +78.9
+     - +177.0
+     - +54.1
+     - +9344.0
+     - +54.1
    * - egress (``out_valid``, ``out_desc``)
      - out of the slice
-     - +69.7
-     - +11.2
-     - +9236.7
-     - +11.2
+     - +48.4
+     - +10.3
+     - +9215.4
+     - +10.3
    * - configuration (``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``)
      - into the slice
-     - +80.6
-     - +66.8
-     - +9247.6
-     - +66.8
+     - +60.0
+     - +70.5
+     - +9227.0
+     - +70.5
    * - configuration (``cfg_ack``, ``cfg_rdata``)
      - out of the slice
-     - +16.6
-     - +98.5
-     - +9183.6
-     - +98.5
+     - +20.5
+     - +105.5
+     - +9187.5
+     - +105.5
    * - wake
      - into the slice
-     - +136.0
-     - +190.4
-     - +9303.0
-     - +190.4
+     - +111.0
+     - +208.5
+     - +9278.0
+     - +208.5
    * - busy
      - out of the slice
-     - +229.0
-     - +102.4
-     - +9396.0
-     - +102.4
+     - +249.1
+     - +91.6
+     - +9416.1
+     - +91.6
    * - reset (``rst_n``)
      - into the slice
-     - +132.2
-     - +65.9
-     - +9299.2
-     - +65.9
+     - +146.1
+     - +69.6
+     - +9313.2
+     - +69.6
    * - scan (``scan_en``, ``scan_in``)
      - into the slice
      - no path
      - no path
-     - +5256.7
-     - +99.8
+     - +5224.9
+     - +78.6
    * - scan (``scan_out``)
      - out of the slice
      - no path
      - no path
-     - +5431.2
-     - +97.3
+     - +5393.0
+     - +90.3
 
-The tightest functional boundary groups are the slices' egress outputs in hold at FF (+11.2 ps) and their configuration outputs (``cfg_ack``, ``cfg_rdata``) in setup at SS (+16.6 ps). The egress outputs have +69.7 ps of setup, against +14.5 ps in the released engine, because the column slice's threshold recovery keeps 40 ps on its port paths. The worst path of the flat run is inside a slice (+10.5 ps at SS), and hold is +10.6 ps at FF.
+The tightest functional boundary groups are the slices' egress outputs in hold at FF (+10.3 ps) and their configuration outputs (``cfg_ack``, ``cfg_rdata``) in setup at SS (+20.5 ps). The egress outputs have +48.4 ps of setup, against +19.5 ps in the released engine, because the column slice's threshold recovery keeps 40 ps on its port paths. The worst setup path of the flat run is in the spine's egress port (+12.3 ps at SS), and the worst hold is +10.3 ps at FF, on a slice's egress output.
 
 .. list-table::
    :header-rows: 1
@@ -537,22 +537,22 @@ The tightest functional boundary groups are the slices' egress outputs in hold a
      - VSS
    * - ``mre_col_slice``, fed at the top's M7 crossings
      - 0.7%
+     - 0.20% (1.25 mV)
      - 0.20% (1.29 mV)
-     - 0.21% (1.32 mV)
    * - ``mre_col_top``
      - 1.8%
-     - 0.64% (4.06 mV)
-     - 0.61% (3.84 mV)
+     - 0.63% (3.95 mV)
+     - 0.59% (3.74 mV)
    * - sensor supply pins, at the top
      - 1%
      - 0.48% (3.01 mV)
-     - 0.51% (3.20 mV)
+     - 0.51% (3.21 mV)
 
-The derivative's idle standard-cell power is 1.495 mW against the bound of 1.465 mW, and 1.488 mW without the spares against 1.409 mW, so both bounds are open (run r35, README section Status). Its spine's clock tree spans a 378 um spine and draws more than the released spine's. The ECO trials are not repeated for the derivative. Its spares and ECO stage are those of the released engine, and ``make PRODUCT=column eco-reach-check`` shows the stage stopping at a gate beyond its spares' reach.
+The drops above are from run r38. The derivative's idle standard-cell power is 1.636 mW against the bound of 1.465 mW, and 1.629 mW without the spares against 1.409 mW, so both bounds are open (run r38, README section Status). Its spine's clock tree spans a 378 um spine and draws more than the released spine's. The ECO trials are not repeated for the derivative. Its spares and ECO stage are those of the released engine, and ``make PRODUCT=column eco-reach-check`` shows the stage stopping at a gate beyond its spares' reach.
 
 State of sign-off
 -----------------
 
-All four levels are signed off in release 1.6. One ``make signoff`` of commit ``613ce17`` from a clean checkout beside the project's folder (run r35) gave SIGNOFF PASS for ``mre_slice``, ``mre_top``, ``mre_col_slice`` and ``mre_col_top`` at 833 ps, the lock check included. For the released engine every own check passed in the same run, with release 1.5's figures: flat timing, the spine's share of the slices' gate inputs, the clock insertion, scan shift, the four-state reset check, the drop at the sensor's pins, the idle ratio and release 1.1's idle power bounds, the spine's power and hold buffers, the spares' power, the SLVT share, the floorplan and spares of both levels, the spine's equivalence against release 1.4, the ECO stage's reach check, the egress share test and the hand-off read-back. For the column derivative the same checks passed except its idle power bounds, which stand in ``signoff/pending``. The release bars on that build gave SIGNOFF PASS for ``mre_slice`` (29 passed) and ``mre_top`` (30 passed), the record check included. The release bars of the column levels followed on the same build, one at a time: ``mre_col_slice`` gave SIGNOFF PASS with 29 passed and ``mre_col_top`` with 30 passed, the record check included in each.
+All four levels pass the sign-off in release 1.7, and the design is not signed off as a whole. One ``make signoff`` of commit ``a3b02e7`` from a clean checkout beside the project's folder (run r38) gave SIGNOFF PASS for ``mre_slice``, ``mre_top``, ``mre_col_slice`` and ``mre_col_top`` at 833 ps, the lock check included, and ended with ``SIGN-OFF FAIL``. Every own check passed for both products but these, which stand in ``signoff/pending``: the idle power bounds of the engine (1.491 mW against 1.465 mW, 1.483 mW without the spares against 1.409 mW) and of the column derivative (1.636 and 1.629 mW), and the column top's 532 hold buffers against 492. The checks that passed are the flat runs, the spine's share of the slices' gate inputs, the clock insertion, scan shift, the four-state reset check, the drop at the sensor's pins, the idle ratio, the spine's power and the engine's hold buffers, the SLVT share, the floorplan and spares of every level, the spine's equivalence against release 1.4 with two modules listed as changed, the ECO stage's reach check, the egress share test and both products' hand-off read-back. The release bars on that build, run afterwards one level at a time from commit ``e0a5593``, gave SIGNOFF PASS for ``mre_slice`` (29 passed), ``mre_top`` (30 passed), ``mre_col_slice`` (29 passed) and ``mre_col_top`` (30 passed), the record check included.
 
 Timing, power and drop that involve the SRAMs rest on their typical-only views, which are derated by 10% either way, and are estimates. The sensor's timing and current are those of the project's views, so the figures above hold only as long as the analog team's views agree with them.

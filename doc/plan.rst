@@ -621,7 +621,7 @@ The slice budgets come from the top floorplan. Slice inputs go to registers near
 
 The slice's ``rst_n``, ``wake`` and ``scan_en`` feed its root clock gate, whose enable is checked against the gate's own clock, about 40 ps behind the slice's clock pin, while the budgets count from the registers' mean arrival, 290 to 350 ps behind it. A 400 ps budget left under 30 ps for the port buffer and the enable's OR at 833 ps (run r26). The spine drives ``rst_n`` and ``wake`` from its reset and wake registers, so their budget is 250 ps. The spine may take at most 225 ps of it at any slice, so that a tenth of the budget is left, and ``make slice-pin-share`` holds it to that bound on all four slices. On release 1.4's layout (run r27) the spine took at most 195.8 ps of ``rst_n`` (``u_slice2``) and 245.9 ps of ``wake`` (``u_slice3``). The layout now places the reset flops and the register core's wake flags beside each slice's pins, while the ingress wake flags stay at the descriptor port, whose input delay leaves their inputs no room for the wire. Run r30 took at most 122.7 ps of ``rst_n`` and 169.8 ps of ``wake``, and the release 1.5 layout (run r33) 115.4 and 216.3 ps. A budget of 275 ps gave the slice a clock tree 74 ps deeper and cost the flat run its margin on the egress outputs. ``scan_en`` is constant in ``func`` at the top.
 
-The flat run counts the top's port budgets from the mean clock arrival at all the engine's registers, which lies about 45 ps before the spine's registers, so it reads the top's input paths about 20 ps and its output paths up to 51 ps below the top's own timer. The top's layout flow therefore repairs with 25 ps more input delay and 50 ps more output delay on the ports of the core clock (in the tree, global route and ECO stages, taken back before every report), while the sign-off constraints keep the budgets above. Ports on the west edge reach the spine through the channel, and their outputs take a ``BUFx12f`` buffer at the spine's edge to drive that wire.
+The flat run counts the top's port budgets from the mean clock arrival at all the engine's registers, which lies about 45 to 60 ps before the spine's registers, so it reads the top's input paths about 20 ps and its output paths up to 59 ps below the top's own timer (``scan_out[33]`` in run r37). The top's layout flow therefore repairs with 25 ps more input delay and 80 ps more output delay on the ports of the core clock (in the tree, global route and ECO stages, taken back before every report), while the sign-off constraints keep the budgets above. Ports on the west edge reach the spine through the channel, and their outputs take a ``BUFx12f`` buffer at the spine's edge to drive that wire.
 
 Each crossing between ``clk`` and ``reg_clk`` and each asynchronous input (``rst_n``, ``reg_rst_n`` and the sensor's ``ALARM``) is bounded by ``set_max_delay`` of one core period (833 ps), with its hold check cut. The sensor's Liberty views give 2.5 ns as the latest clock-to-output and 1 ns of setup on ``REQ``.
 
@@ -1016,7 +1016,7 @@ A few flow-only settings of the derivative differ from the released levels'. Eac
      - threshold recovery keeps the paths into the slices' ``in_valid`` and ``in_desc`` as well as ``rst_n`` and ``wake``
      - The shared descriptor register at the south end drives the upper slices over about 270 um, and the sign-off read that path 10.8 ps below the flow's timer after recovery, 0.6 ps short.
    * - ``mre_col_top``
-     - repair with 95 ps of extra output delay on the core clock's outputs (released 50 ps)
+     - repair with 95 ps of extra output delay on the core clock's outputs (released 80 ps)
      - The flat run counts the output budgets from the engine's mean clock arrival, 70 ps before the column spine's registers, and read ``scan_out[34]`` 31.6 ps short with 50 ps.
    * - ``mre_col_top``
      - repair the slices' gate inputs 90 ps under the 225 ps bound by the flow's estimate (released 10 ps)

@@ -447,6 +447,8 @@ The sign-off's gate-level runs of the extended benches, on the synthesized and r
 
 The release 1.1 run (r15) is the first whole sign-off of these tests, on the gated spine. The slice's draw caught 30 of 30 and 20 of 20 in control logic, of which the top-level bench alone caught 30 and 19 (mutant 102 is left to the slice unit testbench). The top's draw caught 29 of 30 and 20 of 20, and its one survivor is again number 24, the access term of ``u_slice2``'s ``busy``. Three mutants of the top's draw sat on the spine's new gate enables in r12 and were caught or proved equivalent by the sign-off (``runs/r12-spine-clock-gates.rst``, section Mutants). The gate-level runs passed at both levels in the same run.
 
+Release 1.7's RTL changed the draw of both levels. In run r38, whose sign-off listed only the collision testbench's first four runs, four mutants of the slice's group marks survived (a copy's group index losing bit 3 in the rewriter, queued copies left unmarked by a commit, receiver 1 marked whatever its group, and receiver 1 losing its mark), and in the top one of the marks (bit 6 of the node stage's group index in ``u_slice3``) beside the access term of ``busy``. The three hold runs and the runs in every slice were written for them, and with all 14 runs the function checks of ``make ci`` on ``2c589a2`` caught 30 of 30 and 20 of 20 in the slice and 29 of 30 and 20 of 20 in the top, the access term of ``busy`` surviving as before. The design's own bench alone catches 93.3% and 85.0% of the slice's draw and 93.3% and 95.0% of the top's, which binds at a release.
+
 Draw of the top with the egress share rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

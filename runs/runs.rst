@@ -676,6 +676,86 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
      - -
      - -
+   * - r37-group-hold-first-signoff
+     - mre_slice
+     - f506fc4
+     - clean make signoff at 833 ps, SIGNOFF PASS; engine flat run -3.1 ps
+     - +10.5
+     - 0
+     - +11.9
+     - -
+     - 0
+     - 3,376
+   * - r37-group-hold-first-signoff
+     - mre_top
+     - f506fc4
+     - clean make signoff at 833 ps, SIGNOFF PASS; engine flat run -3.1 ps
+     - +11.6
+     - 0
+     - +10.6
+     - -
+     - 0
+     - 3,650
+   * - r37-group-hold-first-signoff
+     - mre_col_slice
+     - f506fc4
+     - clean make signoff at 833 ps, SIGNOFF PASS; engine flat run -3.1 ps
+     - +15.1
+     - 0
+     - +12.2
+     - -
+     - 0
+     - 3,336
+   * - r37-group-hold-first-signoff
+     - mre_col_top
+     - f506fc4
+     - clean make signoff at 833 ps, SIGNOFF PASS; engine flat run -3.1 ps
+     - +13.0
+     - 0
+     - +10.2
+     - -
+     - 0
+     - 3,912
+   * - r38-release-1-7
+     - mre_slice
+     - a3b02e7
+     - clean make signoff at 833 ps, SIGNOFF PASS; idle power and column hold buffers open
+     - +10.5
+     - 0
+     - +11.9
+     - -
+     - 0
+     - 3,376
+   * - r38-release-1-7
+     - mre_top
+     - a3b02e7
+     - clean make signoff at 833 ps, SIGNOFF PASS; idle power and column hold buffers open
+     - +12.0
+     - 0
+     - +12.3
+     - -
+     - 0
+     - 3,608
+   * - r38-release-1-7
+     - mre_col_slice
+     - a3b02e7
+     - clean make signoff at 833 ps, SIGNOFF PASS; idle power and column hold buffers open
+     - +15.1
+     - 0
+     - +12.2
+     - -
+     - 0
+     - 3,336
+   * - r38-release-1-7
+     - mre_col_top
+     - a3b02e7
+     - clean make signoff at 833 ps, SIGNOFF PASS; idle power and column hold buffers open
+     - +13.0
+     - 0
+     - +10.2
+     - -
+     - 0
+     - 3,912
 
 Releases
 --------
@@ -717,3 +797,7 @@ Each release is named by its own commit, so a clone without tags finds it. The r
      - e08804b
      - r35-release-1-6
      - 613ce17
+   * - 1.7
+     - RELEASE_COMMIT
+     - r38-release-1-7
+     - a3b02e7
