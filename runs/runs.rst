@@ -798,6 +798,6 @@ Each release is named by its own commit, so a clone without tags finds it. The r
      - r35-release-1-6
      - 613ce17
    * - 1.7
-     - RELEASE_COMMIT
+     - 336466f
      - r38-release-1-7
      - a3b02e7

@@ -4,7 +4,7 @@ Moundbuilder-MRE is the multicast IPsec replication engine of a carrier router c
 
 ![Routed top level: four slices left and right of the spine, the sensor at its center](doc/layout.png) ![Routed column derivative: the same engine 1.3 times as tall as wide, egress on the north edge](doc/layout_column.png)
 
-The current release is 1.7, commit `RELEASE_COMMIT`. It mends four faults seen at the top's ports, in the slice and the spine, and lays out all four levels of both products again, each of which passes the sign-off. A group-entry write holds only its own group's descriptors, a register-port reset drops a group write that still waits for a hold, SENSOR_STATUS shows a conversion in progress until its reading is valid, and a register access to a template costs the copy stream one cycle (`doc/releases.rst`, Release 1.7). Its figures come from run r38 (`runs/r38-release-1-7.rst`), one clean `make signoff` of commit `a3b02e7` that built all four levels and gave SIGNOFF PASS at each. Release 1.6 (commit `e08804b`, run r35) stands beside it. SRAM timing, power and drop rest on typical-only views and are estimates.
+The current release is 1.7, commit `336466f`. It mends four faults seen at the top's ports, in the slice and the spine, and lays out all four levels of both products again, each of which passes the sign-off. A group-entry write holds only its own group's descriptors, a register-port reset drops a group write that still waits for a hold, SENSOR_STATUS shows a conversion in progress until its reading is valid, and a register access to a template costs the copy stream one cycle (`doc/releases.rst`, Release 1.7). Its figures come from run r38 (`runs/r38-release-1-7.rst`), one clean `make signoff` of commit `a3b02e7` that built all four levels and gave SIGNOFF PASS at each. Release 1.6 (commit `e08804b`, run r35) stands beside it. SRAM timing, power and drop rest on typical-only views and are estimates.
 
 ```
 SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
