@@ -6,7 +6,7 @@ Each release of the engine is named by its own commit, so a clone without tags f
 Release 1.7
 -----------
 
-Release 1.7 is commit ``336466f``. It mends four faults seen at the top's ports, in the RTL that both products share, and lays out and signs off all four levels again: ``mre_slice``, ``mre_top``, ``mre_col_slice`` and ``mre_col_top``. Its figures come from run r38 (``runs/r38-release-1-7.rst``), one ``make signoff`` of commit ``a3b02e7`` from a clean clone beside the project's folder, with an empty build folder and 11 threads. The run built all four levels from their sources, signed each off whole with its figures recorded, slice before top and one at a time, ran every own check of both products and the RTL's shared checks, and built both products' hand-off views with their read-back. All four levels gave ``SIGNOFF PASS``. The run ended with ``SIGN-OFF FAIL`` after 8,414 s, on three own checks that were not yet listed and now stand in ``signoff/pending``: both products' idle power bounds and the column top's hold buffers. The release bars were applied to that build afterwards, one level at a time, each in a folder of its own, from commit ``e0a5593``, whose sign-off configurations and recorded figures are those of the run: ``mre_slice`` gave SIGNOFF PASS with 29 passed, ``mre_top`` with 30, ``mre_col_slice`` with 29 and ``mre_col_top`` with 30, the record check included in each. The commits after ``a3b02e7`` change the collision testbench and the sign-off's list of its runs, documents, run records, ``signoff/pending`` and ``runs/signoff.csv``, which the run wrote, and not the layouts.
+Release 1.7 is commit ``336466f``. It mends four faults seen at the top's ports, in the RTL that both products share, and lays out all four levels again, ``mre_slice``, ``mre_top``, ``mre_col_slice`` and ``mre_col_top``, each of which passes the sign-off. Its figures come from run r38 (``runs/r38-release-1-7.rst``), one ``make signoff`` of commit ``a3b02e7`` from a clean clone beside the project's folder, with an empty build folder and 11 threads. The run built all four levels from their sources, signed each off whole with its figures recorded, slice before top and one at a time, ran every own check of both products and the RTL's shared checks, and built both products' hand-off views with their read-back. All four levels gave ``SIGNOFF PASS``. The run ended with ``SIGN-OFF FAIL`` after 8,414 s, on three own checks that were not yet listed and now stand in ``signoff/pending``: both products' idle power bounds and the column top's hold buffers. The release bars were applied to that build afterwards, one level at a time, each in a folder of its own, from commit ``e0a5593``, whose sign-off configurations and recorded figures are those of the run: ``mre_slice`` gave SIGNOFF PASS with 29 passed, ``mre_top`` with 30, ``mre_col_slice`` with 29 and ``mre_col_top`` with 30, the record check included in each. The commits after ``a3b02e7`` change the collision testbench and the sign-off's list of its runs, documents, run records, pictures, ``signoff/pending`` and ``runs/signoff.csv``, which the run wrote, and no layout.
 
 The design is therefore not signed off as a whole in this release. The engine draws 1.491 mW idle against 1.465 mW and 1.483 mW without its spares against 1.409 mW, where release 1.6 drew 1.356 and 1.350 mW, because its slices and spine hold more SLVT cells and its spine's tree draws more. The column engine draws 1.636 and 1.629 mW, and its top holds 532 hold buffers against 492. The run before it, r37 (``runs/r37-group-hold-first-signoff.rst``), had signed off all four levels on the same RTL and failed the engine's flat run by 3.1 ps, which the engine top's repair now covers with 80 ps more output delay on the core clock's ports.
 
