@@ -267,7 +267,9 @@ Each slice has one clock gate at its clock pin, with its test enable on ``scan_e
 
 The gate sits inside the slice and not in the spine. All four instances then carry the same gate and the same tree behind their clock pins, and the top's clock tree has to balance only the four pins. A gate in the spine would give the mirrored instances different insertion delays.
 
-The top's tree stage balances the spine's registers against the slices' by delay stages of about 24 ps on the earlier branch. A stage is added only while the gap is over half of what the last stage added, so the two branches end within half a stage of each other. A spine that ends behind the slices costs hold margin on the 1,024 return registers behind every slice, and a loop that crossed back and forth added about 40 ps to every register's insertion delay (run r32).
+Once the slice's tree is built, the flow moves the gate beside the tree's first buffer, which the tree builder puts near the centre of the registers. Left where placement puts it, near the logic of its enable, the ICGx1 drives the wire to that buffer with a slow edge, and every register of the slice comes 30 to 40 ps later (run r39). Each picosecond of the slice's insertion delay is one that the top must add to the spine's tree.
+
+The top's tree stage balances the spine's registers against the slices' by delay stages of about 24 ps on the earlier branch. A stage is added only while the gap is over half of what the last stage added, so the two branches end within half a stage of each other. The last stage then takes the buffer, from ``BUFx2`` to ``BUFx16f`` in RVT or LVT, that leaves the smallest gap at SS. A spine that ends behind the slices costs setup and hold between the slices and the 1,024 return registers behind every slice, and one that ends ahead of them costs the flat run's input setup and output hold at the core ports, which count from the whole engine's mean arrival. Half a stage either way was too much in the column (run r39). A loop that crossed back and forth added about 40 ps to every register's insertion delay (run r32).
 
 Spine clock gates
 ~~~~~~~~~~~~~~~~~
@@ -578,7 +580,7 @@ Full load is the sustained workload run of the testbench. Idle is the same engin
 
 Full load is measured over 3,000 core cycles from the edge that accepts the workload's 100th descriptor, which ``make workload-window`` finds in a run of the same testbench (run r31), so the window does not depend on how long the register port takes to program the engine.
 
-Repair at 833 ps picks low-threshold cells for the paths that it works on, and most of them keep far more slack than the margin once the level is routed. Each level therefore has a recovery stage after its routed ECO that moves cells up a threshold (SLVT to LVT, then LVT to RVT) wherever the setup slack after the move stays at 10 ps or more. Every threshold of a cell has the same footprint and pins, so no cell or wire moves. The clock tree keeps its cells, and the top keeps the cells on paths from and to its core clock's ports and on the constant scan enable tree, which the flat run or the sign-off reads lower than the layout tool's timer. The stage undoes moves that together take a path below its floor or a pin past its slew or capacitance limit. In run r32 it took release 1.4's slice from 1,524 to 168 SLVT cells and its idle standard-cell power from 0.274 to 0.144 mW. In release 1.5 (run r33) the engine's standard cells draw 1.356 mW idle and 24.365 mW at full load (5.6%), against 1.868 and 25.017 mW in release 1.4 on the same windows.
+Repair at 833 ps picks low-threshold cells for the paths that it works on, and most of them keep far more slack than the margin once the level is routed. Each level therefore has a recovery stage after its routed ECO that moves cells up a threshold (SLVT to LVT, then LVT to RVT) wherever the setup slack after the move stays at 10 ps or more. Every threshold of a cell has the same footprint and pins, so no cell or wire moves. The clock tree keeps its cells. The top recovers the paths of its core clock's ports under the budgets that the flat run reads (the repair's extra port delays), and keeps the cells on the register port's input paths and on the constant scan enable tree, which the sign-off reads lower than the layout tool's timer. The stage undoes moves that together take a path below its floor or a pin past its slew or capacitance limit. In run r32 it took release 1.4's slice from 1,524 to 168 SLVT cells and its idle standard-cell power from 0.274 to 0.144 mW. In release 1.5 (run r33) the engine's standard cells draw 1.356 mW idle and 24.365 mW at full load (5.6%), against 1.868 and 25.017 mW in release 1.4 on the same windows.
 
 Timing constraints
 ------------------
@@ -621,7 +623,7 @@ The slice budgets come from the top floorplan. Slice inputs go to registers near
 
 The slice's ``rst_n``, ``wake`` and ``scan_en`` feed its root clock gate, whose enable is checked against the gate's own clock, about 40 ps behind the slice's clock pin, while the budgets count from the registers' mean arrival, 290 to 350 ps behind it. A 400 ps budget left under 30 ps for the port buffer and the enable's OR at 833 ps (run r26). The spine drives ``rst_n`` and ``wake`` from its reset and wake registers, so their budget is 250 ps. The spine may take at most 225 ps of it at any slice, so that a tenth of the budget is left, and ``make slice-pin-share`` holds it to that bound on all four slices. On release 1.4's layout (run r27) the spine took at most 195.8 ps of ``rst_n`` (``u_slice2``) and 245.9 ps of ``wake`` (``u_slice3``). The layout now places the reset flops and the register core's wake flags beside each slice's pins, while the ingress wake flags stay at the descriptor port, whose input delay leaves their inputs no room for the wire. Run r30 took at most 122.7 ps of ``rst_n`` and 169.8 ps of ``wake``, and the release 1.5 layout (run r33) 115.4 and 216.3 ps. A budget of 275 ps gave the slice a clock tree 74 ps deeper and cost the flat run its margin on the egress outputs. ``scan_en`` is constant in ``func`` at the top.
 
-The flat run counts the top's port budgets from the mean clock arrival at all the engine's registers, which lies about 45 to 60 ps before the spine's registers, so it reads the top's input paths about 20 ps and its output paths up to 59 ps below the top's own timer (``scan_out[33]`` in run r37). The top's layout flow therefore repairs with 25 ps more input delay and 80 ps more output delay on the ports of the core clock (in the tree, global route and ECO stages, taken back before every report), while the sign-off constraints keep the budgets above. Ports on the west edge reach the spine through the channel, and their outputs take a ``BUFx12f`` buffer at the spine's edge to drive that wire.
+The flat run counts the top's port budgets from the mean clock arrival at all the engine's registers, which lies about 45 to 60 ps before the spine's registers, so it reads the top's input paths about 20 ps and its output paths up to 59 ps below the top's own timer (``scan_out[33]`` in run r37). The top's layout flow therefore repairs with 25 ps more input delay and 80 ps more output delay on the ports of the core clock (in the tree, global route, ECO and threshold recovery stages, taken back before every report), while the sign-off constraints keep the budgets above. Ports on the west edge reach the spine through the channel, and their outputs take a ``BUFx12f`` buffer at the spine's edge to drive that wire.
 
 Each crossing between ``clk`` and ``reg_clk`` and each asynchronous input (``rst_n``, ``reg_rst_n`` and the sensor's ``ALARM``) is bounded by ``set_max_delay`` of one core period (833 ps), with its hold check cut. The sensor's Liberty views give 2.5 ns as the latest clock-to-output and 1 ns of setup on ``REQ``.
 

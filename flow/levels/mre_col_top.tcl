@@ -38,9 +38,3 @@ set slice_gate_margin 90
 # The flat run counts the output budgets from the engine's mean clock arrival, 70 ps before the spine's registers
 # here, and read the spine's scan_out[34] 31.6 ps short with the released 50 ps (run r34).
 set flat_output_margin 95
-
-# Recover the core clock's port paths under the flat run's budgets rather than keep them whole
-# Kept whole, they held 1,079 SLVT cells in the spine and 0.117 mW of its idle leakage. Recovered under the
-# budgets that the flat run reads (+25 ps in, +95 ps out), 452 are left and the engine's idle power falls from 1.495 to
-# 1.437 mW with the flat run at +10.5 ps (run r36).
-set recovery_core_ports_tightened 1

@@ -80,6 +80,34 @@ proc buffer_in_front {term master name} {
   return $inst
 }
 
+# Move the root gate beside the tree's first buffer
+# Placement leaves the gate where its enable logic pulls it, while the tree builder puts its first buffer at the centre
+# of the sinks. An ICGx1 driving the wire between them gives a slow edge that makes every register 30 to 40 ps later.
+set root_gates {}
+foreach net [ungated_nets [[$block findBTerm clk] getNet]] {
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getName] eq "CLK" && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+      lappend root_gates [$term getInst]
+    }
+  }
+}
+if {[llength $root_gates] != 1} { error "cts: [llength $root_gates] clock gates on the ungated clock, one expected" }
+set root_gate [lindex $root_gates 0]
+set root_loads {}
+foreach term [[[$root_gate findITerm GCLK] getNet] getITerms] {
+  if {[$term isInputSignal]} { lappend root_loads [$term getInst] }
+}
+if {[llength $root_loads] != 1} { error "cts: the root gate drives [llength $root_loads] cells, one buffer expected" }
+set first [lindex $root_loads 0]
+lassign [$root_gate getLocation] gate_x gate_y
+lassign [$first getLocation] first_x first_y
+set new_x [expr {$first_x - [[$root_gate getMaster] getWidth]}]
+set moved [ord::dbu_to_microns [expr {abs($new_x - $gate_x) + abs($first_y - $gate_y)}]]
+puts [format "cts: root gate %s moved %.1f um to the tree's first buffer %s" [$root_gate getName] $moved [$first getName]]
+$root_gate setLocation $new_x $first_y
+$root_gate setOrient [$first getOrient]
+detailed_placement
+
 # Hang each SRAM on the nearest net above the gates that is early enough, then pad it to the flops' mean
 # arrival at SS. Most leaf nets lie behind the clock gates, and the few above them left the SRAMs up to 300 ps late.
 set ::clock_tree_built 1

@@ -168,10 +168,12 @@ while {abs($spine_mean - $slice_mean) > $step / 2 && $stages < $clock_delay_stag
   if {$spine_mean < $slice_mean} {
     # Delay the spine's tree: every load of the root net but the slice branch moves behind the new stage.
     set spine_head [delay_stage $spine_head $clock_delay_cell spine_clock_delay_$stages]
+    set last_stage spine_clock_delay_$stages
     [[$block findInst slice_clock_root] findITerm A] disconnect
     [[$block findInst slice_clock_root] findITerm A] connect $root_net
   } else {
     delay_stage [$block findNet slice_clock_root_net] $clock_delay_cell slice_clock_delay_$stages
+    set last_stage slice_clock_delay_$stages
   }
   estimate_parasitics -placement
   set spine_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
@@ -181,6 +183,29 @@ while {abs($spine_mean - $slice_mean) > $step / 2 && $stages < $clock_delay_stag
   # Add a stage only while the gap is over half of what the last one added, since a longer one would leave a wider
   # gap on the other side. A spine late on the slices costs hold on the 1,024 return registers behind every slice.
   set step [expr {abs($spine_mean - $slice_mean - $gap)}]
+}
+
+# Give the last stage the delay cell that leaves the smallest gap
+# A stage adds 20 to 30 ps. A spine that ends early on the slices costs the flat run's input setup and output hold at
+# the core ports, and one that ends late costs setup and hold between the slices and the return registers.
+if {$stages > 0} {
+  set last_inst [$block findInst $last_stage]
+  set best_cell [[$last_inst getMaster] getName]
+  set best_gap [expr {abs($spine_mean - $slice_mean)}]
+  foreach cell $clock_trim_cells {
+    $last_inst swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set trial_gap [expr {[::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]] - [slice_arrival slow] - $slice_delay_slow}]
+    if {abs($trial_gap) < $best_gap} {
+      set best_gap [expr {abs($trial_gap)}]
+      set best_cell $cell
+    }
+  }
+  $last_inst swapMaster [[ord::get_db] findMaster $best_cell]
+  estimate_parasitics -placement
+  set spine_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
+  set slice_mean [expr {[slice_arrival slow] + $slice_delay_slow}]
+  puts [format "cts: last stage %s as %s, spine flops %.1f ps, slice flops %.1f ps at SS" $last_stage $best_cell $spine_mean $slice_mean]
 }
 detailed_placement
 estimate_parasitics -placement

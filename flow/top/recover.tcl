@@ -10,20 +10,14 @@ time_extracted 14_recover
 lassign [report_timing_at "recover: before" 14] setup_before hold_before
 threshold_counts "recover: before"
 
-# Keep the paths to the core clock's outputs as they are, because the flat run reads their budgets from the engine's
-# mean clock arrival, behind the slices' trees, and so finds about 50 ps less slack there than this timer does
-# A level that recovers them under the flat run's budgets instead keeps only the register port's paths.
-if {$recovery_core_ports_tightened} {
-  tighten_core_ports
-  lassign [report_timing_at "recover: with the flat run's port budgets" 14] setup_before hold_before
-  set kept_pins {}
-  set kept_inputs [get_ports -filter "direction == input" {reg_*}]
-} else {
-  set kept_pins [get_ports -filter "direction == output" {in_ready eg0_* eg1_* scan_out*}]
-
-  # Keep the paths from the inputs too, which the sign-off reads about 10 ps below this timer
-  set kept_inputs [get_ports -filter "direction == input" {in_* eg0_ready eg1_ready scan_in* reg_*}]
-}
+# Recover the core clock's port paths under the budgets that the flat run reads
+# The flat run counts the port budgets from the engine's mean clock arrival, behind the slices' trees, and finds less
+# slack there than this timer does. The register port's input paths stay whole, since the sign-off reads them about
+# 10 ps below this timer.
+tighten_core_ports
+lassign [report_timing_at "recover: with the flat run's port budgets" 14] setup_before hold_before
+set kept_pins {}
+set kept_inputs [get_ports -filter "direction == input" {reg_*}]
 
 # Keep the paths into the slices' rst_n and wake too, whose share of the slice's root gate budget is bounded apart,
 # and into the other slice pins that the level names
@@ -51,7 +45,7 @@ recovery_settle recover [expr {min($recovery_margin, $setup_before)}] [expr {min
   {sensor_clock_latency slow} {sensor_clock_latency fast}
 recovery_electrical recover
 threshold_counts "recover: after"
-if {$recovery_core_ports_tightened} { release_core_ports }
+release_core_ports
 
 # Save, with the wires as they are
 save_stage 14_recover

@@ -585,6 +585,12 @@ set clock_delay_step 20
 set clock_delay_stages 16
 set small_clock_registers 10
 
+# Buffers that the last balance stage may take, for a finer step than the delay cell's
+set clock_trim_cells {}
+foreach vt {R L} {
+  foreach size {2 3 4 5 8 12 16f} { lappend clock_trim_cells BUFx${size}_ASAP7_75t_$vt }
+}
+
 # Timing repair after the tree, with margins for the flat run across both levels
 # The flat run counts the port budgets from the whole engine's mean clock arrival, which lies behind the slices'
 # deeper trees, and read the egress outputs 40 to 70 ps lower than this level's own timer at 833 ps (run r27).
@@ -609,7 +615,6 @@ set eco_hold_margin 12
 # Threshold recovery on the routed top, with the paths that need more kept out of it
 set recovery_margin 10
 set recovery_slice_pins {rst_n wake}
-set recovery_core_ports_tightened 0
 
 # Fill with plain fillers, because decap cells placed after routing can break spacing to the wires
 set fill_cells {}
