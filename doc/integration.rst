@@ -253,7 +253,7 @@ The power assumptions are 2 mW for each SRAM and 0.6 mA for the sensor at SS. Ea
 Idle power
 ----------
 
-With ``clk`` running and no traffic or register access, the engine's standard cells draw 5.6% of their power in the sustained workload (1.356 mW against 24.365 mW, limit 15%, run r33). The figures are measured with the sign-off's power check in the testbench's idle window and in the full-load window that ``make workload-window`` finds by the workload's own events (``make idle-power``). Each slice stops its clock and falls to 3.4% of its load power, almost all of it leakage (0.135 of 0.144 mW), most of that in its LVT clock tree. The spine's clock gates stop its wide data registers, and it falls to 10.3% of its own load (0.781 against 7.552 mW). Half of what it still draws idle is the clock tree above the gates and the slices' clock branch (0.389 mW), which runs for the free-running registers, the gates and the slices' own gates. Without the spares' own 6.5 uW the engine draws 1.350 mW idle, within release 1.1's 1.409 mW (``make spare-power``). A recovery stage on each routed level moves logic to higher thresholds where the timing allows it (:doc:`plan`, section Power), which took a slice's idle power from 0.274 mW in release 1.4 to 0.144 mW.
+With ``clk`` running and no traffic or register access, the engine's standard cells draw 5.3% of their power in the sustained workload (1.333 mW against 25.181 mW, limit 15%, run r40). The figures are measured with the sign-off's power check in the testbench's idle window and in the full-load window that ``make workload-window`` finds by the workload's own events (``make idle-power``). Each slice stops its clock and falls to 3.5% of its load power, almost all of it leakage (0.145 of 0.155 mW), most of that in its LVT clock tree. The spine's clock gates stop its wide data registers, and it falls to 9.3% of its own load (0.714 against 7.688 mW). Half of what it still draws idle is the clock tree above the gates and the slices' clock branch (0.362 mW), which runs for the free-running registers, the gates and the slices' own gates. Without the spares' own 7.6 uW the engine draws 1.326 mW idle, within release 1.1's 1.409 mW (``make spare-power``). A recovery stage on each routed level moves logic to higher thresholds where the timing allows it (:doc:`plan`, section Power), which took a slice's idle power from 0.274 mW in release 1.4 to 0.144 mW.
 
 Egress share fix
 ----------------
@@ -448,7 +448,7 @@ The column derivative is the same engine for a chip that places it in a column b
    * - sensor
      - ``u_sensor`` at the spine's centre, 133.920 / 177.120 um
 
-The port budgets, the slice budgets, the bump model and the IR shares are those of the released engine. The spine takes at most 119.0 ps of ``rst_n`` and 177.1 ps of ``wake`` of the slice's 250 ps, within the bound of 225 ps (``make PRODUCT=column slice-pin-share``, run r38). The flat run across both levels gives, over the four slice copies (run r38):
+The port budgets, the slice budgets, the bump model and the IR shares are those of the released engine. The spine takes at most 123.2 ps of ``rst_n`` and 173.6 ps of ``wake`` of the slice's 250 ps, within the bound of 225 ps (``make PRODUCT=column slice-pin-share``, run r40). The flat run across both levels gives, over the four slice copies (run r40):
 
 .. list-table::
    :header-rows: 1
@@ -461,72 +461,72 @@ The port budgets, the slice budgets, the bump model and the IR shares are those 
      - Hold, shift FF (ps)
    * - ingress (``in_valid``, ``in_desc``)
      - into the slice
-     - +103.6
-     - +43.9
-     - +9270.6
-     - +43.9
+     - +86.1
+     - +41.7
+     - +9253.1
+     - +41.7
    * - credits (``out_credit``)
      - into the slice
-     - +123.0
-     - +88.8
-     - +9290.0
-     - +88.8
+     - +161.3
+     - +89.3
+     - +9328.3
+     - +89.3
    * - credits (``in_credit``)
      - out of the slice
-     - +177.0
-     - +54.1
-     - +9344.0
-     - +54.1
+     - +114.4
+     - +77.2
+     - +9281.4
+     - +77.2
    * - egress (``out_valid``, ``out_desc``)
      - out of the slice
-     - +48.4
-     - +10.3
-     - +9215.4
-     - +10.3
+     - +25.7
+     - +22.7
+     - +9192.7
+     - +22.7
    * - configuration (``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``)
      - into the slice
-     - +60.0
-     - +70.5
-     - +9227.0
-     - +70.5
+     - +15.9
+     - +57.5
+     - +9182.9
+     - +57.5
    * - configuration (``cfg_ack``, ``cfg_rdata``)
      - out of the slice
-     - +20.5
-     - +105.5
-     - +9187.5
-     - +105.5
+     - +10.2
+     - +112.3
+     - +9177.2
+     - +112.3
    * - wake
      - into the slice
-     - +111.0
-     - +208.5
-     - +9278.0
-     - +208.5
+     - +157.5
+     - +182.8
+     - +9324.5
+     - +182.8
    * - busy
      - out of the slice
-     - +249.1
-     - +91.6
-     - +9416.1
-     - +91.6
+     - +240.7
+     - +108.6
+     - +9407.7
+     - +108.6
    * - reset (``rst_n``)
      - into the slice
-     - +146.1
-     - +69.6
-     - +9313.2
-     - +69.6
+     - +150.6
+     - +70.0
+     - +9317.6
+     - +70.0
    * - scan (``scan_en``, ``scan_in``)
      - into the slice
      - no path
      - no path
-     - +5224.9
-     - +78.6
+     - +5296.7
+     - +84.3
    * - scan (``scan_out``)
      - out of the slice
      - no path
      - no path
-     - +5393.0
-     - +90.3
+     - +5399.8
+     - +99.0
 
-The tightest functional boundary groups are the slices' egress outputs in hold at FF (+10.3 ps) and their configuration outputs (``cfg_ack``, ``cfg_rdata``) in setup at SS (+20.5 ps). The egress outputs have +48.4 ps of setup, against +19.5 ps in the released engine, because the column slice's threshold recovery keeps 40 ps on its port paths. The worst setup path of the flat run is in the spine's egress port (+12.3 ps at SS), and the worst hold is +10.3 ps at FF, on a slice's egress output.
+The tightest functional boundary groups are the slices' configuration outputs (``cfg_ack``, ``cfg_rdata``) and inputs in setup at SS (+10.2 and +15.9 ps), and their egress outputs in hold at FF (+22.7 ps). The worst setup path of the flat run is a configuration output into the register core's wake flags (+10.2 ps at SS), and the worst hold is +2.3 ps at FF, on the spine's output ``eg0_desc[251]``.
 
 .. list-table::
    :header-rows: 1
@@ -541,18 +541,18 @@ The tightest functional boundary groups are the slices' egress outputs in hold a
      - 0.20% (1.29 mV)
    * - ``mre_col_top``
      - 1.8%
-     - 0.63% (3.95 mV)
+     - 0.63% (3.96 mV)
      - 0.59% (3.74 mV)
    * - sensor supply pins, at the top
      - 1%
-     - 0.48% (3.01 mV)
-     - 0.51% (3.21 mV)
+     - 0.48% (3.02 mV)
+     - 0.51% (3.20 mV)
 
-The drops above are from run r38. The derivative's idle standard-cell power is 1.636 mW against the bound of 1.465 mW, and 1.629 mW without the spares against 1.409 mW, so both bounds are open (run r38, README section Status). Its spine's clock tree spans a 378 um spine and draws more than the released spine's. The ECO trials are not repeated for the derivative. Its spares and ECO stage are those of the released engine, and ``make PRODUCT=column eco-reach-check`` shows the stage stopping at a gate beyond its spares' reach.
+The drops above are from run r40. The derivative's idle standard-cell power is 1.529 mW against the bound of 1.465 mW, and 1.523 mW without the spares against 1.409 mW, so both bounds are open, and both figures lie above release 1.6's 1.495 and 1.488 mW (run r40, README section Status). Its slices draw 0.159 mW each and its spine 0.891 mW, of which its clock tree 0.464 mW. The ECO trials are not repeated for the derivative. Its spares and ECO stage are those of the released engine, and ``make PRODUCT=column eco-reach-check`` shows the stage stopping at a gate beyond its spares' reach.
 
 State of sign-off
 -----------------
 
-All four levels pass the sign-off in release 1.7, and the design is not signed off as a whole. One ``make signoff`` of commit ``a3b02e7`` from a clean checkout beside the project's folder (run r38) gave SIGNOFF PASS for ``mre_slice``, ``mre_top``, ``mre_col_slice`` and ``mre_col_top`` at 833 ps, the lock check included, and ended with ``SIGN-OFF FAIL``. Every own check passed for both products but these, which stand in ``signoff/pending``: the idle power bounds of the engine (1.491 mW against 1.465 mW, 1.483 mW without the spares against 1.409 mW) and of the column derivative (1.636 and 1.629 mW), and the column top's 532 hold buffers against 492. The checks that passed are the flat runs, the spine's share of the slices' gate inputs, the clock insertion, scan shift, the four-state reset check, the drop at the sensor's pins, the idle ratio, the spine's power and the engine's hold buffers, the SLVT share, the floorplan and spares of every level, the spine's equivalence against release 1.4 with two modules listed as changed, the ECO stage's reach check, the egress share test and both products' hand-off read-back. The release bars on that build, run afterwards one level at a time from commit ``e0a5593``, gave SIGNOFF PASS for ``mre_slice`` (29 passed), ``mre_top`` (30 passed), ``mre_col_slice`` (29 passed) and ``mre_col_top`` (30 passed), the record check included.
+All four levels pass the sign-off in release 1.8, and the design is not signed off as a whole. One ``make signoff`` of commit ``153a750`` from a clean checkout beside the project's folder (run r40) gave SIGNOFF PASS for ``mre_slice``, ``mre_top``, ``mre_col_slice`` and ``mre_col_top`` at 833 ps, the lock check included, and ended with ``SIGN-OFF DONE: every step passed or is listed in signoff/pending``. Every own check passed for both products but the column derivative's idle power bounds (1.529 mW against 1.465 mW, 1.523 mW without the spares against 1.409 mW), which stand in ``signoff/pending``. The checks that passed are the flat runs, the spine's share of the slices' gate inputs, the clock insertion, scan shift, the four-state reset check, the drop at the sensor's pins, the engine's idle power with and without its spares, the idle ratio, the spine's power and both products' hold buffers, the SLVT share, the floorplan and spares of every level, the spine's equivalence against release 1.4 with two modules listed as changed, the ECO stage's reach check, the egress share test and both products' hand-off read-back. The release bars were not applied to this build.
 
 Timing, power and drop that involve the SRAMs rest on their typical-only views, which are derated by 10% either way, and are estimates. The sensor's timing and current are those of the project's views, so the figures above hold only as long as the analog team's views agree with them.

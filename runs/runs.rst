@@ -756,6 +756,66 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
      - 0
      - 3,912
+   * - r39-idle-power-causes
+     - mre_top
+     - 153a750
+     - trial build to GDS, sign-off slack check only; engine idle 1.333 mW
+     - +1.4
+     - 0
+     - +11.1
+     - -
+     - -
+     - -
+   * - r39-idle-power-causes
+     - mre_col_top
+     - 153a750
+     - trial build to GDS, sign-off slack check only; column idle 1.529 mW, over release 1.6
+     - +10.4
+     - 0
+     - +10.5
+     - -
+     - -
+     - -
+   * - r40-release-1-8
+     - mre_slice
+     - 153a750
+     - clean make signoff at 833 ps, SIGNOFF PASS; column idle power open
+     - +6.7
+     - 0
+     - +11.2
+     - -
+     - 0
+     - 3,393
+   * - r40-release-1-8
+     - mre_top
+     - 153a750
+     - clean make signoff at 833 ps, SIGNOFF PASS; column idle power open
+     - +1.4
+     - 0
+     - +11.1
+     - -
+     - 0
+     - 3,613
+   * - r40-release-1-8
+     - mre_col_slice
+     - 153a750
+     - clean make signoff at 833 ps, SIGNOFF PASS; column idle power open
+     - +16.5
+     - 0
+     - +11.4
+     - -
+     - 0
+     - 3,303
+   * - r40-release-1-8
+     - mre_col_top
+     - 153a750
+     - clean make signoff at 833 ps, SIGNOFF PASS; column idle power open
+     - +10.4
+     - 0
+     - +10.5
+     - -
+     - 0
+     - 3,855
 
 Releases
 --------

@@ -4,7 +4,7 @@ Moundbuilder-MRE is the multicast IPsec replication engine of a carrier router c
 
 ![Routed top level: four slices left and right of the spine, the sensor at its center](doc/layout.png) ![Routed column derivative: the same engine 1.3 times as tall as wide, egress on the north edge](doc/layout_column.png)
 
-The current release is 1.7, commit `336466f`. It mends four faults seen at the top's ports, in the slice and the spine, and lays out all four levels of both products again, each of which passes the sign-off. A group-entry write holds only its own group's descriptors, a register-port reset drops a group write that still waits for a hold, SENSOR_STATUS shows a conversion in progress until its reading is valid, and a register access to a template costs the copy stream one cycle (`doc/releases.rst`, Release 1.7). Its figures come from run r38 (`runs/r38-release-1-7.rst`), one clean `make signoff` of commit `a3b02e7` that built all four levels and gave SIGNOFF PASS at each. Release 1.6 (commit `e08804b`, run r35) stands beside it. SRAM timing, power and drop rest on typical-only views and are estimates.
+The current release is 1.8, the commit that records run r40. It keeps release 1.7's RTL and lays out all four levels of both products again, each of which passes the sign-off. Each slice's root clock gate now stands beside its tree's first buffer, the tops' threshold recovery works on the core port paths under the budgets that the flat run reads, and the last delay stage of the tops' clock balance takes the buffer that leaves the smallest gap (`doc/releases.rst`, Release 1.8). Its figures come from run r40 (`runs/r40-release-1-8.rst`), one clean `make signoff` of commit `153a750` that built all four levels and gave SIGNOFF PASS at each, and run r39 (`runs/r39-idle-power-causes.rst`) records the causes and the trials. Release 1.7 (commit `336466f`, run r38) stands beside it. SRAM timing, power and drop rest on typical-only views and are estimates.
 
 ```
 SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -13,59 +13,59 @@ SIGNOFF PASS mre_col_slice: 28 passed; not applicable: frozen, antenna, rebuilt,
 SIGNOFF PASS mre_col_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 ```
 
-**All four levels pass the sign-off at 833 ps**, the lock check included, **but the design is not signed off as a whole**. Run r38 ended with `SIGN-OFF FAIL`, because the new layouts miss three of the project's own targets, which now stand in `signoff/pending` (Status below). Both products' idle standard-cell power is over its bounds, and the column top has more hold buffers than its bound. Every other own check passed, the flat runs and the hand-off read-back among them. The release bars on r38's build, run afterwards from commit `e0a5593` one level at a time, gave SIGNOFF PASS for `mre_slice` (29 passed), `mre_top` (30 passed), `mre_col_slice` (29 passed) and `mre_col_top` (30 passed), the record check included. The bars judge the sign-off's checks only, and the project's own checks stand as `make signoff` left them.
+**All four levels pass the sign-off at 833 ps**, the lock check included, **but the design is not signed off as a whole**. Run r40 ended with `SIGN-OFF DONE: every step passed or is listed in signoff/pending`. The engine meets its idle bounds again and the column top its hold bound, but the column engine's idle standard-cell power is over its bounds, and above release 1.6's figures, which stand in `signoff/pending` (Status below). Every other own check passed, the flat runs and the hand-off read-back among them. The release bars (`--release`) were not applied to this build.
 
-The released engine, release 1.6 against this run:
+The released engine, releases 1.6 and 1.7 against this run:
 
-| Target | Limit | Release 1.6 (r35) | Release 1.7 (r38) |
-|---|---|---|---|
-| Slice, setup SS / hold FF | at least 0 | +15.1 / +13.1 ps | +10.5 / +11.9 ps |
-| Top, setup SS / hold FF | at least 0 | +14.2 / +11.6 ps | +12.0 / +12.3 ps |
-| Flat, both modes, setup SS / hold FF | at least 0 | +1.8 / +11.6 ps | +12.1 / +10.8 ps |
-| Slice port budgets, flat, tightest functional | at least 0 | +14.5 ps (egress setup at SS) | +12.3 ps (configuration outputs, setup at SS) |
-| Spine's share of a slice's `rst_n` / `wake` | 225 ps | at most 115.4 / 216.3 ps | at most 161.4 / 193.0 ps |
-| IR VDD / VSS, slice / top / sensor pins | 0.7% / 1.8% / 1% | 0.25 / 0.23%, 0.85 / 0.81%, 0.43 / 0.45% | 0.22 / 0.22%, 0.82 / 0.78%, 0.44 / 0.45% |
-| Sensor slack, flat: REQ setup / hold, DATA and DONE, ALARM | 1 ns setup, 2.5 ns, one core period | +5.44 ns / +112.0 ps, +3.43 ns, +823.1 ps | +5.44 ns / +116.1 ps, +3.71 ns, +819.4 ps |
-| Engine idle / without spares | 1.465 / 1.409 mW | 1.356 / 1.350 mW | 1.491 / 1.483 mW, open |
-| Engine full load, idle ratio | 15% | 24.365 mW, 5.6% | 25.303 mW, 5.9% |
-| SLVT a slice / the spine, engine share | 32% of cells | 168 / 487, 1.22% | 271 / 830, 1.96% |
-| Leakage at SS, idle, a slice / the spine | none | 0.135 / 0.134 mW | 0.150 / 0.158 mW |
-| Slice utilization, final | 53%, band 50% to 56% | 54.2% | 54.6% |
-| Top hold buffers | at most 492 | 166 | 386 |
-| Spare cells, slice / spine | 2% to 4% of cell area, within 30 um | 2.38%, 21.0 um / 3.38%, 23.8 um | 2.96%, 21.0 um / 3.37%, 23.5 um |
-| Hand-off read-back | within 18.8 ps of the sign-off | within 2.7 ps | within 2.6 ps |
+| Target | Limit | Release 1.6 (r35) | Release 1.7 (r38) | Release 1.8 (r40) |
+|---|---|---|---|---|
+| Slice, setup SS / hold FF | at least 0 | +15.1 / +13.1 ps | +10.5 / +11.9 ps | +6.7 / +11.2 ps |
+| Top, setup SS / hold FF | at least 0 | +14.2 / +11.6 ps | +12.0 / +12.3 ps | +1.4 / +11.1 ps |
+| Flat, both modes, setup SS / hold FF | at least 0 | +1.8 / +11.6 ps | +12.1 / +10.8 ps | +1.3 / +11.1 ps |
+| Slice port budgets, flat, tightest functional | at least 0 | +14.5 ps (egress setup at SS) | +12.3 ps (configuration outputs, setup at SS) | +1.3 ps (configuration outputs, setup at SS) |
+| Spine's share of a slice's `rst_n` / `wake` | 225 ps | at most 115.4 / 216.3 ps | at most 161.4 / 193.0 ps | at most 146.9 / 195.3 ps |
+| IR VDD / VSS, slice / top / sensor pins | 0.7% / 1.8% / 1% | 0.25 / 0.23%, 0.85 / 0.81%, 0.43 / 0.45% | 0.22 / 0.22%, 0.82 / 0.78%, 0.44 / 0.45% | 0.22 / 0.22%, 0.82 / 0.78%, 0.43 / 0.45% |
+| Sensor slack, flat: REQ setup / hold, DATA and DONE, ALARM | 1 ns setup, 2.5 ns, one core period | +5.44 ns / +112.0 ps, +3.43 ns, +823.1 ps | +5.44 ns / +116.1 ps, +3.71 ns, +819.4 ps | +5.41 ns / +133.5 ps, +3.44 ns, +820.9 ps |
+| Engine idle / without spares | 1.465 / 1.409 mW | 1.356 / 1.350 mW | 1.491 / 1.483 mW, open | 1.333 / 1.326 mW |
+| Engine full load, idle ratio | 15% | 24.365 mW, 5.6% | 25.303 mW, 5.9% | 25.181 mW, 5.3% |
+| SLVT a slice / the spine, engine share | 32% of cells | 168 / 487, 1.22% | 271 / 830, 1.96% | 217 / 82, 0.97% |
+| Leakage at SS, idle, a slice / the spine | none | 0.135 / 0.134 mW | 0.150 / 0.158 mW | 0.145 / 0.106 mW |
+| Slice utilization, final | 53%, band 50% to 56% | 54.2% | 54.6% | 54.7% |
+| Top hold buffers | at most 492 | 166 | 386 | 228 |
+| Spare cells, slice / spine | 2% to 4% of cell area, within 30 um | 2.38%, 21.0 um / 3.38%, 23.8 um | 2.96%, 21.0 um / 3.37%, 23.5 um | 2.95%, 21.0 um / 3.25%, 23.7 um |
+| Hand-off read-back | within 18.8 ps of the sign-off | within 2.7 ps | within 2.6 ps | within 4.2 ps |
 
-The column derivative against the released engine, both from run r38:
+The column derivative against the released engine, both from run r40:
 
 | Target | Limit | Released engine | Column derivative |
 |---|---|---|---|
 | Core clock | 833 ps | met at both levels | met at both levels |
-| Slice, setup SS / hold FF | at least 0 | +10.5 / +11.9 ps | +15.1 / +12.2 ps |
-| Top, setup SS / hold FF | at least 0 | +12.0 / +12.3 ps | +13.0 / +10.2 ps |
-| Flat, both modes, setup SS / hold FF | at least 0 | +12.1 / +10.8 ps | +12.3 / +10.3 ps |
-| Slice port budgets, flat, tightest functional | at least 0 | +12.3 ps (configuration outputs, setup at SS) | +10.3 ps (egress hold at FF) |
-| Spine's share of a slice's `rst_n` / `wake` | 225 ps at every slice | at most 161.4 / 193.0 ps | at most 119.0 / 177.1 ps |
-| Sensor slack, flat: REQ setup / hold, DATA and DONE, ALARM | 1 ns setup, 2.5 ns, one core period | +5.44 ns / +116.1 ps, +3.71 ns, +819.4 ps | +5.40 ns / +91.9 ps, +3.71 ns, +821.8 ps |
+| Slice, setup SS / hold FF | at least 0 | +6.7 / +11.2 ps | +16.5 / +11.4 ps |
+| Top, setup SS / hold FF | at least 0 | +1.4 / +11.1 ps | +10.4 / +10.5 ps |
+| Flat, both modes, setup SS / hold FF | at least 0 | +1.3 / +11.1 ps | +10.2 / +2.3 ps |
+| Slice port budgets, flat, tightest functional | at least 0 | +1.3 ps (configuration outputs, setup at SS) | +10.2 ps (configuration outputs, setup at SS) |
+| Spine's share of a slice's `rst_n` / `wake` | 225 ps at every slice | at most 146.9 / 195.3 ps | at most 123.2 / 173.6 ps |
+| Sensor slack, flat: REQ setup / hold, DATA and DONE, ALARM | 1 ns setup, 2.5 ns, one core period | +5.41 ns / +133.5 ps, +3.44 ns, +820.9 ps | +5.49 ns / +205.3 ps, +3.72 ns, +819.4 ps |
 | Die area, slice / top | 20,458 / 104,637 (released), 110,400 (column) um2 | 20,457.7 / 104,636.4 um2 | 20,423.7 / 110,224.8 um2 |
 | Aspect, width over height | about 1.3 (released), 0.75 to 0.79 (column) | 1.307 | 0.771 |
 | Channels between stacked slices | at most 10 um | 6.48 um | 6.48 um |
-| Slice utilization, final | 53%, band 50% to 56% | 54.6% | 54.6% |
-| IR VDD / VSS, slice / top / sensor pins | 0.7% / 1.8% / 1% | 0.22 / 0.22%, 0.82 / 0.78%, 0.44 / 0.45% | 0.20 / 0.20%, 0.63 / 0.59%, 0.48 / 0.51% |
-| SLVT a slice / the spine, engine share | 32% of cells | 271 / 830, 1.96% | 175 / 866, 1.59% |
-| Leakage at SS, idle, a slice / the spine | none | 0.150 / 0.158 mW | 0.137 / 0.206 mW |
-| Engine idle standard-cell power | 1.465 mW | 1.491 mW, open | 1.636 mW, open |
-| The same without the spares | 1.409 mW | 1.483 mW, open | 1.629 mW, open |
-| Engine full load on the workload's event window, idle ratio | idle within 15% | 25.303 mW, 5.9% | 25.277 mW, 6.5% |
+| Slice utilization, final | 53%, band 50% to 56% | 54.7% | 54.4% |
+| IR VDD / VSS, slice / top / sensor pins | 0.7% / 1.8% / 1% | 0.22 / 0.22%, 0.82 / 0.78%, 0.43 / 0.45% | 0.20 / 0.20%, 0.63 / 0.59%, 0.48 / 0.51% |
+| SLVT a slice / the spine, engine share | 32% of cells | 217 / 82, 0.97% | 297 / 889, 2.12% |
+| Leakage at SS, idle, a slice / the spine | none | 0.145 / 0.106 mW | 0.150 / 0.186 mW |
+| Engine idle standard-cell power | 1.465 mW | 1.333 mW | 1.529 mW, open (release 1.6: 1.495 mW) |
+| The same without the spares | 1.409 mW | 1.326 mW | 1.523 mW, open (release 1.6: 1.488 mW) |
+| Engine full load on the workload's event window, idle ratio | idle within 15% | 25.181 mW, 5.3% | 24.876 mW, 6.1% |
 | First copy / copies a cycle | 14 cycles / 2.0 | 12 / 2.000 | 12 / 2.000 |
 | Egress share, four loaded, both ports ready | 25% each, wait at most 2 cycles | 25%, 2 cycles (RTL, shared) | the same |
-| Top hold buffers | at most 492 | 386 | 532, open |
-| Spare cells, slice / spine | 2% to 4% of cell area, within 30 um | 2.96%, 21.0 um / 3.37%, 23.5 um | 2.47%, 21.9 um / 3.33%, 29.8 um |
+| Top hold buffers | at most 492 | 228 | 409 |
+| Spare cells, slice / spine | 2% to 4% of cell area, within 30 um | 2.95%, 21.0 um / 3.25%, 23.7 um | 2.37%, 21.2 um / 3.16%, 26.9 um |
 | Coverage, lines and branches, with every bench | 90% | slice 100% and 99.6%, top 99.8% and 99.5% | the same |
 | Mutants caught, all and control, with every bench | 85% and 70% | slice 100% and 100%, top 96.7% and 100% | the same |
 | Scan shift, four-state reset | every chain, no unknown control output | pass | pass |
-| Hand-off read-back at SS, TT and FF | within 18.8 ps of the sign-off | within 2.6 ps | COL_READBACK |
+| Hand-off read-back at SS, TT and FF | within 18.8 ps of the sign-off | within 4.2 ps | within 0.8 ps |
 
-Coverage and mutants with every bench come from the function checks of `make ci` on commit `2c589a2`, which runs the collision testbench's 14 runs beside the others. The design's own bench alone, which binds at a release, catches 93.3% and 85.0% of the slice's mutants and 93.3% and 95.0% of the top's, and covers 100% and 99.6% of the slice's lines and branches and 99.2% and 99.2% of the top's. Run r38 itself listed only four collision runs, and its sign-off caught 93.3% and 90.0% of the slice's mutants and 93.3% and 100% of the top's.
+Coverage and mutants with every bench come from run r40's sign-off, which runs the collision testbench's 14 runs beside the others, and the function checks of `make ci` on commit `2c589a2` gave the same. The design's own bench alone, which binds at a release, catches 93.3% and 85.0% of the slice's mutants and 93.3% and 95.0% of the top's, and covers 100% and 99.6% of the slice's lines and branches and 99.2% and 99.2% of the top's.
 
 `ACTIVE_LISTS` is 6, the value nearest the slice's estimate, and no logic was added to reach a size (`doc/plan.rst`, section Sizing). Release 1.5's README gave the slice's control mutants as 100%. The sign-off reports 95.0% in both r33 and r35, over the bar of 70%.
 
@@ -82,7 +82,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, 
 | `make signoff` | All four levels from their sources, the whole sign-off of each with `--record`, slice before top, every own check of both products (the spine's equivalence and the workload window among them) and the egress share test, and the hand-off views with their read-back. |
 | `make handoff` | Both levels to GDS and their hand-off views (`doc/integration.rst`, section Hand-off views). |
 | `make handoff-readback` | Reads every hand-off view of both levels back in a fresh session at SS, TT and FF against the sign-off. |
-| `make eco-trials` | The metal-only trial fix of each level on its routed database, for `signoff run signoff/trial/NAME.toml`. The trials were made on release 1.5's layouts, which release 1.6 kept, and run at commit `e08804b`. They are outside `make signoff` and CI, and were not made on release 1.7's layouts. |
+| `make eco-trials` | The metal-only trial fix of each level on its routed database, for `signoff run signoff/trial/NAME.toml`. The trials were made on release 1.5's layouts, which release 1.6 kept, and run at commit `e08804b`. They are outside `make signoff` and CI, and were not made on the layouts of releases 1.7 and 1.8. |
 | `make slice-pin-share` | The spine's share of `rst_n` and `wake` at each slice, held within 225 ps of the slice's 250 ps budget. |
 | `make workload-window` | Finds the full-load window of the power workload by its own events, for `make idle-power`. |
 | `make power-causes` | Threshold, path class, stage and clock tree tables of a build's power (`runs/r28-power-causes.rst`). |
@@ -104,14 +104,12 @@ Make `build/` a link to a folder outside the checkout to keep results across a c
 
 ## Status
 
-What each release closed is in `doc/releases.rst`. Open in release 1.7:
+What each release closed is in `doc/releases.rst`. Release 1.8 closes the engine's idle power bounds (1.333 mW and 1.326 mW without the spares, against 1.465 and 1.409 mW) and the column top's hold buffers (409 against 492), which release 1.7 missed. Open in release 1.8:
 
-- The engine's idle standard-cell power is 1.491 mW against the bound of 1.465 mW, and 1.483 mW without the spares against 1.409 mW (`signoff/pending`; release 1.6 drew 1.356 and 1.350 mW). The group-hold change grew each slice to 271 SLVT cells (168) and 0.160 mW idle (0.142), and the spine to 830 SLVT cells (487) and 0.853 mW idle (0.781), with its clock tree at 0.445 mW (0.395). The core ports are repaired with 80 ps more output delay since run r37, which the flat run needs on this layout. No recovery has been tried on this layout yet.
-- The column engine's idle standard-cell power is 1.636 mW against 1.465 mW, and 1.629 mW without the spares against 1.409 mW (`signoff/pending`). Its spine draws 1.048 mW, of which its clock tree 0.597 mW, after four delay stages at the tree's root. Run r36's recovery of the port paths under the flat run's budgets is in this layout. Release 1.6 drew 1.495 and 1.488 mW.
-- The column top holds 532 hold buffers against the bound of 492 (`signoff/pending`; 327 in release 1.6), 242 of them for scan shift in the egress ports, 138 at the descriptor inputs and 89 on the slices' copy outputs. Its tree leaves the spine's registers 9.4 ps behind the slices' at SS, and the rest of the growth is not traced.
+- The column engine's idle standard-cell power is 1.529 mW against 1.465 mW, and 1.523 mW without the spares against 1.409 mW (`signoff/pending`), above release 1.6's 1.495 and 1.488 mW. Its slices draw 0.159 mW each against 0.142 mW in release 1.6, with 297 SLVT and 2,301 LVT cells, because their global route reached repair with no end inside its margin and so without the sizing pass that moved thousands of cells to higher thresholds in every earlier slice. A wider margin there met 1.491 mW but took the column top to 639 hold buffers (run r39).
+- The engine top's setup slack is +1.4 ps at the sign-off and +1.3 ps in the flat run, on the path from a slice's `cfg_rdata` into the register core's wake flags, where recovery keeps the flow's 10 ps. The column's flat hold is +2.3 ps, on `eg0_desc[251]`.
 - A register-port reset within one `reg_clk` period and five `clk` cycles before a group hold ends can find the waiting group write already taken, and it is then performed without `reg_ack` (review row G1, stated in `doc/interface.rst`, section Collisions).
-- The metal-only ECO trials were made on release 1.5's layouts and run at commit `e08804b`. They were not made on release 1.7's layouts, and the column derivative was never given them. Its flow settings that differ from the released levels' are derived from its own runs (`doc/plan.rst`, section Column derivative).
-- The released spine holds 830 SLVT cells and 386 hold buffers, against 487 and 166 in release 1.6. The engine's tightest slice port group in the flat run is the configuration outputs at +12.3 ps, which carry the STATUS read that the register core makes before a group write.
+- The metal-only ECO trials were made on release 1.5's layouts and run at commit `e08804b`. They were not made on the layouts of releases 1.7 and 1.8, and the column derivative was never given them. The release bars were not applied to release 1.8's build. Its flow settings that differ from the released levels' are derived from its own runs (`doc/plan.rst`, section Column derivative).
 - The egress skid banks' clock gate opens at every edge of a saturated port (review row P7); run r28 bounds the saving at 0.864 mW at full load, and the change was not made.
 - The ECO trials' benches do not exercise the fixes, and the scan shift check cannot show that the slice trial's gate opens in shift (review rows T1 to T6, with the top trial's cost under register polling).
 - The egress rule is release 1.3's: with three slices loaded one slice gets 50% and the others 25% (row C11), a stalled `eg0` can hold copies of two slices (row C13), and while lists end a slice can wait 3 cycles once (`doc/interface.rst`, section Egress share). The share figures are held by the egress share testbench and `tests/cases/egress_share.sh`, which run on the RTL that both products share.
