@@ -6,7 +6,7 @@ Each release of the engine is named by its own commit, so a clone without tags f
 Release 1.8
 -----------
 
-Release 1.8 is the commit that records run r40. It keeps release 1.7's RTL, testbenches and sign-off constraints, changes the slice's tree stage and the top's tree and recovery stages, and lays out all four levels again, ``mre_slice``, ``mre_top``, ``mre_col_slice`` and ``mre_col_top``, each of which passes the sign-off. Its figures come from run r40 (``runs/r40-release-1-8.rst``), one ``make signoff`` of commit ``153a750`` from a clean clone beside the project's folder, with an empty build folder and 11 threads. The run built all four levels from their sources, signed each off whole with its figures recorded, slice before top and one at a time, ran every own check of both products and the RTL's shared checks, and built both products' hand-off views with their read-back. All four levels gave ``SIGNOFF PASS``, and the run ended with ``SIGN-OFF DONE: every step passed or is listed in signoff/pending`` after 8,993 s. The release bars were not applied to this build. The commits after ``153a750`` change documents, run records, pictures, ``signoff/pending`` and ``runs/signoff.csv``, which the run wrote, and no layout.
+Release 1.8 is commit ``c4ca3ee``. It keeps release 1.7's RTL, testbenches and sign-off constraints, changes the slice's tree stage and the top's tree and recovery stages, and lays out all four levels again, ``mre_slice``, ``mre_top``, ``mre_col_slice`` and ``mre_col_top``, each of which passes the sign-off. Its figures come from run r40 (``runs/r40-release-1-8.rst``), one ``make signoff`` of commit ``153a750`` from a clean clone beside the project's folder, with an empty build folder and 11 threads. The run built all four levels from their sources, signed each off whole with its figures recorded, slice before top and one at a time, ran every own check of both products and the RTL's shared checks, and built both products' hand-off views with their read-back. All four levels gave ``SIGNOFF PASS``, and the run ended with ``SIGN-OFF DONE: every step passed or is listed in signoff/pending`` after 8,993 s. The release bars were not applied to this build. The commits after ``153a750`` change documents, run records, pictures, ``signoff/pending`` and ``runs/signoff.csv``, which the run wrote, and no layout.
 
 The engine draws 1.333 mW idle and 1.326 mW without its spares again within its bounds of 1.465 and 1.409 mW, and the column top holds 409 hold buffers against the bound of 492. The column engine draws 1.529 mW idle and 1.523 mW without its spares, below release 1.7's 1.636 and 1.629 mW but above release 1.6's 1.495 and 1.488 mW, so the design is not signed off as a whole. Run r39 (``runs/r39-idle-power-causes.rst``) traces the causes of release 1.7's figures and records the trials.
 

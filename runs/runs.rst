@@ -861,3 +861,7 @@ Each release is named by its own commit, so a clone without tags finds it. The r
      - 336466f
      - r38-release-1-7
      - a3b02e7
+   * - 1.8
+     - c4ca3ee
+     - r40-release-1-8
+     - 153a750

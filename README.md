@@ -4,7 +4,7 @@ Moundbuilder-MRE is the multicast IPsec replication engine of a carrier router c
 
 ![Routed top level: four slices left and right of the spine, the sensor at its center](doc/layout.png) ![Routed column derivative: the same engine 1.3 times as tall as wide, egress on the north edge](doc/layout_column.png)
 
-The current release is 1.8, the commit that records run r40. It keeps release 1.7's RTL and lays out all four levels of both products again, each of which passes the sign-off. Each slice's root clock gate now stands beside its tree's first buffer, the tops' threshold recovery works on the core port paths under the budgets that the flat run reads, and the last delay stage of the tops' clock balance takes the buffer that leaves the smallest gap (`doc/releases.rst`, Release 1.8). Its figures come from run r40 (`runs/r40-release-1-8.rst`), one clean `make signoff` of commit `153a750` that built all four levels and gave SIGNOFF PASS at each, and run r39 (`runs/r39-idle-power-causes.rst`) records the causes and the trials. Release 1.7 (commit `336466f`, run r38) stands beside it. SRAM timing, power and drop rest on typical-only views and are estimates.
+The current release is 1.8, commit `c4ca3ee`. It keeps release 1.7's RTL and lays out all four levels of both products again, each of which passes the sign-off. Each slice's root clock gate now stands beside its tree's first buffer, the tops' threshold recovery works on the core port paths under the budgets that the flat run reads, and the last delay stage of the tops' clock balance takes the buffer that leaves the smallest gap (`doc/releases.rst`, Release 1.8). Its figures come from run r40 (`runs/r40-release-1-8.rst`), one clean `make signoff` of commit `153a750` that built all four levels and gave SIGNOFF PASS at each, and run r39 (`runs/r39-idle-power-causes.rst`) records the causes and the trials. Release 1.7 (commit `336466f`, run r38) stands beside it. SRAM timing, power and drop rest on typical-only views and are estimates.
 
 ```
 SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
