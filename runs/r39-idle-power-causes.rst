@@ -13,9 +13,11 @@ The slice's clock tree had grown by about 50 ps. The tree builder places its fir
    release 1.6  u_clock_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)   1.38 fF  slew 25.3 ps  delay 35.5 ps
    release 1.7  u_clock_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)   4.02 fF  slew 64.7 ps  delay 54.2 ps
 
-The slow edge carried on through the first buffer, and the engine slice's tree also took one more level. Run r38 had given the slice's added SLVT cells to the group index that receivers in flight now carry, but the slice's netlist grew by only 80 registers and 10 clock gates, and in both builds the SLVT cells sit mostly on paths that the change did not touch: the window's read-modify-write into its SRAM held 128 of them in release 1.7 and 65 in release 1.6. How many such cells a slice keeps moves from build to build with its clock and placement (168 to 303 in the builds of this record). The registers' mean arrival at the tree stage rose from 287.6 to 337.8 ps in the engine slice and from 273.2 to 316.7 ps in the column slice. Each top balances its spine against the slices with delay stages of about 24 ps, so the engine top went from four stages to seven and the column top from three to four, and the column's fourth stage left the spine 9.4 ps late, which padded the return registers.
+The slow edge carried on through the first buffer, and the engine slice's tree also took one more level. The registers' mean arrival at the tree stage rose from 287.6 to 337.8 ps in the engine slice and from 273.2 to 316.7 ps in the column slice. Each top balances its spine against the slices with delay stages of about 24 ps, so the engine top went from four stages to seven and the column top from three to four, and the column's fourth stage left the spine 9.4 ps late, which padded the return registers.
 
-The engine top's SLVT cells were on its core port paths. The top kept every cell on the paths from and to the core clock's ports out of threshold recovery, while repair had taken those ports with 80 ps of extra output delay since run r37. Of run r38's 830 SLVT cells, 763 lay on the egress paths, 644 of them with over 40 ps of setup slack as built (``make power-causes``). The column top already recovered those paths under the flat run's budgets (run r36).
+Run r38 had given the slice's added SLVT cells to the group index that receivers in flight now carry, but the slice's netlist grew by only 80 registers and 10 clock gates, and in both builds the SLVT cells sit mostly on paths that the change did not touch: the window's read-modify-write into its SRAM held 128 of them in release 1.7 and 65 in release 1.6. How many such cells a slice keeps moves from build to build with its clock and placement (168 to 303 in the builds of this record).
+
+The engine top's SLVT cells were on its core port paths. The top kept every cell on the paths from and to the core clock's ports out of threshold recovery, while repair had taken those ports with 80 ps of extra output delay since run r37. Of run r38's 830 SLVT cells, 763 lay on paths through the egress and return units, 644 of them with over 40 ps of setup slack as built (``make power-causes``). The column top already recovered those paths under the flat run's budgets (run r36).
 
 The rest of the spine's clock tree power in run r38 (0.445 against 0.395 mW) was in the tree that the tree builder drew for the spine's own registers: 46 root buffers against 36 (0.264 against 0.239 mW), 27 sensor clock cells against 20 (0.065 against 0.046 mW) and seven delay stages against four (0.018 against 0.011 mW).
 
