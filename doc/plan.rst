@@ -1003,7 +1003,7 @@ The copy buses of the lower slices now run north to the egress, as far as those 
 Flow settings of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A few flow-only settings of the derivative differ from the released levels'. Each comes from the derivative's own reports (run r34), and none changes the sign-off constraints.
+A few flow-only settings of the derivative differ from the released levels'. Each comes from the derivative's own reports (runs r34 and r41), and none changes the sign-off constraints.
 
 .. list-table::
    :header-rows: 1
@@ -1015,8 +1015,8 @@ A few flow-only settings of the derivative differ from the released levels'. Eac
      - threshold recovery keeps 40 ps on the port paths, 30 ps more than elsewhere
      - In release 1.5 recovery used the slack that the port budgets leave, which took the flat run's egress group from +72.7 to +14.5 ps.
    * - ``mre_col_top``
-     - threshold recovery keeps the paths into the slices' ``in_valid`` and ``in_desc`` as well as ``rst_n`` and ``wake``
-     - The shared descriptor register at the south end drives the upper slices over about 270 um, and the sign-off read that path 10.8 ps below the flow's timer after recovery, 0.6 ps short.
+     - threshold recovery keeps 15 ps more setup margin on the paths into the slices (43 ps of setup uncertainty at the slices' clock pins against the constraints' 28 ps)
+     - The shared descriptor register at the south end drives the upper slices over about 270 um, and the sign-off read that path 10.8 ps below the flow's timer after recovery, 0.6 ps short. Kept out of recovery whole, those paths left the top with 889 SLVT cells, against 399 with this margin (run r41).
    * - ``mre_col_top``
      - repair with 95 ps of extra output delay on the core clock's outputs (released 80 ps)
      - The flat run counts the output budgets from the engine's mean clock arrival, 70 ps before the column spine's registers, and read ``scan_out[34]`` 31.6 ps short with 50 ps.

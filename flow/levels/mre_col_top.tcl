@@ -24,10 +24,13 @@ set spine_regions {
 set spare_radius 27
 set spare_distance 30
 
-# Keep the descriptor's paths into the slices out of threshold recovery too
+# Recover the paths into the slices with 15 ps more setup margin than the rest, as 43 ps of setup uncertainty at the
+# slices' clock pins against the constraints' 28 ps
 # On the column the shared descriptor register at the spine's south end drives the upper slices over about 270 um,
-# and the sign-off read that path 10.8 ps below this flow's timer after recovery, 0.6 ps short (run r34).
-set recovery_slice_pins {rst_n wake in_valid in_desc*}
+# and the sign-off read that path 10.8 ps below this flow's timer after recovery, 0.6 ps short (run r34). Kept out of
+# recovery whole instead, the paths into the slices' in_valid and in_desc left 889 SLVT cells in the top, against 399
+# with this margin (run r41).
+set recovery_slice_uncertainty 43
 
 # Repair the slices' gate inputs to 90 ps under the share bound by this flow's estimate
 # The flat check read u_slice3's wake at 257.1 ps where this flow's global route had put it at 162.9 ps (run r34): the

@@ -34,6 +34,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "recover: [dict size $excluded] cells kept on the excluded paths"
 
+# Keep more setup margin on the paths into the slices where the level asks for it, as uncertainty at their clock pins
+if {$recovery_slice_uncertainty > 0} {
+  set_clock_uncertainty -setup $recovery_slice_uncertainty [get_pins u_slice*/clk]
+  lassign [report_timing_at [format "recover: with %.0f ps of setup uncertainty at the slices' clock pins" \
+    $recovery_slice_uncertainty] 14] setup_before hold_before
+}
+
 # Move logic up a threshold wherever the slack after the move stays above the margin
 sensor_clock_latency slow
 set recovery_moves [dict create]
@@ -45,6 +52,7 @@ recovery_settle recover [expr {min($recovery_margin, $setup_before)}] [expr {min
   {sensor_clock_latency slow} {sensor_clock_latency fast}
 recovery_electrical recover
 threshold_counts "recover: after"
+if {$recovery_slice_uncertainty > 0} { unset_clock_uncertainty -setup [get_pins u_slice*/clk] }
 release_core_ports
 
 # Save, with the wires as they are

@@ -616,6 +616,10 @@ set eco_hold_margin 12
 set recovery_margin 10
 set recovery_slice_pins {rst_n wake}
 
+# Setup uncertainty at the slices' clock pins while recovery runs, none unless the level asks for more margin on the
+# paths into the slices than on the rest
+set recovery_slice_uncertainty 0
+
 # Fill with plain fillers, because decap cells placed after routing can break spacing to the wires
 set fill_cells {}
 foreach vt $vts { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
