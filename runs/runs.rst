@@ -816,6 +816,16 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
      - 0
      - 3,855
+   * - r41-column-idle-trials
+     - mre_col_top
+     - bfc5045
+     - trial recovery stage on run r40's databases, sign-off slack check only; column idle 1.484 mW
+     - +10.4
+     - 0
+     - +10.5
+     - -
+     - -
+     - -
 
 Releases
 --------
