@@ -31,7 +31,7 @@ mre_col_top,exceptions,22
 mre_col_top,hold_slack_ns,0.010543
 mre_col_top,max_delays_ns,0.833
 mre_col_top,period_ns,0.833
-mre_col_top,power_mw,100.923
+mre_col_top,power_mw,100.879
 mre_col_top,setup_slack_ns,0.010387
 mre_col_top,synth_cells,13322
 mre_col_top,timed_endpoints,26754
