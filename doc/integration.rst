@@ -448,7 +448,7 @@ The column derivative is the same engine for a chip that places it in a column b
    * - sensor
      - ``u_sensor`` at the spine's centre, 133.920 / 177.120 um
 
-The port budgets, the slice budgets, the bump model and the IR shares are those of the released engine. The spine takes at most 123.2 ps of ``rst_n`` and 173.6 ps of ``wake`` of the slice's 250 ps, within the bound of 225 ps (``make PRODUCT=column slice-pin-share``, run r40). The flat run across both levels gives, over the four slice copies (run r40):
+The port budgets, the slice budgets, the bump model and the IR shares are those of the released engine. The spine takes at most 123.2 ps of ``rst_n`` and 173.6 ps of ``wake`` of the slice's 250 ps, within the bound of 225 ps (``make PRODUCT=column slice-pin-share``, run r42). The flat run across both levels gives, over the four slice copies (run r42):
 
 .. list-table::
    :header-rows: 1
@@ -461,10 +461,10 @@ The port budgets, the slice budgets, the bump model and the IR shares are those 
      - Hold, shift FF (ps)
    * - ingress (``in_valid``, ``in_desc``)
      - into the slice
-     - +86.1
-     - +41.7
-     - +9253.1
-     - +41.7
+     - +22.6
+     - +37.8
+     - +9189.6
+     - +37.8
    * - credits (``out_credit``)
      - into the slice
      - +161.3
@@ -485,9 +485,9 @@ The port budgets, the slice budgets, the bump model and the IR shares are those 
      - +22.7
    * - configuration (``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``)
      - into the slice
-     - +15.9
+     - +34.5
      - +57.5
-     - +9182.9
+     - +9201.5
      - +57.5
    * - configuration (``cfg_ack``, ``cfg_rdata``)
      - out of the slice
@@ -526,7 +526,7 @@ The port budgets, the slice budgets, the bump model and the IR shares are those 
      - +5399.8
      - +99.0
 
-The tightest functional boundary groups are the slices' configuration outputs (``cfg_ack``, ``cfg_rdata``) and inputs in setup at SS (+10.2 and +15.9 ps), and their egress outputs in hold at FF (+22.7 ps). The worst setup path of the flat run is a configuration output into the register core's wake flags (+10.2 ps at SS), and the worst hold is +2.3 ps at FF, on the spine's output ``eg0_desc[251]``.
+The tightest functional boundary groups are the slices' configuration outputs (``cfg_ack``, ``cfg_rdata``) and ingress inputs in setup at SS (+10.2 and +22.6 ps), and their egress outputs in hold at FF (+22.7 ps). The ingress inputs had +86.1 ps in release 1.8, when the column top's recovery left their paths whole; it now takes them with 15 ps more margin than the rest (:doc:`plan`, section Flow settings of the derivative). The worst setup path of the flat run is a configuration output into the register core's wake flags (+10.2 ps at SS), and the worst hold is +2.3 ps at FF, on the spine's output ``eg0_desc[251]``.
 
 .. list-table::
    :header-rows: 1
@@ -548,11 +548,11 @@ The tightest functional boundary groups are the slices' configuration outputs (`
      - 0.48% (3.02 mV)
      - 0.51% (3.20 mV)
 
-The drops above are from run r40. The derivative's idle standard-cell power is 1.529 mW against the bound of 1.465 mW, and 1.523 mW without the spares against 1.409 mW, so both bounds are open, and both figures lie above release 1.6's 1.495 and 1.488 mW (run r40, README section Status). Its slices draw 0.159 mW each and its spine 0.891 mW, of which its clock tree 0.464 mW. The ECO trials are not repeated for the derivative. Its spares and ECO stage are those of the released engine, and ``make PRODUCT=column eco-reach-check`` shows the stage stopping at a gate beyond its spares' reach.
+The drops above are from run r42. The derivative's idle standard-cell power is 1.484 mW against the bound of 1.465 mW, and 1.478 mW without the spares against 1.409 mW, so both bounds are open; both figures lie within release 1.6's 1.495 and 1.488 mW (run r42, README section Status). Its slices draw 0.159 mW each and its spine 0.846 mW. The ECO trials are not repeated for the derivative. Its spares and ECO stage are those of the released engine, and ``make PRODUCT=column eco-reach-check`` shows the stage stopping at a gate beyond its spares' reach.
 
 State of sign-off
 -----------------
 
-All four levels pass the sign-off in release 1.8, and the design is not signed off as a whole. One ``make signoff`` of commit ``153a750`` from a clean checkout beside the project's folder (run r40) gave SIGNOFF PASS for ``mre_slice``, ``mre_top``, ``mre_col_slice`` and ``mre_col_top`` at 833 ps, the lock check included, and ended with ``SIGN-OFF DONE: every step passed or is listed in signoff/pending``. Every own check passed for both products but the column derivative's idle power bounds (1.529 mW against 1.465 mW, 1.523 mW without the spares against 1.409 mW), which stand in ``signoff/pending``. The checks that passed are the flat runs, the spine's share of the slices' gate inputs, the clock insertion, scan shift, the four-state reset check, the drop at the sensor's pins, the engine's idle power with and without its spares, the idle ratio, the spine's power and both products' hold buffers, the SLVT share, the floorplan and spares of every level, the spine's equivalence against release 1.4 with two modules listed as changed, the ECO stage's reach check, the egress share test and both products' hand-off read-back. The release bars were not applied to this build.
+All four levels pass the sign-off in release 1.9, and the design is not signed off as a whole. One ``make signoff`` of commit ``bfc5045`` from a clean checkout beside the project's folder (run r42) gave SIGNOFF PASS for ``mre_slice``, ``mre_top``, ``mre_col_slice`` and ``mre_col_top`` at 833 ps, the lock check included, and ended with ``SIGN-OFF DONE: every step passed or is listed in signoff/pending``. Every own check passed for both products but the column derivative's idle power bounds (1.484 mW against 1.465 mW, 1.478 mW without the spares against 1.409 mW), which stand in ``signoff/pending``. The checks that passed are the flat runs, the spine's share of the slices' gate inputs, the clock insertion, scan shift, the four-state reset check, the drop at the sensor's pins, the engine's idle power with and without its spares, the idle ratio, the spine's power and both products' hold buffers, the SLVT share, the floorplan and spares of every level, the spine's equivalence against release 1.4 with two modules listed as changed, the ECO stage's reach check, the egress share test and both products' hand-off read-back. The release bars on that build, run afterwards one level at a time from commit ``e65fc7f``, gave SIGNOFF PASS for ``mre_slice`` (29 passed), ``mre_top`` (30 passed), ``mre_col_slice`` (29 passed) and ``mre_col_top`` (30 passed), the record check included.
 
 Timing, power and drop that involve the SRAMs rest on their typical-only views, which are derated by 10% either way, and are estimates. The sensor's timing and current are those of the project's views, so the figures above hold only as long as the analog team's views agree with them.

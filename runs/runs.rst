@@ -826,6 +826,46 @@ Each row is one run of the flow that decided something. The record of each run i
      - -
      - -
      - -
+   * - r42-release-1-9
+     - mre_slice
+     - bfc5045
+     - clean make signoff at 833 ps, SIGNOFF PASS; column idle power within release 1.6, its bounds open
+     - +6.7
+     - 0
+     - +11.2
+     - -
+     - 0
+     - 3,393
+   * - r42-release-1-9
+     - mre_top
+     - bfc5045
+     - clean make signoff at 833 ps, SIGNOFF PASS; column idle power within release 1.6, its bounds open
+     - +1.4
+     - 0
+     - +11.1
+     - -
+     - 0
+     - 3,613
+   * - r42-release-1-9
+     - mre_col_slice
+     - bfc5045
+     - clean make signoff at 833 ps, SIGNOFF PASS; column idle power within release 1.6, its bounds open
+     - +16.5
+     - 0
+     - +11.4
+     - -
+     - 0
+     - 3,303
+   * - r42-release-1-9
+     - mre_col_top
+     - bfc5045
+     - clean make signoff at 833 ps, SIGNOFF PASS; column idle power within release 1.6, its bounds open
+     - +10.4
+     - 0
+     - +10.5
+     - -
+     - 0
+     - 3,855
 
 Releases
 --------

@@ -4,7 +4,7 @@ Moundbuilder-MRE is the multicast IPsec replication engine of a carrier router c
 
 ![Routed top level: four slices left and right of the spine, the sensor at its center](doc/layout.png) ![Routed column derivative: the same engine 1.3 times as tall as wide, egress on the north edge](doc/layout_column.png)
 
-The current release is 1.8, commit `c4ca3ee`. It keeps release 1.7's RTL and lays out all four levels of both products again, each of which passes the sign-off. Each slice's root clock gate now stands beside its tree's first buffer, the tops' threshold recovery works on the core port paths under the budgets that the flat run reads, and the last delay stage of the tops' clock balance takes the buffer that leaves the smallest gap (`doc/releases.rst`, Release 1.8). Its figures come from run r40 (`runs/r40-release-1-8.rst`), one clean `make signoff` of commit `153a750` that built all four levels and gave SIGNOFF PASS at each, and run r39 (`runs/r39-idle-power-causes.rst`) records the causes and the trials. Release 1.7 (commit `336466f`, run r38) stands beside it. SRAM timing, power and drop rest on typical-only views and are estimates.
+The current release is 1.9, the commit that records run r42. It keeps release 1.8's RTL and three of its four layouts, and lays out the column top again: its threshold recovery now takes the paths into the slices with 15 ps more setup margin than the rest, where release 1.8 kept them out of recovery whole (`doc/releases.rst`, Release 1.9). Its figures come from run r42 (`runs/r42-release-1-9.rst`), one clean `make signoff` of commit `bfc5045` that built all four levels and gave SIGNOFF PASS at each, and run r41 (`runs/r41-column-idle-trials.rst`) records where the column engine's idle power goes and the trials. Release 1.8 (commit `c4ca3ee`, run r40) stands beside it, and run r39 (`runs/r39-idle-power-causes.rst`) traces release 1.7's figures. SRAM timing, power and drop rest on typical-only views and are estimates.
 
 ```
 SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -13,11 +13,11 @@ SIGNOFF PASS mre_col_slice: 28 passed; not applicable: frozen, antenna, rebuilt,
 SIGNOFF PASS mre_col_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 ```
 
-**All four levels pass the sign-off at 833 ps**, the lock check included, **but the design is not signed off as a whole**. Run r40 ended with `SIGN-OFF DONE: every step passed or is listed in signoff/pending`. The engine meets its idle bounds again and the column top its hold bound, but the column engine's idle standard-cell power is over its bounds, and above release 1.6's figures, which stand in `signoff/pending` (Status below). Every other own check passed, the flat runs and the hand-off read-back among them. The release bars (`--release`) were not applied to this build.
+**All four levels pass the sign-off at 833 ps**, the lock check included, **but the design is not signed off as a whole**. Run r42 ended with `SIGN-OFF DONE: every step passed or is listed in signoff/pending`. The column engine now draws 1.484 mW idle and 1.478 mW without its spares, within release 1.6's 1.495 and 1.488 mW, but still over the check's own bounds of 1.465 and 1.409 mW, which stand in `signoff/pending` (Status below). Every other own check passed, the engine's idle bounds, the column top's hold bound, the flat runs and the hand-off read-back among them. The release bars on r42's build, run afterwards one level at a time from commit `e65fc7f`, gave SIGNOFF PASS for `mre_slice` (29 passed), `mre_top` (30 passed), `mre_col_slice` (29 passed) and `mre_col_top` (30 passed), the record check included. The bars judge the sign-off's checks only, and the project's own checks stand as `make signoff` left them.
 
-The released engine, releases 1.6 and 1.7 against this run:
+The released engine, releases 1.6 and 1.7 against releases 1.8 and 1.9, whose engine layouts and figures are the same:
 
-| Target | Limit | Release 1.6 (r35) | Release 1.7 (r38) | Release 1.8 (r40) |
+| Target | Limit | Release 1.6 (r35) | Release 1.7 (r38) | Releases 1.8 (r40) and 1.9 (r42) |
 |---|---|---|---|---|
 | Slice, setup SS / hold FF | at least 0 | +15.1 / +13.1 ps | +10.5 / +11.9 ps | +6.7 / +11.2 ps |
 | Top, setup SS / hold FF | at least 0 | +14.2 / +11.6 ps | +12.0 / +12.3 ps | +1.4 / +11.1 ps |
@@ -35,7 +35,7 @@ The released engine, releases 1.6 and 1.7 against this run:
 | Spare cells, slice / spine | 2% to 4% of cell area, within 30 um | 2.38%, 21.0 um / 3.38%, 23.8 um | 2.96%, 21.0 um / 3.37%, 23.5 um | 2.95%, 21.0 um / 3.25%, 23.7 um |
 | Hand-off read-back | within 18.8 ps of the sign-off | within 2.7 ps | within 2.6 ps | within 4.2 ps |
 
-The column derivative against the released engine, both from run r40:
+The column derivative against the released engine, both from run r42:
 
 | Target | Limit | Released engine | Column derivative |
 |---|---|---|---|
@@ -51,11 +51,11 @@ The column derivative against the released engine, both from run r40:
 | Channels between stacked slices | at most 10 um | 6.48 um | 6.48 um |
 | Slice utilization, final | 53%, band 50% to 56% | 54.7% | 54.4% |
 | IR VDD / VSS, slice / top / sensor pins | 0.7% / 1.8% / 1% | 0.22 / 0.22%, 0.82 / 0.78%, 0.43 / 0.45% | 0.20 / 0.20%, 0.63 / 0.59%, 0.48 / 0.51% |
-| SLVT a slice / the spine, engine share | 32% of cells | 217 / 82, 0.97% | 297 / 889, 2.12% |
-| Leakage at SS, idle, a slice / the spine | none | 0.145 / 0.106 mW | 0.150 / 0.186 mW |
-| Engine idle standard-cell power | 1.465 mW | 1.333 mW | 1.529 mW, open (release 1.6: 1.495 mW) |
-| The same without the spares | 1.409 mW | 1.326 mW | 1.523 mW, open (release 1.6: 1.488 mW) |
-| Engine full load on the workload's event window, idle ratio | idle within 15% | 25.181 mW, 5.3% | 24.876 mW, 6.1% |
+| SLVT a slice / the spine, engine share | 32% of cells | 217 / 82, 0.97% | 297 / 399, 1.62% |
+| Leakage at SS, idle, a slice / the spine | none | 0.145 / 0.106 mW | 0.150 / 0.141 mW |
+| Engine idle standard-cell power | 1.465 mW | 1.333 mW | 1.484 mW, open (release 1.6: 1.495 mW, release 1.8: 1.529 mW) |
+| The same without the spares | 1.409 mW | 1.326 mW | 1.478 mW, open (release 1.6: 1.488 mW, release 1.8: 1.523 mW) |
+| Engine full load on the workload's event window, idle ratio | idle within 15% | 25.181 mW, 5.3% | 24.833 mW, 6.0% |
 | First copy / copies a cycle | 14 cycles / 2.0 | 12 / 2.000 | 12 / 2.000 |
 | Egress share, four loaded, both ports ready | 25% each, wait at most 2 cycles | 25%, 2 cycles (RTL, shared) | the same |
 | Top hold buffers | at most 492 | 228 | 409 |
@@ -65,7 +65,7 @@ The column derivative against the released engine, both from run r40:
 | Scan shift, four-state reset | every chain, no unknown control output | pass | pass |
 | Hand-off read-back at SS, TT and FF | within 18.8 ps of the sign-off | within 4.2 ps | within 0.8 ps |
 
-Coverage and mutants with every bench come from run r40's sign-off, which runs the collision testbench's 14 runs beside the others, and the function checks of `make ci` on commit `2c589a2` gave the same. The design's own bench alone, which binds at a release, catches 93.3% and 85.0% of the slice's mutants and 93.3% and 95.0% of the top's, and covers 100% and 99.6% of the slice's lines and branches and 99.2% and 99.2% of the top's.
+Coverage and mutants with every bench come from run r42's sign-off, which runs the collision testbench's 14 runs beside the others, and the function checks of `make ci` on commit `2c589a2` gave the same. The design's own bench alone, which binds at a release, catches 93.3% and 85.0% of the slice's mutants and 93.3% and 95.0% of the top's, and covers 100% and 99.6% of the slice's lines and branches and 99.2% and 99.2% of the top's.
 
 `ACTIVE_LISTS` is 6, the value nearest the slice's estimate, and no logic was added to reach a size (`doc/plan.rst`, section Sizing). Release 1.5's README gave the slice's control mutants as 100%. The sign-off reports 95.0% in both r33 and r35, over the bar of 70%.
 
@@ -76,13 +76,13 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, 
 | Command | What it does |
 |---|---|
 | `make PRODUCT=column TARGET` | Any target below for the column derivative (`mre_col_slice`, `mre_col_top`) in place of the released engine. Each level's outline, pin edges and SRAM places are in `flow/levels/`. |
-| `make ci` | The landing checks: model tests, testbench, coverage and mutants through the sign-off with the egress share, egress rate and collision testbenches, the egress share test and the egress power model's traces, the slice through global placement with its equivalence check and on to its hand-off views, the top's synthesis, the early sign-off of both levels and the floorplan check, then the same for the column derivative with its top placed and checked. This is the test command that CI runs, and a clean clone of `63eb76c` took about 30 minutes with an empty home folder on an otherwise idle machine (28 of 28 passed). |
+| `make ci` | The landing checks: model tests, testbench, coverage and mutants through the sign-off with the egress share, egress rate and collision testbenches, the egress share test and the egress power model's traces, the slice through global placement with its equivalence check and on to its hand-off views, the top's synthesis, the early sign-off of both levels and the floorplan check, then the same for the column derivative with its top placed and checked. This is the test command that CI runs, and a clean clone of `bfc5045` took about 32 minutes with an empty home folder, pinned to four cores while a sign-off ran on the others (28 of 28 passed). |
 | `make test` | The reference model's tests. |
 | `make model` | The Murphi models of the anti-replay protocol (outside CI). |
 | `make signoff` | All four levels from their sources, the whole sign-off of each with `--record`, slice before top, every own check of both products (the spine's equivalence and the workload window among them) and the egress share test, and the hand-off views with their read-back. |
 | `make handoff` | Both levels to GDS and their hand-off views (`doc/integration.rst`, section Hand-off views). |
 | `make handoff-readback` | Reads every hand-off view of both levels back in a fresh session at SS, TT and FF against the sign-off. |
-| `make eco-trials` | The metal-only trial fix of each level on its routed database, for `signoff run signoff/trial/NAME.toml`. The trials were made on release 1.5's layouts, which release 1.6 kept, and run at commit `e08804b`. They are outside `make signoff` and CI, and were not made on the layouts of releases 1.7 and 1.8. |
+| `make eco-trials` | The metal-only trial fix of each level on its routed database, for `signoff run signoff/trial/NAME.toml`. The trials were made on release 1.5's layouts, which release 1.6 kept, and run at commit `e08804b`. They are outside `make signoff` and CI, and were not made on the layouts of releases 1.7 to 1.9. |
 | `make slice-pin-share` | The spine's share of `rst_n` and `wake` at each slice, held within 225 ps of the slice's 250 ps budget. |
 | `make workload-window` | Finds the full-load window of the power workload by its own events, for `make idle-power`. |
 | `make power-causes` | Threshold, path class, stage and clock tree tables of a build's power (`runs/r28-power-causes.rst`). |
@@ -104,12 +104,12 @@ Make `build/` a link to a folder outside the checkout to keep results across a c
 
 ## Status
 
-What each release closed is in `doc/releases.rst`. Release 1.8 closes the engine's idle power bounds (1.333 mW and 1.326 mW without the spares, against 1.465 and 1.409 mW) and the column top's hold buffers (409 against 492), which release 1.7 missed. Open in release 1.8:
+What each release closed is in `doc/releases.rst`. Release 1.9 brings the column engine's idle standard-cell power within release 1.6's figures (1.484 mW and 1.478 mW without the spares, against 1.495 and 1.488 mW), and keeps release 1.8's engine idle bounds and column top hold bound. Open in release 1.9:
 
-- The column engine's idle standard-cell power is 1.529 mW against 1.465 mW, and 1.523 mW without the spares against 1.409 mW (`signoff/pending`), above release 1.6's 1.495 and 1.488 mW. Its slices draw 0.159 mW each against 0.142 mW in release 1.6, with 297 SLVT and 2,301 LVT cells, because their global route reached repair with no end inside its margin and so without the sizing pass that moved thousands of cells to higher thresholds in every earlier slice. A wider margin there met 1.491 mW but took the column top to 639 hold buffers (run r39).
+- The column engine's idle standard-cell power is 1.484 mW against the check's bound of 1.465 mW, and 1.478 mW without the spares against 1.409 mW (`signoff/pending`). Its slices draw 0.159 mW each against 0.142 mW in release 1.6, with 297 SLVT and 2,301 LVT cells, because their global route reached repair with no end inside its margin and so without the sizing pass that moved thousands of cells to higher thresholds in every earlier slice (run r39). Each slice's clock tree of LVT buffers, 639 of them `BUFx12`, draws 63.6 of its 159.5 uW idle; trees of RVT buffers took the tops to 1,402 and 1,208 hold buffers, and trees of `BUFx4` and `BUFx8` left the column top's input path from `eg0_ready` 46.2 ps short at global route (run r41).
 - The engine top's setup slack is +1.4 ps at the sign-off and +1.3 ps in the flat run, on the path from a slice's `cfg_rdata` into the register core's wake flags, where recovery keeps the flow's 10 ps. The column's flat hold is +2.3 ps, on `eg0_desc[251]`.
 - A register-port reset within one `reg_clk` period and five `clk` cycles before a group hold ends can find the waiting group write already taken, and it is then performed without `reg_ack` (review row G1, stated in `doc/interface.rst`, section Collisions).
-- The metal-only ECO trials were made on release 1.5's layouts and run at commit `e08804b`. They were not made on the layouts of releases 1.7 and 1.8, and the column derivative was never given them. The release bars were not applied to release 1.8's build. Its flow settings that differ from the released levels' are derived from its own runs (`doc/plan.rst`, section Column derivative).
+- The metal-only ECO trials were made on release 1.5's layouts and run at commit `e08804b`. They were not made on the layouts of releases 1.7 to 1.9, and the column derivative was never given them. Its flow settings that differ from the released levels' are derived from its own runs (`doc/plan.rst`, section Column derivative).
 - The egress skid banks' clock gate opens at every edge of a saturated port (review row P7); run r28 bounds the saving at 0.864 mW at full load, and the change was not made.
 - The ECO trials' benches do not exercise the fixes, and the scan shift check cannot show that the slice trial's gate opens in shift (review rows T1 to T6, with the top trial's cost under register polling).
 - The egress rule is release 1.3's: with three slices loaded one slice gets 50% and the others 25% (row C11), a stalled `eg0` can hold copies of two slices (row C13), and while lists end a slice can wait 3 cycles once (`doc/interface.rst`, section Egress share). The share figures are held by the egress share testbench and `tests/cases/egress_share.sh`, which run on the RTL that both products share.
