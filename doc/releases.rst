@@ -6,7 +6,7 @@ Each release of the engine is named by its own commit, so a clone without tags f
 Release 1.9
 -----------
 
-Release 1.9 is the commit that records run r42. It keeps release 1.8's RTL, testbenches, sign-off constraints and the layouts of ``mre_slice``, ``mre_top`` and ``mre_col_slice``, changes the column top's threshold recovery, and lays out ``mre_col_top`` again. Its figures come from run r42 (``runs/r42-release-1-9.rst``), one ``make signoff`` of commit ``bfc5045`` from a clean clone beside the project's folder, with an empty build folder and 11 threads. The run built all four levels from their sources, signed each off whole with its figures recorded, slice before top and one at a time, ran every own check of both products and the RTL's shared checks, and built both products' hand-off views with their read-back. All four levels gave ``SIGNOFF PASS``, and the run ended with ``SIGN-OFF DONE: every step passed or is listed in signoff/pending`` after 8,430 s. The three unchanged levels rebuilt to the same ``final.def`` as in release 1.8. The release bars were applied to that build afterwards, one level at a time, each in a folder of its own, from commit ``e65fc7f``, which adds this run's ``runs/signoff.csv`` to ``bfc5045``: ``mre_slice`` gave SIGNOFF PASS with 29 passed, ``mre_top`` with 30, ``mre_col_slice`` with 29 and ``mre_col_top`` with 30, the record check included in each. The commits after ``bfc5045`` change documents, run records, pictures, ``signoff/pending`` and ``runs/signoff.csv``, which the run wrote, and no layout.
+Release 1.9 is commit ``2e699d8``. It keeps release 1.8's RTL, testbenches, sign-off constraints and the layouts of ``mre_slice``, ``mre_top`` and ``mre_col_slice``, changes the column top's threshold recovery, and lays out ``mre_col_top`` again. Its figures come from run r42 (``runs/r42-release-1-9.rst``), one ``make signoff`` of commit ``bfc5045`` from a clean clone beside the project's folder, with an empty build folder and 11 threads. The run built all four levels from their sources, signed each off whole with its figures recorded, slice before top and one at a time, ran every own check of both products and the RTL's shared checks, and built both products' hand-off views with their read-back. All four levels gave ``SIGNOFF PASS``, and the run ended with ``SIGN-OFF DONE: every step passed or is listed in signoff/pending`` after 8,430 s. The three unchanged levels rebuilt to the same ``final.def`` as in release 1.8. The release bars were applied to that build afterwards, one level at a time, each in a folder of its own, from commit ``e65fc7f``, which adds this run's ``runs/signoff.csv`` to ``bfc5045``: ``mre_slice`` gave SIGNOFF PASS with 29 passed, ``mre_top`` with 30, ``mre_col_slice`` with 29 and ``mre_col_top`` with 30, the record check included in each. The commits after ``bfc5045`` change documents, run records, pictures, ``signoff/pending`` and ``runs/signoff.csv``, which the run wrote, and no layout.
 
 The column engine draws 1.484 mW idle and 1.478 mW without its spares, within release 1.6's 1.495 and 1.488 mW and below release 1.8's 1.529 and 1.523 mW, and still over the check's own bounds of 1.465 and 1.409 mW, so the design is not signed off as a whole. The engine's figures, the column top's 409 hold buffers and both flat runs are release 1.8's. Run r41 (``runs/r41-column-idle-trials.rst``) records where the column engine's idle power goes and the trials on the slices' clock trees that were not kept.
 

@@ -915,3 +915,7 @@ Each release is named by its own commit, so a clone without tags finds it. The r
      - c4ca3ee
      - r40-release-1-8
      - 153a750
+   * - 1.9
+     - 2e699d8
+     - r42-release-1-9
+     - bfc5045

@@ -4,7 +4,7 @@ Moundbuilder-MRE is the multicast IPsec replication engine of a carrier router c
 
 ![Routed top level: four slices left and right of the spine, the sensor at its center](doc/layout.png) ![Routed column derivative: the same engine 1.3 times as tall as wide, egress on the north edge](doc/layout_column.png)
 
-The current release is 1.9, the commit that records run r42. It keeps release 1.8's RTL and three of its four layouts, and lays out the column top again: its threshold recovery now takes the paths into the slices with 15 ps more setup margin than the rest, where release 1.8 kept them out of recovery whole (`doc/releases.rst`, Release 1.9). Its figures come from run r42 (`runs/r42-release-1-9.rst`), one clean `make signoff` of commit `bfc5045` that built all four levels and gave SIGNOFF PASS at each, and run r41 (`runs/r41-column-idle-trials.rst`) records where the column engine's idle power goes and the trials. Release 1.8 (commit `c4ca3ee`, run r40) stands beside it, and run r39 (`runs/r39-idle-power-causes.rst`) traces release 1.7's figures. SRAM timing, power and drop rest on typical-only views and are estimates.
+The current release is 1.9, commit `2e699d8`. It keeps release 1.8's RTL and three of its four layouts, and lays out the column top again: its threshold recovery now takes the paths into the slices with 15 ps more setup margin than the rest, where release 1.8 kept them out of recovery whole (`doc/releases.rst`, Release 1.9). Its figures come from run r42 (`runs/r42-release-1-9.rst`), one clean `make signoff` of commit `bfc5045` that built all four levels and gave SIGNOFF PASS at each, and run r41 (`runs/r41-column-idle-trials.rst`) records where the column engine's idle power goes and the trials. Release 1.8 (commit `c4ca3ee`, run r40) stands beside it, and run r39 (`runs/r39-idle-power-causes.rst`) traces release 1.7's figures. SRAM timing, power and drop rest on typical-only views and are estimates.
 
 ```
 SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
