@@ -76,7 +76,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, 
 | Command | What it does |
 |---|---|
 | `make PRODUCT=column TARGET` | Any target below for the column derivative (`mre_col_slice`, `mre_col_top`) in place of the released engine. Each level's outline, pin edges and SRAM places are in `flow/levels/`. |
-| `make ci` | The landing checks: model tests, testbench, coverage and mutants through the sign-off with the egress share, egress rate and collision testbenches, the egress share test and the egress power model's traces, the slice through global placement with its equivalence check and on to its hand-off views, the top's synthesis, the early sign-off of both levels and the floorplan check, then the same for the column derivative with its top placed and checked. This is the test command that CI runs, and a clean clone of `bfc5045` took about 32 minutes with an empty home folder, pinned to four cores while a sign-off ran on the others (28 of 28 passed). |
+| `make ci` | The landing checks: model tests, testbench, coverage and mutants through the sign-off with the egress share, egress rate and collision testbenches, the egress share test and the egress power model's traces, the slice through global placement with its equivalence check and on to its hand-off views, the top's synthesis, the early sign-off of both levels and the floorplan check, then the same for the column derivative with its top placed and checked. This is the test command that CI runs, and a clean clone of `d04640d` took about 22 minutes with an empty home folder on an otherwise idle machine (28 of 28 passed). |
 | `make test` | The reference model's tests. |
 | `make model` | The Murphi models of the anti-replay protocol (outside CI). |
 | `make signoff` | All four levels from their sources, the whole sign-off of each with `--record`, slice before top, every own check of both products (the spine's equivalence and the workload window among them) and the egress share test, and the hand-off views with their read-back. |
